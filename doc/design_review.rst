@@ -1,0 +1,183 @@
+==========================
+Brassica-CAR design review
+==========================
+
+The plan was checked against the requirements by working concrete cases
+through it: sizes and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Rows R1 to R13 come from the review of the first plan and rows S1 to
+S5 from the review of the revised plan. Every fix below is part of the
+Brassica-CAR specification and the Brassica-CAR interface description.
+
+Top testbench runs are named ``top +test=NAME`` and partition bench runs
+``engine +test=NAME``. A result is entered once the run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A care area covering the whole tile needs length 512 and a right edge
+       at column 2,048, which the record cannot hold. A +45 edge from column
+       2,040 reaches 2,048 and, compared on ``x[10:4]``, inverts the line, and
+       x = -1 aliases to pixel 2,047.
+     - serious
+     - Length field holds length - 1. Slope class 3 is a right-boundary edge
+       at 2,048 that toggles nothing and counts for parity. x saturates at 0
+       and 2,048 and the span compare uses all 12 bits.
+     - engine ``+test=boundaries``, top ``+test=review``
+     - to be run
+   * - R2
+     - With line 0 waiting 140 cycles after the tile strobe, a tile change
+       breaks the 128-cycle insert rule and the rate falls to 1.277 Gpixel/s.
+     - serious
+     - The tile strobe comes with line 0's line strobe. The committed bank is
+       taken at line 511's strobe and line 0 loads during line 511.
+     - top ``+test=workload`` (two tiles back to back, rate across the
+       boundary)
+     - to be run
+   * - R3
+     - After ``hresetn`` alone the host side no longer knows which banks the
+       pixel side renders, so a window write corrupts the running tile or a
+       bank stays locked.
+     - serious
+     - Owned bits cross as levels through two-flop synchronizers. The commit
+       is a four-phase handshake and the host side locks the bank from the
+       commit write. Window accesses wait until the synchronizers refill.
+     - top ``+test=resets_host``
+     - to be run
+   * - R4
+     - In March element (r0, w1) port 1 reads address A while port 0 writes A
+       in the next cycle. The result is undefined in silicon and depends on
+       the order of ``clk0`` and ``clk1`` in simulation.
+     - serious
+     - Port 1 reads only in port 0's read cycles and is deselected when port 0
+       writes.
+     - top ``+test=bist``, top ``+test=collisions`` (assertion in every run)
+     - to be run
+   * - R5
+     - BIST started with one bank rendering and the other committed: the next
+       tile renders BIST's zeros, and strobes start the loaders on port 1
+       during BIST.
+     - serious
+     - BIST start only while the pixel side is idle and owns no bank, else
+       ERROR. Strobes during BIST are ignored and flagged. BIST ends with
+       every bank released and any commit dropped.
+     - top ``+test=bist``, top ``+test=errors``, top ``+test=review``
+     - to be run
+   * - R6
+     - Rows alternating R0 and MX need outer port 0 channels that the outline
+       lacked (2,006 um stack against a 1,990 um die), the two macro columns
+       face each other with no gap, and ``addr1[8:7]`` sit on the port 0 edge.
+     - serious
+     - Outer port 0 channels, a 60 um gap between the columns, ``addr1[8:7]``
+       routed in the port 0 channels, outline about 2,450 x 2,090 um.
+     - floorplan check, global route of the top
+     - to be run
+   * - R7
+     - The line latency was stated as 10 where the table gave 9.
+     - minor
+     - ``L`` is defined at the receiver's sampling edge, so the table gives
+       ``L`` = 10.
+     - top ``+test=workload`` (``line_latency_cycles``)
+     - to be run
+   * - R8
+     - A registered ``scan_en`` at the partition boundary reaches the flops a
+       cycle late in capture.
+     - minor
+     - Only functional partition ports are registered. ``scan_en`` gets a
+       buffer tree.
+     - scan shift and capture simulation on the netlist
+     - to be run
+   * - R9
+     - No kit cell meets the 0.04 ns slew limit of the SRAM address and mask
+       pins.
+     - minor
+     - The pins are listed as macro pin exceptions with that reason, the
+       constraints set a maximum transition, and the 0.5 ns margin is measured
+       with the final drivers.
+     - sign-off electrical check, SRAM pin slack report
+     - to be run
+   * - R10
+     - A doubled or early tile strobe threw away the committed tile.
+     - minor
+     - A tile strobe before the active tile's line 511 strobe is ignored and
+       flagged.
+     - top ``+test=tile_edge_cases``
+     - to be run
+   * - R11
+     - After ``pix_rst_n`` alone the pixel side codes with the reset table
+       while the registers hold another.
+     - minor
+     - The host side sends the whole configuration again when the pixel side
+       leaves reset.
+     - top ``+test=resets_pix``
+     - to be run
+   * - R12
+     - A reset of one domain cleared the running domain's end of a handshake
+       between its clock edges.
+     - minor
+     - Each domain's reset reaches the other domain through a reset
+       synchronizer there, on assertion and release.
+     - top ``+test=resets_pix``, ``+test=resets_host``,
+       ``+test=resets_both``
+     - to be run
+   * - R13
+     - The locked cell ceilings are twice the estimates.
+     - minor
+     - None. The ceiling guards against runaway synthesis, whose settings
+       alone move the count by half. The size target is met through
+       ``ACTIVE_EDGES`` after trial synthesis.
+     - trial synthesis cell count
+     - to be run
+   * - S1
+     - The first AHB transfer after ``hresetn`` was lost but answered OKAY.
+     - serious
+     - The address-phase registers have no reset and load whenever
+       ``ahb_hready`` is 1. The data phase is held with wait states until the
+       slave's synchronized reset and the ownership synchronizers have
+       settled, then completes normally.
+     - top ``+test=resets_host``
+     - to be run
+   * - S2
+     - A commit that came late dropped a whole tile's output and drew its
+       polygons on the next tile.
+     - serious
+     - A committed bank is bound to the first tile strobe after it is taken.
+       If line 0 is not prepared then, the tile renders empty with the
+       underrun flag and the bank is released unused. A tile strobe with no
+       bank renders empty too.
+     - top ``+test=tile_edge_cases``, engine ``+test=flush``
+     - to be run
+   * - S3
+     - ``hresetn`` during a commit could hand over corrupted edge counts.
+     - serious
+     - Held data sit in holding registers without reset, loaded only while
+       no transfer is in flight. Only request and acknowledge bits are reset.
+       The pixel side takes the commit whole or not at all.
+     - top ``+test=resets_host``, top ``+test=resets_both``
+     - to be run
+   * - S4
+     - After ``hresetn`` alone the pixel side's region table differed from the
+       registers.
+     - serious
+     - The host side resends the configuration after either reset through a
+       four-phase handshake. The pixel side applies it at the next accepted
+       tile start, or at once while no tile is active.
+     - top ``+test=resets_host``
+     - to be run
+   * - S5
+     - Scan capture with both clocks running gave phase-dependent results on
+       port 0 paths, from ``hclk`` registers into collar registers that test
+       mode puts on ``pix_clk``.
+     - serious
+     - Every capture pulses exactly one of the two clocks and holds the
+       other. The scan protocol and the capture constraints state it.
+     - scan shift and capture simulation on the netlist
+     - to be run

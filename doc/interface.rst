@@ -1,0 +1,674 @@
+======================
+Brassica-CAR interface
+======================
+
+Brassica-CAR has two clock domains that meet only in the crossings described
+below. The host loads edge records and reads status over AHB-Lite on ``hclk``.
+The defect detector sends tile and line strobes and receives region codes on
+``pix_clk``. The design behind these ports is described in the Brassica-CAR
+specification.
+
+
+Top ports
+=========
+
+All ports of ``brassica_car`` are on the west edge except ``region_code`` and
+``region_valid``, which are on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``pix_clk``
+     - in
+     -
+     - pixel clock, 80 MHz
+   * - ``pix_rst_n``
+     - in
+     - async
+     - pixel-side reset, active low
+   * - ``hclk``
+     - in
+     -
+     - AHB-Lite clock, 50 MHz, asynchronous to ``pix_clk``
+   * - ``hresetn``
+     - in
+     - async
+     - host-side reset, active low. This is the block's own reset, and the
+       bus master may keep running while it is asserted.
+   * - ``ahb_hsel``
+     - in
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr[14:0]``
+     - in
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - ``hclk``
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - ``hclk``
+     - 1 for a write
+   * - ``ahb_hsize[2:0]``
+     - in
+     - ``hclk``
+     - 0 byte, 1 halfword, 2 word
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - ``hclk``
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - ``hclk``
+     - bus HREADY, ends the previous data phase
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - ``hclk``
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - ``hclk``
+     - 0 inserts a wait state
+   * - ``ahb_hresp``
+     - out
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``strobe_tile``
+     - in
+     - ``pix_clk``
+     - tile strobe, comes with the line strobe of line 0
+   * - ``strobe_line``
+     - in
+     - ``pix_clk``
+     - line strobe
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan shift and capture, 0 otherwise
+   * - ``scan_en``
+     - in
+     - both
+     - 1 during scan shift
+   * - ``scan_in[19:0]``
+     - in
+     - both
+     - chain inputs
+   * - ``scan_out[19:0]``
+     - out
+     - both
+     - chain outputs, tied to 0 in the RTL until scan insertion
+   * - ``region_code[47:0]``
+     - out
+     - ``pix_clk``
+     - 16 region codes of 3 bits
+   * - ``region_valid``
+     - out
+     - ``pix_clk``
+     - the block on ``region_code`` is valid
+
+Strobes are sampled at every rising edge of ``pix_clk``, and every cycle in
+which a strobe is high counts as one strobe. A strobe held for two cycles is
+therefore a doubled strobe.
+
+Every accepted line strobe gives exactly 128 consecutive cycles with
+``region_valid`` high. Block ``j`` (0 to 127) of a line carries pixel
+``16*j + i`` on ``region_code[3*i+2:3*i]``. The receiver samples the first
+block of a line ``L`` = 10 rising edges after the edge that sampled its line
+strobe (at most 13). ``region_code`` is not specified while ``region_valid`` is
+low.
+
+
+Layer engine ports
+==================
+
+Each ``layer_engine`` runs on ``pix_clk``. Every functional input is registered
+at the partition boundary and every functional output comes straight from a
+register. ``test_mode`` and ``scan_en`` are not registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 72
+
+   * - Port
+     - Dir
+     - Function
+   * - ``pix_clk``
+     - in
+     - pixel clock
+   * - ``pix_rst_n``
+     - in
+     - reset from the top's pixel reset synchronizer
+   * - ``seq_tile_start``
+     - in
+     - with ``seq_line_start``: line 0 of a tile. Alone: clear every working
+       entry in one cycle.
+   * - ``seq_line_start``
+     - in
+     - start of the next line
+   * - ``edge_valid``
+     - in
+     - a record for the next line is on ``edge_record``
+   * - ``edge_record[31:0]``
+     - in
+     - edge record
+   * - ``cov_valid``
+     - out
+     - ``cov_bits`` holds a span
+   * - ``cov_bits[15:0]``
+     - out
+     - coverage of one span, bit ``i`` for column ``16*span + i``
+   * - ``status_overflow``
+     - out
+     - one-cycle pulse for every record dropped on a full table
+   * - ``status_odd_line``
+     - out
+     - one-cycle pulse for every line with an odd number of active edges
+   * - ``status_busy``
+     - out
+     - a working entry is valid or a line is being filled
+   * - ``test_mode``, ``scan_en``
+     - in
+     - test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - four chains, ``scan_out`` tied to 0 in the RTL
+
+At the pins, a line start sampled at edge ``k`` gives ``cov_valid`` from the
+output register loaded at edge ``k + 4``, for exactly 128 consecutive cycles
+with spans 0 to 127 in order. ``edge_valid`` is never high in the cycle in
+which ``seq_line_start`` is high, nor in the cycle after it. At most one record
+arrives in a cycle.
+
+
+Edge records
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[10:0]``
+     - start column
+     - 0 to 2,047
+   * - ``[19:11]``
+     - start line
+     - 0 to 511
+   * - ``[28:20]``
+     - length - 1
+     - the edge covers lines ``start`` to ``start + length - 1``, length 1 to
+       512
+   * - ``[30:29]``
+     - slope
+     - 0 vertical, 1 +45 degrees (x grows by one per line), 2 -45 degrees
+       (x falls by one per line), 3 right boundary (vertical at column 2,048)
+   * - ``[31]``
+     - polarity
+     - kept for the host, ignored by the fill
+
+Each layer's records are written from word 0 of its SRAM, sorted by start line.
+The fill rule is given in the Brassica-CAR specification, section Edge records
+and the fill rule.
+
+
+AHB-Lite slave
+==============
+
+A transfer is taken when ``ahb_hsel`` is 1, ``ahb_htrans`` is NONSEQ or SEQ
+and ``ahb_hready`` is 1 in its address phase. SEQ is treated as NONSEQ. IDLE
+and BUSY transfers, and cycles without ``ahb_hsel``, get a zero-wait OKAY and
+change nothing.
+
+* ``ahb_hreadyout`` is 1 whenever no data phase is open, also during
+  ``hresetn``.
+* ERROR is the two-cycle response (``ahb_hreadyout`` 0 and ``ahb_hresp`` 1,
+  then both 1) and changes nothing.
+* The number of wait states is not part of the interface. Outside the settling
+  after a reset, every transfer completes within 8 ``hclk`` cycles of its
+  address phase.
+* The address-phase registers have no reset and load whenever ``ahb_hready``
+  is 1. ``ahb_hreadyout`` is defined from the first ``hclk`` edge with
+  ``ahb_hready`` at 1.
+* Register bits with no field read 0 and ignore writes.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Byte address
+     - Target
+   * - ``0x0000`` to ``0x3FFF``
+     - edge windows, SRAM ``i = haddr[13:11]`` (``2*layer + bank``), word
+       ``haddr[10:2]``. SRAM ``i`` starts at ``0x800 * i``.
+   * - ``0x4000`` to ``0x40FF``
+     - registers
+   * - ``0x4100`` to ``0x7FFF``
+     - no target, ERROR
+
+Edge windows
+------------
+
+Writes may be byte, aligned halfword or word, and write only the addressed
+bytes (byte 0 on ``[7:0]``). Reads of any legal size return the whole word. A
+read after a write to the same word returns the new data. A window access gets
+ERROR when any of the following holds:
+
+* SRAM ``i`` is owned by the pixel side (``STATUS[i]``)
+* SRAM ``i`` belongs to a bank that a COMMIT write has locked and whose
+  handshake has not finished
+* BIST is requested or running
+* the pixel side is in reset
+* the size is over a word, or the address is not aligned to the size
+
+Registers
+---------
+
+Registers take word access only, and any other size gets ERROR. An address in
+the register range with no register gets ERROR. Writes to read-only registers
+are ignored and answered OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 14 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - COMMIT
+     - W, R
+     - ``0x0``
+     - Write ``[0]`` bank ``b``: commits SRAMs ``2*l + b`` for ``l`` = 0 to 3
+       with their EDGE_COUNT values. Read ``[0]`` last bank written,
+       ``[1]`` commit handshake busy.
+   * - ``0x04``
+     - STATUS
+     - R
+     - see below
+     - pixel-side state, below
+   * - ``0x08``
+     - FLAGS
+     - R, W1C
+     - ``0x0``
+     - sticky event flags, below
+   * - ``0x0C``
+     - BIST_CONTROL
+     - W, R
+     - ``0x0``
+     - Write ``[0]`` = 1 starts BIST. Read ``[0]`` BIST requested or busy
+       (as ``STATUS[10]``), ``[1]`` done (a BIST has finished since the last
+       ``pix_rst_n``).
+   * - ``0x10``
+     - BIST_RESULT
+     - R
+     - ``0x0``
+     - ``[7:0]`` fail per SRAM, ``[15:8]`` pass per SRAM (done and not
+       failed)
+   * - ``0x20 + 4*i``
+     - BIST_FAIL_ADDR_i
+     - R
+     - ``0x0``
+     - ``[8:0]`` first failing address of SRAM ``i``, ``i`` = 0 to 7
+   * - ``0x40 + 4*i``
+     - EDGE_COUNT_i
+     - R/W
+     - ``0x0``
+     - ``[9:0]`` number of records in SRAM ``i``. Values above 512 act as 512.
+   * - ``0x60``
+     - REGION_TABLE_LO
+     - R/W
+     - ``0x6DB488``
+     - entries 0 to 7, entry ``n`` at ``[3n+2:3n]``
+   * - ``0x64``
+     - REGION_TABLE_HI
+     - R/W
+     - ``0x924924``
+     - entries 8 to 15, entry ``n`` at ``[3(n-8)+2:3(n-8)]``
+
+BIST_RESULT and BIST_FAIL_ADDR_i read 0 while BIST is requested or busy,
+because the pixel side may change them. They clear at ``pix_rst_n`` and at every
+BIST start, so a fail address reads 0 for an SRAM that has not failed.
+``hresetn`` alone leaves them and the done bit as they are.
+
+A COMMIT write gets ERROR when a commit handshake is busy, when any SRAM of
+that bank is owned or locked, when BIST is requested or busy, or when the pixel
+side is in reset. The counts are taken at the COMMIT write, so a later
+EDGE_COUNT write does not change a commit in flight.
+
+A BIST_CONTROL write with ``[0]`` = 1 gets ERROR when any SRAM is owned, a
+commit is busy, a tile is active, BIST is already requested or busy, or the
+pixel side is in reset. A write with ``[0]`` = 0 does nothing.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Bits
+     - Field
+     - After reset
+   * - ``[7:0]``
+     - owned: the pixel side owns SRAM ``i`` (synchronized)
+     - 0
+   * - ``[8]``
+     - commit handshake busy
+     - 0
+   * - ``[9]``
+     - pixel side in reset
+     - 1 during ``pix_rst_n``
+   * - ``[10]``
+     - BIST requested or busy
+     - 0
+   * - ``[11]``
+     - tile active
+     - 0
+   * - ``[12]``
+     - waiting for the ownership synchronizers to refill after a reset
+     - 1 for a few cycles after either reset
+
+.. list-table:: FLAGS (each bit sticky, cleared by writing 1)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Event
+   * - ``[0]``
+     - underrun: an accepted tile strobe found no prepared bank
+   * - ``[1]``
+     - line strobe early (less than 128 cycles after the last accepted one)
+   * - ``[2]``
+     - line strobe outside a tile
+   * - ``[3]``
+     - tile strobe ignored
+   * - ``[4]``
+     - strobe during BIST
+   * - ``[5]``
+     - BIST start refused by the pixel side
+   * - ``[6]``
+     - an ERROR response was given
+   * - ``[11:8]``
+     - active-edge table overflow, one bit per layer
+   * - ``[15:12]``
+     - odd line, one bit per layer
+   * - ``[19:16]``
+     - record order error, one bit per layer
+   * - ``[23:20]``
+     - late record, one bit per layer
+
+An event in the same cycle as a W1C write to its bit sets the bit. FLAGS is
+cleared by ``hresetn`` and kept through ``pix_rst_n``. An event is lost when it
+occurs while either end of its crossing is held in reset.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Data
+   * - commit
+     - host to pixel
+     - four-phase request and acknowledge, held data
+     - bank and four 10-bit counts
+   * - configuration
+     - host to pixel
+     - four-phase request and acknowledge, held data
+     - 48-bit region table
+   * - BIST start
+     - host to pixel
+     - four-phase request and acknowledge
+     - none
+   * - owned, tile active, BIST busy, BIST done
+     - pixel to host
+     - levels through two-flop synchronizers
+     - 11 bits
+   * - events
+     - pixel to host
+     - one toggle register per flag, synchronized, sets the sticky flag on
+       every change
+     - FLAGS ``[5]``, ``[4:0]`` and ``[23:8]``
+   * - BIST results
+     - pixel to host
+     - held data, read only while the synchronized BIST busy is low
+     - fail bits, fail addresses
+   * - resets
+     - both ways
+     - ``reset_sync`` of the other domain's reset, on assertion and release
+     - clears this domain's end of every handshake
+
+Held data sit in holding registers without reset, loaded only while no request
+is in flight. Only the request and acknowledge bits have a reset. The pixel end
+takes the data in the cycle after its synchronized request rises, so a
+transfer arrives whole or not at all, whichever side is reset. The pixel side
+learns that the host side is in reset through its own synchronizer of
+``hresetn``, and the host side shows the pixel reset in ``STATUS[9]``.
+
+Region table updates
+--------------------
+
+The host side sends the 48-bit table whenever REGION_TABLE_LO or
+REGION_TABLE_HI is written. If a transfer is in flight, one more transfer with
+the current values follows it, so the last written table always arrives. After
+either reset ends, the host side sends the table in full once both sides are
+out of reset.
+
+The pixel side keeps the last received table as pending and applies it at the
+next accepted tile start, or at once while no tile is active. Every block of a
+tile is coded with one table, and a tile in progress keeps its codes. From the
+next tile on, the table in use equals what the host reads. The two registers
+travel as one word, so a tile that starts between a write to LO and a write to
+HI is coded with the new LO and the old HI.
+
+
+Where requests meet
+===================
+
+Bank ownership and host access
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - window access to an owned SRAM
+     - ERROR, nothing written
+   * - window access to a bank locked by a COMMIT write
+     - ERROR until the handshake finishes, then ERROR while the pixel side
+       owns it
+   * - window write completed before a COMMIT write of its bank
+     - included in the committed bank
+   * - window write and the release of that SRAM by the pixel side
+     - order free. The host sees the release in ``STATUS[7:0]`` a few
+       ``hclk`` cycles later. Before that the access gets ERROR, after it
+       OKAY.
+   * - COMMIT of one bank while the other bank renders
+     - accepted. The bank becomes pending and is taken at the line 511 strobe.
+   * - COMMIT while a commit is busy, or of an owned or locked bank
+     - ERROR. At most one bank is pending.
+   * - EDGE_COUNT write while a commit is in flight
+     - the commit keeps the counts of its COMMIT write
+   * - port 0 and port 1 on one SRAM
+     - port 1 never reads an address that port 0 writes in the same cycle. In
+       functional mode the host and the loaders use disjoint SRAMs, and in BIST
+       port 1 reads only in port 0's read cycles.
+   * - read right after a write to the same word
+     - returns the new data
+
+Commits and tiles
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - commit reaches the sequencer in the same cycle as an accepted tile
+       strobe
+     - the commit becomes pending. The tile strobe sees the previous state,
+       renders empty if no prepared bank was taken, and the commit is taken at
+       that tile's line 511 strobe for the next tile.
+   * - commit reaches the sequencer a few cycles before the tile strobe
+     - the bank is taken and bound to that strobe. Its line 0 is not prepared
+       in time, so the tile renders empty with underrun and the bank is
+       released unused. At the ports the two commit cases cannot be told apart
+       in time, and either outcome is correct.
+   * - accepted tile strobe with a taken bank whose line 0 is prepared
+     - the tile renders the bank
+   * - accepted tile strobe with no taken bank
+     - empty tile (all coverage 0, ``region_valid`` as usual), FLAGS ``[0]``
+   * - accepted tile strobe with a taken bank not prepared
+     - empty tile, FLAGS ``[0]``, the bank is released unused and the host
+       must commit it again
+   * - tile strobe without a line strobe
+     - ignored, FLAGS ``[3]``
+   * - tile strobe before the active tile's line 511 strobe (early, mid-tile
+       or the second cycle of a doubled strobe)
+     - ignored, FLAGS ``[3]``. The line strobe with it is handled on its own
+       (accepted as the next line if not early, otherwise FLAGS ``[1]``).
+   * - tile strobe after line 511 with an early line strobe
+     - both ignored, FLAGS ``[1]`` and ``[3]``
+   * - line strobe less than 128 cycles after the last accepted one
+     - ignored, FLAGS ``[1]``
+   * - line strobe with no tile active, or after line 511 and before the next
+       tile strobe
+     - ignored, FLAGS ``[2]``
+   * - any strobe while BIST runs or a BIST start is being accepted
+     - ignored, FLAGS ``[4]`` only
+   * - any strobe while the pixel side is in reset
+     - ignored, no flag
+   * - strobes while ``hresetn`` alone is asserted
+     - handled as usual. Flags that they raise while the host end is in reset
+       are lost.
+
+BIST
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - BIST start while a tile is active, an SRAM is owned, a commit is busy,
+       BIST is requested or busy, or the pixel side is in reset
+     - ERROR
+   * - BIST start accepted by the host while the pixel side has a tile active
+       or owns a bank (the host's view was stale)
+     - refused by the pixel side, FLAGS ``[5]``, BIST does not run, the done
+       bit and the results do not change
+   * - BIST start meets a tile strobe in the same pixel cycle
+     - BIST starts, the strobe is ignored with FLAGS ``[4]``
+   * - commit that reaches the pixel side while BIST runs
+     - dropped (the host checks prevent it)
+   * - end of BIST
+     - every bank released, every SRAM holds zeros, the host must reload
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - more active edges on a line than ``ACTIVE_EDGES``
+     - the records that find no free entry are dropped in the order the
+       loader sends them, FLAGS ``[8 + layer]``
+   * - more than 24 new edges on a line
+     - the loader streams up to about 120 records a line. Records that miss
+       their line are dropped as late, FLAGS ``[20 + layer]``.
+   * - record with a start line below the previous record's
+     - dropped, FLAGS ``[16 + layer]``
+   * - edge whose start line plus length exceeds 512
+     - drawn to line 511, then dropped, no flag
+   * - line with an odd number of active edges
+     - drawn as the fill rule gives, FLAGS ``[12 + layer]``
+
+The output in all these cases equals that of the reference model with
+``ACTIVE_EDGES`` entries, the engine's insert order and the loader's drop
+rules.
+
+Register accesses
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - event and W1C write to the same FLAGS bit in one cycle
+     - the bit is set
+   * - REGION_TABLE write while a configuration transfer is in flight
+     - sent after it, the last value arrives
+   * - register access while the other domain is in reset
+     - answers as usual (COMMIT and BIST_CONTROL writes get ERROR while the
+       pixel side is in reset)
+
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* The AHB slave captures a transfer presented during ``hresetn`` and holds its
+  data phase with wait states until its own synchronized reset has released.
+  Window accesses and COMMIT and BIST_CONTROL writes also wait until the
+  ownership synchronizers have refilled (``STATUS[12]``). The transfer then
+  completes with the outcome given above.
+* While the pixel side is in reset, window accesses, COMMIT writes and BIST
+  starts get ERROR, and register reads and writes answer.
+* While the pixel side is in reset, strobes are ignored and ``region_valid`` is
+  0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - During the reset
+     - After the reset
+   * - ``pix_rst_n`` alone
+     - ``STATUS[9]`` is 1, owned bits 0, commit busy and bank locks cleared.
+       A commit or BIST start in flight is dropped, also one answered OKAY
+       just before the host side saw the reset. BIST stops. Host registers
+       keep their values.
+     - no bank is owned, BIST done and results are 0, the applied table is
+       the reset table until the host side's resend arrives (a few cycles).
+       The host must commit again.
+   * - ``hresetn`` alone
+     - the pixel side keeps rendering, keeps its banks and its applied table,
+       and a running BIST goes on. A commit or BIST start in flight is taken
+       whole or not at all. AHB transfers are held.
+     - host registers hold their reset values and FLAGS is 0. Ownership is
+       relearned from the owned bits. The reset table is sent and applied
+       from the next tile on, or at once while no tile is active.
+   * - both
+     - everything as above
+     - the whole block is in its reset state
+
+Each reset must last at least four cycles of each clock with both clocks
+running, which is 80 ns (four ``hclk`` cycles) for either reset. A shorter
+pulse is outside this specification.

@@ -1,0 +1,714 @@
+==========================
+Brassica-CAR specification
+==========================
+
+Brassica-CAR is the care-area rasterizer of the wafer-inspection image
+processor. It renders four care-area layers for one tile of 2,048 x 512 pixels
+at a time and gives a 3-bit region code for every pixel, 16 pixels in every
+cycle of the 80 MHz pixel clock (1.28 Gpixel/s).
+
+The host writes each layer's edges as sorted 32-bit records over AHB-Lite into
+a ping-pong pair of 512 x 32 SRAMs per layer, and commits a loaded bank. Four
+copies of one hardened partition, the layer engine, turn the records into
+coverage bits line by line. The top folds the four bits of each pixel into a
+region code through a programmable table. The design is built in sky130hd and
+timed at ss_100C_1v60 for setup, with hold also at ff_n40C_1v95.
+
+Ports, registers and the outcome of every collision are specified in the
+Brassica-CAR interface description. This note covers the design behind them.
+
+
+Levels and clocks
+=================
+
+We harden the layer engine once and place it four times. Everything else is
+logic of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Routing layers
+   * - top
+     - ``brassica_car``
+     - one
+     - met1 to met5
+   * - partition
+     - ``layer_engine``
+     - ``u_engine0`` to ``u_engine3``
+     - met1 to met4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``pix_clk``
+     - 12.5 ns (80 MHz)
+     - sequencer, loaders, engines, combiner, BIST controller, SRAM port 1,
+       SRAM port 0 during BIST and in test mode
+   * - ``hclk``
+     - 20.0 ns (50 MHz), asynchronous to ``pix_clk``
+     - AHB-Lite slave, register file, host ends of the crossings, SRAM port 0
+       in functional mode
+
+Setup uncertainty is 0.4 ns and hold uncertainty 50 ps in every mode. In scan
+shift both clock ports run at 25 MHz (40 ns) under the same clock names.
+
+Clocks are derived only inside the ``clock_gate`` and ``clock_mux`` wrappers,
+which pass the clock by a continuous assignment. No clock comes from a register
+output. Data that crosses between a root clock and its gated or muxed copy then
+settles in the same order in every simulator, and the RTL does not depend on
+the order of events between ``hclk``, ``pix_clk`` and the port 0 clock of the
+SRAMs.
+
+The supply nets are ``vccd1`` and ``vssd1`` at both levels.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - What runs
+   * - ``func``
+     - 0
+     - rendering and host access, SRAM port 0 on ``hclk``
+   * - ``bist``
+     - 0
+     - March C- at 80 MHz on all eight SRAMs, port 0 on ``pix_clk``. The host
+       side stays on ``hclk`` and can poll.
+   * - ``shift``
+     - 1
+     - scan shift at 25 MHz with ``scan_en`` at 1, both clocks pulsing
+   * - ``capture``
+     - 1
+     - scan capture with ``scan_en`` at 0, ``pix_clk`` at 80 MHz or ``hclk``
+       at 50 MHz, exactly one of the two pulsing in any one capture
+
+The partition has ``func``, ``shift`` and ``capture`` only. During BIST the
+engines stay in their functional configuration and see no line starts. The
+constraints are written per mode. In ``capture`` the two clocks are
+asynchronous to each other, which holds only because a capture never pulses
+both (see the Brassica-CAR test protocol, section Scan).
+
+
+Data flow and units
+===================
+
+The data flow runs west to east: AHB-Lite slave and register file, SRAMs with
+their collars, edge loaders, layer engines, region combiner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_pix_reset_sync``, ``u_host_reset_sync``
+     - ``reset_sync``
+     - ``pix_clk``, ``hclk``
+     - two-flop reset synchronizers, bypassed in test mode
+   * - ``u_ahb_slave``
+     - ``ahb_slave``
+     - ``hclk``
+     - AHB-Lite slave with wait states, drives the SRAM port 0 host bus
+   * - ``u_reg_file``
+     - ``reg_file``
+     - ``hclk``
+     - registers and the host end of every crossing
+   * - ``u_host_bridge_pix``
+     - ``host_bridge_pix``
+     - ``pix_clk``
+     - pixel end of every crossing
+   * - ``u_tile_sequencer``
+     - ``tile_sequencer``
+     - ``pix_clk``
+     - strobes, line counter, bank ownership
+   * - ``u_loader0`` to ``u_loader3``
+     - ``edge_loader``
+     - ``pix_clk``
+     - reads a layer's bank through port 1 and streams records to its engine
+   * - ``u_engine0`` to ``u_engine3``
+     - ``layer_engine``
+     - ``pix_clk``
+     - active-edge table and span fill (hardened partition)
+   * - ``u_collar_l{0..3}_b{0,1}``
+     - ``mem_collar``
+     - ``pix_clk``, ``hclk``
+     - port multiplexers, port 0 clock select, capture and compare registers,
+       observation registers
+   * - ``u_sram_l{0..3}_b{0,1}``
+     - ``sram_512x32``
+     - port 0 muxed, port 1 ``pix_clk``
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (instance
+       ``u_macro``)
+   * - ``u_bist_ctrl``
+     - ``bist_ctrl``
+     - ``pix_clk``
+     - one March C- sequencer for all eight SRAMs
+   * - ``u_region_combiner``
+     - ``region_combiner``
+     - ``pix_clk``
+     - table lookup and output registers at the east edge
+
+SRAM index ``i = 2*layer + bank`` names ``u_sram_l{i/2}_b{i%2}`` in every bit
+vector of the design and the register map.
+
+The host ends of the crossings sit in ``reg_file`` and their pixel ends in
+``host_bridge_pix``. Commit, configuration and BIST start cross as four-phase
+request and acknowledge with held data. Ownership and status cross back as
+levels through two-flop synchronizers, and events as toggles. The interface
+description, section Crossings, gives the scheme.
+
+
+Edge records and the fill rule
+==============================
+
+The record format is given in the interface description, section Edge records.
+An edge covers lines ``start_line`` to ``start_line + length - 1``. On line
+``start_line + k`` its crossing column is:
+
+* vertical: ``start_col``
+* +45 degrees: ``min(start_col + k, 2048)``
+* -45 degrees: ``max(start_col - k, 0)``
+* right boundary: 2,048 on every line
+
+The host clips every polygon to the tile, drops horizontal edges and writes
+each layer's records sorted by start line. A right-boundary record stands for a
+vertical edge at column 2,048, which the 11-bit column field cannot hold.
+
+Pixel ``c`` (0 to 2,047) of a layer on a line is covered when the number of
+active edges with ``x <= c`` is odd. This is pixel-centre sampling with ties to
+the right. Two abutting polygons share an edge, which toggles the shared column
+on for one and off for the other, so there is neither gap nor overlap.
+Polarity is not used by the fill.
+
+* x is held as a 12-bit value from 0 to 2,048 and saturates at both ends at
+  every step. An angled edge that leaves the tile on the left stays at 0 and
+  toggles from column 0. One that leaves on the right stays at 2,048.
+* An edge at x = 2,048 toggles no pixel but counts for the line's parity.
+* A line is odd when the number of its active edges, right-boundary edges
+  included, is odd. An odd line is flagged, because it shows an unclosed
+  polygon.
+* An edge whose ``start_line + length`` exceeds 512 is malformed. It is drawn
+  down to line 511 and dropped there, with no flag.
+
+The region code of a pixel is ``table[{L3, L2, L1, L0}]``, one of 16 entries of
+3 bits. The reset table gives layer 3 the highest priority: bit 3 set gives 4,
+otherwise bit 2 gives 3, bit 1 gives 2, bit 0 gives 1, and no layer gives 0.
+
+
+Layer engine
+============
+
+The engine is sized by ``ACTIVE_EDGES`` in the package (planned 48, allowed 40
+to 64 after trial synthesis). It is never overridden at instantiation, and the
+throughput condition follows it. Every functional input is registered at the
+partition boundary and every functional output leaves straight from a
+register.
+
+Working table
+-------------
+
+The table holds ``ACTIVE_EDGES`` entries of valid, x (12 bits), remaining
+length (9 bits) and slope. At every line start all entries act in parallel:
+
+* the fill bank loads valid and x of every entry, which is the state of the
+  line that starts now
+* in the same cycle every entry steps to the next line's state: an entry with
+  remaining length 0 retires, the others decrement the remaining length and
+  step x with saturation
+* at the start of line 511 every entry retires, so nothing continues past the
+  tile
+
+Records for the next line arrive one a cycle, never in the cycle of the
+registered line start nor in the cycle after it. Each goes into the lowest free
+entry with x set to ``start_col`` (2,048 for a right-boundary record) and
+remaining length set to ``length - 1``. A record that finds no free entry is
+dropped and the overflow status pulses for one cycle.
+
+A tile start without a line start abandons a partly inserted tile. It clears
+every valid bit in one cycle.
+
+Fill bank and span fill
+-----------------------
+
+After each line start the engine gives exactly 128 consecutive spans of 16
+coverage bits, span 0 first, with bit ``i`` of span ``s`` for column
+``16*s + i``. The fill runs in two stages.
+
+* F1 works on groups of eight entries. An entry matches span ``s`` when it is
+  valid and ``x[11:4] == {0, s}``, and then sets toggle bit ``x[3:0]`` of its
+  group's 16-bit partial word. Because the compare uses all 12 bits, x = 2,048
+  matches no span.
+* F2 XORs the ``ACTIVE_EDGES/8`` partial words into 16 toggles. Coverage bit
+  ``i`` is the carry XOR the toggles 0 to ``i``. The carry is 0 at span 0 and
+  takes the XOR of all 16 toggles after every span.
+
+We group by eight so that only six 16-bit partial words reach the final parity
+trees. Each group is placed as a cluster next to its entries, which keeps the
+48-to-16 fan-in from congesting at 54% utilization. The lowest-free-entry
+search over 48 entries and the 16 parity trees set the cycle, and both are
+split by group. Each stage is kept to about 8 ns of logic at the slow corner,
+which leaves room for the scan flops and the 0.4 ns uncertainty.
+
+The odd-line check counts the valid fill-bank entries and pulses once for a
+line whose count is odd. ``status_busy`` is 1 while any working entry is valid
+or a line is being filled.
+
+
+Tile sequencing and bank ownership
+==================================
+
+Lines
+-----
+
+The sequencer registers the two strobes and turns an accepted line strobe into
+a line start for the engines, loaders and combiner path. It counts lines 0 to
+511 from the tile start. A tile strobe comes together with the line strobe of
+its line 0.
+
+* A line strobe less than 128 cycles after the last accepted one is ignored and
+  flagged as early.
+* A line strobe with no tile active is ignored and flagged as outside. Line
+  strobes after the line 511 strobe and before the next tile strobe are
+  outside.
+* A tile strobe without a line strobe is ignored and flagged.
+* A tile strobe is accepted when no tile is active, or when the active tile has
+  passed its line 511 strobe and the line strobe with it is not early.
+  Otherwise it is ignored and flagged, which covers a doubled tile strobe and
+  one in mid-tile.
+* A tile is active from its accepted tile strobe until 128 cycles after its
+  line 511 strobe, when the last fill has finished.
+
+Banks
+-----
+
+Ownership is kept on the pixel side, one owned bit per SRAM.
+
+#. The host writes a bank of four SRAMs and commits it with the edge counts.
+   From the commit write on, the host side locks that bank.
+#. The pixel side takes the commit whole, marks its four SRAMs owned and holds
+   it as the pending bank.
+#. The pending bank is taken at once when no tile is active, otherwise at the
+   line 511 strobe of the active tile. At that strobe the current bank is
+   released (owned bits cleared) and the loaders start on the taken bank with
+   line 0 as their target. The working table is empty after line 511's step,
+   so line 0 loads during line 511 and tiles follow each other with no gap.
+#. A taken bank is bound to the first accepted tile strobe after it was taken.
+   If all four loaders have line 0 ready at that strobe, the tile renders the
+   bank.
+#. Otherwise the tile renders empty. ``region_valid`` comes for every line as
+   usual with all coverage 0 (every pixel gets table entry 0), the underrun
+   flag is set, and a taken but
+   unprepared bank is released unused (loaders aborted, engines flushed). The
+   next tile therefore never shows the polygons of a tile that missed its
+   strobe. A tile strobe with no bank taken renders an empty tile in the same
+   way.
+
+The empty tile keeps the latency and the 128 blocks per line of a normal tile.
+
+A commit that reaches the sequencer in the same cycle as an accepted tile
+strobe becomes the pending bank, and the tile strobe sees the state before the
+commit. The commit is then taken at that tile's line 511 strobe and bound to
+the next tile.
+
+Strobes are ignored and flagged while BIST runs or a BIST start is being
+accepted. A commit that reaches the pixel side while BIST runs is dropped. The
+host checks make this impossible, and the rule is kept as a safeguard.
+
+Edge loader
+-----------
+
+Each loader reads its bank through port 1, one record a cycle, from address 0
+up to ``count - 1``. Its target line is 0 when a bank is taken and increments
+at every line start, so during line ``y`` it streams the records of line
+``y + 1``.
+
+* A record whose start line equals the target is sent.
+* A record with a larger start line is held until the target reaches it.
+* A record whose start line is smaller than the previous record's is an order
+  error and is dropped.
+* A record not smaller than the previous one but smaller than the target is
+  late and is dropped.
+
+A loader is ready when its held record starts after the target line, or when
+all ``count`` records are read. The read data come from the collar's capture
+register two cycles after the registered read address.
+
+Region combiner
+---------------
+
+The combiner registers the four coverage words, looks up the code of each of
+the 16 pixels and registers ``region_code`` and ``region_valid`` at the east
+edge. ``region_valid`` follows engine 0's ``cov_valid``, because all four
+engines run in lockstep.
+
+The pixel side keeps the last received region table as pending. It applies it
+at the next accepted tile start, or at once while no tile is active. Every
+block of one tile is coded with one table. The switch must therefore take
+effect when the tile's first block reaches the lookup stage, not at the
+sequencer, because the last blocks of the previous tile are still in the
+pipeline for a few cycles after its fill ends.
+
+
+Latency
+=======
+
+A line strobe sampled by the input register at edge ``n`` gives a first
+``region_valid`` that the receiver samples at edge ``n + L``. The defect
+detector's image delay is matched to ``L``, which must not exceed 13. We plan
+``L`` = 10 and keep three cycles for repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - strobe input register
+   * - 2
+     - sequencer line start
+   * - 3
+     - partition input register
+   * - 4
+     - fill bank load, span 0
+   * - 5
+     - F1 partial parity
+   * - 6
+     - F2 coverage bits
+   * - 7
+     - partition output register
+   * - 8
+     - combiner input register
+   * - 9
+     - region table lookup
+   * - 10
+     - ``region_code`` output register
+
+The output register loads at edge 10 and the receiver samples it at edge 11,
+so ``L = 11 - 1 = 10``.
+
+
+Throughput
+==========
+
+Every accepted line strobe gives exactly 128 consecutive blocks with
+``region_valid`` high, which is 16 x 80 MHz = 1.28 Gpixel/s with line strobes
+128 cycles apart. A tile takes 512 x 128 = 65,536 cycles (819.2 us), and the
+rate holds across tile boundaries because the next bank loads during line 511.
+Only the first tile after idle must wait for its line 0, which is ready within
+128 cycles after the pixel side takes the bank.
+
+The rate and the output are exact while no layer has more than
+``ACTIVE_EDGES`` active edges or more than 24 new edges on a line. The loader
+can stream about 120 records in a line (128 cycles less the two blocked cycles
+after the line start and the read pipeline), so a busier line still loads in
+most cases. Records that miss their line are dropped as late and flagged, and
+records beyond the table's capacity are dropped as overflow and flagged. The
+output rate never falls, and the reference model with the engine's capacity
+and insert order predicts the coverage in both cases.
+
+
+Memories and test
+=================
+
+The eight SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um).
+Only a typical Liberty model exists for them, and they give read data after the
+falling edge of their clock. Port 0 (read and write) takes host writes and
+read-back on ``hclk`` and BIST on ``pix_clk``. Port 1 (read only) feeds the
+loader on ``pix_clk``.
+
+Collar
+------
+
+Each SRAM has its own ``mem_collar``, placed at the macro's pins. It contains:
+
+* the port 0 clock select, a glitch-free ``clock_mux`` of ``hclk`` and
+  ``pix_clk`` at the ``clk0`` pin, switched only while port 0 is deselected and
+  held to ``pix_clk`` when ``test_mode`` is 1
+* input multiplexers for both ports (functional or BIST), with both chip
+  selects forced off in test mode
+* capture registers for ``dout0`` and ``dout1`` beside the pins, with at most
+  one multiplexer (the scan bypass) between pin and register, because read data
+  have only half a period
+* a registered comparator after the capture registers, a sticky fail flag and
+  the first failing address, cleared at every BIST start
+* observation registers that take an XOR-compressed view of every input pin of
+  both ports in test mode
+
+Everything on the port 0 side of a collar runs on the muxed port 0 clock. The
+port 1 side runs on ``pix_clk``.
+
+BIST clock select
+-----------------
+
+The clock mux has two clock gates whose enables come through synchronizers in
+their own clock domains. One side is enabled only after the other side's
+enable has been seen off, and the output is the OR of the two gated clocks.
+``bist_active`` selects ``pix_clk`` from the BIST start until the clocks are
+back on ``hclk``. The BIST controller waits until all eight muxes report the
+pixel clock selected before its first access.
+
+March C-
+--------
+
+BIST runs March C- through port 0 on all eight SRAMs in parallel, with
+all-zero and all-one data:
+
+``{(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); (r0)}``
+
+Port 1 reads the same address only in port 0's read cycles and is deselected
+when port 0 writes. The two ports therefore never meet at one address while one
+of them writes, and no result depends on the order of ``clk0`` and ``clk1``.
+A start is accepted only while the sequencer is idle and owns no bank. At the
+end every bank is released, any commit is dropped, every SRAM holds all
+zeros, and the host must reload its banks. The Brassica-CAR test protocol
+gives the procedure.
+
+Scan
+----
+
+Full scan uses ``sdfxtp`` and ``sdfrtp`` flops and ``sdlclkp`` clock gates.
+There are 20 chains of at most 800 flops, four in every engine and four in the
+top (three on ``pix_clk``, one on ``hclk``). No chain changes clock, so none
+needs a lock-up latch, and no chain ends on a synchronizer's first stage. In
+test mode the reset synchronizers are bypassed from the reset pins, and the
+SRAM chip selects are held off. ``scan_en`` is not registered at the partition
+boundary and gets a buffer tree.
+
+
+Resets
+======
+
+``pix_rst_n`` and ``hresetn`` assert asynchronously and release through a
+two-flop synchronizer in their own domain. Each reset also clears the other
+domain's end of every handshake, through a ``reset_sync`` of that reset in the
+other domain, on assertion and on release. A domain that keeps running
+therefore never sees its state change between its own clock edges.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* ``pix_rst_n`` alone clears the pixel side. The sequencer goes idle, every
+  owned bit and any pending or taken bank is dropped, BIST stops and its
+  results clear, and the port 0 clocks return to ``hclk``. Strobes are ignored
+  and ``region_valid`` stays low. On the host side commit busy and the bank
+  locks clear. Window accesses, commits and BIST starts get ERROR while the
+  host side sees the pixel side in reset, and register accesses answer as
+  usual. When the pixel side leaves reset the host side sends the region table
+  again.
+* ``hresetn`` alone clears the host side registers to their reset values. The
+  pixel side keeps rendering the tile that it owns and keeps its banks, and a
+  running BIST goes on. A commit in flight is taken whole or not at all. A
+  transfer presented during the reset is captured and held with wait states
+  until the host side has settled. After the reset the host side relearns
+  ownership from the synchronized owned bits and sends its (reset) region
+  table, which the pixel side applies from the next tile on.
+* Both resets together bring the whole block to its reset state.
+
+Each reset must last at least four cycles of each clock with both clocks
+running. With ``hclk`` the slower clock, that is 4 x 20 ns = 80 ns for either
+reset. This covers the two-flop reset synchronizers of both domains and every
+two-flop stage of the handshakes, so that no request, acknowledge or toggle in
+flight survives the reset. The interface description, section Resets, gives
+the outcome at every port.
+
+
+Floorplan
+=========
+
+The top is a rectangle of about 2,450 x 2,090 um, refined after trial
+synthesis. The data flow runs west to east in four horizontal lanes, one per
+layer.
+
+* The west strip, about 130 um wide, holds the AHB slave, the register file,
+  the crossings, the reset synchronizers, the BIST controller and the
+  sequencer, next to the west pins. The AHB, strobe, reset, clock and test
+  ports are on the west edge.
+* The SRAM block has two columns of four macros, each row holding one layer's
+  pair. Rows alternate R0 and MX, so the channels between rows 0 and 1 and
+  between rows 2 and 3 carry port 1 and lead east to the loaders. The channel
+  between rows 1 and 2 and the outer channels below row 0 and above row 3
+  carry port 0 and lead west. ``addr1[8:7]`` sit on the macro's bottom edge at
+  x = 616 um, so every port 0 channel also carries them from the loaders. The
+  60 um gap between the two columns carries the west column's port 1 side pins
+  and the east column's port 0 side pins and clock muxes.
+* The loader channel, about 90 um wide, lies between the SRAM block and the
+  engines.
+* The engine column holds the four partitions stacked, each in line with its
+  lane, with 20 um channels (25 um at most). Inputs and control pins are on a
+  partition's west edge and coverage pins on its east edge.
+* The east strip, about 70 um wide, holds the combiner and the output
+  registers at the ``region_`` pins on the east edge.
+
+Partitions are rectangular, route on met1 to met4 and have their power pins on
+met4. Macros and partitions get halos, soft blockages keep logic out of the
+SRAM channel mouths, and every macro edge is flush with the core or leaves a
+row of at least 14 um for taps.
+
+The SRAM address and mask pins carry a 0.04 ns slew limit that no kit cell
+meets. The constraints set a maximum transition on them with that reason, and
+the 0.5 ns setup margin at those pins is measured with the final drivers in
+place.
+
+
+Clocking and power
+==================
+
+``pix_clk`` enters on the west edge and runs on a balanced trunk to the SRAM
+rows, the loaders, the engine column and the combiner. The top tree is balanced
+to the partitions' insertion delay taken from their timing views, so that the
+skew at the partition ports stays inside the port budgets. ``hclk`` has a small
+tree in the west strip and reaches the eight port 0 clock muxes.
+
+The top grid uses met4 vertical straps and met5 horizontal straps. The macro
+grids join the SRAM rings, and the partitions' met4 straps join the top's met5.
+The top is fed at both ends of every met5 strap, where the chip grid joins it.
+Each SRAM is taken at 5 mW for the drop analysis.
+
+
+Derived sizes and margins
+=========================
+
+Figures marked as estimates rest on the typical-only SRAM model. All other
+figures are planned values, to be replaced by measured ones in the run records.
+
+Partition outline
+-----------------
+
+The core area of a partition is ``A = N x a / U`` for ``N`` cells of average
+area ``a`` at utilization ``U``. We take ``N`` = 15,000 cells and assume
+``a`` = 11.5 um2 until trial synthesis gives the real figure. About 3,000 of
+the cells are scan flops of 26.3 um2 (``sdfxtp_1``), and the rest is mostly
+XOR, multiplexer and compare logic.
+
+* ``A`` = 15,000 x 11.5 / 0.54 = 319,400 um2
+* The lane pitch sets the height. Four partitions and three 20 um channels fit
+  in the SRAM stack height, so ``h`` = (2,006 - 3 x 20) / 4 = 486 um.
+* ``w`` = 319,400 / 486 = 657 um
+
+The first partition outline is therefore about 657 x 486 um. The engine column
+is 4 x 486 + 3 x 20 = 2,004 um tall, inside the 2,006 um SRAM stack.
+
+Top outline
+-----------
+
+The SRAM stack holds four rows, two port 1 channels of 80 um and three port 0
+channels of 60 um (the outer two included):
+
+  4 x 416.5 + 2 x 80 + 3 x 60 = 2,006 um
+
+The core width is the sum of the strips and columns along a lane:
+
+  130 + 2 x 683.1 + 60 + 90 + 657 + 70 = 2,373 um
+
+With 40 um on every side for the ring and pin access, the outline is
+2,453 x 2,086 um, which we take as about 2,450 x 2,090 um. The channel widths
+are first values and are confirmed by the global-route congestion of the top.
+
+The top's own logic, about 13,000 cells at 11.5 um2 (150,000 um2), is placed in
+the west strip (260,800 um2), the loader channel (180,500 um2) and the east
+strip (140,400 um2), about 26% of those strips together. The whole block is
+4 x 15,000 + 13,000 = 73,000 cells.
+
+Port budgets
+------------
+
+Every functional partition port has an external delay of half the period less
+the uncertainty, ``(12.5 - 0.4) / 2`` = 6.05 ns, rounded to 6.0 ns in and out.
+Inside, an input port then has 12.5 - 0.4 - 6.0 = 6.1 ns to its input register,
+and an output register has the same to its port. The top's side of each
+partition path, including the skew between the top's clock and the
+partition's, must fit in 6.0 ns. Flat timing with the parasitics of both
+levels is the final judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - External delay
+     - Left inside
+   * - ``strobe_*`` in
+     - ``pix_clk``
+     - 6.0 ns
+     - 12.5 - 0.4 - 6.0 = 6.1 ns
+   * - ``region_*`` out
+     - ``pix_clk``
+     - 5.0 ns
+     - 12.5 - 0.4 - 5.0 = 7.1 ns
+   * - ``ahb_*`` in
+     - ``hclk``
+     - 9.0 ns
+     - 20.0 - 0.4 - 9.0 = 10.6 ns
+   * - ``ahb_*`` out
+     - ``hclk``
+     - 8.0 ns
+     - 20.0 - 0.4 - 8.0 = 11.6 ns
+   * - partition ports in and out
+     - ``pix_clk``
+     - 6.0 ns
+     - 6.1 ns
+   * - ``scan_*`` (shift)
+     - both
+     - 12.0 ns
+     - 40.0 - 0.4 - 12.0 = 27.6 ns
+
+Read-data budget (estimate)
+---------------------------
+
+Read data leave the SRAM after the falling edge, so they have half a period to
+reach their capture register. On ``pix_clk`` (port 1, and port 0 in BIST) that
+is 6.25 ns. The typical model gives 0.38 to 0.53 ns from the falling edge to
+data, about 0.41 ns at a short wire. With a 10% derate (0.45 ns) and the setup
+uncertainty:
+
+  6.25 - 0.45 - 0.40 = 5.40 ns
+
+After the required 0.5 ns margin, 4.9 ns remain for the wire, the scan bypass
+multiplexer and the capture register's setup. On ``hclk`` in functional mode
+the half period is 10 ns. These figures are estimates until a slow-corner model
+of the SRAM exists.
+
+BIST cycles
+-----------
+
+March C- has 1 + 2 + 2 + 2 + 2 + 1 = 10 operations per address, so
+10 x 512 = 5,120 cycles. The start crossing, the two clock switches, the read
+pipeline and the done crossing add under 80 cycles, for about 5,200 cycles
+from the start write to done. The limit is 8,000 cycles, which leaves about
+2,800 cycles (35%).
+
+Scan flops
+----------
+
+The 20 chains of 800 flops hold 16,000 flops, against a budget of
+4 x 3,000 + 2,400 = 14,400. An engine's four chains take 3,000 / 4 = 750 flops
+each. At 48 entries the working table and fill bank hold 48 x (24 + 13) =
+1,776 flops, and the rest of an engine about 250, so about 2,000 in all. At 64
+entries this grows to about 2,600, still inside 3,000. The top's 2,400 flops
+are split over three ``pix_clk`` chains and one ``hclk`` chain, and the
+``hclk`` side (slave, register file, host ends) stays well under 800.
+
+IR drop
+-------
+
+The static drop limit is 3% of 1.8 V for both levels together. We give 1.0%
+(18 mV) to a partition and 2.0% (36 mV) to the top, with every SRAM at 5 mW,
+because the drops of the two levels add.
+
+
+Status
+======
+
+The RTL is not frozen yet. Every figure in this note is planned or estimated.
+Measured figures, with what was run and what was not, are kept in the run
+records.
