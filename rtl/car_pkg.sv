@@ -2,7 +2,7 @@
 package car_pkg;
 
   // SIZING
-  localparam int ACTIVE_EDGES    = 48;  // allowed 40 to 64
+  localparam int ACTIVE_EDGES    = 64;  // allowed 40 to 64, set by trial synthesis
   localparam int GROUP_SIZE      = 8;   // entries per parity group
   localparam int GROUPS          = ACTIVE_EDGES / GROUP_SIZE;
   localparam int LAYERS          = 4;
