@@ -31,7 +31,9 @@ module layer_engine
   logic [1:0]              record_slope_q;
   logic                    flush;
   logic                    step;
-  logic                    retire_all;
+  logic [GROUPS-1:0]       group_step_q;      // per-group copies of the line start
+  logic [GROUPS-1:0]       group_flush_q;
+  logic [GROUPS-1:0]       group_retire_all_q;
   logic [8:0]              line_q;
   logic [11:0]             insert_x;
   logic                    span_active_q;
@@ -77,14 +79,27 @@ module layer_engine
   assign flush = tile_start_q && !line_start_q;
   assign step  = line_start_q;
 
-  // The line that starts now is line_q + 1, so line 511 starts while line_q is 510.
-  assign retire_all = !tile_start_q && line_q == 9'(LINES - 2);
-
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       line_q <= 9'd0;
     end else if (step) begin
       line_q <= tile_start_q ? 9'd0 : line_q + 9'd1;
+    end
+  end
+
+  // GROUP CONTROL COPIES
+  // Each group takes its own registered copy of the line controls, because one
+  // register driving every entry's enable missed the cycle at 64 entries.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      group_step_q       <= '0;
+      group_flush_q      <= '0;
+      group_retire_all_q <= '0;
+    end else begin
+      group_step_q       <= {GROUPS{seq_line_start}};
+      group_flush_q      <= {GROUPS{seq_tile_start && !seq_line_start}};
+      // The line that starts next is line_q + 1, so line 511 starts while line_q is 510.
+      group_retire_all_q <= {GROUPS{seq_line_start && !seq_tile_start && line_q == 9'(LINES - 2)}};
     end
   end
 
@@ -124,9 +139,9 @@ module layer_engine
     engine_group u_slice (
       .pix_clk          (pix_clk),
       .pix_rst_n        (pix_rst_n),
-      .flush            (flush),
-      .step             (step),
-      .retire_all       (retire_all),
+      .flush            (group_flush_q[g]),
+      .step             (group_step_q[g]),
+      .retire_all       (group_retire_all_q[g]),
       .insert           (record_valid_q),
       .group_pick       (group_pick[g]),
       .insert_x         (insert_x),
