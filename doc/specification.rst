@@ -209,9 +209,12 @@ otherwise bit 2 gives 3, bit 1 gives 2, bit 0 gives 1, and no layer gives 0.
 Layer engine
 ============
 
-The engine is sized by ``ACTIVE_EDGES`` in the package (planned 48, allowed 40
-to 64 after trial synthesis). It is never overridden at instantiation, and the
-throughput condition follows it. Every functional input is registered at the
+The engine is sized by ``ACTIVE_EDGES`` in the package (allowed 40 to 64). The
+plan started at 48. Trial synthesis gave 10,800 cells at 48 entries and
+14,700 at 64, so we set 64, the value nearest the estimate of 15,000 cells an
+engine (see the run records, trial synthesis). It is never overridden at
+instantiation, and the throughput condition follows it: no layer has more than
+64 active edges or 24 new edges on a line. Every functional input is registered at the
 partition boundary and every functional output leaves straight from a
 register.
 
@@ -253,10 +256,10 @@ coverage bits, span 0 first, with bit ``i`` of span ``s`` for column
   ``i`` is the carry XOR the toggles 0 to ``i``. The carry is 0 at span 0 and
   takes the XOR of all 16 toggles after every span.
 
-We group by eight so that only six 16-bit partial words reach the final parity
+We group by eight so that only eight 16-bit partial words reach the final parity
 trees. Each group is placed as a cluster next to its entries, which keeps the
-48-to-16 fan-in from congesting at 54% utilization. The lowest-free-entry
-search over 48 entries and the 16 parity trees set the cycle, and both are
+64-to-16 fan-in from congesting at 54% utilization. The lowest-free-entry
+search over 64 entries and the 16 parity trees set the cycle, and both are
 split by group. Each stage is kept to about 8 ns of logic at the slow corner,
 which leaves room for the scan flops and the 0.4 ns uncertainty.
 
@@ -692,9 +695,9 @@ Scan flops
 
 The 20 chains of 800 flops hold 16,000 flops, against a budget of
 4 x 3,000 + 2,400 = 14,400. An engine's four chains take 3,000 / 4 = 750 flops
-each. At 48 entries the working table and fill bank hold 48 x (24 + 13) =
-1,776 flops, and the rest of an engine about 250, so about 2,000 in all. At 64
-entries this grows to about 2,600, still inside 3,000. The top's 2,400 flops
+each. At 64 entries the working table and fill bank hold 64 x (24 + 13) =
+2,368 flops, and the rest of an engine about 250, so about 2,600 in all
+(trial synthesis: 2,610), inside 3,000. The top's 2,400 flops
 are split over three ``pix_clk`` chains and one ``hclk`` chain, and the
 ``hclk`` side (slave, register file, host ends) stays well under 800.
 
