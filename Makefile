@@ -1,0 +1,162 @@
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# KIT
+PDK_ROOT      ?= /opt/pdk
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
+KIT_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LIB_SLOW      := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# RUN
+# The thread count is fixed so that runs repeat exactly.
+THREADS := 4
+BUILD   := build
+
+# LEVELS
+LEVELS := layer_engine brassica_car
+
+layer_engine_RTL := rtl/car_pkg.sv rtl/engine_entry.sv rtl/engine_group.sv \
+                    rtl/engine_merge.sv rtl/layer_engine.sv
+layer_engine_KEEP_MODULES := engine_group engine_merge
+layer_engine_RESETS       := pix_rst_n
+layer_engine_BLACK_BOXES  :=
+layer_engine_MACRO_LEFS   :=
+layer_engine_MACRO_LIBS   :=
+layer_engine_MODES        := func shift capture
+
+# The top takes the hardened partition as a macro from the layer_engine finish stage.
+brassica_car_RTL := rtl/car_pkg.sv $(filter-out rtl/car_pkg.sv,$(wildcard rtl/*.sv))
+brassica_car_KEEP_MODULES :=
+brassica_car_RESETS       := pix_rst_n hresetn
+brassica_car_BLACK_BOXES  := layer_engine
+brassica_car_MACRO_LEFS   := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                             $(BUILD)/layer_engine/layer_engine.lef
+brassica_car_MACRO_LIBS   := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                             $(BUILD)/layer_engine/layer_engine_ss_100C_1v60.lib
+brassica_car_MODES        := func bist shift capture
+
+# STAGES
+# Each layout stage starts from the database of the one before and runs flow/STAGE.tcl.
+PNR_STAGES := floorplan place cts route finish
+previous_floorplan := synth.v
+previous_place     := floorplan.odb
+previous_cts       := place.odb
+previous_route     := cts.odb
+previous_finish    := route.odb
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
+# change, so a stage reruns on a change of content and never on a date alone.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new && printf '%s\n' $(3) >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+            PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+            LIB_SLOW=$(LIB_SLOW) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)"
+$(1)_FLOW_INPUTS = $$(wildcard flow/*.tcl) flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
+                   $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk
+
+# SYNTHESIS
+$(BUILD)/$(1)/rtl.f: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$($(1)_RTL) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f FORCE
+	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) \
+	    $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LIBS),$(THREADS) $$($(1)_KEEP_MODULES) $$($(1)_RESETS) \
+	    $$($(1)_BLACK_BOXES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $$(@D)/logs
+	@echo "synthesis of $(1)"
+	@$$($(1)_ENV) DESIGN_TOP=$(1) RTL_FILE_LIST=$(BUILD)/$(1)/rtl.f \
+	    SYNTH_SDC=constraints/$(1).func.sdc SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D)/reports \
+	    SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) RESET_PORTS="$$($(1)_RESETS)" \
+	    KEEP_MODULES="$$($(1)_KEEP_MODULES)" BLACK_BOXES="$$($(1)_BLACK_BOXES)" \
+	    $(SYNTH_CMD) > $$(@D)/logs/synth.log 2>&1 || { tail -20 $$(@D)/logs/synth.log; exit 1; }
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$$(previous_$(2)) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$$(previous_$(2)) $$($(1)_FLOW_INPUTS),$(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
+	@test -f flow/settings/$(1).tcl || { echo "flow/settings/$(1).tcl is not written yet"; exit 1; }
+	@mkdir -p $$(@D)/logs
+	@echo "$(2) of $(1)"
+	@$$($(1)_ENV) $(PNR_CMD) flow/$(2).tcl > $$(@D)/logs/$(2).log 2>&1 \
+	    || { tail -20 $$(@D)/logs/$(2).log; exit 1; }
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+
+# CHECKS AFTER PLACEMENT
+# The constraint check runs once for every mode. The floorplan check holds the placed design to
+# the level's settings.
+define check_rules
+.PHONY: check-place-$(1) check-floorplan-$(1) report-place-$(1)
+check-place-$(1): $(BUILD)/$(1)/place.odb
+	@mkdir -p $(BUILD)/$(1)/logs
+	@for mode in $$($(1)_MODES); do \
+	    echo "constraint check of $(1) in $$$$mode"; \
+	    $$($(1)_ENV) MODE=$$$$mode $(PNR_CMD) flow/check_place.tcl \
+	        > $(BUILD)/$(1)/logs/check_place.$$$$mode.log 2>&1 \
+	        || { tail -30 $(BUILD)/$(1)/logs/check_place.$$$$mode.log; exit 1; }; \
+	    grep '^check_place:' $(BUILD)/$(1)/logs/check_place.$$$$mode.log; \
+	done
+
+check-floorplan-$(1): $(BUILD)/$(1)/place.odb
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$($(1)_ENV) STAGE=place SETTINGS_OVERRIDE=$(SETTINGS_OVERRIDE) $(PNR_CMD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; status=$$$$?; \
+	    grep '^check_floorplan:\|rror' $(BUILD)/$(1)/logs/check_floorplan.log; exit $$$$status
+
+report-place-$(1): $(BUILD)/$(1)/place.odb
+	@mkdir -p $(BUILD)/$(1)/reports
+	@for mode in $$($(1)_MODES); do \
+	    echo "placement report of $(1) in $$$$mode"; \
+	    $$($(1)_ENV) MODE=$$$$mode $(PNR_CMD) flow/report_place.tcl \
+	        > $(BUILD)/$(1)/reports/place.$$$$mode.txt 2>&1 \
+	        || { tail -30 $(BUILD)/$(1)/reports/place.$$$$mode.txt; exit 1; }; \
+	    grep '^report_place:' $(BUILD)/$(1)/reports/place.$$$$mode.txt; \
+	done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# CI
+# The flow of the partition through global placement, then its constraint and floorplan checks.
+.PHONY: ci-flow
+ci-flow: check-place-layer_engine check-floorplan-layer_engine
+
+.PHONY: tool-versions clean-layer_engine clean-brassica_car
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-%:
+	rm -rf $(BUILD)/$*
