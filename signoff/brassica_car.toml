@@ -3,9 +3,9 @@ design = "designs/brassica_car.json"
 patience = 4
 
 [files]
-synth = "build/brassica_car/synth/netlist.v"
-def = "build/brassica_car/final/final.def"
-gds = "build/brassica_car/final/final.gds"
+synth = "build/brassica_car/synth.v"
+def = "build/brassica_car/final.def"
+gds = "build/brassica_car/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +29,9 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "layer_engine"
-lef = "build/layer_engine/views/layer_engine.lef"
-gds = "build/layer_engine/final/final.gds"
-lib = { slow = "build/layer_engine/views/layer_engine_ss.lib", typical = "build/layer_engine/views/layer_engine_tt.lib", fast = "build/layer_engine/views/layer_engine_ff.lib" }
+lef = "build/layer_engine/layer_engine.lef"
+gds = "build/layer_engine/final.gds"
+lib = { slow = "build/layer_engine/layer_engine_ss_100C_1v60.lib", typical = "build/layer_engine/layer_engine_tt_025C_1v80.lib", fast = "build/layer_engine/layer_engine_ff_n40C_1v95.lib" }
 report = "build/signoff/layer_engine/report.json"
 
 [[inserted]]

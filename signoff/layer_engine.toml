@@ -2,9 +2,29 @@ include = "signoff/layer_engine.limits.toml"
 design = "designs/layer_engine.json"
 
 [files]
-synth = "build/layer_engine/synth/netlist.v"
-def = "build/layer_engine/final/final.def"
-gds = "build/layer_engine/final/final.gds"
+synth = "build/layer_engine/synth.v"
+def = "build/layer_engine/final.def"
+gds = "build/layer_engine/final.gds"
+
+# PARTITION BUDGETS
+# Half the period less the setup uncertainty on each side of the boundary,
+# rounded down (the specification, section Derived sizes and margins).
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
 
 [[mode]]
 name = "func"
