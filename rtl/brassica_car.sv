@@ -120,6 +120,8 @@ module brassica_car
   logic [21:0]       event_toggle;
   logic [7:0]        bist_fail;
   logic [7:0][8:0]   bist_fail_addr;
+  logic              host_running;
+  logic              pix_running;
 
   reg_file u_reg_file (
     .hclk               (hclk),
@@ -134,7 +136,8 @@ module brassica_car
     .bus_error          (bus_error),
     .window_allowed     (window_allowed),
     .refill_wait        (refill_wait),
-    .pix_rst_sync_n     (pix_rst_sync_n),
+    .host_running       (host_running),
+    .pix_running        (pix_running),
     .commit_req         (commit_req),
     .commit_hold_bank   (commit_hold_bank),
     .commit_hold_count  (commit_hold_count),
@@ -168,7 +171,8 @@ module brassica_car
   host_bridge_pix u_host_bridge_pix (
     .pix_clk            (pix_clk),
     .pix_rst_sync_n     (pix_rst_sync_n),
-    .h_rst_sync_n       (h_rst_sync_n),
+    .host_running       (host_running),
+    .pix_running        (pix_running),
     .commit_req         (commit_req),
     .commit_hold_bank   (commit_hold_bank),
     .commit_hold_count  (commit_hold_count),
