@@ -451,8 +451,8 @@ Crossings
      - fail bits, fail addresses
    * - resets
      - both ways
-     - ``reset_sync`` of the other domain's reset, on assertion and release
-     - clears this domain's end of every handshake
+     - the other domain's running flag through a ``sync_cell``
+     - clears this domain's end of every handshake synchronously
 
 Held data sit in holding registers without reset, loaded only while no request
 is in flight. Only the request and acknowledge bits have a reset. The pixel end

@@ -493,10 +493,13 @@ Resets
 ======
 
 ``pix_rst_n`` and ``hresetn`` assert asynchronously and release through a
-two-flop synchronizer in their own domain. Each reset also clears the other
-domain's end of every handshake, through a ``reset_sync`` of that reset in the
-other domain, on assertion and on release. A domain that keeps running
-therefore never sees its state change between its own clock edges.
+two-flop synchronizer in their own domain. Each domain also publishes a
+running flag, a register that its own reset clears and that rises one cycle
+after the release. The other domain takes the flag through a two-flop
+synchronizer and uses it as a synchronous clear of its end of every handshake,
+on assertion and on release. A domain that keeps running therefore never sees
+its state change between its own clock edges, which an asynchronous clear from
+the foreign reset would cause.
 
 No port accepts a transfer while the logic behind it is in reset.
 
