@@ -12,14 +12,28 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
 KIT_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 LIB_SLOW      := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL   := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST      := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES_DIR  := $(PDK_ROOT)/sky130A/libs.tech/openlane
 TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+KLAYOUT_TECH  := $(PLATFORM_DIR)/sky130hd.lyt
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # RUN
 # The thread count is fixed so that runs repeat exactly.
 THREADS := 4
 BUILD   := build
+PYTHON_EXE ?= python3
+SIGNOFF_JOBS := 6
+
+# VIEWS
+# Each timing view is written in a session of its own, with its corner alone.
+VIEW_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PIN_GDS_LAYERS   := 68 69 70 71   # met1 to met4
+IMAGE_RESOLUTION := 0.5           # um per pixel
+EQUIV_STAGE      ?= place
 
 # LEVELS
 LEVELS := layer_engine brassica_car
@@ -32,6 +46,10 @@ layer_engine_BLACK_BOXES  :=
 layer_engine_MACRO_LEFS   :=
 layer_engine_MACRO_LIBS   :=
 layer_engine_MODES        := func shift capture
+layer_engine_MACRO_GDS    :=
+layer_engine_CLOCKS       := pix_clk
+layer_engine_EQUIV_CONSTANTS := scan_en=0 test_mode=0   # scan held off
+layer_engine_EQUIV_REMOVED   := scan_out                # driven only once the chains are stitched
 
 # The top takes the hardened partition as a macro from the layer_engine finish stage.
 brassica_car_RTL := rtl/car_pkg.sv $(filter-out rtl/car_pkg.sv,$(wildcard rtl/*.sv))
@@ -69,7 +87,9 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
             PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-            LIB_SLOW=$(LIB_SLOW) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)"
+            LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
+            RC_RULES_DIR=$(RC_RULES_DIR) \
+            MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)"
 $(1)_FLOW_INPUTS = $$(wildcard flow/*.tcl) flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
                    $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk
 
@@ -145,9 +165,76 @@ report-place-$(1): $(BUILD)/$(1)/place.odb
 	done
 endef
 
+# HAND-OFF
+# Abstract, timing views, stream and picture of a finished level.
+define handoff_rules
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/final.odb flow/views.tcl flow/common.tcl flow/settings/$(1).tcl \
+	    $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST),$(THREADS))
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
+	@echo "abstract of $(1)"
+	@$$($(1)_ENV) VIEW=abstract $(PNR_CMD) flow/views.tcl > $(BUILD)/$(1)/logs/views.abstract.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/views.abstract.log; exit 1; }
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	@echo "timing view of $(1) at $$*"
+	@$$($(1)_ENV) VIEW=$$* $(PNR_CMD) flow/views.tcl > $(BUILD)/$(1)/logs/views.$$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/views.$$*.log; exit 1; }
+
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/final.def scripts/def_to_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) \
+	    $(CELL_GDS) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS),$(PIN_GDS_LAYERS))
+
+# The stream is merged by KLayout from the DEF, never from the layout tool's database.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	@echo "stream of $(1)"
+	@$(PYTHON_EXE) scripts/def_to_gds.py --tech $(KLAYOUT_TECH) --top $(1) --output $$@ \
+	    $$(foreach lef,$(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
+	    $$(foreach gds,$(CELL_GDS) $$($(1)_MACRO_GDS),--cells $$(gds)) \
+	    --pin-layers "$(PIN_GDS_LAYERS)" $(BUILD)/$(1)/final.def > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { grep -v '^Warning' $(BUILD)/$(1)/logs/gds.log | tail -20; exit 1; }
+
+$(BUILD)/$(1)/reports/$(1).png: $(BUILD)/$(1)/gds.stamp
+	@mkdir -p $$(@D)
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LAYOUT_DEF=$(BUILD)/$(1)/final.def \
+	    LAYOUT_IMAGE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -no_init -exit scripts/layout_image.tcl \
+	    > $(BUILD)/$(1)/logs/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
+	@test -s $$@ || { echo "no picture written, see $(BUILD)/$(1)/logs/image.log"; exit 1; }
+
+.PHONY: views-$(1) gds-$(1) image-$(1) signoff-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).lef $$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$$(corner).lib)
+gds-$(1): $(BUILD)/$(1)/final.gds
+image-$(1): $(BUILD)/$(1)/reports/$(1).png
+
+signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth.v
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1)
+
+# EQUIVALENCE
+# The netlist of EQUIV_STAGE against the RTL, with the scan inputs held and the scan outputs
+# taken off both sides. The log is kept only when the proof passes.
+$(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp: $(BUILD)/$(1)/$(EQUIV_STAGE).odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(EQUIV_STAGE).v $$($(1)_RTL) $(LIB_SLOW) tools/equiv.py tools/tools.mk,\
+	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED))
+
+$(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp $(BUILD)/$(1)/rtl.f
+	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(1)"
+	@$(EQUIV_RUN) --top $(1) --rtl-list $(BUILD)/$(1)/rtl.f --netlist $(BUILD)/$(1)/$(EQUIV_STAGE).v \
+	    --lib $(LIB_SLOW) --work $(BUILD)/$(1)/equiv_$(EQUIV_STAGE) \
+	    $$(foreach clock,$$($(1)_CLOCKS),--clock $$(clock)) \
+	    $$(foreach constant,$$($(1)_EQUIV_CONSTANTS),--const $$(constant)) \
+	    $$(foreach port,$$($(1)_EQUIV_REMOVED),--remove-port $$(port)) > $$@ 2>&1 \
+	    || { tail -5 $$@; exit 1; }
+	@tail -1 $$@
+
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # CI
 # The flow of the partition through global placement, then its constraint and floorplan checks.
@@ -160,3 +247,8 @@ tool-versions:
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# BENCHES
+.PHONY: bench-layer_engine
+bench-layer_engine:
+	@SIM_CMD="$(SIM_CMD)" bash tests/run_engine_bench.sh

@@ -28,13 +28,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=boundaries",
       "+test=overflow",
       "+test=abutting",
-      "+test=flush"
+      "+test=flush",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6"
     ],
     "timescale": "1ns/1ps"
   },

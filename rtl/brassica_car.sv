@@ -194,7 +194,7 @@ module brassica_car
     .table_update       (table_update),
     .bist_start         (bist_start),
     .owned              (owned),
-    .tile_active        (tile_active),
+    .tile_active        (tile_active || |status_busy),
     .bist_busy          (bist_busy),
     .bist_done          (bist_done),
     .event_pulse        (event_pulse)
@@ -438,7 +438,8 @@ module brassica_car
   logic              bist_clear;
   logic [SRAMS-1:0]  clock_selected_b;
 
-  assign pixel_idle = sequencer_idle && !(|status_busy);
+  // The sequencer holds strobes off on the same idle, so both sides agree on an accepted start.
+  assign pixel_idle = sequencer_idle;
 
   bist_ctrl u_bist_ctrl (
     .pix_clk           (pix_clk),

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+set -u
+
+# The event-driven simulator's command comes from the tool mapping (make bench-layer_engine).
+: "${SIM_CMD:?SIM_CMD is not set; run through make}"
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out="$root/build/engine_tb"
+cd "$root"
+mkdir -p "$out/logs"
+
+runs=(
+  "+test=workload"
+  "+test=boundaries"
+  "+test=overflow"
+  "+test=abutting"
+  "+test=flush"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=random +seed=3"
+  "+test=random +seed=4"
+  "+test=random +seed=5"
+  "+test=random +seed=6"
+)
+period="+period_ns=12.5"
+failures=0
+
+# A run passes on exit status 0 with BENCH PASS (or MODEL SELFTEST PASS) as its
+# last line of its own output and no failure report anywhere.
+judge() {
+  local name=$1 status=$2 log=$3 word=$4
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "$word" ] && ! grep -q -e 'BENCH FAIL' -e 'SELFTEST FAIL' -e '%Error' "$log"; then
+    echo "PASS  $name"
+  else
+    echo "FAIL  $name (exit $status, see $log)"
+    grep -e MISMATCH -e 'BENCH FAIL' -e '%Error' "$log" | head -n 5 | sed 's/^/      /'
+    failures=$((failures + 1))
+  fi
+}
+
+# VERILATOR
+verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+  --top-module car_model_selftest -Mdir "$out/selftest_obj" \
+  rtl/car_pkg.sv tb/car_model_pkg.sv tb/car_model_selftest.sv > "$out/logs/selftest_build.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+  echo "FAIL  verilator build of the model self-test (see $out/logs/selftest_build.log)"
+  failures=$((failures + 1))
+else
+  timeout 60 "$out/selftest_obj/Vcar_model_selftest" > "$out/logs/selftest_verilator.log" 2>&1
+  judge "verilator model self-test" $? "$out/logs/selftest_verilator.log" "MODEL SELFTEST PASS"
+fi
+
+verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+  --top-module layer_engine_tb -Mdir "$out/tb_obj" -f tb/layer_engine_tb.f > "$out/logs/tb_build.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+  echo "FAIL  verilator build of the bench (see $out/logs/tb_build.log)"
+  failures=$((failures + 1))
+else
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    log="$out/logs/verilator_$name.log"
+    # shellcheck disable=SC2086
+    timeout 120 "$out/tb_obj/Vlayer_engine_tb" $run $period > "$log" 2>&1
+    judge "verilator $name" $? "$log" "BENCH PASS"
+  done
+fi
+
+# EVENT-DRIVEN SIMULATOR
+log="$out/logs/selftest_event.log"
+timeout 120 $SIM_CMD --timescale 1ns/1ps --top car_model_selftest --seed 1 \
+  rtl/car_pkg.sv tb/car_model_pkg.sv tb/car_model_selftest.sv > "$log" 2>&1
+judge "event-driven model self-test" $? "$log" "MODEL SELFTEST PASS"
+
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$out/logs/event_$name.log"
+  # shellcheck disable=SC2086
+  timeout 300 $SIM_CMD --timescale 1ns/1ps -f tb/layer_engine_tb.f --top layer_engine_tb --seed 1 $run $period > "$log" 2>&1
+  judge "event-driven $name" $? "$log" "BENCH PASS"
+done
+
+if [ $failures -ne 0 ]; then
+  echo "$failures runs failed"
+  echo "0 passed, $failures failed"
+  exit 1
+fi
+echo "all runs passed"
