@@ -39,3 +39,102 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/wmask0*", "u_sram_*.u_macro/addr1*"]
+reason = "The SRAM model limits the transition at its address and mask pins to 0.04 ns, which no kit cell meets. They are held to the design-wide 0.5 ns of the SDC instead, and the setup margin at these pins is measured with the final drivers in place."
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "hresetn"]
+to = ["u_pix_reset_sync.u_sync.*", "u_host_reset_sync.u_sync.*"]
+modes = ["func", "bist"]
+reason = "Both resets assert asynchronously and release through the two-flop reset synchronizer of their own domain (specification, section Resets)."
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "Test mode bypasses the reset synchronizers, so each reset pin clears every register of its domain directly. The tester holds both resets high while shifting and changes them only as a pattern input of a capture (test protocol, section Scan)."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_host_bridge_pix.pix_running", "u_reg_file.host_running"]
+reason = "Each domain's running flag is set one cycle after its own reset ends and is cleared with it. The other domain takes it through a two-flop synchronizer and clears its ends of the handshakes synchronously, on assertion and on release (specification, section Resets)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.u_commit_source.req", "u_reg_file.u_config_source.req", "u_reg_file.u_bist_source.req", "u_host_bridge_pix.u_commit_sink.ack", "u_host_bridge_pix.u_config_sink.ack", "u_host_bridge_pix.u_bist_sink.ack"]
+reason = "Request and acknowledge of the four-phase commit, configuration and BIST start handshakes, each a single level into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge_pix.status_owned", "u_host_bridge_pix.status_tile_active", "u_host_bridge_pix.status_bist_busy", "u_host_bridge_pix.status_bist_done"]
+reason = "Owned bits, tile active, BIST busy and BIST done are independent levels, each registered on pix_clk and taken by its own two-flop synchronizer on hclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge_pix.g_event*.u_sender.toggle"]
+reason = "One toggle register per event flag. A toggle changes at most once in four pixel cycles (50 ns), longer than one hclk period plus the synchronizer's setup window."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.clock_select_q", "u_collar_l*_b*.u_port0_clock_mux.enable_a", "u_collar_l*_b*.u_port0_clock_mux.enable_b"]
+reason = "The port 0 clock muxes take the BIST clock select and each other's gate enable through two-flop synchronizers in the receiving clock, so that one gate opens only after the other is seen closed."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.commit_hold_bank", "u_reg_file.commit_hold_count"]
+to = ["u_host_bridge_pix.commit_bank", "u_host_bridge_pix.commit_count"]
+reason = "Commit bank and counts are held on hclk from before the request rises until the acknowledge returns, and the pixel end loads them once, enabled by its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.config_hold_table"]
+to = ["u_host_bridge_pix.table_pending"]
+reason = "The region table is held on hclk from before the request rises until the acknowledge returns, and the pixel end loads it once, enabled by its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_collar_l*_b*.fail_q", "u_collar_l*_b*.fail_addr_q"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "BIST results change only while BIST runs. The register file reads them as zero unless the synchronized BIST busy is low and BIST done is set, so the read data register takes them only while they are held."
+
+[[crossing]]
+scheme = "static"
+from = ["u_bist_ctrl.compare_q", "u_bist_ctrl.expect_q"]
+to = ["u_collar_l*_b*.mismatch0_q"]
+modes = ["func"]
+reason = "Outside BIST the port 0 compare register runs on hclk. The BIST compare enable is low and the expected bit unchanged from before the clocks switch until after they are back, so nothing changes at this register's input while it runs on hclk."
+
+[[crossing]]
+scheme = "static"
+from = ["u_collar_l*_b*.mismatch0_q"]
+to = ["u_collar_l*_b*.fail_q", "u_collar_l*_b*.fail_addr_q"]
+modes = ["func"]
+reason = "The port 0 compare register holds 0 while it runs on hclk, because the BIST compare enable is low then, so the fail registers see no change from it outside BIST."
+
+[[crossing]]
+scheme = "other"
+from = ["u_pix_reset_sync.u_sync.q"]
+to = ["u_collar_l*_b*.mismatch0_q"]
+modes = ["func"]
+reason = "The port 0 compare register belongs to BIST and takes the pixel reset, while it runs on hclk outside BIST. It holds 0 there, so a clear or release of the pixel reset changes nothing at its output."
+
+[[crossing]]
+scheme = "other"
+from = ["u_collar_l*_b*.dout0_q"]
+to = ["u_ahb_slave.ahb_hrdata"]
+modes = ["bist"]
+reason = "During BIST the port 0 capture registers run on pix_clk. Window reads get ERROR while BIST is requested or busy, so the AHB read data register never selects them then."
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.host_en", "u_ahb_slave.host_write", "u_ahb_slave.host_wmask", "u_ahb_slave.host_addr", "u_ahb_slave.host_wdata", "u_collar_l*_b*.dout0_q"]
+modes = ["shift", "capture"]
+reason = "In test mode the port 0 side of every collar runs on pix_clk, so the host request bus (hclk) feeds the collars' bypass and observation registers and the SRAM pins, and the port 0 capture registers feed the AHB read data register (hclk). Only one clock pulses in a capture (test protocol, section Scan), so each such path is launched by the last shift edge and taken at the capture pulse or not at all. The SRAM chip selects are held off."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "A transfer acts only when HTRANS is NONSEQ (10) or SEQ (11), so only bit 1 is read. IDLE and BUSY both have it at 0 and get the zero-wait OKAY response."

@@ -1,0 +1,66 @@
+# CLOCKS
+# A capture pulses pix_clk or hclk at its functional period, never both.
+create_clock -name pix_clk -period 12.5 [get_ports pix_clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.4 [get_clocks {pix_clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk hclk}]
+
+# MODE
+# Every scan cell takes its functional input in the capture cycle.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode stays on from the first shift to the last capture.
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan inputs reach only the scan data pins of scan cells, which take them while scan_en is
+# 1. They are held so that no path starts from them.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Test mode holds every port 0 clock mux on pix_clk. The hclk gate's enable is forced low
+# ahead of its latch, which the timer cannot follow, so the gate's output is held.
+set_case_analysis 0 [get_pins {u_collar_*.u_port0_clock_mux.u_gate_a.u_cell/GCLK}]
+
+source constraints/brassica_car.common.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set host_side [at_mean_arrival hclk]
+set pixel_side [at_mean_arrival pix_clk]
+
+# HCLK: AHB-LITE
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$host_side -max 9.0 $ahb_inputs
+set_input_delay {*}$host_side -min 0.0 $ahb_inputs
+set_output_delay {*}$host_side -max 8.0 $ahb_outputs
+set_output_delay {*}$host_side -min 0.0 $ahb_outputs
+
+# PIX_CLK: STROBES AND REGION CODES
+set strobes [get_ports {strobe_tile strobe_line}]
+set region_outputs [get_ports {region_code[*] region_valid}]
+set_input_delay {*}$pixel_side -max 6.0 $strobes
+set_input_delay {*}$pixel_side -min 0.0 $strobes
+set_output_delay {*}$pixel_side -max 5.0 $region_outputs
+set_output_delay {*}$pixel_side -min 0.0 $region_outputs
+
+# SCAN OUTPUTS
+# Scan outputs are unloaded in the next shift, not in the capture cycle. They are bounded so
+# that the paths to them stay timed without a budget of this mode.
+set_max_delay 12.5 -to [get_ports {scan_out[*]}]
+
+# RESETS
+# The reset synchronizers are bypassed in test mode, so each reset pin reaches every register
+# of its domain. A pattern may pulse them, and they are bounded to one pixel period like any
+# asynchronous input, with removal not timed.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
+set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
+
+# CROSSINGS
+# Only one clock pulses in a capture, so a path between hclk and pix_clk is launched by the
+# last shift edge, and its end takes it at the capture pulse or not at all. Such paths (the
+# host request bus into the collars' bypass and observation registers, the port 0 capture
+# registers into the AHB read data, the synchronizer inputs and the BIST results) are bounded
+# to one pixel period, and hold is not timed.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]

@@ -1,0 +1,24 @@
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM MACROS
+# The macros come with a typical view only, so their delays are derated by 10% each way and
+# their setup and hold times are widened by 10%.
+set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $sram_cell
+set_timing_derate -late -cell_delay 1.10 $sram_cell
+set_timing_derate -early -cell_check 1.10 $sram_cell
+set_timing_derate -late -cell_check 1.10 $sram_cell
+
+# SLEW
+# The SRAM address and mask pins carry a 0.04 ns limit that no kit cell meets, and are held to
+# this one instead. It is a third of the kit's own default, so that the SRAM's setup tables
+# are not stretched far, and the collar's drivers beside the pins reach it.
+set_max_transition 0.5 [current_design]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]

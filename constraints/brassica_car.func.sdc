@@ -1,0 +1,66 @@
+# CLOCKS
+create_clock -name pix_clk -period 12.5 [get_ports pix_clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.4 [get_clocks {pix_clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk hclk}]
+
+# MODE
+# Functional operation keeps scan and test mode off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan inputs reach only the scan data pins of scan cells, which take them while scan_en is
+# 1. They are held so that no path starts from them.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Outside BIST every port 0 clock mux has its pix_clk gate closed, so port 0 of each SRAM and
+# its collar registers run on hclk. The gate's enable comes through a latch, which the timer
+# cannot follow, so the gate's output is held.
+set_case_analysis 0 [get_pins {u_collar_*.u_port0_clock_mux.u_gate_b.u_cell/GCLK}]
+
+# Outside BIST the collars' port multiplexers take the host request bus and the loaders.
+set_case_analysis 0 [get_pins {u_bist_ctrl.active_q*/Q}]
+
+source constraints/brassica_car.common.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set host_side [at_mean_arrival hclk]
+set pixel_side [at_mean_arrival pix_clk]
+
+# HCLK: AHB-LITE
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$host_side -max 9.0 $ahb_inputs
+set_input_delay {*}$host_side -min 0.0 $ahb_inputs
+set_output_delay {*}$host_side -max 8.0 $ahb_outputs
+set_output_delay {*}$host_side -min 0.0 $ahb_outputs
+
+# PIX_CLK: STROBES AND REGION CODES
+set strobes [get_ports {strobe_tile strobe_line}]
+set region_outputs [get_ports {region_code[*] region_valid}]
+set_input_delay {*}$pixel_side -max 6.0 $strobes
+set_input_delay {*}$pixel_side -min 0.0 $strobes
+set_output_delay {*}$pixel_side -max 5.0 $region_outputs
+set_output_delay {*}$pixel_side -min 0.0 $region_outputs
+
+# SCAN OUTPUTS
+# Scan outputs carry no test data in this mode. They are bounded so that the paths to them
+# stay timed without a budget of this mode.
+set_max_delay 12.5 -to [get_ports {scan_out[*]}]
+
+# RESETS
+# Both resets assert asynchronously and reach only their own two-flop synchronizers here.
+# The bound keeps the assertion within one pixel period, and removal is not timed.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
+set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
+
+# CROSSINGS
+# hclk and pix_clk are asynchronous. Every path between them ends in a two-flop synchronizer,
+# in held data behind a synchronized request or busy level, or at a collar BIST register that
+# stays still while port 0 runs on hclk. Each is bounded to one pixel period, and hold is not
+# timed.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]

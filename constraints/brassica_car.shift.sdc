@@ -1,0 +1,62 @@
+# CLOCKS
+# The tester shifts both clock ports together at 25 MHz.
+create_clock -name pix_clk -period 40.0 [get_ports pix_clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.4 [get_clocks {pix_clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk hclk}]
+
+# MODE
+# Every scan cell takes its scan input while shifting.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode stays on from the first shift to the last capture.
+set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while shifting, so no register clears in mid-chain.
+set_case_analysis 1 [get_ports {pix_rst_n hresetn}]
+
+# Test mode holds every port 0 clock mux on pix_clk. The hclk gate's enable is forced low
+# ahead of its latch, which the timer cannot follow, so its output is held here.
+set_case_analysis 0 [get_pins {u_collar_*.u_port0_clock_mux.u_gate_a.u_cell/GCLK}]
+
+source constraints/brassica_car.common.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set host_side [at_mean_arrival hclk]
+set pixel_side [at_mean_arrival pix_clk]
+
+# SCAN PORTS
+# Chain 19 shifts on hclk, the other chains on pix_clk.
+set pixel_scan_in [get_ports {
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+    scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
+}]
+set pixel_scan_out [get_ports {
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+    scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]
+}]
+set_input_delay {*}$pixel_side -max 12.0 $pixel_scan_in
+set_input_delay {*}$pixel_side -min 0.0 $pixel_scan_in
+set_output_delay {*}$pixel_side -max 12.0 $pixel_scan_out
+set_output_delay {*}$pixel_side -min 0.0 $pixel_scan_out
+set_input_delay {*}$host_side -max 12.0 [get_ports {scan_in[19]}]
+set_input_delay {*}$host_side -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$host_side -max 12.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$host_side -min 0.0 [get_ports {scan_out[19]}]
+
+# FUNCTIONAL PORTS
+# The functional inputs and outputs carry no data while shifting, but the registers behind
+# them still time their data inputs. They are bounded so that those paths stay timed
+# without a budget of this mode.
+set functional_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready strobe_tile strobe_line}]
+set functional_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp region_code[*] region_valid}]
+set_max_delay 12.5 -from $functional_inputs
+set_max_delay 12.5 -to $functional_outputs
+
+# CROSSINGS
+# No scan chain changes clock, so the functional paths between hclk and pix_clk carry no
+# shift data. They are bounded to the same 12.5 ns as in functional mode, and hold is not
+# timed.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
