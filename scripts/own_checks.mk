@@ -1,0 +1,205 @@
+# SETTINGS
+# The rules use the Makefile's kit paths, LEVELS, the levels' RTL and MODES, and the commands
+# of tools/tools.mk, so this file is included after them.
+
+OWN_DIR       := $(BUILD)/own_checks
+OWN_PYTHON    ?= python3
+OWN_VERILATOR ?= verilator
+CELL_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL    := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+SRAM_LIB      := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# CORNERS
+# One session per corner. The SRAM has a typical view only, which every corner reads.
+OWN_SLOW    := ss_100C_1v60
+OWN_FAST    := ff_n40C_1v95
+OWN_CORNERS := $(OWN_SLOW) $(OWN_FAST)
+own_cell_lib = $(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+own_libs_layer_engine = $(call own_cell_lib,$(1))
+own_libs_brassica_car = $(call own_cell_lib,$(1)) $(SRAM_LIB) $(BUILD)/layer_engine/layer_engine_$(1).lib
+
+# VIEWS
+# The finished netlist and layout of a level when they exist, else the placed ones. A finished
+# layout is timed with sign-off's extracted SPEF when that is newer than the layout, else with
+# the flow's own. Flat timing always takes sign-off's, and fails where it is missing or stale.
+own_netlist = $(or $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/place.v)
+own_layout  = $(or $(wildcard $(BUILD)/$(1)/final.odb),$(BUILD)/$(1)/cts.odb)
+own_signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+own_spef    = $(if $(wildcard $(BUILD)/$(1)/final.odb),$(shell \
+    if [ $(call own_signoff_spef,$(1),$(2)) -nt $(BUILD)/$(1)/final.odb ]; then \
+        echo $(call own_signoff_spef,$(1),$(2)); else echo $(BUILD)/$(1)/final.$(2).spef; fi))
+
+# SCAN AND RESET INPUTS
+# The partitions' chains take scan ports 0 to 15 in the order of the engines, and the top's
+# own four take ports 16 to 19, whether its chain file numbers them from 0 or from 16.
+OWN_TOP_CHAIN_OFFSET ?= 16
+own_scan_layer_engine = --netlist $(call own_netlist,layer_engine) --chains $(BUILD)/layer_engine/scan_chains.txt \
+    --cell-models $(CELL_MODELS)
+own_scan_brassica_car = --netlist $(call own_netlist,brassica_car) --netlist $(call own_netlist,layer_engine) \
+    --chains $(BUILD)/brassica_car/scan_chains.txt --chain-offset $(OWN_TOP_CHAIN_OFFSET) \
+    $(foreach first,0 4 8 12,--partition-chains $(first):$(BUILD)/layer_engine/scan_chains.txt) \
+    --cell-models $(CELL_MODELS) $(SRAM_MODEL)
+own_reset_netlist_layer_engine = $(call own_netlist,layer_engine)
+own_reset_netlist_brassica_car = $(call own_netlist,brassica_car) $(call own_netlist,layer_engine)
+own_reset_models_layer_engine  = $(CELL_MODELS)
+own_reset_models_brassica_car  = $(CELL_MODELS) $(SRAM_MODEL)
+
+# One session of a layout script: report folder, level, mode, corner, SDC files, script and
+# settings. A failure sets the shell's failed flag, and the script's own lines are printed.
+own_layout_run = log=$(OWN_DIR)/$(2)/$(1)/$(3).$(4).txt; \
+    MODE=$(3) CORNER=$(4) MODE_SDC="$(5)" CORNER_LIBS="$(call own_libs_$(2),$(4))" \
+    PLATFORM_DIR=$(PLATFORM_DIR) $(7) $(PNR_CMD) $(6) > $$log 2>&1 || failed=1; \
+    grep '^[a-z_]*: ' $$log | grep -v '^[a-z_]*: FAIL' ; grep -m 10 '^[a-z_]*: FAIL' $$log;
+
+.PHONY: own-checks own-check-sram-pins own-check-sram-pins-fixture own-check-flat own-check-flat-partition \
+        own-check-flat-one-engine own-check-fail-cases
+
+# SCAN SHIFT
+own-check-scan-%:
+	@mkdir -p $(BUILD)/$*/scan_sim
+	@$(OWN_PYTHON) scripts/scan_shift_sim.py --level $* $(own_scan_$*) --sim "$(SIM_CMD)" \
+	    $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(BUILD)/$*/scan_sim \
+	    | tee $(BUILD)/$*/scan_sim/report.txt
+
+# RESET
+own-check-reset-rtl-%:
+	@mkdir -p $(OWN_DIR)/$*/reset_rtl
+	@$(OWN_PYTHON) scripts/reset_x_check.py --level $* --rtl $($*_RTL) --models $(own_reset_models_$*) \
+	    --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset_rtl | tee $(OWN_DIR)/$*/reset_rtl/report.txt
+
+own-check-reset-%:
+	@mkdir -p $(OWN_DIR)/$*/reset
+	@$(OWN_PYTHON) scripts/reset_x_check.py --level $* --rtl $($*_RTL) --netlist $(own_reset_netlist_$*) \
+	    --models $(own_reset_models_$*) --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset \
+	    | tee $(OWN_DIR)/$*/reset/report.txt
+
+# CLOCKS
+own-check-clocks-%:
+	@mkdir -p $(OWN_DIR)/$*/clocks
+	@failed=0; \
+	$(foreach mode,$($*_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,clocks,$*,$(mode),$(corner),constraints/$*.$(mode).sdc,scripts/clock_report.tcl,CLOCK_DB=$(call own_layout,$*) SPEF="$(call own_spef,$*,$(corner))"))) \
+	exit $$failed
+
+# SRAM PINS
+# Functional mode at the slow corner, on the top's latest layout.
+own-check-sram-pins:
+	@mkdir -p $(OWN_DIR)/brassica_car/sram_pins
+	@failed=0; \
+	$(call own_layout_run,sram_pins,brassica_car,func,$(OWN_SLOW),constraints/brassica_car.func.sdc,scripts/sram_pin_slack.tcl,SRAM_DB=$(call own_layout,brassica_car) SPEF="$(call own_spef,brassica_car,$(OWN_SLOW))") \
+	exit $$failed
+
+# The same check on one synthesized collar and SRAM, which needs no layout of the top.
+OWN_FIXTURE_DIR := $(OWN_DIR)/sram_collar_pair
+OWN_FIXTURE_RTL := rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sram_512x32.sv rtl/mem_collar.sv \
+                   tests/cases/sram_collar_pair.sv
+own_libs_sram_collar_pair = $(call own_cell_lib,$(1)) $(SRAM_LIB)
+
+$(OWN_FIXTURE_DIR)/synth.v: $(OWN_FIXTURE_RTL) tests/cases/sram_collar_pair.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	@printf '%s\n' $(OWN_FIXTURE_RTL) > $(@D)/rtl.f
+	@DESIGN_TOP=sram_collar_pair RTL_FILE_LIST=$(@D)/rtl.f SYNTH_SDC=tests/cases/sram_collar_pair.sdc \
+	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports THREADS=2 LIB_SLOW=$(LIB_SLOW) MACRO_LIBS=$(SRAM_LIB) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BLACK_BOXES= RESET_PORTS="pix_rst_n h_rst_n" KEEP_MODULES= \
+	    SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+own-check-sram-pins-fixture: $(OWN_FIXTURE_DIR)/synth.v
+	@mkdir -p $(OWN_DIR)/sram_collar_pair/sram_pins
+	@failed=0; \
+	$(call own_layout_run,sram_pins,sram_collar_pair,func,$(OWN_SLOW),tests/cases/sram_collar_pair.sdc,scripts/sram_pin_slack.tcl,SRAM_NETLIST=$< SRAM_TOP=sram_collar_pair) \
+	exit $$failed
+
+# FLAT TIMING
+# The top with the four partitions' own netlists and parasitics, in every mode at both corners.
+own_flat_top = FLAT_TOP=brassica_car \
+    FLAT_NETLISTS="$(BUILD)/brassica_car/final.v $(BUILD)/layer_engine/final.v" \
+    FLAT_SPEF=$(call own_signoff_spef,brassica_car,$(1)) \
+    FLAT_PARTITION_SPEF="$(foreach engine,0 1 2 3,u_engine$(engine)=$(call own_signoff_spef,layer_engine,$(1)))"
+own_libs_flat = $(call own_cell_lib,$(1)) $(SRAM_LIB)
+own_libs_flat_one_engine = $(call own_cell_lib,$(1))
+
+own-check-flat:
+	@mkdir -p $(OWN_DIR)/flat/flat
+	@failed=0; \
+	$(foreach mode,$(brassica_car_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,flat,flat,$(mode),$(corner),constraints/brassica_car.$(mode).sdc,scripts/flat_timing.tcl,$(call own_flat_top,$(corner))))) \
+	exit $$failed
+
+# The partition alone, with its own SPEF at the top of the hierarchy.
+own_flat_partition = FLAT_TOP=layer_engine FLAT_NETLISTS=$(BUILD)/layer_engine/final.v \
+    FLAT_SPEF=$(call own_signoff_spef,layer_engine,$(1))
+
+own-check-flat-partition:
+	@mkdir -p $(OWN_DIR)/layer_engine/flat
+	@failed=0; \
+	$(foreach mode,$(layer_engine_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,flat,layer_engine,$(mode),$(corner),constraints/layer_engine.$(mode).sdc,scripts/flat_timing.tcl,$(call own_flat_partition,$(corner))))) \
+	exit $$failed
+
+# One partition under a fixture top, its parasitics read by instance path as at the top.
+own_flat_one_engine = FLAT_TOP=flat_one_engine \
+    FLAT_NETLISTS="tests/cases/flat_one_engine.v $(BUILD)/layer_engine/final.v" \
+    FLAT_PARTITION_SPEF=u_engine0=$(call own_signoff_spef,layer_engine,$(1))
+
+own-check-flat-one-engine:
+	@mkdir -p $(OWN_DIR)/flat_one_engine/flat
+	@failed=0; \
+	$(foreach mode,$(layer_engine_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,flat,flat_one_engine,$(mode),$(corner),constraints/layer_engine.$(mode).sdc,scripts/flat_timing.tcl,$(call own_flat_one_engine,$(corner))))) \
+	exit $$failed
+
+# FAIL CASES
+# Each bad input of tests/cases must make its check report the planted miss: exit status 1
+# and a FAIL line that matches the case's pattern. An error, a pass or any other status fails
+# the target. The flat timing case reads the flow's own SPEF, which is written with the
+# netlist, so that a sign-off run older than the layout cannot decide it.
+own_expect_miss = log=$(OWN_DIR)/cases/$(1).log; status=0; \
+    { $(3); } > $$log 2>&1 || status=$$?; \
+    if [ $$status -eq 1 ] && grep -q '^[a-z_]*: FAIL.*$(2)' $$log; then \
+        echo "own-check-fail-cases: $(1) fails as it should"; \
+    else \
+        echo "own-check-fail-cases: $(1) did not report the planted miss, exit status $$status (see $$log)"; \
+        tail -5 $$log; wrong=1; \
+    fi;
+
+OWN_CASE_DIR := $(OWN_DIR)/cases
+comma := ,
+
+own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
+	@rm -rf $(OWN_CASE_DIR) && mkdir -p $(OWN_CASE_DIR)/rtl
+	@wrong=0; \
+	$(call own_expect_miss,scan_swapped_inputs,chain 1: length [0-9]*$(comma) measured, \
+	    $(OWN_PYTHON) tests/cases/scan_swapped_inputs.py --netlist $(call own_netlist,layer_engine) \
+	        --chains $(BUILD)/layer_engine/scan_chains.txt --output $(OWN_CASE_DIR)/scan_swapped.v && \
+	    $(OWN_PYTHON) scripts/scan_shift_sim.py --level layer_engine --netlist $(OWN_CASE_DIR)/scan_swapped.v \
+	        --chains $(BUILD)/layer_engine/scan_chains.txt --cell-models $(CELL_MODELS) --sim "$(SIM_CMD)" \
+	        --work $(OWN_CASE_DIR)/scan_swapped) \
+	$(call own_expect_miss,reset_x_span_active,status_busy is X, \
+	    cp $(layer_engine_RTL) $(OWN_CASE_DIR)/rtl/ && \
+	    patch -s -t -d $(OWN_CASE_DIR) -p1 --no-backup-if-mismatch \
+	        -i $(CURDIR)/tests/cases/reset_x_span_active.patch && \
+	    $(OWN_PYTHON) scripts/reset_x_check.py --level layer_engine \
+	        --rtl $(addprefix $(OWN_CASE_DIR)/rtl/,$(notdir $(layer_engine_RTL))) \
+	        --sim "$(SIM_CMD)" --work $(OWN_CASE_DIR)/reset_x) \
+	$(call own_expect_miss,clock_no_tree,no clock tree is built, \
+	    CLOCK_DB=$(BUILD)/layer_engine/place.odb MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC=constraints/layer_engine.func.sdc CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) scripts/clock_report.tcl) \
+	$(call own_expect_miss,clock_path_slew_tight,is over the limit, \
+	    CLOCK_DB=$(BUILD)/layer_engine/cts.odb MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/clock_path_slew_tight.sdc" \
+	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) scripts/clock_report.tcl) \
+	$(call own_expect_miss,sram_late_inputs,csb0 setup slack, \
+	    SRAM_NETLIST=$(OWN_FIXTURE_DIR)/synth.v SRAM_TOP=sram_collar_pair MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC=tests/cases/sram_collar_pair_late_inputs.sdc CORNER_LIBS="$(call own_libs_sram_collar_pair,$(OWN_SLOW))" \
+	    $(PNR_CMD) scripts/sram_pin_slack.tcl) \
+	$(call own_expect_miss,flat_timing_tight,setup WNS -, \
+	    FLAT_TOP=layer_engine FLAT_NETLISTS=$(BUILD)/layer_engine/final.v \
+	    FLAT_SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/flat_timing_tight.sdc" \
+	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" $(PNR_CMD) scripts/flat_timing.tcl) \
+	exit $$wrong
+
+# ALL
+# The checks that the partition's flow through the finish stage allows, and the fixture.
+own-checks: own-check-scan-layer_engine own-check-reset-layer_engine own-check-reset-rtl-brassica_car \
+            own-check-clocks-layer_engine own-check-sram-pins-fixture own-check-flat-partition \
+            own-check-flat-one-engine own-check-fail-cases
