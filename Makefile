@@ -176,11 +176,13 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	@echo "abstract of $(1)"
 	@$$($(1)_ENV) VIEW=abstract $(PNR_CMD) flow/views.tcl > $(BUILD)/$(1)/logs/views.abstract.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/views.abstract.log; exit 1; }
+	@test -s $$@ || { echo "no abstract written, see $(BUILD)/$(1)/logs/views.abstract.log"; exit 1; }
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	@echo "timing view of $(1) at $$*"
 	@$$($(1)_ENV) VIEW=$$* $(PNR_CMD) flow/views.tcl > $(BUILD)/$(1)/logs/views.$$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/views.$$*.log; exit 1; }
+	@test -s $$@ || { echo "no timing view written, see $(BUILD)/$(1)/logs/views.$$*.log"; exit 1; }
 
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.odb FORCE
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/final.def scripts/def_to_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) \
@@ -252,3 +254,5 @@ clean-%:
 .PHONY: bench-layer_engine
 bench-layer_engine:
 	@SIM_CMD="$(SIM_CMD)" bash tests/run_engine_bench.sh
+
+include scripts/own_checks.mk

@@ -21,10 +21,59 @@ proc read_stage {stage} {
     read_libraries
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one, so both
+# corners are loaded in one session. Macros have one view, which serves both.
+proc read_corner_libraries {} {
+    define_corners {*}[dict keys $::repair_corners]
+    dict for {corner variable} $::repair_corners {
+        foreach lib [concat [list $::env($variable)] $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_stage_corners {stage} {
+    read_db $::build_dir/$stage.odb
+    read_corner_libraries
+}
+
+# Each loaded corner gets the routed parasitics from its own rule file, kept as STEM.CORNER.spef.
+proc read_routed_parasitics {stem} {
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/[dict get $::extraction_corners $corner]
+        write_spef $stem.$corner.spef
+    }
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        read_spef -corner $corner $stem.$corner.spef
+    }
+}
+
+proc report_timing_summary {label} {
+    foreach scene [sta::scenes] {
+        puts [format "%s: %s setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $label [$scene name] \
+                  [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+                  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+                  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
 # Placement estimates use the platform's correlated layer values. Sign-off extracts with the
 # kit's max, nominal and min rule files instead.
 proc read_mode_constraints {mode} {
     read_sdc constraints/$::level.$mode.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::dont_use_cells
+}
+
+# Repairs take the main mode with the scan controls left free, so that the shift paths from each
+# scan cell to the next one's scan input get hold repair too. Sign-off's modes hold the controls
+# by case analysis.
+proc read_repair_constraints {} {
+    read_mode_constraints $::main_mode
+    foreach port $::repair_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
 }

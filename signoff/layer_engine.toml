@@ -43,3 +43,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["edge_record[11]", "edge_record[12]", "edge_record[13]", "edge_record[14]", "edge_record[15]", "edge_record[16]", "edge_record[17]", "edge_record[18]", "edge_record[19]", "edge_record[31]", "test_mode"]
+reason = "the loader sends each record in the line before its start line, so the engine never reads the start line; the fill ignores polarity; test_mode has no load inside the partition"

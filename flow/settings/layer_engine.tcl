@@ -50,6 +50,7 @@ set strap_offset     13.8
 set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustment  0.2
+set clock_routing_layers met3-met4   ;# clock trunks on the thicker layers
 
 # PARITY GROUP CLUSTERS
 # Each parity group holds its eight entries and their F1 word. The groups sit in a grid, group 0
@@ -82,3 +83,64 @@ set scan_out_buffer      sky130_fd_sc_hd__buf_2
 set scan_enable_buffer   sky130_fd_sc_hd__buf_4
 set scan_enable_fanout   24
 set sync_first_stages    {}   ;# no synchronizer in the partition
+
+# CORNERS
+# Corner name and the environment variable with its cell Liberty file.
+set repair_corners {
+    ss_100C_1v60 LIB_SLOW
+    ff_n40C_1v95 LIB_FAST
+}
+
+# CLOCK TREE
+# Sign-off holds the registers on port paths to 250 ps of the mean arrival (2% of 12.5 ns), so
+# the tree is bounded well inside that and the builder spends no skew on timing.
+set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew     0.15
+set cts_max_sink_slew 0.30   ;# ns at the slow corner, where sign-off allows 0.15 ns at typical
+set tie_cell         sky130_fd_sc_hd__conb_1
+set port_buffer      sky130_fd_sc_hd__buf_2   ;# the driver that the port budgets assume
+
+# TIMING REPAIR
+# The hold margin on estimated wires covers the gap to the min-RC extraction of sign-off at the
+# fast corner. The setup margin keeps room for the routed wires.
+set setup_margin           0.3
+set estimated_hold_margin  0.15
+set routed_hold_margin     0.05
+set repair_free_ports      {scan_en test_mode}
+
+# ROUTE
+# Crowded met1 and met2 near the pins make detailed routing slow, so global routing takes more
+# capacity off those layers than off the upper two.
+set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set antenna_diode           sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin    30
+
+# EXTRACTION
+# Routed timing uses the kit's rule files as sign-off does: max RC at the slow corner, min RC at
+# the fast one, nominal at typical.
+set extraction_corners {
+    ss_100C_1v60 rules.openrcx.sky130A.max.calibre
+    tt_025C_1v80 rules.openrcx.sky130A.nom.calibre
+    ff_n40C_1v95 rules.openrcx.sky130A.min.calibre
+}
+
+# FINISH
+# Plain fill cells only. They carry no metal but the rails, so they go in after detailed routing
+# without touching any wire.
+set fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set netlist_skip_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+    sky130_fd_sc_hd__tapvpwrvgnd_1
+}
+
+# VIEWS
+# Corner name and the environment variable with its cell Liberty file. Each view is written in a
+# session with its own corner alone, because with several corners loaded every view takes the
+# slow corner's clock-to-output.
+set view_corners {
+    ss_100C_1v60 LIB_SLOW
+    tt_025C_1v80 LIB_TYPICAL
+    ff_n40C_1v95 LIB_FAST
+}

@@ -1,0 +1,56 @@
+source flow/common.tcl
+read_stage_corners place
+read_repair_constraints
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic. Outputs leave straight from
+# their registers, so each port gets its own buffer, and later repairs are told to keep them.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# LEGALIZATION
+# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on either side
+# through every legalization.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_timing_summary cts_before_tree
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+detailed_placement
+
+# PORT BUDGETS WITH THE TREE
+# The port delays count from the mean clock arrival, which exists only once the tree is built,
+# so the constraints are read again.
+set ::clock_tree_built 1
+read_repair_constraints
+estimate_parasitics -placement
+report_timing_summary cts_after_tree
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $estimated_hold_margin
+detailed_placement
+estimate_parasitics -placement
+report_timing_summary cts_repaired
+
+# REPORTS
+file mkdir $build_dir/reports
+set report $build_dir/reports/cts.txt
+set channel [open $report w]
+close $channel
+foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts [format "cts: %s mean clock arrival %.3f ns" $corner [mean_clock_arrival pix_clk $corner]]
+    report_clock_skew -scenes $corner -digits 3 >> $report
+    report_clock_latency -scenes $corner -digits 3 >> $report
+}
+report_checks -path_delay max -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# SAVE
+write_db $build_dir/cts.odb
+report_design_area

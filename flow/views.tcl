@@ -1,0 +1,40 @@
+source flow/common.tcl
+set view $::env(VIEW)
+read_db $build_dir/final.odb
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# ABSTRACT
+# Every routing layer of the partition is blocked over the die, and the met4 straps stay as
+# the supply pins on which the top lands its met5 grid.
+if {$view eq "abstract"} {
+    read_libraries
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+    exit
+}
+
+# TIMING MODEL
+# write_timing_model counts an input's driving cell into every arc, so the model is written from
+# a copy of the constraints without set_driving_cell. The copy also drops the mode's case
+# analysis: the top times the partition in every mode from this one model, and holds scan_en and
+# test_mode at its own ports.
+define_corners $view
+foreach lib [concat [list $::env([dict get $view_corners $view])] $::env(MACRO_LIBS)] {
+    read_liberty -corner $view $lib
+}
+set model_sdc $views_dir/$level.$main_mode.$view.sdc
+set source [open constraints/$level.$main_mode.sdc r]
+set copy [open $model_sdc w]
+foreach line [split [read $source] \n] {
+    if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+set ::clock_tree_built 1
+read_sdc $model_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_routed_parasitics $views_dir/$level
+report_timing_summary "views"
+write_timing_model -corner $view -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
