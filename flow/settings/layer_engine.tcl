@@ -17,7 +17,7 @@ set dont_use_cells {
 # The utilization target holds for the final layout, with taps. The core is sized so that the
 # scan netlist grows by the allowance below (tree, repair, scan_en buffers) and lands on it.
 set core_utilization 54.0
-set growth_allowance 0.10
+set growth_allowance 0.04                    ;# measured on the first routed pass: 51.2% final with 0.10
 set core_aspect      [expr {500.0 / 650.0}]   ;# height over width, one lane of the top
 set core_margin      2.72                     ;# die edge to rows, at least one row height
 set utilization_tolerance 2.0                 ;# points, for the floorplan check
