@@ -48,6 +48,9 @@ module edge_loader
   logic        issue;
   logic        park;
   logic        all_decided;
+  logic [9:0]  decide_address_next;
+  logic        decided_now;       // decide_address has reached the limit
+  logic        decided_after_one; // one more consumed record reaches the limit
 
   assign restart = ld_start | ld_abort;
 
@@ -128,7 +131,7 @@ module edge_loader
       if (ld_start)
         decide_address <= '0;
       else if (consume)
-        decide_address <= decide_address + 10'd1;
+        decide_address <= decide_address_next;
       read_issued <= issue;
       read_tag <= (restart || replay) ? 2'b00 : {read_tag[0], read_issued};
       rd_en <= issue ? {bank, ~bank} : 2'b00;
@@ -145,14 +148,19 @@ module edge_loader
     else
       out_valid <= send;
 
+  // The record register loads every cycle, so the late send decision drives no enable.
+  // Only out_valid marks the cycle in which it holds a record for the engine.
   always_ff @(posedge pix_clk)
-    if (send)
-      edge_record <= record;
+    edge_record <= record;
 
   assign edge_valid = out_valid & ~ld_next_line & ~restart;
 
   // READY AND EVENTS
-  assign all_decided = (decide_address + {9'd0, consume}) == record_limit;
+  // Both compares use registers alone, so the late consume decision only selects between them.
+  assign decide_address_next = decide_address + 10'd1;
+  assign decided_now = decide_address == record_limit;
+  assign decided_after_one = decide_address_next == record_limit;
+  assign all_decided = consume ? decided_after_one : decided_now;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n)
     if (!pix_rst_n) begin
