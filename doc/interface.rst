@@ -183,8 +183,10 @@ register. ``test_mode`` and ``scan_en`` are not registered.
 At the pins, a line start sampled at edge ``k`` gives ``cov_valid`` from the
 output register loaded at edge ``k + 4``, for exactly 128 consecutive cycles
 with spans 0 to 127 in order. ``edge_valid`` is never high in the cycle in
-which ``seq_line_start`` is high, nor in the cycle after it. At most one record
-arrives in a cycle.
+which ``seq_line_start`` is high, nor in the cycle after it, nor together with
+``seq_tile_start`` alone (the loaders are aborted in that cycle, and the engine
+does not define what such a record does). At most one record arrives in a
+cycle.
 
 
 Edge records

@@ -12,8 +12,9 @@ module layer_engine_tb;
   localparam int ODD_LAST       = 12;
   localparam int DROP_FIRST     = 2;    // overflow pulse window after a record
   localparam int DROP_LAST      = 4;
-  localparam int BUSY_FIRST     = 8;    // busy must be high in this part of every line
-  localparam int BUSY_LAST      = 128;
+  localparam int BUSY_FIRST     = 2;    // fill bank load to the last span at the output
+  localparam int BUSY_LAST      = FILL_LATENCY + SPANS - 1;
+  localparam int BUSY_LOW       = BUSY_LAST + 1;  // busy low from here on an empty line
   localparam int SETTLE         = 140;  // end of a line's fill, with margin
   localparam int REPORT_LIMIT   = 40;
   localparam int WATCHDOG_LINES = 12000;
@@ -96,6 +97,7 @@ module layer_engine_tb;
   int            last_line_drive = -1000;
   int            tile_count      = 0;
   bit            gap_jitter      = 1'b0;
+  int            gap_extra       = 0;    // idle cycles added to every line
   bit            spread_records  = 1'b0;
 
   line_event_t   line_queue[$];
@@ -315,7 +317,7 @@ module layer_engine_tb;
 
   function automatic int pick_gap();
     if (gap_jitter && $urandom_range(0, 3) == 0) return SPANS + $urandom_range(1, 9);
-    return SPANS;
+    return SPANS + gap_extra;
   endfunction
 
   // Offsets within a line for count records: packed after the guard, packed at
@@ -388,6 +390,10 @@ module layer_engine_tb;
     if (first >= 0) log_batch(first, last, record_tile, record_line, drops);
     if (records.size() > 0 && first < 0) bench_error($sformatf("records of line %0d were not sent", record_line));
     if (start + gap - 1 != cycle) bench_error("line timing lost");
+
+    // empty working table: busy falls after the fill, until the next line start
+    if (records.size() == 0 && (line == LINES - 1 || model.active_count(line + 1) == 0))
+      add_busy(start + BUSY_LOW, start + gap + 1, 1'b0, $sformatf("tile %0d after the fill of empty line %0d", tile, line));
   endtask
 
   // Line 0 records of a tile while no tile runs, with random gaps.
@@ -452,24 +458,33 @@ module layer_engine_tb;
   // A run of tiles from idle to idle.
   task automatic run_tiles(layer_model tiles[$], int captures[$] = {}, bit flush_before[$] = {},
                            logic [31:0] partial[$] = {});
-    int end_cycle;
     while (captures.size() < tiles.size()) captures.push_back(-1);
     while (flush_before.size() < tiles.size()) flush_before.push_back(1'b0);
     lead_in(tiles[0], tile_count);
     play(tiles, captures, flush_before, partial);
-    end_cycle = cycle;
     idle(SETTLE + 40);
-    add_busy(end_cycle + SETTLE, cycle - 1, 1'b0, "idle after the last tile");
+    add_busy(last_line_drive + BUSY_LOW, cycle - 1, 1'b0, "idle after the last tile");
   endtask
 
   // RESET
+  // The reset asserts asynchronously, so the outputs are judged 1 ps after the
+  // assertion as well, ahead of the next clock edge.
   task automatic apply_reset(int cycles);
+    bit running;
+    running        = pix_rst_n === 1'b1;
     checking       = 1'b0;
     pix_rst_n      = 1'b0;
     seq_line_start = 1'b0;
     seq_tile_start = 1'b0;
     edge_valid     = 1'b0;
-    repeat (cycles) @(negedge pix_clk);
+    if (running) begin
+      #0.001;
+      check_reset_outputs("at the reset assertion");
+    end
+    repeat (cycles) begin
+      @(negedge pix_clk);
+      check_reset_outputs("during reset");
+    end
     pix_rst_n = 1'b1;
     line_queue.delete();
     line_log.delete();
@@ -483,6 +498,12 @@ module layer_engine_tb;
     idle(8);
     add_busy(trace_base, cycle - 1, 1'b0, "after reset");
   endtask
+
+  function automatic void check_reset_outputs(string when);
+    if ({cov_valid, status_overflow, status_odd_line, status_busy} !== 4'b0000)
+      mismatch($sformatf("%s: cov_valid %b overflow %b odd %b busy %b, expected all 0",
+                         when, cov_valid, status_overflow, status_odd_line, status_busy));
+  endfunction
 
   // TILE CONTENTS
   class tile_builder;
@@ -625,6 +646,44 @@ module layer_engine_tb;
     return builder.finish();
   endfunction
 
+  // Waves that fill the table in entry order, retire one entry position of
+  // every group first and then need each hole again, with one record more that
+  // finds the table full. The long edges saturate at column 0 or at the right
+  // boundary, and a last wave of malformed edges holds every entry at line 511.
+  function automatic layer_model holes_tile(int first_position, int waves);
+    logic [31:0] records[$];
+    layer_model  model;
+    int          line;
+    int          position;
+    int          column;
+    logic [1:0]  slope;
+    for (int wave = 0; wave < waves; wave++) begin
+      line     = 8 + 120 * wave;
+      position = (first_position + wave) % GROUP_SIZE;
+      slope    = wave % 2 == 0 ? SLOPE_MINUS45 : SLOPE_PLUS45;
+      for (int i = 0; i < ACTIVE_EDGES; i++) begin
+        column = slope == SLOPE_MINUS45 ? i % 20 : X_RIGHT - 1 - i % 20;
+        records.push_back(make_record(column, line, i % GROUP_SIZE == position ? 6 : 40, slope));
+      end
+      for (int i = 0; i < GROUPS; i++)
+        records.push_back(make_record(240 * i + 19, line + 12, 8, slope_of(i + 1)));
+      records.push_back(make_record(2001, line + 14, 4, SLOPE_VERTICAL));
+    end
+    for (int i = 0; i < ACTIVE_EDGES; i++) records.push_back(make_record(30 * i + 7, 470, 60, slope_of(i)));
+    model = new();
+    model.load(records, records.size());
+    model.run();
+    return model;
+  endfunction
+
+  function automatic logic [1:0] slope_of(int index);
+    case (index % 3)
+      0:       return SLOPE_VERTICAL;
+      1:       return SLOPE_PLUS45;
+      default: return SLOPE_MINUS45;
+    endcase
+  endfunction
+
   // COMPARISONS
   function automatic void compare_abutting(layer_model merged);
     logic [2047:0] expected;
@@ -668,6 +727,7 @@ module layer_engine_tb;
 
   task automatic test_boundaries();
     layer_model  tiles[$];
+    layer_model  sparse[$];
     logic [31:0] records[$];
     layer_model  model;
 
@@ -721,6 +781,12 @@ module layer_engine_tb;
     if (!tiles[2].odd_line(25) || !tiles[2].odd_line(41) || !tiles[2].odd_line(245) || tiles[2].odd_line(30))
       mismatch("odd-line cases of the model");
     run_tiles(tiles);
+
+    // the mostly empty tile again with idle cycles after every fill, where busy must fall
+    gap_extra = 9;
+    sparse.push_back(tiles[2]);
+    run_tiles(sparse);
+    gap_extra = 0;
   endtask
 
   task automatic test_overflow();
@@ -758,6 +824,18 @@ module layer_engine_tb;
     if (drops != 20 * waves - ACTIVE_EDGES || tiles[0].overflow_drops(10 + waves) != 5 || tiles[0].overflow_drops(400) != 12)
       mismatch("overflow cases of the model");
     if (tiles[1].overflow_drops(0) != 8) mismatch("line 0 overflow case of the model");
+
+    // a hole at every entry position of every group, refilled up to the last entry
+    tiles.push_back(holes_tile(0, 4));
+    tiles.push_back(holes_tile(4, 4));
+    for (int t = 2; t < 4; t++) begin
+      for (int wave = 0; wave < 4; wave++) begin
+        if (tiles[t].active_count(20 + 120 * wave) != ACTIVE_EDGES || tiles[t].overflow_drops(20 + 120 * wave) != 0 ||
+            tiles[t].overflow_drops(22 + 120 * wave) != 1)
+          mismatch($sformatf("hole case %0d of the model", 4 * (t - 2) + wave));
+      end
+      if (tiles[t].active_count(511) != ACTIVE_EDGES) mismatch("malformed wave of the model");
+    end
     run_tiles(tiles);
   endtask
 
@@ -880,6 +958,25 @@ module layer_engine_tb;
     tiles.push_back(empty);
     for (int i = 0; i < 20; i++) partial.push_back(make_record(97 * i + 5, 0, 40 + i, any_slope()));
     run_tiles(tiles, '{-1, -1}, '{1'b0, 1'b1}, partial);
+
+    reset_during_fill();
+  endtask
+
+  // Long edges in the table and line 0 half filled when the reset comes.
+  task automatic reset_during_fill();
+    logic [31:0] records[$];
+    layer_model  model;
+    for (int i = 0; i < 6; i++) records.push_back(make_record(200 * i + 30, 0, 512, slope_of(i)));
+    model = new();
+    model.load(records, records.size());
+    model.run();
+    lead_in(model, tile_count);
+    start_line(model, tile_count, 0, -1);
+    idle(60);
+    #(period_ns / 4.0);
+    check_segment(cycle);
+    tile_count++;
+    apply_reset(4);
   endtask
 
   task automatic test_random();
