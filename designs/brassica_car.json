@@ -60,9 +60,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_sram_l2_b1 +sram_fault_addr=300 +sram_fault_bit=7 +sram_fault_value=1",
+      "+test=review",
+      "+test=resets_pix",
+      "+test=resets_host",
+      "+test=resets_both",
+      "+test=errors",
+      "+test=collisions",
+      "+test=overflow",
+      "+test=abutting",
+      "+test=tile_edge_cases"
     ],
     "timescale": "1ns/1ps"
   },

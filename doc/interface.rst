@@ -380,6 +380,10 @@ pixel side is in reset. A write with ``[0]`` = 0 does nothing.
    * - ``[12]``
      - waiting for the ownership synchronizers to refill after a reset
      - 1 for a few cycles after either reset
+   * - ``[13]``
+     - engines busy: an engine holds active edges (a taken bank's line 0
+       included) or is filling a line
+     - 0
 
 .. list-table:: FLAGS (each bit sticky, cleared by writing 1)
    :header-rows: 1

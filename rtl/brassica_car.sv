@@ -115,6 +115,7 @@ module brassica_car
   logic              bist_ack;
   logic [7:0]        status_owned;
   logic              status_tile_active;
+  logic              status_engine_busy;
   logic              status_bist_busy;
   logic              status_bist_done;
   logic [21:0]       event_toggle;
@@ -149,6 +150,7 @@ module brassica_car
     .bist_ack           (bist_ack),
     .status_owned       (status_owned),
     .status_tile_active (status_tile_active),
+    .status_engine_busy (status_engine_busy),
     .status_bist_busy   (status_bist_busy),
     .status_bist_done   (status_bist_done),
     .event_toggle       (event_toggle),
@@ -184,6 +186,7 @@ module brassica_car
     .bist_ack           (bist_ack),
     .status_owned       (status_owned),
     .status_tile_active (status_tile_active),
+    .status_engine_busy (status_engine_busy),
     .status_bist_busy   (status_bist_busy),
     .status_bist_done   (status_bist_done),
     .event_toggle       (event_toggle),
@@ -194,7 +197,8 @@ module brassica_car
     .table_update       (table_update),
     .bist_start         (bist_start),
     .owned              (owned),
-    .tile_active        (tile_active || |status_busy),
+    .tile_active        (tile_active),
+    .engine_busy        (|status_busy),
     .bist_busy          (bist_busy),
     .bist_done          (bist_done),
     .event_pulse        (event_pulse)

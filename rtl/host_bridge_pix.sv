@@ -17,6 +17,7 @@ module host_bridge_pix (
   output logic             bist_ack,
   output logic [7:0]       status_owned,
   output logic             status_tile_active,
+  output logic             status_engine_busy,
   output logic             status_bist_busy,
   output logic             status_bist_done,
   output logic [21:0]      event_toggle,
@@ -30,6 +31,7 @@ module host_bridge_pix (
   output logic             bist_start,
   input  logic [7:0]       owned,
   input  logic             tile_active,
+  input  logic             engine_busy,
   input  logic             bist_busy,
   input  logic             bist_done,
   input  logic [21:0]      event_pulse           // FLAGS[23:8] above FLAGS[5:0]
@@ -124,11 +126,13 @@ module host_bridge_pix (
     if (!pix_rst_sync_n) begin
       status_owned       <= '0;
       status_tile_active <= 1'b0;
+      status_engine_busy <= 1'b0;
       status_bist_busy   <= 1'b0;
       status_bist_done   <= 1'b0;
     end else begin
       status_owned       <= owned;
       status_tile_active <= tile_active;
+      status_engine_busy <= engine_busy;
       status_bist_busy   <= bist_busy;
       status_bist_done   <= bist_done;
     end

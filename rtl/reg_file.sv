@@ -29,6 +29,7 @@ module reg_file (
   input  logic                 bist_ack,
   input  logic [7:0]           status_owned,
   input  logic                 status_tile_active,
+  input  logic                 status_engine_busy,
   input  logic                 status_bist_busy,
   input  logic                 status_bist_done,
   input  logic [21:0]          event_toggle,
@@ -53,6 +54,7 @@ module reg_file (
   logic             pix_clear;
   logic [7:0]       owned_seen;
   logic             tile_active_seen;
+  logic             engine_busy_seen;
   logic             bist_busy_seen;
   logic             bist_done_seen;
   logic [1:0]       refill_count;
@@ -120,6 +122,13 @@ module reg_file (
     .rst_n (h_rst_sync_n),
     .d     (status_tile_active),
     .q     (tile_active_seen)
+  );
+
+  sync_cell #(.RESET_VALUE(1'b0)) u_engine_busy_sync (
+    .clk   (hclk),
+    .rst_n (h_rst_sync_n),
+    .d     (status_engine_busy),
+    .q     (engine_busy_seen)
   );
 
   sync_cell #(.RESET_VALUE(1'b0)) u_bist_busy_sync (
@@ -328,6 +337,7 @@ module reg_file (
           reg_rdata[10]  = bist_pending;
           reg_rdata[11]  = tile_active_seen;
           reg_rdata[12]  = refill_wait;
+          reg_rdata[13]  = engine_busy_seen;
         end
         INDEX_FLAGS: begin
           reg_rdata[5:0]  = event_flags[5:0];

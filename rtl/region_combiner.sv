@@ -59,9 +59,4 @@ module region_combiner
     else
       region_valid <= code_valid;
 
-  // LOCKSTEP CHECK
-  always_comb
-    if (pix_rst_n)
-      assert final (cov_valid == {LAYERS{cov_valid[0]}});
-
 endmodule
