@@ -255,4 +255,28 @@ clean-%:
 bench-layer_engine:
 	@SIM_CMD="$(SIM_CMD)" bash tests/run_engine_bench.sh
 
+.PHONY: bench-brassica_car
+bench-brassica_car:
+	@SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks, the partition's flow through global placement with its checks and
+# equivalence, the early constraint runs of both levels, both simulators on the partition bench,
+# and the own checks' bad inputs. A failing step stops the run.
+CI_JOBS := 8
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine own-check-fail-cases
+	@echo "ci: 6 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/layer_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	    --out $(BUILD)/signoff/ci-layer_engine
+
+ci-early: check-place-layer_engine synth-brassica_car
+	signoff run signoff/layer_engine.toml --early $(BUILD)/layer_engine/place.def -j $(CI_JOBS) \
+	    --out $(BUILD)/signoff/early-layer_engine
+	signoff run signoff/brassica_car.toml --early $(BUILD)/brassica_car/synth.v -j $(CI_JOBS) \
+	    --out $(BUILD)/signoff/early-brassica_car
+
 include scripts/own_checks.mk
