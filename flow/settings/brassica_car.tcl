@@ -1,0 +1,121 @@
+# DESIGN
+set design_top      brassica_car
+set design_modes    {func bist shift capture}
+set main_mode       func
+set power_net       vccd1
+set ground_net      vssd1
+
+# LIBRARY
+set site_name       unithd
+set tap_cell        sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance    14.0
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+}
+
+# STAGE SCRIPTS
+# The top's outline follows from its macros, so the floorplan stage takes these in place of the
+# partition's area-driven outline, pin and grid steps.
+set outline_script  flow/top_macros.tcl
+set pin_script      flow/top_pins.tcl
+set pdn_script      flow/top_pdn.tcl
+
+# MACROS
+set sram_master     sky130_sram_2kbyte_1rw1r_32x512_8
+set engine_master   layer_engine
+set sram_pattern    {u_sram_l([0-9])_b([0-9])}     ;# layer, bank
+set engine_pattern  {u_engine([0-9])}              ;# layer
+set sram_row_orientations {R0 MX R0 MX}            ;# row r holds layer r, row 0 at the south
+set macro_orientations {
+    u_sram_l0_* R0  u_sram_l1_* MX  u_sram_l2_* R0  u_sram_l3_* MX  u_engine* R0
+}
+
+# OUTLINE
+# Widths run west to east, heights south to north. Channel figures are minimums: each SRAM is
+# then moved north until its top edge sits just above a global-route gcell edge, a position
+# known to route on sky130 where edges 2.5 um and 3.6 um above the line overflowed. The inner
+# gap and the channel between rows 1 and 2 are wider than first planned, because global routes
+# of the top overflowed there.
+set core_margin            10.0
+set west_strip_width       130.0
+set inner_gap_width        80.0   ;# host and BIST buses run north and south here
+set loader_channel_width   90.0
+set east_strip_width       70.0
+set port0_channel_height   60.0   ;# below row 0 and above row 3
+set port0_middle_height    150.0  ;# between rows 1 and 2, the port 0 side of four collars
+set port1_channel_height   70.0   ;# between rows 0 and 1, and between rows 2 and 3
+set engine_channel_height  24.0   ;# nine rows, the region table crosses the middle one
+set engine_channel_max     25.0
+set gcell_pitch            6.9    ;# 15 met2 tracks
+set sram_top_above_gcell   {0.8 1.5}
+
+# KEEP-OUTS
+# Rows end one halo from every macro. Row pieces narrower than a tap spacing get no tap, so
+# every macro edge lies on the core edge or leaves at least tap_row_min of rows.
+set macro_halo             {2.76 2.72}
+set tap_row_min            14.0
+set channel_mouth_depth    40.0   ;# soft blockage at each open end of an SRAM channel
+set collar_side_width      20.0   ;# collar rows beside the west and east edges of the SRAM block
+
+# PINS
+# Horizontal pins on met3, as on the partitions, since all top ports sit on the west and east
+# edges. The host, strobe, reset and test ports share a band at mid-height, where the port 0
+# channel between rows 1 and 2 enters the SRAM block. Each lane's scan ports sit at that lane,
+# four partition chains and one top chain.
+set pin_layer_horizontal met3
+set pin_layer_vertical   met4
+set clock_ports          {pix_clk hclk}
+set clock_pin_spacing    20.0
+set west_ports {
+    pix_clk pix_rst_n hclk hresetn ahb_* strobe_* test_mode scan_en scan_in* scan_out*
+}
+set east_ports           {region_code* region_valid}
+set host_band_ports      {ahb_* strobe_* pix_rst_n hresetn test_mode scan_en}
+set host_band_height     480.0
+set ordered_buses        {ahb_haddr ahb_hwdata ahb_hrdata ahb_hsize ahb_htrans}
+set lane_scan_chains     {{0 1 2 3 16} {4 5 6 7 17} {8 9 10 11 18} {12 13 14 15 19}}
+set region_pin_pitch     5.44    ;# two rows for each pin's output register
+set pin_corner_keepout   20.0
+
+# POWER GRID
+# met1 rails and met4 straps feed the top's rows. met5 straps cross the whole die, land on the
+# SRAM rings' met4 sides and on the partitions' met4 straps, and are fed at both ends. A met5
+# pair fits inside every SRAM channel (pitch plus width under the 54.5 um of rows in a 60 um
+# channel), and a met4 pair inside every row piece of 29 um or more. Both pitches are an even
+# number of tracks, so the straps of both nets land on tracks.
+set power_pin_layer        met5
+set rail_width             0.48
+set strap_width            1.6
+set strap_pitch            27.6    ;# 30 met4 tracks
+set strap_offset           13.8
+set top_strap_width        3.2
+set top_strap_pitch        47.6    ;# 14 met5 tracks
+set top_strap_offset       11.9
+
+# ROUTING
+set min_routing_layer met1
+set max_routing_layer met5
+set route_adjustment  0.2
+
+# PLACEMENT
+set place_density     0.60
+set place_seed        1
+
+# SCAN
+# Four of the twenty chains are the top's own, on scan_in[19:16] and scan_out[19:16]. The
+# partitions' chains pass through the top from scan_in[15:0] to scan_out[15:0].
+set scan_chain_count   4
+set scan_first_chain   16
+set scan_max_length    800
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_cell_map {
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+}
+set scan_out_buffer      sky130_fd_sc_hd__buf_2
+set scan_enable_buffer   sky130_fd_sc_hd__buf_4
+set scan_enable_fanout   24
+set sync_first_stages    {*.stage1$*}   ;# first flop of every sync_cell
