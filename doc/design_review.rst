@@ -32,7 +32,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        at 2,048 that toggles nothing and counts for parity. x saturates at 0
        and 2,048 and the span compare uses all 12 bits.
      - engine ``+test=boundaries``, top ``+test=review``
-     - to be run
+     - pass (both simulators, commit 3fd2ad6)
    * - R2
      - With line 0 waiting 140 cycles after the tile strobe, a tile change
        breaks the 128-cycle insert rule and the rate falls to 1.277 Gpixel/s.
@@ -41,7 +41,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        taken at line 511's strobe and line 0 loads during line 511.
      - top ``+test=workload`` (two tiles back to back, rate across the
        boundary)
-     - to be run
+     - pass, 1.28 Gpixel/s (commit 3fd2ad6)
    * - R3
      - After ``hresetn`` alone the host side no longer knows which banks the
        pixel side renders, so a window write corrupts the running tile or a
@@ -51,7 +51,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        is a four-phase handshake and the host side locks the bank from the
        commit write. Window accesses wait until the synchronizers refill.
      - top ``+test=resets_host``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - R4
      - In March element (r0, w1) port 1 reads address A while port 0 writes A
        in the next cycle. The result is undefined in silicon and depends on
@@ -60,7 +60,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Port 1 reads only in port 0's read cycles and is deselected when port 0
        writes.
      - top ``+test=bist``, top ``+test=collisions`` (assertion in every run)
-     - to be run
+     - pass (commit 3fd2ad6)
    * - R5
      - BIST started with one bank rendering and the other committed: the next
        tile renders BIST's zeros, and strobes start the loaders on port 1
@@ -70,7 +70,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        ERROR. Strobes during BIST are ignored and flagged. BIST ends with
        every bank released and any commit dropped.
      - top ``+test=bist``, top ``+test=errors``, top ``+test=review``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - R6
      - Rows alternating R0 and MX need outer port 0 channels that the outline
        lacked (2,006 um stack against a 1,990 um die), the two macro columns
@@ -86,7 +86,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - ``L`` is defined at the receiver's sampling edge, so the table gives
        ``L`` = 10.
      - top ``+test=workload`` (``line_latency_cycles``)
-     - to be run
+     - pass, L = 10 (commit 3fd2ad6)
    * - R8
      - A registered ``scan_en`` at the partition boundary reaches the flops a
        cycle late in capture.
@@ -94,7 +94,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Only functional partition ports are registered. ``scan_en`` gets a
        buffer tree.
      - scan shift and capture simulation on the netlist
-     - to be run
+     - partition: pass on its final netlist; top: to be run
    * - R9
      - No kit cell meets the 0.04 ns slew limit of the SRAM address and mask
        pins.
@@ -110,7 +110,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - A tile strobe before the active tile's line 511 strobe is ignored and
        flagged.
      - top ``+test=tile_edge_cases``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - R11
      - After ``pix_rst_n`` alone the pixel side codes with the reset table
        while the registers hold another.
@@ -118,7 +118,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - The host side sends the whole configuration again when the pixel side
        leaves reset.
      - top ``+test=resets_pix``
-     - to be run
+     - pass on the RTL in both simulators; fails on sign-off's rendering of the RTL (open)
    * - R12
      - A reset of one domain cleared the running domain's end of a handshake
        between its clock edges.
@@ -127,7 +127,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        synchronizer there, on assertion and release.
      - top ``+test=resets_pix``, ``+test=resets_host``,
        ``+test=resets_both``
-     - to be run
+     - pass on the RTL in both simulators; ``+test=resets_pix`` fails on sign-off's rendering of the RTL (open)
    * - R13
      - The locked cell ceilings are twice the estimates.
      - minor
@@ -135,7 +135,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        alone move the count by half. The size target is met through
        ``ACTIVE_EDGES`` after trial synthesis.
      - trial synthesis cell count
-     - to be run
+     - done, 14,687 cells at 64 entries (trial synthesis record)
    * - S1
      - The first AHB transfer after ``hresetn`` was lost but answered OKAY.
      - serious
@@ -144,7 +144,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        slave's synchronized reset and the ownership synchronizers have
        settled, then completes normally.
      - top ``+test=resets_host``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - S2
      - A commit that came late dropped a whole tile's output and drew its
        polygons on the next tile.
@@ -154,7 +154,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        underrun flag and the bank is released unused. A tile strobe with no
        bank renders empty too.
      - top ``+test=tile_edge_cases``, engine ``+test=flush``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - S3
      - ``hresetn`` during a commit could hand over corrupted edge counts.
      - serious
@@ -162,7 +162,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        no transfer is in flight. Only request and acknowledge bits are reset.
        The pixel side takes the commit whole or not at all.
      - top ``+test=resets_host``, top ``+test=resets_both``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - S4
      - After ``hresetn`` alone the pixel side's region table differed from the
        registers.
@@ -171,7 +171,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        four-phase handshake. The pixel side applies it at the next accepted
        tile start, or at once while no tile is active.
      - top ``+test=resets_host``
-     - to be run
+     - pass (commit 3fd2ad6)
    * - S5
      - Scan capture with both clocks running gave phase-dependent results on
        port 0 paths, from ``hclk`` registers into collar registers that test
