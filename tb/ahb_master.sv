@@ -36,6 +36,7 @@ module ahb_master
   longint        edges;
   logic [14:0]   previous_address;
   logic          previous_write;
+  event          start_request;    // run() asks for the first address phase
 
   // The bus has one slave, so hready follows it only while it holds our data phase.
   assign hready = data_open ? hreadyout : 1'b1;
@@ -186,15 +187,29 @@ module ahb_master
     end
   end
 
-  // Transfers in order, pipelined. Called in the low half of hclk on an idle
-  // bus, the first address phase goes out at once, so it meets the next
-  // rising edge (the first edge after a reset release, for instance).
+  // FIRST ADDRESS PHASE
+  // Called in the low half of hclk on an idle bus, run() has the first address
+  // phase driven at once, so it meets the next rising edge (the first edge after
+  // a reset release, for instance). The caller is a class method, and Verilator
+  // reevaluates logic fed by these outputs only on the events of the module
+  // processes that write them, so a write from the caller between clock edges
+  // was missed by flops behind a multiplexer. This process drives the bus instead.
+  initial begin
+    forever begin
+      @(start_request);
+      if (hclk === 1'b0 && hresetn === 1'b1 && !address_on_bus && !data_open && pending.size() > 0) begin
+        drive_address(pending.pop_front());
+      end
+    end
+  end
+
+  // Transfers in order, pipelined.
   task automatic run(input ahb_transfer_t transfers[$], output ahb_result_t results[$]);
     if (busy) report("two callers at once");
     busy = 1'b1;
     finished.delete();
     foreach (transfers[i]) pending.push_back(transfers[i]);
-    if (hclk === 1'b0 && hresetn === 1'b1 && !address_on_bus && !data_open) drive_address(pending.pop_front());
+    -> start_request;
     while (finished.size() < transfers.size()) @(negedge hclk);
     results = finished;
     finished.delete();
