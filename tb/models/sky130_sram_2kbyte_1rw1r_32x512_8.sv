@@ -39,8 +39,18 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   bit          fault_here;
 
   // true when the path ends in the given instance names, cut at a dot
-  function automatic bit name_ends_with(string name, string suffix);
-    int start;
+  // A flat netlist names the macro by one escaped identifier, which a netlist
+  // simulation may also prefix (u_u_sram_l2_b1.u_macro), so with the macro's own
+  // name the cut at a dot is not required.
+  function automatic bit name_ends_with(string raw_name, string suffix, bit at_dot);
+    string name;
+    int    start;
+    name = "";
+    for (int index = 0; index < raw_name.len(); index++) begin
+      if (raw_name[index] != "\\" && raw_name[index] != " ") begin
+        name = {name, string'(raw_name[index])};
+      end
+    end
     start = name.len() - suffix.len();
     if (suffix.len() == 0 || start < 0) begin
       return 1'b0;
@@ -48,7 +58,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     if (name.substr(start, name.len() - 1) != suffix) begin
       return 1'b0;
     end
-    return start == 0 || name[start - 1] == ".";
+    return !at_dot || start == 0 || name[start - 1] == ".";
   endfunction
 
   initial begin
@@ -69,8 +79,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
       void'($value$plusargs("sram_fault_value=%d", fault_value));
       // the wrapper's instance name or the macro's own path may be given
-      fault_here = name_ends_with(path, fault_name) ||
-                   name_ends_with(path, {fault_name, ".u_macro"});
+      fault_here = name_ends_with(path, fault_name, 1'b1) ||
+                   name_ends_with(path, {fault_name, ".u_macro"}, 1'b0);
       if (fault_here) begin
         $display("%m: stuck-at-%0d on bit %0d of address %0d", fault_value, fault_bit, fault_addr);
       end
