@@ -91,6 +91,7 @@ module brassica_car_tb;
   logic render_line_strobe;
   logic extra_tile_strobe;
   logic extra_line_strobe;
+  event strobe_change;
 
   // EXPECTED OUTPUT
   line_expect expect_queue[$];
@@ -153,11 +154,11 @@ module brassica_car_tb;
       while (pix_edge < target) @(negedge pix_clk);
     endtask
 
-    // Sets the strobe ports from their two sources. A continuous assignment is
-    // not used because one simulator missed updates written from class methods.
+    // Has the strobe ports set from their two sources by the module process
+    // below. A continuous assignment is not used because one simulator missed
+    // updates written from class methods.
     function void join_strobes();
-      strobe_tile = render_tile_strobe | extra_tile_strobe;
-      strobe_line = render_line_strobe | extra_line_strobe;
+      -> strobe_change;
     endfunction
 
     // Drives one strobe for a number of cycles and returns the edge of the
@@ -679,6 +680,49 @@ module brassica_car_tb;
       return image;
     endfunction
 
+    // A full active-edge table, emptied and filled again eight times in a tile.
+    // Each block of 64 lines starts with 24, 24 and 16 new edges on its first
+    // three lines, every one at least three lines long and retired before the
+    // next block, so the k-th record of a block lands in entry k. Slope class
+    // and length parity rotate with the entry, and columns are random with
+    // some at both tile sides, so every entry steps every slope with both
+    // parities and every group toggles every bit of its partial word. In even
+    // blocks an angled edge steps across 1023/1024, and in odd blocks a +45
+    // edge often runs into 2048, which carries or borrows through every bit.
+    function layer_image dense_layer(int layer);
+      layer_image image;
+      logic [1:0] slopes[4];
+      logic [1:0] slope;
+      int         first;
+      int         start;
+      int         room;
+      int         length;
+      int         column;
+      int         pick;
+
+      slopes = '{car_pkg::SLOPE_VERTICAL, car_pkg::SLOPE_PLUS45, car_pkg::SLOPE_MINUS45, car_pkg::SLOPE_RIGHT};
+      image  = new();
+      for (int block = 0; block < car_pkg::LINES / 64; block++) begin
+        first = 64 * block;
+        for (int entry = 0; entry < car_pkg::ACTIVE_EDGES; entry++) begin
+          start  = first + (entry < 24 ? 0 : (entry < 48 ? 1 : 2));
+          room   = first + 64 - start;
+          slope  = slopes[(block / 2 + entry + layer) % 4];
+          length = rng.range(3, room);
+          if (length % 2 != (block + entry) % 2) length = length < room ? length + 1 : length - 1;
+          pick = rng.range(0, 9);
+          if (slope == car_pkg::SLOPE_MINUS45 && block % 2 == 0) column = 1024 + rng.range(1, length - 1);
+          else if (slope == car_pkg::SLOPE_PLUS45 && block % 2 == 0) column = 1024 - rng.range(1, length - 1);
+          else if (slope == car_pkg::SLOPE_PLUS45 && pick < 5) column = 2048 - rng.range(1, length - 1);
+          else if (pick == 0) column = rng.range(0, 20);
+          else if (pick == 1) column = rng.range(2027, 2047);
+          else column = rng.range(0, 2047);
+          image.add_edge(column, start, length, slope, entry % 2);
+        end
+      end
+      return image;
+    endfunction
+
     task workload_bank(output layer_image images[car_pkg::LAYERS], input int fill_percent = 70);
       images[0] = grid_layer(128, 64, fill_percent);
       images[1] = grid_layer(100, 48, fill_percent);
@@ -708,6 +752,18 @@ module brassica_car_tb;
 
     task read_status(output logic [31:0] status);
       reg_read(REG_STATUS, status);
+    endtask
+
+    // While line strobes come every 128 cycles the engines fill without a gap,
+    // so STATUS shows the tile and the engines busy.
+    task check_rendering_status();
+      logic [31:0] status;
+      bit          rendering;
+      rendering = render_busy;
+      read_status(status);
+      if (rendering && (status[STATUS_TILE_ACTIVE] !== 1'b1 || status[STATUS_ENGINE_BUSY] !== 1'b1)) begin
+        fail($sformatf("STATUS %08h while a tile renders", status));
+      end
     endtask
 
     // Waits for the end of a tile as the host sees it.
@@ -755,7 +811,6 @@ module brassica_car_tb;
       tile_plan   tile_zero;
       tile_plan   tile_one;
       bit         accepted;
-      logic [31:0] status;
       real        gpixels;
 
       workload_bank(first_bank);
@@ -775,7 +830,7 @@ module brassica_car_tb;
       commit(1, EXPECT_OKAY, accepted);
       wait_owned(8'hFF, 8'hFF);
       while (render_busy) begin
-        read_status(status);
+        check_rendering_status();
         hclk_cycles(400);
       end
 
@@ -788,7 +843,7 @@ module brassica_car_tb;
       commit(0, EXPECT_OKAY, accepted);
       wait_owned(8'hFF, 8'hFF);
       while (render_busy) begin
-        read_status(status);
+        check_rendering_status();
         hclk_cycles(400);
       end
       drain();
@@ -820,6 +875,19 @@ module brassica_car_tb;
       $display("FIGURE bist_cycles %0d", cycles);
       if (result[15:0] !== 16'hFF00) fail($sformatf("BIST_RESULT %08h, expected every SRAM to pass", result));
       reg_expect(REG_STATUS, 32'h0, 32'h0000_0FFF, "after BIST");
+
+      // hresetn alone twice while BIST runs. BIST goes on and every SRAM passes.
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      pix_cycles(rng.range(600, 1400));
+      pulse_host_reset();
+      settle_after_reset();
+      reg_expect(REG_STATUS, 32'h1 << STATUS_BIST, 32'h0000_1FFF, "after hresetn during BIST");
+      pix_cycles(rng.range(600, 1400));
+      pulse_host_reset(RESET_NS + rng.range(0, 40));
+      settle_after_reset();
+      run_bist_wait(result);
+      if (result[15:0] !== 16'hFF00) fail($sformatf("BIST_RESULT %08h after hresetn during BIST", result));
+      reg_expect(REG_BIST_CONTROL, 32'h2, 32'h3, "after hresetn during BIST");
 
       // accesses and strobes while BIST runs
       clear_flags();
@@ -1046,8 +1114,27 @@ module brassica_car_tb;
       wait_render();
     endtask
 
+    // Back-to-back STATUS reads in one pipelined stream.
+    task status_stream(int count, output logic [31:0] statuses[$]);
+      ahb_transfer_t transfers[$];
+      ahb_result_t   results[$];
+      ahb_transfer_t transfer;
+      transfer.write   = 1'b0;
+      transfer.address = register_address(REG_STATUS);
+      transfer.size    = HSIZE_WORD;
+      transfer.wdata   = '0;
+      repeat (count) transfers.push_back(transfer);
+      u_ahb.run(transfers, results);
+      statuses.delete();
+      foreach (results[i]) begin
+        if (results[i].error) fail("STATUS read refused");
+        statuses.push_back(results[i].rdata);
+      end
+    endtask
+
     // PIXEL RESET
     task test_resets_pix();
+      logic [31:0] statuses[$];
       layer_image  bank_zero[car_pkg::LAYERS];
       layer_image  bank_one[car_pkg::LAYERS];
       tile_plan    plan;
@@ -1104,9 +1191,10 @@ module brassica_car_tb;
       drain();
 
       // accesses while the pixel side is held in reset
+      reg_expect(REG_STATUS, 32'h55 | (32'h1 << STATUS_TILE_ACTIVE), 32'h0000_0FFF, "before pix_rst_n");
       pixel_reset_assert();
       hclk_cycles(4);
-      reg_expect(REG_STATUS, 32'h1 << STATUS_PIX_RESET, 32'h1 << STATUS_PIX_RESET, "during pix_rst_n");
+      reg_expect(REG_STATUS, 32'h1 << STATUS_PIX_RESET, 32'h0000_0FFF, "during pix_rst_n");
       window_write(1, 5, rng.next(), EXPECT_ERROR, HSIZE_WORD, 0, accepted);
       window_read(1, 5, data, EXPECT_ERROR);
       commit(1, EXPECT_ERROR, accepted);
@@ -1154,6 +1242,28 @@ module brassica_car_tb;
             pulse_pixel_reset();
           end
         join
+        settle_after_reset();
+      end
+
+      // A stream of STATUS reads with a bank owned while pix_rst_n asserts just
+      // before an hclk edge, one step later each time. STATUS[9] and the owned
+      // bits cross the same way, so no read may show the pixel side in reset
+      // and still owning an SRAM.
+      for (int step = 0; step < 4; step++) begin
+        commit_and_wait(0);
+        fork
+          status_stream(12, statuses);
+          begin
+            repeat (3 + step) @(posedge hclk);
+            #((2 * hclk_half_ps - 200) * 1ps);
+            pulse_pixel_reset();
+          end
+        join
+        foreach (statuses[i]) begin
+          if (statuses[i][STATUS_PIX_RESET] === 1'b1 && statuses[i][7:0] !== 8'h00) begin
+            fail($sformatf("STATUS %08h: pixel side in reset and owning SRAMs", statuses[i]));
+          end
+        end
         settle_after_reset();
       end
 
@@ -1287,7 +1397,7 @@ module brassica_car_tb;
 
     // BOTH RESETS
     task check_reset_state(string when);
-      reg_expect(REG_STATUS, 32'h0, 32'h0000_1FFF, when);
+      reg_expect(REG_STATUS, 32'h0, 32'h0000_3FFF, when);
       reg_expect(REG_FLAGS, 32'h0, 32'h00FF_FFFF, when);
       reg_expect(REG_BIST_CONTROL, 32'h0, 32'h3, when);
       reg_expect(REG_COMMIT, 32'h0, 32'h2, when);
@@ -1315,6 +1425,7 @@ module brassica_car_tb;
     endtask
 
     task test_resets_both();
+      logic [47:0] table_bits;
       layer_image  bank_zero[car_pkg::LAYERS];
       layer_image  bank_one[car_pkg::LAYERS];
       tile_plan    plan;
@@ -1362,6 +1473,49 @@ module brassica_car_tb;
         settle_after_reset();
         check_reset_state($sformatf("both resets %0d steps into a commit", step));
       end
+
+      // pix_rst_n inside a long hresetn. The pixel side drops the table that
+      // it received, and no resend can come while the host side is in reset,
+      // so an empty tile then takes entry 0 of the reset table.
+      table_bits = random_table();
+      table_bits[2:0] = 3'd5;
+      set_table(table_bits);
+      host_reset_assert();
+      hclk_cycles(4);
+      pulse_pixel_reset();
+      applied_table = car_model_pkg::default_table();
+      table_pending = 1'b0;
+      pix_cycles(20);
+      plan = make_plan(-1);
+      start_tile(plan, 2);
+      wait_render();
+      drain();
+      host_reset_release();
+      settle_after_reset();
+      pulse_pixel_reset();
+      settle_after_reset();
+      check_reset_state("pix_rst_n inside hresetn");
+
+      // Test mode bypasses both reset synchronizers, so each reset pin clears
+      // its side directly. The pixel side owns a bank of empty SRAMs and reads
+      // none. Both resets follow the return to functional mode, as after scan.
+      for (int layer = 0; layer < car_pkg::LAYERS; layer++) reg_write(REG_EDGE_COUNT + 8 * layer, 32'd0);
+      reg_write(REG_EDGE_COUNT + 4 * 5, 32'd77);
+      commit_and_wait(0);
+      hclk_cycles(2);
+      test_mode = 1'b1;
+      hclk_cycles(2);
+      pulse_pixel_reset();
+      hclk_cycles(6);
+      reg_expect(REG_STATUS, 32'h0, 32'h0000_09FF, "after pix_rst_n in test mode");
+      pulse_host_reset();
+      reg_expect(REG_EDGE_COUNT + 4 * 5, 32'h0, 32'h3FF, "after hresetn in test mode");
+      reg_expect(REG_TABLE_LO, TABLE_LO_RESET, 32'h00FF_FFFF, "after hresetn in test mode");
+      hclk_cycles(2);
+      test_mode = 1'b0;
+      both_resets(0.0, RESET_NS, RESET_NS);
+      settle_after_reset();
+      check_reset_state("scan-style resets in test mode");
 
       // normal operation after the sweep
       load_bank(1, bank_one);
@@ -1415,6 +1569,12 @@ module brassica_car_tb;
         bus(1'b1, register_address(REG_TABLE_LO), 3'(size), 32'h0, EXPECT_ERROR, access);
         bus(1'b0, register_address(REG_EDGE_COUNT), 3'(size), 32'h0, EXPECT_ERROR, access);
       end
+      for (int offset = 1; offset < 4; offset++) begin
+        bus(1'b1, register_address(REG_TABLE_LO + offset), HSIZE_WORD, 32'h0, EXPECT_ERROR, access);
+        bus(1'b1, register_address(REG_EDGE_COUNT + 4 + offset), HSIZE_WORD, 32'h155, EXPECT_ERROR, access);
+        bus(1'b0, register_address(REG_STATUS + offset), HSIZE_WORD, 32'h0, EXPECT_ERROR, access);
+      end
+      reg_expect(REG_EDGE_COUNT + 4, 32'h0, 32'h3FF, "after misaligned writes");
       reg_expect(REG_TABLE_LO, TABLE_LO_RESET, 32'h00FF_FFFF, "after refused writes");
       unmapped = '{'h14, 'h18, 'h1C, 'h60 + 8, 'h6C, 'h70, 'h80, 'hC4, 'hFC};
       foreach (unmapped[i]) begin
@@ -1537,7 +1697,7 @@ module brassica_car_tb;
       window_read(4, 4, data, EXPECT_ERROR);
       commit(0, EXPECT_ERROR, accepted);
       reg_write(REG_BIST_CONTROL, 32'h1, EXPECT_ERROR);
-      reg_expect(REG_STATUS, 32'h1 << STATUS_PIX_RESET, 32'h1 << STATUS_PIX_RESET, "during pix_rst_n");
+      reg_expect(REG_STATUS, 32'h1 << STATUS_PIX_RESET, 32'h0000_0FFF, "during pix_rst_n");
       pixel_reset_release();
       settle_after_reset();
       window_read(4, 4, data);
@@ -1547,6 +1707,8 @@ module brassica_car_tb;
     // COLLISIONS
     task test_collisions();
       layer_image  bank_zero[car_pkg::LAYERS];
+      layer_image  slow_bank[car_pkg::LAYERS];
+      layer_image  sweep_bank[car_pkg::LAYERS];
       ahb_result_t access;
       int          bist_won;
       int          host_refused;
@@ -1560,6 +1722,7 @@ module brassica_car_tb;
       int          rendered_tiles;
       int          empty_tiles;
       int          delay;
+      int          polls;
       logic [31:0] result;
 
       workload_bank(bank_zero, 50);
@@ -1737,16 +1900,89 @@ module brassica_car_tb;
       host_reset_release();
       settle_after_reset();
       reg_expect(REG_STATUS, 32'h55 | (32'h1 << STATUS_TILE_ACTIVE), 32'h0000_1FFF, "tile started during hresetn");
+
+      // Tile strobe right after the host sees a bank taken whose line 0 holds
+      // far more records than the loaders can send by then. The tile renders
+      // empty with underrun, the bank is released unused, and the engines keep
+      // none of the records inserted before the strobe: no odd line, and the
+      // engines go idle once the fill of the last strobed line has finished.
+      pulse_pixel_reset();
+      settle_after_reset();
+      foreach (slow_bank[layer]) begin
+        slow_bank[layer] = new();
+        for (int i = 0; i < 60; i++) slow_bank[layer].add_edge(rng.range(0, 2047), 0, 2 * i + 21, car_pkg::SLOPE_VERTICAL);
+      end
+      load_bank(1, slow_bank);
+      clear_flags();
+      commit(1, EXPECT_OKAY, accepted);
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[7:0] !== bank_mask(1) && polls < 20);
+      if (status[7:0] !== bank_mask(1)) fail($sformatf("STATUS %08h: bank 1 never owned", status));
+      plan = make_plan(-1);
+      start_tile(plan, 4);
+      wait_render();
+      drain();
+      pix_cycles(140);
+      hclk_cycles(10);
+      reg_expect(REG_STATUS, 32'h1 << STATUS_TILE_ACTIVE, 32'h0000_3FFF, "an underrun with a taken bank");
+      check_flags(32'h1 << FLAG_UNDERRUN, 32'h00FF_FF3F, "an underrun with a taken bank");
+      if (plan.lines_seen != 4) fail($sformatf("underrun tile gave %0d lines", plan.lines_seen));
+
+      // Tile strobe swept over the loading of line 0 in one layer, with a
+      // count above 256, while the other layers have none. Line 0 holds 100
+      // records, far more than any step of the sweep lets the loader send, so
+      // every tile renders empty with underrun and the engines keep nothing.
+      // The bank is taken and released unused, or is still pending where the
+      // strobe came first.
+      foreach (sweep_bank[layer]) begin
+        sweep_bank[layer] = new();
+        for (int i = 0; i < 100; i++) sweep_bank[layer].add_edge(rng.range(0, 2047), 0, 20 + i, car_pkg::SLOPE_VERTICAL);
+        for (int i = 0; i < 172; i++) sweep_bank[layer].add_edge(rng.range(0, 2047), 100 + i, 2, car_pkg::SLOPE_VERTICAL);
+      end
+      pulse_pixel_reset();
+      settle_after_reset();
+      load_bank(0, sweep_bank);
+      for (int slow = 0; slow < car_pkg::LAYERS; slow++) begin
+        for (int layer = 0; layer < car_pkg::LAYERS; layer++) begin
+          reg_write(REG_EDGE_COUNT + 8 * layer, layer == slow ? sweep_bank[layer].records.size() : 0);
+        end
+        for (int step = 12; step < 40; step++) begin
+          clear_flags();
+          commit(0, EXPECT_OKAY, accepted);
+          pix_cycles(step);
+          plan = make_plan(-1);
+          start_tile(plan, 1);
+          wait_render();
+          drain();
+          pix_cycles(140);
+          hclk_cycles(6);
+          read_status(status);
+          if (status[STATUS_ENGINE_BUSY] !== 1'b0 || (status[7:0] !== 8'h00 && status[7:0] !== bank_mask(0))) begin
+            fail($sformatf("tile strobe %0d cycles after COMMIT during line 0 loading of layer %0d: STATUS %08h", step, slow, status));
+          end
+          check_flags(32'h1 << FLAG_UNDERRUN, 32'h00FF_FF3F,
+                      $sformatf("a tile strobe %0d cycles after COMMIT during line 0 loading of layer %0d", step, slow));
+          pulse_pixel_reset();
+          settle_after_reset();
+        end
+      end
     endtask
 
     // ACTIVE-EDGE TABLE LIMITS AND LOADER ORDER
     task test_overflow();
       layer_image  images[car_pkg::LAYERS];
+      layer_image  dense[car_pkg::LAYERS];
       tile_plan    plan;
+      tile_plan    full_plan;
       logic [31:0] record;
       int          position;
+      bit          accepted;
 
       foreach (images[layer]) images[layer] = new();
+      foreach (dense[layer]) dense[layer] = dense_layer(layer);
 
       // layer 0 with two edges more than the table holds on lines 100 to 119,
       // and 40 new edges on line 300 within the table
@@ -1782,21 +2018,38 @@ module brassica_car_tb;
       images[3].sort_by_line();
 
       load_bank(0, images);
+      load_bank(1, dense);
       reg_write(REG_EDGE_COUNT + 4 * 4, 32'd1000);
       commit_and_wait(0);
       // The model sends at most 100 records a line; the loader cannot send the
       // 200 of line 1 during line 0 either, and coverage does not depend on the
       // exact number once the table is full.
       committed[0][3] = build_model(6, 100);
+      commit(1, EXPECT_OKAY, accepted);
+      wait_owned(8'hFF, 8'hFF);
       clear_flags();
       pix_cycles(800);
+
+      // line 0 of the taken bank is in the engines before the tile starts
+      reg_expect(REG_STATUS, 32'hFF | (32'h1 << STATUS_ENGINE_BUSY), 32'h0000_3FFF, "with line 0 of a taken bank loaded");
       plan = make_plan(0);
       start_tile(plan, car_pkg::LINES);
+      wait_render();
+
+      // the full table follows back to back
+      full_plan = make_plan(1);
+      start_tile(full_plan, car_pkg::LINES, next_tile_edge);
       wait_render();
       drain();
       if (plan.layers[0].total_drops() != 2) fail($sformatf("bench: layer 0 model drops %0d", plan.layers[0].total_drops()));
       if (plan.layers[2].order_errors() != 2) fail($sformatf("bench: layer 2 model order errors %0d", plan.layers[2].order_errors()));
-      check_flags(plan_flags(plan), 32'h00FF_FF3F, "table overflow and loader order");
+      for (int layer = 0; layer < car_pkg::LAYERS; layer++) begin
+        if (full_plan.layers[layer].total_drops() != 0 || full_plan.layers[layer].late_records() != 0 ||
+            full_plan.layers[layer].active_count(64 * 3 + 2) != car_pkg::ACTIVE_EDGES) begin
+          fail($sformatf("bench: full table of layer %0d is not full or drops records", layer));
+        end
+      end
+      check_flags(plan_flags(plan) | plan_flags(full_plan), 32'h00FF_FF3F, "table overflow, loader order and a full table");
     endtask
 
     // ABUTTING POLYGONS
@@ -2048,6 +2301,18 @@ module brassica_car_tb;
     tile_running       = 1'b0;
     foreach (edge_count[i]) edge_count[i] = 0;
     foreach (sram_known[sram, word]) sram_known[sram][word] = 4'h0;
+  end
+
+  // STROBE PORTS
+  // Only this process writes the strobe pins. While class methods wrote them,
+  // one simulator missed their combinational paths into the design (the
+  // sequencer's early flush).
+  initial begin
+    forever begin
+      @(strobe_change);
+      strobe_tile = render_tile_strobe | extra_tile_strobe;
+      strobe_line = render_line_strobe | extra_line_strobe;
+    end
   end
 
   // OUTPUT MONITOR

@@ -22,6 +22,7 @@ package car_tb_pkg;
   localparam int STATUS_BIST         = 10;
   localparam int STATUS_TILE_ACTIVE  = 11;
   localparam int STATUS_REFILL_WAIT  = 12;
+  localparam int STATUS_ENGINE_BUSY  = 13;
 
   // FLAGS FIELDS
   localparam int FLAG_UNDERRUN       = 0;
