@@ -51,16 +51,49 @@ layer_engine_CLOCKS       := pix_clk
 layer_engine_EQUIV_CONSTANTS := scan_en=0 test_mode=0   # scan held off
 layer_engine_EQUIV_REMOVED   := scan_out                # driven only once the chains are stitched
 
-# The top takes the hardened partition as a macro from the layer_engine finish stage.
+# The top takes the hardened partition as a macro from the layer_engine finish and views stages,
+# which are run before it (a changed view reruns the top's stages but never rebuilds the
+# partition), and the SRAM from run-time copies of the kit's views (MACRO COPIES below). Collars,
+# loaders and the west strip's units keep their hierarchy so that the floorplan finds their cells
+# by name.
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_COPY := $(BUILD)/macros/$(SRAM_NAME)
+
 brassica_car_RTL := rtl/car_pkg.sv $(filter-out rtl/car_pkg.sv,$(wildcard rtl/*.sv))
-brassica_car_KEEP_MODULES :=
+brassica_car_KEEP_MODULES := mem_collar edge_loader ahb_slave reg_file host_bridge_pix tile_sequencer bist_ctrl
 brassica_car_RESETS       := pix_rst_n hresetn
 brassica_car_BLACK_BOXES  := layer_engine
-brassica_car_MACRO_LEFS   := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                             $(BUILD)/layer_engine/layer_engine.lef
-brassica_car_MACRO_LIBS   := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-                             $(BUILD)/layer_engine/layer_engine_ss_100C_1v60.lib
+brassica_car_MACRO_LEFS   := $(SRAM_COPY).lef $(BUILD)/layer_engine/layer_engine.lef
+brassica_car_MACRO_LIBS   := $(SRAM_COPY)_TT_1p8V_25C.lib $(BUILD)/layer_engine/layer_engine_ss_100C_1v60.lib
+brassica_car_MACRO_GDS    := $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(BUILD)/layer_engine/final.gds
 brassica_car_MODES        := func bist shift capture
+brassica_car_CLOCKS       := pix_clk hclk
+brassica_car_THREADS      := 8
+
+# The clock tree and the repairs load every corner, each with its own view of the partition. The
+# SRAM has a typical view only, which serves every corner.
+brassica_car_CORNER_MACRO_LIBS := \
+    MACRO_LIB_SLOW="$(SRAM_COPY)_TT_1p8V_25C.lib $(BUILD)/layer_engine/layer_engine_ss_100C_1v60.lib" \
+    MACRO_LIB_TYPICAL="$(SRAM_COPY)_TT_1p8V_25C.lib $(BUILD)/layer_engine/layer_engine_tt_025C_1v80.lib" \
+    MACRO_LIB_FAST="$(SRAM_COPY)_TT_1p8V_25C.lib $(BUILD)/layer_engine/layer_engine_ff_n40C_1v95.lib"
+brassica_car_CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/layer_engine/layer_engine_$(corner).lib)
+
+# MACRO COPIES
+# The kit's SRAM LEF states no antenna gate area, so the router's antenna repair would never see
+# the gates behind its inputs. The copy gives each input 0.06 um2. The kit's Liberty limits the
+# transition at the address and mask pins to 0.04 ns, which no cell meets and which stops the
+# repair of slew, so the copy leaves those limits out. Sign-off holds these pins to the SDC's limit.
+$(SRAM_COPY).lef: $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+	@mkdir -p $(@D)
+	sed -E 's/^( *)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.new
+	@test $$(grep -c 'ANTENNAGATEAREA' $@.new) -eq $$(grep -c 'DIRECTION INPUT' $<) || { echo "antenna values missing in $@"; exit 1; }
+	@mv $@.new $@
+
+$(SRAM_COPY)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -E '/^ *max_transition *: *0\.04 *;/d' $< > $@.new
+	@! grep -q 'max_transition *: *0\.04' $@.new || { echo "pin slew limits left in $@"; exit 1; }
+	@mv $@.new $@
 
 # STAGES
 # Each layout stage starts from the database of the one before and runs flow/STAGE.tcl.
@@ -70,6 +103,12 @@ previous_place     := floorplan.odb
 previous_cts       := place.odb
 previous_route     := cts.odb
 previous_finish    := route.odb
+# The finish stage writes the level's final database.
+output_floorplan := floorplan
+output_place     := place
+output_cts       := cts
+output_route     := route
+output_finish    := final
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they
@@ -85,13 +124,14 @@ FORCE:
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(THREADS)) \
             PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
             LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
             RC_RULES_DIR=$(RC_RULES_DIR) \
-            MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)"
+            MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
 $(1)_FLOW_INPUTS = $$(wildcard flow/*.tcl) flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
-                   $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk
+                   $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk \
+                   $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_CORNER_VIEWS)
 
 # SYNTHESIS
 $(BUILD)/$(1)/rtl.f: FORCE
@@ -99,7 +139,7 @@ $(BUILD)/$(1)/rtl.f: FORCE
 	@printf '%s\n' $$($(1)_RTL) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f FORCE
+$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f $$(filter $(BUILD)/macros/%,$$($(1)_MACRO_LIBS)) FORCE
 	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) \
 	    $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LIBS),$(THREADS) $$($(1)_KEEP_MODULES) $$($(1)_RESETS) \
 	    $$($(1)_BLACK_BOXES))
@@ -118,10 +158,10 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$$(previous_$(2)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/$$(previous_$(2)) $$($(1)_FLOW_INPUTS),$(THREADS))
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$$(previous_$(2)) $$(filter $(BUILD)/macros/%,$$($(1)_FLOW_INPUTS)) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$$(previous_$(2)) $$($(1)_FLOW_INPUTS),$$(or $$($(1)_THREADS),$(THREADS)))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+$(BUILD)/$(1)/$$(output_$(2)).odb: $(BUILD)/$(1)/$(2).stamp
 	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
 	@test -f flow/settings/$(1).tcl || { echo "flow/settings/$(1).tcl is not written yet"; exit 1; }
 	@mkdir -p $$(@D)/logs
@@ -130,7 +170,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	    || { tail -20 $$(@D)/logs/$(2).log; exit 1; }
 
 .PHONY: $(2)-$(1)
-$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+$(2)-$(1): $(BUILD)/$(1)/$$(output_$(2)).odb
 endef
 
 # CHECKS AFTER PLACEMENT
@@ -266,12 +306,14 @@ bench-brassica_car:
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine own-check-fail-cases
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car own-check-fail-cases
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/layer_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/ci-layer_engine
+	signoff run signoff/brassica_car.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	    --out $(BUILD)/signoff/ci-brassica_car
 
 ci-early: check-place-layer_engine synth-brassica_car
 	signoff run signoff/layer_engine.toml --early $(BUILD)/layer_engine/place.def -j $(CI_JOBS) \

@@ -11,6 +11,10 @@ reads the SRAM and partition outlines from their LEF views, so the outline
 follows the partition when it changes size. The scripts find the macros by
 master and name pattern and report every width and height they end with.
 
+The figures below are those of the layout built with the hardened partition
+(622.84 x 481.44 um). The die is 2,381.4 x 2,116.2 um and the core
+2,361.2 x 2,094.4 um.
+
 Outline
 =======
 
@@ -36,7 +40,7 @@ that grid. The core margin is 10.9 um (four rows) to the south and north.
      - bank 0 of each layer
    * - inner gap
      - 80.5
-     - port 1 side pins of column 0, port 0 side pins and clock switches of
+     - port 1 side pins of column 0, port 0 side pins and clock muxes of
        column 1
    * - SRAM column 1
      - 683.1
@@ -45,7 +49,7 @@ that grid. The core margin is 10.9 um (four rows) to the south and north.
      - 90.6
      - four edge loaders, one in each lane
    * - engine column
-     - ``w`` of the partition
+     - 622.8
      - ``u_engine0`` to ``u_engine3``
    * - east strip
      - 70.4
@@ -53,9 +57,6 @@ that grid. The core margin is 10.9 um (four rows) to the south and north.
    * - core margin
      - 10.1
      -
-
-With the partition at 640.3 x 495.0 um the core is 2,378.7 um wide and the
-die 2,398.9 um. A partition of 660.6 x 478.7 um gives 2,419.1 um.
 
 Heights, south to north. Rows alternate R0 and MX, so the port 1 edges of rows
 0 and 1 face each other across one channel, and so do those of rows 2 and 3.
@@ -97,16 +98,15 @@ to 6.9 um to a channel, the stack is
 4 x 416.54 + 60 + 70 + 150 + 70 + 60 = 2,076.2 um.
 
 The partition channels are nine whole rows, 24.48 um, under the 25 um limit.
-At 495.0 um a partition stack is
-4 x 495.0 + 3 x 24.5 = 2,053.6 um. The stack is centred in the core, and the
-core grows where that would leave fewer than 19.0 um of rows at its ends
-(14 um for a tap and the 2.7 um halo, in whole rows). Any height that the
-partitions add beyond the SRAM stack goes to the channel between rows 1 and
-2. Both partition sizes above give a core 2,094.4 um high and a die
-2,116.2 um high.
+The partition stack is 4 x 481.44 + 3 x 24.48 = 1,999.2 um. It is centred in
+the core and leaves 46.2 um of rows at each end, more than the 19.0 um that a
+tap and the 2.7 um halo need. The core height follows from the SRAM stack, and
+any height that the partitions would add beyond it goes to the channel between
+rows 1 and 2. Partition centres lie within 36 um of their SRAM row's centre.
 
-A partition centre lies within 29 um of its SRAM row's centre at
-640.3 x 495.0 um, and within 37 um at 660.6 x 478.7 um.
+These widths replace the first plan's 60 um for the channel between rows 1
+and 2 and for the inner gap, 80 um for the port 1 channels and 20 um for the
+partition channels. The evidence is under Channel widths below.
 
 Keep-outs and placement guides
 ==============================
@@ -115,22 +115,38 @@ Keep-outs and placement guides
   (one row) north and south. Rows end at the halo, and row pieces under
   14 um are removed, because they would get no tap.
 * Every macro edge either lies on the core edge or leaves at least 14 um of
-  rows. The partitions touch the core edge only when the engine column is the
-  taller stack.
+  rows.
 * Soft blockages cover both open ends of each SRAM channel, 40 um into the
   channel and the 20 um of rows outside it, so the wires that leave a channel
   keep met1 and met3 free there.
+* Soft blockages cover the three partition channels. They carry the wires
+  between the west half and the east strip (the region table among them), and
+  the placer had filled the middle one with sequencer, register file and
+  crossing logic.
 * For the first global placement, each collar (``u_collar_l<r>_b<b>``) is held
   in a region at its macro's pins: its half of the two neighbouring channels,
   its half of the inner gap, and a 20 um strip along the block's outer edge,
   where column 0 has its port 0 side pins and column 1 its port 1 side pins.
   Each loader (``u_loader<r>``) is held in the loader channel beside its lane.
-  The placement stage releases these regions after the first placement.
+  The AHB slave, register file, pixel-side bridge, sequencer, BIST controller
+  and both reset synchronizers are held in the west strip. Left free, they
+  settled in the channel between rows 1 and 2 and took the tracks of the host
+  and read data buses there. The placement stage releases all regions after
+  the first placement.
+* Each port 0 clock mux (its two clock gates and the gate that joins them) is
+  placed 6 um outside its macro's ``clk0`` pin, so the muxed clock has no
+  trunk of its own. For column 0 that is in the west strip, for column 1 in the
+  inner gap.
+* Every ``dout0`` and ``dout1`` capture register, with the gates of its scan
+  bypass, is placed 8 um outside its SRAM pin after placement. Left to the
+  placer, the port 0 registers stood beside the opposite edge of the macro,
+  400 um from their pins, and their muxed clock broke the slew limit.
 
-The regions find their cells by instance path, so synthesis must keep the
-``mem_collar`` and ``edge_loader`` boundaries. In a flat netlist only the
-registers carry the path, and the logic between them is kept out of the
-regions.
+The regions find their cells by instance path, so synthesis keeps the
+boundaries of ``mem_collar``, ``edge_loader``, ``ahb_slave``, ``reg_file``,
+``host_bridge_pix``, ``tile_sequencer`` and ``bist_ctrl``. This costs about
+1,400 cells against a flat synthesis (9,487 against 8,043), all within the
+timing margin.
 
 Pins
 ====
@@ -162,6 +178,11 @@ on the partitions.
 The coverage pins of each partition sit in bit order at mid-height on its east
 edge. Pixel ``i`` leaves on ``region_code[3i+2:3i]``, so its output pins lie
 in the same order, near the mean height of its four coverage inputs.
+
+Each partition input that has a gate in the partition's abstract gets an
+antenna diode 4 um outside the partition's edge (124 diodes). The router's own
+antenna check counts no wire on a block's pin layer, and sign-off found one
+met3 wire into a partition input at a side-area ratio of 408 against 400.
 
 Power grid
 ==========
@@ -200,74 +221,43 @@ generator adds short met5 straps in the partition channels.
 
 The met5 straps run from die edge to die edge and are fed at both ends, where
 the chip grid joins them. Each end is a pin of its own, a 3.2 um square on
-met5, and the floorplan stage writes the same points as ``[power]`` sources
-(``power_sources.toml`` in the level's build folder): 44 straps and 88 points
-for each net.
+met5: 44 straps and 88 points for each net. The floorplan stage writes the
+points to ``power_sources.toml`` in the level's build folder, and the sign-off
+configuration repeats them as its ``[power]`` sources. The floorplan check
+fails where the two differ.
 
 Drop estimate. A strap fed at both ends and loaded evenly drops
-``I x R / 8`` at its middle. With ``R`` = 0.0285 x 2,399 / 3.2 = 21.4 ohm and
+``I x R / 8`` at its middle. With ``R`` = 0.0285 x 2,381 / 3.2 = 21.2 ohm and
 250 mW for the whole block spread over 44 straps (3.2 mA each), that is
-8.5 mV, 0.47% of 1.8 V, against the top's share of 2.0%. The 250 mW is an
-assumption, with each SRAM at 5 mW. The sign-off drop analysis with the
-partitions' own power is the judge.
+8.5 mV, 0.47% of 1.8 V, against the top's share of 2.0%. The sign-off drop
+analysis with the partitions' own power is the judge.
 
-Trial results
-=============
+Clock structure
+===============
 
-The figures below rest on a trial netlist of the top (8,652 cells, 93,000 um2
-of cells, partitions as black boxes) and on a stand-in abstract of the
-partition: a rectangle with its pins on the west and east edges and met4
-supply straps. They are estimates until the hardened partition's abstract is
-in place. The trial ran the floorplan, the first global placement inside the
-regions, the release of the regions, an incremental placement,
-legalization and a global route with a 0.2 adjustment on met1 to met5.
+``pix_clk`` and ``hclk`` each get a tree from their west pins. The partitions'
+timing views carry their own insertion delay (1.77 ns at the slow corner), and
+the tree builder adds it at their ``pix_clk`` pins, so the top's registers are
+balanced against the partitions' flops rather than against their pins. In the
+main mode the port 0 clock muxes have the ``pix_clk`` gate closed by case
+analysis. While the tree is built that case analysis is lifted, so both
+sources are balanced through their own gate to ``clk0`` and the collar's port
+0 registers. Built with the case analysis in place, the ``pix_clk`` side of
+the muxes came out over 1 ns late, and BIST and scan hold missed by up to
+1.3 ns.
 
-.. list-table::
-   :header-rows: 1
+Channel widths
+==============
 
-   * - Check
-     - 640.3 x 495.0 um
-     - 660.6 x 478.7 um
-   * - die (um)
-     - 2,398.9 x 2,116.2
-     - 2,419.1 x 2,116.2
-   * - macros inside the die, on grid, apart, planned orientation
-     - pass
-     - pass
-   * - pins on planned edge and layer (137 west, 49 east)
-     - pass
-     - pass
-   * - supply nets whole (``check_power_grid``)
-     - pass
-     - pass
-   * - legal placement (``check_placement``)
-     - pass
-     - pass
-   * - every cell and row within 15 um of a tap
-     - pass
-     - pass
-   * - global-route overflow, whole die (tracks, gcells)
-     - 586, 309
-     - 402, 198
-   * - overflow at the channel mouths
-     - 0
-     - 0
-   * - overflow in the channel between rows 1 and 2
-     - 219
-     - 52
-   * - tightest area
-     - 136%, middle partition channel
-     - 146%, middle partition channel
-
-We chose the channel widths in earlier trials on a netlist of 8,806 cells
-(two status inputs still open in the top's RTL) with the 640.3 x 495.0 um
-abstract. The first used the widths of the specification, section Floorplan:
-60 um for the channel between rows 1 and 2 and for the inner gap, and 80 um
-for the port 1 channels. They overflowed by 20,622 tracks, most of it in that
-channel (7,855), over the SRAMs (7,104) and in the inner gap (4,419). That channel carries the port 0 pins of four
-macros and the host write bus, the BIST bus and the read data of those four
-collars, where an outer channel serves two. The port 1 channels stayed under
-200 tracks at 80 um and under 10 at 70 um.
+We chose the channel widths in trials before the partition was hardened, on a
+netlist of 8,806 cells and a stand-in abstract of 640.3 x 495.0 um, with a
+0.2 adjustment on met1 to met5. The first trial used the widths of the first
+plan. It overflowed by 20,622 tracks, most of it in the channel between rows
+1 and 2 (7,855), over the SRAMs (7,104) and in the inner gap (4,419). That
+channel carries the port 0 pins of four macros and the host write bus, the
+BIST bus and the read data of those four collars, where an outer channel
+serves two. The port 1 channels stayed under 200 tracks at 80 um and under 10
+at 70 um.
 
 .. list-table::
    :header-rows: 1
@@ -301,21 +291,40 @@ collars, where an outer channel serves two. The port 1 channels stayed under
 Runs with these widths and other met5 strap pitches differed by a few hundred
 tracks, so only the first two steps are clear effects.
 
-The remaining overflow lies where the 48 bits of the region table cross from
-the sequencer in the west strip to the combiner in the east strip, through
-the partition channel between lanes 1 and 2 (the partition channels may not
-exceed 25 um), and in the channel between rows 1 and 2, where much of the host
-logic joins the collars.
+Results
+=======
 
-Open points
-===========
+On the hardened partition, the global router reports its overflow against
+the capacity that is left after each layer's adjustment. Every gcell edge
+counted there still had free tracks, and with no adjustment nothing
+overflows. The run record of the first pass gives the full history.
 
-* The strips are sized for the 13,000-cell estimate of the top. In the trial
-  the cells fill about 5% of the west strip, 11% of the loader channel and 6%
-  of the east strip. The strips can shrink once the top's RTL and scan are
-  final.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Over adjusted capacity (tracks, edges)
+     - Where
+   * - partition's adjustments (0.6, 0.45, 0.2, 0.15, 0.15)
+     - 33,536, 14,707
+     - channel between rows 1 and 2 (22,014), port 1 channels, middle
+       partition channel
+   * - 0.2 on every layer, host units in the west strip, partition channels
+       blocked for placement
+     - 2,104, 1,721
+     - channel between rows 1 and 2, port 1 channels
+   * - as above, with the 124 partition input diodes
+     - 2,764, 2,277
+     - as above
+   * - as above, with the SRAM capture registers beside their pins
+     - 5,252, 4,159
+     - as above, and at the SRAM edges
+
+Detailed routing finished with no violation in each case.
+
+* Cells fill 14.7% of the rows beside the macros after placement. The west
+  strip and the loader channel have room for the 13,000 cells of the first
+  estimate.
 * The grid generator warns where a met5 strap overlaps the end of a met4
   strap by less than a via (about 80 places at halo edges). Those met4
   pieces are joined through other straps.
-* The trial does not cover the clock tree, repair or detailed routing, and
-  the drop figure is a hand estimate.

@@ -22,11 +22,19 @@ proc read_stage {stage} {
 }
 
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast one, so both
-# corners are loaded in one session. Macros have one view, which serves both.
+# corners are loaded in one session. A level whose macros have a view for each corner names them
+# in MACRO_LIB_SLOW, MACRO_LIB_FAST and so on. Otherwise one view serves every corner.
+proc corner_macro_libraries {variable} {
+    if {[info exists ::env(MACRO_$variable)]} {
+        return $::env(MACRO_$variable)
+    }
+    return $::env(MACRO_LIBS)
+}
+
 proc read_corner_libraries {} {
     define_corners {*}[dict keys $::repair_corners]
     dict for {corner variable} $::repair_corners {
-        foreach lib [concat [list $::env($variable)] $::env(MACRO_LIBS)] {
+        foreach lib [concat [list $::env($variable)] [corner_macro_libraries $variable]] {
             read_liberty -corner $corner $lib
         }
     }
@@ -38,15 +46,27 @@ proc read_stage_corners {stage} {
 }
 
 # Each loaded corner gets the routed parasitics from its own rule file, kept as STEM.CORNER.spef.
+# A scene of another mode (CORNER_MODE) takes its corner's file.
+proc scene_corner {scene_name} {
+    foreach corner [dict keys $::extraction_corners] {
+        if {$scene_name eq $corner || [string match "${corner}_*" $scene_name]} {
+            return $corner
+        }
+    }
+    error "no extraction rules for scene $scene_name"
+}
+
 proc read_routed_parasitics {stem} {
+    set extracted {}
     foreach scene [sta::scenes] {
-        set corner [$scene name]
+        set corner [scene_corner [$scene name]]
+        if {$corner in $extracted} continue
         extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/[dict get $::extraction_corners $corner]
         write_spef $stem.$corner.spef
+        lappend extracted $corner
     }
     foreach scene [sta::scenes] {
-        set corner [$scene name]
-        read_spef -corner $corner $stem.$corner.spef
+        read_spef -corner [$scene name] $stem.[scene_corner [$scene name]].spef
     }
 }
 
@@ -75,5 +95,21 @@ proc read_repair_constraints {} {
     read_mode_constraints $::main_mode
     foreach port $::repair_free_ports {
         unset_case_analysis [get_ports $port]
+    }
+}
+
+# A level whose other modes clock some registers differently (a clock mux that test mode or BIST
+# switches) names those modes in hold_repair_modes. Each gets a scene at every repair corner, so
+# that hold repair sees its paths too. Setup stays with the main mode.
+proc add_hold_repair_scenes {} {
+    if {![info exists ::hold_repair_modes]} {
+        return
+    }
+    foreach mode $::hold_repair_modes {
+        read_sdc -mode $mode constraints/$::level.$mode.sdc
+        dict for {corner variable} $::repair_corners {
+            set libs [concat [list $::env($variable)] [corner_macro_libraries $variable]]
+            define_scene ${corner}_$mode -mode $mode -liberty $libs
+        }
     }
 }

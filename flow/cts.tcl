@@ -18,7 +18,20 @@ estimate_parasitics -placement
 report_timing_summary cts_before_tree
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+# Where clock muxes feed macros, the case analysis on the mux gates is lifted while the tree is
+# built, so each source clock is balanced through its own gate to the macro and its registers.
+# A level may also give the tree a slew aim below the design's limit, for the routed wires.
+if {[info exists cts_free_pins]} {
+    foreach pattern $cts_free_pins {
+        unset_case_analysis [get_pins $pattern]
+    }
+}
+set cts_options {}
+if {[info exists cts_max_slew]} {
+    set_max_transition $cts_max_slew -clock_path [all_clocks]
+    lappend cts_options -max_slew $cts_max_slew
+}
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew {*}$cts_options
 detailed_placement
 
 # PORT BUDGETS WITH THE TREE
@@ -31,6 +44,8 @@ report_timing_summary cts_after_tree
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
+add_hold_repair_scenes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $estimated_hold_margin
 detailed_placement
 estimate_parasitics -placement
@@ -43,7 +58,10 @@ set channel [open $report w]
 close $channel
 foreach scene [sta::scenes] {
     set corner [$scene name]
-    puts [format "cts: %s mean clock arrival %.3f ns" $corner [mean_clock_arrival pix_clk $corner]]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        puts [format "cts: %s %s mean clock arrival %.3f ns" $corner $name [mean_clock_arrival $name $corner]]
+    }
     report_clock_skew -scenes $corner -digits 3 >> $report
     report_clock_latency -scenes $corner -digits 3 >> $report
 }

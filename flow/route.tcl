@@ -2,8 +2,44 @@ source flow/common.tcl
 read_stage_corners cts
 set ::clock_tree_built 1
 read_repair_constraints
+add_hold_repair_scenes
 set block [ord::get_db_block]
 set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# MACRO INPUT DIODES
+# The router's antenna check counts no wire on a hardened block's own pin layer, where sign-off
+# found a met3 wire into a partition input over the side-area ratio (408 against 400). A level
+# may name the masters whose inputs each get a diode beside the pin. Inputs without a gate in the
+# abstract and clock pins get none.
+if {[info exists diode_macro_masters]} {
+    set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set diode_count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $diode_macro_masters} continue
+        set macro_box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net   [$iterm getNet]
+            set mterm [$iterm getMTerm]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$mterm getName] in $clock_ports || ![$mterm hasDefaultAntennaModel]} continue
+            set pin [$iterm getBBox]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {[$pin xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin xMax]} {
+                set x [expr {[$macro_box xMin] - round($diode_offset * [$block getDbUnitsPerMicron])}]
+            } else {
+                set x [expr {[$macro_box xMax] + round($diode_offset * [$block getDbUnitsPerMicron])}]
+            }
+            set diode [odb::dbInst_create $block $diode_master "macro_input_diode_$diode_count"]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr diode_count
+        }
+    }
+    global_connect
+    detailed_placement
+    puts "route: $diode_count diodes at the inputs of [join $diode_macro_masters {, }]"
+}
 
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -16,7 +52,12 @@ estimate_parasitics -global_routing
 report_timing_summary route_global
 
 # TIMING ON GLOBAL ROUTES
-repair_design
+# A level may keep part of each slew limit in hand for the detailed routes, and cut long wires.
+if {[info exists repair_slew_margin]} {
+    repair_design -slew_margin $repair_slew_margin -max_wire_length $repair_max_wire_length
+} else {
+    repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $estimated_hold_margin
 detailed_placement
@@ -50,10 +91,19 @@ foreach scene [sta::scenes] {
         incr misses
     }
 }
+# A level may also send every routed layout through the repair, with part of each slew limit in
+# hand. On the top, sign-off read a partition's scan input, fed by a small inverter across the
+# loader channel, at 0.69 ns against 0.5, where this flow's own timer read less.
+set repair_options {}
+if {[info exists routed_slew_repair]} {
+    puts "route: [sta::max_slew_violation_count] slew misses on the routed wires"
+    incr misses
+    lappend repair_options -design_args [list -slew_margin $repair_slew_margin]
+}
 if {$misses > 0} {
     set slow_rules $::env(RC_RULES_DIR)/[dict get $extraction_corners [lindex $repair_corners 0]]
     repair_routed_timing -hold_margin $routed_hold_margin \
-        -extract_args [list -ext_model_file $slow_rules] \
+        -extract_args [list -ext_model_file $slow_rules] {*}$repair_options \
         -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
     report_timing_summary route_routed_repair
     write_db $build_dir/route.odb

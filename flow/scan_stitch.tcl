@@ -18,24 +18,100 @@ if {$flop_count == 0} {
     error "scan_stitch: no scan cells found"
 }
 
-# ORDER BY LOCATION
-# Chains take equal slices of the flops from south to north. Within a slice the chain runs east
-# along its lower half and back west along its upper half, so it starts and ends at the west
-# edge next to its ports.
-set by_height [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
-set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set first [expr {$flop_count * $chain / $scan_chain_count}]
-    set last  [expr {$flop_count * ($chain + 1) / $scan_chain_count - 1}]
-    set slice [lrange $by_height $first $last]
-    set half  [expr {[llength $slice] / 2}]
-    set outward [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
-    set inward  [lsort -integer -decreasing -index 1 [lrange $slice $half end]]
-    set order {}
-    foreach flop [concat $outward $inward] {
-        lappend order [lindex $flop 0]
+# CLOCK DOMAINS
+# A level with more than one clock names the clock port of each chain, and every scan cell goes
+# to a chain of the clock that it takes in test mode. The clock is traced back through buffers,
+# gates and muxes to the ports. A cell behind a port 0 clock mux reaches both ports, and test mode
+# holds that mux on the first clock listed for it in scan_test_clock_order.
+proc net_clock_ports {net depth} {
+    if {[dict exists $::net_ports $net]} {
+        return [dict get $::net_ports $net]
     }
-    lappend chains $order
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend ports [$bterm getName]
+        }
+    }
+    if {$depth > 0} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(.*)_[0-9]+$} $master -> base] && $base in $::scan_masters} continue
+            foreach input [$driver getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                if {[string match $::clock_gate_pattern $master] && [[$input getMTerm] getName] ne "CLK"} continue
+                lappend ports {*}[net_clock_ports [$input getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    set ports [lsort -unique $ports]
+    dict set ::net_ports $net $ports
+    return $ports
+}
+
+if {![info exists scan_first_chain]} {
+    set scan_first_chain 0
+}
+if {[info exists scan_chain_clocks]} {
+    set chain_clocks $scan_chain_clocks
+} else {
+    set chain_clocks [lrepeat $scan_chain_count {}]
+}
+if {[llength $chain_clocks] != $scan_chain_count} {
+    error "scan_stitch: $scan_chain_count chains but [llength $chain_clocks] chain clocks"
+}
+
+set net_ports [dict create]
+set domains [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+    dict set domains $clock {}
+}
+foreach flop $flops {
+    set clock {}
+    if {[info exists scan_chain_clocks]} {
+        set net [[[lindex $flop 0] findITerm CLK] getNet]
+        set reached [expr {$net eq "NULL" ? {} : [net_clock_ports $net 32]}]
+        foreach candidate $scan_test_clock_order {
+            if {$candidate in $reached} {
+                set clock $candidate
+                break
+            }
+        }
+        if {$clock eq "" || ![dict exists $domains $clock]} {
+            error "scan_stitch: [[lindex $flop 0] getName] takes no chain clock (reaches: $reached)"
+        }
+    }
+    dict lappend domains $clock $flop
+}
+
+# ORDER BY LOCATION
+# The chains of one clock take equal slices of its flops from south to north. Within a slice the
+# chain runs east along its lower half and back west along its upper half, so it starts and ends
+# at the west edge next to its ports.
+set chains [lrepeat $scan_chain_count {}]
+dict for {clock members} $domains {
+    set indices [lsearch -all -exact $chain_clocks $clock]
+    set count   [llength $indices]
+    set total   [llength $members]
+    set by_height [lsort -integer -index 2 [lsort -integer -index 1 $members]]
+    for {set slot 0} {$slot < $count} {incr slot} {
+        set first [expr {$total * $slot / $count}]
+        set last  [expr {$total * ($slot + 1) / $count - 1}]
+        set slice [lrange $by_height $first $last]
+        set half  [expr {[llength $slice] / 2}]
+        set outward [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
+        set inward  [lsort -integer -decreasing -index 1 [lrange $slice $half end]]
+        set order {}
+        foreach flop [concat $outward $inward] {
+            lappend order [lindex $flop 0]
+        }
+        lset chains [lindex $indices $slot] $order
+    }
+    if {$clock ne ""} {
+        puts "scan_stitch: $total scan cells on $clock in $count chains"
+    }
 }
 
 # A chain never ends on the first stage of a synchronizer, since the capture there is not
@@ -121,26 +197,30 @@ set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain position cell"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [lindex $chains $chain]
-    set previous [port_net "$scan_in_port\[$chain\]"]
+    set port [expr {$scan_first_chain + $chain}]
+    if {[llength $order] > $scan_max_length} {
+        error "scan_stitch: chain $port has [llength $order] cells, over $scan_max_length"
+    }
+    set previous [port_net "$scan_in_port\[$port\]"]
     set position 0
     foreach inst $order {
         set scan_input [$inst findITerm SCD]
         $scan_input disconnect
         $scan_input connect $previous
         set previous [output_net $inst]
-        puts $chain_file "$chain $position [$inst getName]"
+        puts $chain_file "$port $position [$inst getName]"
         incr position
     }
 
-    set out_net [port_net "$scan_out_port\[$chain\]"]
+    set out_net [port_net "$scan_out_port\[$port\]"]
     free_output_net $out_net
-    set out_buffer [odb::dbInst_create $block $out_master "scan_out_buffer_$chain"]
+    set out_buffer [odb::dbInst_create $block $out_master "scan_out_buffer_$port"]
     [$out_buffer findITerm A] connect $previous
     [$out_buffer findITerm X] connect $out_net
-    set pin_box [[$block findBTerm "$scan_out_port\[$chain\]"] getBBox]
+    set pin_box [[$block findBTerm "$scan_out_port\[$port\]"] getBBox]
     $out_buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
     $out_buffer setPlacementStatus PLACED
-    puts "scan_stitch: chain $chain, [llength $order] cells"
+    puts "scan_stitch: chain $port, [llength $order] cells"
 }
 close $chain_file
 

@@ -187,6 +187,18 @@ for {set index 0} {$index < 5} {incr index} {
                                         [microns $block_x1] [microns $high]]
 }
 
+# PARTITION CHANNELS
+# The channels between partitions carry the wires from the west half to the east strip, such as
+# the region table. Left open, the placer filled the middle one with crossing logic and global
+# routing overflowed there. Soft blockages keep the placer out, and the taps in their rows stay
+# legal.
+for {set layer 0} {$layer < 3} {incr layer} {
+    set low  [expr {$core_y0 + $end_rows + $layer * ($engine_h + $engine_gap) + $engine_h}]
+    set high [expr {$low + $engine_gap}]
+    create_blockage -soft -region [list [microns [expr {$engine_x - $halo_x}]] [microns $low] \
+                                  [microns [expr {$engine_x + $engine_w + $halo_x}]] [microns $high]]
+}
+
 # COLLAR REGIONS
 # A collar's cells stay in its macro's half of each neighbouring channel, the half of the inner
 # gap beside it, and a strip outside the block along its outer edge, where the port 0 side
@@ -244,6 +256,26 @@ dict for {key inst} $srams {
     }
     puts "top_macros: collar of layer $layer bank $bank, [llength $cells] cells"
 }
+
+# WEST STRIP REGION
+# The host side, the crossings, the sequencer and the BIST controller stay in the west strip for
+# the first placement. Left free, they settled in the port 0 channel between rows 1 and 2, whose
+# tracks the host request and read data buses need.
+set region [odb::dbRegion_create $block "west_strip"]
+$region setRegionType INCLUSIVE
+add_box $region $core_x0 $core_y0 [expr {$column_x(0) - [dbu $collar_side_width]}] $core_y1
+set group [odb::dbGroup_create $region "west_strip"]
+set west_count 0
+foreach inst [$block getInsts] {
+    foreach pattern $west_strip_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr west_count
+            break
+        }
+    }
+}
+puts "top_macros: west strip, $west_count cells"
 
 # LOADER REGIONS
 # Each loader sits in the loader channel beside its own lane, east of the collar strip.

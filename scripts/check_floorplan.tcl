@@ -39,8 +39,10 @@ proc area_um2 {box} {
 }
 
 # UTILIZATION
-# Standard cells and taps over the core, as sign-off counts it. Before the clock tree the target
-# is the one the core was sized for, short of the growth allowance.
+# A partition: standard cells and taps over the core, as sign-off counts it. Before the clock tree
+# the target is the one the core was sized for, short of the growth allowance. A top whose outline
+# follows from its macros: standard cells and taps over the rows left beside the macros, at most
+# the placement density.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,19 +54,33 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / [area_um2 $core]}]
-set tap_master  [[ord::get_db] findMaster $tap_cell]
-set tap_share   [expr {100.0 * [$tap_master getWidth] / $dbu / (2.0 * $tap_distance)}]
-if {$stage in {floorplan place}} {
-    set expected [expr {($core_utilization - $tap_share) / (1.0 + $growth_allowance) + $tap_share}]
+if {[info exists core_utilization]} {
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / [area_um2 $core]}]
+    set tap_master  [[ord::get_db] findMaster $tap_cell]
+    set tap_share   [expr {100.0 * [$tap_master getWidth] / $dbu / (2.0 * $tap_distance)}]
+    if {$stage in {floorplan place}} {
+        set expected [expr {($core_utilization - $tap_share) / (1.0 + $growth_allowance) + $tap_share}]
+    } else {
+        set expected $core_utilization
+    }
+    puts [format "check_floorplan: utilization %.1f%%, expected %.1f%% at %s (final target %.1f%%)" \
+              $utilization $expected $stage $core_utilization]
+    if {abs($utilization - $expected) > $utilization_tolerance} {
+        fail [format "utilization %.1f%% is more than %.1f points from %.1f%%" \
+                  $utilization $utilization_tolerance $expected]
+    }
 } else {
-    set expected $core_utilization
-}
-puts [format "check_floorplan: utilization %.1f%%, expected %.1f%% at %s (final target %.1f%%)" \
-          $utilization $expected $stage $core_utilization]
-if {abs($utilization - $expected) > $utilization_tolerance} {
-    fail [format "utilization %.1f%% is more than %.1f points from %.1f%%" \
-              $utilization $utilization_tolerance $expected]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set row_area [expr {$row_area + [area_um2 [$row getBBox]]}]
+    }
+    set density [expr {100.0 * $cell_area / $row_area}]
+    puts [format "check_floorplan: cells %.0f um2 over %.0f um2 of rows (%.1f%%), macros %.1f%% of the core" \
+              $cell_area $row_area $density [expr {100.0 * $macro_area / [area_um2 $core]}]]
+    if {$density > 100.0 * $place_density} {
+        fail [format "cell density %.1f%% over the rows is above the placement density %.1f%%" \
+                  $density [expr {100.0 * $place_density}]]
+    }
 }
 
 # KEEP-OUTS
@@ -175,6 +191,89 @@ foreach inst [$block getInsts] {
     }
 }
 puts "check_floorplan: $macro_count macros checked for orientation"
+
+# MACRO STACKS
+# A top with an SRAM block and a partition column: each SRAM row has the orientation planned for
+# its layer, neighbouring rows alternate, and the partitions stand in one column with channels of
+# at most engine_channel_max between them.
+if {[info exists sram_pattern]} {
+    set row_orientation [dict create]
+    set engine_boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp $sram_pattern $name -> layer bank]} {
+            set planned [lindex $sram_row_orientations $layer]
+            if {[$inst getOrient] ne $planned} {
+                fail "SRAM $name is [$inst getOrient], its row is planned $planned"
+            }
+            dict set row_orientation $layer [$inst getOrient]
+        } elseif {[regexp $engine_pattern $name -> layer]} {
+            lappend engine_boxes [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMin] $name]
+        }
+    }
+    set layers [lsort -integer [dict keys $row_orientation]]
+    for {set index 1} {$index < [llength $layers]} {incr index} {
+        set below [dict get $row_orientation [lindex $layers [expr {$index - 1}]]]
+        if {[dict get $row_orientation [lindex $layers $index]] eq $below} {
+            fail "SRAM rows [lindex $layers [expr {$index - 1}]] and [lindex $layers $index] are both $below"
+        }
+    }
+    set engine_boxes [lsort -integer -index 0 $engine_boxes]
+    set channels {}
+    for {set index 1} {$index < [llength $engine_boxes]} {incr index} {
+        lassign [lindex $engine_boxes [expr {$index - 1}]] low high x name
+        lassign [lindex $engine_boxes $index] next_low next_high next_x next_name
+        set channel [expr {double($next_low - $high) / $dbu}]
+        lappend channels [format %.2f $channel]
+        if {$channel > $engine_channel_max + 1e-6} {
+            fail [format "channel of %.2f um between %s and %s is over %.2f um" $channel $name $next_name $engine_channel_max]
+        }
+        if {$next_x != $x} {
+            fail "partitions $name and $next_name do not stand in one column"
+        }
+    }
+    puts "check_floorplan: [dict size $row_orientation] SRAM rows [join [dict values $row_orientation] {, }],\
+          partition channels [join $channels {, }] um"
+}
+
+# FEED POINTS
+# The supply feed points that the power grid step wrote must be the ones that the sign-off
+# configuration gives as power sources.
+if {[info exists signoff_config]} {
+    proc feed_points {path} {
+        set channel [open $path r]
+        set text [read $channel]
+        close $channel
+        set points [dict create]
+        set net ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*sources\.(\w+)\s*=} $line -> net]} continue
+            if {$net ne "" && [regexp {\[\s*"(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\s*\]} $line -> layer x y]} {
+                dict lappend points $net [format "%s %.3f %.3f" $layer $x $y]
+            }
+            if {[regexp {^\s*\]} $line]} {
+                set net ""
+            }
+        }
+        return $points
+    }
+    set written_file $build_dir/power_sources.toml
+    if {![file exists $written_file] || ![file exists $signoff_config]} {
+        fail "feed points cannot be compared: $written_file or $signoff_config is missing"
+    } else {
+        set written [feed_points $written_file]
+        set configured [feed_points $signoff_config]
+        foreach net [lsort -unique [concat [dict keys $written] [dict keys $configured]]] {
+            set have [expr {[dict exists $written $net] ? [lsort [dict get $written $net]] : {}}]
+            set want [expr {[dict exists $configured $net] ? [lsort [dict get $configured $net]] : {}}]
+            if {$have ne $want} {
+                fail "feed points of $net differ between $written_file ([llength $have]) and $signoff_config ([llength $want])"
+            } else {
+                puts "check_floorplan: $net fed at [llength $have] points, as in $signoff_config"
+            }
+        }
+    }
+}
 
 # SCAN CHAINS
 # Every flop is a scan cell on exactly one chain, the chains are balanced and within the
@@ -288,8 +387,17 @@ dict for {chain cells} $chains {
 if {$listed != $scan_cells} {
     fail "the chains list $listed cells, the layout has $scan_cells scan cells"
 }
-if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "chains are not balanced: [join $lengths {, }]"
+# Chains of one clock are balanced against each other.
+set first_chain [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
+set clock_lengths [dict create]
+dict for {chain cells} $chains {
+    set clock [expr {[info exists scan_chain_clocks] ? [lindex $scan_chain_clocks [expr {$chain - $first_chain}]] : ""}]
+    dict lappend clock_lengths $clock [llength $cells]
+}
+dict for {clock group} $clock_lengths {
+    if {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group] > 1} {
+        fail "chains[expr {$clock eq {} ? {} : " on $clock"}] are not balanced: [join $group {, }]"
+    }
 }
 puts "check_floorplan: scan chains [join $lengths {, }] cells, $scan_cells scan cells"
 

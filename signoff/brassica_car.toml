@@ -23,9 +23,13 @@ sdc = ["constraints/brassica_car.shift.sdc"]
 name = "capture"
 sdc = ["constraints/brassica_car.capture.sdc"]
 
+# The layout was made with a run-time copy of the kit's LEF that gives each input pin an antenna
+# gate area of 0.06 um2 (the kit's LEF states none). The stream takes the kit's GDS.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 
 [[macro]]
 name = "layer_engine"
@@ -69,8 +73,8 @@ reason = "Request and acknowledge of the four-phase commit, configuration and BI
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_bridge_pix.status_owned", "u_host_bridge_pix.status_tile_active", "u_host_bridge_pix.status_bist_busy", "u_host_bridge_pix.status_bist_done"]
-reason = "Owned bits, tile active, BIST busy and BIST done are independent levels, each registered on pix_clk and taken by its own two-flop synchronizer on hclk."
+from = ["u_host_bridge_pix.status_owned", "u_host_bridge_pix.status_tile_active", "u_host_bridge_pix.status_engine_busy", "u_host_bridge_pix.status_bist_busy", "u_host_bridge_pix.status_bist_done"]
+reason = "Owned bits, tile active, engines busy, BIST busy and BIST done are independent levels, each registered on pix_clk and taken by its own two-flop synchronizer on hclk."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -134,7 +138,206 @@ from = ["u_ahb_slave.host_en", "u_ahb_slave.host_write", "u_ahb_slave.host_wmask
 modes = ["shift", "capture"]
 reason = "In test mode the port 0 side of every collar runs on pix_clk, so the host request bus (hclk) feeds the collars' bypass and observation registers and the SRAM pins, and the port 0 capture registers feed the AHB read data register (hclk). Only one clock pulses in a capture (test protocol, section Scan), so each such path is launched by the last shift edge and taken at the capture pulse or not at all. The SRAM chip selects are held off."
 
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.host_wmask"]
+to = ["u_collar_l*_b*.dout1_q"]
+modes = ["func", "bist"]
+reason = "The port 0 mask pins reach the port 1 capture register only through its scan bypass, which test_mode selects. In functional and BIST operation test_mode is 0 and the register takes the SRAM's dout1. Where synthesis shared gates between the mask and the bypass multiplexer, the path stays in the structure although the constant blocks it."
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist_ctrl.port0_en_q"]
+to = ["u_sram_l*_b*.u_macro.csb0"]
+modes = ["func"]
+reason = "The collar's port 0 multiplexers take the BIST controller's enable only while bist_active is 1, when the port 0 clock mux has switched to pix_clk. In functional operation bist_active is 0 (held by case analysis) and port 0 runs on hclk from the host bus. Where synthesis folded the chip select into other gates, the path stays in the structure although the constant blocks it."
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "A transfer acts only when HTRANS is NONSEQ (10) or SEQ (11), so only bit 1 is read. IDLE and BUSY both have it at 0 and get the zero-wait OKAY response."
+
+# FEED POINTS
+# The parent grid joins the top at both ends of every met5 strap. These are the points that the
+# floorplan's power grid step writes, and the floorplan check fails where they differ.
+[power]
+sources.vccd1 = [
+    ["met5", 1.600, 2092.700],
+    ["met5", 2379.820, 2092.700],
+    ["met5", 1.600, 2045.100],
+    ["met5", 2379.820, 2045.100],
+    ["met5", 1.600, 1997.500],
+    ["met5", 2379.820, 1997.500],
+    ["met5", 1.600, 1949.900],
+    ["met5", 2379.820, 1949.900],
+    ["met5", 1.600, 1902.300],
+    ["met5", 2379.820, 1902.300],
+    ["met5", 1.600, 1854.700],
+    ["met5", 2379.820, 1854.700],
+    ["met5", 1.600, 1807.100],
+    ["met5", 2379.820, 1807.100],
+    ["met5", 1.600, 1759.500],
+    ["met5", 2379.820, 1759.500],
+    ["met5", 1.600, 1711.900],
+    ["met5", 2379.820, 1711.900],
+    ["met5", 1.600, 1664.300],
+    ["met5", 2379.820, 1664.300],
+    ["met5", 1.600, 1616.700],
+    ["met5", 2379.820, 1616.700],
+    ["met5", 1.600, 1569.100],
+    ["met5", 2379.820, 1569.100],
+    ["met5", 1.600, 1521.500],
+    ["met5", 2379.820, 1521.500],
+    ["met5", 1.600, 1473.900],
+    ["met5", 2379.820, 1473.900],
+    ["met5", 1.600, 1426.300],
+    ["met5", 2379.820, 1426.300],
+    ["met5", 1.600, 1378.700],
+    ["met5", 2379.820, 1378.700],
+    ["met5", 1.600, 1331.100],
+    ["met5", 2379.820, 1331.100],
+    ["met5", 1.600, 1283.500],
+    ["met5", 2379.820, 1283.500],
+    ["met5", 1.600, 1235.900],
+    ["met5", 2379.820, 1235.900],
+    ["met5", 1.600, 1188.300],
+    ["met5", 2379.820, 1188.300],
+    ["met5", 1.600, 1140.700],
+    ["met5", 2379.820, 1140.700],
+    ["met5", 1.600, 1093.100],
+    ["met5", 2379.820, 1093.100],
+    ["met5", 1.600, 1045.500],
+    ["met5", 2379.820, 1045.500],
+    ["met5", 1.600, 997.900],
+    ["met5", 2379.820, 997.900],
+    ["met5", 1.600, 950.300],
+    ["met5", 2379.820, 950.300],
+    ["met5", 1.600, 902.700],
+    ["met5", 2379.820, 902.700],
+    ["met5", 1.600, 855.100],
+    ["met5", 2379.820, 855.100],
+    ["met5", 1.600, 807.500],
+    ["met5", 2379.820, 807.500],
+    ["met5", 1.600, 759.900],
+    ["met5", 2379.820, 759.900],
+    ["met5", 1.600, 712.300],
+    ["met5", 2379.820, 712.300],
+    ["met5", 1.600, 664.700],
+    ["met5", 2379.820, 664.700],
+    ["met5", 1.600, 617.100],
+    ["met5", 2379.820, 617.100],
+    ["met5", 1.600, 569.500],
+    ["met5", 2379.820, 569.500],
+    ["met5", 1.600, 521.900],
+    ["met5", 2379.820, 521.900],
+    ["met5", 1.600, 474.300],
+    ["met5", 2379.820, 474.300],
+    ["met5", 1.600, 426.700],
+    ["met5", 2379.820, 426.700],
+    ["met5", 1.600, 379.100],
+    ["met5", 2379.820, 379.100],
+    ["met5", 1.600, 331.500],
+    ["met5", 2379.820, 331.500],
+    ["met5", 1.600, 283.900],
+    ["met5", 2379.820, 283.900],
+    ["met5", 1.600, 236.300],
+    ["met5", 2379.820, 236.300],
+    ["met5", 1.600, 188.700],
+    ["met5", 2379.820, 188.700],
+    ["met5", 1.600, 141.100],
+    ["met5", 2379.820, 141.100],
+    ["met5", 1.600, 93.500],
+    ["met5", 2379.820, 93.500],
+    ["met5", 1.600, 45.900],
+    ["met5", 2379.820, 45.900],
+]
+sources.vssd1 = [
+    ["met5", 1.600, 2068.900],
+    ["met5", 2379.820, 2068.900],
+    ["met5", 1.600, 2021.300],
+    ["met5", 2379.820, 2021.300],
+    ["met5", 1.600, 1973.700],
+    ["met5", 2379.820, 1973.700],
+    ["met5", 1.600, 1926.100],
+    ["met5", 2379.820, 1926.100],
+    ["met5", 1.600, 1878.500],
+    ["met5", 2379.820, 1878.500],
+    ["met5", 1.600, 1830.900],
+    ["met5", 2379.820, 1830.900],
+    ["met5", 1.600, 1783.300],
+    ["met5", 2379.820, 1783.300],
+    ["met5", 1.600, 1735.700],
+    ["met5", 2379.820, 1735.700],
+    ["met5", 1.600, 1688.100],
+    ["met5", 2379.820, 1688.100],
+    ["met5", 1.600, 1640.500],
+    ["met5", 2379.820, 1640.500],
+    ["met5", 1.600, 1592.900],
+    ["met5", 2379.820, 1592.900],
+    ["met5", 1.600, 1545.300],
+    ["met5", 2379.820, 1545.300],
+    ["met5", 1.600, 1497.700],
+    ["met5", 2379.820, 1497.700],
+    ["met5", 1.600, 1450.100],
+    ["met5", 2379.820, 1450.100],
+    ["met5", 1.600, 1402.500],
+    ["met5", 2379.820, 1402.500],
+    ["met5", 1.600, 1354.900],
+    ["met5", 2379.820, 1354.900],
+    ["met5", 1.600, 1307.300],
+    ["met5", 2379.820, 1307.300],
+    ["met5", 1.600, 1259.700],
+    ["met5", 2379.820, 1259.700],
+    ["met5", 1.600, 1212.100],
+    ["met5", 2379.820, 1212.100],
+    ["met5", 1.600, 1164.500],
+    ["met5", 2379.820, 1164.500],
+    ["met5", 1.600, 1116.900],
+    ["met5", 2379.820, 1116.900],
+    ["met5", 1.600, 1069.300],
+    ["met5", 2379.820, 1069.300],
+    ["met5", 1.600, 1021.700],
+    ["met5", 2379.820, 1021.700],
+    ["met5", 1.600, 974.100],
+    ["met5", 2379.820, 974.100],
+    ["met5", 1.600, 926.500],
+    ["met5", 2379.820, 926.500],
+    ["met5", 1.600, 878.900],
+    ["met5", 2379.820, 878.900],
+    ["met5", 1.600, 831.300],
+    ["met5", 2379.820, 831.300],
+    ["met5", 1.600, 783.700],
+    ["met5", 2379.820, 783.700],
+    ["met5", 1.600, 736.100],
+    ["met5", 2379.820, 736.100],
+    ["met5", 1.600, 688.500],
+    ["met5", 2379.820, 688.500],
+    ["met5", 1.600, 640.900],
+    ["met5", 2379.820, 640.900],
+    ["met5", 1.600, 593.300],
+    ["met5", 2379.820, 593.300],
+    ["met5", 1.600, 545.700],
+    ["met5", 2379.820, 545.700],
+    ["met5", 1.600, 498.100],
+    ["met5", 2379.820, 498.100],
+    ["met5", 1.600, 450.500],
+    ["met5", 2379.820, 450.500],
+    ["met5", 1.600, 402.900],
+    ["met5", 2379.820, 402.900],
+    ["met5", 1.600, 355.300],
+    ["met5", 2379.820, 355.300],
+    ["met5", 1.600, 307.700],
+    ["met5", 2379.820, 307.700],
+    ["met5", 1.600, 260.100],
+    ["met5", 2379.820, 260.100],
+    ["met5", 1.600, 212.500],
+    ["met5", 2379.820, 212.500],
+    ["met5", 1.600, 164.900],
+    ["met5", 2379.820, 164.900],
+    ["met5", 1.600, 117.300],
+    ["met5", 2379.820, 117.300],
+    ["met5", 1.600, 69.700],
+    ["met5", 2379.820, 69.700],
+    ["met5", 1.600, 22.100],
+    ["met5", 2379.820, 22.100],
+]

@@ -9,8 +9,11 @@ set ground_net      vssd1
 set site_name       unithd
 set tap_cell        sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance    14.0
+# Repair may not add the smallest repeaters. One of them (inv_1) drove 130 um of the scan enable
+# tree, where sign-off read 0.69 ns of slew against 0.5 and this flow's timer less.
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__buf_1
 }
 
 # STAGE SCRIPTS
@@ -56,6 +59,10 @@ set macro_halo             {2.76 2.72}
 set tap_row_min            14.0
 set channel_mouth_depth    40.0   ;# soft blockage at each open end of an SRAM channel
 set collar_side_width      20.0   ;# collar rows beside the west and east edges of the SRAM block
+set west_strip_cells {
+    u_ahb_slave.* u_reg_file.* u_host_bridge_pix.* u_tile_sequencer.* u_bist_ctrl.*
+    u_pix_reset_sync.* u_host_reset_sync.*
+}
 
 # PINS
 # Horizontal pins on met3, as on the partitions, since all top ports sit on the west and east
@@ -91,11 +98,12 @@ set strap_offset           13.8
 set top_strap_width        3.2
 set top_strap_pitch        47.6    ;# 14 met5 tracks
 set top_strap_offset       11.9
+set signoff_config         signoff/brassica_car.toml   ;# its [power] sources repeat the feed points
 
 # ROUTING
 set min_routing_layer met1
 set max_routing_layer met5
-set route_adjustment  0.2
+set route_adjustment  0.2   ;# the placement report's quick global route
 
 # PLACEMENT
 set place_density     0.60
@@ -119,3 +127,72 @@ set scan_out_buffer      sky130_fd_sc_hd__buf_2
 set scan_enable_buffer   sky130_fd_sc_hd__buf_4
 set scan_enable_fanout   24
 set sync_first_stages    {*.stage1$*}   ;# first flop of every sync_cell
+set scan_chain_clocks    {pix_clk pix_clk pix_clk hclk}   ;# ports 16 to 19
+set scan_test_clock_order {pix_clk hclk}   ;# test mode holds every port 0 clock mux on pix_clk
+set clock_gate_pattern   {sky130_fd_sc_hd__*lclkp_*}
+
+# CORNERS
+# Corner name and the environment variable with its cell Liberty file. The macros' views for
+# each corner come from MACRO_LIB_SLOW and MACRO_LIB_FAST.
+set repair_corners {
+    ss_100C_1v60 LIB_SLOW
+    ff_n40C_1v95 LIB_FAST
+}
+
+# CLOCK TREE
+# The partitions' views carry their own insertion delay (max_clock_tree_path), which the tree
+# builder adds to their pix_clk pins, so the top's registers are balanced to the partitions'
+# flops. Sign-off holds registers on port paths to 300 ps of the mean arrival, so the tree is
+# bounded well inside that.
+set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew     0.15
+set cts_max_sink_slew 0.25   ;# ns at the slow corner, where sign-off allows 0.15 ns at typical (0.30 gave 0.17)
+set tie_cell         sky130_fd_sc_hd__conb_1
+set tie_separation   2.0     ;# um from each load to its own tie cell
+set port_buffer      sky130_fd_sc_hd__buf_2   ;# the driver that the port budgets assume
+set cts_max_slew     0.25   ;# ns, tree nets too; sign-off read routed branches at 0.57 against the SDC's 0.5
+set cts_free_pins    {u_collar_*.u_port0_clock_mux.u_gate_*.u_cell/GCLK}
+set muxed_clock_pins {sky130_sram_2kbyte_1rw1r_32x512_8 clk0}   ;# port 0 clock muxes
+set muxed_clock_offset 6.0   ;# um from the macro edge, outside the halo
+set capture_pins     {sky130_sram_2kbyte_1rw1r_32x512_8 {dout0* dout1*}}
+set capture_offset   8.0     ;# um from the macro edge to the capture register's centre
+set capture_depth    2       ;# cells between pin and register
+
+# TIMING REPAIR
+# BIST and scan put the port 0 clock muxes on pix_clk, so their hold paths differ from those of
+# the main mode and are repaired in scenes of their own.
+set hold_repair_modes      {bist shift}
+set setup_margin           0.3
+set estimated_hold_margin  0.15
+set routed_hold_margin     0.05
+set repair_slew_margin     30   ;# percent; sign-off reads routed slews up to a quarter above this flow
+set routed_slew_repair     1    ;# every routed layout goes through the routed repair
+set repair_max_wire_length 500  ;# um; a 1,640 um scan input broke the slew limit, and 600 um came within 13 ps of it
+set repair_free_ports      {scan_en test_mode scan_in*}
+
+# ROUTE
+# The top's rows are sparse outside the SRAM channels, so global routing keeps the same share of
+# every layer in reserve. The partition's deeper cuts on met1 and met2 left 25,000 tracks of
+# overflow in the channels here, all on tracks that were free.
+set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}
+set clock_routing_layers    met3-met4
+set antenna_diode           sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin    30
+set diode_macro_masters     {layer_engine}   ;# one diode beside each partition input
+set diode_offset            4.0              ;# um from the partition edge, outside the halo
+
+# EXTRACTION
+set extraction_corners {
+    ss_100C_1v60 rules.openrcx.sky130A.max.calibre
+    tt_025C_1v80 rules.openrcx.sky130A.nom.calibre
+    ff_n40C_1v95 rules.openrcx.sky130A.min.calibre
+}
+
+# FINISH
+set fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set netlist_skip_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+    sky130_fd_sc_hd__tapvpwrvgnd_1
+}
