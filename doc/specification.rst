@@ -531,8 +531,8 @@ the outcome at every port.
 Floorplan
 =========
 
-The top is a rectangle of about 2,450 x 2,090 um, refined after trial
-synthesis. The data flow runs west to east in four horizontal lanes, one per
+The top is a rectangle of 2,381.4 x 2,116.2 um (see Final outlines below). The
+data flow runs west to east in four horizontal lanes, one per
 layer.
 
 * The west strip, about 130 um wide, holds the AHB slave, the register file,
@@ -545,12 +545,12 @@ layer.
   between rows 1 and 2 and the outer channels below row 0 and above row 3
   carry port 0 and lead west. ``addr1[8:7]`` sit on the macro's bottom edge at
   x = 616 um, so every port 0 channel also carries them from the loaders. The
-  60 um gap between the two columns carries the west column's port 1 side pins
+  80 um gap between the two columns carries the west column's port 1 side pins
   and the east column's port 0 side pins and clock muxes.
 * The loader channel, about 90 um wide, lies between the SRAM block and the
   engines.
 * The engine column holds the four partitions stacked, each in line with its
-  lane, with 20 um channels (25 um at most). Inputs and control pins are on a
+  lane, with 24.5 um channels (nine rows, 25 um at most). Inputs and control pins are on a
   partition's west edge and coverage pins on its east edge.
 * The east strip, about 70 um wide, holds the combiner and the output
   registers at the ``region_`` pins on the east edge.
@@ -616,14 +616,52 @@ The core width is the sum of the strips and columns along a lane:
 
   130 + 2 x 683.1 + 60 + 90 + 657 + 70 = 2,373 um
 
-With 40 um on every side for the ring and pin access, the outline is
-2,453 x 2,086 um, which we take as about 2,450 x 2,090 um. The channel widths
-are first values and are confirmed by the global-route congestion of the top.
+With 40 um on every side for the ring and pin access, the first outline was
+2,453 x 2,086 um. The channel widths were first values, to be confirmed by the
+global-route congestion of the top, and that changed them (see Final
+outlines).
 
 The top's own logic, about 13,000 cells at 11.5 um2 (150,000 um2), is placed in
 the west strip (260,800 um2), the loader channel (180,500 um2) and the east
 strip (140,400 um2), about 26% of those strips together. The whole block is
 4 x 15,000 + 13,000 = 73,000 cells.
+
+Final outlines
+--------------
+
+Trial synthesis set ``ACTIVE_EDGES`` to 64 (14,687 cells an engine). The
+partition's final layout holds 154,540 um2 of cells and taps at 54% of its
+core, and the top's own logic came out at 9,475 cells, against the 13,000 of
+the estimate, with the collars, loaders and host units kept as modules for the
+floorplan regions. The eight collars take 4,250 of them, the four loaders
+1,558, the register file 1,101, the AHB slave 543, the sequencer 367, the pixel
+end of the crossings 332, the BIST controller 170 and the combiner and glue
+logic 1,150. We neither padded nor cut logic to reach the estimate. Sign-off
+counts 72,689 cells over both levels.
+
+Global routing of the top moved the channel widths: the host logic had first
+settled in the channel between SRAM rows 1 and 2, and the first routes
+overflowed there and in the partition channels. The final widths are 63.3 and
+62.1 um for the outer port 0 channels, 73.4 um for the port 1 channels, 156.2
+um for the port 0 channel between rows 1 and 2, 80.5 um for the gap between
+the columns, 90.6 um for the loader channel and 24.5 um between partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+   * - ``layer_engine``
+     - 622.84 x 481.44
+     - 617.32 x 476.00
+     - 299,860
+   * - ``brassica_car``
+     - 2,381.42 x 2,116.16
+     - 2,361.18 x 2,094.40
+     - 5,039,466
+
 
 Port budgets
 ------------
@@ -715,6 +753,8 @@ because the drops of the two levels add.
 Status
 ======
 
-The RTL is not frozen yet. Every figure in this note is planned or estimated.
-Measured figures, with what was run and what was not, are kept in the run
-records.
+The RTL is frozen at commit 3fd2ad6, the last commit that changed ``rtl/``.
+Later changes to the design go through the ECO procedure, with the RTL and
+scripts of that commit left as they are. Figures in the derived sections above
+are the planning figures; measured figures, with what was run and what was
+not, are kept in the run records.
