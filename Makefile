@@ -139,7 +139,7 @@ $(BUILD)/$(1)/rtl.f: FORCE
 	@printf '%s\n' $$($(1)_RTL) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f $$(filter $(BUILD)/macros/%,$$($(1)_MACRO_LIBS)) FORCE
+$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS)) FORCE
 	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) \
 	    $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LIBS),$(THREADS) $$($(1)_KEEP_MODULES) $$($(1)_RESETS) \
 	    $$($(1)_BLACK_BOXES))
@@ -320,5 +320,39 @@ ci-early: check-place-layer_engine synth-brassica_car
 	    --out $(BUILD)/signoff/early-layer_engine
 	signoff run signoff/brassica_car.toml --early $(BUILD)/brassica_car/synth.v -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/early-brassica_car
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on each, and the project's
+# own checks. A miss of any of them stops the run.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-layer_engine views-layer_engine gds-layer_engine
+	$(MAKE) signoff-layer_engine
+	$(MAKE) finish-brassica_car gds-brassica_car
+	$(MAKE) signoff-brassica_car
+	$(MAKE) check-floorplan-layer_engine check-floorplan-brassica_car
+	$(MAKE) own-check-scan-layer_engine own-check-scan-brassica_car
+	$(MAKE) own-check-reset-layer_engine own-check-reset-brassica_car
+	$(MAKE) own-check-clocks-layer_engine own-check-clocks-brassica_car
+	$(MAKE) own-check-sram-pins own-check-flat
+
+# HAND-OFF
+# GDS, abstracts, timing views, netlists with scan and BIST, parasitics and constraints of both
+# levels, gathered in one folder for chip integration.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds-layer_engine views-layer_engine gds-brassica_car views-brassica_car
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in $(LEVELS); do \
+	    cp $(BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
+	    cp $(BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level.v; \
+	    cp $(BUILD)/$$level/$$level.lef $(HANDOFF_DIR)/; \
+	    for corner in $(VIEW_CORNERS); do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF_DIR)/; done; \
+	    for spef in $(BUILD)/$$level/final.*.spef; do cp $$spef $(HANDOFF_DIR)/$$level.$${spef#*/final.}; done; \
+	    cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF_DIR)/$$level.scan_chains.txt; \
+	done
+	@cp constraints/*.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 include scripts/own_checks.mk

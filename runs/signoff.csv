@@ -1,4 +1,20 @@
 name,figure,value
+brassica_car,bench_bist_cycles,5167
+brassica_car,bench_gpixels_per_s,1.28
+brassica_car,bench_line_latency_cycles,10
+brassica_car,cell_area_um2,194040
+brassica_car,core_area_um2,4.94526e+06
+brassica_car,die_area_um2,5.03947e+06
+brassica_car,excepted_endpoints,7496
+brassica_car,exceptions,45
+brassica_car,hold_slack_ns,0.150193
+brassica_car,max_delays_ns,12.5
+brassica_car,period_ns,12.5
+brassica_car,power_mw,143.104
+brassica_car,setup_slack_ns,1.51651
+brassica_car,synth_cells,9475
+brassica_car,timed_endpoints,23387
+brassica_car,wire_length_um,2.29878e+06
 layer_engine,bench_cycles,131271
 layer_engine,cell_area_um2,154543
 layer_engine,core_area_um2,293844
