@@ -48,3 +48,53 @@ sits beside this table.
      - 0
      - 293,840 (core)
      - layer_engine_signoff_pass.rst
+   * - top sign-off run 1
+     - brassica_car
+     - sign-off FAIL (hold, antenna, crossings, electrical, gatesim, mutants, record)
+     - +2.30
+     - 0
+     - -1.31
+     - 0 (2,104 over adjusted capacity)
+     - 0
+     - 4,945,255 (core)
+     - brassica_car_first_pass.rst
+   * - top sign-off run 2
+     - brassica_car
+     - sign-off FAIL (gatesim, crossings, electrical, record)
+     - +2.31
+     - 0
+     - +0.075
+     - 0 (2,764 over adjusted)
+     - 0
+     - 4,945,255 (core)
+     - brassica_car_first_pass.rst
+   * - top sign-off run 3
+     - brassica_car
+     - sign-off FAIL (clocks, stale pending row, record)
+     - +2.86
+     - 0
+     - +0.085
+     - 0 (6,888 over adjusted)
+     - 0
+     - 4,945,255 (core)
+     - brassica_car_first_pass.rst
+   * - top sign-off run 4
+     - brassica_car
+     - sign-off FAIL (record, stale pending row)
+     - +1.52
+     - 0
+     - +0.150
+     - 0 (5,252 over adjusted)
+     - 0
+     - 4,945,255 (core)
+     - brassica_car_first_pass.rst
+   * - top sign-off, recorded
+     - brassica_car
+     - sign-off PASS
+     - +1.52
+     - 0
+     - +0.150
+     - 0 (5,252 over adjusted)
+     - 0
+     - 4,945,255 (core)
+     - excerpts/brassica_car_signoff.txt
