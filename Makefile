@@ -280,8 +280,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # CI
 # The flow of the partition through global placement, then its constraint and floorplan checks.
-.PHONY: ci-flow
-ci-flow: check-place-layer_engine check-floorplan-layer_engine
+.PHONY: ci-flow check-floorplan-fail-case
+ci-flow: check-place-layer_engine check-floorplan-layer_engine check-floorplan-fail-case
+
+# The floorplan check must fail on settings that put the pins on the wrong sides.
+check-floorplan-fail-case: check-floorplan-layer_engine
+	@if $(MAKE) --no-print-directory check-floorplan-layer_engine \
+	        SETTINGS_OVERRIDE=tests/cases/layer_engine_wrong_sides.tcl > $(BUILD)/layer_engine/logs/check_floorplan_fail_case.log 2>&1; then \
+	    echo "check_floorplan: the wrong-sides case passed, so the check is blind"; exit 1; \
+	else \
+	    echo "check_floorplan: the wrong-sides case fails as it must"; \
+	fi
 
 .PHONY: tool-versions clean-layer_engine clean-brassica_car
 tool-versions:
