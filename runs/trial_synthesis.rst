@@ -33,5 +33,28 @@ Cause and fix
   as bit flips and the free search is split into a registered index for each
   group and a priority pick across groups.
 
-Not covered: timing with scan flops and wires (placement), and the top's own
-logic, which was synthesized later with the integrated RTL.
+The top's own logic
+-------------------
+
+The first synthesis of the integrated top (engines as black boxes) gave 8,043
+cells and 2,215 registers, against the plan's 13,000 cells, with a worst slack
+of -2.02 ns. All ten failing endpoints were in the edge loaders: the bank
+select of the read data, the start-line compares and a 10-bit add and compare
+for the end of the bank ran in series into ``ld_ready``. We moved the end-of-
+bank compares onto registers alone, so the late consume decision only selects
+between two ready results, and made the record register load every cycle. The
+worst slack became +0.70 ns (commit 0d4d4a6). With the collars, loaders and
+host units kept as modules for the floorplan regions the count is 9,475 cells;
+the specification's section Final outlines gives the breakdown. We did not pad
+or cut logic to reach the estimate.
+
+=================  =========  =========
+Top synthesis      before     after
+=================  =========  =========
+worst slack        -2.02 ns   +0.70 ns
+total negative     -12.20 ns  0
+cells              8,045      8,043
+=================  =========  =========
+
+Not covered here: timing with scan flops and wires, which the placement and
+routing records give.
