@@ -324,7 +324,7 @@ ci-function:
 	signoff run signoff/brassica_car.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/ci-brassica_car
 
-ci-early: check-place-layer_engine synth-brassica_car
+ci-early: check-place-layer_engine views-layer_engine synth-brassica_car
 	signoff run signoff/layer_engine.toml --early $(BUILD)/layer_engine/place.def -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/early-layer_engine
 	signoff run signoff/brassica_car.toml --early $(BUILD)/brassica_car/synth.v -j $(CI_JOBS) \
