@@ -129,7 +129,9 @@ $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(
             LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
             RC_RULES_DIR=$(RC_RULES_DIR) \
             MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
-$(1)_FLOW_INPUTS = $$(wildcard flow/*.tcl) flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
+# The checks and reports after placement read the layout but shape none of it.
+$(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl,$$(wildcard flow/*.tcl)) \
+                   flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
                    $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk \
                    $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_CORNER_VIEWS)
 

@@ -11,21 +11,45 @@ proc fail {text} {
 }
 
 # CONSTRAINTS THAT MATCH NOTHING
-# The object queries are wrapped while the mode's SDC is read, and every query that returns
-# nothing is a failure.
+# The object queries are wrapped while the mode's SDC is read, and every query written in the
+# project's constraints that returns nothing is a failure. Commands such as set_max_transition
+# and set_input_delay resolve their own arguments with quiet queries, and a helper sourced from
+# outside the working tree makes its own. Neither is a query of the project, so both are left out.
+set project_root [file normalize [pwd]]
+
+proc written_query {command site} {
+    if {![regexp {^\s*:*([^\s\[]+)} [dict get [info frame $site] cmd] -> first] || $first ne $command} {
+        return 0
+    }
+    for {set level 1} {$level <= $site} {incr level} {
+        set frame [info frame $level]
+        if {[dict exists $frame file] &&
+            ![string match $::project_root/* [file normalize [dict get $frame file]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set empty_queries {}
 set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach command $query_commands {
     rename $command ::unchecked_$command
     proc $command {args} [format {
+        set site [expr {[info frame] - 1}]
         set found [uplevel 1 [list ::unchecked_%1$s {*}$args]]
-        if {[llength $found] == 0} {
+        if {[llength $found] == 0 && [written_query %1$s $site]} {
             lappend ::empty_queries [list %1$s {*}$args]
         }
         return $found
     } $command]
 }
 read_mode_constraints $mode
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+    foreach sdc $::env(CHECK_EXTRA_SDC) {
+        read_sdc $sdc
+    }
+}
 foreach command $query_commands {
     rename $command {}
     rename ::unchecked_$command $command
@@ -35,16 +59,78 @@ foreach query $empty_queries {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup lists ports without an input or output delay, and endpoints that no clocked check
+# reaches, even where a set_max_delay bounds every path through them (the top's resets, its
+# scan outputs outside shift, and its functional ports in shift). Such an item passes when at
+# least one path reaches it and every one of them ends in a set_max_delay bound. A port that no
+# path reaches (ahb_htrans[0] in shift) is reported and passes, as it has nothing to constrain.
+# Every other finding fails.
 estimate_parasitics -placement
-set setup_report $build_dir/logs/check_setup.$mode.txt
+set report_dir $build_dir/logs
+if {[info exists ::env(CHECK_REPORT_DIR)]} {
+    set report_dir $::env(CHECK_REPORT_DIR)
+}
+file mkdir $report_dir
+set setup_report $report_dir/check_setup.$mode.txt
 check_setup -verbose > $setup_report
 set channel [open $setup_report r]
-set findings [string trim [read $channel]]
+set findings [split [string trim [read $channel]] \n]
 close $channel
-if {$findings ne ""} {
-    foreach line [split $findings \n] {
-        fail "check_setup: $line"
+
+proc path_bound {side name} {
+    set object [get_ports -quiet $name]
+    if {[llength $object] == 0} {
+        set object [get_pins -quiet $name]
     }
+    if {[llength $object] != 1} {
+        return "not found"
+    }
+    set ends [find_timing_paths $side $object -path_delay max -unconstrained \
+                  -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        return "no path"
+    }
+    foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_path_delay]} {
+            return "unbounded"
+        }
+    }
+    return "bounded"
+}
+
+set side ""
+set bounded 0
+foreach line $findings {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        switch -regexp -- $line {
+            {missing set_input_delay} { lassign {-from "no input delay"} side label }
+            {missing set_output_delay} { lassign {-to "no output delay"} side label }
+            {unconstrained endpoint} { lassign {-to "unconstrained endpoint"} side label }
+            default {
+                set side ""
+                fail "check_setup: $line"
+            }
+        }
+        continue
+    }
+    if {$side eq ""} {
+        fail "check_setup: $line"
+        continue
+    }
+    set bound [path_bound $side $name]
+    if {$bound eq "bounded"} {
+        incr bounded
+    } elseif {$bound eq "no path" && $label ne "unconstrained endpoint"} {
+        puts "check_place: $mode: $name ($label) has no timing path"
+    } else {
+        fail "check_setup: $name ($label) is not bounded by set_max_delay on every path ($bound)"
+    }
+}
+if {$bounded > 0} {
+    puts "check_place: $mode: $bounded ports or endpoints without a budget are bounded by set_max_delay"
 }
 
 # MACROS

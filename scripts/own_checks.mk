@@ -170,7 +170,7 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	        --chains $(BUILD)/layer_engine/scan_chains.txt --output $(OWN_CASE_DIR)/scan_swapped.v && \
 	    $(OWN_PYTHON) scripts/scan_shift_sim.py --level layer_engine --netlist $(OWN_CASE_DIR)/scan_swapped.v \
 	        --chains $(BUILD)/layer_engine/scan_chains.txt --cell-models $(CELL_MODELS) --sim "$(SIM_CMD)" \
-	        --work $(OWN_CASE_DIR)/scan_swapped) \
+	        $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(OWN_CASE_DIR)/scan_swapped) \
 	$(call own_expect_miss,reset_x_span_active,status_busy is X, \
 	    cp $(layer_engine_RTL) $(OWN_CASE_DIR)/rtl/ && \
 	    patch -s -t -d $(OWN_CASE_DIR) -p1 --no-backup-if-mismatch \
@@ -191,6 +191,12 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    SRAM_NETLIST=$(OWN_FIXTURE_DIR)/synth.v SRAM_TOP=sram_collar_pair MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC=tests/cases/sram_collar_pair_late_inputs.sdc CORNER_LIBS="$(call own_libs_sram_collar_pair,$(OWN_SLOW))" \
 	    $(PNR_CMD) scripts/sram_pin_slack.tcl) \
+	$(call own_expect_miss,check_place_unmatched_query,constraint query matches nothing: get_ports -quiet status_overflw, \
+	    $(layer_engine_ENV) MODE=func CHECK_EXTRA_SDC=tests/cases/check_place_unmatched_query.sdc \
+	    CHECK_REPORT_DIR=$(OWN_CASE_DIR)/check_place_query $(PNR_CMD) flow/check_place.tcl) \
+	$(call own_expect_miss,check_place_unbounded_port,status_busy (no output delay) is not bounded, \
+	    $(layer_engine_ENV) MODE=func CHECK_EXTRA_SDC=tests/cases/check_place_unbounded_port.sdc \
+	    CHECK_REPORT_DIR=$(OWN_CASE_DIR)/check_place_port $(PNR_CMD) flow/check_place.tcl) \
 	$(call own_expect_miss,flat_timing_tight,setup WNS -, \
 	    FLAT_TOP=layer_engine FLAT_NETLISTS=$(BUILD)/layer_engine/final.v \
 	    FLAT_SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef MODE=func CORNER=$(OWN_SLOW) \

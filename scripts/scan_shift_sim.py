@@ -141,8 +141,68 @@ def write_testbench(path, top, level, ports, chain_count, cycles, streams):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_file_list(path, testbench, netlists, cell_models):
+# FLIP-FLOP MODELS
+# The kit models each flip-flop with a sequential UDP. Verilator evaluates such a UDP early, in
+# the region where it computes clock and reset triggers, whenever the flop's output reaches a
+# clock gate's enable or an asynchronous reset that leads to one (the clock mux enable registers
+# and the reset synchronizer outputs behind the bypass mux). Their scan successors then capture
+# the new value, and each such flop drops one cell from the chain. Verilator therefore gets
+# these models, written with non-blocking assignments, and the event-driven run keeps the kit's.
+FLOP_FAMILY = re.compile(r"sky130_fd_sc_hd__(s?)df([xrs])tp_\d+")
+FLOP_PORTS = {"x": "", "r": ", RESET_B", "s": ", SET_B"}
+
+
+def kit_flops(netlists, cell_models):
+    bodies = {}
+    module = re.compile(r"^\s*module\s+(sky130_fd_sc_hd__\w+)\s*\((.*?)^\s*endmodule", re.S | re.M)
+    for model in cell_models:
+        for name, body in module.findall(Path(model).read_text(errors="replace")):
+            bodies[name] = bodies.get(name, "") + body
+
+    def is_flop(name, depth=0):
+        body = bodies.get(name, "")
+        if "udp_dff" in body:
+            return True
+        bases = set(re.findall(r"\b(sky130_fd_sc_hd__[a-z0-9]+)\s+base\b", body))
+        return depth < 2 and any(is_flop(base, depth + 1) for base in bases if base != name)
+
+    used = set()
+    for netlist in netlists:
+        used |= set(re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(", Path(netlist).read_text(), re.M))
+    flops = sorted(name for name in used if is_flop(name))
+    unknown = [name for name in flops if not FLOP_FAMILY.fullmatch(name)]
+    if unknown:
+        raise CannotRun(f"no Verilator model for the flip-flops {' '.join(unknown)}")
+    return flops
+
+
+def write_flop_models(path, flops):
+    lines = ["`timescale 1ns/1ps"]
+    for name in flops:
+        scan, kind = FLOP_FAMILY.fullmatch(name).groups()
+        data = "SCE ? SCD : D" if scan else "D"
+        lines.append("")
+        lines.append(f"module {name} (Q, CLK, D{', SCD, SCE' if scan else ''}{FLOP_PORTS[kind]});")
+        lines.append("  output reg Q;")
+        lines.append(f"  input CLK, D{', SCD, SCE' if scan else ''}{FLOP_PORTS[kind]};")
+        if kind == "x":
+            lines.append("  always @(posedge CLK)")
+            lines.append(f"    Q <= {data};")
+        else:
+            pin, value = ("RESET_B", "1'b0") if kind == "r" else ("SET_B", "1'b1")
+            lines.append(f"  always @(posedge CLK or negedge {pin})")
+            lines.append(f"    if (!{pin})")
+            lines.append(f"      Q <= {value};")
+            lines.append("    else")
+            lines.append(f"      Q <= {data};")
+        lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_file_list(path, testbench, netlists, cell_models, flop_models=None):
     entries = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
+    if flop_models:
+        entries.append(str(flop_models.resolve()))
     entries += [f"-v {model}" for model in cell_models]
     entries += [str(Path(netlist).resolve()) for netlist in netlists]
     entries.append(str(testbench.resolve()))
@@ -169,8 +229,10 @@ def simulate_event_driven(command_line, file_list, log, timeout):
     return log
 
 
-# Verilator is two-state, so its registers start from a random state in place of X.
-def simulate_verilator(program, file_list, work, log, timeout):
+# Verilator is two-state, so its registers start from a random state in place of X. It keeps
+# the first of two modules with one name and warns (MODDUP) of the second, which must always be
+# the kit's.
+def simulate_verilator(program, file_list, flop_models, work, log, timeout):
     build = work / "verilator"
     command = shlex.split(program) + [
         "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -181,6 +243,10 @@ def simulate_verilator(program, file_list, work, log, timeout):
     status = run(command, build_log, timeout)
     if status != 0:
         raise CannotRun(f"Verilator build exited with {status} (see {build_log})")
+    own = str(flop_models.resolve())
+    for duplicate in re.findall(r"%Warning-MODDUP: ([^:]+):", build_log.read_text()):
+        if duplicate == own:
+            raise CannotRun(f"Verilator took the kit's model in place of one in {own} (see {build_log})")
     status = run([str(build / "Vscan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+1"], log, timeout)
     if status != 0:
         raise CannotRun(f"Verilator run exited with {status} (see {log})")
@@ -295,7 +361,11 @@ def main():
 
     runs = [("event-driven", simulate_event_driven(arguments.sim, file_list, work / "sim.log", arguments.timeout))]
     if arguments.verilator:
-        runs.append(("Verilator", simulate_verilator(arguments.verilator, file_list, work,
+        flop_models = work / "flop_models.v"
+        write_flop_models(flop_models, kit_flops(arguments.netlist, arguments.cell_models))
+        verilator_list = work / "scan_shift_verilator.f"
+        write_file_list(verilator_list, testbench, arguments.netlist, arguments.cell_models, flop_models)
+        runs.append(("Verilator", simulate_verilator(arguments.verilator, verilator_list, flop_models, work,
                                                      work / "verilator.log", arguments.timeout)))
 
     # REPORT
