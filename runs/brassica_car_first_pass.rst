@@ -195,3 +195,27 @@ What failed or was not checked
   0.25 ns slew aim across a 2.4 mm die. Every slack above includes it.
 - The Makefile's picture rule reads no macro LEF, so it can't draw the top. The picture
   in ``reports`` was drawn from the final DEF with the macro LEFs read as well.
+
+Later findings
+--------------
+
+- The recorded sign-off run (commit 80ee3ed) passed every check: ``SIGNOFF PASS
+  brassica_car: 30 passed`` (excerpt in ``excerpts/brassica_car_signoff.txt``).
+- The ``gatesim`` failures of runs 1 and 2 came from the testbench, not the netlists. In run
+  1 the AHB master still wrote its first address phase from a class method, which Verilator
+  does not propagate into a netlist's input multiplexers (fixed in commit 1e8ef6a). In run
+  2 the SRAM model did not recognize its fault plusarg on the flat netlist's prefixed and
+  escaped instance name, so ``bist_fault`` had no fault to find (fixed in commit 643dfa2).
+- The Verilator shortfall of the scan check came from the check's simulation models. Every
+  cell that came out missing follows a register whose output reaches a clock-gate enable or
+  the reset bypass without another register between. Verilator evaluated the kit's flop
+  table of that register in the region where it computes clock triggers, so the next cell of
+  the chain captured the new value one edge early. Probing all 2,218 cells of chains 16 to
+  19 in the event-driven simulator showed each at its listed position. The check now writes
+  non-blocking models of the kit's flops for its Verilator run, and both simulators pass all
+  20 chains (565, 566, 566 and 521 on the top's own chains).
+- The two "matches nothing" findings of the placement constraint check came from the
+  layout tool's own ``-quiet`` queries behind ``set_max_transition 0.5 [current_design]``,
+  not from the project's constraints. The check now judges only the project's queries and
+  accepts a port whose every path a ``set_max_delay`` bounds. It passes on the top in all
+  four modes, and its two new bad inputs still fail it.
