@@ -69,6 +69,7 @@ brassica_car_MACRO_GDS    := $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(BUILD)/layer_eng
 brassica_car_MODES        := func bist shift capture
 brassica_car_CLOCKS       := pix_clk hclk
 brassica_car_THREADS      := 8
+brassica_car_IMAGE_RESOLUTION := 2.5   # um per pixel, for a picture of about 1,000 pixels
 
 # The clock tree and the repairs load every corner, each with its own view of the partition. The
 # SRAM has a typical view only, which serves every corner.
@@ -242,7 +243,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 $(BUILD)/$(1)/reports/$(1).png: $(BUILD)/$(1)/gds.stamp
 	@mkdir -p $$(@D)
 	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LAYOUT_DEF=$(BUILD)/$(1)/final.def \
-	    LAYOUT_IMAGE=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -no_init -exit scripts/layout_image.tcl \
+	    MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    LAYOUT_IMAGE=$$@ IMAGE_RESOLUTION=$$(or $$($(1)_IMAGE_RESOLUTION),$(IMAGE_RESOLUTION)) openroad -no_init -exit scripts/layout_image.tcl \
 	    > $(BUILD)/$(1)/logs/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
 	@test -s $$@ || { echo "no picture written, see $(BUILD)/$(1)/logs/image.log"; exit 1; }
 
