@@ -368,4 +368,11 @@ handoff: gds-layer_engine views-layer_engine gds-brassica_car views-brassica_car
 	@cp constraints/*.sdc $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
+# DOCUMENT PICTURES
+# The layout pictures in doc/images are these rules' output, scaled down for the README.
+.PHONY: doc-images
+doc-images: image-layer_engine image-brassica_car
+	convert $(BUILD)/layer_engine/reports/layer_engine.png -resize 600x doc/images/layer_engine.png
+	convert $(BUILD)/brassica_car/reports/brassica_car.png -resize 450x doc/images/brassica_car.png
+
 include scripts/own_checks.mk
