@@ -13,7 +13,7 @@ proc fail {text} {
 # CONSTRAINTS THAT MATCH NOTHING
 # The object queries are wrapped while the mode's SDC is read, and every query written in the
 # project's constraints that returns nothing is a failure. Commands such as set_max_transition
-# and set_input_delay resolve their own arguments with quiet queries, and a helper sourced from
+# and set_input_delay resolve their own arguments with quiet queries, and a procedure file sourced from
 # outside the working tree makes its own. Neither is a query of the project, so both are left out.
 set project_root [file normalize [pwd]]
 

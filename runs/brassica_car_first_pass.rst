@@ -173,7 +173,7 @@ check-floorplan             pass    cells 15.5% of the rows, partition channels 
 check-place (top)           FAIL    26 findings in func: ``check_setup`` asks for I/O delays
                                     on ``scan_out[*]`` and both resets, which the SDC bounds by
                                     ``set_max_delay`` instead, and two internal ``-quiet``
-                                    queries of the port budget helper count as matching nothing
+                                    queries of the port budget procedures count as matching nothing
 ==========================  ======  ==========================================================
 
 What failed or was not checked
