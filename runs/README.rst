@@ -28,6 +28,16 @@ sits beside this table.
      - not run
      - 127,006 (cells)
      - trial_synthesis.rst
+   * - first placement with scan
+     - layer_engine
+     - global placement
+     - +3.33
+     - 0
+     - -0.17 (no repair yet)
+     - 10 tracks on 9 edges
+     - not run
+     - 310,798 (core)
+     - layer_engine_placement.rst
    * - first pass to GDS and sign-off
      - layer_engine
      - sign-off (FAIL on structure:unread_input only)
