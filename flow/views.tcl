@@ -18,19 +18,33 @@ if {$view eq "abstract"} {
 # a copy of the constraints without set_driving_cell. The copy also drops the mode's case
 # analysis: the top times the partition in every mode from this one model, and holds scan_en and
 # test_mode at its own ports.
+# A level with macros of several corners names them per corner (MACRO_LIB_SLOW and so on).
 define_corners $view
-foreach lib [concat [list $::env([dict get $view_corners $view])] $::env(MACRO_LIBS)] {
+set cell_lib_variable [dict get $view_corners $view]
+set macro_libs $::env(MACRO_LIBS)
+if {[info exists ::env(MACRO_$cell_lib_variable)]} {
+    set macro_libs $::env(MACRO_$cell_lib_variable)
+}
+foreach lib [concat [list $::env($cell_lib_variable)] $macro_libs] {
     read_liberty -corner $view $lib
 }
 set model_sdc $views_dir/$level.$main_mode.$view.sdc
-set source [open constraints/$level.$main_mode.sdc r]
-set copy [open $model_sdc w]
-foreach line [split [read $source] \n] {
-    if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
-        puts $copy $line
+# Constraint files of the project that the mode's file sources are copied in place, so the
+# filter reaches their lines too.
+proc copy_model_constraints {path copy} {
+    set source [open $path r]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*source\s+(constraints/\S+)} $line -> included]} {
+            copy_model_constraints $included $copy
+        } elseif {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+            puts $copy $line
+        }
     }
+    close $source
 }
-close $source
+
+set copy [open $model_sdc w]
+copy_model_constraints constraints/$level.$main_mode.sdc $copy
 close $copy
 set ::clock_tree_built 1
 read_sdc $model_sdc

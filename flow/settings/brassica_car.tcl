@@ -196,3 +196,11 @@ set netlist_skip_cells {
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
     sky130_fd_sc_hd__tapvpwrvgnd_1
 }
+
+# VIEWS
+# The hand-off views of the block, one corner to a session as for the partition.
+set view_corners {
+    ss_100C_1v60 LIB_SLOW
+    tt_025C_1v80 LIB_TYPICAL
+    ff_n40C_1v95 LIB_FAST
+}
