@@ -100,8 +100,25 @@ There are 20 chains, each on one clock, so no chain needs a lock-up latch.
      - top logic
      - ``hclk``
 
-This assignment is planned. The chain membership and the length of every chain
-are listed by the flow's scan report, and no chain exceeds 800 flops.
+The layout stitches the chains by location after the first global placement
+and writes each chain's cells in order to ``scan_chains.txt`` of its level,
+which ``make handoff`` copies with the netlists. The routed layouts of commit
+80ee3ed have these lengths, and every chain shifts end to end in netlist
+simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+   * - each engine, ``scan_out[4k]`` to ``scan_out[4k+3]``
+     - 658, 659, 658, 659
+   * - top, ``scan_out[16]`` to ``scan_out[18]`` (``pix_clk``)
+     - 565, 566, 566
+   * - top, ``scan_out[19]`` (``hclk``)
+     - 521
+
+A load therefore takes 659 shift cycles (26.4 us).
 
 Set-up
 ------
@@ -121,7 +138,7 @@ Shift
 ``scan_en`` is 1 and both clocks run together at 25 MHz (40 ns). Every clock
 gate is open while ``scan_en`` is 1. ``scan_in`` is driven at most 12 ns after a
 rising edge, and ``scan_out`` is valid 12 ns before the next one. A load takes
-as many cycles as the longest chain, at most 800 (32 us).
+as many cycles as the longest chain.
 
 Capture
 -------
