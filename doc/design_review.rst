@@ -79,7 +79,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Outer port 0 channels, a 60 um gap between the columns, ``addr1[8:7]``
        routed in the port 0 channels, outline about 2,450 x 2,090 um.
      - floorplan check, global route of the top
-     - to be run
+     - pass: floorplan check, and no global-route overflow on real tracks (top run record)
    * - R7
      - The line latency was stated as 10 where the table gave 9.
      - minor
@@ -94,7 +94,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Only functional partition ports are registered. ``scan_en`` gets a
        buffer tree.
      - scan shift and capture simulation on the netlist
-     - partition: pass on its final netlist; top: to be run
+     - shift: pass on both levels' final netlists, 20 chains; capture not simulated
    * - R9
      - No kit cell meets the 0.04 ns slew limit of the SRAM address and mask
        pins.
@@ -103,7 +103,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        constraints set a maximum transition, and the 0.5 ns margin is measured
        with the final drivers.
      - sign-off electrical check, SRAM pin slack report
-     - to be run
+     - pass: sign-off electrical check, SRAM pins +7.18 ns and capture +4.01 ns
    * - R10
      - A doubled or early tile strobe threw away the committed tile.
      - minor
@@ -180,4 +180,4 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Every capture pulses exactly one of the two clocks and holds the
        other. The scan protocol and the capture constraints state it.
      - scan shift and capture simulation on the netlist
-     - to be run
+     - protocol and capture constraints state it; capture not simulated
