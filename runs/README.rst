@@ -108,3 +108,13 @@ sits beside this table.
      - 0
      - 4,945,255 (core)
      - excerpts/brassica_car_signoff.txt
+   * - make signoff, clean checkout
+     - both
+     - sign-off PASS at both levels, own checks pass
+     - +1.52
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - make_signoff.rst
