@@ -99,10 +99,11 @@ to 6.9 um to a channel, the stack is
 
 The partition channels are nine whole rows, 24.48 um, under the 25 um limit.
 The partition stack is 4 x 481.44 + 3 x 24.48 = 1,999.2 um. It is centred in
-the core and leaves 46.2 um of rows at each end, more than the 19.0 um that a
-tap and the 2.7 um halo need. The core height follows from the SRAM stack, and
-any height that the partitions would add beyond it goes to the channel between
-rows 1 and 2. Partition centres lie within 36 um of their SRAM row's centre.
+the core on the row grid and leaves 46.2 um of rows at the south end and
+49.0 um at the north end, more than the 19.0 um that a tap and the 2.7 um halo
+need. The core height follows from the SRAM stack, and any height that the
+partitions would add beyond it goes to the channel between rows 1 and 2.
+Partition centres lie within 36 um of their SRAM row's centre.
 
 These widths replace the first plan's 60 um for the channel between rows 1
 and 2 and for the inner gap, 80 um for the port 1 channels and 20 um for the
@@ -322,7 +323,8 @@ overflows. The run record of the first pass gives the full history.
 
 Detailed routing finished with no violation in each case.
 
-* Cells fill 14.7% of the rows beside the macros after placement. The west
+* Cells fill 15.5% of the rows beside the macros after placement of the final
+  layout (floorplan check in the run record of the top's first pass). The west
   strip and the loader channel have room for the 13,000 cells of the first
   estimate.
 * The grid generator warns where a met5 strap overlaps the end of a met4

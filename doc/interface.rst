@@ -103,7 +103,8 @@ All ports of ``brassica_car`` are on the west edge except ``region_code`` and
    * - ``scan_out[19:0]``
      - out
      - both
-     - chain outputs, tied to 0 in the RTL until scan insertion
+     - chain outputs. ``[15:0]`` come from the engines and ``[19:16]``
+       from the top's own chains. All are 0 in the RTL until scan insertion.
    * - ``region_code[47:0]``
      - out
      - ``pix_clk``
@@ -234,13 +235,40 @@ change nothing.
   ``hresetn``.
 * ERROR is the two-cycle response (``ahb_hreadyout`` 0 and ``ahb_hresp`` 1,
   then both 1) and changes nothing.
-* The number of wait states is not part of the interface. Outside the settling
-  after a reset, every transfer completes within 8 ``hclk`` cycles of its
-  address phase.
+* A master should not depend on the number of wait states. Outside the
+  settling after a reset, every transfer completes within 8 ``hclk`` cycles
+  of its address phase.
 * The address-phase registers have no reset and load whenever ``ahb_hready``
   is 1. ``ahb_hreadyout`` is defined from the first ``hclk`` edge with
   ``ahb_hready`` at 1.
 * Register bits with no field read 0 and ignore writes.
+
+The design inserts these wait states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Transfer
+     - Wait states
+     - Note
+   * - window write
+     - 0
+     - reaches the SRAM one cycle later
+   * - register read or write
+     - 1
+     -
+   * - window read
+     - 4
+     - request register, macro, capture register, read data register
+   * - ERROR on a window access, a size or alignment fault, or an offset
+       from ``0x4100``
+     - 0
+     - then the two-cycle ERROR response
+   * - ERROR on an unmapped register or a refused COMMIT or BIST_CONTROL
+       write
+     - 1
+     - then the two-cycle ERROR response
 
 Address map
 -----------
@@ -271,15 +299,17 @@ ERROR when any of the following holds:
 * SRAM ``i`` belongs to a bank that a COMMIT write has locked and whose
   handshake has not finished
 * BIST is requested or running
-* the pixel side is in reset
+* the host side sees the pixel side in reset (``STATUS[9]``)
 * the size is over a word, or the address is not aligned to the size
 
 Registers
 ---------
 
-Registers take word access only, and any other size gets ERROR. An address in
-the register range with no register gets ERROR. Writes to read-only registers
-are ignored and answered OKAY.
+Registers take aligned word access only, and any other size or an address
+that is not a multiple of 4 gets ERROR. An address in the register range with
+no register gets ERROR, for reads and writes alike. Writes to read-only
+registers (STATUS, BIST_RESULT, BIST_FAIL_ADDR_i) are ignored and answered
+OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +371,12 @@ are ignored and answered OKAY.
      - ``0x924924``
      - entries 8 to 15, entry ``n`` at ``[3(n-8)+2:3(n-8)]``
 
-BIST_RESULT and BIST_FAIL_ADDR_i read 0 while BIST is requested or busy,
-because the pixel side may change them. They clear at ``pix_rst_n`` and at every
-BIST start, so a fail address reads 0 for an SRAM that has not failed.
-``hresetn`` alone leaves them and the done bit as they are.
+BIST_RESULT and BIST_FAIL_ADDR_i read 0 until a BIST has finished, while
+BIST is requested or busy, because the pixel side may change them, and while
+the host side sees the pixel side in reset. They clear at ``pix_rst_n`` and
+when an accepted BIST start begins its march, so a fail address reads 0 for an
+SRAM that has not failed. ``hresetn`` alone leaves them and the done bit as
+they are.
 
 A COMMIT write gets ERROR when a commit handshake is busy, when any SRAM of
 that bank is owned or locked, when BIST is requested or busy, or when the pixel
@@ -369,8 +401,10 @@ pixel side is in reset. A write with ``[0]`` = 0 does nothing.
      - commit handshake busy
      - 0
    * - ``[9]``
-     - pixel side in reset
-     - 1 during ``pix_rst_n``
+     - pixel side in reset, as seen through the synchronizer of the pixel
+       side's running flag
+     - 1 during ``pix_rst_n`` and for a few ``hclk`` cycles after its
+       release
    * - ``[10]``
      - BIST requested or busy
      - 0
@@ -378,12 +412,18 @@ pixel side is in reset. A write with ``[0]`` = 0 does nothing.
      - tile active
      - 0
    * - ``[12]``
-     - waiting for the ownership synchronizers to refill after a reset
-     - 1 for a few cycles after either reset
+     - waiting for the synchronizers to refill after ``hresetn``
+     - 1 for three ``hclk`` cycles after the host side leaves reset
    * - ``[13]``
      - engines busy: an engine holds active edges (a taken bank's line 0
        included) or is filling a line
      - 0
+
+While ``STATUS[12]`` is 1 the other bits still show their synchronizers'
+reset values, so commit busy (``[8]``, also COMMIT ``[1]``), BIST requested
+(``[10]``, also BIST_CONTROL ``[0]``) and pixel side in reset (``[9]``) may
+read 1. Window accesses and COMMIT and BIST_CONTROL writes wait until the
+refill has finished, and register reads answer at once.
 
 .. list-table:: FLAGS (each bit sticky, cleared by writing 1)
    :header-rows: 1
@@ -416,7 +456,15 @@ pixel side is in reset. A write with ``[0]`` = 0 does nothing.
 
 An event in the same cycle as a W1C write to its bit sets the bit. FLAGS is
 cleared by ``hresetn`` and kept through ``pix_rst_n``. An event is lost when it
-occurs while either end of its crossing is held in reset.
+occurs while either end of its crossing is held in reset, while the host side
+sees the pixel side in reset (``STATUS[9]``) or while its synchronizers refill
+after ``hresetn`` (``STATUS[12]``).
+
+The toggle of a pixel-side flag changes at most once in four ``pix_clk``
+cycles, so that every level lasts longer than an ``hclk`` period and the
+synchronizer's setup window. Events of one flag that come closer together
+merge into one change, which sets the sticky flag once. A flag is set within
+about four ``pix_clk`` cycles plus four ``hclk`` cycles of its event.
 
 
 Crossings
@@ -442,18 +490,19 @@ Crossings
      - host to pixel
      - four-phase request and acknowledge
      - none
-   * - owned, tile active, BIST busy, BIST done
+   * - owned, tile active, engines busy, BIST busy, BIST done
      - pixel to host
      - levels through two-flop synchronizers
-     - 11 bits
+     - 12 bits
    * - events
      - pixel to host
-     - one toggle register per flag, synchronized, sets the sticky flag on
-       every change
-     - FLAGS ``[5]``, ``[4:0]`` and ``[23:8]``
+     - one toggle register per flag, changed at most every fourth
+       ``pix_clk`` cycle, synchronized, sets the sticky flag on every change
+     - FLAGS ``[5:0]`` and ``[23:8]``
    * - BIST results
      - pixel to host
-     - held data, read only while the synchronized BIST busy is low
+     - held data, read only while BIST is done, neither requested nor busy,
+       and the pixel side is seen running
      - fail bits, fail addresses
    * - resets
      - both ways
@@ -464,8 +513,8 @@ Held data sit in holding registers without reset, loaded only while no request
 is in flight. Only the request and acknowledge bits have a reset. The pixel end
 takes the data in the cycle after its synchronized request rises, so a
 transfer arrives whole or not at all, whichever side is reset. The pixel side
-learns that the host side is in reset through its own synchronizer of
-``hresetn``, and the host side shows the pixel reset in ``STATUS[9]``.
+learns that the host side is in reset through its own synchronizer of the host
+side's running flag, and the host side shows the pixel reset in ``STATUS[9]``.
 
 Region table updates
 --------------------
@@ -476,9 +525,11 @@ the current values follows it, so the last written table always arrives. After
 either reset ends, the host side sends the table in full once both sides are
 out of reset.
 
-The pixel side keeps the last received table as pending and applies it at the
-next accepted tile start, or at once while no tile is active. Every block of a
-tile is coded with one table, and a tile in progress keeps its codes. From the
+The pixel side keeps the last received table as pending. It applies it with
+the first block of the next accepted tile, or, while no tile is active, as
+soon as the last block of the last line has passed the lookup (134 cycles
+after the last accepted line strobe). Every block of a tile is coded with one
+table, and a tile in progress keeps its codes. From the
 next tile on, the table in use equals what the host reads. The two registers
 travel as one word, so a tile that starts between a write to LO and a write to
 HI is coded with the new LO and the old HI.
@@ -529,12 +580,15 @@ Commits and tiles
 
    * - Case
      - Outcome
-   * - commit reaches the sequencer in the same cycle as an accepted tile
-       strobe
-     - the commit becomes pending. The tile strobe sees the previous state,
-       renders empty if no prepared bank was taken, and the commit is taken at
-       that tile's line 511 strobe for the next tile.
-   * - commit reaches the sequencer a few cycles before the tile strobe
+   * - commit reaches the sequencer while an accepted tile strobe is on its
+       way: in the cycle before the strobe is at the strobe pins, while it is
+       at the pins, or in the cycle in which it is accepted
+     - the commit becomes pending, because no bank is taken while a tile
+       strobe is on its way. The tile strobe sees the previous state, renders
+       empty if no prepared bank was taken, and the commit is taken at that
+       tile's line 511 strobe for the next tile.
+   * - commit reaches the sequencer two or more cycles before the tile
+       strobe is at the strobe pins, but too late for line 0 to be prepared
      - the bank is taken and bound to that strobe. Its line 0 is not prepared
        in time, so the tile renders empty with underrun and the bank is
        released unused. At the ports the two commit cases cannot be told apart
@@ -558,7 +612,8 @@ Commits and tiles
      - ignored, FLAGS ``[1]``
    * - line strobe with no tile active, or after line 511 and before the next
        tile strobe
-     - ignored, FLAGS ``[2]``
+     - ignored, FLAGS ``[2]``. One that is also early sets FLAGS ``[1]`` as
+       well.
    * - any strobe while BIST runs or a BIST start is being accepted
      - ignored, FLAGS ``[4]`` only
    * - any strobe while the pixel side is in reset
@@ -603,8 +658,8 @@ Records
      - the records that find no free entry are dropped in the order the
        loader sends them, FLAGS ``[8 + layer]``
    * - more than 24 new edges on a line
-     - the loader streams up to about 120 records a line. Records that miss
-       their line are dropped as late, FLAGS ``[20 + layer]``.
+     - the loader sends at most 123 records in a line of 128 cycles. Records
+       that miss their line are dropped as late, FLAGS ``[20 + layer]``.
    * - record with a start line below the previous record's
      - dropped, FLAGS ``[16 + layer]``
    * - edge whose start line plus length exceeds 512
@@ -642,10 +697,16 @@ No port accepts a transfer while the logic behind it is in reset.
 * The AHB slave captures a transfer presented during ``hresetn`` and holds its
   data phase with wait states until its own synchronized reset has released.
   Window accesses and COMMIT and BIST_CONTROL writes also wait until the
-  ownership synchronizers have refilled (``STATUS[12]``). The transfer then
-  completes with the outcome given above.
-* While the pixel side is in reset, window accesses, COMMIT writes and BIST
-  starts get ERROR, and register reads and writes answer.
+  synchronizers have refilled (``STATUS[12]``). The transfer then completes
+  with the outcome given above, so it gets ERROR if it is a window access, a
+  COMMIT write or a BIST start and the pixel side is not yet seen running
+  (both resets released together, for example).
+* A transfer whose data phase is open when ``hresetn`` asserts completes with
+  OKAY and has no effect, and a read then returns undefined data. A master
+  that keeps running through ``hresetn`` must repeat such a transfer.
+* While the host side sees the pixel side in reset (``STATUS[9]``), window
+  accesses, COMMIT writes and BIST starts get ERROR, and register reads and
+  writes answer.
 * While the pixel side is in reset, strobes are ignored and ``region_valid`` is
   0.
 

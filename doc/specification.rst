@@ -260,8 +260,18 @@ We group by eight so that only eight 16-bit partial words reach the final parity
 trees. Each group is placed as a cluster next to its entries, which keeps the
 64-to-16 fan-in from congesting at 54% utilization. The lowest-free-entry
 search over 64 entries and the 16 parity trees set the cycle, and both are
-split by group. Each stage is kept to about 8 ns of logic at the slow corner,
-which leaves room for the scan flops and the 0.4 ns uncertainty.
+split by group. Each group keeps a registered index of its lowest free entry,
+and a priority pick across the groups chooses the entry for a record. Each
+stage is kept to about 8 ns of logic at the slow corner, which leaves room for
+the scan flops and the 0.4 ns uncertainty.
+
+Each group also takes its own registered copy of the line start, flush and
+line 511 retire controls, loaded from the partition's input pins in the same
+cycle as the input register. A single register driving the enables of all 64
+entries missed the cycle (see the run records, trial synthesis). The free index
+is computed from the occupancy before the retirements of a line start, which
+is why no record may arrive in the registered line start cycle or the one
+after it.
 
 The odd-line check counts the valid fill-bank entries and pulses once for a
 line whose count is odd. ``status_busy`` is 1 while any working entry is valid
@@ -301,11 +311,14 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    From the commit write on, the host side locks that bank.
 #. The pixel side takes the commit whole, marks its four SRAMs owned and holds
    it as the pending bank.
-#. The pending bank is taken at once when no tile is active, otherwise at the
-   line 511 strobe of the active tile. At that strobe the current bank is
-   released (owned bits cleared) and the loaders start on the taken bank with
-   line 0 as their target. The working table is empty after line 511's step,
-   so line 0 loads during line 511 and tiles follow each other with no gap.
+#. While no other bank is taken, the pending bank is taken at once when no
+   tile is active or the active tile has passed its line 511 strobe, otherwise
+   at the line 511 strobe of the active tile. At that strobe the current bank is released (owned bits
+   cleared) and the loaders start on the taken bank with line 0 as their
+   target. The working table is empty after line 511's step, so line 0 loads
+   during line 511 and tiles follow each other with no gap. No bank is taken
+   while a tile strobe is at the strobe pins or in their input register, so a
+   tile strobe always meets a settled taken bank and settled ready flags.
 #. A taken bank is bound to the first accepted tile strobe after it was taken.
    If all four loaders have line 0 ready at that strobe, the tile renders the
    bank.
@@ -317,16 +330,33 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    strobe. A tile strobe with no bank taken renders an empty tile in the same
    way.
 
-The empty tile keeps the latency and the 128 blocks per line of a normal tile.
+The flush of an unprepared bank is decided one cycle ahead, from the strobe
+pins rather than the strobe input register. The sequencer then sends
+``seq_tile_start`` alone in the cycle before the tile's line 0 start, which
+clears the partial inserts in the engines, and aborts the loaders in the same
+cycle. Between the two cycles only the line spacing can change whether the
+tile strobe is accepted, and the sequencer predicts it from its spacing
+counter. A BIST start cannot intervene, because a taken bank is owned and the
+sequencer is then not idle.
 
-A commit that reaches the sequencer in the same cycle as an accepted tile
-strobe becomes the pending bank, and the tile strobe sees the state before the
-commit. The commit is then taken at that tile's line 511 strobe and bound to
-the next tile.
+The empty tile keeps the latency and the 128 blocks per line of a normal tile.
+The engines run as usual, and the combiner forces every layer bit to 0 at its
+lookup stage from the tile's first block on (``render_empty``), so every pixel
+gets table entry 0 whatever the engines hold.
+
+A commit that reaches the sequencer while a tile strobe is on its way (from
+the cycle before it is at the strobe pins to the cycle in which it is
+accepted) becomes the pending bank, and the tile strobe sees the state before
+the commit. The commit is then taken at that tile's line 511 strobe and bound
+to the next tile.
 
 Strobes are ignored and flagged while BIST runs or a BIST start is being
-accepted. A commit that reaches the pixel side while BIST runs is dropped. The
-host checks make this impossible, and the rule is kept as a safeguard.
+accepted. The sequencer and the BIST controller decide on the same idle level
+(no tile active and no SRAM owned), so a BIST start that meets a strobe in the
+same cycle wins, and one that meets a busy sequencer is refused. A commit that
+reaches the pixel side while BIST runs or a start is being accepted is
+dropped. The host checks make this impossible, and the rule is kept as a
+safeguard.
 
 Edge loader
 -----------
@@ -337,15 +367,26 @@ at every line start, so during line ``y`` it streams the records of line
 ``y + 1``.
 
 * A record whose start line equals the target is sent.
-* A record with a larger start line is held until the target reaches it.
+* A record with a larger start line is not stored. The loader parks: it drops
+  the reads behind the record and reads it again after the next line start.
+  The loader therefore needs no record queue.
+* A record that arrives in the cycle of a line start is read again as well,
+  because the target changes at that edge.
 * A record whose start line is smaller than the previous record's is an order
   error and is dropped.
 * A record not smaller than the previous one but smaller than the target is
-  late and is dropped.
+  late and is dropped. So is a record that is still in the loader's output
+  register when the line starts.
 
-A loader is ready when its held record starts after the target line, or when
-all ``count`` records are read. The read data come from the collar's capture
-register two cycles after the registered read address.
+Counts above 512 are taken as 512. A loader is ready when it has parked on a
+record that starts after the target line, or when it has decided all
+``count`` records. The read data come from the collar's capture register two
+cycles after the registered read address.
+
+After a line start the loader's reads resume one cycle later, and the first
+record reaches its output register after the read pipeline. With line strobes
+128 cycles apart it sends at most 123 records in a line, and a record decided
+in the last cycle before the next line start is dropped as late.
 
 Region combiner
 ---------------
@@ -355,12 +396,19 @@ the 16 pixels and registers ``region_code`` and ``region_valid`` at the east
 edge. ``region_valid`` follows engine 0's ``cov_valid``, because all four
 engines run in lockstep.
 
-The pixel side keeps the last received region table as pending. It applies it
-at the next accepted tile start, or at once while no tile is active. Every
-block of one tile is coded with one table. The switch must therefore take
-effect when the tile's first block reaches the lookup stage, not at the
-sequencer, because the last blocks of the previous tile are still in the
-pipeline for a few cycles after its fill ends.
+The pixel side keeps the last received region table as pending. Every block
+of one tile is coded with one table, so the switch takes effect when the
+tile's first block reaches the lookup stage, not at the sequencer, because the
+last blocks of the previous tile are still in the pipeline for a few cycles
+after its fill ends. The sequencer delays an accepted tile start by six cycles
+and loads the applied table and ``render_empty`` at edge 8 of the latency
+table, together with the tile's first coverage word in the combiner input
+register. While no tile is active a pending table is applied 134 cycles after
+the last accepted line strobe, so the last lookup of that line (edge 136) still
+uses the old table.
+
+The combiner drives ``region_code`` to 0 outside valid blocks, so the port
+shows no unknown value after reset.
 
 
 Latency
@@ -398,7 +446,8 @@ detector's image delay is matched to ``L``, which must not exceed 13. We plan
      - ``region_code`` output register
 
 The output register loads at edge 10 and the receiver samples it at edge 11,
-so ``L = 11 - 1 = 10``.
+so ``L = 11 - 1 = 10``. The top testbench measures the same ``L`` (see the
+project README, section Targets and results).
 
 
 Throughput
@@ -413,12 +462,12 @@ Only the first tile after idle must wait for its line 0, which is ready within
 
 The rate and the output are exact while no layer has more than
 ``ACTIVE_EDGES`` active edges or more than 24 new edges on a line. The loader
-can stream about 120 records in a line (128 cycles less the two blocked cycles
-after the line start and the read pipeline), so a busier line still loads in
-most cases. Records that miss their line are dropped as late and flagged, and
-records beyond the table's capacity are dropped as overflow and flagged. The
-output rate never falls, and the reference model with the engine's capacity
-and insert order predicts the coverage in both cases.
+can send at most 123 records in a line of 128 cycles (see Edge loader), so a
+busier line still loads in most cases. Records that miss their line are
+dropped as late and flagged, and records beyond the table's capacity are
+dropped as overflow and flagged. The output rate never falls, and the
+reference model with the engine's capacity and insert order predicts the
+coverage in both cases.
 
 
 Memories and test
@@ -443,10 +492,24 @@ Each SRAM has its own ``mem_collar``, placed at the macro's pins. It contains:
 * capture registers for ``dout0`` and ``dout1`` beside the pins, with at most
   one multiplexer (the scan bypass) between pin and register, because read data
   have only half a period
-* a registered comparator after the capture registers, a sticky fail flag and
-  the first failing address, cleared at every BIST start
+* two registered comparators after the capture registers, one for each port.
+  The port 0 comparator runs on the port 0 clock, which is ``pix_clk``
+  whenever BIST compares, and the port 1 comparator on ``pix_clk``.
+* one sticky fail flag and the first failing address on ``pix_clk``, set by
+  either comparator and cleared when the march begins
 * observation registers that take an XOR-compressed view of every input pin of
-  both ports in test mode
+  both ports in test mode: 8 bits for the 47 port 0 pins on the port 0 clock,
+  and 4 bits for the 10 port 1 pins on ``pix_clk``
+
+In test mode the ``dout0`` capture register loads ``din0``. The ``dout1``
+capture register loads the 10 port 1 input pins, filled up to 32 bits with
+port 0's address, chip select, write enable, mask and ``din0[6:0]``, which also
+run on ``pix_clk`` in test mode.
+
+The port 0 chip select is formed as an AND-OR of the BIST and host enables
+rather than as a multiplexer of chip selects, because ``bist_active`` changes
+while port 0 runs on ``hclk``. Both enables are low then, so the select cannot
+pulse.
 
 Everything on the port 0 side of a collar runs on the muxed port 0 clock. The
 port 1 side runs on ``pix_clk``.
@@ -457,9 +520,20 @@ BIST clock select
 The clock mux has two clock gates whose enables come through synchronizers in
 their own clock domains. One side is enabled only after the other side's
 enable has been seen off, and the output is the OR of the two gated clocks.
-``bist_active`` selects ``pix_clk`` from the BIST start until the clocks are
-back on ``hclk``. The BIST controller waits until all eight muxes report the
-pixel clock selected before its first access.
+Each side takes the other side's enable as set during its own reset, so a
+reset of one domain alone never opens its gate while the other gate is open.
+The ``hclk`` side is reset by the host reset and the ``pix_clk`` side by the
+pixel reset. In test mode the ``hclk`` gate is held closed and the ``pix_clk``
+gate open through its test enable. The ``selected_b`` status rises once the
+``pix_clk`` gate is open and falls only after the ``hclk`` enable has been seen
+again.
+
+The BIST controller drives two levels. ``bist_clock_select`` switches the muxes
+to ``pix_clk`` at the start and back to ``hclk`` after the march has drained.
+``bist_active`` switches the collars' input multiplexers to the controller. It
+rises with the clock select and falls only when all eight muxes report ``hclk``
+again, so port 0 never sees the host bus on ``pix_clk``. The controller waits
+until all eight muxes report the pixel clock selected before its first access.
 
 March C-
 --------
@@ -480,13 +554,17 @@ gives the procedure.
 Scan
 ----
 
-Full scan uses ``sdfxtp`` and ``sdfrtp`` flops and ``sdlclkp`` clock gates.
-There are 20 chains of at most 800 flops, four in every engine and four in the
-top (three on ``pix_clk``, one on ``hclk``). No chain changes clock, so none
-needs a lock-up latch, and no chain ends on a synchronizer's first stage. In
-test mode the reset synchronizers are bypassed from the reset pins, and the
-SRAM chip selects are held off. ``scan_en`` is not registered at the partition
-boundary and gets a buffer tree.
+Full scan uses ``sdfxtp``, ``sdfrtp`` and ``sdfstp`` flops and ``sdlclkp``
+clock gates. There are 20 chains of at most 800 flops, four in every engine
+(``scan_in[4k+3:4k]`` for ``u_engine<k>``) and four in the top
+(``scan_in[18:16]`` on ``pix_clk``, ``scan_in[19]`` on ``hclk``). The layout
+stitches each clock's flops into its chains by location, from south to north.
+The flops behind the port 0 clock muxes go to ``pix_clk`` chains, because test
+mode holds the muxes on ``pix_clk``. No chain changes clock, so none needs a
+lock-up latch, and no chain ends on a synchronizer's first stage. In test mode
+the reset synchronizers are bypassed from the reset pins, and the SRAM chip
+selects are held off. ``scan_en`` is not registered at the partition boundary
+and gets a buffer tree.
 
 
 Resets
@@ -515,9 +593,12 @@ No port accepts a transfer while the logic behind it is in reset.
   pixel side keeps rendering the tile that it owns and keeps its banks, and a
   running BIST goes on. A commit in flight is taken whole or not at all. A
   transfer presented during the reset is captured and held with wait states
-  until the host side has settled. After the reset the host side relearns
-  ownership from the synchronized owned bits and sends its (reset) region
-  table, which the pixel side applies from the next tile on.
+  until the host side has left reset. A window access, commit or BIST start
+  waits three ``hclk`` cycles more, until the synchronizers have refilled. A
+  transfer whose data phase was already open when the reset asserted completes
+  with OKAY and no effect. After the reset the host side relearns ownership
+  from the synchronized owned bits and sends its (reset) region table, which
+  the pixel side applies from the next tile on.
 * Both resets together bring the whole block to its reset state.
 
 Each reset must last at least four cycles of each clock with both clocks
@@ -636,8 +717,9 @@ the estimate, with the collars, loaders and host units kept as modules for the
 floorplan regions. The eight collars take 4,250 of them, the four loaders
 1,558, the register file 1,101, the AHB slave 543, the sequencer 367, the pixel
 end of the crossings 332, the BIST controller 170 and the combiner and glue
-logic 1,150. We neither padded nor cut logic to reach the estimate. Sign-off
-counts 72,689 cells over both levels.
+logic 1,154. Synthesis reports 9,487 cells, which include the four
+partitions and the eight SRAMs. We neither padded nor cut logic to reach the
+estimate. Sign-off counts 72,689 cells over both levels.
 
 Global routing of the top moved the channel widths: the host logic had first
 settled in the channel between SRAM rows 1 and 2, and the first routes
@@ -726,10 +808,30 @@ BIST cycles
 -----------
 
 March C- has 1 + 2 + 2 + 2 + 2 + 1 = 10 operations per address, so
-10 x 512 = 5,120 cycles. The start crossing, the two clock switches, the read
-pipeline and the done crossing add under 80 cycles, for about 5,200 cycles
-from the start write to done. The limit is 8,000 cycles, which leaves about
-2,800 cycles (35%).
+10 x 512 = 5,120 cycles. The rest is set by the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``pix_clk`` cycles
+   * - start crossing, from the register write to the controller's start
+     - about 5
+   * - switch to ``pix_clk``, through the synchronizers of both sides
+     - about 9
+   * - March C-
+     - 5,120
+   * - drain of the read and compare pipeline
+     - 4
+   * - switch back to ``hclk``
+     - about 11
+   * - done crossing to the host side
+     - about 4
+
+That is about 5,153 cycles. The top testbench measured 5,167 cycles from its
+start write to the poll that saw done, which includes its own polling (see the
+project README, section Targets and results). The limit is 8,000 cycles, which
+leaves about 2,800 cycles (35%).
 
 Scan flops
 ----------
@@ -741,6 +843,11 @@ each. At 64 entries the working table and fill bank hold 64 x (24 + 13) =
 (trial synthesis: 2,610), inside 3,000. The top's 2,400 flops
 are split over three ``pix_clk`` chains and one ``hclk`` chain, and the
 ``hclk`` side (slave, register file, host ends) stays well under 800.
+
+The routed layouts hold 2,634 scan flops in each engine (chains of 658 and
+659) and 2,218 in the top (565, 566 and 566 on ``pix_clk``, 521 on ``hclk``),
+12,754 in all (see the project README, section Targets and results, and the
+run record of the top's first pass).
 
 IR drop
 -------

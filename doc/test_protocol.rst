@@ -20,17 +20,18 @@ Before the start
 ----------------
 
 The pixel side must be idle and own no bank. We stop the strobes and wait until
-STATUS bits ``[7:0]`` (owned), ``[8]`` (commit busy) and ``[11]`` (tile active)
-all read 0. A committed bank stays owned until a tile
-renders it or is released unused at a tile strobe, so either let the pending
-tiles run out or pulse ``pix_rst_n``.
+STATUS bits ``[7:0]`` (owned), ``[8]`` (commit busy), ``[9]`` (pixel side in
+reset), ``[10]`` (BIST requested or busy) and ``[11]`` (tile active) all
+read 0. A committed bank stays owned until a tile renders it or is released
+unused at a tile strobe, so either let the pending tiles run out or pulse
+``pix_rst_n``.
 
 Procedure
 ---------
 
 #. Write ``0x20`` to FLAGS to clear the refused flag.
-#. Write ``0x1`` to BIST_CONTROL. An ERROR response means that the pixel side
-   was not idle, and BIST does not start.
+#. Write ``0x1`` to BIST_CONTROL. An ERROR response means that one of the
+   STATUS bits above was not 0, and BIST does not start.
 #. Poll BIST_CONTROL until bit ``[0]`` reads 0. Bit ``[0]`` covers the request
    in flight as well as the run, so it is never 0 between the start write and
    the end of BIST.
@@ -59,15 +60,17 @@ Procedure
      - ``[8:0]``
      - first failing address of SRAM ``i``, 0 when it passed
 
-The results read 0 while BIST is requested or busy.
+The results read 0 until a BIST has finished, while BIST is requested or
+busy, and while STATUS ``[9]`` shows the pixel side in reset.
 
 Duration
 --------
 
 March C- takes 10 operations per address, 5,120 cycles for 512 words. With the
-start crossing, the clock switches and the read pipeline, a run takes about
-5,200 ``pix_clk`` cycles (65 us) from the start write to done. The limit is
-8,000 cycles (100 us). We poll with a time-out of 200 us.
+start crossing, the clock switches, the read pipeline and the done crossing,
+the top testbench measured 5,167 ``pix_clk`` cycles (64.6 us) from the start
+write to done. The limit is 8,000 cycles (100 us). We poll with a time-out of
+200 us.
 
 What BIST leaves behind
 -----------------------
@@ -135,10 +138,12 @@ Set-up
 Shift
 -----
 
-``scan_en`` is 1 and both clocks run together at 25 MHz (40 ns). Every clock
-gate is open while ``scan_en`` is 1. ``scan_in`` is driven at most 12 ns after a
-rising edge, and ``scan_out`` is valid 12 ns before the next one. A load takes
-as many cycles as the longest chain.
+``scan_en`` is 1 and both clocks run together at 25 MHz (40 ns). The only
+clock gates are the two of every port 0 clock mux, and they follow
+``test_mode`` rather than ``scan_en``. The ``pix_clk`` gate is held open and
+the ``hclk`` gate closed through shift and capture. ``scan_in`` is driven at
+most 12 ns after a rising edge, and ``scan_out`` is valid 12 ns before the next
+one. A load takes as many cycles as the longest chain.
 
 Capture
 -------
@@ -157,9 +162,11 @@ Observation around the SRAMs
 * The observation registers of every collar take an XOR-compressed view of
   every input pin of both ports, which makes the logic feeding each macro
   observable.
-* In test mode the ``dout0`` and ``dout1`` capture registers load their own
-  port's input pins instead of the read data, which makes the logic after
-  each macro controllable.
+* In test mode the ``dout0`` and ``dout1`` capture registers load input pins
+  instead of the read data, which makes the logic after each macro
+  controllable. ``dout0`` loads ``din0``. ``dout1`` loads the ten port 1 input
+  pins, filled up to 32 bits with port 0's address, chip select, write enable,
+  mask and ``din0[6:0]``.
 * The memories themselves are covered by BIST, not by scan.
 
 After scan
