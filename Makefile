@@ -130,8 +130,9 @@ $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(
             LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
             RC_RULES_DIR=$(RC_RULES_DIR) \
             MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
-# The checks and reports after placement read the layout but shape none of it.
-$(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl,$$(wildcard flow/*.tcl)) \
+# The checks and reports after placement read the layout but shape none of it, and the ECO stage
+# starts from the final layout.
+$(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl flow/eco.tcl,$$(wildcard flow/*.tcl)) \
                    flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
                    $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk \
                    $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_CORNER_VIEWS)
@@ -277,10 +278,47 @@ $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp
 equiv-$(1): $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log
 endef
 
+# ECO
+# The ECO stage takes a level's final layout through repair, incremental routing and fill, and
+# writes eco.odb, eco.def and eco.v beside it. Where the level's sign-off run read that same
+# final.def, its parasitics give the starting timing. Both levels close without the stage, so
+# nothing else depends on it.
+ECO_TOOL_HOOK := tools/eco_hook.tcl
+
+define eco_rules
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $$(filter $(BUILD)/macros/%,$$($(1)_FLOW_INPUTS)) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/final.odb flow/eco.tcl $(ECO_TOOL_HOOK) $$($(1)_FLOW_INPUTS) \
+	    $$(wildcard $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1)/parasitics/*.spef),$$(or $$($(1)_THREADS),$(THREADS)))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	@mkdir -p $$(@D)/logs
+	@echo "eco of $(1)"
+	@$$($(1)_ENV) SIGNOFF_DIR=$(BUILD)/signoff/$(1) ECO_TOOL_HOOK=$(ECO_TOOL_HOOK) $(PNR_CMD) flow/eco.tcl \
+	    > $$(@D)/logs/eco.log 2>&1 || { tail -20 $$(@D)/logs/eco.log; exit 1; }
+	@grep '^eco: ' $$(@D)/logs/eco.log
+
+$(BUILD)/$(1)/eco_gds.stamp: $(BUILD)/$(1)/eco.odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/eco.def scripts/def_to_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) \
+	    $(CELL_GDS) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS),$(PIN_GDS_LAYERS))
+
+$(BUILD)/$(1)/eco.gds: $(BUILD)/$(1)/eco_gds.stamp
+	@echo "stream of the ECO layout of $(1)"
+	@$(PYTHON_EXE) scripts/def_to_gds.py --tech $(KLAYOUT_TECH) --top $(1) --output $$@ \
+	    $$(foreach lef,$(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
+	    $$(foreach gds,$(CELL_GDS) $$($(1)_MACRO_GDS),--cells $$(gds)) \
+	    --pin-layers "$(PIN_GDS_LAYERS)" $(BUILD)/$(1)/eco.def > $(BUILD)/$(1)/logs/gds_eco.log 2>&1 \
+	    || { grep -v '^Warning' $(BUILD)/$(1)/logs/gds_eco.log | tail -20; exit 1; }
+
+.PHONY: eco-$(1) gds-eco-$(1)
+eco-$(1): $(BUILD)/$(1)/eco.odb
+gds-eco-$(1): $(BUILD)/$(1)/eco.gds
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # CI
 # The flow of the partition through global placement, then its constraint and floorplan checks.
