@@ -118,3 +118,13 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - make_signoff.rst
+   * - ECO stage, null and forced hold trial
+     - layer_engine
+     - ECO on the routed database
+     - +3.57
+     - 0
+     - +0.145 (trial: +0.247)
+     - 0
+     - 0
+     - 293,844 (core)
+     - eco_stage.rst
