@@ -53,7 +53,7 @@ own_layout_run = log=$(OWN_DIR)/$(2)/$(1)/$(3).$(4).txt; \
     grep '^[a-z_]*: ' $$log | grep -v '^[a-z_]*: FAIL' ; grep -m 10 '^[a-z_]*: FAIL' $$log;
 
 .PHONY: own-checks own-check-sram-pins own-check-sram-pins-fixture own-check-flat own-check-flat-partition \
-        own-check-flat-one-engine own-check-fail-cases
+        own-check-flat-one-engine own-check-fail-cases own-check-capture-fail-case
 
 # SCAN SHIFT
 own-check-scan-%:
@@ -61,6 +61,16 @@ own-check-scan-%:
 	@$(OWN_PYTHON) scripts/scan_shift_sim.py --level $* $(own_scan_$*) --sim "$(SIM_CMD)" \
 	    $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(BUILD)/$*/scan_sim \
 	    | tee $(BUILD)/$*/scan_sim/report.txt
+
+# SCAN CAPTURE
+# Loads random states, pulses pix_clk or hclk once with scan_en low, and unloads. Every flop
+# on the pulsed clock must return the value its D pin had before the edge, and every other
+# flop its loaded value.
+own-check-capture-%:
+	@mkdir -p $(BUILD)/$*/scan_capture
+	@$(OWN_PYTHON) scripts/scan_capture_sim.py --level $* $(own_scan_$*) --sim "$(SIM_CMD)" \
+	    $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(BUILD)/$*/scan_capture \
+	    | tee $(BUILD)/$*/scan_capture/report.txt
 
 # RESET
 own-check-reset-rtl-%:
@@ -202,6 +212,21 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    FLAT_SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/flat_timing_tight.sdc" \
 	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" $(PNR_CMD) scripts/flat_timing.tcl) \
+	exit $$wrong
+
+# A top netlist with one pix_clk chain flop clocked from the hclk tree must fail the capture
+# check. Only the event-driven simulator runs here, to keep the case short.
+own_capture_case = $(OWN_CASE_DIR)/scan_capture_wrong_clock
+
+own-check-capture-fail-case:
+	@rm -rf $(own_capture_case) && mkdir -p $(own_capture_case)
+	@wrong=0; \
+	$(call own_expect_miss,scan_capture_wrong_clock,capture$(comma) chain 16, \
+	    $(OWN_PYTHON) tests/cases/scan_capture_wrong_clock.py --netlist $(call own_netlist,brassica_car) \
+	        --chains $(BUILD)/brassica_car/scan_chains.txt --output $(own_capture_case)/brassica_car.v && \
+	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level brassica_car \
+	        $(patsubst $(call own_netlist,brassica_car),$(own_capture_case)/brassica_car.v,$(own_scan_brassica_car)) \
+	        --sim "$(SIM_CMD)" --work $(own_capture_case)) \
 	exit $$wrong
 
 # ALL

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -210,19 +212,25 @@ def write_file_list(path, testbench, netlists, cell_models, flop_models=None):
 
 
 # SIMULATORS
+# Each command runs in its own process group, so a time-out also stops the compilers that a
+# Verilator build starts.
 def run(command, log, timeout, cwd=None):
-    try:
-        with open(log, "w") as output:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-    except FileNotFoundError:
-        raise CannotRun(f"program not found: {command[0]}")
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"timed out after {timeout} s: {' '.join(command)} (see {log})")
-    return result.returncode
+    with open(log, "w") as output:
+        try:
+            process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd,
+                                       start_new_session=True)
+        except FileNotFoundError:
+            raise CannotRun(f"program not found: {command[0]}")
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CannotRun(f"timed out after {timeout} s: {' '.join(command)} (see {log})")
 
 
-def simulate_event_driven(command_line, file_list, log, timeout):
-    command = shlex.split(command_line) + ["-f", str(file_list), "--top", "scan_shift_tb"]
+def simulate_event_driven(command_line, file_list, log, timeout, top="scan_shift_tb"):
+    command = shlex.split(command_line) + ["-f", str(file_list), "--top", top]
     status = run(command, log, timeout)
     if status != 0:
         raise CannotRun(f"simulator exited with {status} (see {log})")
@@ -232,12 +240,12 @@ def simulate_event_driven(command_line, file_list, log, timeout):
 # Verilator is two-state, so its registers start from a random state in place of X. It keeps
 # the first of two modules with one name and warns (MODDUP) of the second, which must always be
 # the kit's.
-def simulate_verilator(program, file_list, flop_models, work, log, timeout):
+def simulate_verilator(program, file_list, flop_models, work, log, timeout, top="scan_shift_tb"):
     build = work / "verilator"
     command = shlex.split(program) + [
         "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--x-initial", "unique", "--x-assign", "unique",
-        "--top-module", "scan_shift_tb", "-Mdir", str(build), "-f", str(file_list),
+        "--top-module", top, "-Mdir", str(build), "-f", str(file_list),
     ]
     build_log = work / "verilator_build.log"
     status = run(command, build_log, timeout)
@@ -247,7 +255,7 @@ def simulate_verilator(program, file_list, flop_models, work, log, timeout):
     for duplicate in re.findall(r"%Warning-MODDUP: ([^:]+):", build_log.read_text()):
         if duplicate == own:
             raise CannotRun(f"Verilator took the kit's model in place of one in {own} (see {build_log})")
-    status = run([str(build / "Vscan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+1"], log, timeout)
+    status = run([str(build / f"V{top}"), "+verilator+rand+reset+2", "+verilator+seed+1"], log, timeout)
     if status != 0:
         raise CannotRun(f"Verilator run exited with {status} (see {log})")
     return log
