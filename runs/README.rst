@@ -128,3 +128,13 @@ sits beside this table.
      - 0
      - 293,844 (core)
      - eco_stage.rst
+   * - scan capture check
+     - both
+     - final netlists, capture simulation
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - scan_capture.rst
