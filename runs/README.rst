@@ -138,3 +138,53 @@ sits beside this table.
      - not run
      - not applicable
      - scan_capture.rst
+   * - trial synthesis of the top, before the loader fix
+     - brassica_car
+     - synthesis
+     - -2.02
+     - -12.20
+     - not timed
+     - not run
+     - not run
+     - 8,045 cells
+     - trial_synthesis.rst
+   * - trial synthesis of the top, after the loader fix
+     - brassica_car
+     - synthesis
+     - +0.70
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 8,043 cells
+     - trial_synthesis.rst
+   * - partition mutants, first draw (28 of 30 after the bench changes)
+     - layer_engine
+     - RTL, mutant check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - engine_mutants.rst
+   * - top mutants, first run: stopped with no mutant on (bench fault)
+     - brassica_car
+     - RTL, mutant check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - top_mutants.rst
+   * - top mutants, 23 of 30 then 29 of 30 after the bench changes
+     - brassica_car
+     - RTL, mutant check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - top_mutants.rst
