@@ -24,8 +24,8 @@ set site_w    [expr {double([$site getWidth]) / $dbu}]
 set row_h     [expr {double([$site getHeight]) / $dbu}]
 
 # OUTLINE
-# A level whose outline follows from its macros names its own script. Otherwise the core is
-# sized from the cell area.
+# A level whose outline follows from its macros names its own script. Otherwise the core has
+# the frozen size of the settings.
 if {[info exists outline_script]} {
     source $outline_script
 } else {
@@ -56,13 +56,20 @@ if {[info exists outline_script]} {
     set tap_master [$db findMaster $tap_cell]
     set tap_share  [expr {double([$tap_master getWidth]) / $dbu / (2.0 * $tap_distance)}]
     set core_area  [expr {$cell_area * (1.0 + $growth_allowance) / ($core_utilization / 100.0 - $tap_share)}]
-    set core_w     [expr {sqrt($core_area / $core_aspect)}]
-    set rows       [expr {int(round($core_w * $core_aspect / $row_h))}]
-    set sites      [expr {int(round($core_w / $site_w))}]
+    puts [format "floorplan: cells %.0f um2 as scan cells, taps %.2f%%, %.0f um2 of core for %.1f%%" \
+              $cell_area [expr {100.0 * $tap_share}] $core_area $core_utilization]
+
+    # The outline is frozen, so the core takes the settings' size. The size that the cell area
+    # would give is printed above for comparison only.
+    set sites      [expr {int(round($core_width / $site_w))}]
+    set rows       [expr {int(round($core_height / $row_h))}]
+    if {abs($sites * $site_w - $core_width) > 1e-6 || abs($rows * $row_h - $core_height) > 1e-6} {
+        error "core $core_width x $core_height um is not a whole number of sites and rows"
+    }
     set core_w     [expr {$sites * $site_w}]
     set core_h     [expr {$rows * $row_h}]
-    puts [format "floorplan: cells %.0f um2 as scan cells, taps %.2f%%, core %.2f x %.2f um, %d rows" \
-              $cell_area [expr {100.0 * $tap_share}] $core_w $core_h $rows]
+    puts [format "floorplan: frozen core %.2f x %.2f um, %d sites, %d rows, %.1f%% of it for the cells" \
+              $core_w $core_h $sites $rows [expr {100.0 * $core_utilization * $core_area / ($core_w * $core_h) / 100.0}]]
 
     # DIE AND ROWS
     # Margins are whole sites and rows, so the core keeps its exact size.

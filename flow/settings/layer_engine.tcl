@@ -14,11 +14,14 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-# The utilization target holds for the final layout, with taps. The core is sized so that the
-# scan netlist grows by the allowance below (tree, repair, scan_en buffers) and lands on it.
+# The utilization target holds for the final layout, with taps. The outline is frozen at the
+# size that the sign-off pass reached: the scan netlist grown by the allowance below (tree,
+# repair, scan_en buffers) lands on the target in it. The floorplan prints the size that the
+# cell area would give, for comparison.
+set core_width       617.32                   ;# um, 1,342 sites
+set core_height      476.00                   ;# um, 175 rows
 set core_utilization 54.0
 set growth_allowance 0.04                    ;# measured on the first routed pass: 51.2% final with 0.10
-set core_aspect      [expr {500.0 / 650.0}]   ;# height over width, one lane of the top
 set core_margin      2.72                     ;# die edge to rows, at least one row height
 set utilization_tolerance 2.0                 ;# points, for the floorplan check
 set macro_orientations {}                     ;# no macros in the partition
