@@ -57,11 +57,18 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 
 # CROSSINGS
-# hclk and pix_clk are asynchronous. Every path between them ends in a two-flop synchronizer,
-# in held data behind a synchronized request or busy level, or at the AHB read data register,
-# which never loads a port 0 capture register while BIST runs because window reads get ERROR
-# then. Each is bounded to one pixel period, and hold is not timed.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
+# During the march the port 0 side of every collar runs on pix_clk. A path from hclk to pix_clk
+# is bounded to one pixel period, with hold not timed, where it ends at the first stage of a
+# two-flop synchronizer or at the commit and region table registers, which are loaded once on a
+# synchronized request while the host side holds their inputs.
+set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
+
+# A path from pix_clk to hclk is bounded in the same way where it ends at the first stage of a
+# synchronizer or at the AHB read data register. That register takes the BIST results only
+# while they are held (synchronized busy low, done set), and never takes a port 0 capture
+# register while BIST runs, because window reads get ERROR then.
+set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends

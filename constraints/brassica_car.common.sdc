@@ -22,3 +22,10 @@ set_max_transition 0.5 [current_design]
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+
+# CROSSING ENDPOINTS
+# hclk and pix_clk are asynchronous. Each mode bounds a path between them only where it ends at
+# a pin of a kind that its reason names, so that a crossing of any other kind stays timed.
+set synchronizer_inputs [get_pins {*sync*.stage1*/D}]
+set held_crossing_data  [get_pins {u_host_bridge_pix.commit_bank*/D u_host_bridge_pix.commit_count*/D u_host_bridge_pix.table_pending*/D}]
+set host_read_data      [get_pins {u_ahb_slave.ahb_hrdata*/D}]

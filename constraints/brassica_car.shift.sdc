@@ -44,19 +44,37 @@ set_output_delay {*}$host_side -max 12.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$host_side -min 0.0 [get_ports {scan_out[19]}]
 
 # FUNCTIONAL PORTS
-# The functional inputs and outputs carry no data while shifting, but the registers behind
-# them still time their data inputs. They are bounded so that those paths stay timed
-# without a budget of this mode.
-set functional_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready strobe_tile strobe_line}]
-set functional_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp region_code[*] region_valid}]
-set_max_delay 12.5 -from $functional_inputs
-set_max_delay 12.5 -to $functional_outputs
+# The functional inputs and outputs carry no data while shifting, but the registers behind them
+# still time their data inputs. They get the scan ports' budget on their own clocks.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$host_side -max 12.0 $ahb_inputs
+set_input_delay {*}$host_side -min 0.0 $ahb_inputs
+set_output_delay {*}$host_side -max 12.0 $ahb_outputs
+set_output_delay {*}$host_side -min 0.0 $ahb_outputs
+set strobes [get_ports {strobe_tile strobe_line}]
+set region_outputs [get_ports {region_code[*] region_valid}]
+set_input_delay {*}$pixel_side -max 12.0 $strobes
+set_input_delay {*}$pixel_side -min 0.0 $strobes
+set_output_delay {*}$pixel_side -max 12.0 $region_outputs
+set_output_delay {*}$pixel_side -min 0.0 $region_outputs
 
 # CROSSINGS
-# No scan chain changes clock, so the functional paths between hclk and pix_clk carry no
-# shift data. They are bounded to the same 12.5 ns as in functional mode, and hold is not
-# timed.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
+# In test mode the port 0 side of every collar runs on pix_clk, so a path from hclk to pix_clk
+# ends at the first stage of a two-flop synchronizer, at the commit and region table registers
+# (loaded once on a synchronized request), or where the host request bus reaches the collar's
+# bypass and observation registers and the SRAM port 0 pins, whose chip selects test mode holds
+# off. No scan chain changes clock, so none of these paths carries shift data. Each is bounded to
+# one pixel period, and hold is not timed.
+set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
+    [get_pins {u_collar_*.dout0_q*/D u_collar_*.dout1_q*/D u_collar_*.obs0_q*/D}] \
+    [get_pins {u_sram_*.u_macro/addr0* u_sram_*.u_macro/din0* u_sram_*.u_macro/web0 u_sram_*.u_macro/wmask0*}]]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
+
+# A path from pix_clk to hclk ends at the first stage of a synchronizer or at the AHB read data
+# register, which reads the port 0 capture registers and the BIST results. It is bounded in the
+# same way.
+set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
