@@ -79,3 +79,7 @@ max = 13
 [[goal]]
 figure = "bench_bist_cycles"
 max = 8000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5040000
