@@ -358,7 +358,7 @@ CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car own-check-fail-cases
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: every step finished without an error: $^"
 
 ci-function:
 	signoff run signoff/layer_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
