@@ -744,6 +744,13 @@ the columns, 90.6 um for the loader channel and 24.5 um between partitions.
      - 2,361.18 x 2,094.40
      - 5,039,466
 
+Both outlines are now frozen, and the specification's goals hold each level's
+die area (at most 302,000 um2 for ``layer_engine`` and 5,040,000 um2 for
+``brassica_car``). The partition's floorplan takes its core size from its
+layout settings as an input. It no longer sizes the core from the synthesized
+cell area, which it prints only for comparison. The top's outline follows from
+its macros and strips, as before.
+
 
 Port budgets
 ------------
