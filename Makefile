@@ -143,8 +143,11 @@ $(BUILD)/$(1)/rtl.f: FORCE
 	@printf '%s\n' $$($(1)_RTL) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# Synthesis reads the level's synthesis constraints where it has them, else its functional mode.
+$(1)_SYNTH_SDC := $$(or $$(wildcard constraints/$(1).synth.sdc),constraints/$(1).func.sdc)
+
 $(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS)) FORCE
-	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) \
+	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl $$(wildcard constraints/$(1).*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) \
 	    $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LIBS),$(THREADS) $$($(1)_KEEP_MODULES) $$($(1)_RESETS) \
 	    $$($(1)_BLACK_BOXES))
 
@@ -152,7 +155,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)/logs
 	@echo "synthesis of $(1)"
 	@$$($(1)_ENV) DESIGN_TOP=$(1) RTL_FILE_LIST=$(BUILD)/$(1)/rtl.f \
-	    SYNTH_SDC=constraints/$(1).func.sdc SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D)/reports \
+	    SYNTH_SDC=$$($(1)_SYNTH_SDC) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D)/reports \
 	    SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) RESET_PORTS="$$($(1)_RESETS)" \
 	    KEEP_MODULES="$$($(1)_KEEP_MODULES)" BLACK_BOXES="$$($(1)_BLACK_BOXES)" \
 	    $(SYNTH_CMD) > $$(@D)/logs/synth.log 2>&1 || { tail -20 $$(@D)/logs/synth.log; exit 1; }

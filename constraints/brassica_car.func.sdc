@@ -56,31 +56,40 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 
 # CROSSINGS
-# A path from hclk to pix_clk is bounded to one pixel period, with hold not timed, where it ends
-# at one of these:
-# - the first stage of a two-flop synchronizer
-# - the commit and region table registers, loaded once on a synchronized request while the host
-#   side holds their inputs
-# - the collar's fail flag and first failing address, whose port 0 compare register runs on hclk
-#   outside BIST and holds 0 there
-# - the port 1 capture registers, which the port 0 mask pins reach only through the scan bypass
-#   that test_mode holds off
-# - the scan data pins of collar registers, where a chain passes between the port 0 side (on
-#   hclk here) and the pixel side, and scan_en holds them off
-set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
-    [get_pins {u_collar_*.fail_q*/D u_collar_*.fail_addr_q*/D u_collar_*.dout1_q*/D u_collar_*/SCD}]]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
-set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
+# Synthesis keeps the collars and the host units as modules, where the flat endpoint names
+# below match nothing, so its constraints ask for the bounds between the two clocks instead.
+if {[info exists crossing_bounds] && $crossing_bounds eq "clocks"} {
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
+} else {
+    # A path from hclk to pix_clk is bounded to one pixel period, with hold not timed, where it ends
+    # at one of these:
+    # - the first stage of a two-flop synchronizer
+    # - the commit and region table registers, loaded once on a synchronized request while the host
+    #   side holds their inputs
+    # - the collar's fail flag and first failing address, whose port 0 compare register runs on hclk
+    #   outside BIST and holds 0 there
+    # - the port 1 capture registers, which the port 0 mask pins reach only through the scan bypass
+    #   that test_mode holds off
+    # - the scan data pins of collar registers, where a chain passes between the port 0 side (on
+    #   hclk here) and the pixel side, and scan_en holds them off
+    set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
+        [get_pins {u_collar_*.fail_q*/D u_collar_*.fail_addr_q*/D u_collar_*.dout1_q*/D u_collar_*/SCD}]]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+    set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
-# A path from pix_clk to hclk is bounded in the same way where it ends at one of these:
-# - the first stage of a two-flop synchronizer
-# - the AHB read data register, which takes the BIST results only while the synchronized BIST
-#   busy is low and done is set, so only while they are held
-# - the collar's port 0 compare register (data and reset), which holds 0 outside BIST
-# - the SRAM port 0 chip selects, which the BIST enable reaches only through gates that
-#   bist_active holds off
-# - the scan data pins of collar registers, as above
-set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data \
-    [get_pins {u_collar_*.mismatch0_q*/D u_collar_*.mismatch0_q*/RESET_B u_collar_*/SCD u_sram_*.u_macro/csb0}]]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
-set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    # A path from pix_clk to hclk is bounded in the same way where it ends at one of these:
+    # - the first stage of a two-flop synchronizer
+    # - the AHB read data register, which takes the BIST results only while the synchronized BIST
+    #   busy is low and done is set, so only while they are held
+    # - the collar's port 0 compare register (data and reset), which holds 0 outside BIST
+    # - the SRAM port 0 chip selects, which the BIST enable reaches only through gates that
+    #   bist_active holds off
+    # - the scan data pins of collar registers, as above
+    set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data \
+        [get_pins {u_collar_*.mismatch0_q*/D u_collar_*.mismatch0_q*/RESET_B u_collar_*/SCD u_sram_*.u_macro/csb0}]]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
+}

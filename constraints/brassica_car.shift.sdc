@@ -44,20 +44,13 @@ set_output_delay {*}$host_side -max 12.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$host_side -min 0.0 [get_ports {scan_out[19]}]
 
 # FUNCTIONAL PORTS
-# The functional inputs and outputs carry no data while shifting, but the registers behind them
-# still time their data inputs. They get the scan ports' budget on their own clocks.
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$host_side -max 12.0 $ahb_inputs
-set_input_delay {*}$host_side -min 0.0 $ahb_inputs
-set_output_delay {*}$host_side -max 12.0 $ahb_outputs
-set_output_delay {*}$host_side -min 0.0 $ahb_outputs
-set strobes [get_ports {strobe_tile strobe_line}]
-set region_outputs [get_ports {region_code[*] region_valid}]
-set_input_delay {*}$pixel_side -max 12.0 $strobes
-set_input_delay {*}$pixel_side -min 0.0 $strobes
-set_output_delay {*}$pixel_side -max 12.0 $region_outputs
-set_output_delay {*}$pixel_side -min 0.0 $region_outputs
+# The functional inputs and outputs carry no data while shifting, but the registers behind
+# them still time their data inputs. The specification gives them no budget in this mode, so
+# they are bounded, which keeps those paths timed.
+set functional_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready strobe_tile strobe_line}]
+set functional_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp region_code[*] region_valid}]
+set_max_delay 12.5 -from $functional_inputs
+set_max_delay 12.5 -to $functional_outputs
 
 # CROSSINGS
 # In test mode the port 0 side of every collar runs on pix_clk, so a path from hclk to pix_clk
