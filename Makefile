@@ -389,6 +389,7 @@ signoff:
 	$(MAKE) own-check-reset-layer_engine own-check-reset-brassica_car
 	$(MAKE) own-check-clocks-layer_engine own-check-clocks-brassica_car
 	$(MAKE) own-check-sram-pins own-check-flat
+	$(MAKE) own-check-protocol-brassica_car own-check-protocol-fail-case
 
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are these rules' output, scaled down for the README.
@@ -398,4 +399,5 @@ doc-images: image-layer_engine image-brassica_car
 	convert $(BUILD)/brassica_car/reports/brassica_car.png -resize 450x doc/images/brassica_car.png
 
 include scripts/own_checks.mk
+include scripts/protocol_checks.mk
 include scripts/handoff.mk
