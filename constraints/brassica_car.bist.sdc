@@ -57,18 +57,29 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 
 # CROSSINGS
-# During the march the port 0 side of every collar runs on pix_clk. A path from hclk to pix_clk
-# is bounded to one pixel period, with hold not timed, where it ends at the first stage of a
-# two-flop synchronizer or at the commit and region table registers, which are loaded once on a
-# synchronized request while the host side holds their inputs.
-set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
-set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
+# Synthesis and the layout flow bound every path between the two clocks instead of the endpoint
+# lists below: synthesis keeps the collars and host units as modules, where the flat names match
+# nothing, and the layout replaces cells, which drops an exception to a replaced pin. Sign-off
+# and the hand-off read the endpoint lists.
+if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
+} else {
+    # During the march the port 0 side of every collar runs on pix_clk. A path from hclk to pix_clk
+    # is bounded to one pixel period, with hold not timed, where it ends at the first stage of a
+    # two-flop synchronizer or at the commit and region table registers, which are loaded once on a
+    # synchronized request while the host side holds their inputs.
+    set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+    set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
-# A path from pix_clk to hclk is bounded in the same way where it ends at the first stage of a
-# synchronizer or at the AHB read data register. That register takes the BIST results only
-# while they are held (synchronized busy low, done set), and never takes a port 0 capture
-# register while BIST runs, because window reads get ERROR then.
-set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
-set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    # A path from pix_clk to hclk is bounded in the same way where it ends at the first stage of a
+    # synchronizer or at the AHB read data register. That register takes the BIST results only
+    # while they are held (synchronized busy low, done set), and never takes a port 0 capture
+    # register while BIST runs, because window reads get ERROR then.
+    set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
+}

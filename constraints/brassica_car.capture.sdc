@@ -55,22 +55,33 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 
 # CROSSINGS
-# In test mode the port 0 side of every collar runs on pix_clk, so a path from hclk to pix_clk
-# ends at the first stage of a two-flop synchronizer, at the commit and region table registers
-# (loaded once on a synchronized request), or where the host request bus reaches the collar's
-# bypass and observation registers and the SRAM port 0 pins, whose chip selects test mode holds
-# off. Only one clock pulses in a capture, so each such path is launched by the last shift edge
-# and its end takes it at the capture pulse or not at all. Each is bounded to one pixel period,
-# and hold is not timed.
-set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
-    [get_pins {u_collar_*.dout0_q*/D u_collar_*.dout1_q*/D u_collar_*.obs0_q*/D}] \
-    [get_pins {u_sram_*.u_macro/addr0* u_sram_*.u_macro/din0* u_sram_*.u_macro/web0 u_sram_*.u_macro/wmask0*}]]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
-set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
+# Synthesis and the layout flow bound every path between the two clocks instead of the endpoint
+# lists below: synthesis keeps the collars and host units as modules, where the flat names match
+# nothing, and the layout replaces cells, which drops an exception to a replaced pin. Sign-off
+# and the hand-off read the endpoint lists.
+if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
+} else {
+    # In test mode the port 0 side of every collar runs on pix_clk, so a path from hclk to pix_clk
+    # ends at the first stage of a two-flop synchronizer, at the commit and region table registers
+    # (loaded once on a synchronized request), or where the host request bus reaches the collar's
+    # bypass and observation registers and the SRAM port 0 pins, whose chip selects test mode holds
+    # off. Only one clock pulses in a capture, so each such path is launched by the last shift edge
+    # and its end takes it at the capture pulse or not at all. Each is bounded to one pixel period,
+    # and hold is not timed.
+    set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
+        [get_pins {u_collar_*.dout0_q*/D u_collar_*.dout1_q*/D u_collar_*.obs0_q*/D}] \
+        [get_pins {u_sram_*.u_macro/addr0* u_sram_*.u_macro/din0* u_sram_*.u_macro/web0 u_sram_*.u_macro/wmask0*}]]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+    set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
-# A path from pix_clk to hclk ends at the first stage of a synchronizer or at the AHB read data
-# register, which reads the port 0 capture registers and the BIST results. It is bounded in the
-# same way.
-set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
-set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    # A path from pix_clk to hclk ends at the first stage of a synchronizer or at the AHB read data
+    # register, which reads the port 0 capture registers and the BIST results. It is bounded in the
+    # same way.
+    set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
+}

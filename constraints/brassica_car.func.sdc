@@ -56,9 +56,11 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 
 # CROSSINGS
-# Synthesis keeps the collars and the host units as modules, where the flat endpoint names
-# below match nothing, so its constraints ask for the bounds between the two clocks instead.
-if {[info exists crossing_bounds] && $crossing_bounds eq "clocks"} {
+# Synthesis and the layout flow bound every path between the two clocks instead of the endpoint
+# lists below: synthesis keeps the collars and host units as modules, where the flat names match
+# nothing, and the layout replaces cells, which drops an exception to a replaced pin. Sign-off
+# and the hand-off read the endpoint lists.
+if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]

@@ -44,6 +44,8 @@ foreach command $query_commands {
         return $found
     } $command]
 }
+# The check reads the endpoint lists of the crossings, as sign-off does.
+set ::crossing_bounds endpoints
 read_mode_constraints $mode
 if {[info exists ::env(CHECK_EXTRA_SDC)]} {
     foreach sdc $::env(CHECK_EXTRA_SDC) {

@@ -82,6 +82,10 @@ proc report_timing_summary {label} {
 
 # Placement estimates use the platform's correlated layer values. Sign-off extracts with the
 # kit's max, nominal and min rule files instead.
+# The layout replaces cells, and an exception to a replaced pin is dropped, so the flow asks the
+# top's constraints for their crossing bounds between clocks rather than their endpoint lists.
+set ::crossing_bounds clocks
+
 proc read_mode_constraints {mode} {
     read_sdc constraints/$::level.$mode.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
