@@ -51,6 +51,10 @@ def reference(path, name):
 # Every pattern is loaded while the previous one is unloaded, with both clocks at the shift
 # period. Q and D of every scan flop are sampled 1 ns before the capture edge, the one clock
 # pulses once at its capture period, and the other stays low.
+# The samples are taken in one always block on a strobe, into one-bit elements at fixed
+# indices. Do not move them into a task that takes the pattern number: Verilator then turns
+# every read into an update of a packed word at a run-time index, once for each call, and the
+# C++ compiler needs hours for the 25,510 reads of the top.
 def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
     half = SHIFT_PERIOD_NS / 2
     clocks = LEVELS[level]["clocks"]
@@ -64,18 +68,32 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
         lines.append(f"  wire [{width - 1}:0] {name};")
     lines.append(f"  logic [{longest - 1}:0] load_stream [{count}][{chain_count}];")
     lines.append(f"  logic [{longest - 1}:0] unloaded [{count}][{chain_count}];")
-    lines.append(f"  logic [{longest - 1}:0] q_sample [{count}][{chain_count}];")
-    lines.append(f"  logic [{longest - 1}:0] d_sample [{count}][{chain_count}];")
+    lines.append(f"  logic q_now [{chain_count}][{longest}];")
+    lines.append(f"  logic d_now [{chain_count}][{longest}];")
+    lines.append("  logic sample_strobe;")
     lines.append("")
     connections = ",\n".join(f"    .{name}({name})" for name in sorted(ports))
     lines.append(f"  {level} dut (\n{connections}\n  );")
     lines.append("")
 
-    lines.append("  task automatic sample(input int pattern);")
+    lines.append("  always @(posedge sample_strobe) begin")
     for chain, cells in sorted(flops.items()):
         for position, cell in enumerate(cells):
-            lines.append(f"    q_sample[pattern][{chain}][{position}] = {cell}.Q;")
-            lines.append(f"    d_sample[pattern][{chain}][{position}] = {cell}.D;")
+            lines.append(f"    q_now[{chain}][{position}] = {cell}.Q;")
+            lines.append(f"    d_now[{chain}][{position}] = {cell}.D;")
+    lines.append("  end")
+    lines.append("")
+
+    lines.append("  task automatic report(input int pattern);")
+    lines.append(f"    logic [{longest - 1}:0] q_bits, d_bits;")
+    lines.append(f"    for (int chain = 0; chain < {chain_count}; chain++) begin")
+    lines.append(f"      for (int position = 0; position < {longest}; position++) begin")
+    lines.append("        q_bits[position] = q_now[chain][position];")
+    lines.append("        d_bits[position] = d_now[chain][position];")
+    lines.append("      end")
+    lines.append('      $display("CAPTURE_Q %0d %0d %b", pattern, chain, q_bits);')
+    lines.append('      $display("CAPTURE_D %0d %0d %b", pattern, chain, d_bits);')
+    lines.append("    end")
     lines.append("  endtask")
     lines.append("")
 
@@ -98,6 +116,7 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
     lines.append("")
 
     lines.append("  initial begin")
+    lines.append("    sample_strobe = 1'b0;")
     for index, (_, streams) in enumerate(patterns):
         for chain in range(chain_count):
             text = "".join(str(bit) for bit in reversed(streams[chain]))
@@ -115,8 +134,10 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
         lines.append(f"    shift({index});")
         lines.append("    scan_en = 1'b0;")
         lines.append("    #9;")
-        lines.append(f"    sample({index});")
+        lines.append("    sample_strobe = 1'b1;")
         lines.append("    #1;")
+        lines.append("    sample_strobe = 1'b0;")
+        lines.append(f"    report({index});")
         lines.append(f"    {clock} = 1'b1;")
         lines.append(f"    #{CAPTURE_PERIOD_NS[clock] / 2:g};")
         lines.append(f"    {clock} = 1'b0;")
@@ -126,11 +147,8 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
     lines.append("")
     lines.append(f"    shift({count});")
     lines.append(f"    for (int pattern = 0; pattern < {count}; pattern++)")
-    lines.append(f"      for (int chain = 0; chain < {chain_count}; chain++) begin")
-    lines.append('        $display("CAPTURE_Q %0d %0d %b", pattern, chain, q_sample[pattern][chain]);')
-    lines.append('        $display("CAPTURE_D %0d %0d %b", pattern, chain, d_sample[pattern][chain]);')
+    lines.append(f"      for (int chain = 0; chain < {chain_count}; chain++)")
     lines.append('        $display("CAPTURE_OUT %0d %0d %b", pattern, chain, unloaded[pattern][chain]);')
-    lines.append("      end")
     lines.append('    $display("CAPTURE_DONE");')
     lines.append("    $finish;")
     lines.append("  end")
@@ -204,7 +222,7 @@ def main():
     parser.add_argument("--sim", required=True, help="event-driven four-state simulator command")
     parser.add_argument("--verilator", help="Verilator program, for a second run")
     parser.add_argument("--work", required=True, help="folder for the testbench and logs")
-    parser.add_argument("--timeout", type=int, default=5400, help="seconds for each build and run")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each build and run")
     arguments = parser.parse_args()
 
     level = LEVELS[arguments.level]
