@@ -356,11 +356,13 @@ bench-brassica_car:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the partition's flow through global placement with its checks and
 # equivalence, the early constraint runs of both levels, both simulators on the partition bench,
-# and the own checks' bad inputs. A failing step stops the run.
+# the own checks' bad inputs, and the scan capture check of the partition with its bad netlist. A
+# failing step stops the run.
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car own-check-fail-cases
+ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car own-check-fail-cases \
+    own-check-capture-partition
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:
@@ -386,6 +388,7 @@ signoff:
 	$(MAKE) signoff-brassica_car
 	$(MAKE) check-floorplan-layer_engine check-floorplan-brassica_car
 	$(MAKE) own-check-scan-layer_engine own-check-scan-brassica_car
+	$(MAKE) own-check-capture
 	$(MAKE) own-check-reset-layer_engine own-check-reset-brassica_car
 	$(MAKE) own-check-clocks-layer_engine own-check-clocks-brassica_car
 	$(MAKE) own-check-sram-pins own-check-flat

@@ -53,7 +53,8 @@ own_layout_run = log=$(OWN_DIR)/$(2)/$(1)/$(3).$(4).txt; \
     grep '^[a-z_]*: ' $$log | grep -v '^[a-z_]*: FAIL' ; grep -m 10 '^[a-z_]*: FAIL' $$log;
 
 .PHONY: own-checks own-check-sram-pins own-check-sram-pins-fixture own-check-flat own-check-flat-partition \
-        own-check-flat-one-engine own-check-fail-cases own-check-capture-fail-case
+        own-check-flat-one-engine own-check-fail-cases own-check-capture own-check-capture-partition \
+        own-check-capture-fail-case-layer_engine own-check-capture-fail-case-brassica_car
 
 # SCAN SHIFT
 own-check-scan-%:
@@ -212,25 +213,93 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    FLAT_SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/flat_timing_tight.sdc" \
 	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" $(PNR_CMD) scripts/flat_timing.tcl) \
+	$(call own_expect_miss,worst_paths_no_clock,no hold path is timed, \
+	    PATHS_DB=$(BUILD)/layer_engine/final.odb SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef \
+	    PATHS_EXCERPT=$(OWN_CASE_DIR)/worst_paths_no_clock.txt MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC=tests/cases/worst_paths_no_clock.sdc CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" \
+	    $(PNR_CMD) scripts/worst_paths.tcl) \
 	exit $$wrong
 
-# A top netlist with one pix_clk chain flop clocked from the hclk tree must fail the capture
-# check. Only the event-driven simulator runs here, to keep the case short.
-own_capture_case = $(OWN_CASE_DIR)/scan_capture_wrong_clock
+# CAPTURE FAIL CASES
+# Two bad netlists that shift correctly and must fail the capture check in both simulators. On
+# the top, one pix_clk flop of chain 16 takes its clock from the hclk tree. On the partition,
+# every 16th flop of chain 2 takes its clock through an AND with scan_en, and so misses the
+# capture pulse.
+own_capture_case = $(OWN_CASE_DIR)/$(1)
 
-own-check-capture-fail-case:
-	@rm -rf $(own_capture_case) && mkdir -p $(own_capture_case)
+# After own_expect_miss, the same log must show the miss in the Verilator run as well.
+own_capture_verilator_miss = $(if $(OWN_VERILATOR),grep -q '^scan_capture_sim: FAIL Verilator: .*$(2)' $$log || { \
+    echo "own-check-fail-cases: $(1) did not report the planted miss in Verilator (see $$log)"; wrong=1; };)
+
+own-check-capture-fail-case-brassica_car:
+	@rm -rf $(call own_capture_case,scan_capture_wrong_clock) && mkdir -p $(call own_capture_case,scan_capture_wrong_clock)
 	@wrong=0; \
-	$(call own_expect_miss,scan_capture_wrong_clock,capture$(comma) chain 16, \
+	$(call own_expect_miss,scan_capture_wrong_clock,event-driven: [a-z_]* capture$(comma) chain 16 ., \
 	    $(OWN_PYTHON) tests/cases/scan_capture_wrong_clock.py --netlist $(call own_netlist,brassica_car) \
-	        --chains $(BUILD)/brassica_car/scan_chains.txt --output $(own_capture_case)/brassica_car.v && \
+	        --chains $(BUILD)/brassica_car/scan_chains.txt \
+	        --output $(call own_capture_case,scan_capture_wrong_clock)/brassica_car.v && \
 	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level brassica_car \
-	        $(patsubst $(call own_netlist,brassica_car),$(own_capture_case)/brassica_car.v,$(own_scan_brassica_car)) \
-	        --sim "$(SIM_CMD)" --work $(own_capture_case)) \
+	        $(patsubst $(call own_netlist,brassica_car),$(call own_capture_case,scan_capture_wrong_clock)/brassica_car.v,$(own_scan_brassica_car)) \
+	        --sim "$(SIM_CMD)" $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") \
+	        --work $(call own_capture_case,scan_capture_wrong_clock)) \
+	$(call own_capture_verilator_miss,scan_capture_wrong_clock,capture$(comma) chain 16 .) \
 	exit $$wrong
+
+own-check-capture-fail-case-layer_engine:
+	@rm -rf $(call own_capture_case,scan_capture_gated_clock) && mkdir -p $(call own_capture_case,scan_capture_gated_clock)
+	@wrong=0; \
+	$(call own_expect_miss,scan_capture_gated_clock,event-driven: pix_clk capture$(comma) chain 2 .pulsed, \
+	    $(OWN_PYTHON) tests/cases/scan_capture_gated_clock.py --netlist $(call own_netlist,layer_engine) \
+	        --chains $(BUILD)/layer_engine/scan_chains.txt \
+	        --output $(call own_capture_case,scan_capture_gated_clock)/layer_engine.v && \
+	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level layer_engine \
+	        $(patsubst $(call own_netlist,layer_engine),$(call own_capture_case,scan_capture_gated_clock)/layer_engine.v,$(own_scan_layer_engine)) \
+	        --sim "$(SIM_CMD)" $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") \
+	        --work $(call own_capture_case,scan_capture_gated_clock)) \
+	$(call own_capture_verilator_miss,scan_capture_gated_clock,pix_clk capture$(comma) chain 2 .pulsed) \
+	exit $$wrong
+
+# Sign-off runs the whole set, CI the partition alone.
+own-check-capture: own-check-capture-layer_engine own-check-capture-brassica_car \
+                   own-check-capture-fail-case-layer_engine own-check-capture-fail-case-brassica_car
+
+own-check-capture-partition: own-check-capture-layer_engine own-check-capture-fail-case-layer_engine
 
 # ALL
 # The checks that the partition's flow through the finish stage allows, and the fixture.
 own-checks: own-check-scan-layer_engine own-check-reset-layer_engine own-check-reset-rtl-brassica_car \
             own-check-clocks-layer_engine own-check-sram-pins-fixture own-check-flat-partition \
             own-check-flat-one-engine own-check-fail-cases
+
+# WORST PATHS
+# The three worst setup and hold endpoints of every mode at both corners, condensed into one
+# file for each level and one for the flat run. The levels are timed on their routed layouts
+# with sign-off's SPEF. The files are written only when every session has passed.
+OWN_PATHS_DIR    := $(OWN_DIR)/paths
+own_paths_levels := $(LEVELS) flat
+own_paths_modes_flat = $(brassica_car_MODES)
+own_paths_modes  = $(or $(own_paths_modes_$(1)),$($(1)_MODES))
+own_paths_part   = $(OWN_DIR)/$(1)/paths/$(2).$(3).excerpt
+own_paths_level  = PATHS_DB=$(BUILD)/$(1)/final.odb SPEF=$(call own_signoff_spef,$(1),$(2))
+own_paths_title_layer_engine = Worst paths of layer_engine: routed layout, sign-off's extracted SPEF.
+own_paths_title_brassica_car = Worst paths of brassica_car: routed layout, sign-off's extracted SPEF, \
+    the partition's timing views.
+own_paths_title_flat = Worst paths of the flat run: brassica_car linked with the four partitions' own \
+    netlists, sign-off's extracted SPEF of both levels.
+own_paths_key = "Times in ns. Cells are sky130_fd_sc_hd__ unless named in full. Launch and capture give" \
+    "the clock edge and the clock's arrival at the register, or at the budget's reference pin for" \
+    "a port. A bound that ignores clock latency shows none. Each stage is a cell's delay with the" \
+    "wire into it, and the last one is the wire into the endpoint."
+
+.PHONY: own-report-paths
+own-report-paths:
+	@mkdir -p $(OWN_PATHS_DIR) $(foreach level,$(own_paths_levels),$(OWN_DIR)/$(level)/paths)
+	@rm -f $(foreach level,$(own_paths_levels),$(OWN_PATHS_DIR)/worst_paths_$(level).txt $(OWN_DIR)/$(level)/paths/*.excerpt)
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,$($(level)_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,$(level),$(mode),$(corner),constraints/$(level).$(mode).sdc,scripts/worst_paths.tcl,$(call own_paths_level,$(level),$(corner)) PATHS_EXCERPT=$(call own_paths_part,$(level),$(mode),$(corner)))))) \
+	$(foreach mode,$(brassica_car_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,flat,$(mode),$(corner),constraints/brassica_car.$(mode).sdc,scripts/worst_paths.tcl,$(call own_flat_top,$(corner)) PATHS_EXCERPT=$(call own_paths_part,flat,$(mode),$(corner))))) \
+	if [ $$failed -ne 0 ]; then echo "own-report-paths: a session failed, so no excerpt is written"; exit 1; fi; \
+	$(foreach level,$(own_paths_levels),file=$(OWN_PATHS_DIR)/worst_paths_$(level).txt; \
+	    { echo "$(own_paths_title_$(level))"; printf '%s\n' $(own_paths_key); \
+	      cat $(foreach mode,$(call own_paths_modes,$(level)),$(foreach corner,$(OWN_CORNERS),$(call own_paths_part,$(level),$(mode),$(corner)))); \
+	    } > $$file || exit 1; echo "own-report-paths: wrote $$file, `wc -l < $$file` lines";)
