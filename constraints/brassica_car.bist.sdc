@@ -71,7 +71,7 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # is bounded to one pixel period, with hold not timed, where it ends at the first stage of a
     # two-flop synchronizer or at the commit and region table registers, which are loaded once on a
     # synchronized request while the host side holds their inputs.
-    set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data]
+    set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
@@ -79,7 +79,7 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # synchronizer or at the AHB read data register. That register takes the BIST results only
     # while they are held (synchronized busy low, done set), and never takes a port 0 capture
     # register while BIST runs, because window reads get ERROR then.
-    set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
+    set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
 }

@@ -26,6 +26,9 @@ set_load 0.010 [all_outputs]
 # CROSSING ENDPOINTS
 # hclk and pix_clk are asynchronous. Each mode bounds a path between them only where it ends at
 # a pin of a kind that its reason names, so that a crossing of any other kind stays timed.
-set synchronizer_inputs [get_pins {*sync*.stage1*/D}]
+# Each list holds pins of one clock only, so that an exception from the other clock to it takes
+# no path inside one clock.
+set pixel_synchronizer_inputs [get_pins {u_host_bridge_pix.*sync*.stage1*/D u_collar_*.u_port0_clock_mux.u_enable_a_sync_b.stage1*/D}]
+set host_synchronizer_inputs  [get_pins {u_reg_file.*sync*.stage1*/D u_collar_*.u_port0_clock_mux.u_*_sync_a.stage1*/D}]
 set held_crossing_data  [get_pins {u_host_bridge_pix.commit_bank*/D u_host_bridge_pix.commit_count*/D u_host_bridge_pix.table_pending*/D}]
 set host_read_data      [get_pins {u_ahb_slave.ahb_hrdata*/D}]

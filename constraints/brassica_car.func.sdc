@@ -66,6 +66,17 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 } else {
+    # Scan data pins of the collar registers on each clock in this mode, where port 0 runs on hclk.
+    set host_collar_scan_data [get_pins {
+        u_collar_*.dout0_q*/SCD u_collar_*.mismatch0_q*/SCD u_collar_*.obs0_q*/SCD
+        u_collar_*.u_port0_clock_mux.enable_a*/SCD u_collar_*.u_port0_clock_mux.u_*_sync_a.*/SCD
+    }]
+    set pixel_collar_scan_data [get_pins {
+        u_collar_*.dout1_q*/SCD u_collar_*.fail_q*/SCD u_collar_*.fail_addr_q*/SCD u_collar_*.mismatch1_q*/SCD
+        u_collar_*.obs1_q*/SCD u_collar_*.u_port0_clock_mux.enable_b*/SCD
+        u_collar_*.u_port0_clock_mux.selected_b_q*/SCD u_collar_*.u_port0_clock_mux.u_*_sync_b.*/SCD
+    }]
+
     # A path from hclk to pix_clk is bounded to one pixel period, with hold not timed, where it ends
     # at one of these:
     # - the first stage of a two-flop synchronizer
@@ -77,8 +88,9 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     #   that test_mode holds off
     # - the scan data pins of collar registers, where a chain passes between the port 0 side (on
     #   hclk here) and the pixel side, and scan_en holds them off
-    set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
-        [get_pins {u_collar_*.fail_q*/D u_collar_*.fail_addr_q*/D u_collar_*.dout1_q*/D u_collar_*/SCD}]]
+    set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data \
+        [get_pins {u_collar_*.fail_q*/D u_collar_*.fail_addr_q*/D u_collar_*.dout1_q*/D}] \
+        $pixel_collar_scan_data]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
@@ -90,8 +102,9 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # - the SRAM port 0 chip selects, which the BIST enable reaches only through gates that
     #   bist_active holds off
     # - the scan data pins of collar registers, as above
-    set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data \
-        [get_pins {u_collar_*.mismatch0_q*/D u_collar_*.mismatch0_q*/RESET_B u_collar_*/SCD u_sram_*.u_macro/csb0}]]
+    set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data \
+        [get_pins {u_collar_*.mismatch0_q*/D u_collar_*.mismatch0_q*/RESET_B u_sram_*.u_macro/csb0}] \
+        $host_collar_scan_data]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
 }

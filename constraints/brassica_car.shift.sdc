@@ -69,7 +69,7 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # bypass and observation registers and the SRAM port 0 pins, whose chip selects test mode holds
     # off. No scan chain changes clock, so none of these paths carries shift data. Each is bounded to
     # one pixel period, and hold is not timed.
-    set host_to_pixel_ends [concat $synchronizer_inputs $held_crossing_data \
+    set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data \
         [get_pins {u_collar_*.dout0_q*/D u_collar_*.dout1_q*/D u_collar_*.obs0_q*/D}] \
         [get_pins {u_sram_*.u_macro/addr0* u_sram_*.u_macro/din0* u_sram_*.u_macro/web0 u_sram_*.u_macro/wmask0*}]]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
@@ -78,7 +78,7 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # A path from pix_clk to hclk ends at the first stage of a synchronizer or at the AHB read data
     # register, which reads the port 0 capture registers and the BIST results. It is bounded in the
     # same way.
-    set pixel_to_host_ends [concat $synchronizer_inputs $host_read_data]
+    set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data]
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
 }
