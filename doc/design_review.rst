@@ -94,7 +94,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Only functional partition ports are registered. ``scan_en`` gets a
        buffer tree.
      - scan shift and capture simulation on the netlist
-     - shift: pass on both levels' final netlists, 20 chains; capture: pass in the event-driven simulator (scan capture record)
+     - shift: pass on both levels' final netlists, 20 chains; capture: pass on both levels in both simulators (scan capture record)
    * - R9
      - No kit cell meets the 0.04 ns slew limit of the SRAM address and mask
        pins.
@@ -180,4 +180,4 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - Every capture pulses exactly one of the two clocks and holds the
        other. The scan protocol and the capture constraints state it.
      - scan shift and capture simulation on the netlist
-     - protocol and capture constraints state it; capture with one clock pulsed passes in the event-driven simulator
+     - protocol and capture constraints state it; capture with one clock pulsed passes on both levels in both simulators

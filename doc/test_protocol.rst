@@ -66,17 +66,35 @@ busy, and while STATUS ``[9]`` shows the pixel side in reset.
 Duration
 --------
 
-March C- takes 10 operations per address, 5,120 cycles for 512 words. With the
-start crossing, the clock switches, the read pipeline and the done crossing,
-the top testbench measured 5,167 ``pix_clk`` cycles (64.6 us) from the start
-write to done. The limit is 8,000 cycles (100 us). We poll with a time-out of
-200 us.
+March C- takes 10 operations per address, 5,120 cycles for 512 words. The
+start crossing, the clock switches, the read pipeline and the done crossing add
+about 40 cycles. The limit is 8,000 cycles (100 us), and we poll with a
+time-out of 200 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured by
+     - From, to
+     - ``pix_clk`` cycles
+   * - top testbench on the RTL, polling STATUS and BIST_CONTROL in turn
+     - start write, done seen by the testbench
+     - 5,167 (64.6 us)
+   * - protocol check on the final netlists, one BIST_CONTROL read every
+       60 ns
+     - end of the start write, first read of bit ``[0]`` at 0
+     - 5,155 (64.4 us), to within one poll
+
+The second figure is what a tester sees at the ports. The two differ only by
+where the polling reads fall.
 
 What BIST leaves behind
 -----------------------
 
 * Every SRAM holds all zeros, because the last writes of March C- write 0.
-* Every bank is released and any commit is dropped.
+* Every bank is released and any commit is dropped. Since BIST starts only
+  with no bank owned and no commit busy, the host sees STATUS ``[7:0]`` and
+  ``[8]`` at 0 afterwards, as before the start.
 * EDGE_COUNT and the region table keep their values. The records are gone, so
   the host must write every bank again and commit it before the next tile.
 * Strobes that arrived during BIST were ignored and set FLAGS ``[4]``.
@@ -105,9 +123,19 @@ There are 20 chains, each on one clock, so no chain needs a lock-up latch.
 
 The layout stitches the chains by location after the first global placement
 and writes each chain's cells in order to ``scan_chains.txt`` of its level,
-which ``make handoff`` copies with the netlists. The routed layouts of commit
-80ee3ed have these lengths, and every chain shifts end to end in netlist
-simulation.
+which ``make handoff`` copies with the netlists as ``<level>.scan_chains.txt``.
+The file starts with a comment line and then has one line for each scan cell:
+the chain number, the cell's position and its instance name, separated by
+spaces. Position 0 takes ``scan_in`` of its chain, and the last position
+drives ``scan_out`` through a buffer, so the first bit shifted in ends in the
+last position after a full load. Instance names are written as the layout
+database holds them, with brackets escaped (``u_collar_l0_b0.fail_addr_q\[4\]$_DFFE_PN0P_``).
+The partition's file numbers its chains 0 to 3. In the top they are chains
+``4k`` to ``4k+3`` of ``u_engine<k>``, and the top's own file numbers its
+chains 16 to 19.
+
+The chain lengths below are those of the release run's layouts (README,
+section Release 1.0), and every chain shifts end to end in netlist simulation.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +200,116 @@ Observation around the SRAMs
 After scan
 ----------
 
-Set ``test_mode`` and ``scan_en`` to 0 and assert both resets for at least
-80 ns with both clocks running. The block then starts from its reset state,
-with no bank owned, and the host must commit its banks again.
+Set ``test_mode`` and ``scan_en`` to 0 no later than both resets assert. The
+clocks may be stopped at that moment. Then hold both resets asserted for at
+least 80 ns with both clocks running, and release them. The block starts from
+its reset state, with no bank owned, and the host must commit its banks again.
+Until the host side's synchronizers have refilled, STATUS reads ``0x00001700``
+(pixel side in reset, commit and BIST bits pending, ``[12]`` set), and the
+wait described under Before the start covers it.
+
+
+Timing of each phase
+====================
+
+The table gives the phases as the netlist checks drive them. The shift and
+capture limits come from the shift and capture constraints, which time shift
+at 40 ns with 12 ns on ``scan_in`` and ``scan_out``, and capture at the
+functional periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - As driven in the checks
+     - Requirement
+   * - functional clocks
+     - ``pix_clk`` 12.5 ns, ``hclk`` 20 ns, ``pix_clk`` 3.1 ns after ``hclk``
+     - any phase, the clocks are asynchronous
+   * - reset at power-up and after scan
+     - both resets low for 80 ns with both clocks running
+     - at least 80 ns (four ``hclk`` cycles) with both clocks running
+   * - BIST polling
+     - one BIST_CONTROL read every 60 ns
+     - time-out of 200 us
+   * - entry to scan
+     - clocks stopped low, ``test_mode`` and ``scan_en`` to 1, first shift
+       edge 20 ns later
+     - ``test_mode`` and ``scan_en`` settled before the first shift edge
+   * - shift
+     - both clocks together at 40 ns, high for 20 ns, ``scan_in`` changed 5 ns
+       after the rising edge, ``scan_out`` sampled 12 ns before the next one
+     - period at least 40 ns, ``scan_in`` valid at most 12 ns after the edge,
+       ``scan_out`` valid 12 ns before the next edge
+   * - load or unload
+     - 700 shift cycles (28.0 us)
+     - at least as many cycles as the longest chain (659)
+   * - capture
+     - ``scan_en`` low 10 ns before the pulse, which comes 50 ns after the
+       last shift edge. One ``pix_clk`` pulse, high 6.25 ns, or one ``hclk``
+       pulse, high 10 ns, with the other clock low. ``scan_en`` high again
+       10 ns after the pulse, next shift edge 20 ns after it.
+     - the pulse at least one functional period (12.5 ns or 20 ns) after the
+       last shift edge, exactly one clock pulsed, ``scan_en`` settled before
+       the pulse and held until after it
+   * - exit from scan
+     - ``test_mode``, ``scan_en`` and ``scan_in`` to 0 and both resets low at
+       one instant with the clocks at rest, then both clocks running and the
+       resets held 80 ns
+     - as under After scan
+
+``scan_en`` and ``test_mode`` are held constant in the constraints of each
+mode, so their changes between phases are not timed. The settling times in the
+table leave several nanoseconds over the ``scan_en`` buffer tree.
+
+
+Checks on the final netlists
+============================
+
+Both procedures are run on the final netlists of the release run, in the
+event-driven simulator and in Verilator, by the project's own checks that
+``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Result
+   * - protocol check (``make own-check-protocol-brassica_car``)
+     - the BIST procedure above step by step, on a good block and with a
+       stuck bit planted in ``u_sram_l1_b0`` at word 137, bit 21, then a scan
+       session of random shifts and the steps under After scan, then the BIST
+       procedure again
+     - passes in both simulators: ``0xFF00`` on the good block and after scan,
+       ``0xFB04`` with the fault, first failing address 137, as a March C-
+       model of the fault predicts
+   * - scan shift check (``make own-check-scan-<level>``)
+     - a flush through every chain of both levels
+     - every chain shifts end to end
+   * - scan capture check (``make own-check-capture``)
+     - two random loads through every chain, a capture with ``pix_clk`` alone
+       and one with ``hclk`` alone, and the unloads, each flop compared with
+       its D value before the pulse (pulsed clock) or its loaded value (held
+       clock)
+     - passes on both levels in both simulators
+
+Each check has a bad netlist that must fail it: the protocol check one with
+the faulty SRAM's name swapped with its bank partner, and the capture check
+one with a ``pix_clk`` flop on the ``hclk`` tree at the top and one with
+gated capture clocks in the partition.
+
+What these checks do not show:
+
+* With a single stuck bit the first failing address in March C- order is the
+  faulty address itself, so the address check cannot tell the march order
+  from the plain address. The SRAM model plants no coupling fault, and it
+  applies the stuck bit to both ports, so a fail on one port alone is not
+  tested.
+* Strobes during BIST, a refused start (ERROR and FLAGS ``[5]``) and the
+  results reading 0 while BIST is busy are not exercised on the netlists. The
+  top testbench covers them on the RTL and in sign-off's netlist runs.
+* The checks run without delays, with one scan state for each simulator.
+* A trial without the resets after scan still passed, because the scanned
+  host reset synchronizer happened to hold 0. The check shows that the steps
+  recover the block, not that each of them is needed.
