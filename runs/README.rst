@@ -188,3 +188,93 @@ sits beside this table.
      - not run
      - not applicable
      - top_mutants.rst
+   * - crossing endpoint lists, synthesis reading them (trial)
+     - brassica_car
+     - sign-off FAIL (crossings, slack, sdc, drc, record)
+     - -2.93
+     - -4.47
+     - +0.14
+     - 0
+     - 1
+     - 205,890 (cells)
+     - exception_census.rst
+   * - crossing endpoint lists, layout flow reading them (trial)
+     - brassica_car
+     - sign-off FAIL (electrical, record)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 198,240 (cells)
+     - exception_census.rst
+   * - crossing lists for sign-off only, bounds in the flow
+     - brassica_car
+     - sign-off FAIL (record: 9,038 excepted endpoints)
+     - +1.52
+     - 0
+     - +0.15
+     - 0
+     - 0
+     - 194,040 (cells)
+     - exception_census.rst
+   * - crossing lists by receiving clock, sign-off timing checks
+     - brassica_car
+     - sign-off PARTIAL (exceptions, sdc, crossings, slack pass)
+     - +1.52
+     - 0
+     - +0.15
+     - not run
+     - not run
+     - same layout
+     - exception_census.rst
+   * - scan capture, new bench
+     - both
+     - final netlists, both simulators
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - scan_capture.rst
+   * - test protocol check
+     - brassica_car
+     - final netlists, both simulators
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_0.rst
+   * - worst paths, every mode, ss and ff
+     - both, and flat
+     - final layouts
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.065 by the layout tool's timer
+     - not run
+     - not run
+     - not applicable
+     - worst_paths.rst
+   * - hand-off constraints, check and comparison
+     - both
+     - hand-off folder
+     - see record
+     - 0
+     - see record
+     - not run
+     - not run
+     - not applicable
+     - handoff_constraints.rst
+   * - release 1.0, make signoff and make handoff
+     - both
+     - sign-off PASS, both levels
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - release_1_0.rst

@@ -10,12 +10,9 @@ not read them. ``make handoff`` now writes one SDC for each level, mode and
 corner (``<level>.<mode>.<corner>.sdc``, 21 files) that reads nothing outside
 the folder and holds the final layout's clock arrival as plain numbers.
 
-The layouts are those of commit f826ac3 (flow inputs unchanged since e441599).
-They are byte for byte the ones sign-off ran on, since their final DEF hashes
-equal those in the sign-off reports (``5c57cd5e...`` for the partition,
-``ebbabf8a...`` for the top). The
-hand-off files were written at commit 5b82a84 with a dirty worktree, since the
-new scripts were not committed yet.
+The figures below come from the release run at commit ab0f58c, whose layouts
+are byte for byte those of the earlier sign-off runs. ``MANIFEST.csv`` lists
+41 files, each with that commit and a clean worktree.
 
 Writing the constraints
 -----------------------
@@ -131,10 +128,9 @@ Against sign-off
 ``make handoff-sdc-compare`` compares the check's worst slacks with the figures
 of the sign-off reports and fails beyond 5 ps. It also fails a row whose mode
 file differs from the one that sign-off read, by the hash in its report. The
-partition's constraints are unchanged since its sign-off run. The top's mode
-files changed in b6a63e6, after its run, so for the top rows below we wrote and
-checked the SDC a second time from the constraints that sign-off read (f0fd8ef)
-in a scratch folder. Every row agrees within 1.1 ps:
+table is from the release run (``release_1_0.rst``), where ``make handoff``
+followed ``make signoff`` in a clean checkout of commit ab0f58c, and every row
+agrees within 1.1 ps:
 
 ============  =======  ============  ========  ========  ======  ========  ========  ======
 Level         Mode     Corner        Setup,    Setup,    Diff    Hold,     Hold,     Diff
@@ -170,29 +166,14 @@ whose ``-min`` delay holds the early arrival at the ``pix_clk`` reference
 register. The top's figures rest on the SRAM's typical-only timing view and are
 estimates.
 
-The top's mode files changed twice while this ran (b6a63e6 and 47bc2de).
-Under those of 5b82a84, which the hand-off folder now holds, the check gives the
-top exactly the slacks of the table. The comparison still fails on the 12 rows
-of the top (``12 of 21 rows do not agree with sign-off within 5.0 ps``, each
-``not comparable: sign-off read another constraints/brassica_car.<mode>.sdc``),
-as it must until sign-off runs on the new files.
-
 What was not run
 ----------------
 
-- ``make handoff`` as a whole. At 5b82a84 the stage stamps of both levels are
-  stale (the frozen partition outline of 118c933, the top's constraints since
-  b6a63e6), so it would rebuild synthesis of the top, both layouts and their
-  views. We ran ``handoff-gather``, ``handoff-sdc``, ``handoff-sdc-check``,
-  ``handoff-sdc-fail-case``, ``handoff-sdc-compare`` and ``handoff-files`` one
-  by one on the existing layouts. The file list (``MANIFEST.csv``, 41 files)
-  records commit 5b82a84 and a dirty worktree.
-- Sign-off has not run on the top's current mode files, so the comparison of
-  the top passes only for the files that it read, in the scratch run above.
 - Sign-off's report does not list the top's common file among its inputs, so
   the comparison cannot see a change made in that file alone.
-- The hand-off SDC keeps the mode files' Tcl variables, ``concat`` and, in the
-  top's ``func`` files, an ``if`` on a variable that only synthesis sets. Only
-  OpenSTA and the layout tool have read them.
+- The hand-off SDC keeps the mode files' Tcl variables and ``concat``. The
+  writer drops the layout flow's form of the crossing exceptions and keeps the
+  endpoint lists that sign-off reads. Only OpenSTA and the layout tool have
+  read the files.
 - The bad case needs the gathered partition netlist and sign-off's SPEF, so it
   runs within ``make handoff`` and not in CI.

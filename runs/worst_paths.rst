@@ -8,8 +8,8 @@ and the coverage parity tree. Each section below gives the three worst setup and
 hold endpoints, says what limits each, and says what we would change first if
 the pixel period fell by 10%, from 12.5 to 11.25 ns (``hclk`` from 20 to 18 ns).
 
-The figures come from the layouts in build of commit b46b483. We ran
-``make own-report-paths``, which runs one session of the router's timer for
+The figures come from the release run's layouts (commit ab0f58c,
+``runs/release_1_0.rst``). We ran ``make own-report-paths``, which runs one session of the router's timer for
 every level, mode and corner (22 sessions, 48 s, all passed). Each session
 reads the routed database, sign-off's extracted SPEF of that layout and the
 mode's current constraints. The top reads the partition's timing views. The
@@ -18,11 +18,6 @@ partition's SPEF by instance path. Each session keeps the three worst endpoints
 of each side over all path groups. The condensed paths are in
 ``excerpts/worst_paths_layer_engine.txt``,
 ``excerpts/worst_paths_brassica_car.txt`` and ``excerpts/worst_paths_flat.txt``.
-
-The top was routed and signed off before its latest constraint change, which
-narrowed the crossing exceptions and gave the functional ports the scan budget in
-shift mode. These excerpts time the same layout against the new constraints.
-The partition's constraints have not changed.
 
 The SRAM has a typical view only, which every corner reads with a 10% derate.
 Every figure on a path through an SRAM pin is therefore an estimate.
@@ -128,13 +123,13 @@ brassica_car
    * - shift
      - ss
      - setup
-     - 4.815, 4.907, 4.958
-     - ``hclk`` to ``pix_clk`` bound, ``u_ahb_slave.host_wdata`` to the row 3
-       collars' ``dout0_q`` and ``obs0_q``
+     - 1.515, 1.702, 4.287
+     - the 12.5 ns bound on the functional outputs ``ahb_hreadyout``,
+       ``ahb_hresp`` and ``region_code[37]``
    * - shift
      - ff
      - setup
-     - 9.969, 10.034, 10.087
+     - 8.649, 8.744, 9.570
      - the same
    * - func
      - ss
@@ -176,10 +171,12 @@ What limits them:
   bounds.
 * Capture-mode strobe setup is limited by the port budget. The 6.0 ns strobe
   budget is followed by eight cells (0.64 ns at ff).
-* The shift-mode crossing is limited by a long wire and the 12.5 ns bound. The
-  path has 21 stages (7.4 ns at ss) on a 1.5 mm route (3.1 mm pin to pin).
-  The route runs from the AHB slave near the west edge to the row 3 collar's
-  bypass logic (``or2b``, ``nand2``, ``nor2``, ``a21o``).
+* The shift-mode bound on the AHB outputs is limited by the read data and
+  ready logic behind the ``hclk`` tree, which reaches the register at 6.17 ns
+  at ss. Eighteen cells (4.82 ns) follow from ``u_reg_file.u_bist_source.req``
+  to ``ahb_hreadyout``. These outputs carry no data while shifting, and the
+  specification gives them no budget in that mode, so the bound only keeps
+  them timed.
 * Output hold at ``ahb_hrdata`` is limited by clock skew. The AHB read data
   registers see ``hclk`` at 5.572 ns (ss). The budget's reference register, a
   collar port 0 register behind its clock gate, sees it at 6.190 ns. The CRPR
@@ -213,10 +210,10 @@ budgets kept, the same layout gave these slacks at ss:
      - 4.005
      - 3.380
      - none
-   * - ``host_wdata`` to collar row 3 (shift)
-     - 4.815
-     - 3.565
-     - none
+   * - ``ahb_hreadyout`` bound (shift)
+     - 1.515
+     - 0.265 (the bound's 1.25 ns less, not rerun)
+     - as for the ``scan_out`` bound
    * - ``ahb_hreadyout`` (8 ns output budget)
      - 6.37
      - 4.37
@@ -273,15 +270,12 @@ most places:
   and 0.220 ns at ff for ``ahb_hrdata[16]``, against 0.352 and 0.065 here. On
   ports timed from a budget's reference pin, the router's timer is the more
   pessimistic of the two. Sign-off's figure is the one that counts.
-* Shift mode at the top differs because its constraints changed after
-  sign-off. With the constraints of the sign-off run, these sessions also give
-  sign-off's 1.515 ns (ss) and 8.649 ns (ff) on ``ahb_hreadyout``. The change
-  replaced that path's bound with the scan budget.
+* In shift mode at the top both give 1.515 ns (ss) and 8.649 ns (ff) on
+  ``ahb_hreadyout``.
 
 Not run or not checked:
 
 * The typical corner was not run.
-* Sign-off was not rerun with the new top constraints.
 * The shorter-period figures come from edited copies of the constraints in a
   scratch folder, on today's layout and parasitics. They are not from a layout
   built for 11.25 ns, and the partition's timing views were made at 12.5 ns.

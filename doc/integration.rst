@@ -1,0 +1,578 @@
+==============================
+Brassica-CAR integration notes
+==============================
+
+Brassica-CAR (``brassica_car``) is a hard block in sky130hd. It holds four
+placements of the hardened layer engine (``u_engine0`` to ``u_engine3`` of
+``layer_engine``) and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It
+routes on met1 to met5 and carries a complete power grid. The chip places the
+block once, joins its grid at the feed points, supplies two asynchronous
+clocks and two resets, and connects the AHB-Lite, strobe, region code and test
+ports. The ports and their behaviour are given in the Brassica-CAR interface
+description, and the design behind them in the Brassica-CAR specification.
+
+Measured figures come from the release run, ``make signoff`` and ``make
+handoff`` in a clean checkout of commit ab0f58c (run record "Release
+1.0"). Pin positions and wire distances were read from the hand-off abstracts
+and from the final DEF of that layout.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core offset from the die edge (um)
+     - Routing layers
+   * - ``brassica_car``
+     - 2,381.42 x 2,116.16
+     - 2,361.18 x 2,094.40
+     - 10.12 west and east, 10.88 south and north
+     - met1 to met5
+   * - ``layer_engine``
+     - 622.84 x 481.44
+     - 617.32 x 476.00
+     - 2.76 west and east, 2.72 south and north
+     - met1 to met4
+
+Each signal pin of the top is a 0.8 x 0.3 um rectangle on met3 that touches
+the die edge. There are 137 on the west edge and 49 on the east edge, and none
+on the south or north edge. The supply pins are on met5 (see Power). The pin
+list is in the interface description, section Top ports, and is not repeated
+here. Heights are pin centres above the south die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Height (um)
+   * - ``pix_clk``
+     - west
+     - 1,067.79
+   * - ``hclk``
+     - west
+     - 1,048.07
+   * - ``ahb_*``, ``strobe_*``, ``pix_rst_n``, ``hresetn``, ``test_mode``,
+       ``scan_en``
+     - west
+     - 831.15 to 1,222.83, in one band with the clock pins, buses in bit
+       order
+   * - ``scan_in``, ``scan_out`` bits [3:0] and [16]
+     - west
+     - 74.99 to 489.79
+   * - ``scan_in``, ``scan_out`` bits [7:4] and [17]
+     - west
+     - 564.59 to 979.39
+   * - ``scan_in``, ``scan_out`` bits [11:8] and [18]
+     - west
+     - 1,137.15 to 1,517.95
+   * - ``scan_in``, ``scan_out`` bits [15:12] and [19]
+     - west
+     - 1,626.75 to 2,041.55
+   * - ``region_code[47:0]``, ``region_valid``
+     - east
+     - 926.35 to 1,187.47, 5.44 um apart, bit 0 lowest and ``region_valid``
+       highest
+
+The layer engine sits inside the top, and the chip does not place or connect
+it. For completeness, its signal pins are on met3 as well. The clock, reset,
+sequencer and record inputs, the status outputs and the test ports are on its
+west edge, and ``cov_valid`` and ``cov_bits[15:0]`` are on its east edge. Its
+supply pins are eleven met4 straps for each net, 1.6 um wide and 55.2 um
+apart, with the two nets 27.6 um apart. They run from 2.48 um above its south
+edge to 2.48 um below its north edge, and the met5 straps of the top land on
+them. The partition abstract obstructs li1 to met4 over the whole outline and
+leaves met5 to the top.
+
+Keep-out
+========
+
+We derived the keep-out from the top abstract and the final DEF:
+
+- The top routes on every layer up to met5, and met5 carries signal wires
+  (50,292 um) as well as the supply straps. The abstract obstructs the whole
+  outline from li1 to met5 and both wells. No chip wire may cross the block.
+- The signal pins lie on the west and east die edges. Inside, the wires to
+  them come within 0.7 um of those edges on met1 to met3, and on met4 at the
+  west edge.
+- The met5 straps end at the west and east die edges, where the chip grid
+  joins them.
+- The south and north edges have no pins. The nearest signal wire centre line
+  lies 9.56 um inside the south edge and 6.99 um inside the north edge, and
+  the rows start at the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Keep-out for chip cells (um)
+     - Chip wires inside the outline
+   * - west
+     - 10.12
+     - only to the signal pins and feed points of that edge
+   * - east
+     - 10.12
+     - only to the signal pins and feed points of that edge
+   * - south, north
+     - 2.72
+     - none
+
+On the pin edges we ask for the width that the block keeps between its rows
+and the die edge. Chip wires then reach the pins and feed points through a
+strip as wide as the one inside. On the other two edges one row is enough. It
+is the halo that the top keeps south and north of its macros (Top floorplan,
+section Keep-outs and placement guides), and no block geometry lies closer to
+those edges. These are our recommendations, and no chip-level layout has tried
+them.
+
+The abstract gives the antenna gate and metal areas of each signal pin. At the
+partition boundary the router's antenna check did not count the wire on the
+block's pin layer, and sign-off found one met3 wire over the limit there (Top
+floorplan, section Pins). Antennas should therefore be checked on the merged
+stream, or a diode placed at each block input as the top does at its
+partitions.
+
+Power
+=====
+
+The supply nets are ``vccd1`` and ``vssd1`` at both levels. The top grid has
+met1 rails along the rows, vertical met4 straps and horizontal met5 straps
+(Top floorplan, section Power grid). The met5 straps are 3.2 um wide and run
+from die edge to die edge across the SRAMs and partitions. They land on the
+met4 sides of each SRAM ring and on the met4 straps of each partition.
+
+Each end of every met5 strap is a feed point, a square pin of the strap width
+on met5 at the die edge. The chip grid must join the block at both ends of
+each strap, which makes 88 points for each net. These are the ``[power]``
+sources in the sign-off configuration of the top, where the drop analysis
+feeds the grid. A strap fed at one end only would see more drop than the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Feed point centres, x (um)
+     - Feed point centres, height (um)
+     - Pitch (um)
+   * - ``vccd1``
+     - 44
+     - 1.60 and 2,379.82
+     - 45.90 to 2,092.70
+     - 47.6
+   * - ``vssd1``
+     - 44
+     - 1.60 and 2,379.82
+     - 22.10 to 2,068.90
+     - 47.6
+
+The two nets alternate at 23.8 um spacing. The simplest join is a chip met5
+strap pair on the same pitch and heights, continuing the block straps on both
+sides.
+
+IR drop
+-------
+
+The specification gives the block 3% of 1.8 V of static drop and shares it as
+1.0% inside a partition and 2.0% in the top, because the drops of the two
+levels add (Brassica-CAR specification, section IR drop). Each level's
+analysis takes its supply as ideal at its pins, the top at its feed points and
+the partition at its met4 straps. Drop in the chip grid up to the feed points
+is therefore not part of the 3% and is for the chip to budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``vccd1``
+     - ``vssd1``
+     - Worst place
+   * - ``brassica_car``
+     - 2.0%
+     - 0.241% (4.34 mV)
+     - 0.245% (4.40 mV)
+     - mid-die, at ``u_sram_l2_b1`` (``vccd1``) and ``u_sram_l0_b1``
+       (``vssd1``)
+   * - ``layer_engine``
+     - 1.0%
+     - 0.020% (0.35 mV)
+     - 0.012% (0.21 mV)
+     - clock tree buffers
+   * - both, added
+     - 3.0%
+     - 0.261% (4.69 mV)
+     - 0.256% (4.61 mV)
+     -
+
+Power at the workload
+---------------------
+
+Sign-off measured 143.1 mW for the whole block at tt_025C_1v80 in ``func``,
+with activity from the sustained workload of the top testbench
+(``+test=workload``, two tiles back to back at full rate, 1.69 ms of simulated
+time). That is about 80 mA on each supply net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Basis
+   * - cells of the top
+     - 14.95
+     - the workload activity. Clock 7.69, sequential 6.61,
+       combinational 0.65
+   * - four layer engines
+     - 59.30
+     - 14.82 each, from the partition sign-off run on the workload of the
+       partition testbench
+   * - eight SRAMs, from their Liberty view
+     - 28.86
+     - 3.61 each, the typical view at the workload activity
+   * - eight SRAMs, assumed
+     - 40.00
+     - 5 mW each, added by the sign-off configuration
+   * - total
+     - 143.10
+     -
+
+The drop analysis of the top loads the grid with the same figures, and each
+SRAM counts with 8.61 mW there. Glitch power is left out, because the activity
+comes from a simulation without cell delays. No power figure was made at the
+slow or fast corner.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``, ``bist``
+     - ``capture``
+     - ``shift``
+   * - ``pix_clk``
+     - 12.5 ns (80 MHz)
+     - 12.5 ns, alone
+     - 40 ns (25 MHz)
+   * - ``hclk``
+     - 20.0 ns (50 MHz)
+     - 20.0 ns, alone
+     - 40 ns (25 MHz)
+
+The two clocks are asynchronous. Every crossing between them lies inside the
+block (interface description, section Crossings), and the chip needs no phase
+or frequency relation between them. Both must run during BIST, when the host
+polls over AHB-Lite, and during either reset. In shift both pulse together. In
+a capture exactly one of them pulses and the other stays low (Brassica-CAR
+test protocol, section Scan). The block was timed with 0.4 ns of setup and
+50 ps of hold uncertainty on both clocks in all modes, which must cover the
+jitter of the clocks that the chip delivers.
+
+The next table gives the mean clock arrival at the registers in ``func``,
+measured from the clock pin. The other modes of the top differ from it by less
+than 0.07 ns. Registers on the top's port paths lie within 0.18 ns of the mean
+in all modes and corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``brassica_car``
+     - ``pix_clk``
+     - 5.38
+     - 2.99
+     - 1.98
+   * - ``brassica_car``
+     - ``hclk``
+     - 5.89
+     - 3.25
+     - 2.13
+   * - ``layer_engine``
+     - ``pix_clk``
+     - 1.88
+     - 1.07
+     - 0.73
+
+The timing views carry the insertion delay of each clock as minimum and
+maximum clock tree paths, so that a chip tree builder can balance chip flops
+to the registers of the block.
+
+Resets
+------
+
+``pix_rst_n`` and ``hresetn`` are active low. They assert asynchronously and
+release through a two-flop synchronizer in their own domain. No order between
+them is required. At power-up and after scan both are asserted together for at
+least four cycles of each clock with both clocks running, which is 80 ns (four
+``hclk`` cycles). Either reset can also be asserted alone:
+
+- ``pix_rst_n`` alone clears the pixel side. The host side keeps its
+  registers, and the host must commit its banks again.
+- ``hresetn`` alone clears the host side registers while the pixel side keeps
+  rendering. A bus master that keeps running through ``hresetn`` must repeat a
+  transfer whose data phase was open when the reset asserted. That transfer
+  completes with OKAY and no effect.
+
+After ``pix_rst_n`` ends, window accesses, commits and BIST starts get ERROR
+while STATUS ``[9]`` still shows the pixel side in reset. After ``hresetn``
+ends, they are held with wait states while STATUS ``[12]`` is set. The outcome
+at each port is given in the interface description, section Resets, and the
+reasons in the specification, section Resets.
+
+In ``func``, ``bist`` and ``capture`` the constraints bound the assertion path
+from each reset pin to one pixel period and leave removal untimed. Test mode
+bypasses the synchronizers, and in a capture the reset pins clear the
+registers of their domain directly. In shift both resets are held high.
+
+Port budgets
+============
+
+All budgets are counted from the mean clock arrival at the block's registers,
+not from the clock pin. A chip tree that balances its flops to those registers
+sees the budgets as written. The input delay is the time spent outside the
+block before the pin, and the output delay is the time needed outside after
+the pin, with the setup of the receiving register. All minimum delays are
+0.0 ns, which means an input may change as early as the clock reaches the
+registers. All inputs, the clocks among them, are driven by
+``sky130_fd_sc_hd__buf_2``, and all outputs drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Mode
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+     - Driver or load assumed
+   * - ``ahb_*`` inputs
+     - ``func``, ``bist``, ``capture``
+     - ``hclk``
+     - 9.0
+     -
+     - ``buf_2``
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``func``, ``bist``, ``capture``
+     - ``hclk``
+     -
+     - 8.0
+     - 10 fF
+   * - ``strobe_tile``, ``strobe_line``
+     - ``func``, ``bist``, ``capture``
+     - ``pix_clk``
+     - 6.0
+     -
+     - ``buf_2``
+   * - ``region_code``, ``region_valid``
+     - ``func``, ``bist``, ``capture``
+     - ``pix_clk``
+     -
+     - 5.0
+     - 10 fF
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``shift``
+     - ``pix_clk``
+     - 12.0
+     - 12.0
+     - ``buf_2``, 10 fF
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``shift``
+     - ``hclk``
+     - 12.0
+     - 12.0
+     - ``buf_2``, 10 fF
+   * - ``ahb_*``, ``strobe_*``, ``region_*``
+     - ``shift``
+     - none
+     - no budget, bounded to one pixel period
+     - no budget, bounded to one pixel period
+     - ``buf_2``, 10 fF
+   * - ``scan_out[19:0]``
+     - ``func``, ``bist``, ``capture``
+     - none
+     -
+     - no budget, bounded to one pixel period
+     - 10 fF
+   * - ``pix_rst_n``, ``hresetn``
+     - ``func``, ``bist``, ``capture``
+     - asynchronous
+     - no budget (see Resets)
+     -
+     - ``buf_2``
+   * - ``test_mode``, ``scan_en``, and ``scan_in`` outside shift
+     - all
+     - static
+     - held by case analysis
+     -
+     - ``buf_2``
+
+The constraints hold ``test_mode`` and ``scan_en`` constant in each mode, and
+their changes between modes are not timed. ``scan_in`` reaches only the scan
+data pins of scan cells and needs no value while ``scan_en`` is 0.
+
+The partition's budgets are met inside the top and need nothing from the chip.
+They matter only to whoever times the top again with the partition's views.
+All of its ports are on ``pix_clk``, with the same driver and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Mode
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``seq_tile_start``, ``seq_line_start``, ``edge_valid``,
+       ``edge_record``
+     - all
+     - 6.0
+     -
+   * - ``pix_rst_n``
+     - ``func``, ``capture`` (held high in ``shift``)
+     - 6.0
+     -
+   * - ``cov_valid``, ``cov_bits``, ``status_*``
+     - all
+     -
+     - 6.0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``func``, ``capture``
+     - 6.0
+     - 6.0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``shift``
+     - 12.0
+     - 12.0
+
+With these budgets sign-off found a worst setup slack of +1.52 ns in the top
+(``shift``, ss_100C_1v60) and a worst hold slack of +0.15 ns
+(ff_n40C_1v95). The partition has +3.57 ns and +0.14 ns.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``build/handoff``. The
+chip needs the top's files. The partition's files serve to time or check the
+top again, since the top netlist refers to ``layer_engine`` as a module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Chip step
+   * - ``<level>.gds``
+     - merged stream. The top stream holds the four partitions and the eight
+       SRAMs and lies wholly inside the die.
+     - stream merge, DRC, LVS
+   * - ``<level>.lef``
+     - abstract: outline, signal and supply pins, antenna data of the signal
+       pins, obstruction of the whole outline
+     - floorplan, placement, routing
+   * - ``<level>_<corner>.lib``
+     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with port
+       arcs and clock insertion delay
+     - synthesis, clock tree, static timing with the block as a macro
+   * - ``<level>.v``
+     - final netlist with scan and BIST, without supply ports
+     - flat timing, netlist simulation, test pattern generation
+   * - ``<level>.<corner>.spef``
+     - parasitics of the final layout from sign-off's extraction, at
+       ss_100C_1v60 (max RC), tt_025C_1v80 (nominal) and ff_n40C_1v95 (min RC)
+     - flat timing with the netlists
+   * - ``<level>.<mode>.<corner>.sdc``
+     - self-contained constraints for each level, mode and corner
+     - timing the block alone, deriving port constraints for the chip
+   * - ``<level>.scan_chains.txt``
+     - the cells of each scan chain in shift order
+     - test pattern generation, tester set-up
+   * - ``MANIFEST.csv``
+     - each file with its level, corner or mode, the make target that built
+       it, its SHA-256 and the commit
+     - checking what was delivered
+
+The constraint files need nothing outside the hand-off folder. They source no
+other file, set propagated clocks and give each port delay as a plain number
+that holds the arrival of the final clock tree at the budget's reference
+register for that corner, early for a minimum and late for a maximum. The
+arrival is added to an input delay and taken from an output delay, where it
+moves the capturing edge. Each file therefore belongs to one corner, and its
+delays count from the clock pin. The crossing exceptions name their endpoints,
+as in sign-off. ``make handoff`` reads every file in a fresh timer session with
+only the hand-off folder's netlists, views and parasitics, and compares its
+slacks with sign-off's (run record "Self-contained hand-off constraints").
+
+The SRAM views come from the PDK's ``sky130_sram_macros`` and are not copied.
+That Liberty view limits the transition at the SRAM address and mask pins to
+0.04 ns, which no kit cell meets. The block holds those pins to 0.5 ns instead
+(Brassica-CAR specification, section Floorplan), and a flat timing run with
+the kit's view will report them.
+
+Test access
+===========
+
+The block has full scan and a memory BIST. The Brassica-CAR test protocol
+gives both procedures.
+
+- ``test_mode`` is 1 from before the first shift to after the last capture,
+  and 0 in functional operation and during BIST.
+- There are 20 chains of at most 800 flops, each on one clock. Chains
+  ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]`` run through ``u_engine<k>``.
+  Chains 16 to 18 belong to the top on ``pix_clk`` and chain 19 to the top on
+  ``hclk``. The protocol's section Scan gives the lengths.
+- The top's chain list holds chains 16 to 19. The partition's list holds its
+  chains 0 to 3, which appear in the top as chains ``4k`` to ``4k+3`` of each
+  ``u_engine<k>``.
+- Test mode holds the SRAM chip selects off, and scan does not cover the
+  memories.
+- BIST runs March C- on all eight SRAMs at the pixel clock, started and read
+  over AHB-Lite (BIST_CONTROL, BIST_RESULT, BIST_FAIL_ADDR_i). The top
+  testbench measured 5,167 ``pix_clk`` cycles from the start write to done.
+
+Estimates
+=========
+
+These figures rest on models or assumptions rather than on a full
+characterization:
+
+- The SRAM has a typical-only timing view, whose delays and checks the
+  constraints derate by 10%. Every slack through an SRAM, and any arc of the
+  top's timing views that passes one, is an estimate.
+- The SRAM power is the figure of the typical view plus an assumed figure for
+  each macro (see Power at the workload). The block's power and the top's IR
+  drop are estimates for that reason.
+- Each layer engine counts in the power of the top with the workload of the
+  partition testbench, not with the activity that it sees in the top.
+- Power leaves out glitches and was made at the typical corner only.
+- The keep-out is a recommendation derived from the layout, not a result.
+
+What was run and what was not
+=============================
+
+The figures above come from the release run named at the start: the sign-off
+runs of both levels, the project's own checks on the same layouts, and the
+hand-off constraint check. For this note we also read the abstracts, the final
+DEF, the sign-off configuration and the sign-off reports.
+
+Not run or not covered:
+
+- No chip-level layout has tried the keep-out, the grid join or the clock
+  balancing.
+- Layer density was not checked at either level, and no metal fill is drawn.
+  Metal fill at chip level will not enter the block, since the abstract
+  obstructs the whole outline.
+- The DRC of the top treated the partitions and SRAMs as black boxes. The
+  partition passed DRC in its sign-off run, and the SRAM is the kit's. DRC of
+  the merged chip stream will be the first DRC run over the complete block.
+- Only static drop was analysed, with ideal supplies at the feed points.
+  Dynamic drop and electromigration were not analysed.
