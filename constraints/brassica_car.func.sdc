@@ -67,15 +67,18 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 } else {
     # Scan data pins of the collar registers on each clock in this mode, where port 0 runs on hclk.
-    set host_collar_scan_data [get_pins {
-        u_collar_*.dout0_q*/SCD u_collar_*.mismatch0_q*/SCD u_collar_*.obs0_q*/SCD
-        u_collar_*.u_port0_clock_mux.enable_a*/SCD u_collar_*.u_port0_clock_mux.u_*_sync_a.*/SCD
+    # The synthesized netlist has no scan cells yet, and the lists are empty there.
+    set host_collar_registers [get_cells {
+        u_collar_*.dout0_q* u_collar_*.mismatch0_q* u_collar_*.obs0_q*
+        u_collar_*.u_port0_clock_mux.enable_a* u_collar_*.u_port0_clock_mux.u_*_sync_a.*
     }]
-    set pixel_collar_scan_data [get_pins {
-        u_collar_*.dout1_q*/SCD u_collar_*.fail_q*/SCD u_collar_*.fail_addr_q*/SCD u_collar_*.mismatch1_q*/SCD
-        u_collar_*.obs1_q*/SCD u_collar_*.u_port0_clock_mux.enable_b*/SCD
-        u_collar_*.u_port0_clock_mux.selected_b_q*/SCD u_collar_*.u_port0_clock_mux.u_*_sync_b.*/SCD
+    set pixel_collar_registers [get_cells {
+        u_collar_*.dout1_q* u_collar_*.fail_q* u_collar_*.fail_addr_q* u_collar_*.mismatch1_q*
+        u_collar_*.obs1_q* u_collar_*.u_port0_clock_mux.enable_b*
+        u_collar_*.u_port0_clock_mux.selected_b_q* u_collar_*.u_port0_clock_mux.u_*_sync_b.*
     }]
+    set host_collar_scan_data [get_pins -of_objects $host_collar_registers -filter "name == SCD"]
+    set pixel_collar_scan_data [get_pins -of_objects $pixel_collar_registers -filter "name == SCD"]
 
     # A path from hclk to pix_clk is bounded to one pixel period, with hold not timed, where it ends
     # at one of these:
