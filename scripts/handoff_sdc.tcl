@@ -97,12 +97,12 @@ proc handoff::arrival {pin clock} {
 }
 
 # REWRITING
-# Copies an SDC file line by line. Sign-off's helper is left out, a file of the repository
+# Copies an SDC file line by line. Sign-off's port budget procedures are left out, a file of the repository
 # that it sources is copied in its place, and every port delay with a reference pin is
 # written as a plain number: the early arrival goes into -min and the late one into -max, as
 # sign-off's timer takes them, added to an input delay and subtracted from an output delay.
 proc handoff::rewrite {path} {
-    variable helper
+    variable budget_procedures
     variable root
     variable budgets
     set path [file normalize $path]
@@ -129,9 +129,9 @@ proc handoff::rewrite {path} {
             lappend output $text
         } elseif {[regexp {^\s*source\s+(\S+)\s*$} $text -> sourced]} {
             set sourced [file normalize $sourced]
-            if {$sourced eq $helper} continue
+            if {$sourced eq $budget_procedures} continue
             if {[string first $root/ $sourced] != 0} {
-                give_up "$path:$first sources $sourced, which is neither the port budget helper nor in the repository"
+                give_up "$path:$first sources $sourced, which is neither the port budget procedures nor in the repository"
             }
             lappend output {*}[rewrite $sourced]
         } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text -> name clock]} {
@@ -146,7 +146,7 @@ proc handoff::rewrite {path} {
                 lappend output [regsub {^    } $body_line {}]
             }
         } elseif {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
-            give_up "$path:$first uses the helper in a way that is not resolved here: $text"
+            give_up "$path:$first uses the budget procedures in a way that is not resolved here: $text"
         } else {
             lappend output {*}[port_delays $path $first $text]
         }
@@ -157,7 +157,7 @@ proc handoff::rewrite {path} {
     return $output
 }
 
-# A comment in place of the helper's call, naming the register that the budgets of the clock
+# A comment in place of the budget procedure's call, naming the register that the budgets of the clock
 # count from and its arrival.
 proc handoff::reference_note {path line clock} {
     variable calls
@@ -234,7 +234,7 @@ if {[catch {
     set spef     [setting SPEF]
     set mode_sdc [setting MODE_SDC]
     set output   [setting HANDOFF_SDC]
-    set handoff::helper [file normalize [setting PORT_BUDGET_HELPER]]
+    set handoff::budget_procedures [file normalize [setting PORT_BUDGET_PROCEDURES]]
     set handoff::root   [file normalize [pwd]]
     set handoff::budgets {}
     set handoff::arrivals {}
