@@ -12,7 +12,7 @@ ports. The ports and their behaviour are given in the Brassica-CAR interface
 description, and the design behind them in the Brassica-CAR specification.
 
 Measured figures come from the release run, ``make signoff`` and ``make
-handoff`` in a clean checkout of commit ab0f58c (run record "Release
+handoff`` in a clean checkout of commit 7ddcceb (run record "Release
 1.0"). Pin positions and wire distances were read from the hand-off abstracts
 and from the final DEF of that layout.
 

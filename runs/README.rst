@@ -268,6 +268,26 @@ sits beside this table.
      - not run
      - not applicable
      - handoff_constraints.rst
+   * - release candidate ab0f58c, make signoff, make handoff, CI
+     - both
+     - sign-off PASS, both levels; CI FAIL (early constraint run of the top)
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - release_1_0.rst
+   * - second candidate d441b50, make signoff (stopped in the own checks), CI
+     - both
+     - sign-off PASS, both levels; CI passed
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - release_1_0.rst
    * - release 1.0, make signoff and make handoff
      - both
      - sign-off PASS, both levels

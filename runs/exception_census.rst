@@ -84,7 +84,7 @@ Census after the change
 -----------------------
 
 Counts from sign-off's timing audit at ss_100C_1v60 of the release run (commit
-ab0f58c, ``release_1_0.rst``). The
+7ddcceb, ``release_1_0.rst``). The
 census is the same before and after the change: the exceptions are the same
 45 (31 of them case analyses) and cover the same 7,496 endpoints.
 

@@ -2,7 +2,7 @@ Self-contained hand-off constraints
 ===================================
 
 The mode constraints of both levels count their port budgets from the mean clock
-arrival of the layout's registers. They source sign-off's port budget helper by
+arrival of the layout's registers. They source sign-off's port budget procedures by
 an absolute path, which turns ``at_mean_arrival`` into ``-reference_pin`` on a
 register near the mean, and the top's mode files also source the common file by
 a repository path. Copied into the hand-off as they were, an integrator could
@@ -10,7 +10,7 @@ not read them. ``make handoff`` now writes one SDC for each level, mode and
 corner (``<level>.<mode>.<corner>.sdc``, 21 files) that reads nothing outside
 the folder and holds the final layout's clock arrival as plain numbers.
 
-The figures below come from the release run at commit ab0f58c, whose layouts
+The figures below come from the release run at commit 7ddcceb, whose layouts
 are byte for byte those of the earlier sign-off runs. ``MANIFEST.csv`` lists
 41 files, each with that commit and a clean worktree.
 
@@ -21,11 +21,11 @@ Writing the constraints
 session for each file. A session reads the final database, the kit's Liberty of
 the corner (for the top also the SRAM's typical view and the partition's view of
 the corner) and the parasitics that the hand-off ships, then sources the mode's
-SDC with the helper as the flow does. Every ``set_input_delay`` and
+SDC with the budget procedures as the flow does. Every ``set_input_delay`` and
 ``set_output_delay`` is recorded with the file and line it came from. The SDC
 text is then copied line by line:
 
-- the helper's ``source`` line is dropped, and the common file is copied in
+- the ``source`` line of the budget procedures is dropped, and the common file is copied in
   place of its ``source`` line
 - each ``set NAME [at_mean_arrival CLOCK]`` becomes a comment that names the
   reference register and its early and late arrival at the corner
@@ -55,8 +55,8 @@ arrival for hold and removes reconvergence pessimism against it, and reports
 0.352 ns on that port where sign-off's timer reports 0.785 ns. The writer reads
 only the arrivals from the layout tool, never that handling.
 
-The helper finds its register nearest the mean by another route in the layout
-tool than in sign-off's timer, and in 13 of the 21 files it picks another one.
+The budget procedures find their register nearest the mean by another route in the layout
+tool than in sign-off's timer, and in 13 of the 21 files they pick another one.
 That happens at every corner of the partition and, at the top, in ``func`` at
 tt_025C_1v80 and in ``bist``, ``shift`` and ``capture`` at ss_100C_1v60. At
 ss_100C_1v60 the partition counts from
@@ -129,7 +129,7 @@ Against sign-off
 of the sign-off reports and fails beyond 5 ps. It also fails a row whose mode
 file differs from the one that sign-off read, by the hash in its report. The
 table is from the release run (``release_1_0.rst``), where ``make handoff``
-followed ``make signoff`` in a clean checkout of commit ab0f58c, and every row
+followed ``make signoff`` in a clean checkout of commit 7ddcceb, and every row
 agrees within 1.1 ps:
 
 ============  =======  ============  ========  ========  ======  ========  ========  ======

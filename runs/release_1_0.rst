@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-We cloned commit ab0f58c into an empty folder, linked an empty build folder and
+We cloned commit 7ddcceb into an empty folder, linked an empty build folder and
 ran ``make signoff`` and then ``make handoff`` with an empty HOME. ``make
 signoff`` rebuilt both levels from the RTL to GDS, ran the sign-off command on
-each and every own check with its bad inputs, and exited 0 after 33 min 25 s.
-``make handoff`` exited 0 after 3 min 40 s. Both final DEFs are byte for byte
+each and every own check with its bad inputs, and exited 0 after 31 min 0 s.
+``make handoff`` exited 0 after 2 min 28 s. Both final DEFs are byte for byte
 those of the earlier sign-off runs (80ee3ed), so the constraint changes since
 then moved no cell or wire. ``signoff/pending`` is empty, so we then ran
 ``signoff run --release`` on each level.
@@ -23,6 +23,19 @@ then moved no cell or wire. ``signoff/pending`` is empty, so we then ran
    handoff_sdc_compare: all 21 rows agree with sign-off within 5.0 ps
    SIGNOFF PASS layer_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (--release)
    SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults   (--release)
+
+A first candidate, commit ab0f58c, passed the same ``make signoff``, ``make
+handoff`` and ``--release`` runs, but CI then failed on it. The early
+constraint run of the top reads the synthesized netlist, which has no scan
+cells yet, and the functional constraints named the collars' scan data pins
+directly (``fail read/func: ... pin 'u_collar_*.dout0_q*/SCD' not found``).
+Commit d441b50 finds those pins through their registers, which gives empty
+lists before scan insertion and the same pins after it. Sign-off's timing
+checks on the candidate's layouts gave the same 45 exceptions over the same
+7,496 endpoints and the same slacks with the new file, and CI passed on it. A
+second run on d441b50 passed ``make signoff`` at both levels and was stopped
+during the own checks, when the hand-off writer's names were changed in
+7ddcceb. The release run was then made on 7ddcceb.
 
 The goals on the die area, new in the limits, now pass at both levels, where
 the partition had no bounded goal before. The record check passed at both

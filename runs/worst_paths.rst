@@ -8,7 +8,7 @@ and the coverage parity tree. Each section below gives the three worst setup and
 hold endpoints, says what limits each, and says what we would change first if
 the pixel period fell by 10%, from 12.5 to 11.25 ns (``hclk`` from 20 to 18 ns).
 
-The figures come from the release run's layouts (commit ab0f58c,
+The figures come from the release run's layouts (commit 7ddcceb,
 ``runs/release_1_0.rst``). We ran ``make own-report-paths``, which runs one session of the router's timer for
 every level, mode and corner (22 sessions, 48 s, all passed). Each session
 reads the routed database, sign-off's extracted SPEF of that layout and the
