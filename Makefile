@@ -353,16 +353,21 @@ bench-layer_engine:
 bench-brassica_car:
 	@SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
 
+# Faults planted in copies of the RTL that the top bench's reset and flag cases must catch.
+.PHONY: bench-brassica_car-cases
+bench-brassica_car-cases:
+	@bash tests/run_top_bench_cases.sh
+
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the partition's flow through global placement with its checks and
-# equivalence, the early constraint runs of both levels, both simulators on the partition bench,
-# the own checks' bad inputs, and the scan capture check of the partition with its bad netlist. A
-# failing step stops the run.
+# equivalence, the early constraint runs of both levels, both simulators on both benches, the
+# faults that the top bench must catch, the own checks' bad inputs, and the scan capture check of
+# the partition with its bad netlist. A failing step stops the run.
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car own-check-fail-cases \
-    own-check-capture-partition
+ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
+    own-check-fail-cases own-check-capture-partition
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:

@@ -129,6 +129,8 @@ module brassica_car_tb;
   // TEST SEQUENCES
   class bench;
 
+    int w1c_found;   // FLAGS writes that met the cycle of an event
+
     function real now_ns();
       return $realtime / 1ns;
     endfunction
@@ -1273,6 +1275,227 @@ module brassica_car_tb;
       plan = make_plan(1);
       start_tile(plan, 3);
       wait_render();
+      drain();
+
+      test_reset_window();
+    endtask
+
+    // EVENTS AROUND THE PIXEL RESET
+    // Strobes that leave a flag, as the pixel side can meet them in its first
+    // cycles after pix_rst_n: no bank can be committed and no BIST started
+    // before the host side sees the pixel side running, so no other event can
+    // occur there.
+    function logic [31:0] strobe_case_flags(int kind);
+      case (kind)
+        0:       return 32'h1 << FLAG_LINE_OUTSIDE;
+        1:       return 32'h1 << FLAG_TILE_IGNORED;
+        2:       return 32'h1 << FLAG_UNDERRUN;
+        default: return (32'h1 << FLAG_UNDERRUN) | (32'h1 << FLAG_LINE_EARLY);
+      endcase
+    endfunction
+
+    task strobe_case(int kind);
+      longint edge_taken;
+      case (kind)
+        0: pulse_strobe(1'b0, 1'b1, 1, edge_taken);   // line strobe outside a tile
+        1: pulse_strobe(1'b1, 1'b0, 1, edge_taken);   // tile strobe without a line strobe
+        2: pulse_strobe(1'b1, 1'b1, 1, edge_taken);   // tile with no committed bank
+        default: begin                                // and a line strobe two cycles later
+          pulse_strobe(1'b1, 1'b1, 1, edge_taken);
+          pix_cycles(1);
+          pulse_strobe(1'b0, 1'b1, 1, edge_taken);
+        end
+      endcase
+    endtask
+
+    // Releases pix_rst_n at a random phase and has the strobe case taken at the
+    // given rising edge after the release. STATUS is read from the cycle after
+    // that edge, when the event is raised.
+    task reset_then_strobe(int kind, int release_edge, real width_ns, output bit host_saw_reset);
+      longint      released_at;
+      logic [31:0] status;
+      pixel_reset_assert();
+      #((width_ns + rng.range(0, 12499) / 1000.0) * 1ns);
+      pix_rst_n   = 1'b1;
+      released_at = pix_edge;
+      while (pix_edge < released_at + release_edge - 1) @(negedge pix_clk);
+      fork
+        strobe_case(kind);
+        begin
+          wait (pix_edge >= released_at + release_edge + 1);
+          read_status(status);
+        end
+      join
+      host_saw_reset = status[STATUS_PIX_RESET];
+      pixel_reset_release();
+    endtask
+
+    // Flags of a strobe case whose first strobe is taken at the given edge
+    // after pix_rst_n. The first two edges belong to the reset synchronizer.
+    function logic [31:0] flags_after_release(int kind, int release_edge);
+      if (release_edge >= 3) return strobe_case_flags(kind);
+      if (kind == 3 && release_edge + 2 >= 3) return strobe_case_flags(0);
+      return 32'h0;
+    endfunction
+
+    // Sets the toggles of two flags to 1 and clears the flags, so that a reset
+    // of the sender clears those toggles again.
+    task raise_and_clear();
+      strobe_case(0);
+      pix_cycles(8);
+      strobe_case(1);
+      check_flags(strobe_case_flags(0) | strobe_case_flags(1), 32'h00FF_FFBF, "two events before a reset");
+      clear_flags();
+    endtask
+
+    task test_reset_window();
+      layer_image  bank_zero[car_pkg::LAYERS];
+      tile_plan    plan;
+      bit          host_saw_reset;
+      int          in_window[4];
+      int          release_edge;
+      logic [31:0] expected;
+
+      monitor_armed = 1'b0;   // the tiles started here render empty and are not checked
+      clear_flags();
+
+      // Every case from the first rising edge after the release on. Strobes at
+      // the first two edges meet logic in reset and leave no flag, and the line
+      // strobe of case 3 then comes outside a tile.
+      // Edges 3 and 4 are tried again at random phases, so that every case is
+      // seen raising its event while the host side still shows STATUS[9].
+      foreach (in_window[kind]) in_window[kind] = 0;
+      for (int trial = 0; trial < 12 + 16; trial++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          release_edge = trial < 12 ? trial + 1 : 3 + trial % 2;
+          reset_then_strobe(kind, release_edge, RESET_NS, host_saw_reset);
+          expected = flags_after_release(kind, release_edge);
+          if (release_edge >= 3 && host_saw_reset) in_window[kind]++;
+          settle_after_reset();
+          check_flags(expected, 32'h00FF_FFBF, $sformatf("strobe case %0d taken at edge %0d after pix_rst_n", kind, release_edge));
+          clear_flags();
+        end
+      end
+      foreach (in_window[kind]) begin
+        note($sformatf("strobe case %0d: %0d flagged events raised while STATUS[9] was 1", kind, in_window[kind]));
+        if (in_window[kind] == 0) fail($sformatf("strobe case %0d never met STATUS[9] at 1", kind));
+      end
+
+      // A sender's reset clears toggles at 1, at the minimum length and for
+      // pulses shorter than the reset synchronizer. Neither may raise a flag.
+      pulse_pixel_reset();
+      settle_after_reset();
+      for (int step = 0; step < 8; step++) begin
+        raise_and_clear();
+        pulse_pixel_reset(RESET_NS + rng.range(0, 12499) / 1000.0);
+        settle_after_reset();
+        check_flags(32'h0, 32'h00FF_FFBF, $sformatf("pix_rst_n after two events, step %0d", step));
+      end
+      for (int step = 0; step < 8; step++) begin
+        raise_and_clear();
+        pulse_pixel_reset(0.5 + 3.0 * step + rng.range(0, 999) / 1000.0);
+        settle_after_reset();
+        check_flags(32'h0, 32'h00FF_FFBF, $sformatf("short pix_rst_n after two events, step %0d", step));
+      end
+
+      // hresetn inside the window, after two events raised there. The host
+      // side is cleared and refills while the toggles stay at 1, and no flag
+      // may follow.
+      for (int step = 0; step < 8; step++) begin
+        reset_then_strobe(0, 3 + step % 3, RESET_NS, host_saw_reset);
+        strobe_case(1);
+        #(rng.range(0, 30000) * 1ps);
+        pulse_host_reset(RESET_NS + rng.range(0, 20));
+        settle_after_reset();
+        check_flags(32'h0, 32'h00FF_FFFF, $sformatf("hresetn inside the window, step %0d", step));
+      end
+
+      w1c_with_event();
+
+      // normal operation after the window cases
+      pulse_pixel_reset();
+      settle_after_reset();
+      monitor_armed = 1'b1;
+      workload_bank(bank_zero, 30);
+      load_bank(0, bank_zero);
+      commit_and_wait(0);
+      pix_cycles(600);
+      plan = make_plan(0);
+      start_tile(plan, 3);
+      wait_render();
+    endtask
+
+    // FLAGS WRITE IN THE CYCLE OF AN EVENT
+    // A register read returns the register as it stands after the rising edge
+    // that ends its address phase, and a register write acts at the edge that
+    // ends its data phase, two edges later. A line strobe is sent at one phase
+    // of the toggle slots and of the two clocks, and the FLAGS access starts at
+    // the n-th hclk edge after it. When a read at n misses the flag and a read
+    // at n + 1 sees it, the flag is set at edge n + 1. A W1C write whose address
+    // edge is n - 1 acts at that edge and must leave the flag set, and one at n
+    // must clear it.
+    task event_then_access(int access_edge, bit write, output bit flag_seen);
+      logic [31:0] data;
+      longint      strobe_edge;
+      longint      hclk_count;
+      while (pix_edge % 8 != 7) @(negedge pix_clk);
+      pulse_strobe(1'b0, 1'b1, 1, strobe_edge);
+      hclk_count = u_ahb.edges;
+      while (u_ahb.edges < hclk_count + access_edge - 1) @(negedge hclk);
+      if (hclk !== 1'b0) @(negedge hclk);
+      if (write) begin
+        reg_write(REG_FLAGS, 32'hFFFF_FFFF);
+        reg_read(REG_FLAGS, data);
+      end else begin
+        reg_read(REG_FLAGS, data);
+      end
+      flag_seen = data[FLAG_LINE_OUTSIDE];
+      hclk_cycles(16);
+      clear_flags();
+      reg_expect(REG_FLAGS, 32'h0, 32'h00FF_FFFF, "after a FLAGS access near an event");
+    endtask
+
+    // Searches the access edge at which the flag appears and tries the two
+    // writes around it. The reads are repeated after the writes, since the
+    // clocks' phase drifts.
+    task w1c_search();
+      bit seen_before;
+      bit seen_at;
+      bit kept;
+      bit cleared;
+      bit recheck_before;
+      bit recheck_at;
+      for (int edge_number = 2; edge_number < 14; edge_number++) begin
+        event_then_access(edge_number, 1'b0, seen_before);
+        event_then_access(edge_number + 1, 1'b0, seen_at);
+        if (!seen_before && seen_at) begin
+          event_then_access(edge_number - 1, 1'b1, kept);
+          event_then_access(edge_number, 1'b1, cleared);
+          event_then_access(edge_number, 1'b0, recheck_before);
+          event_then_access(edge_number + 1, 1'b0, recheck_at);
+          if (!recheck_before && recheck_at) begin
+            w1c_found++;
+            note($sformatf("flag set at hclk edge %0d after the strobe", edge_number + 1));
+            if (!kept) fail("a W1C write acting in the cycle of an event cleared its flag");
+            if (cleared) fail("a W1C write acting one cycle after an event left its flag set");
+          end
+          return;
+        end
+      end
+    endtask
+
+    // The searches count their hits in w1c_found. Verilator 5.046 lost a flag
+    // that was set inside a suspended task and read after the loop, so the
+    // attempts are unrolled into plain calls.
+    task w1c_with_event();
+      w1c_found = 0;
+      repeat (6) begin
+        if (w1c_found == 0) begin
+          w1c_search();
+          pix_cycles(rng.range(1, 40));
+        end
+      end
+      if (w1c_found == 0) fail("no FLAGS access met the cycle of an event");
     endtask
 
     // HOST RESET

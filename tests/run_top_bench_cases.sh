@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+set -u
+
+# Each case plants one fault in a copy of the RTL. The top bench's resets_pix run must fail on
+# it with the named message, which shows that the event cases around the resets see that fault.
+: "${PDK_ROOT:=/opt/pdk}"
+export PDK_ROOT
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out="$root/build/top_tb_cases"
+cd "$root"
+rm -rf "$out"
+mkdir -p "$out"
+
+# patch name, message that the failing run must print
+cases=(
+  "event_mask_config_busy|FLAGS [0-9a-f]* after strobe case"
+  "event_mask_no_pixel_reset|FLAGS [0-9a-f]* after"
+  "event_mask_no_refill|FLAGS [0-9a-f]* after"
+  "flags_clear_wins|a W1C write acting in the cycle of an event cleared its flag"
+)
+
+run_case() {
+  local name=$1 message=$2
+  local work="$out/$name"
+  mkdir -p "$work"
+  cp -r rtl tb "$work/"
+  if ! patch -s -t -d "$work" -p1 --no-backup-if-mismatch -i "$root/tests/cases/$name.patch"; then
+    echo "FAIL  $name: the patch does not apply"
+    return 1
+  fi
+  if ! (cd "$work" && verilator --binary --timing -j 2 -Wno-fatal --top-module brassica_car_tb \
+          -Mdir obj -o brassica_car_tb -f tb/brassica_car_tb.f > build.log 2>&1); then
+    echo "FAIL  $name: the bench does not build (see $work/build.log)"
+    return 1
+  fi
+  (cd "$work" && timeout 120 obj/brassica_car_tb +verilator+rand+reset+2 +verilator+seed+1 \
+      +test=resets_pix +period_ns=12.5 > run.log 2>&1)
+  if grep -q '^BENCH FAIL' "$work/run.log" && grep -q "^ERROR: .*$message" "$work/run.log"; then
+    echo "PASS  $name fails the bench as it should: $(grep -m 1 "^ERROR: .*$message" "$work/run.log")"
+    return 0
+  fi
+  echo "FAIL  $name: the bench did not report the planted fault (see $work/run.log)"
+  grep -e '^ERROR' -e '^BENCH' "$work/run.log" | head -n 3 | sed 's/^/      /'
+  return 1
+}
+
+pids=()
+for entry in "${cases[@]}"; do
+  run_case "${entry%%|*}" "${entry#*|}" > "$out/${entry%%|*}.result" 2>&1 &
+  pids+=($!)
+done
+failures=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || failures=$((failures + 1))
+done
+cat "$out"/*.result
+if [ $failures -ne 0 ]; then
+  echo "$failures of ${#cases[@]} planted faults were not caught"
+  exit 1
+fi
+echo "all ${#cases[@]} planted faults were caught"
