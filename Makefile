@@ -353,7 +353,13 @@ bench-layer_engine:
 bench-brassica_car:
 	@SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
 
-# Faults planted in copies of the RTL that the top bench's reset and flag cases must catch.
+# The top bench on the final netlists of both levels, in the event-driven simulator.
+.PHONY: bench-brassica_car-netlist
+bench-brassica_car-netlist:
+	@NETLISTS="$(CURDIR)/$(BUILD)/brassica_car/final.v $(CURDIR)/$(BUILD)/layer_engine/final.v" \
+	    SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
+
+# Faults planted in copies of the RTL that the top bench must catch.
 .PHONY: bench-brassica_car-cases
 bench-brassica_car-cases:
 	@bash tests/run_top_bench_cases.sh
@@ -398,6 +404,7 @@ signoff:
 	$(MAKE) own-check-clocks-layer_engine own-check-clocks-brassica_car
 	$(MAKE) own-check-sram-pins own-check-flat
 	$(MAKE) own-check-protocol-brassica_car own-check-protocol-fail-case
+	$(MAKE) bench-brassica_car-netlist
 
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are these rules' output, scaled down for the README.

@@ -9,6 +9,29 @@ export PDK_ROOT
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/top_tb"
 cd "$root"
+
+# With NETLISTS set (the top's netlist, then the partition's), the runs go to those netlists in
+# the event-driven simulator only, with the kit's cell models. Sign-off's gate simulation runs
+# them in Verilator.
+file_list=tb/brassica_car_tb.f
+if [ -n "${NETLISTS:-}" ]; then
+  out="$root/build/top_tb_netlist"
+  mkdir -p "$out"
+  file_list="$out/files.f"
+  {
+    echo "--timescale 1ns/1ps"
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    echo "-v ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v"
+    echo "-v ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
+    for netlist in $NETLISTS; do
+      [ -f "$netlist" ] || { echo "FAIL  netlist $netlist is missing"; exit 1; }
+      echo "$netlist"
+    done
+    echo "rtl/car_pkg.sv"   # the bench takes the design's sizes from its package
+    grep '^tb/' tb/brassica_car_tb.f
+  } > "$file_list"
+fi
 mkdir -p "$out/logs"
 
 # The same entries as the bench plusargs of the sign-off configuration.
@@ -54,10 +77,10 @@ run_name() {
 }
 
 # VERILATOR
-verilator --binary --timing -j 2 -Wno-fatal --top-module brassica_car_tb \
-  -Mdir "$out/obj" -o brassica_car_tb -f tb/brassica_car_tb.f > "$out/logs/build.log" 2>&1
-status=$?
-if [ $status -ne 0 ]; then
+if [ -n "${NETLISTS:-}" ]; then
+  :
+elif ! verilator --binary --timing -j 2 -Wno-fatal --top-module brassica_car_tb \
+  -Mdir "$out/obj" -o brassica_car_tb -f tb/brassica_car_tb.f > "$out/logs/build.log" 2>&1; then
   echo "FAIL  verilator build of the bench (see $out/logs/build.log)"
   failures=$((failures + 1))
 else
@@ -85,7 +108,7 @@ for run in "${runs[@]}"; do
   name=$(run_name "$run")
   log="$out/logs/event_$name.log"
   # shellcheck disable=SC2086
-  timeout 900 $SIM_CMD -f tb/brassica_car_tb.f --top brassica_car_tb --seed "$seed" $run $period > "$log" 2> "$log.stderr"
+  timeout 900 $SIM_CMD -f "$file_list" --top brassica_car_tb --seed "$seed" $run $period > "$log" 2> "$log.stderr"
   judge "event-driven $name" $? "$log"
 done
 

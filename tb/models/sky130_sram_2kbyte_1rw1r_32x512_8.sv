@@ -142,9 +142,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   // An access holds its port for one period of its clock from its rising edge,
-  // and an access of the other port that starts in that window collides.
+  // and an access of the other port that starts in that window collides. Times
+  // are compared to half a picosecond, because a sum of two realtime values can
+  // round past an edge that lies exactly one period later.
+  localparam realtime TOLERANCE = 0.5ps;
+
   function automatic bit collides(realtime start, realtime period, realtime now);
-    return now == start || (now > start && now < start + period);
+    return now > start - TOLERANCE && now < start + period - TOLERANCE;
   endfunction
 
   // A gap of more than twice the last period is a gated or switched clock at
