@@ -6,7 +6,8 @@ The plan was checked against the requirements by working concrete cases
 through it: sizes and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R13 come from the review of the first plan and rows S1 to
-S5 from the review of the revised plan. Every fix below is part of the
+S5 from the review of the revised plan. Row W1 checks a weak point that
+release 1.0 listed from reading the documents. Every fix below is part of the
 Brassica-CAR specification and the Brassica-CAR interface description.
 
 Top testbench runs are named ``top +test=NAME`` and partition bench runs
@@ -118,7 +119,8 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - The host side sends the whole configuration again when the pixel side
        leaves reset.
      - top ``+test=resets_pix``
-     - pass on the RTL in both simulators; fails on sign-off's rendering of the RTL (open)
+     - pass (commit 3fd2ad6). An earlier failure on sign-off's netlist rendering was a
+       testbench fault (top mutants record).
    * - R12
      - A reset of one domain cleared the running domain's end of a handshake
        between its clock edges.
@@ -127,7 +129,8 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        synchronizer there, on assertion and release.
      - top ``+test=resets_pix``, ``+test=resets_host``,
        ``+test=resets_both``
-     - pass on the RTL in both simulators; ``+test=resets_pix`` fails on sign-off's rendering of the RTL (open)
+     - pass (commit 3fd2ad6). An earlier failure of ``+test=resets_pix`` on sign-off's netlist
+       rendering was a testbench fault (top mutants record).
    * - R13
      - The locked cell ceilings are twice the estimates.
      - minor
@@ -181,3 +184,16 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        other. The scan protocol and the capture constraints state it.
      - scan shift and capture simulation on the netlist
      - protocol and capture constraints state it; capture with one clock pulsed passes on both levels in both simulators
+   * - W1
+     - An event raised in the pixel side's first cycles after ``pix_rst_n``,
+       while the host side still shows ``STATUS[9]``, was said to be lost.
+     - none
+     - None needed. A toggle first changes 37.5 ns after the pixel side's
+       running flag, which crosses through a synchronizer of the same depth,
+       so the host side sees the pixel side running first or in the same
+       cycle. The interface
+       description was wrong and now gives this timing.
+     - top ``+test=resets_pix`` (events around the pixel reset), four faults
+       planted in copies of the RTL
+     - pass on the frozen RTL in both simulators, each planted fault fails
+       (reset window record)

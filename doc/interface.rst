@@ -257,7 +257,8 @@ The design inserts these wait states:
      - reaches the SRAM one cycle later
    * - register read or write
      - 1
-     -
+     - a read returns the register as it stands after the edge that ends the
+       address phase, and a write acts at the edge that ends the data phase
    * - window read
      - 4
      - request register, macro, capture register, read data register
@@ -456,9 +457,21 @@ refill has finished, and register reads answer at once.
 
 An event in the same cycle as a W1C write to its bit sets the bit. FLAGS is
 cleared by ``hresetn`` and kept through ``pix_rst_n``. An event is lost when it
-occurs while either end of its crossing is held in reset, while the host side
-sees the pixel side in reset (``STATUS[9]``) or while its synchronizers refill
-after ``hresetn`` (``STATUS[12]``).
+occurs while either end of its crossing is held in reset. A pixel-side event is
+also lost when its toggle reaches the host side while the host side sees the
+pixel side in reset (``STATUS[9]``) or while its synchronizers refill after
+``hresetn`` (``STATUS[12]``).
+
+After ``pix_rst_n`` alone this never happens. A toggle changes at the earliest
+on the fourth ``pix_clk`` edge after the pixel side leaves reset, three cycles
+(37.5 ns) after its running flag is set, and the running flag reaches
+``STATUS[9]`` through a synchronizer of the same depth. The host side thus
+sees the pixel side running before any toggle, or in the same cycle, and every
+event that the pixel side raises after its reset is kept, also while
+``STATUS[9]`` still reads 1. This holds for any ``hclk`` period under 37.5 ns.
+With ``hresetn``, events that the pixel side raises before ``hresetn`` ends,
+or up to about 40 ns after, can be lost in this way, whichever reset ends
+first.
 
 The toggle of a pixel-side flag changes at most once in four ``pix_clk``
 cycles, so that every level lasts longer than an ``hclk`` period and the
@@ -708,7 +721,8 @@ No port accepts a transfer while the logic behind it is in reset.
   accesses, COMMIT writes and BIST starts get ERROR, and register reads and
   writes answer.
 * While the pixel side is in reset, strobes are ignored and ``region_valid`` is
-  0.
+  0. The pixel side leaves reset at the second rising edge of ``pix_clk`` after
+  ``pix_rst_n`` rises, so strobes are taken from the third edge on.
 
 .. list-table::
    :header-rows: 1

@@ -298,3 +298,14 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - release_1_0.rst
+   * - events around the pixel reset, top bench on the frozen RTL and final
+       netlists, planted faults
+     - brassica_car
+     - RTL and netlist simulation, sign-off function checks PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - reset_window_events.rst
