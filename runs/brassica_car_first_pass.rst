@@ -52,7 +52,7 @@ why: the AHB slave, register file, bridge and sequencer had settled in that chan
 sequencer and region table logic filled the middle partition channel, so the cells took the
 tracks that the host write bus, the read data of four collars and the region table need.
 
-We held those units in the west strip for the first placement (a region, as for the collars),
+The first placement held those units in the west strip (a region, as for the collars),
 put soft blockages over the three partition channels, and took the same 0.2 adjustment on
 every layer, because the top's rows are sparse outside the channels and its detailed route
 takes well under a minute.

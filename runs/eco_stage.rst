@@ -12,7 +12,7 @@ parasitics and the frozen check's start layout both describe the final layout.
 ``make gds-eco-LEVEL`` streams ``eco.def`` as the flow streams ``final.def``.
 Neither level needs the stage on its way to GDS.
 
-We ran it once on each level with 4 threads, and once more on the partition with
+The stage ran once on each level with 4 threads, and once more on the partition with
 a forced change so that the repair and reroute path was exercised.
 
 Partition, nothing to repair
@@ -46,7 +46,7 @@ the trial below.
 Partition, trial with a forced hold repair
 ------------------------------------------
 
-We ran a scratch copy of the stage, with the routed hold margin raised from
+A trial ran a scratch copy of the stage, with the routed hold margin raised from
 0.05 to 0.25 ns, on copies of the partition's final database in
 ``build/eco_try/layer_engine_trial``. Neither the copy nor its sign-off
 configuration, which differs from the committed one only in the paths of
@@ -94,10 +94,9 @@ parasitics 168 drivers and 3 long wires fall inside that margin::
 The hold buffers pad 10 endpoints that met hold narrowly. The detailed route
 found 22 antenna nets and cured them itself with jumpers, five diodes and one
 repeater, so the stage's antenna check found none, and the router's DRC check
-was clean. The run took 25 s. We
-judged this layout with a scratch copy of the top's configuration, pointed at
-``eco.def`` and given the same ``[frozen]`` table. Frozen, slack (87 of 87) and
-electrical (37 of 37) passed.
+was clean. The run took 25 s. A scratch copy of the top's configuration,
+pointed at ``eco.def`` and given the same ``[frozen]`` table, judged this
+layout. Frozen, slack (87 of 87) and electrical (37 of 37) passed.
 
 ============================  ==============  ==============
 Figure (sign-off)             Signed off      After the ECO

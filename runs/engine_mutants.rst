@@ -2,8 +2,8 @@ Layer engine mutants
 ====================
 
 Sign-off's draw of mutants over the layer engine passed its bars at the first
-run (26 of 30 and 17 of 20), but left survivors. We answered each with a test or
-with the reason that no test can reach it. The design and the draw were left as
+run (26 of 30 and 17 of 20), but left survivors. Each survivor got a test or
+the reason that no test can reach it. The design and the draw were left as
 they are.
 
 ==========================  =============================================  ===================================

@@ -8,7 +8,7 @@ each mode with the endpoints that it covers, its written reason and what makes
 that reason true, and the change that followed.
 
 The endpoint counts come from sign-off's timing audit at ss_100C_1v60, which
-gives each exception's count, and from a timer session of our own on the same
+gives each exception's count, and from a separate timer session on the same
 layout that listed the covered endpoints and sorted them by kind.
 
 Before
@@ -71,11 +71,11 @@ Two findings shaped how the lists are read:
 Synthesis and the layout flow therefore set ``::crossing_bounds`` to
 ``clocks`` and keep the bounds between clocks, and sign-off, the placement
 check and the hand-off read the endpoint lists. With that, synthesis and both
-layouts came out byte for byte as before. A timer session of our own on the
+layouts came out byte for byte as before. A separate timer session on the
 final layout found every path between the clocks under an exception in each
 mode, none timed as a plain path, and the same worst slacks with either form.
 
-We also tried to replace the two bounds on the functional ports in ``shift``
+A trial also replaced the two bounds on the functional ports in ``shift``
 by input and output delays of 12 ns. Sign-off's port check failed them (``no
 [[timing.port]] gives input_ns``), because the specification gives those ports
 no budget in that mode, so the bounds stay as they were.

@@ -46,8 +46,8 @@ subtracted there. From the top's ``func`` file at ss_100C_1v60::
    set_output_delay -clock hclk -max 1.8100 $ahb_outputs
    set_output_delay -clock hclk -min -5.6004 $ahb_outputs
 
-We checked that sign about the output side in sign-off's own timer (OpenROAD on
-sign-off's database, the original SDC): the hold of ``ahb_hrdata[16]`` at
+A session of sign-off's own timer (OpenROAD on sign-off's database, the
+original SDC) checked that sign about the output side: the hold of ``ahb_hrdata[16]`` at
 ss_100C_1v60 has a required time of 5.6500 ns, the early arrival 5.6000 ns plus
 the 0.05 ns uncertainty, with no reconvergence credit. The layout tool's timer
 handles a reference pin on an output delay differently. It takes the late

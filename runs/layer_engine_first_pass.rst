@@ -78,7 +78,7 @@ First run and fix
 
 The first sign-off run failed ``electrical:port_buffers`` on 22 ports. The twenty outputs left
 straight from their registers, and ``seq_line_start`` and ``seq_tile_start`` met logic gates at
-the port. We now place a ``buf_2`` on every port before the clock tree and set
+the port. The flow now places a ``buf_2`` on every port before the clock tree and sets
 ``set_opt_config -keep_port_buffers 1`` so that later repairs keep them. The run also gave
 ``record`` an error because ``runs/signoff.csv`` had no row for the partition, and the second
 run was made with ``--record``.

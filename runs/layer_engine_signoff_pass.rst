@@ -3,10 +3,10 @@ Layer engine at 54% utilization, sign-off pass
 
 The first pass finished at 51.2% utilization against the 54% target, because the
 floorplan had allowed 10% growth from scan, the clock tree and repair, and the
-real growth was about 4%. We set the growth allowance to 4% and rebuilt from the
-floorplan. The core shrank from 310,798 to 293,840 um2 and the final layout
-reports 54% (cells and taps over the core). We also listed the partition's
-unread inputs under [[allow]] with their reason: the engine never reads a
+real growth was about 4%. The next run set the growth allowance to 4% and rebuilt
+from the floorplan. The core shrank from 310,798 to 293,840 um2 and the final layout
+reports 54% (cells and taps over the core). The configuration also listed the
+partition's unread inputs under [[allow]] with their reason: the engine never reads a
 record's start line (the loader sends each record in the line before it starts),
 the fill ignores polarity, and ``test_mode`` has no load inside the partition.
 

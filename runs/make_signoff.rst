@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-We ran ``make signoff`` in a fresh clone of commit 837fbd7, with an empty build
+This run was ``make signoff`` in a fresh clone of commit 837fbd7, with an empty build
 folder and an empty HOME. It rebuilt both levels from synthesis to GDS, ran the
 sign-off command on each, and then the project's own checks. It took 23 min
 34 s of wall time and exited 0. No ECO stage was needed, so none ran.

@@ -1,14 +1,14 @@
 Release 1.0
 ===========
 
-We cloned commit 7ddcceb into an empty folder, linked an empty build folder and
-ran ``make signoff`` and then ``make handoff`` with an empty HOME. ``make
+The release run cloned commit 7ddcceb into an empty folder, linked an empty build
+folder and ran ``make signoff`` and then ``make handoff`` with an empty HOME. ``make
 signoff`` rebuilt both levels from the RTL to GDS, ran the sign-off command on
 each and every own check with its bad inputs, and exited 0 after 31 min 0 s.
 ``make handoff`` exited 0 after 2 min 28 s. Both final DEFs are byte for byte
 those of the earlier sign-off runs (80ee3ed), so the constraint changes since
-then moved no cell or wire. ``signoff/pending`` is empty, so we then ran
-``signoff run --release`` on each level.
+then moved no cell or wire. ``signoff/pending`` is empty, so the release run then
+ran ``signoff run --release`` on each level.
 
 ::
 

@@ -33,7 +33,7 @@ Each case passes only if both simulators report the planted miss.
 Results
 -------
 
-We ran ``make own-check-capture`` and ``make own-check-capture-partition`` on
+The check ran as ``make own-check-capture`` and ``make own-check-capture-partition`` on
 the current final netlists, serially on a shared machine, with Verilator
 building on 2 jobs.
 
@@ -70,7 +70,7 @@ Slow Verilator build of the top
 -------------------------------
 
 The first version of the top's Verilator build was stopped after 1,800 s, still
-compiling. The shift check builds the same netlists in 82 s, so we compared
+compiling. The shift check builds the same netlists in 82 s, so the diagnosis compared
 what Verilator wrote for each bench. The netlists, kit models, SRAM model and X
 settings were the same in both, and the capture bench's C++ was four times as
 large.
@@ -79,7 +79,7 @@ The old bench sampled every flop in a task that took the pattern number as its
 argument and wrote ``q_sample[pattern][chain][position]``. Verilator inlines the
 task at each of its four calls, in the initial block, and turns each of the
 25,510 reads into a read-modify-write of a packed word at a run-time index. That
-block alone was 88.4 MB of the 112.8 MB of C++. We compiled one 1 MB piece of it
+block alone was 88.4 MB of the 112.8 MB of C++. A trial compiled one 1 MB piece of it
 on its own, and the run-time index turned out to be what makes it slow:
 
 ==========================================  ===========
@@ -94,11 +94,11 @@ With about 90 such pieces the build needs hours, which matches the stopped run.
 The netlist size, the kit's models and the SRAM model were not the cause, since
 the shift bench builds them in 82 s.
 
-We tried two fixes, each timed as a full build with 4 jobs:
+Two fixes were tried, each timed as a full build with 4 jobs:
 
 - Same bench, generated fast-path code at ``-O0`` in place of ``-Os``. This built
   in 131 s and ran in 0.5 s. It leaves the cause in place and needs an option
-  that the shift check does not use, so we did not keep it.
+  that the shift check does not use, so it was not kept.
 - New bench. One always block samples Q and D on a strobe 1 ns before the
   capture edge, into one-bit elements at constant indices, and a task prints
   them before the clock pulse. This is the fix in use. The C++ shrank to

@@ -1,7 +1,7 @@
 Trial synthesis of the layer engine
 ===================================
 
-We synthesized ``layer_engine`` alone at ss_100C_1v60 with the technology LEF
+The trial synthesized ``layer_engine`` alone at ss_100C_1v60 with the technology LEF
 (no wire-load model), a 12.5 ns clock, 0.4 ns setup uncertainty and 6.0 ns
 port budgets, once for each legal ``ACTIVE_EDGES`` value. The runs used scratch
 copies of the package under the build folder and two threads. No scan flops,
@@ -25,7 +25,7 @@ Cause and fix
   (2,610) stays inside the 3,000 budget.
 * At 64 entries the worst path ran from the registered line start through a
   chain of inverters driving about 1,800 enables (6.2 ns) into the x step of an
-  entry. We gave each group of eight entries its own registered copy of the line
+  entry. The fix gave each group of eight entries its own registered copy of the line
   controls (step, flush, retire all). The placed run that followed shows
   +3.33 ns in ``func`` (see the partition's first placement record).
 * An earlier version lost 0.3 ns to a 12-bit ripple adder that synthesis built
@@ -40,13 +40,13 @@ The first synthesis of the integrated top (engines as black boxes) gave 8,043
 cells and 2,215 registers, against the plan's 13,000 cells, with a worst slack
 of -2.02 ns. All ten failing endpoints were in the edge loaders: the bank
 select of the read data, the start-line compares and a 10-bit add and compare
-for the end of the bank ran in series into ``ld_ready``. We moved the end-of-
+for the end of the bank ran in series into ``ld_ready``. The fix moved the end-of-
 bank compares onto registers alone, so the late consume decision only selects
 between two ready results, and made the record register load every cycle. The
 worst slack became +0.70 ns (commit 0d4d4a6). With the collars, loaders and
 host units kept as modules for the floorplan regions the count is 9,475 cells;
-the specification's section Final outlines gives the breakdown. We did not pad
-or cut logic to reach the estimate.
+the specification's section Final outlines gives the breakdown. No logic was padded
+or cut to reach the estimate.
 
 =================  =========  =========
 Top synthesis      before     after

@@ -5,11 +5,11 @@ Both levels meet setup and hold in every mode at both corners. The margin is set
 by only a few kinds of path. At the top these are the bounds and budgets at the
 ports and a broadcast across the die. In the partition they are the reset input
 and the coverage parity tree. Each section below gives the three worst setup and
-hold endpoints, says what limits each, and says what we would change first if
+hold endpoints, says what limits each, and says what would change first if
 the pixel period fell by 10%, from 12.5 to 11.25 ns (``hclk`` from 20 to 18 ns).
 
 The figures come from the release run's layouts (commit 7ddcceb,
-``runs/release_1_0.rst``). We ran ``make own-report-paths``, which runs one session of the router's timer for
+``runs/release_1_0.rst``). The run was ``make own-report-paths``, which runs one session of the router's timer for
 every level, mode and corner (22 sessions, 48 s, all passed). Each session
 reads the routed database, sign-off's extracted SPEF of that layout and the
 mode's current constraints. The top reads the partition's timing views. The
@@ -86,7 +86,7 @@ What limits them:
   ends a parity tree of sixteen ``xor2`` and ``xnor2`` stages (6.8 ns with
   four other gates), with 3.946 ns of slack at ss in ``func``.
 
-At 11.25 ns we would change nothing in the partition. A trial on the same
+At 11.25 ns nothing in the partition would need a change. A trial on the same
 layout gave 2.319 ns of slack for the reset recovery, 2.70 ns for the parity
 tree and 2.65 ns for ``seq_tile_start`` to ``group_retire_all_q``, all at ss.
 Hold and shift do not depend on the pixel period. If the period fell further,
@@ -224,7 +224,7 @@ budgets kept, the same layout gave these slacks at ss:
      - none
 
 The ``scan_out`` bound would be tight at 0.37 ns. Because these outputs carry
-no data in ``func``, ``bist`` and ``capture``, we would first decide whether the
+no data in ``func``, ``bist`` and ``capture``, the first question would be whether the
 bound should follow the pixel period at all. If it should, the first layout
 change would be to move each row's scan ports from the west edge to the east
 edge, next to the partitions. That would remove most of the 4.04 ns of
@@ -235,8 +235,8 @@ It stays out of the excerpts because the bounds come first. ``ld_start`` is
 launched in ``u_tile_sequencer`` on the west side. It is broadcast through
 twenty inverters and buffers to the four loaders. The route reaches loader 0
 beside the engine column 2.1 mm away, which takes 4.5 ns before 3.1 ns of
-loader logic. At 11.25 ns it keeps 0.99 ns. We would shorten the broadcast
-before touching any logic. The plan is a copy of the register beside the
+loader logic. At 11.25 ns it keeps 0.99 ns. The broadcast would be shortened
+before any logic is touched. The plan is a copy of the register beside the
 loaders, or a region for the sequencer nearer them.
 
 Hold does not depend on the period, so the hold rows need no change.
