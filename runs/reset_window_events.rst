@@ -116,7 +116,11 @@ compared the write's time with the read's time plus the measured ``clk1``
 period, and that sum rounded 0.23 fs past the write's time (1,048,568.751 ns +
 12.5 ns). The check now compares times to half a picosecond. All twelve runs
 then passed on the netlists, and the planted BIST fault above shows that the
-check still fires on a real collision.
+check still fires on a real collision. The first form of the fix wrote the
+tolerance as a time literal (``0.5ps``). Sign-off's mutant check copies the
+model's parameters into the black box that its synthesis reads, which stopped
+on the literal (``unexpected TOK_TIME_SCALE``), so the model now gives the
+tolerance in the benches' 1 ns unit.
 
 Both resets
 -----------

@@ -144,8 +144,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // An access holds its port for one period of its clock from its rising edge,
   // and an access of the other port that starts in that window collides. Times
   // are compared to half a picosecond, because a sum of two realtime values can
-  // round past an edge that lies exactly one period later.
-  localparam realtime TOLERANCE = 0.5ps;
+  // round past an edge that lies exactly one period later. The benches run in
+  // 1 ns units, and sign-off's synthesis reads no time literal here.
+  localparam real TOLERANCE = 0.0005;
 
   function automatic bit collides(realtime start, realtime period, realtime now);
     return now > start - TOLERANCE && now < start + period - TOLERANCE;
