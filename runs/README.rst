@@ -309,3 +309,33 @@ sits beside this table.
      - not run
      - not applicable
      - reset_window_events.rst
+   * - make signoff, fresh clone of 77dbe74 (reset window cases)
+     - both
+     - sign-off PASS, both levels
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - reset_window_events.rst
+   * - make signoff at bf2437f (netlist bench, model time literal)
+     - both
+     - sign-off FAIL (top mutants: model not read)
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - reset_window_events.rst
+   * - make signoff at e42f12b
+     - both
+     - sign-off PASS, both levels; top bench on netlists 12 of 12
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - reset_window_events.rst

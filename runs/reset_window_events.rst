@@ -122,6 +122,42 @@ model's parameters into the black box that its synthesis reads, which stopped
 on the literal (``unexpected TOK_TIME_SCALE``), so the model now gives the
 tolerance in the benches' 1 ns unit.
 
+Sign-off runs
+-------------
+
+``make signoff`` ran in a fresh clone of commit 77dbe74 with an empty build
+folder and an empty HOME. It rebuilt both levels, whose final DEFs are byte
+for byte those of release 1.0, and passed in 28 min 20 s, gate simulation of
+the new cases on both netlists included. The same clone then took the later
+commits and ran ``make signoff`` again, reusing the layouts, whose inputs had
+not changed.
+
+==========  ====================================================================
+Commit      Result
+==========  ====================================================================
+77dbe74     ``SIGNOFF PASS`` at both levels (top gatesim 24 of 24), every own
+            check passed
+bf2437f     ``SIGNOFF FAIL brassica_car``: the mutant check could not read the
+            SRAM model's time literal (see above). The top's other 30 checks
+            and the partition's sign-off passed, and the run stopped there.
+e42f12b     ``SIGNOFF PASS`` at both levels, every own check passed, and the top
+            bench passed on both final netlists in the event-driven simulator
+            (12 of 12), in 27 min 54 s
+==========  ====================================================================
+
+::
+
+   SIGNOFF PASS layer_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  gatesim      24 of 24 items passed, 409 s
+   PASS  mutants      2 of 2 items passed, 612 s
+   PASS  event-driven test=resets_pix
+   12 passed, 0 failed
+
+The slacks, IR drop, cell counts and SRAM pin slacks equal those of release
+1.0 (top setup +1.517 ns in ``shift``, hold +0.150 ns, partition +3.570 and
++0.145 ns).
+
 Both resets
 -----------
 
