@@ -1484,9 +1484,9 @@ module brassica_car_tb;
       end
     endtask
 
-    // Verilator 5.046 lost a local flag that a suspended task set inside a for
-    // loop whose exit condition read it, so the searches count their hits in a
-    // class member and the attempts run in a fixed repeat loop.
+    // A local flag that a suspended task set inside a for loop whose exit
+    // condition read it was lost in Verilator 5.046, so the searches count
+    // their hits in a class member and the attempts run in a fixed repeat loop.
     task w1c_with_event();
       w1c_found = 0;
       repeat (6) begin
