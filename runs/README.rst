@@ -339,3 +339,13 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - reset_window_events.rst
+   * - CI on e7705dd (bench comment read as a pragma), then on 9a352e8
+     - both
+     - CI FAIL (top bench did not build), then CI passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - reset_window_events.rst

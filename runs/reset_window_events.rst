@@ -154,6 +154,12 @@ e42f12b     ``SIGNOFF PASS`` at both levels, every own check passed, and the top
    PASS  event-driven test=resets_pix
    12 passed, 0 failed
 
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on 193811b in
+11 min 47 s. On e7705dd it failed within 3 min: a new bench comment began with
+Verilator's name, which Verilator read as a pragma and refused, so sign-off's
+bench, coverage and mutant checks of the top could not build the bench. Commit
+9a352e8 reworded the comment, and CI passed on it in 11 min 1 s.
+
 The slacks, IR drop, cell counts and SRAM pin slacks equal those of release
 1.0 (top setup +1.517 ns in ``shift``, hold +0.150 ns, partition +3.570 and
 +0.145 ns).
