@@ -359,21 +359,34 @@ bench-brassica_car-netlist:
 	@NETLISTS="$(CURDIR)/$(BUILD)/brassica_car/final.v $(CURDIR)/$(BUILD)/layer_engine/final.v" \
 	    SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
 
-# Faults planted in copies of the RTL that the top bench must catch.
+# Faults planted in copies of the RTL and of the bench that the top bench must catch.
 .PHONY: bench-brassica_car-cases
 bench-brassica_car-cases:
 	@bash tests/run_top_bench_cases.sh
 
+# Both benches at the pixel periods from 10.0 to 12.5 ns, with hclk at 20 ns. The workload run at
+# 10.0 ns in Verilator runs in CI, so that a stimulus timed for one pixel period is seen there.
+BENCH_PERIODS := 10.0 11.25 12.5
+
+.PHONY: bench-periods bench-brassica_car-workload-10ns
+bench-periods:
+	@PERIODS="$(BENCH_PERIODS)" SIM_CMD="$(SIM_CMD)" bash tests/run_engine_bench.sh
+	@PERIODS="$(BENCH_PERIODS)" SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
+
+bench-brassica_car-workload-10ns:
+	@PERIODS=10.0 RUNS=workload SIMULATORS=verilator TOP_BENCH_OUT=$(CURDIR)/$(BUILD)/top_tb_workload_10ns \
+	    SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
+
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the partition's flow through global placement with its checks and
 # equivalence, the early constraint runs of both levels, both simulators on both benches, the
-# faults that the top bench must catch, the own checks' bad inputs, and the scan capture check of
-# the partition with its bad netlist. A failing step stops the run.
+# faults that the top bench must catch, the top's workload at 10.0 ns, the own checks' bad inputs,
+# and the scan capture check of the partition with its bad netlist. A failing step stops the run.
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
-    own-check-fail-cases own-check-capture-partition
+    bench-brassica_car-workload-10ns own-check-fail-cases own-check-capture-partition
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:

@@ -82,7 +82,8 @@ module brassica_car_tb;
   localparam int THROUGHPUT_ACTIVE = car_pkg::ACTIVE_EDGES < 48 ? car_pkg::ACTIVE_EDGES : 48;
   localparam int THROUGHPUT_NEW    = 24;
 
-  longint pix_edge;    // rising edges of pix_clk so far
+  longint pix_edge;        // rising edges of pix_clk so far
+  real    hclk_rise_ns;    // time of the last rising edge of hclk
 
   // STROBES
   // Tile renders and single injected strobes drive separate variables, joined
@@ -100,6 +101,10 @@ module brassica_car_tb;
   bit         render_abort;
   longint     last_line_edge;    // last line strobe of a render
   longint     next_tile_edge;    // where a back-to-back tile strobe belongs
+  tile_plan   follow_plan;       // tile strobed right after the current one
+  int         follow_lines;
+  tile_plan   strobed_plan;      // tile of the last line strobe sent
+  int         strobed_lines;
 
   // MONITOR STATE
   logic [47:0] line_blocks[car_pkg::SPANS];
@@ -129,10 +134,17 @@ module brassica_car_tb;
   // TEST SEQUENCES
   class bench;
 
-    int w1c_found;   // FLAGS writes that met the cycle of an event
+    int  w1c_found;        // FLAGS writes that met the cycle of an event
+    real w1c_phase_ns;     // hclk phase of the strobes of one search, below 0 before the first
+    real slot_phase_ns;
+    int  slots_tried;
 
     function real now_ns();
       return $realtime / 1ns;
+    endfunction
+
+    function int pix_period_ps();
+      return int'(pix_period_ns * 1000.0);
     endfunction
 
     function void fail(string text);
@@ -152,7 +164,10 @@ module brassica_car_tb;
       repeat (count) @(negedge hclk);
     endtask
 
+    // A target that has passed means the stimulus before it ran too long for
+    // the pixel period, and what follows would meet the design at the wrong edge.
     task wait_pix_edge(longint target);
+      if (pix_edge > target) fail($sformatf("bench: pix_clk edge %0d has passed (now %0d)", target, pix_edge));
       while (pix_edge < target) @(negedge pix_clk);
     endtask
 
@@ -179,33 +194,53 @@ module brassica_car_tb;
 
     // Line strobes every spacing cycles from first_edge (0: the next edge), the
     // first with the tile strobe. Each line strobe that the plan expects to be
-    // taken queues its line.
+    // taken queues its line. A tile queued by follow_tile gets its tile strobe
+    // one spacing after the last line strobe, from this process, so that no
+    // host wait stands between the two tiles at any pixel period.
     task render(tile_plan plan, int lines, longint first_edge = 0, int spacing = 128);
       longint     target;
       line_expect expectation;
       render_busy = 1'b1;
       if (pix_clk === 1'b1) @(negedge pix_clk);
       if (first_edge == 0) first_edge = pix_edge + 1;
-      for (int line = 0; line < lines; line++) begin
-        target = first_edge + longint'(line) * spacing;
-        while (pix_edge + 1 < target && !render_abort) @(negedge pix_clk);
-        if (render_abort) break;
-        if (pix_edge + 1 != target) fail($sformatf("render of line %0d is late", line));
-        render_tile_strobe = line == 0;
-        render_line_strobe = 1'b1;
-        join_strobes();
-        if (plan != null) begin
-          expectation = new(plan, line, pix_edge + 1);
-          expect_queue.push_back(expectation);
+      forever begin
+        strobed_plan  = plan;
+        strobed_lines = lines;
+        for (int line = 0; line < lines; line++) begin
+          target = first_edge + longint'(line) * spacing;
+          while (pix_edge + 1 < target && !render_abort) @(negedge pix_clk);
+          if (render_abort) break;
+          if (pix_edge + 1 != target) fail($sformatf("render of line %0d is late", line));
+          render_tile_strobe = line == 0;
+          render_line_strobe = 1'b1;
+          join_strobes();
+          if (plan != null) begin
+            expectation = new(plan, line, pix_edge + 1);
+            expect_queue.push_back(expectation);
+          end
+          last_line_edge = pix_edge + 1;
+          @(negedge pix_clk);
+          render_tile_strobe = 1'b0;
+          render_line_strobe = 1'b0;
+          join_strobes();
         end
-        last_line_edge = pix_edge + 1;
-        @(negedge pix_clk);
-        render_tile_strobe = 1'b0;
-        render_line_strobe = 1'b0;
-        join_strobes();
+        next_tile_edge = last_line_edge + spacing;
+        if (follow_plan == null || render_abort) break;
+        plan        = follow_plan;
+        lines       = follow_lines;
+        first_edge  = next_tile_edge;
+        follow_plan = null;
       end
-      next_tile_edge = last_line_edge + spacing;
-      render_busy    = 1'b0;
+      follow_plan = null;
+      render_busy = 1'b0;
+    endtask
+
+    // Queues a tile to follow the one that renders now, back to back.
+    task follow_tile(tile_plan plan, int lines);
+      if (!render_busy) fail("bench: a back-to-back tile was queued after the tile had ended");
+      if (follow_plan != null) fail("bench: a back-to-back tile is queued already");
+      follow_plan  = plan;
+      follow_lines = lines;
     endtask
 
     task wait_render();
@@ -525,7 +560,7 @@ module brassica_car_tb;
       fork
         begin
           render(plan, lines, first_edge);
-          if (lines == car_pkg::LINES && !render_abort) begin
+          if (strobed_lines == car_pkg::LINES && !render_abort) begin
             wait_pix_edge(last_line_edge + 128);
             if (!render_busy) tile_running = 1'b0;
           end
@@ -543,6 +578,7 @@ module brassica_car_tb;
     task pixel_reset_assert();
       pix_rst_n    = 1'b0;
       render_abort = 1'b1;
+      follow_plan  = null;
       expect_queue.delete();
       tile_running = 1'b0;
     endtask
@@ -831,13 +867,12 @@ module brassica_car_tb;
       hclk_cycles(200);
       commit(1, EXPECT_OKAY, accepted);
       wait_owned(8'hFF, 8'hFF);
-      while (render_busy) begin
+      tile_one = make_plan(1);
+      follow_tile(tile_one, car_pkg::LINES);
+      while (strobed_plan == tile_zero) begin
         check_rendering_status();
         hclk_cycles(400);
       end
-
-      tile_one = make_plan(1);
-      start_tile(tile_one, car_pkg::LINES, next_tile_edge);
 
       // bank 0 comes back at the line 511 strobe and is loaded again
       wait_owned(bank_mask(0), 8'h00);
@@ -1215,7 +1250,7 @@ module brassica_car_tb;
       // pix_rst_n at its minimum length swept over a commit handshake
       for (int step = 0; step < 32; step++) begin
         commit(0, EXPECT_OKAY, accepted);
-        #((step * 12.1 + rng.range(0, 3)) * 1ns);
+        #((step * (pix_period_ns - 0.4) + rng.range(0, 3)) * 1ns);
         pulse_pixel_reset();
         settle_after_reset();
         reg_expect(REG_STATUS, 32'h0, 32'h0000_0FFF, $sformatf("pix_rst_n %0d steps into a commit", step));
@@ -1315,7 +1350,7 @@ module brassica_car_tb;
       longint      released_at;
       logic [31:0] status;
       pixel_reset_assert();
-      #((width_ns + rng.range(0, 12499) / 1000.0) * 1ns);
+      #((width_ns + rng.range(0, pix_period_ps() - 1) / 1000.0) * 1ns);
       pix_rst_n   = 1'b1;
       released_at = pix_edge;
       while (pix_edge < released_at + release_edge - 1) @(negedge pix_clk);
@@ -1387,7 +1422,7 @@ module brassica_car_tb;
       settle_after_reset();
       for (int step = 0; step < 8; step++) begin
         raise_and_clear();
-        pulse_pixel_reset(RESET_NS + rng.range(0, 12499) / 1000.0);
+        pulse_pixel_reset(RESET_NS + rng.range(0, pix_period_ps() - 1) / 1000.0);
         settle_after_reset();
         check_flags(32'h0, 32'h00FF_FFBF, $sformatf("pix_rst_n after two events, step %0d", step));
       end
@@ -1434,11 +1469,43 @@ module brassica_car_tb;
     // at n + 1 sees it, the flag is set at edge n + 1. A W1C write whose address
     // edge is n - 1 acts at that edge and must leave the flag set, and one at n
     // must clear it.
+    // The strobe goes out in the last cycle of a toggle slot, within 0.5 ns of
+    // the hclk phase of the search's previous strobe, measured at a falling
+    // pix_clk edge. Toggle slots and hclk edges keep no fixed phase at every
+    // pixel period (at 11.25 ns a slot is 4.5 hclk cycles), and a search that
+    // compared accesses made at different phases would place the event at the
+    // wrong edge. The phase follows the slow drift of hclk.
+    function real hclk_phase_distance(real phase_ns);
+      real period_ns;
+      real distance;
+      period_ns = 2 * hclk_half_ps / 1000.0;
+      distance  = phase_ns - w1c_phase_ns;
+      if (distance < 0.0) distance = -distance;
+      if (distance > period_ns / 2.0) distance = period_ns - distance;
+      return distance;
+    endfunction
+
     task event_then_access(int access_edge, bit write, output bit flag_seen);
       logic [31:0] data;
       longint      strobe_edge;
       longint      hclk_count;
-      while (pix_edge % 8 != 7) @(negedge pix_clk);
+      slots_tried = 0;
+      @(negedge pix_clk);
+      forever begin
+        while (pix_edge % 8 != 7) @(negedge pix_clk);
+        slot_phase_ns = now_ns() - hclk_rise_ns;
+        if (w1c_phase_ns < 0.0) w1c_phase_ns = slot_phase_ns;
+        if (hclk_phase_distance(slot_phase_ns) < 0.5) begin
+          w1c_phase_ns = slot_phase_ns;
+          break;
+        end
+        slots_tried++;
+        if (slots_tried > 2000) begin
+          fail("bench: no toggle slot came at the hclk phase of the search");
+          break;
+        end
+        @(negedge pix_clk);
+      end
       pulse_strobe(1'b0, 1'b1, 1, strobe_edge);
       hclk_count = u_ahb.edges;
       while (u_ahb.edges < hclk_count + access_edge - 1) @(negedge hclk);
@@ -1465,6 +1532,7 @@ module brassica_car_tb;
       bit cleared;
       bit recheck_before;
       bit recheck_at;
+      w1c_phase_ns = -1.0;
       for (int edge_number = 2; edge_number < 14; edge_number++) begin
         event_then_access(edge_number, 1'b0, seen_before);
         event_then_access(edge_number + 1, 1'b0, seen_at);
@@ -2492,6 +2560,7 @@ module brassica_car_tb;
   end
 
   always @(posedge pix_clk) pix_edge <= pix_edge + 1;
+  always @(posedge hclk) hclk_rise_ns = $realtime / 1ns;
 
   // INITIAL STATE
   initial begin
@@ -2510,6 +2579,9 @@ module brassica_car_tb;
     render_abort       = 1'b0;
     last_line_edge     = 0;
     next_tile_edge     = 0;
+    follow_plan        = null;
+    strobed_plan       = null;
+    strobed_lines      = 0;
     block_index        = 0;
     monitor_armed      = 1'b0;
     latency_min        = 1 << 30;

@@ -9,6 +9,16 @@ out="$root/build/engine_tb"
 cd "$root"
 mkdir -p "$out/logs"
 
+# PERIODS lists pixel periods in ns. Logs of the 12.5 ns period stay in logs/, others go to
+# logs_<period>ns/.
+periods="${PERIODS:-12.5}"
+log_dir() {
+  if [ "$1" = "12.5" ]; then echo "$out/logs"; else echo "$out/logs_$1ns"; fi
+}
+for period_ns in $periods; do
+  mkdir -p "$(log_dir "$period_ns")"
+done
+
 runs=(
   "+test=workload"
   "+test=boundaries"
@@ -22,7 +32,6 @@ runs=(
   "+test=random +seed=5"
   "+test=random +seed=6"
 )
-period="+period_ns=12.5"
 failures=0
 
 # A run passes on exit status 0 with BENCH PASS (or MODEL SELFTEST PASS) as its
@@ -60,12 +69,14 @@ if [ $status -ne 0 ]; then
   echo "FAIL  verilator build of the bench (see $out/logs/tb_build.log)"
   failures=$((failures + 1))
 else
-  for run in "${runs[@]}"; do
-    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
-    log="$out/logs/verilator_$name.log"
-    # shellcheck disable=SC2086
-    timeout 120 "$out/tb_obj/Vlayer_engine_tb" $run $period > "$log" 2>&1
-    judge "verilator $name" $? "$log" "BENCH PASS"
+  for period_ns in $periods; do
+    for run in "${runs[@]}"; do
+      name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+      log="$(log_dir "$period_ns")/verilator_$name.log"
+      # shellcheck disable=SC2086
+      timeout 120 "$out/tb_obj/Vlayer_engine_tb" $run +period_ns=$period_ns > "$log" 2>&1
+      judge "verilator $period_ns ns $name" $? "$log" "BENCH PASS"
+    done
   done
 fi
 
@@ -75,12 +86,14 @@ timeout 120 $SIM_CMD --timescale 1ns/1ps --top car_model_selftest --seed 1 \
   rtl/car_pkg.sv tb/car_model_pkg.sv tb/car_model_selftest.sv > "$log" 2>&1
 judge "event-driven model self-test" $? "$log" "MODEL SELFTEST PASS"
 
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
-  log="$out/logs/event_$name.log"
-  # shellcheck disable=SC2086
-  timeout 300 $SIM_CMD --timescale 1ns/1ps -f tb/layer_engine_tb.f --top layer_engine_tb --seed 1 $run $period > "$log" 2>&1
-  judge "event-driven $name" $? "$log" "BENCH PASS"
+for period_ns in $periods; do
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    log="$(log_dir "$period_ns")/event_$name.log"
+    # shellcheck disable=SC2086
+    timeout 300 $SIM_CMD --timescale 1ns/1ps -f tb/layer_engine_tb.f --top layer_engine_tb --seed 1 $run +period_ns=$period_ns > "$log" 2>&1
+    judge "event-driven $period_ns ns $name" $? "$log" "BENCH PASS"
+  done
 done
 
 if [ $failures -ne 0 ]; then

@@ -7,7 +7,7 @@ set -u
 export PDK_ROOT
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/top_tb"
+out="${TOP_BENCH_OUT:-$root/build/top_tb}"
 cd "$root"
 
 # With NETLISTS set (the top's netlist, then the partition's), the runs go to those netlists in
@@ -32,7 +32,6 @@ if [ -n "${NETLISTS:-}" ]; then
     grep '^tb/' tb/brassica_car_tb.f
   } > "$file_list"
 fi
-mkdir -p "$out/logs"
 
 # The same entries as the bench plusargs of the sign-off configuration.
 runs=(
@@ -49,8 +48,24 @@ runs=(
   "+test=abutting"
   "+test=tile_edge_cases"
 )
-period="+period_ns=12.5"
+# PERIODS lists pixel periods in ns, RUNS keeps only the runs whose +test names it gives, and
+# SIMULATORS picks verilator, event or both.
+periods="${PERIODS:-12.5}"
+simulators="${SIMULATORS:-verilator event}"
+if [ -n "${RUNS:-}" ]; then
+  kept=()
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
+    for wanted in $RUNS; do
+      [ "$name" = "$wanted" ] && kept+=("$run")
+    done
+  done
+  [ ${#kept[@]} -gt 0 ] || { echo "FAIL  no run is named $RUNS"; exit 1; }
+  runs=("${kept[@]}")
+fi
 seed="${SEED:-1}"
+# BENCH_SEED replaces the bench's own seed, which comes from the run's name.
+bench_seed="${BENCH_SEED:++seed=$BENCH_SEED}"
 failures=0
 passes=0
 
@@ -76,41 +91,62 @@ run_name() {
   echo "$1" | sed -e 's/^+//' -e 's/ +/,/g'
 }
 
+# Logs of the 12.5 ns period stay in logs/, others go to logs_<period>ns/.
+log_dir() {
+  if [ "$1" = "12.5" ]; then echo "$out/logs"; else echo "$out/logs_$1ns"; fi
+}
+mkdir -p "$out/logs"
+for period_ns in $periods; do
+  mkdir -p "$(log_dir "$period_ns")"
+done
+
 # VERILATOR
-if [ -n "${NETLISTS:-}" ]; then
+verilator_built=0
+if [ -n "${NETLISTS:-}" ] || [[ " $simulators " != *" verilator "* ]]; then
   :
 elif ! verilator --binary --timing -j 2 -Wno-fatal --top-module brassica_car_tb \
   -Mdir "$out/obj" -o brassica_car_tb -f tb/brassica_car_tb.f > "$out/logs/build.log" 2>&1; then
   echo "FAIL  verilator build of the bench (see $out/logs/build.log)"
   failures=$((failures + 1))
 else
-  start=$(date +%s.%N)
-  for run in "${runs[@]}"; do
-    name=$(run_name "$run")
-    log="$out/logs/verilator_$name.log"
-    # shellcheck disable=SC2086
-    # random start state, as in sign-off
-    timeout 120 "$out/obj/brassica_car_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" $run $period > "$log" 2> "$log.stderr"
-    judge "verilator $name" $? "$log"
+  verilator_built=1
+fi
+if [ $verilator_built -eq 1 ]; then
+  for period_ns in $periods; do
+    logs=$(log_dir "$period_ns")
+    start=$(date +%s.%N)
+    for run in "${runs[@]}"; do
+      name=$(run_name "$run")
+      log="$logs/verilator_$name.log"
+      # shellcheck disable=SC2086
+      # random start state, as in sign-off
+      timeout 120 "$out/obj/brassica_car_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" $run +period_ns=$period_ns $bench_seed > "$log" 2> "$log.stderr"
+      judge "verilator $period_ns ns $name" $? "$log"
+    done
+    finish=$(date +%s.%N)
+    elapsed=$(echo "$finish - $start" | bc)
+    echo "verilator runs at $period_ns ns took $elapsed s together (limit 40 s)"
+    if [ "$(echo "$elapsed > 40" | bc)" -eq 1 ]; then
+      echo "FAIL  verilator runs at $period_ns ns over 40 s"
+      failures=$((failures + 1))
+    fi
+    grep -h '^FIGURE' "$logs/verilator_test=workload.log" "$logs/verilator_test=bist.log" 2>/dev/null
   done
-  finish=$(date +%s.%N)
-  elapsed=$(echo "$finish - $start" | bc)
-  echo "verilator runs took $elapsed s together (limit 40 s)"
-  if [ "$(echo "$elapsed > 40" | bc)" -eq 1 ]; then
-    echo "FAIL  verilator runs over 40 s"
-    failures=$((failures + 1))
-  fi
-  grep -h '^FIGURE' "$out/logs/verilator_test=workload.log" "$out/logs/verilator_test=bist.log" 2>/dev/null
 fi
 
 # EVENT-DRIVEN SIMULATOR
-for run in "${runs[@]}"; do
-  name=$(run_name "$run")
-  log="$out/logs/event_$name.log"
-  # shellcheck disable=SC2086
-  timeout 900 $SIM_CMD -f "$file_list" --top brassica_car_tb --seed "$seed" $run $period > "$log" 2> "$log.stderr"
-  judge "event-driven $name" $? "$log"
-done
+if [[ " $simulators " == *" event "* ]]; then
+  for period_ns in $periods; do
+    logs=$(log_dir "$period_ns")
+    for run in "${runs[@]}"; do
+      name=$(run_name "$run")
+      log="$logs/event_$name.log"
+      # shellcheck disable=SC2086
+      timeout 900 $SIM_CMD -f "$file_list" --top brassica_car_tb --seed "$seed" $run +period_ns=$period_ns $bench_seed > "$log" 2> "$log.stderr"
+      judge "event-driven $period_ns ns $name" $? "$log"
+    done
+  done
+fi
 
 echo "$passes passed, $failures failed"
 if [ $failures -ne 0 ]; then

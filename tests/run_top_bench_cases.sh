@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 set -u
 
-# Each case plants one fault in a copy of the RTL. The named run of the top bench must fail on it
-# with the named message, which shows that the bench sees that fault.
+# Each case plants one fault in a copy of the RTL, or of the bench itself. The named run of the top
+# bench must fail on it at the given pixel period with the named message, which shows that the
+# bench sees that fault.
 : "${PDK_ROOT:=/opt/pdk}"
 export PDK_ROOT
 
@@ -12,17 +13,18 @@ cd "$root"
 rm -rf "$out"
 mkdir -p "$out"
 
-# patch name, run, message that the failing run must print
+# patch name, run, pixel period in ns, message that the failing run must print
 cases=(
-  "event_mask_config_busy|resets_pix|FLAGS [0-9a-f]* after strobe case"
-  "event_mask_no_pixel_reset|resets_pix|FLAGS [0-9a-f]* after"
-  "event_mask_no_refill|resets_pix|FLAGS [0-9a-f]* after"
-  "flags_clear_wins|resets_pix|a W1C write acting in the cycle of an event cleared its flag"
-  "bist_port1_in_writes|bist|port 1 reads address [0-9]* while port 0 writes it"
+  "event_mask_config_busy|resets_pix|12.5|FLAGS [0-9a-f]* after strobe case"
+  "event_mask_no_pixel_reset|resets_pix|12.5|FLAGS [0-9a-f]* after"
+  "event_mask_no_refill|resets_pix|12.5|FLAGS [0-9a-f]* after"
+  "flags_clear_wins|resets_pix|12.5|a W1C write acting in the cycle of an event cleared its flag"
+  "bist_port1_in_writes|bist|12.5|port 1 reads address [0-9]* while port 0 writes it"
+  "bench_tile_started_by_host_poll|workload|10.0|render of line 0 is late"
 )
 
 run_case() {
-  local name=$1 test=$2 message=$3
+  local name=$1 test=$2 period_ns=$3 message=$4
   local work="$out/$name"
   mkdir -p "$work"
   cp -r rtl tb "$work/"
@@ -36,10 +38,10 @@ run_case() {
     return 1
   fi
   (cd "$work" && timeout 120 obj/brassica_car_tb +verilator+rand+reset+2 +verilator+seed+1 \
-      +test="$test" +period_ns=12.5 > run.log 2>&1)
+      +test="$test" +period_ns="$period_ns" > run.log 2>&1)
   # the bench reports ERROR, Verilator's assertions %Error
   if grep -q -E "(ERROR|%Error):.*$message" "$work/run.log"; then
-    echo "PASS  $name fails the $test run as it should: $(grep -m 1 -E "(ERROR|%Error):.*$message" "$work/run.log")"
+    echo "PASS  $name fails the $test run at $period_ns ns as it should: $(grep -m 1 -E "(ERROR|%Error):.*$message" "$work/run.log")"
     return 0
   fi
   echo "FAIL  $name: the bench did not report the planted fault (see $work/run.log)"
@@ -49,8 +51,8 @@ run_case() {
 
 pids=()
 for entry in "${cases[@]}"; do
-  IFS='|' read -r name test message <<< "$entry"
-  run_case "$name" "$test" "$message" > "$out/$name.result" 2>&1 &
+  IFS='|' read -r name test period_ns message <<< "$entry"
+  run_case "$name" "$test" "$period_ns" "$message" > "$out/$name.result" 2>&1 &
   pids+=($!)
 done
 failures=0
