@@ -10,6 +10,12 @@ CELL_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives
 SRAM_MODEL    := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 SRAM_LIB      := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
+# PIXEL PERIOD
+# The capture and protocol checks run at the specification's 12.5 ns unless PIX_PERIOD_NS names
+# another period, whose reports then go to folders of their own.
+PIX_PERIOD_NS     ?= 12.5
+own_period_suffix  = $(if $(filter 12.5,$(PIX_PERIOD_NS)),,_$(PIX_PERIOD_NS)ns)
+
 # CORNERS
 # One session per corner. The SRAM has a typical view only, which every corner reads.
 OWN_SLOW    := ss_100C_1v60
@@ -68,10 +74,10 @@ own-check-scan-%:
 # on the pulsed clock must return the value its D pin had before the edge, and every other
 # flop its loaded value.
 own-check-capture-%:
-	@mkdir -p $(BUILD)/$*/scan_capture
+	@mkdir -p $(BUILD)/$*/scan_capture$(own_period_suffix)
 	@$(OWN_PYTHON) scripts/scan_capture_sim.py --level $* $(own_scan_$*) --sim "$(SIM_CMD)" \
-	    $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(BUILD)/$*/scan_capture \
-	    | tee $(BUILD)/$*/scan_capture/report.txt
+	    $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(BUILD)/$*/scan_capture$(own_period_suffix) \
+	    --pix-period-ns $(PIX_PERIOD_NS) | tee $(BUILD)/$*/scan_capture$(own_period_suffix)/report.txt
 
 # RESET
 own-check-reset-rtl-%:

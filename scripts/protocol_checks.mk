@@ -3,10 +3,10 @@
 # netlists exactly as the test protocol gives them. The rules take the kit models, the SRAM model,
 # OWN_DIR, OWN_PYTHON, OWN_VERILATOR and own_expect_miss of scripts/own_checks.mk, and the
 # simulator's command of tools/tools.mk.
-PROTOCOL_DIR   = $(OWN_DIR)/brassica_car/protocol
+PROTOCOL_DIR   = $(OWN_DIR)/brassica_car/protocol$(own_period_suffix)
 PROTOCOL_FAULT = u_sram_l1_b0:137:21:0   # SRAM:address:bit:stuck value of the fault run
 protocol_inputs = --netlist $(1) --netlist $(BUILD)/layer_engine/final.v --cell-models $(CELL_MODELS) \
-    --sram-model $(SRAM_MODEL) --fault $(strip $(PROTOCOL_FAULT)) --sim "$(SIM_CMD)"
+    --sram-model $(SRAM_MODEL) --fault $(strip $(PROTOCOL_FAULT)) --sim "$(SIM_CMD)" --period-ns $(PIX_PERIOD_NS)
 
 .PHONY: own-check-protocol-brassica_car own-check-protocol-fail-case
 

@@ -42,8 +42,8 @@ def write_file_list(path, netlists, cell_models, sram_model, flop_models=None):
     path.write_text("\n".join(entries) + "\n")
 
 
-def plusargs(name, fault):
-    arguments = [f"+protocol_run={name}"]
+def plusargs(name, fault, period_ns):
+    arguments = [f"+protocol_run={name}", f"+period_ns={period_ns:g}"]
     if name == "fault":
         sram, address, bit, value = fault
         arguments += [f"+sram_fault={sram}", f"+sram_fault_addr={address}", f"+sram_fault_bit={bit}",
@@ -60,12 +60,12 @@ def parse_fault(text):
 
 
 # SIMULATORS
-def event_driven_runs(command_line, file_list, work, runs, fault, timeout):
+def event_driven_runs(command_line, file_list, work, runs, fault, period_ns, timeout):
     logs = {}
     for name in runs:
         log = work / f"event_{name}.log"
         started = time.monotonic()
-        status = run(shlex.split(command_line) + ["-f", str(file_list), "--top", BENCH] + plusargs(name, fault),
+        status = run(shlex.split(command_line) + ["-f", str(file_list), "--top", BENCH] + plusargs(name, fault, period_ns),
                      log, timeout)
         logs[name] = (log, status, time.monotonic() - started)
     return logs, None
@@ -73,7 +73,7 @@ def event_driven_runs(command_line, file_list, work, runs, fault, timeout):
 
 # Verilator keeps the first of two modules with one name, so the non-blocking flop models come
 # ahead of the kit's, and a MODDUP warning that names them means the kit's model was taken.
-def verilator_runs(program, file_list, flop_models, work, runs, fault, timeout):
+def verilator_runs(program, file_list, flop_models, work, runs, fault, period_ns, timeout):
     build = work / "verilator"
     build_log = work / "verilator_build.log"
     command = shlex.split(program) + [
@@ -95,7 +95,7 @@ def verilator_runs(program, file_list, flop_models, work, runs, fault, timeout):
         log = work / f"verilator_{name}.log"
         started = time.monotonic()
         status = run([str(build / f"V{BENCH}"), "+verilator+rand+reset+2", "+verilator+seed+1"] +
-                     plusargs(name, fault), log, timeout)
+                     plusargs(name, fault, period_ns), log, timeout)
         logs[name] = (log, status, time.monotonic() - started)
     return logs, build_time
 
@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the file lists and logs")
     parser.add_argument("--runs", nargs="+", default=sorted(RUNS), choices=sorted(RUNS))
     parser.add_argument("--fault", default="u_sram_l1_b0:137:21:0", help="SRAM:ADDRESS:BIT:VALUE of the fault run")
+    parser.add_argument("--period-ns", type=float, default=12.5, help="pix_clk period of BIST and capture")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each build and run")
     arguments = parser.parse_args()
 
@@ -162,14 +163,15 @@ def main():
     file_list = work / "protocol.f"
     write_file_list(file_list, arguments.netlist, arguments.cell_models, arguments.sram_model)
     simulations = [("event-driven", *event_driven_runs(arguments.sim, file_list, work, arguments.runs, fault,
-                                                       arguments.timeout))]
+                                                       arguments.period_ns, arguments.timeout))]
     if arguments.verilator:
         flop_models = work / "flop_models.v"
         write_flop_models(flop_models, kit_flops(arguments.netlist, arguments.cell_models))
         verilator_list = work / "protocol_verilator.f"
         write_file_list(verilator_list, arguments.netlist, arguments.cell_models, arguments.sram_model, flop_models)
         simulations.append(("Verilator", *verilator_runs(arguments.verilator, verilator_list, flop_models, work,
-                                                         arguments.runs, fault, arguments.timeout)))
+                                                         arguments.runs, fault, arguments.period_ns,
+                                                         arguments.timeout)))
 
     # REPORT
     results = []
@@ -178,7 +180,8 @@ def main():
             results.append((simulator, name, *judge(simulator, name, log, status)))
     failures = [miss for *_, misses in results for miss in misses]
 
-    print(f"protocol_sim: runs {' '.join(arguments.runs)}, fault {':'.join(fault)} (SRAM:address:bit:value)")
+    print(f"protocol_sim: runs {' '.join(arguments.runs)}, fault {':'.join(fault)} (SRAM:address:bit:value), "
+          f"pix_clk {arguments.period_ns:g} ns")
     print(f"{'simulator':<13} {'run':<6} {'phase':<11} {'step':<9} result  detail")
     for simulator, name, steps, _ in results:
         for (phase, step), (verdict, detail) in steps.items():

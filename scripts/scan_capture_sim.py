@@ -55,7 +55,7 @@ def reference(path, name):
 # indices. Do not move them into a task that takes the pattern number: Verilator then turns
 # every read into an update of a packed word at a run-time index, once for each call, and the
 # C++ compiler needs hours for the 25,510 reads of the top.
-def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
+def write_testbench(path, level, ports, chain_count, longest, patterns, flops, capture_periods):
     half = SHIFT_PERIOD_NS / 2
     clocks = LEVELS[level]["clocks"]
     count = len(patterns)
@@ -139,7 +139,7 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops):
         lines.append("    sample_strobe = 1'b0;")
         lines.append(f"    report({index});")
         lines.append(f"    {clock} = 1'b1;")
-        lines.append(f"    #{CAPTURE_PERIOD_NS[clock] / 2:g};")
+        lines.append(f"    #{capture_periods[clock] / 2:g};")
         lines.append(f"    {clock} = 1'b0;")
         lines.append("    #10;")
         lines.append("    scan_en = 1'b1;")
@@ -222,6 +222,8 @@ def main():
     parser.add_argument("--sim", required=True, help="event-driven four-state simulator command")
     parser.add_argument("--verilator", help="Verilator program, for a second run")
     parser.add_argument("--work", required=True, help="folder for the testbench and logs")
+    parser.add_argument("--pix-period-ns", type=float, default=CAPTURE_PERIOD_NS["pix_clk"],
+                        help="pix_clk capture period")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each build and run")
     arguments = parser.parse_args()
 
@@ -306,7 +308,8 @@ def main():
     # SIMULATION
     testbench = work / f"{BENCH}.sv"
     file_list = work / "scan_capture.f"
-    write_testbench(testbench, arguments.level, ports, chain_count, longest, patterns, references)
+    write_testbench(testbench, arguments.level, ports, chain_count, longest, patterns, references,
+                    {**CAPTURE_PERIOD_NS, "pix_clk": arguments.pix_period_ns})
     write_file_list(file_list, testbench, arguments.netlist, arguments.cell_models)
     runs = [("event-driven", simulate_event_driven(arguments.sim, file_list, work / "sim.log", arguments.timeout,
                                                    top=BENCH))]
@@ -320,7 +323,7 @@ def main():
 
     # REPORT
     print(f"scan_capture_sim: {arguments.level}, {len(lengths)} chains, {len(patterns)} patterns "
-          f"({PATTERNS_PER_CLOCK} per capture clock), seed {SEED}")
+          f"({PATTERNS_PER_CLOCK} per capture clock), seed {SEED}, pix_clk capture period {arguments.pix_period_ns:g} ns")
     print(f"{'simulator':<13} {'capture':<8} {'chain':>5} {'clock':<7} {'flops':>5} {'compared':>8} "
           f"{'changed':>7} {'load':>4} {'unknown D':>9} {'X out':>5} {'wrong':>5}  result")
     for simulator, log in runs:

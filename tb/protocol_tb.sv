@@ -67,7 +67,6 @@ module protocol_tb;
   );
 
   // TIMING
-  localparam real PIX_HALF_NS      = 6.25;    // 80 MHz
   localparam real HCLK_HALF_NS     = 10.0;    // 50 MHz
   localparam real PIX_DELAY_NS     = 3.1;     // pix_clk starts after hclk, so no edges meet
   localparam real RESET_NS         = 80.0;
@@ -87,6 +86,7 @@ module protocol_tb;
   localparam logic [31:0] KEPT_TABLE_HI = 32'h00A4_6E17;
 
   // STATE
+  real    pix_half_ns;    // 6.25 ns at 80 MHz, or half of +period_ns
   logic   pix_free;
   logic   hclk_free;
   longint pix_edge;
@@ -105,8 +105,8 @@ module protocol_tb;
   // In scan both are driven together by the main process instead.
   always begin
     wait (pix_free === 1'b1);
-    #(PIX_HALF_NS * 1ns) pix_clk = 1'b1;
-    #(PIX_HALF_NS * 1ns) pix_clk = 1'b0;
+    #(pix_half_ns * 1ns) pix_clk = 1'b1;
+    #(pix_half_ns * 1ns) pix_clk = 1'b0;
   end
 
   always begin
@@ -357,7 +357,7 @@ module protocol_tb;
     // duration against the test protocol's figure
     step(phase, "duration", cycles >= MARCH_CYCLES && cycles <= LIMIT_CYCLES,
          $sformatf("%0d pix_clk cycles (%0.2f us) from the start write to the read that showed bit 0 at 0; document %0d, difference %0d, limit %0d, March C- alone %0d",
-                   cycles, real'(cycles) * 2.0 * PIX_HALF_NS / 1000.0, DOCUMENT_CYCLES, cycles - DOCUMENT_CYCLES,
+                   cycles, real'(cycles) * 2.0 * pix_half_ns / 1000.0, DOCUMENT_CYCLES, cycles - DOCUMENT_CYCLES,
                    LIMIT_CYCLES, MARCH_CYCLES));
   endtask
 
@@ -446,7 +446,7 @@ module protocol_tb;
     #10ns;
     if (on_pix_clk) begin
       pix_clk = 1'b1;
-      #(PIX_HALF_NS * 1ns);
+      #(pix_half_ns * 1ns);
       pix_clk = 1'b0;
     end else begin
       hclk = 1'b1;
@@ -555,6 +555,8 @@ module protocol_tb;
     scan_in      = '0;
 
     if (!$value$plusargs("protocol_run=%s", run_name)) run_name = "good";
+    if ($value$plusargs("period_ns=%f", pix_half_ns)) pix_half_ns = pix_half_ns / 2.0;
+    else pix_half_ns = 6.25;
     if (!read_fault() || (run_name == "fault") != faulty || (run_name != "good" && run_name != "fault")) begin
       $display("PROTOCOL SETUP run %s needs the SRAM fault plusargs exactly when it is the fault run", run_name);
       $finish;
