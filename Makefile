@@ -428,4 +428,5 @@ doc-images: image-layer_engine image-brassica_car
 
 include scripts/own_checks.mk
 include scripts/protocol_checks.mk
+include scripts/what_if_period.mk
 include scripts/handoff.mk

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# PERIODS
+PIXEL_PERIOD = 10.0
+RELEASE_PIXEL_PERIOD = 12.5
+SETUP_UNCERTAINTY = 0.4
+# The specification's rule for the partition ports: half the period less the setup uncertainty.
+PARTITION_BUDGET = (PIXEL_PERIOD - SETUP_UNCERTAINTY) / 2
+RELEASE_PARTITION_BUDGET = 6.0
+
+FILES = [
+    "brassica_car.common", "brassica_car.func", "brassica_car.bist", "brassica_car.capture",
+    "brassica_car.shift", "brassica_car.synth",
+    "layer_engine.func", "layer_engine.capture", "layer_engine.shift",
+]
+TOP_MODES = ["brassica_car.func", "brassica_car.bist", "brassica_car.capture"]
+PARTITION_MODES = ["layer_engine.func", "layer_engine.capture"]
+ALL_TOP = TOP_MODES + ["brassica_car.shift"]
+ALL_PARTITION = PARTITION_MODES + ["layer_engine.shift"]
+
+
+def each(files, count):
+    return {name: count for name in files}
+
+
+def number(value):
+    return f"{value:.1f}"
+
+
+# RULE TABLE
+# Each rule matches whole code lines and gives the number of lines it must match in every file
+# (a file it does not name must have none). A rule with a replacement follows the pixel period;
+# one without keeps its value. Every code line that holds a number must match exactly one rule.
+RULES = [
+    # follows the pixel period
+    dict(name="pix_clk period",
+         pattern=r"^(create_clock -name pix_clk -period )12\.5( )",
+         replace=r"\g<1>" + number(PIXEL_PERIOD) + r"\g<2>",
+         counts=each(TOP_MODES + PARTITION_MODES, 1)),
+    dict(name="bounds of one pixel period",
+         pattern=r"^(\s*set_max_delay )12\.5( )",
+         replace=r"\g<1>" + number(PIXEL_PERIOD) + r"\g<2>",
+         counts=each(ALL_TOP, 6)),
+    dict(name="partition port budgets",
+         pattern=r"^(set_(?:input|output)_delay \{\*\}\$outside -max )6\.0( )",
+         replace=r"\g<1>" + number(PARTITION_BUDGET) + r"\g<2>",
+         counts={**each(PARTITION_MODES, 5), "layer_engine.shift": 2}),
+
+    # kept
+    dict(name="hclk period", pattern=r"^create_clock -name hclk -period 20\.0 ",
+         counts=each(TOP_MODES, 1)),
+    dict(name="shift periods", pattern=r"^create_clock -name (pix_clk|hclk) -period 40\.0 ",
+         counts={"brassica_car.shift": 2, "layer_engine.shift": 1}),
+    dict(name="clock uncertainty", pattern=r"^set_clock_uncertainty -(setup 0\.4|hold 0\.05) ",
+         counts=each(ALL_TOP + ALL_PARTITION, 2)),
+    dict(name="case analysis", pattern=r"^set_case_analysis [01] ",
+         counts={"brassica_car.func": 5, "brassica_car.bist": 5, "brassica_car.capture": 4,
+                 "brassica_car.shift": 4, "layer_engine.func": 2, "layer_engine.capture": 2,
+                 "layer_engine.shift": 3}),
+    dict(name="derates", pattern=r"^set_timing_derate -(early|late) -(cell_delay|net_delay|cell_check) \d\.\d\d( |$)",
+         counts={"brassica_car.common": 8, **each(ALL_PARTITION, 4)}),
+    dict(name="slew limit", pattern=r"^set_max_transition 0\.5 \[current_design\]$",
+         counts={"brassica_car.common": 1}),
+    dict(name="output load", pattern=r"^set_load 0\.010 \[all_outputs\]$",
+         counts={"brassica_car.common": 1, **each(ALL_PARTITION, 1)}),
+    dict(name="AHB budgets", pattern=r"^set_(input_delay \{\*\}\$host_side -max 9\.0|output_delay \{\*\}\$host_side -max 8\.0) \$ahb_",
+         counts=each(TOP_MODES, 2)),
+    dict(name="strobe and region code budgets",
+         pattern=r"^set_(input_delay \{\*\}\$pixel_side -max 6\.0 \$strobes|output_delay \{\*\}\$pixel_side -max 5\.0 \$region_outputs)$",
+         counts=each(TOP_MODES, 2)),
+    dict(name="scan budgets in shift", pattern=r"^set_(input|output)_delay \{\*\}\$(pixel_side|host_side|outside) -max 12\.0 ",
+         counts={"brassica_car.shift": 4, "layer_engine.shift": 2}),
+    dict(name="hold sides of the budgets", pattern=r"^set_(input|output)_delay \{\*\}\$\w+ -min 0\.0 ",
+         counts={"brassica_car.func": 4, "brassica_car.bist": 4, "brassica_car.capture": 4,
+                 "brassica_car.shift": 4, "layer_engine.func": 5, "layer_engine.capture": 5,
+                 "layer_engine.shift": 4}),
+]
+
+# Only the sourced constraint file changes path, to the generated copy.
+SOURCE_RULE = dict(name="sourced constraints",
+                   pattern=r"^(source )constraints/(brassica_car\.(common|func)\.sdc)$",
+                   counts={**each(ALL_TOP, 1), "brassica_car.synth": 1})
+
+NUMBER = re.compile(r"(?<![\w.\[])\d+(?:\.\d+)?(?![\w.\]])")
+
+
+def code_of(line):
+    if line.lstrip().startswith("#"):
+        return ""
+    return re.sub(r"\[\d+\]", "[]", line.split("#", 1)[0]).rstrip()
+
+
+def generate(source_dir, output_dir):
+    problems = []
+    generated = {}
+    matched = {rule["name"]: {} for rule in RULES + [SOURCE_RULE]}
+    for name in FILES:
+        path = source_dir / f"{name}.sdc"
+        if not path.is_file():
+            problems.append(f"missing {path}")
+            continue
+        lines = path.read_text().split("\n")
+        output = [f"# Generated by scripts/what_if_sdc.py from {path} for a {number(PIXEL_PERIOD)} ns pixel period."]
+        for number_of_line, line in enumerate(lines, 1):
+            code = code_of(line)
+            hits = [rule for rule in RULES if re.search(rule["pattern"], line)]
+            for rule in hits:
+                matched[rule["name"]][name] = matched[rule["name"]].get(name, 0) + 1
+            if NUMBER.search(code) and len(hits) != 1:
+                problems.append(f"{path}:{number_of_line}: {len(hits)} rules match a line with a number: {line.strip()}")
+            if not NUMBER.search(code) and hits:
+                problems.append(f"{path}:{number_of_line}: rule '{hits[0]['name']}' matches a line without a number")
+            if re.search(SOURCE_RULE["pattern"], line):
+                matched[SOURCE_RULE["name"]][name] = matched[SOURCE_RULE["name"]].get(name, 0) + 1
+                line = re.sub(SOURCE_RULE["pattern"], r"\g<1>" + f"{output_dir}/" + r"\g<2>", line)
+            elif len(hits) == 1 and "replace" in hits[0]:
+                line = re.sub(hits[0]["pattern"], hits[0]["replace"], line)
+            output.append(line)
+        generated[name] = "\n".join(output)
+
+    # COUNTS
+    for rule in RULES + [SOURCE_RULE]:
+        for name in FILES:
+            expected = rule["counts"].get(name, 0)
+            found = matched[rule["name"]].get(name, 0)
+            if found != expected:
+                problems.append(f"rule '{rule['name']}' matches {found} lines of {name}.sdc, the table says {expected}")
+        for name in rule["counts"]:
+            if name not in FILES:
+                problems.append(f"rule '{rule['name']}' names an unknown file {name}")
+
+    # LEFTOVERS
+    # No code line of the output may keep a release value that the table moves.
+    for name, text in generated.items():
+        for line in text.split("\n"):
+            code = code_of(line)
+            if re.search(r"\b12\.5\b", code):
+                problems.append(f"{name}.sdc keeps {RELEASE_PIXEL_PERIOD} ns: {line.strip()}")
+            if name.startswith("layer_engine.") and re.search(r"\$outside -max 6\.0\b", code):
+                problems.append(f"{name}.sdc keeps the {RELEASE_PARTITION_BUDGET} ns partition budget: {line.strip()}")
+    return generated, matched, problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+    output_dir = Path(arguments.output)
+
+    generated, matched, problems = generate(Path(arguments.constraints), arguments.output.rstrip("/"))
+    if problems:
+        for problem in problems:
+            print(f"what_if_sdc: FAIL {problem}")
+        print(f"what_if_sdc: no file written, {len(problems)} problems")
+        return 1
+
+    output_dir.mkdir(parents=True, exist_ok=True)
+    for name, text in generated.items():
+        (output_dir / f"{name}.sdc").write_text(text)
+    for rule in RULES + [SOURCE_RULE]:
+        action = "kept" if rule is not SOURCE_RULE and "replace" not in rule else "changed"
+        counts = ", ".join(f"{name} {count}" for name, count in matched[rule["name"]].items())
+        print(f"what_if_sdc: {action:7s} {rule['name']}: {counts}")
+    print(f"what_if_sdc: wrote {len(generated)} files to {output_dir}, pixel period {number(PIXEL_PERIOD)} ns, "
+          f"partition budget {PARTITION_BUDGET:.2f} ns")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
