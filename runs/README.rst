@@ -349,3 +349,24 @@ sits beside this table.
      - not run
      - not applicable
      - reset_window_events.rst
+   * - top bench at pixel periods of 10.0, 11.25 and 12.5 ns, both benches,
+       protocol and capture checks at 10.0 ns, sign-off function checks
+     - both
+     - RTL and netlist simulation, sign-off function checks PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - bench_pixel_period.rst
+   * - what-if, release layouts timed at a 10.0 ns pixel period
+     - both and flat
+     - timing of the routed layouts only
+     - -0.985 (top and flat, shift), -0.881 (top, func), +1.446 (partition)
+     - -2.903 (top, func)
+     - +0.065 (top), +0.145 (partition)
+     - not run
+     - not run
+     - 5,039,466 (top die)
+     - pixel_10ns_what_if.rst
