@@ -185,10 +185,15 @@ Bench at commit 9ce50d5 and scripts at b201238, on the release 1.0 RTL
    * - ``make own-check-capture-layer_engine own-check-capture-brassica_car
        PIX_PERIOD_NS=10.0``
      - PASS at both levels in both simulators, 44 of 44 chain captures each
-   * - ``make bench-brassica_car-cases`` (six planted faults)
-     - all six caught; the new case, the workload started from a host poll
-       (``tests/cases/bench_tile_started_by_host_poll.patch``), fails
-       ``+test=workload`` at 10.0 ns with ``render of line 0 is late``
+   * - ``make bench-brassica_car-cases`` (seven planted faults)
+     - all seven caught. Two cases undo the fixes in a copy of the bench: the
+       workload started from a host poll
+       (``tests/cases/bench_tile_started_by_host_poll.patch``) fails
+       ``+test=workload`` at 10.0 ns with ``render of line 0 is late``, and
+       the W1C search at any phase
+       (``tests/cases/bench_w1c_search_any_phase.patch``) fails
+       ``+test=resets_pix`` at 11.25 ns with ``a W1C write acting in the cycle
+       of an event cleared its flag``
    * - ``make ci-function`` (sign-off's bench, coverage and mutants at 12.5 ns)
      - PASS at both levels, figures below
 

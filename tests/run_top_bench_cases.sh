@@ -21,6 +21,7 @@ cases=(
   "flags_clear_wins|resets_pix|12.5|a W1C write acting in the cycle of an event cleared its flag"
   "bist_port1_in_writes|bist|12.5|port 1 reads address [0-9]* while port 0 writes it"
   "bench_tile_started_by_host_poll|workload|10.0|render of line 0 is late"
+  "bench_w1c_search_any_phase|resets_pix|11.25|a W1C write acting in the cycle of an event"
 )
 
 run_case() {
