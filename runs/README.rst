@@ -370,3 +370,13 @@ sits beside this table.
      - not run
      - 5,039,466 (top die)
      - pixel_10ns_what_if.rst
+   * - make signoff, fresh clone of c234825 (bench for any pixel period)
+     - both
+     - sign-off PASS, both levels; final DEFs equal to release 1.0
+     - +1.52 (top), +3.57 (partition)
+     - 0
+     - +0.15 (top), +0.14 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - bench_pixel_period.rst

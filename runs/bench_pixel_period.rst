@@ -230,6 +230,22 @@ and runs/engine_mutants.rst).
 CI now also runs ``make bench-brassica_car-workload-10ns``, the workload at
 10.0 ns in Verilator.
 
+Rebuild
+-------
+
+``make signoff`` in a fresh clone of c234825, with an empty build folder, took
+29 min 32 s. It gave ``SIGNOFF PASS layer_engine`` and ``SIGNOFF PASS
+brassica_car``, and every own check passed, the top bench on both final
+netlists included (12 of 12 at 12.5 ns). The final DEFs are byte for byte
+those of the release run:
+
+================  ================================================================
+Level             SHA-256 of ``final.def``, rebuild and release 1.0
+================  ================================================================
+``layer_engine``  5c57cd5e8fc07e24d9e01c6609b4891ac32cfbc3b058ad634c8cefdde28c959b
+``brassica_car``  ebbabf8ad1361cedb91f43f02493ea7d88a73ffac5f8d5cf660ceb9e1fa82df1
+================  ================================================================
+
 Not run
 -------
 
