@@ -230,6 +230,13 @@ and runs/engine_mutants.rst).
 CI now also runs ``make bench-brassica_car-workload-10ns``, the workload at
 10.0 ns in Verilator.
 
+CI
+--
+
+``.ci/run`` on a clean clone of de18a7c with an empty HOME passed in
+10 min 58 s. It ran the workload at 10.0 ns in Verilator (2.0 s) and caught
+all seven planted faults, the two bench copies included.
+
 Rebuild
 -------
 
