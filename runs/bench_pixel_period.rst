@@ -124,7 +124,7 @@ test's name) with a print in ``wait_pix_edge``, which is not kept.
      - fixed, phase match
    * - ``review``, strobes inside tile A (3 targets)
      - FLAGS checks between targets 3, 7 and 90 lines apart
-     - at least 122 cycles (1.2 us) left; now checked by ``wait_pix_edge``
+     - at least 413 cycles (4.1 us) left; now checked by ``wait_pix_edge``
    * - ``resets_host``, ``hresetn`` inside a tile (4 targets)
      - reset, window write and reads between targets
      - at least 5,193 cycles left; checked by ``wait_pix_edge``
