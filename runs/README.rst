@@ -349,6 +349,16 @@ sits beside this table.
      - not run
      - not applicable
      - reset_window_events.rst
+   * - top bench of 965455d at pixel periods of 10.0 and 11.25 ns, Verilator
+     - brassica_car
+     - RTL simulation FAIL (workload at both periods, resets_pix at 11.25 ns)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - bench_pixel_period.rst
    * - top bench at pixel periods of 10.0, 11.25 and 12.5 ns, both benches,
        protocol and capture checks at 10.0 ns, sign-off function checks
      - both
