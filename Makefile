@@ -21,10 +21,32 @@ CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 KLAYOUT_TECH  := $(PLATFORM_DIR)/sky130hd.lyt
 SIGNOFF_SDC_DIR := /opt/signoff
 
+# SPEED GRADES
+# Both grades build the same RTL with the same constraint files. The 80 MHz grade of release 1.0
+# builds in build/ and is judged by signoff/LEVEL.toml. The 100 MHz grade (GRADE=100mhz) builds
+# in build/100mhz/, is judged by signoff/LEVEL_100mhz.toml and adds the layout settings of
+# flow/settings/LEVEL_100mhz.tcl to the level's own. The pixel period comes from the modes of the
+# grade's sign-off configurations, which pass it to the constraints there, and every tool run of
+# this Makefile gets it in the environment.
+GRADE  ?= 80mhz
+GRADES := 80mhz 100mhz
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+grade_suffix_80mhz  :=
+grade_suffix_100mhz := _100mhz
+GRADE_SUFFIX := $(grade_suffix_$(GRADE))
+GRADE_CONFIGS := signoff/layer_engine$(GRADE_SUFFIX).toml signoff/brassica_car$(GRADE_SUFFIX).toml
+GRADE_PERIOD_NS := $(shell python3 scripts/grade_period.py $(GRADE_CONFIGS))
+ifeq ($(GRADE_PERIOD_NS),)
+$(error no pixel period could be read from $(GRADE_CONFIGS))
+endif
+override export PIX_PERIOD_NS := $(GRADE_PERIOD_NS)
+
 # RUN
 # The thread count is fixed so that runs repeat exactly.
 THREADS := 4
-BUILD   := build
+BUILD   := build$(if $(GRADE_SUFFIX),/$(GRADE))
 PYTHON_EXE ?= python3
 SIGNOFF_JOBS := 6
 
@@ -128,13 +150,14 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(THREADS)) \
             PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
             LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
-            RC_RULES_DIR=$(RC_RULES_DIR) \
+            RC_RULES_DIR=$(RC_RULES_DIR) GRADE_SETTINGS="$$($(1)_GRADE_SETTINGS)" \
             MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
+$(1)_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
 # The checks and reports after placement read the layout but shape none of it, and the ECO stage
 # starts from the final layout.
 $(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl flow/eco.tcl,$$(wildcard flow/*.tcl)) \
-                   flow/settings/$(1).tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
-                   $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) tools/tools.mk \
+                   flow/settings/$(1).tcl $$($(1)_GRADE_SETTINGS) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+                   constraints/speed_grade.sdc $$(wildcard constraints/$(1).*.sdc) tools/tools.mk \
                    $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_CORNER_VIEWS)
 
 # SYNTHESIS
@@ -147,9 +170,9 @@ $(BUILD)/$(1)/rtl.f: FORCE
 $(1)_SYNTH_SDC := $$(or $$(wildcard constraints/$(1).synth.sdc),constraints/$(1).func.sdc)
 
 $(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/rtl.f $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS)) FORCE
-	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl $$(wildcard constraints/$(1).*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) \
-	    $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LIBS),$(THREADS) $$($(1)_KEEP_MODULES) $$($(1)_RESETS) \
-	    $$($(1)_BLACK_BOXES))
+	$$(call write_stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/speed_grade.sdc $$(wildcard constraints/$(1).*.sdc) \
+	    $(SIGNOFF_SDC_DIR)/sdc.tcl $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LIBS),$(THREADS) \
+	    $$($(1)_KEEP_MODULES) $$($(1)_RESETS) $$($(1)_BLACK_BOXES) PIX_PERIOD_NS=$(PIX_PERIOD_NS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $$(@D)/logs
@@ -166,11 +189,13 @@ endef
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$$(previous_$(2)) $$(filter $(BUILD)/macros/%,$$($(1)_FLOW_INPUTS)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/$$(previous_$(2)) $$($(1)_FLOW_INPUTS),$$(or $$($(1)_THREADS),$(THREADS)))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$$(previous_$(2)) $$($(1)_FLOW_INPUTS),$$(or $$($(1)_THREADS),$(THREADS)) \
+	    PIX_PERIOD_NS=$(PIX_PERIOD_NS))
 
 $(BUILD)/$(1)/$$(output_$(2)).odb: $(BUILD)/$(1)/$(2).stamp
 	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
 	@test -f flow/settings/$(1).tcl || { echo "flow/settings/$(1).tcl is not written yet"; exit 1; }
+	@test -z "$$($(1)_GRADE_SETTINGS)" -o -f "$$($(1)_GRADE_SETTINGS)" || { echo "$$($(1)_GRADE_SETTINGS) is not written yet"; exit 1; }
 	@mkdir -p $$(@D)/logs
 	@echo "$(2) of $(1)"
 	@$$($(1)_ENV) $(PNR_CMD) flow/$(2).tcl > $$(@D)/logs/$(2).log 2>&1 \
@@ -217,7 +242,8 @@ endef
 define handoff_rules
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/final.odb flow/views.tcl flow/common.tcl flow/settings/$(1).tcl \
-	    $$(foreach mode,$$($(1)_MODES),constraints/$(1).$$(mode).sdc) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST),$(THREADS))
+	    $$($(1)_GRADE_SETTINGS) constraints/speed_grade.sdc $$(wildcard constraints/$(1).*.sdc) \
+	    $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST),$(THREADS) PIX_PERIOD_NS=$(PIX_PERIOD_NS))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	@echo "abstract of $(1)"
@@ -258,7 +284,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 image-$(1): $(BUILD)/$(1)/reports/$(1).png
 
 signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth.v
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1)
 
 # EQUIVALENCE
 # The netlist of EQUIV_STAGE against the RTL, with the scan inputs held and the scan outputs
@@ -357,6 +383,7 @@ bench-brassica_car:
 .PHONY: bench-brassica_car-netlist
 bench-brassica_car-netlist:
 	@NETLISTS="$(CURDIR)/$(BUILD)/brassica_car/final.v $(CURDIR)/$(BUILD)/layer_engine/final.v" \
+	    PERIODS=$(PIX_PERIOD_NS) TOP_BENCH_OUT=$(CURDIR)/$(BUILD)/top_tb_netlist \
 	    SIM_CMD="$(SIM_CMD)" bash tests/run_top_bench.sh
 
 # Faults planted in copies of the RTL and of the bench that the top bench must catch.
@@ -395,17 +422,27 @@ ci-function:
 	signoff run signoff/brassica_car.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/ci-brassica_car
 
-ci-early: check-place-layer_engine views-layer_engine synth-brassica_car
-	signoff run signoff/layer_engine.toml --early $(BUILD)/layer_engine/place.def -j $(CI_JOBS) \
+# The early runs cover both levels of both grades.
+ci-early:
+	$(MAKE) --no-print-directory GRADE=80mhz ci-early-grade
+	$(MAKE) --no-print-directory GRADE=100mhz ci-early-grade
+
+.PHONY: ci-early-grade
+ci-early-grade: check-place-layer_engine views-layer_engine synth-brassica_car
+	signoff run signoff/layer_engine$(GRADE_SUFFIX).toml --early $(BUILD)/layer_engine/place.def -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/early-layer_engine
-	signoff run signoff/brassica_car.toml --early $(BUILD)/brassica_car/synth.v -j $(CI_JOBS) \
+	signoff run signoff/brassica_car$(GRADE_SUFFIX).toml --early $(BUILD)/brassica_car/synth.v -j $(CI_JOBS) \
 	    --out $(BUILD)/signoff/early-brassica_car
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the sign-off command on each, and the project's
-# own checks. A miss of any of them stops the run.
-.PHONY: signoff
+# Every level of both grades from the committed files to GDS, the sign-off command on each, and
+# the project's own checks. A miss of any of them stops the run. signoff-grade runs one grade.
+.PHONY: signoff signoff-grade
 signoff:
+	$(MAKE) GRADE=80mhz signoff-grade
+	$(MAKE) GRADE=100mhz signoff-grade
+
+signoff-grade:
 	$(MAKE) finish-layer_engine views-layer_engine gds-layer_engine
 	$(MAKE) signoff-layer_engine
 	$(MAKE) finish-brassica_car gds-brassica_car
@@ -428,5 +465,4 @@ doc-images: image-layer_engine image-brassica_car
 
 include scripts/own_checks.mk
 include scripts/protocol_checks.mk
-include scripts/what_if_period.mk
 include scripts/handoff.mk

@@ -1,6 +1,9 @@
+# SPEED GRADE
+source constraints/speed_grade.sdc
+
 # CLOCKS
 # A capture pulses pix_clk or hclk at its functional period, never both.
-create_clock -name pix_clk -period 12.5 [get_ports pix_clk]
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.4 [get_clocks {pix_clk hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk hclk}]
@@ -43,15 +46,21 @@ set_output_delay {*}$pixel_side -max 5.0 $region_outputs
 set_output_delay {*}$pixel_side -min 0.0 $region_outputs
 
 # SCAN OUTPUTS
-# Scan outputs are unloaded in the next shift, not in the capture cycle. They are bounded so
-# that the paths to them stay timed without a budget of this mode.
-set_max_delay 12.5 -to [get_ports {scan_out[*]}]
+# Scan outputs carry no data in the capture cycle. The tester unloads them in the next shift
+# (test protocol, sections Capture and Shift). They keep an output delay from the mean arrival
+# of the chain's own clock of 30% of its period, the share that the shift budget takes of the
+# shift period (12.0 of 40.0 ns), so they stay timed without counting the clock's insertion
+# delay against them.
+set_output_delay {*}$pixel_side -max [expr {0.3 * $pix_period}] $pixel_scan_out
+set_output_delay {*}$pixel_side -min 0.0 $pixel_scan_out
+set_output_delay {*}$host_side -max 6.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$host_side -min 0.0 [get_ports {scan_out[19]}]
 
 # RESETS
 # The reset synchronizers are bypassed in test mode, so each reset pin reaches every register
 # of its domain. A pattern may pulse them, and they are bounded to one pixel period like any
 # asynchronous input, with removal not timed.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
+set_max_delay $pix_period -ignore_clock_latency -from [get_ports {pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 
 # CROSSINGS
@@ -60,8 +69,8 @@ set_false_path -hold -from [get_ports {pix_rst_n hresetn}]
 # nothing, and the layout replaces cells, which drops an exception to a replaced pin. Sign-off
 # and the hand-off read the endpoint lists.
 if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 } else {
@@ -75,13 +84,13 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data \
         [get_pins {u_collar_*.dout0_q*/D u_collar_*.dout1_q*/D u_collar_*.obs0_q*/D}] \
         [get_pins {u_sram_*.u_macro/addr0* u_sram_*.u_macro/din0* u_sram_*.u_macro/web0 u_sram_*.u_macro/wmask0*}]]
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
     # A path from pix_clk to hclk ends at the first stage of a synchronizer or at the AHB read data
     # register, which reads the port 0 capture registers and the BIST results. It is bounded in the
     # same way.
     set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data]
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
 }

@@ -23,6 +23,17 @@ set_max_transition 0.5 [current_design]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# SCAN PORTS
+# Chain 19 shifts on hclk, the other chains on pix_clk.
+set pixel_scan_in [get_ports {
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+    scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
+}]
+set pixel_scan_out [get_ports {
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+    scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]
+}]
+
 # CROSSING ENDPOINTS
 # hclk and pix_clk are asynchronous. Each mode bounds a path between them only where it ends at
 # a pin of a kind that its reason names, so that a crossing of any other kind stays timed.

@@ -1,3 +1,6 @@
+# SPEED GRADE
+source constraints/speed_grade.sdc
+
 # CLOCKS
 # The tester shifts both clock ports together at 25 MHz.
 create_clock -name pix_clk -period 40.0 [get_ports pix_clk]
@@ -25,15 +28,6 @@ set host_side [at_mean_arrival hclk]
 set pixel_side [at_mean_arrival pix_clk]
 
 # SCAN PORTS
-# Chain 19 shifts on hclk, the other chains on pix_clk.
-set pixel_scan_in [get_ports {
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
-    scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
-}]
-set pixel_scan_out [get_ports {
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
-    scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]
-}]
 set_input_delay {*}$pixel_side -max 12.0 $pixel_scan_in
 set_input_delay {*}$pixel_side -min 0.0 $pixel_scan_in
 set_output_delay {*}$pixel_side -max 12.0 $pixel_scan_out
@@ -44,13 +38,23 @@ set_output_delay {*}$host_side -max 12.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$host_side -min 0.0 [get_ports {scan_out[19]}]
 
 # FUNCTIONAL PORTS
-# The functional inputs and outputs carry no data while shifting, but the registers behind
-# them still time their data inputs. The specification gives them no budget in this mode, so
-# they are bounded, which keeps those paths timed.
-set functional_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready strobe_tile strobe_line}]
-set functional_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp region_code[*] region_valid}]
-set_max_delay 12.5 -from $functional_inputs
-set_max_delay 12.5 -to $functional_outputs
+# The functional inputs and outputs carry no data while shifting (test protocol, section Shift),
+# but the registers behind them still time their data inputs. Each keeps its functional budget
+# from the mean arrival of its own clock, so its paths stay timed and the clock's insertion
+# delay is not counted against them.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$host_side -max 9.0 $ahb_inputs
+set_input_delay {*}$host_side -min 0.0 $ahb_inputs
+set_output_delay {*}$host_side -max 8.0 $ahb_outputs
+set_output_delay {*}$host_side -min 0.0 $ahb_outputs
+
+set strobes [get_ports {strobe_tile strobe_line}]
+set region_outputs [get_ports {region_code[*] region_valid}]
+set_input_delay {*}$pixel_side -max 6.0 $strobes
+set_input_delay {*}$pixel_side -min 0.0 $strobes
+set_output_delay {*}$pixel_side -max 5.0 $region_outputs
+set_output_delay {*}$pixel_side -min 0.0 $region_outputs
 
 # CROSSINGS
 # Synthesis and the layout flow bound every path between the two clocks instead of the endpoint
@@ -58,8 +62,8 @@ set_max_delay 12.5 -to $functional_outputs
 # nothing, and the layout replaces cells, which drops an exception to a replaced pin. Sign-off
 # and the hand-off read the endpoint lists.
 if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pix_clk]
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 } else {
@@ -72,13 +76,13 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data \
         [get_pins {u_collar_*.dout0_q*/D u_collar_*.dout1_q*/D u_collar_*.obs0_q*/D}] \
         [get_pins {u_sram_*.u_macro/addr0* u_sram_*.u_macro/din0* u_sram_*.u_macro/web0 u_sram_*.u_macro/wmask0*}]]
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
     # A path from pix_clk to hclk ends at the first stage of a synchronizer or at the AHB read data
     # register, which reads the port 0 capture registers and the BIST results. It is bounded in the
     # same way.
     set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data]
-    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
 }

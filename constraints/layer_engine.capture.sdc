@@ -1,5 +1,8 @@
+# SPEED GRADE
+source constraints/speed_grade.sdc
+
 # PIX_CLK
-create_clock -name pix_clk -period 12.5 [get_ports pix_clk]
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks pix_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
 
@@ -26,17 +29,17 @@ set outside [at_mean_arrival pix_clk]
 
 # SEQUENCER AND LOADER INPUTS
 set sequencer_inputs [get_ports {seq_tile_start seq_line_start edge_valid edge_record[*]}]
-set_input_delay {*}$outside -max 6.0 $sequencer_inputs
+set_input_delay {*}$outside -max $engine_budget $sequencer_inputs
 set_input_delay {*}$outside -min 0.0 $sequencer_inputs
 
 # RESET
 # The tester drives pix_rst_n through the top's synchronizer bypass, within the same budget as the other inputs.
-set_input_delay {*}$outside -max 6.0 [get_ports pix_rst_n]
+set_input_delay {*}$outside -max $engine_budget [get_ports pix_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports pix_rst_n]
 
 # COVERAGE AND STATUS OUTPUTS
 set engine_outputs [get_ports {cov_valid cov_bits[*] status_overflow status_odd_line status_busy}]
-set_output_delay {*}$outside -max 6.0 $engine_outputs
+set_output_delay {*}$outside -max $engine_budget $engine_outputs
 set_output_delay {*}$outside -min 0.0 $engine_outputs
 
 # SCAN PORTS
@@ -44,7 +47,7 @@ set_output_delay {*}$outside -min 0.0 $engine_outputs
 # stays timed.
 set scan_ports_in  [get_ports {scan_in[*]}]
 set scan_ports_out [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 6.0 $scan_ports_in
+set_input_delay {*}$outside -max $engine_budget $scan_ports_in
 set_input_delay {*}$outside -min 0.0 $scan_ports_in
-set_output_delay {*}$outside -max 6.0 $scan_ports_out
+set_output_delay {*}$outside -max $engine_budget $scan_ports_out
 set_output_delay {*}$outside -min 0.0 $scan_ports_out

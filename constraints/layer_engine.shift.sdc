@@ -1,3 +1,6 @@
+# SPEED GRADE
+source constraints/speed_grade.sdc
+
 # PIX_CLK
 # The tester shifts at 25 MHz on the same clock port.
 create_clock -name pix_clk -period 40.0 [get_ports pix_clk]
@@ -34,10 +37,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # SEQUENCER AND LOADER INPUTS
 set sequencer_inputs [get_ports {seq_tile_start seq_line_start edge_valid edge_record[*]}]
-set_input_delay {*}$outside -max 6.0 $sequencer_inputs
+set_input_delay {*}$outside -max $engine_budget $sequencer_inputs
 set_input_delay {*}$outside -min 0.0 $sequencer_inputs
 
 # COVERAGE AND STATUS OUTPUTS
 set engine_outputs [get_ports {cov_valid cov_bits[*] status_overflow status_odd_line status_busy}]
-set_output_delay {*}$outside -max 6.0 $engine_outputs
+set_output_delay {*}$outside -max $engine_budget $engine_outputs
 set_output_delay {*}$outside -min 0.0 $engine_outputs

@@ -2,6 +2,10 @@
 set level      $::env(LEVEL)
 set build_dir  $::env(BUILD_DIR)
 source flow/settings/$level.tcl
+# The 100 MHz grade adds its own settings on top of the level's.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
 set_thread_count $::env(THREADS)
 
 proc read_libraries {} {

@@ -18,6 +18,9 @@ set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set stage     [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 source flow/settings/$level.tcl
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
 if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
     source $::env(SETTINGS_OVERRIDE)
 }

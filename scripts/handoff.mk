@@ -7,10 +7,16 @@
 HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 
-.PHONY: handoff handoff-gather handoff-sdc handoff-sdc-check handoff-sdc-compare handoff-files \
+.PHONY: handoff handoff-grade handoff-gather handoff-sdc handoff-sdc-check handoff-sdc-compare handoff-files \
         handoff-sdc-fail-case
 
-handoff: gds-layer_engine views-layer_engine gds-brassica_car views-brassica_car
+# Each grade has a folder of its own under its build folder, with that grade's partition budgets
+# in the constraints.
+handoff:
+	$(MAKE) --no-print-directory GRADE=80mhz handoff-grade
+	$(MAKE) --no-print-directory GRADE=100mhz handoff-grade
+
+handoff-grade: gds-layer_engine views-layer_engine gds-brassica_car views-brassica_car
 	@$(MAKE) --no-print-directory handoff-gather
 	@$(MAKE) --no-print-directory handoff-sdc
 	@$(MAKE) --no-print-directory handoff-sdc-check

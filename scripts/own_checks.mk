@@ -11,10 +11,10 @@ SRAM_MODEL    := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 SRAM_LIB      := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # PIXEL PERIOD
-# The capture and protocol checks run at the specification's 12.5 ns unless PIX_PERIOD_NS names
+# The capture and protocol checks run at the grade's pixel period unless CHECK_PERIOD_NS names
 # another period, whose reports then go to folders of their own.
-PIX_PERIOD_NS     ?= 12.5
-own_period_suffix  = $(if $(filter 12.5,$(PIX_PERIOD_NS)),,_$(PIX_PERIOD_NS)ns)
+CHECK_PERIOD_NS   ?= $(PIX_PERIOD_NS)
+own_period_suffix  = $(if $(filter $(PIX_PERIOD_NS),$(CHECK_PERIOD_NS)),,_$(CHECK_PERIOD_NS)ns)
 
 # CORNERS
 # One session per corner. The SRAM has a typical view only, which every corner reads.
@@ -77,18 +77,18 @@ own-check-capture-%:
 	@mkdir -p $(BUILD)/$*/scan_capture$(own_period_suffix)
 	@$(OWN_PYTHON) scripts/scan_capture_sim.py --level $* $(own_scan_$*) --sim "$(SIM_CMD)" \
 	    $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") --work $(BUILD)/$*/scan_capture$(own_period_suffix) \
-	    --pix-period-ns $(PIX_PERIOD_NS) | tee $(BUILD)/$*/scan_capture$(own_period_suffix)/report.txt
+	    --pix-period-ns $(CHECK_PERIOD_NS) | tee $(BUILD)/$*/scan_capture$(own_period_suffix)/report.txt
 
 # RESET
 own-check-reset-rtl-%:
 	@mkdir -p $(OWN_DIR)/$*/reset_rtl
 	@$(OWN_PYTHON) scripts/reset_x_check.py --level $* --rtl $($*_RTL) --models $(own_reset_models_$*) \
-	    --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset_rtl | tee $(OWN_DIR)/$*/reset_rtl/report.txt
+	    --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset_rtl --pix-period-ns $(PIX_PERIOD_NS) | tee $(OWN_DIR)/$*/reset_rtl/report.txt
 
 own-check-reset-%:
 	@mkdir -p $(OWN_DIR)/$*/reset
 	@$(OWN_PYTHON) scripts/reset_x_check.py --level $* --rtl $($*_RTL) --netlist $(own_reset_netlist_$*) \
-	    --models $(own_reset_models_$*) --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset \
+	    --models $(own_reset_models_$*) --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset --pix-period-ns $(PIX_PERIOD_NS) \
 	    | tee $(OWN_DIR)/$*/reset/report.txt
 
 # CLOCKS
@@ -99,11 +99,14 @@ own-check-clocks-%:
 	exit $$failed
 
 # SRAM PINS
-# Functional mode at the slow corner, on the top's latest layout.
+# Functional and BIST modes at the slow corner, on the top's latest layout. Port 0 runs on hclk
+# in the first and on pix_clk in the second.
+OWN_SRAM_MODES := func bist
+
 own-check-sram-pins:
 	@mkdir -p $(OWN_DIR)/brassica_car/sram_pins
 	@failed=0; \
-	$(call own_layout_run,sram_pins,brassica_car,func,$(OWN_SLOW),constraints/brassica_car.func.sdc,scripts/sram_pin_slack.tcl,SRAM_DB=$(call own_layout,brassica_car) SPEF="$(call own_spef,brassica_car,$(OWN_SLOW))") \
+	$(foreach mode,$(OWN_SRAM_MODES),$(call own_layout_run,sram_pins,brassica_car,$(mode),$(OWN_SLOW),constraints/brassica_car.$(mode).sdc,scripts/sram_pin_slack.tcl,SRAM_DB=$(call own_layout,brassica_car) SPEF="$(call own_spef,brassica_car,$(OWN_SLOW))")) \
 	exit $$failed
 
 # The same check on one synthesized collar and SRAM, which needs no layout of the top.

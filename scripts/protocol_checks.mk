@@ -6,7 +6,7 @@
 PROTOCOL_DIR   = $(OWN_DIR)/brassica_car/protocol$(own_period_suffix)
 PROTOCOL_FAULT = u_sram_l1_b0:137:21:0   # SRAM:address:bit:stuck value of the fault run
 protocol_inputs = --netlist $(1) --netlist $(BUILD)/layer_engine/final.v --cell-models $(CELL_MODELS) \
-    --sram-model $(SRAM_MODEL) --fault $(strip $(PROTOCOL_FAULT)) --sim "$(SIM_CMD)" --period-ns $(PIX_PERIOD_NS)
+    --sram-model $(SRAM_MODEL) --fault $(strip $(PROTOCOL_FAULT)) --sim "$(SIM_CMD)" --period-ns $(CHECK_PERIOD_NS)
 
 .PHONY: own-check-protocol-brassica_car own-check-protocol-fail-case
 

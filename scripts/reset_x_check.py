@@ -143,11 +143,13 @@ def main():
     parser.add_argument("--sim", required=True, help="four-state simulator command")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--pix-period-ns", type=float, default=12.5, help="pix_clk period of the grade")
     arguments = parser.parse_args()
 
     if not arguments.rtl and not arguments.netlist:
         raise CannotRun("give --rtl, --netlist or both")
-    level = LEVELS[arguments.level]
+    level = dict(LEVELS[arguments.level])
+    level["clocks"] = dict(level["clocks"], pix_clk=arguments.pix_period_ns)
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     views = [(view, files) for view, files in (("rtl", arguments.rtl), ("netlist", arguments.netlist)) if files]

@@ -7,21 +7,55 @@ synth = "build/brassica_car/synth.v"
 def = "build/brassica_car/final.def"
 gds = "build/brassica_car/final.gds"
 
+# PORTS WITHOUT DATA
+# A port that carries no data in a mode keeps an input or output delay from the mean arrival of
+# its own clock there, so that its paths stay timed without counting the clock's insertion
+# delay against them (test protocol, sections Shift and Capture). The functional ports keep
+# their functional budgets in shift. Outside shift the scan outputs keep the share of the period
+# that their shift budget has (12.0 of 40.0 ns).
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "strobe_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "region_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist", "capture"]
+output_pct = [0.0, 30.0]
+
+# MODES
+# Each mode gives the constraints the grade's pixel period, and the Makefile reads it from
+# here for synthesis, the layout and the own checks.
 [[mode]]
 name = "func"
 sdc = ["constraints/brassica_car.func.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/brassica_car.bist.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/brassica_car.shift.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/brassica_car.capture.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 # The layout was made with a run-time copy of the kit's LEF that gives each input pin an antenna
 # gate area of 0.06 um2 (the kit's LEF states none). The stream takes the kit's GDS.

@@ -37,14 +37,17 @@ output_ns = [0.0, 12.0]
 [[mode]]
 name = "func"
 sdc = ["constraints/layer_engine.func.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/layer_engine.shift.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/layer_engine.capture.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -26,17 +26,23 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 12.0]
 
+# MODES
+# Each mode gives the constraints the grade's pixel period, and the Makefile reads it from
+# here for synthesis, the layout and the own checks.
 [[mode]]
 name = "func"
 sdc = ["constraints/layer_engine.func.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/layer_engine.shift.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/layer_engine.capture.sdc"]
+vars = { PIX_PERIOD_NS = "12.5" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

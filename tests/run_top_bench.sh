@@ -15,7 +15,7 @@ cd "$root"
 # them in Verilator.
 file_list=tb/brassica_car_tb.f
 if [ -n "${NETLISTS:-}" ]; then
-  out="$root/build/top_tb_netlist"
+  out="${TOP_BENCH_OUT:-$root/build/top_tb_netlist}"
   mkdir -p "$out"
   file_list="$out/files.f"
   {

@@ -1,0 +1,377 @@
+include = "signoff/brassica_car_100mhz.limits.toml"
+design = "designs/brassica_car_100mhz.json"
+patience = 4
+
+[files]
+synth = "build/100mhz/brassica_car/synth.v"
+def = "build/100mhz/brassica_car/final.def"
+gds = "build/100mhz/brassica_car/final.gds"
+
+# PORTS WITHOUT DATA
+# A port that carries no data in a mode keeps an input or output delay from the mean arrival of
+# its own clock there, so that its paths stay timed without counting the clock's insertion
+# delay against them (test protocol, sections Shift and Capture). The functional ports keep
+# their functional budgets in shift. Outside shift the scan outputs keep the share of the period
+# that their shift budget has (12.0 of 40.0 ns).
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "strobe_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "region_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist", "capture"]
+output_pct = [0.0, 30.0]
+
+# MODES
+# Each mode gives the constraints the grade's pixel period, and the Makefile reads it from
+# here for synthesis, the layout and the own checks.
+[[mode]]
+name = "func"
+sdc = ["constraints/brassica_car.func.sdc"]
+vars = { PIX_PERIOD_NS = "10.0" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/brassica_car.bist.sdc"]
+vars = { PIX_PERIOD_NS = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brassica_car.shift.sdc"]
+vars = { PIX_PERIOD_NS = "10.0" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/brassica_car.capture.sdc"]
+vars = { PIX_PERIOD_NS = "10.0" }
+
+# The layout was made with a run-time copy of the kit's LEF that gives each input pin an antenna
+# gate area of 0.06 um2 (the kit's LEF states none). The stream takes the kit's GDS.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/100mhz/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+
+[[macro]]
+name = "layer_engine"
+lef = "build/100mhz/layer_engine/layer_engine.lef"
+gds = "build/100mhz/layer_engine/final.gds"
+lib = { slow = "build/100mhz/layer_engine/layer_engine_ss_100C_1v60.lib", typical = "build/100mhz/layer_engine/layer_engine_tt_025C_1v80.lib", fast = "build/100mhz/layer_engine/layer_engine_ff_n40C_1v95.lib" }
+report = "build/100mhz/signoff/layer_engine/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/wmask0*", "u_sram_*.u_macro/addr1*"]
+reason = "The SRAM model limits the transition at its address and mask pins to 0.04 ns, which no kit cell meets. They are held to the design-wide 0.5 ns of the SDC instead, and the setup margin at these pins is measured with the final drivers in place."
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "hresetn"]
+to = ["u_pix_reset_sync.u_sync.*", "u_host_reset_sync.u_sync.*"]
+modes = ["func", "bist"]
+reason = "Both resets assert asynchronously and release through the two-flop reset synchronizer of their own domain (specification, section Resets)."
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "Test mode bypasses the reset synchronizers, so each reset pin clears every register of its domain directly. The tester holds both resets high while shifting and changes them only as a pattern input of a capture (test protocol, section Scan)."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_host_bridge_pix.pix_running", "u_reg_file.host_running"]
+reason = "Each domain's running flag is set one cycle after its own reset ends and is cleared with it. The other domain takes it through a two-flop synchronizer and clears its ends of the handshakes synchronously, on assertion and on release (specification, section Resets)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.u_commit_source.req", "u_reg_file.u_config_source.req", "u_reg_file.u_bist_source.req", "u_host_bridge_pix.u_commit_sink.ack", "u_host_bridge_pix.u_config_sink.ack", "u_host_bridge_pix.u_bist_sink.ack"]
+reason = "Request and acknowledge of the four-phase commit, configuration and BIST start handshakes, each a single level into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge_pix.status_owned", "u_host_bridge_pix.status_tile_active", "u_host_bridge_pix.status_engine_busy", "u_host_bridge_pix.status_bist_busy", "u_host_bridge_pix.status_bist_done"]
+reason = "Owned bits, tile active, engines busy, BIST busy and BIST done are independent levels, each registered on pix_clk and taken by its own two-flop synchronizer on hclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge_pix.g_event*.u_sender.toggle"]
+reason = "One toggle register per event flag. A toggle changes at most once in four pixel cycles (50 ns), longer than one hclk period plus the synchronizer's setup window."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.clock_select_q", "u_collar_l*_b*.u_port0_clock_mux.enable_a", "u_collar_l*_b*.u_port0_clock_mux.enable_b"]
+reason = "The port 0 clock muxes take the BIST clock select and each other's gate enable through two-flop synchronizers in the receiving clock, so that one gate opens only after the other is seen closed."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.commit_hold_bank", "u_reg_file.commit_hold_count"]
+to = ["u_host_bridge_pix.commit_bank", "u_host_bridge_pix.commit_count"]
+reason = "Commit bank and counts are held on hclk from before the request rises until the acknowledge returns, and the pixel end loads them once, enabled by its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.config_hold_table"]
+to = ["u_host_bridge_pix.table_pending"]
+reason = "The region table is held on hclk from before the request rises until the acknowledge returns, and the pixel end loads it once, enabled by its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_collar_l*_b*.fail_q", "u_collar_l*_b*.fail_addr_q"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "BIST results change only while BIST runs. The register file reads them as zero unless the synchronized BIST busy is low and BIST done is set, so the read data register takes them only while they are held."
+
+[[crossing]]
+scheme = "static"
+from = ["u_bist_ctrl.compare_q", "u_bist_ctrl.expect_q"]
+to = ["u_collar_l*_b*.mismatch0_q"]
+modes = ["func"]
+reason = "Outside BIST the port 0 compare register runs on hclk. The BIST compare enable is low and the expected bit unchanged from before the clocks switch until after they are back, so nothing changes at this register's input while it runs on hclk."
+
+[[crossing]]
+scheme = "static"
+from = ["u_collar_l*_b*.mismatch0_q"]
+to = ["u_collar_l*_b*.fail_q", "u_collar_l*_b*.fail_addr_q"]
+modes = ["func"]
+reason = "The port 0 compare register holds 0 while it runs on hclk, because the BIST compare enable is low then, so the fail registers see no change from it outside BIST."
+
+[[crossing]]
+scheme = "other"
+from = ["u_pix_reset_sync.u_sync.q"]
+to = ["u_collar_l*_b*.mismatch0_q"]
+modes = ["func"]
+reason = "The port 0 compare register belongs to BIST and takes the pixel reset, while it runs on hclk outside BIST. It holds 0 there, so a clear or release of the pixel reset changes nothing at its output."
+
+[[crossing]]
+scheme = "other"
+from = ["u_collar_l*_b*.dout0_q"]
+to = ["u_ahb_slave.ahb_hrdata"]
+modes = ["bist"]
+reason = "During BIST the port 0 capture registers run on pix_clk. Window reads get ERROR while BIST is requested or busy, so the AHB read data register never selects them then."
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.host_en", "u_ahb_slave.host_write", "u_ahb_slave.host_wmask", "u_ahb_slave.host_addr", "u_ahb_slave.host_wdata", "u_collar_l*_b*.dout0_q"]
+modes = ["shift", "capture"]
+reason = "In test mode the port 0 side of every collar runs on pix_clk, so the host request bus (hclk) feeds the collars' bypass and observation registers and the SRAM pins, and the port 0 capture registers feed the AHB read data register (hclk). Only one clock pulses in a capture (test protocol, section Scan), so each such path is launched by the last shift edge and taken at the capture pulse or not at all. The SRAM chip selects are held off."
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.host_wmask"]
+to = ["u_collar_l*_b*.dout1_q"]
+modes = ["func", "bist"]
+reason = "The port 0 mask pins reach the port 1 capture register only through its scan bypass, which test_mode selects. In functional and BIST operation test_mode is 0 and the register takes the SRAM's dout1. Where synthesis shared gates between the mask and the bypass multiplexer, the path stays in the structure although the constant blocks it."
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist_ctrl.port0_en_q"]
+to = ["u_sram_l*_b*.u_macro.csb0"]
+modes = ["func"]
+reason = "The collar's port 0 multiplexers take the BIST controller's enable only while bist_active is 1, when the port 0 clock mux has switched to pix_clk. In functional operation bist_active is 0 (held by case analysis) and port 0 runs on hclk from the host bus. Where synthesis folded the chip select into other gates, the path stays in the structure although the constant blocks it."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "A transfer acts only when HTRANS is NONSEQ (10) or SEQ (11), so only bit 1 is read. IDLE and BUSY both have it at 0 and get the zero-wait OKAY response."
+
+# FEED POINTS
+# The parent grid joins the top at both ends of every met5 strap. These are the points that the
+# floorplan's power grid step writes, and the floorplan check fails where they differ.
+[power]
+sources.vccd1 = [
+    ["met5", 1.600, 2092.700],
+    ["met5", 2379.820, 2092.700],
+    ["met5", 1.600, 2045.100],
+    ["met5", 2379.820, 2045.100],
+    ["met5", 1.600, 1997.500],
+    ["met5", 2379.820, 1997.500],
+    ["met5", 1.600, 1949.900],
+    ["met5", 2379.820, 1949.900],
+    ["met5", 1.600, 1902.300],
+    ["met5", 2379.820, 1902.300],
+    ["met5", 1.600, 1854.700],
+    ["met5", 2379.820, 1854.700],
+    ["met5", 1.600, 1807.100],
+    ["met5", 2379.820, 1807.100],
+    ["met5", 1.600, 1759.500],
+    ["met5", 2379.820, 1759.500],
+    ["met5", 1.600, 1711.900],
+    ["met5", 2379.820, 1711.900],
+    ["met5", 1.600, 1664.300],
+    ["met5", 2379.820, 1664.300],
+    ["met5", 1.600, 1616.700],
+    ["met5", 2379.820, 1616.700],
+    ["met5", 1.600, 1569.100],
+    ["met5", 2379.820, 1569.100],
+    ["met5", 1.600, 1521.500],
+    ["met5", 2379.820, 1521.500],
+    ["met5", 1.600, 1473.900],
+    ["met5", 2379.820, 1473.900],
+    ["met5", 1.600, 1426.300],
+    ["met5", 2379.820, 1426.300],
+    ["met5", 1.600, 1378.700],
+    ["met5", 2379.820, 1378.700],
+    ["met5", 1.600, 1331.100],
+    ["met5", 2379.820, 1331.100],
+    ["met5", 1.600, 1283.500],
+    ["met5", 2379.820, 1283.500],
+    ["met5", 1.600, 1235.900],
+    ["met5", 2379.820, 1235.900],
+    ["met5", 1.600, 1188.300],
+    ["met5", 2379.820, 1188.300],
+    ["met5", 1.600, 1140.700],
+    ["met5", 2379.820, 1140.700],
+    ["met5", 1.600, 1093.100],
+    ["met5", 2379.820, 1093.100],
+    ["met5", 1.600, 1045.500],
+    ["met5", 2379.820, 1045.500],
+    ["met5", 1.600, 997.900],
+    ["met5", 2379.820, 997.900],
+    ["met5", 1.600, 950.300],
+    ["met5", 2379.820, 950.300],
+    ["met5", 1.600, 902.700],
+    ["met5", 2379.820, 902.700],
+    ["met5", 1.600, 855.100],
+    ["met5", 2379.820, 855.100],
+    ["met5", 1.600, 807.500],
+    ["met5", 2379.820, 807.500],
+    ["met5", 1.600, 759.900],
+    ["met5", 2379.820, 759.900],
+    ["met5", 1.600, 712.300],
+    ["met5", 2379.820, 712.300],
+    ["met5", 1.600, 664.700],
+    ["met5", 2379.820, 664.700],
+    ["met5", 1.600, 617.100],
+    ["met5", 2379.820, 617.100],
+    ["met5", 1.600, 569.500],
+    ["met5", 2379.820, 569.500],
+    ["met5", 1.600, 521.900],
+    ["met5", 2379.820, 521.900],
+    ["met5", 1.600, 474.300],
+    ["met5", 2379.820, 474.300],
+    ["met5", 1.600, 426.700],
+    ["met5", 2379.820, 426.700],
+    ["met5", 1.600, 379.100],
+    ["met5", 2379.820, 379.100],
+    ["met5", 1.600, 331.500],
+    ["met5", 2379.820, 331.500],
+    ["met5", 1.600, 283.900],
+    ["met5", 2379.820, 283.900],
+    ["met5", 1.600, 236.300],
+    ["met5", 2379.820, 236.300],
+    ["met5", 1.600, 188.700],
+    ["met5", 2379.820, 188.700],
+    ["met5", 1.600, 141.100],
+    ["met5", 2379.820, 141.100],
+    ["met5", 1.600, 93.500],
+    ["met5", 2379.820, 93.500],
+    ["met5", 1.600, 45.900],
+    ["met5", 2379.820, 45.900],
+]
+sources.vssd1 = [
+    ["met5", 1.600, 2068.900],
+    ["met5", 2379.820, 2068.900],
+    ["met5", 1.600, 2021.300],
+    ["met5", 2379.820, 2021.300],
+    ["met5", 1.600, 1973.700],
+    ["met5", 2379.820, 1973.700],
+    ["met5", 1.600, 1926.100],
+    ["met5", 2379.820, 1926.100],
+    ["met5", 1.600, 1878.500],
+    ["met5", 2379.820, 1878.500],
+    ["met5", 1.600, 1830.900],
+    ["met5", 2379.820, 1830.900],
+    ["met5", 1.600, 1783.300],
+    ["met5", 2379.820, 1783.300],
+    ["met5", 1.600, 1735.700],
+    ["met5", 2379.820, 1735.700],
+    ["met5", 1.600, 1688.100],
+    ["met5", 2379.820, 1688.100],
+    ["met5", 1.600, 1640.500],
+    ["met5", 2379.820, 1640.500],
+    ["met5", 1.600, 1592.900],
+    ["met5", 2379.820, 1592.900],
+    ["met5", 1.600, 1545.300],
+    ["met5", 2379.820, 1545.300],
+    ["met5", 1.600, 1497.700],
+    ["met5", 2379.820, 1497.700],
+    ["met5", 1.600, 1450.100],
+    ["met5", 2379.820, 1450.100],
+    ["met5", 1.600, 1402.500],
+    ["met5", 2379.820, 1402.500],
+    ["met5", 1.600, 1354.900],
+    ["met5", 2379.820, 1354.900],
+    ["met5", 1.600, 1307.300],
+    ["met5", 2379.820, 1307.300],
+    ["met5", 1.600, 1259.700],
+    ["met5", 2379.820, 1259.700],
+    ["met5", 1.600, 1212.100],
+    ["met5", 2379.820, 1212.100],
+    ["met5", 1.600, 1164.500],
+    ["met5", 2379.820, 1164.500],
+    ["met5", 1.600, 1116.900],
+    ["met5", 2379.820, 1116.900],
+    ["met5", 1.600, 1069.300],
+    ["met5", 2379.820, 1069.300],
+    ["met5", 1.600, 1021.700],
+    ["met5", 2379.820, 1021.700],
+    ["met5", 1.600, 974.100],
+    ["met5", 2379.820, 974.100],
+    ["met5", 1.600, 926.500],
+    ["met5", 2379.820, 926.500],
+    ["met5", 1.600, 878.900],
+    ["met5", 2379.820, 878.900],
+    ["met5", 1.600, 831.300],
+    ["met5", 2379.820, 831.300],
+    ["met5", 1.600, 783.700],
+    ["met5", 2379.820, 783.700],
+    ["met5", 1.600, 736.100],
+    ["met5", 2379.820, 736.100],
+    ["met5", 1.600, 688.500],
+    ["met5", 2379.820, 688.500],
+    ["met5", 1.600, 640.900],
+    ["met5", 2379.820, 640.900],
+    ["met5", 1.600, 593.300],
+    ["met5", 2379.820, 593.300],
+    ["met5", 1.600, 545.700],
+    ["met5", 2379.820, 545.700],
+    ["met5", 1.600, 498.100],
+    ["met5", 2379.820, 498.100],
+    ["met5", 1.600, 450.500],
+    ["met5", 2379.820, 450.500],
+    ["met5", 1.600, 402.900],
+    ["met5", 2379.820, 402.900],
+    ["met5", 1.600, 355.300],
+    ["met5", 2379.820, 355.300],
+    ["met5", 1.600, 307.700],
+    ["met5", 2379.820, 307.700],
+    ["met5", 1.600, 260.100],
+    ["met5", 2379.820, 260.100],
+    ["met5", 1.600, 212.500],
+    ["met5", 2379.820, 212.500],
+    ["met5", 1.600, 164.900],
+    ["met5", 2379.820, 164.900],
+    ["met5", 1.600, 117.300],
+    ["met5", 2379.820, 117.300],
+    ["met5", 1.600, 69.700],
+    ["met5", 2379.820, 69.700],
+    ["met5", 1.600, 22.100],
+    ["met5", 2379.820, 22.100],
+]
