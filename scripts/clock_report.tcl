@@ -23,6 +23,40 @@ proc pin_cell_kind {pin} {
     return gate
 }
 
+# SINK ARRIVALS
+# Late rise arrival at a register or macro clock pin of every clock that the mode's case analysis
+# leaves active there, in ns. Each path is credited to the clock whose source pin it starts from,
+# because the pin's own arrival is the latest over all clocks.
+proc sink_arrivals {pin} {
+    set active {}
+    foreach clock [get_property $pin clocks] {
+        lappend active [get_name $clock]
+    }
+    set arrivals [dict create]
+    foreach vertex [$pin vertices] {
+        if {$vertex eq "NULL"} continue
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set source [get_full_name [[$path start_path] pin]]
+            if {![dict exists $::source_clock $source]} continue
+            set name [dict get $::source_clock $source]
+            if {$name ni $active} continue
+            set arrival [sta::time_sta_ui [$path arrival]]
+            if {![dict exists $arrivals $name] || $arrival > [dict get $arrivals $name]} {
+                dict set arrivals $name $arrival
+            }
+        }
+        $paths finish
+    }
+    foreach name $active {
+        if {![dict exists $arrivals $name]} {
+            give_up "clock $name reaches [get_full_name $pin], but no path from its source does"
+        }
+    }
+    return $arrivals
+}
+
 # Drivers that the read SPEF leaves without parasitics, by name.
 proc unannotated_drivers {} {
     set channel [file tempfile report clock_report.txt]
@@ -112,6 +146,20 @@ if {[catch {
         give_up "the constraints define no clock"
     }
 
+    # A sink's arrivals are told apart by the pin that each path starts from, and two clocks on
+    # one source pin would be merged there, so such constraints stop the run.
+    set source_clock [dict create]
+    foreach clock $clocks {
+        foreach source [get_property $clock sources] {
+            set source_name [get_full_name $source]
+            if {[dict exists $source_clock $source_name]} {
+                give_up "clocks [dict get $source_clock $source_name] and [get_name $clock] share the source $source_name"
+            }
+            dict set source_clock $source_name [get_name $clock]
+        }
+    }
+    set sink_clock_arrivals [dict create]
+
     puts "clock_report: mode $mode, corner $corner, parasitics $parasitics"
     puts [format "clock_report: %-10s %6s %7s %6s %9s %9s %9s %8s %9s %7s %6s" \
         clock sinks buffers gates "lat min" "lat mean" "lat max" skew "max slew" limit over]
@@ -142,7 +190,16 @@ if {[catch {
                         incr gates
                     }
                 } elseif {[get_property $pin is_register_clock]} {
-                    lappend sink_latencies [get_property $pin arrival_max_rise]
+                    # The clock nets also run past the clock muxes that the mode holds, so a sink
+                    # counts only where this clock is active.
+                    set pin_name [get_full_name $pin]
+                    if {![dict exists $sink_clock_arrivals $pin_name]} {
+                        dict set sink_clock_arrivals $pin_name [sink_arrivals $pin]
+                    }
+                    set arrivals [dict get $sink_clock_arrivals $pin_name]
+                    if {[dict exists $arrivals $name]} {
+                        lappend sink_latencies [dict get $arrivals $name]
+                    }
                 }
                 set slew [get_property $pin slew_max]
                 if {$slew eq "" || $slew eq "INF"} continue
@@ -160,7 +217,7 @@ if {[catch {
         if {$sinks == 0} {
             puts [format "clock_report: %-10s %6d %7d %6d %9s %9s %9s %8s %9.3f %7s %6s" $name 0 $buffers $gates - - - - \
                 $worst_slew [expr {$limit eq "" ? "none" : $limit}] $over]
-            fail "clock $name reaches no register"
+            fail "clock $name reaches no register in this mode"
             continue
         }
         set sorted [lsort -real $sink_latencies]

@@ -207,6 +207,11 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/clock_path_slew_tight.sdc" \
 	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) scripts/clock_report.tcl) \
+	$(call own_expect_miss,clock_held_in_mode,clock pix_clk reaches no register in this mode, \
+	    CLOCK_DB=$(BUILD)/layer_engine/cts.odb MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/clock_held_in_mode.sdc" \
+	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) scripts/clock_report.tcl) \
 	$(call own_expect_miss,sram_late_inputs,csb0 setup slack, \
 	    SRAM_NETLIST=$(OWN_FIXTURE_DIR)/synth.v SRAM_TOP=sram_collar_pair MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC=tests/cases/sram_collar_pair_late_inputs.sdc CORNER_LIBS="$(call own_libs_sram_collar_pair,$(OWN_SLOW))" \
