@@ -118,6 +118,9 @@ $(SRAM_COPY)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	@! grep -q 'max_transition *: *0\.04' $@.new || { echo "pin slew limits left in $@"; exit 1; }
 	@mv $@.new $@
 
+# The route stage reads the router's wiring faults through a hook of the tools' own.
+ROUTE_TOOL_HOOK := tools/route_hook.tcl
+
 # STAGES
 # Each layout stage starts from the database of the one before and runs flow/STAGE.tcl.
 PNR_STAGES := floorplan place cts route finish
@@ -150,14 +153,14 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(THREADS)) \
             PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
             LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
-            RC_RULES_DIR=$(RC_RULES_DIR) GRADE_SETTINGS="$$($(1)_GRADE_SETTINGS)" \
+            RC_RULES_DIR=$(RC_RULES_DIR) GRADE_SETTINGS="$$($(1)_GRADE_SETTINGS)" ROUTE_TOOL_HOOK=$(ROUTE_TOOL_HOOK) \
             MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
 $(1)_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
 # The checks and reports after placement read the layout but shape none of it, and the ECO stage
 # starts from the final layout.
 $(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl flow/eco.tcl,$$(wildcard flow/*.tcl)) \
                    flow/settings/$(1).tcl $$($(1)_GRADE_SETTINGS) $(SIGNOFF_SDC_DIR)/sdc.tcl \
-                   constraints/speed_grade.sdc $$(wildcard constraints/$(1).*.sdc) tools/tools.mk \
+                   constraints/speed_grade.sdc $$(wildcard constraints/$(1).*.sdc) tools/tools.mk $(ROUTE_TOOL_HOOK) \
                    $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_CORNER_VIEWS)
 
 # SYNTHESIS

@@ -108,4 +108,23 @@ if {$misses > 0} {
     report_timing_summary route_routed_repair
     write_db $build_dir/route.odb
 }
+
+# WIRING MENDS
+# The routed repair can leave a net whose wires close a loop, which the finish stage rejects.
+# Each net with a wiring fault is routed again from scratch.
+source $::env(ROUTE_TOOL_HOOK)
+set faulty_nets [wiring_fault_nets $block]
+if {[llength $faulty_nets] > 0} {
+    puts "route: routing again [llength $faulty_nets] nets with wiring faults: [join $faulty_nets {, }]"
+    global_route -start_incremental
+    foreach name $faulty_nets {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $build_dir/reports/route_mend_drc.rpt
+    set remaining [llength [wiring_fault_nets $block]]
+    puts "route: $remaining nets with wiring faults after routing them again"
+    write_db $build_dir/route.odb
+}
 report_design_area
