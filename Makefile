@@ -150,12 +150,12 @@ FORCE:
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(THREADS)) \
             PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
             LIB_SLOW=$(LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
             RC_RULES_DIR=$(RC_RULES_DIR) GRADE_SETTINGS="$$($(1)_GRADE_SETTINGS)" ROUTE_TOOL_HOOK=$(ROUTE_TOOL_HOOK) \
             MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
-$(1)_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/settings/$(1)$(GRADE_SUFFIX).tcl)
 # The checks and reports after placement read the layout but shape none of it, and the ECO stage
 # starts from the final layout.
 $(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl flow/eco.tcl,$$(wildcard flow/*.tcl)) \
@@ -451,6 +451,7 @@ signoff-grade:
 	$(MAKE) finish-brassica_car gds-brassica_car
 	$(MAKE) signoff-brassica_car
 	$(MAKE) check-floorplan-layer_engine check-floorplan-brassica_car
+	$(MAKE) own-check-spares-layer_engine own-check-spares-brassica_car
 	$(MAKE) own-check-scan-layer_engine own-check-scan-brassica_car
 	$(MAKE) own-check-capture
 	$(MAKE) own-check-reset-layer_engine own-check-reset-brassica_car
