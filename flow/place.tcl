@@ -177,6 +177,13 @@ if {[info exists capture_pins]} {
 estimate_parasitics -placement
 repair_design
 
+# SPARE CELLS
+# A level with a spare plan gets its clusters here, after the chains are stitched and the
+# repairs are done, so that no spare joins a chain or a repair.
+if {[info exists spare_clusters]} {
+    source flow/spares.tcl
+}
+
 # SAVE
 write_db $build_dir/place.odb
 write_def $build_dir/place.def

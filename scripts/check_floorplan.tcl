@@ -291,6 +291,8 @@ set scan_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^(.*)_[0-9]+$} [$master getName] -> base]} continue
+    # Spare flops are added after stitching and stay plain flops, off every chain.
+    if {[info exists spare_prefix] && [string match "$spare_prefix*" [$inst getName]]} continue
     if {$base in $plain_masters} {
         fail "flop [$inst getName] is still [$master getName]"
     }

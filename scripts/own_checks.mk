@@ -91,6 +91,13 @@ own-check-reset-%:
 	    --models $(own_reset_models_$*) --sim "$(SIM_CMD)" --work $(OWN_DIR)/$*/reset --pix-period-ns $(PIX_PERIOD_NS) \
 	    | tee $(OWN_DIR)/$*/reset/report.txt
 
+# SPARE CELLS
+# The level's final layout against the spare plan of its settings and grade.
+own-check-spares-%:
+	@mkdir -p $(OWN_DIR)/$*/spares
+	@$($*_ENV) STAGE=final $(PNR_CMD) scripts/check_spares.tcl > $(OWN_DIR)/$*/spares/report.txt 2>&1; status=$$?; \
+	    grep '^check_spares:' $(OWN_DIR)/$*/spares/report.txt; exit $$status
+
 # CLOCKS
 own-check-clocks-%:
 	@mkdir -p $(OWN_DIR)/$*/clocks
@@ -182,6 +189,10 @@ own_expect_miss = log=$(OWN_DIR)/cases/$(1).log; status=0; \
 OWN_CASE_DIR := $(OWN_DIR)/cases
 comma := ,
 
+# Only the 100 MHz grade plans spares in the partition, so the spare case reads the placed
+# partition of that grade, which a build of the 80 MHz grade finds in its 100mhz folder.
+OWN_SPARE_CASE_BUILD ?= $(if $(GRADE_SUFFIX),$(BUILD),$(BUILD)/100mhz)
+
 own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	@rm -rf $(OWN_CASE_DIR) && mkdir -p $(OWN_CASE_DIR)/rtl
 	@wrong=0; \
@@ -227,6 +238,10 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    FLAT_SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC="constraints/layer_engine.func.sdc tests/cases/flat_timing_tight.sdc" \
 	    CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" $(PNR_CMD) scripts/flat_timing.tcl) \
+	$(call own_expect_miss,spares_moved,cluster group0: spare_group0_[a-z0-9_]* is [0-9.]* um from its planned point, \
+	    $(layer_engine_ENV) GRADE_SETTINGS=flow/settings/layer_engine_100mhz.tcl \
+	    LAYOUT=$(OWN_SPARE_CASE_BUILD)/layer_engine/place.odb \
+	    SETTINGS_OVERRIDE=tests/cases/layer_engine_spares_moved.tcl $(PNR_CMD) scripts/check_spares.tcl) \
 	$(call own_expect_miss,worst_paths_no_clock,no hold path is timed, \
 	    PATHS_DB=$(BUILD)/layer_engine/final.odb SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef \
 	    PATHS_EXCERPT=$(OWN_CASE_DIR)/worst_paths_no_clock.txt MODE=func CORNER=$(OWN_SLOW) \

@@ -131,6 +131,30 @@ set scan_chain_clocks    {pix_clk pix_clk pix_clk hclk}   ;# ports 16 to 19
 set scan_test_clock_order {pix_clk hclk}   ;# test mode holds every port 0 clock mux on pix_clk
 set clock_gate_pattern   {sky130_fd_sc_hd__*lclkp_*}
 
+# SPARE CELLS
+# Clusters along the west strip (host, register file, sequencer, BIST), one beside each lane's
+# loader, one in the port 0 channel of each collar, and one by the region combiner. Points are
+# die coordinates in um, and every spare must end within spare_radius of its point. The outline
+# follows from the macros, so both grades carry the same set.
+set spare_prefix  spare_
+set spare_kinds {
+    sky130_fd_sc_hd__inv_2   sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__xor2_2
+    sky130_fd_sc_hd__mux2_2  sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__dfrtp_1
+}
+set spare_radius  30.0
+set spare_clusters {
+    host       {65.00 1040.00}     register   {65.00 1160.00}
+    sequencer  {65.00 940.00}      bist       {65.00 830.00}
+    loader0    {1640.00 459.00}    loader1    {1640.00 963.00}
+    loader2    {1640.00 1161.00}   loader3    {1640.00 1647.00}
+    collar_l0_b0 {530.00 41.00}    collar_l0_b1 {1070.00 41.00}
+    collar_l1_b0 {530.00 1010.00}  collar_l1_b1 {1070.00 1010.00}
+    collar_l2_b0 {530.00 1107.00}  collar_l2_b1 {1070.00 1107.00}
+    collar_l3_b0 {530.00 2075.00}  collar_l3_b1 {1070.00 2075.00}
+    region     {2337.00 1060.00}
+}
+
 # CORNERS
 # Corner name and the environment variable with its cell Liberty file. The macros' views for
 # each corner come from MACRO_LIB_SLOW and MACRO_LIB_FAST.
