@@ -7,8 +7,10 @@ through it: sizes and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R13 come from the review of the first plan and rows S1 to
 S5 from the review of the revised plan. Row W1 checks a weak point that
-release 1.0 listed from reading the documents. Every fix below is part of the
-Brassica-CAR specification and the Brassica-CAR interface description.
+release 1.0 listed from reading the documents. Rows V1 to V3 come from the
+review of the 100 MHz speed grade, which runs ``pix_clk`` at 10.0 ns from the
+RTL of release 1.0. Every fix below is part of the Brassica-CAR specification
+and the Brassica-CAR interface description.
 
 Top testbench runs are named ``top +test=NAME`` and partition bench runs
 ``engine +test=NAME``. A result is entered once the run has been made.
@@ -197,3 +199,49 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        planted in copies of the RTL
      - pass on the frozen RTL in both simulators, each planted fault fails
        (reset window record)
+   * - V1
+     - With ``pix_clk`` at 10.0 ns, the bounds of one pixel period on ports
+       that carry no data in a mode failed on the clock's insertion delay
+       alone. ``ahb_hreadyout`` in ``shift`` missed by 0.985 ns, because
+       ``hclk`` reaches its register at 6.17 ns and 18 cells take 4.82 ns.
+       ``ahb_hresp`` in ``shift`` missed by 0.798 ns, and ``scan_out[4]`` in
+       ``func``, ``bist`` and ``capture`` by 0.86 ns flat, launched at
+       5.33 ns and crossing 2.4 mm (run record Pixel period of 10.0 ns on
+       the release layouts).
+     - serious
+     - Each such port keeps an input or output delay from the mean arrival
+       of its own clock. In ``shift`` the AHB, strobe and region ports keep
+       their functional budgets, and outside ``shift`` the scan outputs keep
+       30% of their clock's period. The sign-off configurations of the top
+       list them as port entries of those modes. Bounds of one pixel period
+       remain for the crossings and the resets only, and the test ports stay
+       on the west edge.
+     - sign-off's timing, sdc and constrained checks at both levels of the
+       100 MHz grade, and the own flat timing check at 10.0 ns, with these
+       ports in the worst-path excerpts
+     -
+   * - V2
+     - A 100 MHz partition that needs more area than the release outline had
+       no rule for its growth. Grown in height past the lane pitch it would
+       push the partition stack out of the top's core, and grown in width
+       without a limit it would widen the top beyond its outline goal.
+     - serious
+     - The 100 MHz outline goals are locked at 315,000 um2 for the partition
+       and 5,100,000 um2 for the top. The partition grows in height first, up
+       to about 495 um, and then in width. The top keeps its height, lanes
+       and channels and widens only by the partitions' added width and at
+       most 15 um for its strips.
+     - both sign-off runs of the 100 MHz grade (goal ``die_area_um2``),
+       floorplan check
+     -
+   * - V3
+     - The layouts carried no spare cells, so a late fix could not be made in
+       the metal layers alone.
+     - minor
+     - Both 100 MHz layouts and the 80 MHz top carry a planned spare set
+       (Brassica-CAR specification, section Spare cells). The 80 MHz
+       partition carries none, because its locked outline is 2,140 um2
+       (about one row) under its goal, and its layout stays that of release
+       1.0 byte for byte.
+     - own spare check on each final layout, outline goals of all four levels
+     -

@@ -12,8 +12,9 @@ follows the partition when it changes size. The scripts find the macros by
 master and name pattern and report every width and height they end with.
 
 The figures below are those of the layout built with the hardened partition
-(622.84 x 481.44 um). The die is 2,381.4 x 2,116.2 um and the core
-2,361.2 x 2,094.4 um.
+(622.84 x 481.44 um), the 80 MHz grade of release 1.0. The die is
+2,381.4 x 2,116.2 um and the core 2,361.2 x 2,094.4 um. The 100 MHz grade
+follows the same plan (section 100 MHz grade).
 
 Outline
 =======
@@ -330,3 +331,23 @@ Detailed routing finished with no violation in each case.
 * The grid generator warns where a met5 strap overlaps the end of a met4
   strap by less than a via (about 80 places at halo edges). Those met4
   pieces are joined through other straps.
+
+100 MHz grade
+=============
+
+The 100 MHz grade uses this floorplan as it stands. Its top has the same
+lanes, SRAM rows, channels, halos, regions and pin edges, and its partitions
+have their pins on the same edges. The partition keeps the outline of release
+1.0 (622.84 x 481.44 um) unless its spare cells need more area (Brassica-CAR
+specification, section Spare cells). Timing alone does not need more, because
+the first 100 MHz partition layout met 10.0 ns in that outline at 54%
+utilization (Brassica-CAR specification, section Speed grades).
+
+If the partition grows, it grows in height first. Up to about 495 um the
+partition stack still fits the present core with the 19.0 um of rows that a
+tap and the halo need at each end, so the top's height, channels and SRAM
+rows do not change. Beyond that height the partition grows in width instead.
+The top then widens only by the partitions' added width, in the engine
+column, and by at most 15 um for its strips. The Brassica-CAR specification,
+section Outline of the 100 MHz grade, gives the limits of this growth against
+the outline goals.

@@ -11,10 +11,18 @@ clocks and two resets, and connects the AHB-Lite, strobe, region code and test
 ports. The ports and their behaviour are given in the Brassica-CAR interface
 description, and the design behind them in the Brassica-CAR specification.
 
-Measured figures come from the release run, ``make signoff`` and ``make
-handoff`` in a clean checkout of commit 7ddcceb (run record "Release
-1.0"). Pin positions and wire distances were read from the hand-off abstracts
-and from the final DEF of that layout.
+The block comes in two speed grades, built from the same RTL and constraint
+files. The 80 MHz grade (release 1.0) runs ``pix_clk`` at 12.5 ns and the
+100 MHz grade (release 1.1) at 10.0 ns. Ports, clock names, modes and
+hand-off files are the same in both, and where a value differs it is given
+for each grade.
+
+Measured figures are those of the 80 MHz grade unless a figure at 10.0 ns is
+named. They come from the release run, ``make signoff`` and ``make handoff`` in
+a clean checkout of commit 7ddcceb (run record "Release 1.0"). Pin positions
+and wire distances were read from the hand-off abstracts and from the final DEF
+of that layout. Where a figure of the 100 MHz grade has not been measured, the
+note gives the limit that its sign-off holds.
 
 Outline and pins
 ================
@@ -37,6 +45,14 @@ Outline and pins
      - 617.32 x 476.00
      - 2.76 west and east, 2.72 south and north
      - met1 to met4
+
+The outlines above are those of the 80 MHz grade. The 100 MHz partition keeps
+the release outline unless its spare cells need more area. It then grows in
+height first, up to about 495 um, and then in width, within 315,000 um2. The
+100 MHz top keeps its height and widens only by the partitions' added width
+and at most 15 um for its strips, within 5,100,000 um2. Both grades have the
+same pins on the same edges in the same order. The 100 MHz positions are to be
+taken from that grade's own abstract.
 
 Each signal pin of the top is a 0.8 x 0.3 um rectangle on met3 that touches
 the die edge. There are 137 on the west edge and 49 on the east edge, and none
@@ -91,7 +107,8 @@ leaves met5 to the top.
 Keep-out
 ========
 
-We derived the keep-out from the top abstract and the final DEF:
+We derived the keep-out from the top abstract and the final DEF of the 80 MHz
+grade:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
   (50,292 um) as well as the supply straps. The abstract obstructs the whole
@@ -173,7 +190,9 @@ figures below.
 
 The two nets alternate at 23.8 um spacing. The simplest join is a chip met5
 strap pair on the same pitch and heights, continuing the block straps on both
-sides.
+sides. The table gives the feed points of the 80 MHz grade. The sign-off
+configuration of the 100 MHz top lists that grade's own points as its
+``[power]`` sources.
 
 IR drop
 -------
@@ -183,7 +202,10 @@ The specification gives the block 3% of 1.8 V of static drop and shares it as
 levels add (Brassica-CAR specification, section IR drop). Each level's
 analysis takes its supply as ideal at its pins, the top at its feed points and
 the partition at its met4 straps. Drop in the chip grid up to the feed points
-is therefore not part of the 3% and is for the chip to budget.
+is therefore not part of the 3% and is for the chip to budget. The shares are
+the same at both grades. Each SRAM is taken at 5 mW at the 80 MHz grade and at
+6.25 mW at the 100 MHz grade, which scales the same figure with the clock
+frequency. The figures below are those of the 80 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +235,10 @@ is therefore not part of the 3% and is for the chip to budget.
 Power at the workload
 ---------------------
 
-Sign-off measured 143.1 mW for the whole block at tt_025C_1v80 in ``func``,
-with activity from the sustained workload of the top testbench
-(``+test=workload``, two tiles back to back at full rate, 1.69 ms of simulated
-time). That is about 80 mA on each supply net.
+At the 80 MHz grade sign-off measured 143.1 mW for the whole block at
+tt_025C_1v80 in ``func``, with activity from the sustained workload of the top
+testbench (``+test=workload``, two tiles back to back at full rate, 1.69 ms of
+simulated time). That is about 80 mA on each supply net.
 
 .. list-table::
    :header-rows: 1
@@ -257,11 +279,15 @@ Clocks and resets
      - ``func``, ``bist``
      - ``capture``
      - ``shift``
-   * - ``pix_clk``
+   * - ``pix_clk``, 80 MHz grade
      - 12.5 ns (80 MHz)
      - 12.5 ns, alone
      - 40 ns (25 MHz)
-   * - ``hclk``
+   * - ``pix_clk``, 100 MHz grade
+     - 10.0 ns (100 MHz)
+     - 10.0 ns, alone
+     - 40 ns (25 MHz)
+   * - ``hclk``, both grades
      - 20.0 ns (50 MHz)
      - 20.0 ns, alone
      - 40 ns (25 MHz)
@@ -275,10 +301,10 @@ test protocol, section Scan). The block was timed with 0.4 ns of setup and
 50 ps of hold uncertainty on both clocks in all modes, which must cover the
 jitter of the clocks that the chip delivers.
 
-The next table gives the mean clock arrival at the registers in ``func``,
-measured from the clock pin. The other modes of the top differ from it by less
-than 0.07 ns. Registers on the top's port paths lie within 0.18 ns of the mean
-in all modes and corners.
+The next table gives the mean clock arrival at the registers in ``func`` at the
+80 MHz grade, measured from the clock pin. The other modes of the top differ
+from it by less than 0.07 ns. Registers on the top's port paths lie within 0.18
+ns of the mean in all modes and corners.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +332,8 @@ in all modes and corners.
 
 The timing views carry the insertion delay of each clock as minimum and
 maximum clock tree paths, so that a chip tree builder can balance chip flops
-to the registers of the block.
+to the registers of the block. The 100 MHz grade's arrivals are taken from
+its own timing views.
 
 Resets
 ------
@@ -331,9 +358,10 @@ at each port is given in the interface description, section Resets, and the
 reasons in the specification, section Resets.
 
 In ``func``, ``bist`` and ``capture`` the constraints bound the assertion path
-from each reset pin to one pixel period and leave removal untimed. Test mode
-bypasses the synchronizers, and in a capture the reset pins clear the
-registers of their domain directly. In shift both resets are held high.
+from each reset pin to one pixel period (12.5 ns or 10.0 ns) and leave removal
+untimed. Test mode bypasses the synchronizers, and in a capture the reset pins
+clear the registers of their domain directly. In shift both resets are held
+high.
 
 Port budgets
 ============
@@ -353,69 +381,76 @@ registers. All inputs, the clocks among them, are driven by
    * - Port group
      - Mode
      - Clock
-     - Input delay, max (ns)
-     - Output delay, max (ns)
+     - Delay, max, 80 MHz grade (ns)
+     - Delay, max, 100 MHz grade (ns)
      - Driver or load assumed
    * - ``ahb_*`` inputs
-     - ``func``, ``bist``, ``capture``
+     - all
      - ``hclk``
-     - 9.0
-     -
+     - 9.0 in
+     - 9.0 in
      - ``buf_2``
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
-     - ``func``, ``bist``, ``capture``
+     - all
      - ``hclk``
-     -
-     - 8.0
+     - 8.0 out
+     - 8.0 out
      - 10 fF
    * - ``strobe_tile``, ``strobe_line``
-     - ``func``, ``bist``, ``capture``
+     - all
      - ``pix_clk``
-     - 6.0
-     -
+     - 6.0 in
+     - 6.0 in
      - ``buf_2``
    * - ``region_code``, ``region_valid``
-     - ``func``, ``bist``, ``capture``
+     - all
      - ``pix_clk``
-     -
-     - 5.0
+     - 5.0 out
+     - 5.0 out
      - 10 fF
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``shift``
      - ``pix_clk``
-     - 12.0
-     - 12.0
+     - 12.0 in, 12.0 out
+     - 12.0 in, 12.0 out
      - ``buf_2``, 10 fF
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``shift``
      - ``hclk``
-     - 12.0
-     - 12.0
+     - 12.0 in, 12.0 out
+     - 12.0 in, 12.0 out
      - ``buf_2``, 10 fF
-   * - ``ahb_*``, ``strobe_*``, ``region_*``
-     - ``shift``
-     - none
-     - no budget, bounded to one pixel period
-     - no budget, bounded to one pixel period
-     - ``buf_2``, 10 fF
-   * - ``scan_out[19:0]``
+   * - ``scan_out[18:0]``
      - ``func``, ``bist``, ``capture``
-     - none
-     -
-     - no budget, bounded to one pixel period
+     - ``pix_clk``
+     - 3.75 out
+     - 3.0 out
+     - 10 fF
+   * - ``scan_out[19]``
+     - ``func``, ``bist``, ``capture``
+     - ``hclk``
+     - 6.0 out
+     - 6.0 out
      - 10 fF
    * - ``pix_rst_n``, ``hresetn``
      - ``func``, ``bist``, ``capture``
      - asynchronous
      - no budget (see Resets)
-     -
+     - no budget (see Resets)
      - ``buf_2``
    * - ``test_mode``, ``scan_en``, and ``scan_in`` outside shift
      - all
      - static
      - held by case analysis
-     -
+     - held by case analysis
      - ``buf_2``
+
+In ``shift`` the AHB, strobe and region ports carry no data, and outside
+``shift`` the scan outputs carry none (Brassica-CAR test protocol, sections
+Shift and Capture). They keep the budgets in the table so that the registers
+behind them stay timed. In ``shift`` these are the functional budgets, and
+outside ``shift`` a scan output keeps 30% of its clock's period, the share
+that the shift budget takes of the 40 ns shift period.
 
 The constraints hold ``test_mode`` and ``scan_en`` constant in each mode, and
 their changes between modes are not timed. ``scan_in`` reaches only the scan
@@ -423,47 +458,72 @@ data pins of scan cells and needs no value while ``scan_en`` is 0.
 
 The partition's budgets are met inside the top and need nothing from the chip.
 They matter only to whoever times the top again with the partition's views.
-All of its ports are on ``pix_clk``, with the same driver and load.
+All of its ports are on ``pix_clk``, with the same driver and load. The
+functional budget is half the pixel period less the setup uncertainty,
+rounded down to 0.1 ns, which gives 6.0 ns at 12.5 ns and 4.8 ns at 10.0 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Mode
-     - Input delay, max (ns)
-     - Output delay, max (ns)
+     - 80 MHz grade, in / out (ns)
+     - 100 MHz grade, in / out (ns)
    * - ``seq_tile_start``, ``seq_line_start``, ``edge_valid``,
        ``edge_record``
      - all
-     - 6.0
-     -
+     - 6.0 in
+     - 4.8 in
    * - ``pix_rst_n``
      - ``func``, ``capture`` (held high in ``shift``)
-     - 6.0
-     -
+     - 6.0 in
+     - 4.8 in
    * - ``cov_valid``, ``cov_bits``, ``status_*``
      - all
-     -
-     - 6.0
+     - 6.0 out
+     - 4.8 out
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``func``, ``capture``
-     - 6.0
-     - 6.0
+     - 6.0 in, 6.0 out
+     - 4.8 in, 4.8 out
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``shift``
-     - 12.0
-     - 12.0
+     - 12.0 in, 12.0 out
+     - 12.0 in, 12.0 out
 
-With these budgets sign-off found a worst setup slack of +1.52 ns in the top
-(``shift``, ss_100C_1v60) and a worst hold slack of +0.15 ns
-(ff_n40C_1v95). The partition has +3.57 ns and +0.14 ns.
+Release 1.0 was signed off with a bound of one pixel period in place of the
+budgets of the ports that carry no data, and the worst setup paths of its top
+ended at those bounds (run record Pixel period of 10.0 ns on the release
+layouts). On that run sign-off found a worst setup slack of +1.52 ns in the
+top (``shift``, ss_100C_1v60) and a worst hold slack of +0.15 ns
+(ff_n40C_1v95). The partition has +3.57 ns and +0.14 ns. At the 100 MHz grade
+sign-off must find no negative setup or hold slack at either level, in any
+mode or corner.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff``. The
-chip needs the top's files. The partition's files serve to time or check the
-top again, since the top netlist refers to ``layer_engine`` as a module.
+Each grade has its own hand-off folder with the views of both levels, named in
+the same way. ``make handoff`` writes both folders after ``make signoff``,
+and ``make handoff-grade`` writes one grade's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Folder
+     - Written by
+   * - 80 MHz
+     - ``build/handoff/``
+     - ``make handoff`` or ``make handoff-grade``
+   * - 100 MHz
+     - ``build/100mhz/handoff/``
+     - ``make handoff`` or ``make GRADE=100mhz handoff-grade``
+
+The timing views and constraint files of a folder belong to its grade's pixel
+period, so the two folders must not be mixed. The chip needs the top's files.
+The partition's files serve to time or check the top again, since the top
+netlist refers to ``layer_engine`` as a module.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +597,9 @@ gives both procedures.
   memories.
 - BIST runs March C- on all eight SRAMs at the pixel clock, started and read
   over AHB-Lite (BIST_CONTROL, BIST_RESULT, BIST_FAIL_ADDR_i). The top
-  testbench measured 5,167 ``pix_clk`` cycles from the start write to done.
+  testbench measured 5,167 ``pix_clk`` cycles from the start write to done at
+  12.5 ns, and 5,162 at 10.0 ns (run record Top bench at any pixel period).
+  The limit is 8,000 cycles at both grades.
 
 Estimates
 =========
@@ -549,8 +611,9 @@ characterization:
   constraints derate by 10%. Every slack through an SRAM, and any arc of the
   top's timing views that passes one, is an estimate.
 - The SRAM power is the figure of the typical view plus an assumed figure for
-  each macro (see Power at the workload). The block's power and the top's IR
-  drop are estimates for that reason.
+  each macro, 5 mW at the 80 MHz grade and 6.25 mW at the 100 MHz grade (see
+  Power at the workload). The block's power and the top's IR drop are estimates
+  for that reason.
 - Each layer engine counts in the power of the top with the workload of the
   partition testbench, not with the activity that it sees in the top.
 - Power leaves out glitches and was made at the typical corner only.
@@ -559,13 +622,19 @@ characterization:
 What was run and what was not
 =============================
 
-The figures above come from the release run named at the start: the sign-off
-runs of both levels, the project's own checks on the same layouts, and the
-hand-off constraint check. For this note we also read the abstracts, the final
-DEF, the sign-off configuration and the sign-off reports.
+The measured figures above come from the release run named at the start, the
+80 MHz grade: the sign-off runs of both levels, the project's own checks on the
+same layouts, and the hand-off constraint check. For this note we also read the
+abstracts, the final DEF, the sign-off configuration and the sign-off reports.
+
+For the 100 MHz grade the only measured figure above is the BIST count of the
+top testbench at 10.0 ns. The other values of that grade are the limits and
+budgets of its sign-off configurations.
 
 Not run or not covered:
 
+- The sign-off runs and the hand-off folder of the 100 MHz grade are not
+  covered by this note.
 - No chip-level layout has tried the keep-out, the grid join or the clock
   balancing.
 - Layer density was not checked at either level, and no metal fill is drawn.

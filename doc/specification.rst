@@ -5,7 +5,8 @@ Brassica-CAR specification
 Brassica-CAR is the care-area rasterizer of the wafer-inspection image
 processor. It renders four care-area layers for one tile of 2,048 x 512 pixels
 at a time and gives a 3-bit region code for every pixel, 16 pixels in every
-cycle of the 80 MHz pixel clock (1.28 Gpixel/s).
+cycle of the pixel clock. It is built in two speed grades from the same RTL,
+80 MHz (1.28 Gpixel/s) and 100 MHz (1.6 Gpixel/s).
 
 The host writes each layer's edges as sorted 32-bit records over AHB-Lite into
 a ping-pong pair of 512 x 32 SRAMs per layer, and commits a loaded bank. Four
@@ -47,7 +48,7 @@ logic of the top.
      - Period
      - Domain
    * - ``pix_clk``
-     - 12.5 ns (80 MHz)
+     - 12.5 ns (80 MHz grade) or 10.0 ns (100 MHz grade)
      - sequencer, loaders, engines, combiner, BIST controller, SRAM port 1,
        SRAM port 0 during BIST and in test mode
    * - ``hclk``
@@ -82,15 +83,16 @@ Modes
      - rendering and host access, SRAM port 0 on ``hclk``
    * - ``bist``
      - 0
-     - March C- at 80 MHz on all eight SRAMs, port 0 on ``pix_clk``. The host
-       side stays on ``hclk`` and can poll.
+     - March C- at the pixel clock on all eight SRAMs, port 0 on ``pix_clk``.
+       The host side stays on ``hclk`` and can poll.
    * - ``shift``
      - 1
      - scan shift at 25 MHz with ``scan_en`` at 1, both clocks pulsing
    * - ``capture``
      - 1
-     - scan capture with ``scan_en`` at 0, ``pix_clk`` at 80 MHz or ``hclk``
-       at 50 MHz, exactly one of the two pulsing in any one capture
+     - scan capture with ``scan_en`` at 0, ``pix_clk`` at its functional
+       period or ``hclk`` at 50 MHz, exactly one of the two pulsing in any one
+       capture
 
 The partition has ``func``, ``shift`` and ``capture`` only. During BIST the
 engines stay in their functional configuration and see no line starts. The
@@ -446,17 +448,21 @@ detector's image delay is matched to ``L``, which must not exceed 13. We plan
      - ``region_code`` output register
 
 The output register loads at edge 10 and the receiver samples it at edge 11,
-so ``L = 11 - 1 = 10``. The top testbench measures the same ``L`` (see the
-project README, section Targets and results).
+so ``L = 11 - 1 = 10``. ``L`` is counted in cycles, so it is the same at both
+speed grades. The top testbench measures the same ``L`` at every pixel period
+from 10.0 to 12.5 ns (see the project README, section Targets and results, and
+the run record Top bench at any pixel period).
 
 
 Throughput
 ==========
 
 Every accepted line strobe gives exactly 128 consecutive blocks with
-``region_valid`` high, which is 16 x 80 MHz = 1.28 Gpixel/s with line strobes
-128 cycles apart. A tile takes 512 x 128 = 65,536 cycles (819.2 us), and the
-rate holds across tile boundaries because the next bank loads during line 511.
+``region_valid`` high. With line strobes 128 cycles apart that is
+16 x 80 MHz = 1.28 Gpixel/s at the 80 MHz grade and 16 x 100 MHz =
+1.6 Gpixel/s at the 100 MHz grade. A tile takes 512 x 128 = 65,536 cycles
+(819.2 us at 12.5 ns, 655.4 us at 10.0 ns), and the rate holds across tile
+boundaries because the next bank loads during line 511.
 Only the first tile after idle must wait for its line 0, which is ready within
 128 cycles after the pixel side takes the bank.
 
@@ -612,7 +618,8 @@ the outcome at every port.
 Floorplan
 =========
 
-The top is a rectangle of 2,381.4 x 2,116.2 um (see Final outlines below). The
+At the 80 MHz grade the top is a rectangle of 2,381.4 x 2,116.2 um (see Final
+outlines below), and the 100 MHz grade keeps its plan (see Speed grades). The
 data flow runs west to east in four horizontal lanes, one per
 layer.
 
@@ -659,7 +666,304 @@ tree in the west strip and reaches the eight port 0 clock muxes.
 The top grid uses met4 vertical straps and met5 horizontal straps. The macro
 grids join the SRAM rings, and the partitions' met4 straps join the top's met5.
 The top is fed at both ends of every met5 strap, where the chip grid joins it.
-Each SRAM is taken at 5 mW for the drop analysis.
+Each SRAM is taken at a fixed power for the drop analysis, which depends on
+the speed grade (see Speed grades).
+
+
+Speed grades
+============
+
+We build one design in two speed grades from one commit. Both grades use the
+RTL of release 1.0 (frozen at commit 3fd2ad6), the same testbenches and the
+same constraint files, with the same clock, mode and port names. Only the
+pixel period and the figures that follow from it differ. Release 1.0 is the
+80 MHz grade, and release 1.1 adds the 100 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``pix_clk`` period
+     - Throughput
+     - Sign-off configurations
+     - Build folder
+     - Outline goals, partition and top
+   * - 80 MHz
+     - 12.5 ns
+     - 1.28 Gpixel/s
+     - ``signoff/layer_engine.toml``, ``signoff/brassica_car.toml``
+     - ``build/``
+     - 302,000 um2, 5,040,000 um2
+   * - 100 MHz
+     - 10.0 ns
+     - 1.6 Gpixel/s
+     - ``signoff/layer_engine_100mhz.toml``,
+       ``signoff/brassica_car_100mhz.toml``
+     - ``build/100mhz/``
+     - 315,000 um2, 5,100,000 um2
+
+Each configuration has its own locked limits and design description
+(``designs/<level>.json`` and ``designs/<level>_100mhz.json``). ``make
+<target>`` builds and checks the 80 MHz grade, and ``make GRADE=100mhz
+<target>`` the 100 MHz grade. ``make signoff`` and ``make handoff`` run both.
+
+Pixel period and partition budget
+---------------------------------
+
+The pixel period is given once per grade. Every mode of the grade's sign-off
+configuration passes it to the constraints as ``PIX_PERIOD_NS``, and the build
+reads it from there for synthesis, the layout and the own checks. A constraint
+file read without it stops with an error rather than timing at a guessed
+period.
+
+The constraints derive the partition budget from the period by one rule: each
+side of the partition boundary gets half the period less the setup
+uncertainty, rounded down to 0.1 ns. That is 6.0 ns at 12.5 ns and 4.8 ns at
+10.0 ns (see Port budgets under Derived sizes and margins).
+
+What the period leaves unchanged
+--------------------------------
+
+Everything counted in ``pix_clk`` cycles stays as it is at both grades:
+
+* the line latency ``L``, at most 13 cycles (10 in the design)
+* 128 blocks a line, and record inserts within one 128-cycle line
+* BIST within 8,000 ``pix_clk`` cycles
+
+Every time in ns other than the pixel period stays as well:
+
+* ``hclk`` at 20.0 ns, and both clocks at 40.0 ns in ``shift``
+* clock uncertainty of 0.4 ns for setup and 0.05 ns for hold
+* the budgets of the top's ports (next section)
+* resets of at least 80 ns, four ``hclk`` cycles
+
+The longest ``set_max_delay`` is one pixel period, 12.5 ns or 10.0 ns, and the
+100 MHz value is a locked limit. It is used only for the crossings between
+``hclk`` and ``pix_clk`` and for the assertion of the asynchronous resets.
+
+Port budgets by grade
+---------------------
+
+Budgets count from the mean arrival of the port's own clock at the block's
+registers. All minimum delays are 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - 80 MHz grade (ns)
+     - 100 MHz grade (ns)
+   * - ``ahb_*`` in
+     - all
+     - ``hclk``
+     - 9.0
+     - 9.0
+   * - ``ahb_*`` out
+     - all
+     - ``hclk``
+     - 8.0
+     - 8.0
+   * - ``strobe_*`` in
+     - all
+     - ``pix_clk``
+     - 6.0
+     - 6.0
+   * - ``region_*`` out
+     - all
+     - ``pix_clk``
+     - 5.0
+     - 5.0
+   * - ``scan_in``, ``scan_out`` (all 20)
+     - ``shift``
+     - own chain clock
+     - 12.0
+     - 12.0
+   * - ``scan_out[18:0]``
+     - ``func``, ``bist``, ``capture``
+     - ``pix_clk``
+     - 3.75
+     - 3.0
+   * - ``scan_out[19]``
+     - ``func``, ``bist``, ``capture``
+     - ``hclk``
+     - 6.0
+     - 6.0
+   * - partition ports, in and out
+     - all (the partition's scan ports take 12.0 in ``shift``)
+     - ``pix_clk``
+     - 6.0
+     - 4.8
+
+Ports that carry no data
+------------------------
+
+In ``shift`` the AHB, strobe and region ports carry no data, and outside
+``shift`` the scan outputs carry none (Brassica-CAR test protocol, sections
+Shift and Capture). The registers behind them still time their data inputs,
+so these ports must stay timed. A bound of one pixel period would count the
+clock's whole insertion delay against the path, and at 10.0 ns such bounds
+fail on the insertion delay alone (Brassica-CAR design review, row V1).
+
+Each of these ports therefore keeps an input or output delay from the mean
+arrival of its own clock, as the budgeted ports do:
+
+* In ``shift`` the AHB, strobe and region ports keep their functional
+  budgets.
+* In ``func``, ``bist`` and ``capture`` the scan outputs keep 30% of their own
+  clock's period, the share that the shift budget takes of the shift period
+  (see Port budgets under Derived sizes and margins).
+
+The sign-off configurations of the top list these as port entries of those
+modes. The test ports stay on the west edge. No port is left untimed, and the
+ports that a mode holds constant (``test_mode``, ``scan_en``, and ``scan_in``
+outside ``shift``) are set by case analysis.
+
+Partition and RTL at 10.0 ns
+----------------------------
+
+The partition keeps the release outline at 10.0 ns. In the first 100 MHz build
+of the partition, synthesis gave 15,731 cells (2,634 registers), against 15,810
+at 12.5 ns. The layout in the release outline (617.32 x 476.00 um core, 622.84
+x 481.44 um die, 299,860 um2) met 10.0 ns at 54% utilization, with +2.458 ns of
+setup slack at ss_100C_1v60 and +0.149 ns of hold slack at ff_n40C_1v95 from
+the layout tool's own extraction. The outline therefore does not grow for
+timing. If it must grow for another reason, it grows in height first, up to
+about 495 um, and then in width. The top keeps its height, lanes, channels and
+pin edges and widens only by the partitions' added width and at most 15 um for
+its strips (Brassica-CAR design review, row V2). Outline of the 100 MHz grade,
+under Derived sizes and margins, gives the limits of this growth.
+
+The ``ld_start`` broadcast from the sequencer to the loaders missed by
+0.257 ns when the release layout was timed at 10.0 ns (run record Pixel period
+of 10.0 ns on the release layouts). On a layout built at 10.0 ns the miss is
+gone. In the placed report of the first 100 MHz top (``make GRADE=100mhz
+report-place-brassica_car``) the worst ``ld_start`` path has +1.299 ns (to
+``u_loader3.out_valid``) and the worst ``ld_abort`` path +2.680 ns. At the
+finish stage the layout tool's extraction gives +0.332 ns from ``ld_abort`` to
+``u_loader1.next_address[9]``, and the worst ``pix_clk`` path (+0.188 ns) lies
+inside loader 0. No RTL change was made, and the RTL of release 1.0 serves
+both grades.
+
+Both 100 MHz layouts and the 80 MHz top carry spare cells. The 80 MHz
+partition carries none and stays the layout of release 1.0 (see Spare cells).
+
+SRAMs and power
+---------------
+
+Read data have half a period to their capture register on ``pix_clk``. Every
+SRAM input pin and every read-data capture register must keep at least 0.5 ns
+of setup slack. The own SRAM pin check measures it in ``func`` and in ``bist``
+at the slow corner with the collars in place, at both grades. These slacks are
+estimates, because the SRAM has a typical-only timing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz grade
+     - 100 MHz grade
+   * - read-data half period on ``pix_clk``
+     - 6.25 ns
+     - 5.0 ns
+   * - power of each SRAM, for the drop analysis and the power figures
+     - 5 mW
+     - 6.25 mW
+   * - static IR drop share, partition and top
+     - 1.0%, 2.0%
+     - 1.0%, 2.0%
+
+Spare cells
+-----------
+
+The 100 MHz layouts are the base for later metal-only changes, so both levels carry a planned
+set of spare cells. A spare is an unused standard cell with its inputs tied, placed near the
+logic that it would serve, which a change in the metal layers alone can wire into the design.
+
+Every cluster holds the same ten cells:
+
+============  ===================================================================
+Cell          Reason
+============  ===================================================================
+``inv_2``     polarity fixes and a spare inversion on an enable or status pulse
+``nand2_2``   general gating, and with ``inv_2`` any AND function
+``nor2_2``    general gating, and qualifying a pulse or a reset term
+``xor2_2``    the even-odd parity fill of the engines, and the BIST data compare
+``mux2_2``    select and bypass fixes, the region table and the collars' port selection
+``a21oi_2``   two-level and-or fixes in comparators and next-state logic, in one cell
+``o21ai_2``   the or-and form of the same
+``buf_4``     a repeater for slew or hold on a long wire
+``dfrtp_1``   one state bit or retiming stage, with the design's asynchronous reset
+``conb_1``    the cluster's tie cell
+============  ===================================================================
+
+The logic cells are size 2 because a spare that takes over a function usually drives a new and
+longer wire than the cell that it replaces. The spare flop is a plain flop, not a scan cell. It
+is added after the scan chains are stitched, so a change that uses it adds a register outside
+the chains.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Each cluster has a planned point in the level's settings, and every cell of the cluster must
+lie within 30 um of it.
+
+=================  ========  =====  ===========  ==================================================
+Level              Clusters  Cells  Area (um2)   Points
+=================  ========  =====  ===========  ==================================================
+``layer_engine``   10        100    976          the centre of each of the eight parity-group boxes,
+                                                 and one in or beside each of the west and east strips
+``brassica_car``   17        170    1,659        four along the west strip (host interface, register
+                                                 file, sequencer, BIST), one by each lane's loader in
+                                                 the loader channel, one in the port 0 channel of
+                                                 each SRAM's collar, one by the region combiner
+=================  ========  =====  ===========  ==================================================
+
+A parity-group box in the partition is 149 um wide and 237 um tall, so no cell of a group lies
+more than about 140 um from its cluster. The collar clusters sit in the channel that the SRAM's
+port 0 pins face (south of row 0, north of row 3, and in the middle channel for rows 1 and 2),
+where the collar logic is densest.
+
+Tie-off
+~~~~~~~
+
+Every input of a cluster, including the flop's ``D``, ``CLK`` and ``RESET_B``, is tied low by the
+``LO`` output of the cluster's own ``conb_1``. The spare flop is therefore held in reset with its
+clock stopped, and no spare switches. Spare outputs are left unconnected. The logic spares and
+the tie cells are ``dont_touch``, so that no repair resizes or removes them. The spare flops are
+not, because a ``dont_touch`` flop stops the clock tree builder.
+
+The spares are created after the final global placement, when the scan chains are stitched and
+the placement repairs are done, and are legalized with the rest of the design. The tie cells
+keep one free site on either side through every legalization, as every ``conb_1`` does.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization counts the spares like any other cell, as the floorplan check does. In
+the 100 MHz partition they add 976 um2, 0.33 points of the 293,844 um2 core. The final layout
+reads 54.5% against the 54% target, inside the check's tolerance of 2 points. At the top they add
+1,659 um2 to 1,380,204 um2 of rows, where the cells fill 15.6%.
+
+Grades and levels
+~~~~~~~~~~~~~~~~~
+
+=================  ============  ============
+Level              80 MHz        100 MHz
+=================  ============  ============
+``layer_engine``   none          10 clusters
+``brassica_car``   17 clusters   17 clusters
+=================  ============  ============
+
+The 80 MHz partition has no room for spares, because its outline is locked at 54% utilization,
+and its layout is that of release 1.0. The top's outline follows from its macros and leaves room,
+so the top carries the same set in both grades.
+
+The spare check (``make own-check-spares-LEVEL``) holds a level's final layout to its plan. It
+fails when a planned cell is missing or outside its radius, when a spare input is on a net that
+anything but a tie cell drives, when a spare output has a load, and when a level without a plan
+carries spares.
 
 
 Derived sizes and margins
@@ -744,72 +1048,117 @@ the columns, 90.6 um for the loader channel and 24.5 um between partitions.
      - 2,361.18 x 2,094.40
      - 5,039,466
 
-Both outlines are now frozen, and the specification's goals hold each level's
-die area (at most 302,000 um2 for ``layer_engine`` and 5,040,000 um2 for
-``brassica_car``). The partition's floorplan takes its core size from its
-layout settings as an input. It no longer sizes the core from the synthesized
-cell area, which it prints only for comparison. The top's outline follows from
-its macros and strips, as before.
+These are the outlines of the 80 MHz grade. Both are now frozen, and the
+specification's goals hold each level's die area (at most 302,000 um2 for
+``layer_engine`` and 5,040,000 um2 for ``brassica_car``). The partition's
+floorplan takes its core size from its layout settings as an input. It no
+longer sizes the core from the synthesized cell area, which it prints only for
+comparison. The top's outline follows from its macros and strips, as before.
+
+Outline of the 100 MHz grade
+----------------------------
+
+The 100 MHz grade starts from the release outlines. The partition may grow in
+height until the partition stack fills the top's present core, less the
+19.0 um at each end that a tap and the halo need:
+
+  h = (2,094.40 - 2 x 19.0 - 3 x 24.48) / 4 = 495.7 um
+
+That is 180 rows, a die height of 495.04 um. Up to this height the top keeps
+its core height, channels and lanes. Beyond it the partition grows in width,
+and the engine column widens the top by the same amount. The top may add at
+most 15 um for its own strips.
+
+At the full height the partition goal of 315,000 um2 allows a die width of
+315,000 / 495.04 = 636.3 um, 13.5 um more than the release partition. The top
+then widens by at most 13.5 + 15 = 28.5 um, to 2,409.9 um, which gives
+2,409.9 x 2,116.16 = 5,099,700 um2 against its goal of 5,100,000 um2.
 
 
 Port budgets
 ------------
 
 Every functional partition port has an external delay of half the period less
-the uncertainty, ``(12.5 - 0.4) / 2`` = 6.05 ns, rounded to 6.0 ns in and out.
-Inside, an input port then has 12.5 - 0.4 - 6.0 = 6.1 ns to its input register,
-and an output register has the same to its port. The top's side of each
-partition path, including the skew between the top's clock and the
-partition's, must fit in 6.0 ns. Flat timing with the parasitics of both
-levels is the final judge.
+the uncertainty, rounded down to 0.1 ns, in and out:
+
+* 80 MHz grade: ``(12.5 - 0.4) / 2`` = 6.05 ns, rounded to 6.0 ns
+* 100 MHz grade: ``(10.0 - 0.4) / 2`` = 4.8 ns
+
+Inside, an input port then has 12.5 - 0.4 - 6.0 = 6.1 ns or
+10.0 - 0.4 - 4.8 = 4.8 ns to its input register, and an output register has
+the same to its port. The top's side of each partition path, including the
+skew between the top's clock and the partition's, must fit in the partition
+budget. Flat timing with the parasitics of both levels is the final judge.
+
+The shift budget of the scan ports takes 12.0 ns of the 40.0 ns shift period,
+which is 30%. Outside ``shift`` a scan output keeps the same share of its own
+clock's period, 0.3 x 12.5 = 3.75 ns or 0.3 x 10.0 = 3.0 ns on ``pix_clk`` and
+0.3 x 20.0 = 6.0 ns on ``hclk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Clock
-     - External delay
-     - Left inside
+     - Left inside, 80 MHz grade
+     - Left inside, 100 MHz grade
    * - ``strobe_*`` in
      - ``pix_clk``
-     - 6.0 ns
      - 12.5 - 0.4 - 6.0 = 6.1 ns
+     - 10.0 - 0.4 - 6.0 = 3.6 ns
    * - ``region_*`` out
      - ``pix_clk``
-     - 5.0 ns
      - 12.5 - 0.4 - 5.0 = 7.1 ns
+     - 10.0 - 0.4 - 5.0 = 4.6 ns
    * - ``ahb_*`` in
      - ``hclk``
-     - 9.0 ns
      - 20.0 - 0.4 - 9.0 = 10.6 ns
+     - 10.6 ns
    * - ``ahb_*`` out
      - ``hclk``
-     - 8.0 ns
      - 20.0 - 0.4 - 8.0 = 11.6 ns
+     - 11.6 ns
    * - partition ports in and out
      - ``pix_clk``
-     - 6.0 ns
-     - 6.1 ns
+     - 12.5 - 0.4 - 6.0 = 6.1 ns
+     - 10.0 - 0.4 - 4.8 = 4.8 ns
+   * - ``scan_out[18:0]`` outside ``shift``
+     - ``pix_clk``
+     - 12.5 - 0.4 - 3.75 = 8.35 ns
+     - 10.0 - 0.4 - 3.0 = 6.6 ns
+   * - ``scan_out[19]`` outside ``shift``
+     - ``hclk``
+     - 20.0 - 0.4 - 6.0 = 13.6 ns
+     - 13.6 ns
    * - ``scan_*`` (shift)
      - both
-     - 12.0 ns
      - 40.0 - 0.4 - 12.0 = 27.6 ns
+     - 27.6 ns
+   * - ``ahb_*``, ``strobe_*``, ``region_*`` (shift)
+     - both
+     - at least 40.0 - 0.4 - 9.0 = 30.6 ns
+     - 30.6 ns or more
 
 Read-data budget (estimate)
 ---------------------------
 
 Read data leave the SRAM after the falling edge, so they have half a period to
 reach their capture register. On ``pix_clk`` (port 1, and port 0 in BIST) that
-is 6.25 ns. The typical model gives 0.38 to 0.53 ns from the falling edge to
-data, about 0.41 ns at a short wire. With a 10% derate (0.45 ns) and the setup
-uncertainty:
+is 6.25 ns at the 80 MHz grade. The typical model gives 0.38 to 0.53 ns from
+the falling edge to data, about 0.41 ns at a short wire. With a 10% derate
+(0.45 ns) and the setup uncertainty:
 
   6.25 - 0.45 - 0.40 = 5.40 ns
 
 After the required 0.5 ns margin, 4.9 ns remain for the wire, the scan bypass
-multiplexer and the capture register's setup. On ``hclk`` in functional mode
-the half period is 10 ns. These figures are estimates until a slow-corner model
-of the SRAM exists.
+multiplexer and the capture register's setup. At the 100 MHz grade the half
+period is 5.0 ns:
+
+  5.0 - 0.45 - 0.40 = 4.15 ns
+
+and 3.65 ns remain after the margin. On ``hclk`` in functional mode the half
+period is 10 ns at both grades. These figures are estimates until a slow-corner
+model of the SRAM exists.
 
 BIST cycles
 -----------
@@ -835,10 +1184,12 @@ March C- has 1 + 2 + 2 + 2 + 2 + 1 = 10 operations per address, so
    * - done crossing to the host side
      - about 4
 
-That is about 5,153 cycles. The top testbench measured 5,167 cycles from its
-start write to the poll that saw done, which includes its own polling (see the
-project README, section Targets and results). The limit is 8,000 cycles, which
-leaves about 2,800 cycles (35%).
+That is about 5,153 cycles. The top testbench measured 5,167 cycles at 12.5 ns
+from its start write to the poll that saw done, which includes its own polling
+(see the project README, section Targets and results), and 5,162 cycles at
+10.0 ns (run record Top bench at any pixel period). The limit is 8,000 cycles,
+which leaves about 2,800 cycles (35%). It is 100 us at 12.5 ns and 80 us at
+10.0 ns.
 
 Scan flops
 ----------
@@ -851,23 +1202,26 @@ each. At 64 entries the working table and fill bank hold 64 x (24 + 13) =
 are split over three ``pix_clk`` chains and one ``hclk`` chain, and the
 ``hclk`` side (slave, register file, host ends) stays well under 800.
 
-The routed layouts hold 2,634 scan flops in each engine (chains of 658 and
-659) and 2,218 in the top (565, 566 and 566 on ``pix_clk``, 521 on ``hclk``),
-12,754 in all (see the project README, section Targets and results, and the
-run record of the top's first pass).
+The routed layouts of release 1.0 hold 2,634 scan flops in each engine (chains
+of 658 and 659) and 2,218 in the top (565, 566 and 566 on ``pix_clk``, 521 on
+``hclk``), 12,754 in all (see the project README, section Targets and results,
+and the run record of the top's first pass).
 
 IR drop
 -------
 
 The static drop limit is 3% of 1.8 V for both levels together. We give 1.0%
-(18 mV) to a partition and 2.0% (36 mV) to the top, with every SRAM at 5 mW,
-because the drops of the two levels add.
+(18 mV) to a partition and 2.0% (36 mV) to the top, because the drops of the
+two levels add. The shares are the same at both grades. Every SRAM is taken at
+5 mW at the 80 MHz grade. At the 100 MHz grade its power is scaled with the
+clock frequency, 5 x 100 / 80 = 6.25 mW.
 
 
 Status
 ======
 
 The RTL is frozen at commit 3fd2ad6, the last commit that changed ``rtl/``.
+Both speed grades build from it, and release 1.1 makes no change to the RTL.
 Later changes to the design go through the ECO procedure, with the RTL and
 scripts of that commit left as they are. Figures in the derived sections above
 are the planning figures; measured figures, with what was run and what was

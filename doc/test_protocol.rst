@@ -7,14 +7,18 @@ SRAMs at the pixel clock, started and read over AHB-Lite. Full scan covers the
 logic, with 20 chains of at most 800 flops. The registers named below are
 specified in the Brassica-CAR interface description, section Registers.
 
+The procedures are the same at both speed grades, with ``pix_clk`` at 12.5 ns
+(80 MHz grade) or 10.0 ns (100 MHz grade). Counts in ``pix_clk`` cycles are
+the same at both, and only their times change.
+
 
 BIST
 ====
 
 BIST runs in functional mode (``test_mode`` at 0) with both clocks running and
-both resets released. It tests every SRAM through port 0 at 80 MHz and reads
-port 1 in the same cycles. A fail on either port marks the SRAM failed and
-records the first failing address in march order.
+both resets released. It tests every SRAM through port 0 at the pixel clock
+and reads port 1 in the same cycles. A fail on either port marks the SRAM
+failed and records the first failing address in march order.
 
 Before the start
 ----------------
@@ -68,25 +72,31 @@ Duration
 
 March C- takes 10 operations per address, 5,120 cycles for 512 words. The
 start crossing, the clock switches, the read pipeline and the done crossing add
-about 40 cycles. The limit is 8,000 cycles (100 us), and we poll with a
-time-out of 200 us.
+about 40 cycles. The limit is 8,000 cycles, which is 100 us at 12.5 ns and
+80 us at 10.0 ns, and we poll with a time-out of 200 us at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Measured by
      - From, to
-     - ``pix_clk`` cycles
+     - ``pix_clk`` cycles at 12.5 ns
+     - ``pix_clk`` cycles at 10.0 ns
    * - top testbench on the RTL, polling STATUS and BIST_CONTROL in turn
      - start write, done seen by the testbench
      - 5,167 (64.6 us)
-   * - protocol check on the final netlists, one BIST_CONTROL read every
-       60 ns
+     - 5,162 (51.6 us)
+   * - protocol check on the release 1.0 final netlists, one BIST_CONTROL
+       read every 60 ns
      - end of the start write, first read of bit ``[0]`` at 0
      - 5,155 (64.4 us), to within one poll
+     - 5,160 (51.6 us), to within one poll
 
-The second figure is what a tester sees at the ports. The two differ only by
-where the polling reads fall.
+The figures at 12.5 ns come from the release run, and those at 10.0 ns from
+the runs at that period on the same RTL and netlists (run record Top bench at
+any pixel period). The protocol check gives what a tester sees at the ports.
+The figures differ only by where the polling reads fall and by the phase at
+which the start write and the done bit cross to ``hclk``.
 
 What BIST leaves behind
 -----------------------
@@ -136,6 +146,8 @@ chains 16 to 19.
 
 The chain lengths below are those of the release run's layouts (README,
 section Release 1.0), and every chain shifts end to end in netlist simulation.
+The layouts of the 100 MHz grade are stitched by the same rule, and each of
+their chains must hold at most 800 flops.
 
 .. list-table::
    :header-rows: 1
@@ -171,18 +183,29 @@ clock gates are the two of every port 0 clock mux, and they follow
 ``test_mode`` rather than ``scan_en``. The ``pix_clk`` gate is held open and
 the ``hclk`` gate closed through shift and capture. ``scan_in`` is driven at
 most 12 ns after a rising edge, and ``scan_out`` is valid 12 ns before the next
-one. A load takes as many cycles as the longest chain.
+one. A load takes as many cycles as the longest chain. The shift clock is the
+same at both speed grades.
+
+The AHB, strobe and region ports carry no data while shifting. The shift
+constraints still time the registers behind them with their functional
+budgets (Brassica-CAR specification, section Speed grades).
 
 Capture
 -------
 
-``scan_en`` is 0 and exactly one clock pulses: ``pix_clk`` at its 12.5 ns
-period, or ``hclk`` at its 20 ns period. The other clock is held low for the
-whole capture, and the two clocks never pulse in one capture. The port 0 inputs
+``scan_en`` is 0 and exactly one clock pulses: ``pix_clk`` at the grade's
+pixel period (12.5 ns or 10.0 ns), or ``hclk`` at its 20 ns period. The other
+clock is held low for the whole capture, and the two clocks never pulse in one
+capture. The port 0 inputs
 of every SRAM come from ``hclk`` registers in the AHB slave, while test mode
 puts the collar registers that observe them on ``pix_clk``, so a capture with
 both clocks would give results that depend on their phase. The capture
 constraints time the two clocks as asynchronous for the same reason.
+
+The scan outputs carry no data in the capture cycle, because the tester
+unloads them in the next shift. The constraints keep them timed outside
+``shift`` with 30% of their clock's period (Brassica-CAR specification,
+section Speed grades).
 
 Observation around the SRAMs
 ----------------------------
@@ -212,10 +235,12 @@ wait described under Before the start covers it.
 Timing of each phase
 ====================
 
-The table gives the phases as the netlist checks drive them. The shift and
-capture limits come from the shift and capture constraints, which time shift
-at 40 ns with 12 ns on ``scan_in`` and ``scan_out``, and capture at the
-functional periods.
+The table gives the phases as the netlist checks drive them, at the pixel
+period of each grade. The shift and capture limits come from the shift and
+capture constraints, which time shift at 40 ns with 12 ns on ``scan_in`` and
+``scan_out`` at both grades, and capture at the functional periods. Phases
+counted in ``pix_clk`` cycles keep their counts, and their times follow the
+period.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +249,16 @@ functional periods.
      - As driven in the checks
      - Requirement
    * - functional clocks
-     - ``pix_clk`` 12.5 ns, ``hclk`` 20 ns, ``pix_clk`` 3.1 ns after ``hclk``
+     - ``pix_clk`` 12.5 ns (80 MHz grade) or 10.0 ns (100 MHz grade),
+       ``hclk`` 20 ns, ``pix_clk`` 3.1 ns after ``hclk``
      - any phase, the clocks are asynchronous
    * - reset at power-up and after scan
      - both resets low for 80 ns with both clocks running
      - at least 80 ns (four ``hclk`` cycles) with both clocks running
+   * - BIST run
+     - about 5,160 ``pix_clk`` cycles from the start write to done, 64.5 us at
+       12.5 ns and 51.6 us at 10.0 ns
+     - at most 8,000 cycles, 100 us at 12.5 ns and 80 us at 10.0 ns
    * - BIST polling
      - one BIST_CONTROL read every 60 ns
      - time-out of 200 us
@@ -237,21 +267,24 @@ functional periods.
        edge 20 ns later
      - ``test_mode`` and ``scan_en`` settled before the first shift edge
    * - shift
-     - both clocks together at 40 ns, high for 20 ns, ``scan_in`` changed 5 ns
-       after the rising edge, ``scan_out`` sampled 12 ns before the next one
+     - both clocks together at 40 ns at both grades, high for 20 ns,
+       ``scan_in`` changed 5 ns after the rising edge, ``scan_out`` sampled
+       12 ns before the next one
      - period at least 40 ns, ``scan_in`` valid at most 12 ns after the edge,
        ``scan_out`` valid 12 ns before the next edge
    * - load or unload
-     - 700 shift cycles (28.0 us)
+     - 700 shift cycles (28.0 us) at both grades
      - at least as many cycles as the longest chain (659)
    * - capture
      - ``scan_en`` low 10 ns before the pulse, which comes 50 ns after the
-       last shift edge. One ``pix_clk`` pulse, high 6.25 ns, or one ``hclk``
-       pulse, high 10 ns, with the other clock low. ``scan_en`` high again
-       10 ns after the pulse, next shift edge 20 ns after it.
-     - the pulse at least one functional period (12.5 ns or 20 ns) after the
-       last shift edge, exactly one clock pulsed, ``scan_en`` settled before
-       the pulse and held until after it
+       last shift edge. One ``pix_clk`` pulse at the grade's period, high
+       6.25 ns at 12.5 ns or 5.0 ns at 10.0 ns, or one ``hclk`` pulse, high
+       10 ns, with the other clock low. ``scan_en`` high again 10 ns after
+       the pulse, next shift edge 20 ns after it.
+     - the pulse at least one functional period (the grade's ``pix_clk``
+       period, or 20 ns for ``hclk``) after the last shift edge, exactly one
+       clock pulsed, ``scan_en`` settled before the pulse and held until
+       after it
    * - exit from scan
      - ``test_mode``, ``scan_en`` and ``scan_in`` to 0 and both resets low at
        one instant with the clocks at rest, then both clocks running and the
@@ -266,9 +299,12 @@ table leave several nanoseconds over the ``scan_en`` buffer tree.
 Checks on the final netlists
 ============================
 
-Both procedures are run on the final netlists of the release run, in the
-event-driven simulator and in Verilator, by the project's own checks that
-``make signoff`` runs.
+``make signoff`` runs both procedures at each grade's pixel period on that
+grade's final netlists, in the event-driven simulator and in Verilator, by the
+project's own checks. It also runs the four-state reset check and the top
+testbench on the final netlists of each grade, in the event-driven simulator.
+The results below are those of the release run at 12.5 ns and of the release
+1.0 netlists run again at 10.0 ns (run record Top bench at any pixel period).
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +317,9 @@ event-driven simulator and in Verilator, by the project's own checks that
        stuck bit planted in ``u_sram_l1_b0`` at word 137, bit 21, then a scan
        session of random shifts and the steps under After scan, then the BIST
        procedure again
-     - passes in both simulators: ``0xFF00`` on the good block and after scan,
-       ``0xFB04`` with the fault, first failing address 137, as a March C-
-       model of the fault predicts
+     - passes in both simulators at 12.5 ns and at 10.0 ns: ``0xFF00`` on the
+       good block and after scan, ``0xFB04`` with the fault, first failing
+       address 137, as a March C- model of the fault predicts
    * - scan shift check (``make own-check-scan-<level>``)
      - a flush through every chain of both levels
      - every chain shifts end to end
@@ -292,7 +328,7 @@ event-driven simulator and in Verilator, by the project's own checks that
        and one with ``hclk`` alone, and the unloads, each flop compared with
        its D value before the pulse (pulsed clock) or its loaded value (held
        clock)
-     - passes on both levels in both simulators
+     - passes on both levels in both simulators at 12.5 ns and at 10.0 ns
 
 Each check has a bad netlist that must fail it: the protocol check one with
 the faulty SRAM's name swapped with its bank partner, and the capture check
@@ -310,6 +346,8 @@ What these checks do not show:
   results reading 0 while BIST is busy are not exercised on the netlists. The
   top testbench covers them on the RTL and in sign-off's netlist runs.
 * The checks run without delays, with one scan state for each simulator.
+  Their results at 10.0 ns hold for the cycle behaviour of the release 1.0
+  netlists, not for the timing of a 100 MHz layout, which sign-off judges.
 * A trial without the resets after scan still passed, because the scanned
   host reset synchronizer happened to hold 0. The check shows that the steps
   recover the block, not that each of them is needed.
