@@ -100,13 +100,35 @@ if {[info exists routed_slew_repair]} {
     incr misses
     lappend repair_options -design_args [list -slew_margin $repair_slew_margin]
 }
+set slow_rules $::env(RC_RULES_DIR)/[dict get $extraction_corners [lindex $repair_corners 0]]
 if {$misses > 0} {
-    set slow_rules $::env(RC_RULES_DIR)/[dict get $extraction_corners [lindex $repair_corners 0]]
     repair_routed_timing -hold_margin $routed_hold_margin \
         -extract_args [list -ext_model_file $slow_rules] {*}$repair_options \
         -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
     report_timing_summary route_routed_repair
     write_db $build_dir/route.odb
+}
+
+# ROUTED SLEW AFTER THE REPAIR
+# The routed repair routes its changes again, and the antenna repeaters of that route are
+# judged by its own quick extraction only. On both tops one such net read 0.504 ns of slew
+# against 0.5 at sign-off (antbuf20574 of the 80 MHz top), where this stage's full extraction
+# read less than 0.5. A level with routed_slew_limit is therefore extracted again in full and
+# held to that tighter limit, and the repair repeats while a miss remains, three rounds at most.
+if {[info exists routed_slew_limit]} {
+    set_max_transition $routed_slew_limit [current_design]
+    for {set round 1} {$round <= 3} {incr round} {
+        read_routed_parasitics $build_dir/route
+        set slew_misses [sta::max_slew_violation_count]
+        puts "route: $slew_misses slew misses after routed repair round $round"
+        if {$slew_misses == 0} {
+            break
+        }
+        repair_routed_timing -hold_margin $routed_hold_margin \
+            -extract_args [list -ext_model_file $slow_rules] {*}$repair_options \
+            -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+        write_db $build_dir/route.odb
+    }
 }
 
 # WIRING MENDS

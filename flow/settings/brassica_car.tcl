@@ -192,6 +192,7 @@ set routed_hold_margin     0.05
 set repair_slew_margin     30   ;# percent; sign-off reads routed slews up to a quarter above this flow
 set routed_slew_repair     1    ;# every routed layout goes through the routed repair
 set repair_max_wire_length 500  ;# um; a 1,640 um scan input broke the slew limit, and 600 um came within 13 ps of it
+set routed_slew_limit      0.44  ;# ns, the SDC's 0.5 less 12%; sign-off extracted 13% more load on a net (0.1108 against 0.0978 pF) and read 0.504 ns
 set repair_free_ports      {scan_en test_mode scan_in*}
 
 # ROUTE
