@@ -2,19 +2,35 @@ name,figure,value
 brassica_car,bench_bist_cycles,5167
 brassica_car,bench_gpixels_per_s,1.28
 brassica_car,bench_line_latency_cycles,10
-brassica_car,cell_area_um2,194040
+brassica_car,cell_area_um2,196003
 brassica_car,core_area_um2,4.94526e+06
 brassica_car,die_area_um2,5.03947e+06
-brassica_car,excepted_endpoints,7496
-brassica_car,exceptions,45
-brassica_car,hold_slack_ns,0.150193
+brassica_car,excepted_endpoints,7284
+brassica_car,exceptions,40
+brassica_car,hold_slack_ns,0.142611
 brassica_car,max_delays_ns,12.5
 brassica_car,period_ns,12.5
-brassica_car,power_mw,143.104
-brassica_car,setup_slack_ns,1.51651
+brassica_car,power_mw,143.045
+brassica_car,setup_slack_ns,1.99428
 brassica_car,synth_cells,9475
 brassica_car,timed_endpoints,23387
-brassica_car,wire_length_um,2.29878e+06
+brassica_car,wire_length_um,2.30774e+06
+brassica_car_100mhz,bench_bist_cycles,5162
+brassica_car_100mhz,bench_gpixels_per_s,1.6
+brassica_car_100mhz,bench_line_latency_cycles,10
+brassica_car_100mhz,cell_area_um2,203754
+brassica_car_100mhz,core_area_um2,4.94526e+06
+brassica_car_100mhz,die_area_um2,5.03947e+06
+brassica_car_100mhz,excepted_endpoints,7260
+brassica_car_100mhz,exceptions,40
+brassica_car_100mhz,hold_slack_ns,0.143473
+brassica_car_100mhz,max_delays_ns,10
+brassica_car_100mhz,period_ns,10
+brassica_car_100mhz,power_mw,174.373
+brassica_car_100mhz,setup_slack_ns,0.595927
+brassica_car_100mhz,synth_cells,9585
+brassica_car_100mhz,timed_endpoints,23388
+brassica_car_100mhz,wire_length_um,2.39287e+06
 layer_engine,bench_cycles,131271
 layer_engine,cell_area_um2,154543
 layer_engine,core_area_um2,293844
@@ -28,3 +44,16 @@ layer_engine,setup_slack_ns,3.5701
 layer_engine,synth_cells,15810
 layer_engine,timed_endpoints,16300
 layer_engine,wire_length_um,480260
+layer_engine_100mhz,bench_cycles,131271
+layer_engine_100mhz,cell_area_um2,155356
+layer_engine_100mhz,core_area_um2,293844
+layer_engine_100mhz,die_area_um2,299860
+layer_engine_100mhz,excepted_endpoints,0
+layer_engine_100mhz,exceptions,7
+layer_engine_100mhz,hold_slack_ns,0.15679
+layer_engine_100mhz,period_ns,10
+layer_engine_100mhz,power_mw,18.5178
+layer_engine_100mhz,setup_slack_ns,2.12743
+layer_engine_100mhz,synth_cells,15731
+layer_engine_100mhz,timed_endpoints,16300
+layer_engine_100mhz,wire_length_um,481440

@@ -32,11 +32,17 @@ INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_
 
 
 # NETLIST
+# Spare flops are added after stitching, held in reset with their clock tied low, and stay off
+# every chain (specification, section Spare cells), so they have no capture to check.
+SPARE_PREFIX = "spare_"
+
+
 def flop_instances(netlists, module):
     text = module_text(netlists, module)
     if text is None:
         raise CannotRun(f"module {module} not found in {' '.join(netlists)}")
-    return {name.lstrip("\\"): cell for cell, name in INSTANCE.findall(text) if FLOP_CELL.fullmatch(cell)}
+    return {name.lstrip("\\"): cell for cell, name in INSTANCE.findall(text)
+            if FLOP_CELL.fullmatch(cell) and not name.lstrip("\\").startswith(SPARE_PREFIX)}
 
 
 def reference(path, name):
