@@ -180,6 +180,7 @@ if {[catch {
     }
     puts "sram_pin_slack: corner $::env(CORNER), mode $::env(MODE), parasitics $parasitics, clocks $clocking, margin $margin ns"
     puts [format "sram_pin_slack: %-28s %5s %9s %-22s %8s %9s %-40s %6s  %s" macro pins "worst in" "at pin" captures "worst cap" "at register pin" under result]
+    set held_count 0
     foreach macro $macros {
         set name [get_full_name $macro]
         set under 0
@@ -194,8 +195,15 @@ if {[catch {
             }
             foreach pin $pins {
                 check_pin_net $pin
-                incr input_count
                 set slack [pin_slack $pin]
+                # A pin that the mode's case analysis holds at a constant has no path to time,
+                # such as the write mask during BIST, which writes whole words.
+                set held [sta::pin_sim_logic_value $pin]
+                if {$slack eq "" && $held in {0 1}} {
+                    incr held_count
+                    continue
+                }
+                incr input_count
                 if {$slack eq ""} {
                     fail "$name/[get_property $pin lib_pin_name] is not timed"
                     incr under
@@ -251,6 +259,7 @@ if {[catch {
         puts [format "sram_pin_slack: %-28s %5d %9s %-22s %8d %9s %-40s %6d  %s" $name $input_count $shown_input $worst_input_pin \
             $capture_count $shown_capture $worst_capture_pin $under [expr {$under == 0 ? "pass" : "FAIL"}]]
     }
+    puts "sram_pin_slack: $held_count input pins held constant in this mode, not counted"
 } message]} {
     give_up $message
 }
