@@ -309,7 +309,10 @@ own_paths_levels := $(LEVELS) flat
 own_paths_modes_flat = $(brassica_car_MODES)
 own_paths_modes  = $(or $(own_paths_modes_$(1)),$($(1)_MODES))
 own_paths_part   = $(OWN_DIR)/$(1)/paths/$(2).$(3).excerpt
-own_paths_level  = PATHS_DB=$(BUILD)/$(1)/final.odb SPEF=$(call own_signoff_spef,$(1),$(2))
+own_paths_level  = PATHS_DB=$(BUILD)/$(1)/final.odb SPEF=$(call own_signoff_spef,$(1),$(2)) PATHS_PORTS="$(own_paths_ports_$(1))"
+# The top's ports that carry no data in some modes, shown in every mode.
+own_paths_ports_brassica_car = ahb_hreadyout ahb_hresp scan_out[*]
+own_paths_ports_flat = $(own_paths_ports_brassica_car)
 own_paths_title_layer_engine = Worst paths of layer_engine: routed layout, sign-off's extracted SPEF.
 own_paths_title_brassica_car = Worst paths of brassica_car: routed layout, sign-off's extracted SPEF, \
     the partition's timing views.
@@ -326,7 +329,7 @@ own-report-paths:
 	@rm -f $(foreach level,$(own_paths_levels),$(OWN_PATHS_DIR)/worst_paths_$(level).txt $(OWN_DIR)/$(level)/paths/*.excerpt)
 	@failed=0; \
 	$(foreach level,$(LEVELS),$(foreach mode,$($(level)_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,$(level),$(mode),$(corner),constraints/$(level).$(mode).sdc,scripts/worst_paths.tcl,$(call own_paths_level,$(level),$(corner)) PATHS_EXCERPT=$(call own_paths_part,$(level),$(mode),$(corner)))))) \
-	$(foreach mode,$(brassica_car_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,flat,$(mode),$(corner),constraints/brassica_car.$(mode).sdc,scripts/worst_paths.tcl,$(call own_flat_top,$(corner)) PATHS_EXCERPT=$(call own_paths_part,flat,$(mode),$(corner))))) \
+	$(foreach mode,$(brassica_car_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,flat,$(mode),$(corner),constraints/brassica_car.$(mode).sdc,scripts/worst_paths.tcl,$(call own_flat_top,$(corner)) PATHS_PORTS="$(own_paths_ports_flat)" PATHS_EXCERPT=$(call own_paths_part,flat,$(mode),$(corner))))) \
 	if [ $$failed -ne 0 ]; then echo "own-report-paths: a session failed, so no excerpt is written"; exit 1; fi; \
 	$(foreach level,$(own_paths_levels),file=$(OWN_PATHS_DIR)/worst_paths_$(level).txt; \
 	    { echo "$(own_paths_title_$(level))"; printf '%s\n' $(own_paths_key); \

@@ -478,6 +478,33 @@ if {[catch {
         }
     }
 
+    # NAMED PORTS
+    # A level may name ports whose worst setup path is shown as well, such as the ports that
+    # carry no data in some modes, whose paths rarely rank among the worst.
+    foreach pattern [optional PATHS_PORTS] {
+        set ports [get_ports -quiet $pattern]
+        if {[llength $ports] == 0} {
+            fail "no port matches $pattern"
+            continue
+        }
+        with_output_to_variable text {
+            report_checks -to $ports -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+                -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits
+        }
+        # One path comes for each clock's group, so the worst is picked among them.
+        set paths [lsort -real -index 1 [lmap path [read_paths $text] {
+            list $path [dict get $path slack]
+        }]]
+        if {[llength $paths] == 0} {
+            lappend section "" "setup to $pattern: no path is timed in this mode"
+            continue
+        }
+        set worst [lindex $paths 0 0]
+        set lines [condense $worst]
+        lappend section "" "setup to $pattern, worst path" "1. [lindex $lines 0]" {*}[lrange $lines 1 end]
+        lappend summary [format "%s %.3f ns" $pattern [dict get $worst slack]]
+    }
+
     set channel [open $excerpt w]
     puts $channel [join $section \n]
     close $channel
