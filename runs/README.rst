@@ -390,3 +390,63 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - bench_pixel_period.rst
+   * - first partition at 10.0 ns, release outline
+     - layer_engine (100 MHz)
+     - finish
+     - +2.458 (flow)
+     - 0
+     - +0.149 (flow)
+     - 0
+     - 0
+     - 299,860 (die)
+     - speed_grade_100mhz.rst
+   * - first top at 10.0 ns
+     - brassica_car (100 MHz)
+     - finish FAIL (one wiring fault); placed report -0.735 in shift and capture
+     - +0.188 (flow)
+     - 0
+     - +0.149 (flow)
+     - 0
+     - 0
+     - 5,039,466 (die)
+     - speed_grade_100mhz.rst
+   * - early constraint runs, ports without data
+     - all four levels
+     - early sign-off FAIL (sdc), then PARTIAL with every judged check passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - speed_grade_100mhz.rst
+   * - spare cell trials
+     - both levels (100 MHz)
+     - finish
+     - +1.985 (partition), +0.598 (top), flow
+     - 0
+     - +0.160, +0.152 (flow)
+     - 0
+     - 0
+     - 54.5% partition utilization
+     - speed_grade_100mhz.rst
+   * - sign-off, first round
+     - all four levels
+     - partition 100 MHz PASS (after --record); tops FAIL (electrical; crossings at 100 MHz)
+     - +2.127 (partition), slack PASS at both tops
+     - 0
+     - +0.157 (partition)
+     - 0
+     - 0
+     - 5,039,466 (top die)
+     - speed_grade_100mhz.rst
+   * - sign-off, second round
+     - all four levels
+     - SIGNOFF PASS at every level
+     - +0.596 (top 100 MHz), +1.994 (top 80 MHz), +2.127, +3.570 (partitions)
+     - 0
+     - +0.143, +0.143, +0.157, +0.145
+     - 0
+     - 0
+     - 5,039,466 (top die), 299,860 (partition die)
+     - speed_grade_100mhz.rst
