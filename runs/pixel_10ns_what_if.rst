@@ -1,6 +1,10 @@
 Pixel period of 10.0 ns on the release layouts
 ==============================================
 
+The target and scripts of this study were retired once the 100 MHz grade was
+built and signed off (record Speed grade of 100 MHz), and stay in the history
+at commit c234825.
+
 Brassica-CAR is built and signed off with ``pix_clk`` at 12.5 ns. This record
 times the release 1.0 layouts, as they are, with ``pix_clk`` at 10.0 ns in
 ``func``, ``bist`` and ``capture``. No layout or netlist was built for it. The
