@@ -176,17 +176,18 @@ same tree:
   ``func`` and +1.994 ns in ``bist``, worst capture register +2.582 ns. The
   check first failed the 32 ``wmask0`` pins in ``bist`` as untimed, since BIST
   writes whole words and the case analysis holds them. It now counts pins
-  that the timer sees held constant apart, and an untimed pin that is not
-  held still fails it (by reading the script; no planted case tries that
-  branch).
+  that the timer sees held constant apart. An untimed pin that is not held
+  still fails it, which a planted case (a false path to one address pin of the
+  collar and SRAM fixture) shows.
 * clock report: ``pix_clk`` in ``func`` at the top 1,381 sinks, 3.269 to
   5.549 ns (mean 5.291 ns) at ss, the partition's 2,634 sinks 1.857 to
   1.898 ns (skew 0.042 ns)
 * scan shift and capture of all 20 chains in both simulators, the test
   protocol check and the four-state reset check: pass. The capture check first
   failed on the spare flops, which are in no chain. It now leaves out cells
-  named as spares. Any other flop outside every chain still fails it by the
-  script's logic, which no planted case tries.
+  named as spares, and stops before simulating when a flop is in no chain. A
+  planted case (the partition netlist with one more flop outside every chain)
+  fails it.
 
 What was not run here
 ---------------------

@@ -227,6 +227,10 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    SRAM_NETLIST=$(OWN_FIXTURE_DIR)/synth.v SRAM_TOP=sram_collar_pair MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC=tests/cases/sram_collar_pair_late_inputs.sdc CORNER_LIBS="$(call own_libs_sram_collar_pair,$(OWN_SLOW))" \
 	    $(PNR_CMD) scripts/sram_pin_slack.tcl) \
+	$(call own_expect_miss,sram_untimed_pin,u_sram.u_macro/addr0.0. is not timed, \
+	    SRAM_NETLIST=$(OWN_FIXTURE_DIR)/synth.v SRAM_TOP=sram_collar_pair MODE=func CORNER=$(OWN_SLOW) \
+	    MODE_SDC=tests/cases/sram_collar_pair_untimed_pin.sdc CORNER_LIBS="$(call own_libs_sram_collar_pair,$(OWN_SLOW))" \
+	    $(PNR_CMD) scripts/sram_pin_slack.tcl) \
 	$(call own_expect_miss,check_place_unmatched_query,constraint query matches nothing: get_ports -quiet status_overflw, \
 	    $(layer_engine_ENV) MODE=func CHECK_EXTRA_SDC=tests/cases/check_place_unmatched_query.sdc \
 	    CHECK_REPORT_DIR=$(OWN_CASE_DIR)/check_place_query $(PNR_CMD) flow/check_place.tcl) \
@@ -286,6 +290,12 @@ own-check-capture-fail-case-layer_engine:
 	        --sim "$(SIM_CMD)" $(if $(OWN_VERILATOR),--verilator "$(OWN_VERILATOR)") \
 	        --work $(call own_capture_case,scan_capture_gated_clock)) \
 	$(call own_capture_verilator_miss,scan_capture_gated_clock,pix_clk capture$(comma) chain 2 .pulsed) \
+	$(call own_expect_miss,scan_capture_unchained_flop,1 flops of dut are in no chain, \
+	    $(OWN_PYTHON) tests/cases/scan_capture_unchained_flop.py --netlist $(call own_netlist,layer_engine) \
+	        --output $(call own_capture_case,scan_capture_gated_clock)/unchained.v && \
+	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level layer_engine \
+	        $(patsubst $(call own_netlist,layer_engine),$(call own_capture_case,scan_capture_gated_clock)/unchained.v,$(own_scan_layer_engine)) \
+	        --sim "$(SIM_CMD)" --work $(call own_capture_case,scan_capture_gated_clock)/unchained) \
 	exit $$wrong
 
 # Sign-off runs the whole set, CI the partition alone.

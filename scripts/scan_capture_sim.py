@@ -297,7 +297,7 @@ def main():
         if missing:
             failures.append(f"{len(missing)} flops of {'.'.join(('dut',) + path)} are in no chain, "
                             f"such as {'.'.join(path + (missing[0],))}")
-    if any("is not a flop" in failure for failure in failures):
+    if any("is not a flop" in failure or "in no chain" in failure for failure in failures):
         for failure in failures:
             print(f"scan_capture_sim: FAIL {failure}")
         return MISS
