@@ -102,6 +102,7 @@ proc path_bound {side name} {
 
 set side ""
 set bounded 0
+set held_clocks 0
 foreach line $findings {
     if {[string trim $line] eq ""} {
         continue
@@ -110,7 +111,7 @@ foreach line $findings {
         switch -regexp -- $line {
             {missing set_input_delay} { lassign {-from "no input delay"} side label }
             {missing set_output_delay} { lassign {-to "no output delay"} side label }
-            {unconstrained endpoint} { lassign {-to "unconstrained endpoint"} side label }
+            {unclocked register/latch pins} { lassign {unclocked "unclocked"} side label }
             default {
                 set side ""
                 fail "check_setup: $line"
@@ -122,6 +123,17 @@ foreach line $findings {
         fail "check_setup: $line"
         continue
     }
+    # A register whose clock pin the timer sees held constant has nothing to time, such as a
+    # spare flop with its clock tied low. Any other unclocked pin fails.
+    if {$side eq "unclocked"} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr held_clocks
+        } else {
+            fail "check_setup: register pin $name has no clock"
+        }
+        continue
+    }
     set bound [path_bound $side $name]
     if {$bound eq "bounded"} {
         incr bounded
@@ -130,6 +142,9 @@ foreach line $findings {
     } else {
         fail "check_setup: $name ($label) is not bounded by set_max_delay on every path ($bound)"
     }
+}
+if {$held_clocks > 0} {
+    puts "check_place: $mode: $held_clocks register clock pins are held constant, as a spare flop's is"
 }
 if {$bounded > 0} {
     puts "check_place: $mode: $bounded ports or endpoints without a budget are bounded by set_max_delay"

@@ -234,6 +234,9 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	$(call own_expect_miss,check_place_unmatched_query,constraint query matches nothing: get_ports -quiet status_overflw, \
 	    $(layer_engine_ENV) MODE=func CHECK_EXTRA_SDC=tests/cases/check_place_unmatched_query.sdc \
 	    CHECK_REPORT_DIR=$(OWN_CASE_DIR)/check_place_query $(PNR_CMD) flow/check_place.tcl) \
+	$(call own_expect_miss,check_place_unclocked,register pin [^ ]* has no clock, \
+	    $(layer_engine_ENV) MODE=func CHECK_EXTRA_SDC=tests/cases/check_place_unclocked.sdc \
+	    CHECK_REPORT_DIR=$(OWN_CASE_DIR)/check_place_unclocked $(PNR_CMD) flow/check_place.tcl) \
 	$(call own_expect_miss,check_place_unbounded_port,status_busy (no output delay) is not bounded, \
 	    $(layer_engine_ENV) MODE=func CHECK_EXTRA_SDC=tests/cases/check_place_unbounded_port.sdc \
 	    CHECK_REPORT_DIR=$(OWN_CASE_DIR)/check_place_port $(PNR_CMD) flow/check_place.tcl) \
