@@ -106,7 +106,11 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        constraints set a maximum transition, and the 0.5 ns margin is measured
        with the final drivers.
      - sign-off electrical check, SRAM pin slack report
-     - pass: sign-off electrical check, SRAM pins +7.18 ns and capture +4.01 ns
+     - pass: sign-off electrical check. SRAM pins +7.18 ns and capture
+       +4.01 ns at release 1.0. In the release 1.1 run, 80 MHz top, inputs
+       +6.569 ns (``func``) and +4.219 ns (``bist``), capture +4.035 ns.
+       100 MHz top, inputs +4.879 ns (``func``) and +1.994 ns (``bist``),
+       capture +2.582 ns. All are estimates (typical-only SRAM view).
    * - R10
      - A doubled or early tile strobe threw away the committed tile.
      - minor
@@ -219,7 +223,12 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - sign-off's timing, sdc and constrained checks at both levels of the
        100 MHz grade, and the own flat timing check at 10.0 ns, with these
        ports in the worst-path excerpts
-     -
+     - pass (release 1.1 run). Sign-off passes at both 100 MHz levels. At ss
+       ``ahb_hreadyout`` has +24.806 ns and ``ahb_hresp`` +24.590 ns in
+       ``shift``, and the scan outputs +0.966 ns in ``func``, ``bist`` and
+       ``capture``. Flat, the scan outputs have +0.928 ns in ``func`` and
+       +0.992 ns in ``bist`` and ``capture``, and the worst setup slack is
+       +0.709 ns. ``ld_start`` has +2.002 ns and ``ld_abort`` +1.653 ns.
    * - V2
      - A 100 MHz partition that needs more area than the release outline had
        no rule for its growth. Grown in height past the lane pitch it would
@@ -233,7 +242,10 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        most 15 um for its strips.
      - both sign-off runs of the 100 MHz grade (goal ``die_area_um2``),
        floorplan check
-     -
+     - pass (release 1.1 run). ``die_area_um2`` is 299,860 um2 under
+       315,000 and 5,039,466 um2 under 5,100,000. The partition kept the
+       release outline, so neither level grew. The floorplan check passes
+       (channels 24.48 um, pin sides, orientations, feed points, chains).
    * - V3
      - The layouts carried no spare cells, so a late fix could not be made in
        the metal layers alone.
@@ -244,4 +256,8 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        (about one row) under its goal, and its layout stays that of release
        1.0 byte for byte.
      - own spare check on each final layout, outline goals of all four levels
-     -
+     - pass (release 1.1 run). The spare check passes on both 100 MHz
+       layouts (10 clusters, 100 cells, 976 um2 in the partition, 17
+       clusters, 170 cells, 1,659 um2 at the top) and on the 80 MHz top, and
+       the 80 MHz partition carries none. All four levels meet their outline
+       goals.

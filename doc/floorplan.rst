@@ -14,7 +14,7 @@ master and name pattern and report every width and height they end with.
 The figures below are those of the layout built with the hardened partition
 (622.84 x 481.44 um), the 80 MHz grade of release 1.0. The die is
 2,381.4 x 2,116.2 um and the core 2,361.2 x 2,094.4 um. The 100 MHz grade
-follows the same plan (section 100 MHz grade).
+follows the same plan and has the same outline (section 100 MHz grade).
 
 Outline
 =======
@@ -232,7 +232,10 @@ Drop estimate. A strap fed at both ends and loaded evenly drops
 ``I x R / 8`` at its middle. With ``R`` = 0.0285 x 2,381 / 3.2 = 21.2 ohm and
 250 mW for the whole block spread over 44 straps (3.2 mA each), that is
 8.5 mV, 0.47% of 1.8 V, against the top's share of 2.0%. The sign-off drop
-analysis with the partitions' own power is the judge.
+analysis with the partitions' own power is the judge. In the release 1.1 run
+it gives 0.244% for the 80 MHz top at 5 mW per SRAM and 0.297% for the
+100 MHz top at 6.25 mW per SRAM, estimates because the SRAM power is
+assumed.
 
 Clock structure
 ===============
@@ -324,10 +327,10 @@ overflows. The run record of the first pass gives the full history.
 
 Detailed routing finished with no violation in each case.
 
-* Cells fill 15.5% of the rows beside the macros after placement of the final
-  layout (floorplan check in the run record of the top's first pass). The west
-  strip and the loader channel have room for the 13,000 cells of the first
-  estimate.
+* Cells fill 15.5% of the rows beside the macros after placement of release
+  1.0's final layout (floorplan check in the run record of the top's first
+  pass). The west strip and the loader channel have room for the 13,000 cells
+  of the first estimate.
 * The grid generator warns where a met5 strap overlaps the end of a met4
   strap by less than a via (about 80 places at halo edges). Those met4
   pieces are joined through other straps.
@@ -337,16 +340,41 @@ Detailed routing finished with no violation in each case.
 
 The 100 MHz grade uses this floorplan as it stands. Its top has the same
 lanes, SRAM rows, channels, halos, regions and pin edges, and its partitions
-have their pins on the same edges. The partition keeps the outline of release
-1.0 (622.84 x 481.44 um) unless its spare cells need more area (Brassica-CAR
-specification, section Spare cells). Timing alone does not need more, because
-the first 100 MHz partition layout met 10.0 ns in that outline at 54%
-utilization (Brassica-CAR specification, section Speed grades).
+have their pins on the same edges. The first 100 MHz partition layout met
+10.0 ns in the outline of release 1.0 at 54% utilization, and the final one
+keeps that outline with its spare cells at 54.5% (Brassica-CAR specification,
+sections Speed grades and Spare cells).
 
-If the partition grows, it grows in height first. Up to about 495 um the
-partition stack still fits the present core with the 19.0 um of rows that a
-tap and the halo need at each end, so the top's height, channels and SRAM
-rows do not change. Beyond that height the partition grows in width instead.
+The final outlines of the release 1.1 run are unchanged from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, 100 MHz grade
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Goal (um2)
+   * - ``layer_engine``
+     - 622.84 x 481.44
+     - 617.32 x 476.00
+     - 299,860
+     - 315,000
+   * - ``brassica_car``
+     - 2,381.42 x 2,116.16
+     - 2,361.18 x 2,094.40
+     - 5,039,466
+     - 5,100,000
+
+The partition did not grow, so the top did not widen. Its partition channels
+are 24.48 um as at the 80 MHz grade, and its feed points are those of the
+80 MHz grade. The floorplan check passes on the 100 MHz top (channels, pin
+sides, orientations, feed points, chains).
+
+The growth rule stays in the plan. If the partition grows, it grows in height
+first. Up to about 495 um the partition stack still fits the present core with
+the 19.0 um of rows that a tap and the halo need at each end, so the top's
+height, channels and SRAM rows do not change. Beyond that height the partition grows in width instead.
 The top then widens only by the partitions' added width, in the engine
 column, and by at most 15 um for its strips. The Brassica-CAR specification,
 section Outline of the 100 MHz grade, gives the limits of this growth against

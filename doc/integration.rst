@@ -15,14 +15,17 @@ The block comes in two speed grades, built from the same RTL and constraint
 files. The 80 MHz grade (release 1.0) runs ``pix_clk`` at 12.5 ns and the
 100 MHz grade (release 1.1) at 10.0 ns. Ports, clock names, modes and
 hand-off files are the same in both, and where a value differs it is given
-for each grade.
+for each grade. Release 1.1 delivers both grades. Its 80 MHz partition is
+release 1.0's layout, and its 80 MHz top carries spare cells and the
+constraints of the ports that carry no data (see Port budgets).
 
-Measured figures are those of the 80 MHz grade unless a figure at 10.0 ns is
-named. They come from the release run, ``make signoff`` and ``make handoff`` in
-a clean checkout of commit 7ddcceb (run record "Release 1.0"). Pin positions
-and wire distances were read from the hand-off abstracts and from the final DEF
-of that layout. Where a figure of the 100 MHz grade has not been measured, the
-note gives the limit that its sign-off holds.
+Measured figures come from the release 1.1 run, ``make signoff`` for both
+grades and ``make handoff`` in a clean checkout of commit 27b244b with an empty
+build folder and an empty HOME (run record "Release 1.1"). All four levels
+gave ``SIGNOFF PASS`` there. A figure named as release 1.0's comes from the
+release run of commit 7ddcceb (run record "Release 1.0"). Pin positions and
+wire distances were read from the hand-off abstracts and from the final DEF of
+release 1.0's top.
 
 Outline and pins
 ================
@@ -46,13 +49,11 @@ Outline and pins
      - 2.76 west and east, 2.72 south and north
      - met1 to met4
 
-The outlines above are those of the 80 MHz grade. The 100 MHz partition keeps
-the release outline unless its spare cells need more area. It then grows in
-height first, up to about 495 um, and then in width, within 315,000 um2. The
-100 MHz top keeps its height and widens only by the partitions' added width
-and at most 15 um for its strips, within 5,100,000 um2. Both grades have the
-same pins on the same edges in the same order. The 100 MHz positions are to be
-taken from that grade's own abstract.
+Both grades have these outlines. The 100 MHz partition keeps the release
+outline with its spare cells in place, so the 100 MHz top did not widen either.
+Both grades have the same pins on the same edges in the same order. The
+heights below were read from release 1.0's abstract, and the 100 MHz
+positions should be taken from that grade's own abstract.
 
 Each signal pin of the top is a 0.8 x 0.3 um rectangle on met3 that touches
 the die edge. There are 137 on the west edge and 49 on the east edge, and none
@@ -107,8 +108,8 @@ leaves met5 to the top.
 Keep-out
 ========
 
-We derived the keep-out from the top abstract and the final DEF of the 80 MHz
-grade:
+We derived the keep-out from the top abstract and the final DEF of release
+1.0's top:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
   (50,292 um) as well as the supply straps. The abstract obstructs the whole
@@ -190,9 +191,9 @@ figures below.
 
 The two nets alternate at 23.8 um spacing. The simplest join is a chip met5
 strap pair on the same pitch and heights, continuing the block straps on both
-sides. The table gives the feed points of the 80 MHz grade. The sign-off
-configuration of the 100 MHz top lists that grade's own points as its
-``[power]`` sources.
+sides. The 100 MHz top has the same feed points, and its sign-off
+configuration lists them as its ``[power]`` sources. The floorplan check holds
+them to the layout at both grades.
 
 IR drop
 -------
@@ -205,45 +206,67 @@ the partition at its met4 straps. Drop in the chip grid up to the feed points
 is therefore not part of the 3% and is for the chip to budget. The shares are
 the same at both grades. Each SRAM is taken at 5 mW at the 80 MHz grade and at
 6.25 mW at the 100 MHz grade, which scales the same figure with the clock
-frequency. The figures below are those of the 80 MHz grade.
+frequency. The table gives the worst drop of each level in the release 1.1
+run. The top's figures are estimates, because they rest on the assumed SRAM
+power.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - ``vccd1``
-     - ``vssd1``
-     - Worst place
+     - 80 MHz grade
+     - 100 MHz grade
    * - ``brassica_car``
      - 2.0%
-     - 0.241% (4.34 mV)
-     - 0.245% (4.40 mV)
-     - mid-die, at ``u_sram_l2_b1`` (``vccd1``) and ``u_sram_l0_b1``
-       (``vssd1``)
+     - 0.244% (4.40 mV), at 5 mW per SRAM
+     - 0.297% (5.34 mV), at 6.25 mW per SRAM
    * - ``layer_engine``
      - 1.0%
      - 0.020% (0.35 mV)
-     - 0.012% (0.21 mV)
-     - clock tree buffers
-   * - both, added
-     - 3.0%
-     - 0.261% (4.69 mV)
-     - 0.256% (4.61 mV)
-     -
+     - 0.017% (0.303 mV)
+
+The worst drops of the two levels, added, stay far inside the block's 3.0% at
+both grades. The 80 MHz partition is release 1.0's layout byte for byte, and
+its drop did not change. At release 1.0 the 80 MHz top dropped 0.241% on
+``vccd1`` and 0.245% on ``vssd1``, worst mid-die at ``u_sram_l2_b1`` and
+``u_sram_l0_b1``, and the partition's worst drop lay at its clock tree
+buffers.
 
 Power at the workload
 ---------------------
 
-At the 80 MHz grade sign-off measured 143.1 mW for the whole block at
-tt_025C_1v80 in ``func``, with activity from the sustained workload of the top
-testbench (``+test=workload``, two tiles back to back at full rate, 1.69 ms of
-simulated time). That is about 80 mA on each supply net.
+Sign-off measures the power of the whole block at tt_025C_1v80 in ``func``,
+with activity from the sustained workload of the top testbench
+(``+test=workload``, two tiles back to back at full rate) at the grade's pixel
+period. Each layer engine counts with the figure of its own partition sign-off
+run on the workload of the partition testbench. The block figures are
+estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Figure, release 1.1 run
+     - 80 MHz grade
+     - 100 MHz grade
+   * - whole block
+     - 143.0 mW, about 80 mA on each supply net
+     - 174.4 mW
+   * - each layer engine
+     - 14.82 mW
+     - 18.52 mW, workload at 10.0 ns
+   * - each SRAM, assumed and added to its Liberty figure
+     - 5 mW
+     - 6.25 mW
+
+The next table splits release 1.0's 80 MHz total of 143.1 mW, measured over
+1.69 ms of simulated time. At release 1.1 the 80 MHz partition is the same
+layout, and the top's cells include the spare cells, which do not switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, release 1.0
      - Power (mW)
      - Basis
    * - cells of the top
@@ -264,8 +287,9 @@ simulated time). That is about 80 mA on each supply net.
      - 143.10
      -
 
-The drop analysis of the top loads the grid with the same figures, and each
-SRAM counts with 8.61 mW there. Glitch power is left out, because the activity
+The drop analysis of the top loads the grid with the same figures. At release
+1.0 each SRAM counted with 8.61 mW there, its Liberty figure and the assumed
+5 mW. Glitch power is left out, because the activity
 comes from a simulation without cell delays. No power figure was made at the
 slow or fast corner.
 
@@ -301,10 +325,11 @@ test protocol, section Scan). The block was timed with 0.4 ns of setup and
 50 ps of hold uncertainty on both clocks in all modes, which must cover the
 jitter of the clocks that the chip delivers.
 
-The next table gives the mean clock arrival at the registers in ``func`` at the
-80 MHz grade, measured from the clock pin. The other modes of the top differ
-from it by less than 0.07 ns. Registers on the top's port paths lie within 0.18
-ns of the mean in all modes and corners.
+The next table gives release 1.0's mean clock arrival at the registers in
+``func`` at the 80 MHz grade, measured from the clock pin. The other modes of
+that top differ from it by less than 0.07 ns. Registers on its port paths lie
+within 0.18 ns of the mean in all modes and corners. The 80 MHz partition of
+release 1.1 is the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +355,47 @@ ns of the mean in all modes and corners.
      - 1.07
      - 0.73
 
+The 100 MHz grade's clock report of the release 1.1 run gives, in ``func``,
+the latency from the clock pin to the sinks of each clock as minimum, mean and
+maximum, with the skew in brackets. The report covers the slow and fast
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, 100 MHz grade
+     - Clock
+     - Sinks
+     - ss_100C_1v60 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``brassica_car``
+     - ``pix_clk``
+     - 1,381
+     - 3.269 / 5.291 / 5.549 (2.280)
+     - 1.230 / 1.979 / 2.083 (0.853)
+   * - ``brassica_car``
+     - ``hclk``
+     - 857
+     - 5.200 / 5.374 / 5.601 (0.401)
+     - 1.890 / 1.952 / 2.009 (0.119)
+   * - ``layer_engine``
+     - ``pix_clk``
+     - 2,634
+     - 1.886 / 1.907 / 1.921 (0.035)
+     - 0.728 / 0.736 / 0.744 (0.016)
+
+The top's ``pix_clk`` row counts the four partitions' clock pins among its
+sinks. The tree reaches them earlier by the partitions' own insertion delay
+(Top floorplan, section Clock structure), so that row's minimum is low and its
+skew wide. In the release 1.1 run the 80 MHz top's report counts 1,381
+``pix_clk`` sinks in ``func`` at ss_100C_1v60 as well. Before the report was
+corrected, release 1.0's counted 1,717 and read 6.938 ns at most, because each
+sink then took its latest arrival over both clocks.
+
 The timing views carry the insertion delay of each clock as minimum and
 maximum clock tree paths, so that a chip tree builder can balance chip flops
-to the registers of the block. The 100 MHz grade's arrivals are taken from
-its own timing views.
+to the registers of the block. A chip with the 100 MHz grade takes the
+arrivals from that grade's own timing views.
 
 Resets
 ------
@@ -493,12 +555,50 @@ rounded down to 0.1 ns, which gives 6.0 ns at 12.5 ns and 4.8 ns at 10.0 ns.
 
 Release 1.0 was signed off with a bound of one pixel period in place of the
 budgets of the ports that carry no data, and the worst setup paths of its top
-ended at those bounds (run record Pixel period of 10.0 ns on the release
-layouts). On that run sign-off found a worst setup slack of +1.52 ns in the
-top (``shift``, ss_100C_1v60) and a worst hold slack of +0.15 ns
-(ff_n40C_1v95). The partition has +3.57 ns and +0.14 ns. At the 100 MHz grade
-sign-off must find no negative setup or hold slack at either level, in any
-mode or corner.
+ended at those bounds, at +1.52 ns in ``shift`` (run record Pixel period of
+10.0 ns on the release layouts). Both grades of release 1.1 are signed off
+with the budgets above. The table gives the worst slacks of the release 1.1
+run, setup at ss_100C_1v60 and hold at ff_n40C_1v95, over every mode. Flat
+timing takes the top with its four partitions and sign-off's parasitics of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Setup (ns)
+     - Hold (ns)
+   * - ``brassica_car``
+     - 80 MHz
+     - +1.994 (release 1.0 +1.516)
+     - +0.143
+   * - ``layer_engine``
+     - 80 MHz
+     - +3.570
+     - +0.145
+   * - flat
+     - 80 MHz
+     - +1.709
+     - +0.136
+   * - ``brassica_car``
+     - 100 MHz
+     - +0.596 (``func``), +0.597 (``bist``, ``capture``), +1.748
+       (``shift``)
+     - +0.143
+   * - ``layer_engine``
+     - 100 MHz
+     - +2.127
+     - +0.157
+   * - flat
+     - 100 MHz
+     - +0.709 (``capture``)
+     - +0.098 (``func``)
+
+On the 100 MHz top ``ahb_hreadyout`` has +24.806 ns and ``ahb_hresp``
++24.590 ns in ``shift``. The scan outputs have +0.966 ns in ``func``, ``bist``
+and ``capture``, and the flat run gives +0.928 ns in ``func`` and +0.992 ns in
+``bist`` and ``capture``.
 
 Hand-off views
 ==============
@@ -519,6 +619,13 @@ and ``make handoff-grade`` writes one grade's folder.
    * - 100 MHz
      - ``build/100mhz/handoff/``
      - ``make handoff`` or ``make GRADE=100mhz handoff-grade``
+
+The release 1.1 run wrote both folders. Each holds the GDS, LEF, Liberty at
+three corners, the scan- and BIST-inserted netlists, sign-off's SPEF at three
+corners and self-contained constraints for every level, mode and corner, with
+that grade's partition budgets of 6.0 ns or 4.8 ns. ``make handoff`` checked
+the constraint files of both folders in a fresh timer session, as at release
+1.0.
 
 The timing views and constraint files of a folder belong to its grade's pixel
 period, so the two folders must not be mixed. The chip needs the top's files.
@@ -576,7 +683,10 @@ The SRAM views come from the PDK's ``sky130_sram_macros`` and are not copied.
 That Liberty view limits the transition at the SRAM address and mask pins to
 0.04 ns, which no kit cell meets. The block holds those pins to 0.5 ns instead
 (Brassica-CAR specification, section Floorplan), and a flat timing run with
-the kit's view will report them.
+the kit's view will report them. In the release 1.1 run every SRAM pin keeps
+at least 0.5 ns of setup slack at both grades, with the worst at an input in
+``bist`` at the 100 MHz grade (+1.994 ns). These slacks are estimates, and the
+specification, section Speed grades, gives them per grade.
 
 Test access
 ===========
@@ -598,8 +708,10 @@ gives both procedures.
 - BIST runs March C- on all eight SRAMs at the pixel clock, started and read
   over AHB-Lite (BIST_CONTROL, BIST_RESULT, BIST_FAIL_ADDR_i). The top
   testbench measured 5,167 ``pix_clk`` cycles from the start write to done at
-  12.5 ns, and 5,162 at 10.0 ns (run record Top bench at any pixel period).
-  The limit is 8,000 cycles at both grades.
+  12.5 ns, and 5,162 at 10.0 ns (run record Top bench at any pixel period),
+  which the release 1.1 run gave again. The protocol check on the 100 MHz
+  final netlists reads done after 5,160 cycles (51.60 us). The limit is 8,000
+  cycles at both grades.
 
 Estimates
 =========
@@ -608,8 +720,9 @@ These figures rest on models or assumptions rather than on a full
 characterization:
 
 - The SRAM has a typical-only timing view, whose delays and checks the
-  constraints derate by 10%. Every slack through an SRAM, and any arc of the
-  top's timing views that passes one, is an estimate.
+  constraints derate by 10%. Every slack through an SRAM, the SRAM pin slacks
+  among them, and any arc of the top's timing views that passes one, is an
+  estimate.
 - The SRAM power is the figure of the typical view plus an assumed figure for
   each macro, 5 mW at the 80 MHz grade and 6.25 mW at the 100 MHz grade (see
   Power at the workload). The block's power and the top's IR drop are estimates
@@ -622,19 +735,21 @@ characterization:
 What was run and what was not
 =============================
 
-The measured figures above come from the release run named at the start, the
-80 MHz grade: the sign-off runs of both levels, the project's own checks on the
-same layouts, and the hand-off constraint check. For this note we also read the
-abstracts, the final DEF, the sign-off configuration and the sign-off reports.
-
-For the 100 MHz grade the only measured figure above is the BIST count of the
-top testbench at 10.0 ns. The other values of that grade are the limits and
-budgets of its sign-off configurations.
+The measured figures above come from the release 1.1 run named at the start.
+It ran the sign-off of all four levels, the project's own checks on the same
+layouts and netlists, and the hand-off constraint check of both folders. Every
+level gave ``SIGNOFF PASS``, and every own check passed. Its four final DEFs
+equal those of the working tree from which the earlier run records were
+written. Figures named as release 1.0's come from the release run of commit
+7ddcceb. For this note we also read release 1.0's abstracts and final DEF of
+the top, the sign-off configurations and the sign-off reports.
 
 Not run or not covered:
 
-- The sign-off runs and the hand-off folder of the 100 MHz grade are not
-  covered by this note.
+- The pin heights, the keep-out, the mean clock arrivals and the power split
+  of the 80 MHz top are release 1.0's. Release 1.1 added spare cells to that
+  top and repaired its routed slew, and this note gives none of these figures
+  for its layout.
 - No chip-level layout has tried the keep-out, the grid join or the clock
   balancing.
 - Layer density was not checked at either level, and no metal fill is drawn.

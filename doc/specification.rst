@@ -618,10 +618,9 @@ the outcome at every port.
 Floorplan
 =========
 
-At the 80 MHz grade the top is a rectangle of 2,381.4 x 2,116.2 um (see Final
-outlines below), and the 100 MHz grade keeps its plan (see Speed grades). The
-data flow runs west to east in four horizontal lanes, one per
-layer.
+At both speed grades the top is a rectangle of 2,381.4 x 2,116.2 um (see Final
+outlines below). The data flow runs west to east in four horizontal lanes, one
+per layer.
 
 * The west strip, about 130 um wide, holds the AHB slave, the register file,
   the crossings, the reset synchronizers, the BIST controller and the
@@ -823,28 +822,72 @@ outside ``shift``) are set by case analysis.
 Partition and RTL at 10.0 ns
 ----------------------------
 
-The partition keeps the release outline at 10.0 ns. In the first 100 MHz build
-of the partition, synthesis gave 15,731 cells (2,634 registers), against 15,810
-at 12.5 ns. The layout in the release outline (617.32 x 476.00 um core, 622.84
-x 481.44 um die, 299,860 um2) met 10.0 ns at 54% utilization, with +2.458 ns of
-setup slack at ss_100C_1v60 and +0.149 ns of hold slack at ff_n40C_1v95 from
-the layout tool's own extraction. The outline therefore does not grow for
-timing. If it must grow for another reason, it grows in height first, up to
-about 495 um, and then in width. The top keeps its height, lanes, channels and
-pin edges and widens only by the partitions' added width and at most 15 um for
-its strips (Brassica-CAR design review, row V2). Outline of the 100 MHz grade,
-under Derived sizes and margins, gives the limits of this growth.
+The partition keeps the release outline at 10.0 ns. Synthesis at 10.0 ns gives
+15,731 cells (2,634 registers), against 15,810 at 12.5 ns. The first layout in
+the release outline met 10.0 ns at 54% utilization before the spare cells were
+added, with +2.458 ns of setup slack by the layout tool's own extraction. The
+final layout of release 1.1 keeps that outline (617.32 x 476.00 um core,
+622.84 x 481.44 um die, 299,860 um2) with its spare cells in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 100 MHz partition, release 1.1 run
+     - Result
+   * - utilization, spare cells included
+     - 54.5% (54.53% in sign-off)
+   * - cell area
+     - 155,356 um2
+   * - setup slack, ``func`` at ss_100C_1v60
+     - +2.127 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.157 ns
+   * - power at tt_025C_1v80, workload at 10.0 ns
+     - 18.52 mW
+   * - static IR drop, against 1.0%
+     - 0.017% (0.303 mV)
+
+The outline did not grow, so the top did not widen either. The growth rule
+stays in the plan for a later change. A partition that must grow grows in
+height first, up to about 495 um, and then in width. The top keeps its height,
+lanes, channels and pin edges and widens only by the partitions' added width
+and at most 15 um for its strips (Brassica-CAR design review, row V2). Outline
+of the 100 MHz grade, under Derived sizes and margins, gives the limits of this
+growth.
 
 The ``ld_start`` broadcast from the sequencer to the loaders missed by
 0.257 ns when the release layout was timed at 10.0 ns (run record Pixel period
 of 10.0 ns on the release layouts). On a layout built at 10.0 ns the miss is
-gone. In the placed report of the first 100 MHz top (``make GRADE=100mhz
-report-place-brassica_car``) the worst ``ld_start`` path has +1.299 ns (to
-``u_loader3.out_valid``) and the worst ``ld_abort`` path +2.680 ns. At the
-finish stage the layout tool's extraction gives +0.332 ns from ``ld_abort`` to
-``u_loader1.next_address[9]``, and the worst ``pix_clk`` path (+0.188 ns) lies
-inside loader 0. No RTL change was made, and the RTL of release 1.0 serves
-both grades.
+gone. The first 100 MHz top already showed +1.299 ns on its worst placed
+``ld_start`` path. On the signed-off 100 MHz top of the release 1.1 run, with
+sign-off's extraction, the worst ``ld_start`` path has +2.002 ns (to
+``u_engine3/edge_valid``) and +2.141 ns to loader 0, and the worst ``ld_abort``
+path +1.653 ns. No RTL change was made, and the RTL of release 1.0 serves both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 100 MHz top, release 1.1 run
+     - Result
+   * - setup slack at ss_100C_1v60
+     - +0.596 ns (``func``), +0.597 ns (``bist``, ``capture``), +1.748 ns
+       (``shift``)
+   * - hold slack at ff_n40C_1v95
+     - +0.143 ns
+   * - flat timing with the four partitions, 4 modes and 2 corners
+     - setup +0.709 ns (``capture``, ss), hold +0.098 ns (``func``, ff)
+   * - power at tt_025C_1v80 (estimate)
+     - 174.4 mW, each partition counted with its own 18.52 mW
+   * - static IR drop, against 2.0% (estimate)
+     - 0.297% (5.34 mV) at 6.25 mW per SRAM
+   * - top testbench at 10.0 ns
+     - 1.6 Gpixel/s, ``L`` = 10, BIST in 5,162 cycles
+
+At release 1.1 the 80 MHz top carries spare cells and the new constraints of
+the ports without data. Its setup slack is +1.994 ns (release 1.0 had
++1.516 ns), its hold slack +0.143 ns, and flat timing gives +1.709 ns of setup
+and +0.136 ns of hold.
 
 Both 100 MHz layouts and the 80 MHz top carry spare cells. The 80 MHz
 partition carries none and stays the layout of release 1.0 (see Spare cells).
@@ -873,6 +916,24 @@ estimates, because the SRAM has a typical-only timing view.
    * - static IR drop share, partition and top
      - 1.0%, 2.0%
      - 1.0%, 2.0%
+   * - worst SRAM input pin slack at release 1.1 (estimate)
+     - +6.569 ns (``func``), +4.219 ns (``bist``)
+     - +4.879 ns (``func``, ``u_sram_l2_b1`` ``addr1[2]``), +1.994 ns
+       (``bist``, ``u_sram_l0_b1`` ``din0[30]``)
+   * - worst read-data capture register slack at release 1.1 (estimate)
+     - +4.035 ns
+     - +2.582 ns (``func`` and ``bist``,
+       ``u_collar_l0_b0.dout1_q[23]``)
+   * - block power at tt_025C_1v80 at release 1.1 (estimate)
+     - 143.0 mW
+     - 174.4 mW
+   * - top static IR drop at release 1.1 (estimate)
+     - 0.244% (4.40 mV)
+     - 0.297% (5.34 mV)
+
+Both grades keep the 0.5 ns margin at every SRAM pin in both modes. In
+``bist`` the 32 ``wmask0`` pins are held constant by the case analysis,
+because BIST writes whole words, and the check counts them apart.
 
 Spare cells
 -----------
@@ -942,8 +1003,9 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization counts the spares like any other cell, as the floorplan check does. In
-the 100 MHz partition they add 976 um2, 0.33 points of the 293,844 um2 core. The final layout
-reads 54.5% against the 54% target, inside the check's tolerance of 2 points. At the top they add
+the 100 MHz partition they add 976 um2, 0.33 points of the 293,844 um2 core. The final layout of
+release 1.1 reads 54.5% (54.53% in sign-off) against the 54% target, inside the check's tolerance
+of 2 points. At the top they add
 1,659 um2 to 1,380,204 um2 of rows, where the cells fill 15.6%.
 
 Grades and levels
@@ -1023,7 +1085,7 @@ floorplan regions. The eight collars take 4,250 of them, the four loaders
 end of the crossings 332, the BIST controller 170 and the combiner and glue
 logic 1,154. Synthesis reports 9,487 cells, which include the four
 partitions and the eight SRAMs. We neither padded nor cut logic to reach the
-estimate. Sign-off counts 72,689 cells over both levels.
+estimate. Sign-off of release 1.0 counts 72,689 cells over both levels.
 
 Global routing of the top moved the channel widths: the host logic had first
 settled in the channel between SRAM rows 1 and 2, and the first routes
@@ -1039,18 +1101,31 @@ the columns, 90.6 um for the loader channel and 24.5 um between partitions.
      - Die (um)
      - Core (um)
      - Die area (um2)
-   * - ``layer_engine``
+   * - ``layer_engine``, 80 MHz
      - 622.84 x 481.44
      - 617.32 x 476.00
      - 299,860
-   * - ``brassica_car``
+   * - ``brassica_car``, 80 MHz
+     - 2,381.42 x 2,116.16
+     - 2,361.18 x 2,094.40
+     - 5,039,466
+   * - ``layer_engine``, 100 MHz
+     - 622.84 x 481.44
+     - 617.32 x 476.00
+     - 299,860
+   * - ``brassica_car``, 100 MHz
      - 2,381.42 x 2,116.16
      - 2,361.18 x 2,094.40
      - 5,039,466
 
-These are the outlines of the 80 MHz grade. Both are now frozen, and the
-specification's goals hold each level's die area (at most 302,000 um2 for
-``layer_engine`` and 5,040,000 um2 for ``brassica_car``). The partition's
+Both grades have the same outlines, those of release 1.0. They are now
+frozen, and the specification's goals hold each level's die area (at most
+302,000 um2 for ``layer_engine`` and 5,040,000 um2 for ``brassica_car`` at the
+80 MHz grade, 315,000 um2 and 5,100,000 um2 at the 100 MHz grade). All four
+levels meet their goals in the release 1.1 run. At the 100 MHz grade synthesis
+gives 15,731 cells for the partition and 9,585 for the top, and the final
+layouts hold 155,356 um2 and 203,754 um2 of cells. The 80 MHz top of
+release 1.1 holds 196,003 um2. The partition's
 floorplan takes its core size from its layout settings as an input. It no
 longer sizes the core from the synthesized cell area, which it prints only for
 comparison. The top's outline follows from its macros and strips, as before.
@@ -1073,6 +1148,10 @@ At the full height the partition goal of 315,000 um2 allows a die width of
 315,000 / 495.04 = 636.3 um, 13.5 um more than the release partition. The top
 then widens by at most 13.5 + 15 = 28.5 um, to 2,409.9 um, which gives
 2,409.9 x 2,116.16 = 5,099,700 um2 against its goal of 5,100,000 um2.
+
+The 100 MHz partition did not need to grow. With its spare cells it fills
+54.5% of the release core, so both 100 MHz outlines are those of release 1.0
+(see Final outlines).
 
 
 Port budgets
@@ -1187,7 +1266,9 @@ March C- has 1 + 2 + 2 + 2 + 2 + 1 = 10 operations per address, so
 That is about 5,153 cycles. The top testbench measured 5,167 cycles at 12.5 ns
 from its start write to the poll that saw done, which includes its own polling
 (see the project README, section Targets and results), and 5,162 cycles at
-10.0 ns (run record Top bench at any pixel period). The limit is 8,000 cycles,
+10.0 ns (run record Top bench at any pixel period), which the release 1.1 run
+gave again. The protocol check on the final 100 MHz netlists reads done after
+5,160 cycles (51.60 us) at 10.0 ns. The limit is 8,000 cycles,
 which leaves about 2,800 cycles (35%). It is 100 us at 12.5 ns and 80 us at
 10.0 ns.
 
@@ -1205,7 +1286,9 @@ are split over three ``pix_clk`` chains and one ``hclk`` chain, and the
 The routed layouts of release 1.0 hold 2,634 scan flops in each engine (chains
 of 658 and 659) and 2,218 in the top (565, 566 and 566 on ``pix_clk``, 521 on
 ``hclk``), 12,754 in all (see the project README, section Targets and results,
-and the run record of the top's first pass).
+and the run record of the top's first pass). The 100 MHz layouts of release 1.1
+have the same chains, 658, 659, 658 and 659 flops in each engine and 565, 566,
+566 and 521 at the top. The spare flops are in no chain.
 
 IR drop
 -------
@@ -1215,6 +1298,10 @@ The static drop limit is 3% of 1.8 V for both levels together. We give 1.0%
 two levels add. The shares are the same at both grades. Every SRAM is taken at
 5 mW at the 80 MHz grade. At the 100 MHz grade its power is scaled with the
 clock frequency, 5 x 100 / 80 = 6.25 mW.
+
+In the release 1.1 run the partitions drop 0.020% at the 80 MHz grade and
+0.017% at the 100 MHz grade, and the tops 0.244% and 0.297%. The top figures
+are estimates, because they rest on the assumed SRAM power.
 
 
 Status

@@ -91,10 +91,17 @@ about 40 cycles. The limit is 8,000 cycles, which is 100 us at 12.5 ns and
      - end of the start write, first read of bit ``[0]`` at 0
      - 5,155 (64.4 us), to within one poll
      - 5,160 (51.6 us), to within one poll
+   * - protocol check on the final netlists of the 100 MHz grade, release
+       1.1, one BIST_CONTROL read every 60 ns
+     - end of the start write, first read of bit ``[0]`` at 0
+     - not run, the grade runs at 10.0 ns
+     - 5,160 (51.60 us), to within one poll
 
-The figures at 12.5 ns come from the release run, and those at 10.0 ns from
-the runs at that period on the same RTL and netlists (run record Top bench at
-any pixel period). The protocol check gives what a tester sees at the ports.
+The figures at 12.5 ns come from the release 1.0 run. Those at 10.0 ns on the
+RTL and on the release 1.0 netlists come from the runs at that period (run
+record Top bench at any pixel period), and the top testbench gave 5,162 cycles
+again in the release 1.1 run. The last row is from the release 1.1 run (run
+record "Release 1.1"). The protocol check gives what a tester sees at the ports.
 The figures differ only by where the polling reads fall and by the phase at
 which the start write and the done bit cross to ``hclk``.
 
@@ -144,21 +151,25 @@ The partition's file numbers its chains 0 to 3. In the top they are chains
 ``4k`` to ``4k+3`` of ``u_engine<k>``, and the top's own file numbers its
 chains 16 to 19.
 
-The chain lengths below are those of the release run's layouts (README,
-section Release 1.0), and every chain shifts end to end in netlist simulation.
-The layouts of the 100 MHz grade are stitched by the same rule, and each of
-their chains must hold at most 800 flops.
+The chain lengths below are those of release 1.0's layouts (README, section
+Release 1.0) and of the 100 MHz layouts of the release 1.1 run, which have the
+same lengths. Every chain shifts end to end in netlist simulation at both
+grades. The spare flops of the release 1.1 layouts are in no chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Flops
+     - Flops, release 1.0
+     - Flops, 100 MHz grade
    * - each engine, ``scan_out[4k]`` to ``scan_out[4k+3]``
+     - 658, 659, 658, 659
      - 658, 659, 658, 659
    * - top, ``scan_out[16]`` to ``scan_out[18]`` (``pix_clk``)
      - 565, 566, 566
+     - 565, 566, 566
    * - top, ``scan_out[19]`` (``hclk``)
+     - 521
      - 521
 
 A load therefore takes 659 shift cycles (26.4 us).
@@ -303,8 +314,10 @@ Checks on the final netlists
 grade's final netlists, in the event-driven simulator and in Verilator, by the
 project's own checks. It also runs the four-state reset check and the top
 testbench on the final netlists of each grade, in the event-driven simulator.
-The results below are those of the release run at 12.5 ns and of the release
-1.0 netlists run again at 10.0 ns (run record Top bench at any pixel period).
+The results below are those of the release 1.1 run, on the final netlists of
+the 80 MHz grade at 12.5 ns and of the 100 MHz grade at 10.0 ns. The release
+1.0 netlists passed the same checks at both periods before (run record Top
+bench at any pixel period).
 
 .. list-table::
    :header-rows: 1
@@ -317,23 +330,37 @@ The results below are those of the release run at 12.5 ns and of the release
        stuck bit planted in ``u_sram_l1_b0`` at word 137, bit 21, then a scan
        session of random shifts and the steps under After scan, then the BIST
        procedure again
-     - passes in both simulators at 12.5 ns and at 10.0 ns: ``0xFF00`` on the
-       good block and after scan, ``0xFB04`` with the fault, first failing
-       address 137, as a March C- model of the fault predicts
+     - passes in both simulators at both grades. ``BIST_RESULT`` reads
+       ``0xFF00`` on the good block and after scan and ``0xFB04`` with the
+       fault, first failing address 137, as a March C- model of the fault
+       predicts. At 10.0 ns the good run reads done 5,160 cycles (51.60 us)
+       after the start write.
    * - scan shift check (``make own-check-scan-<level>``)
      - a flush through every chain of both levels
-     - every chain shifts end to end
+     - every one of the 20 chains shifts end to end in both simulators at
+       both grades
    * - scan capture check (``make own-check-capture``)
      - two random loads through every chain, a capture with ``pix_clk`` alone
        and one with ``hclk`` alone, and the unloads, each flop compared with
        its D value before the pulse (pulsed clock) or its loaded value (held
        clock)
-     - passes on both levels in both simulators at 12.5 ns and at 10.0 ns
+     - passes on both levels in both simulators at both grades, every chain
+       capturing on its own clock
+   * - four-state reset check
+     - reset of the final netlist in four-state simulation, every control
+       output checked for a known value
+     - passes on both levels of the 100 MHz grade and at the 80 MHz grade
+   * - top testbench on the final netlists
+     - the top testbench's runs in the event-driven simulator at the grade's
+       pixel period
+     - 12 passed, 0 failed at both grades
 
 Each check has a bad netlist that must fail it: the protocol check one with
 the faulty SRAM's name swapped with its bank partner, and the capture check
-one with a ``pix_clk`` flop on the ``hclk`` tree at the top and one with
-gated capture clocks in the partition.
+one with a ``pix_clk`` flop on the ``hclk`` tree at the top, one with
+gated capture clocks in the partition and one with a partition flop outside
+every chain. The capture check leaves out the spare flops by name and stops
+before simulating when any other flop is in no chain.
 
 What these checks do not show:
 
@@ -346,8 +373,8 @@ What these checks do not show:
   results reading 0 while BIST is busy are not exercised on the netlists. The
   top testbench covers them on the RTL and in sign-off's netlist runs.
 * The checks run without delays, with one scan state for each simulator.
-  Their results at 10.0 ns hold for the cycle behaviour of the release 1.0
-  netlists, not for the timing of a 100 MHz layout, which sign-off judges.
+  They show the cycle behaviour of each grade's final netlists, not the
+  timing of its layouts, which sign-off judges.
 * A trial without the resets after scan still passed, because the scanned
   host reset synchronizer happened to hold 0. The check shows that the steps
   recover the block, not that each of them is needed.

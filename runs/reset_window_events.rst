@@ -47,19 +47,19 @@ Results on the frozen RTL
 
 The RTL is unchanged since commit 3fd2ad6. Commit 77dbe74 added the cases.
 
-=====================================================  ===========================
-Run                                                    Result
-=====================================================  ===========================
-``resets_pix`` in Verilator, seeds 1 to 20             pass, 20 of 20
-``resets_pix`` in the event-driven simulator, seeds    pass, 11 of 11
+======================================================  ===========================
+Run                                                     Result
+======================================================  ===========================
+``resets_pix`` in Verilator, seeds 1 to 20              pass, 20 of 20
+``resets_pix`` in the event-driven simulator, seeds     pass, 11 of 11
 1 to 11
-``make bench-brassica_car`` (12 runs, both             pass, 24 of 24; Verilator
-simulators)                                            runs 14.9 s together
+``make bench-brassica_car`` (12 runs, both              pass, 24 of 24; Verilator
+simulators)                                             runs 14.9 s together
 sign-off ``--only lock,design,bench,coverage,mutants``  PASS; bench 16 of 16, lines
-                                                       99.2%, branches 98.8%,
-                                                       mutants 29 of 30 and 19 of
-                                                       20 (as before)
-=====================================================  ===========================
+                                                        99.2%, branches 98.8%,
+                                                        mutants 29 of 30 and 19 of
+                                                        20 (as before)
+======================================================  ===========================
 
 Over the 20 Verilator seeds, 75 to 86 events of each case were raised while a
 STATUS read in the next cycle still returned ``STATUS[9]`` at 1, and every one
@@ -92,8 +92,8 @@ receivers not masked during the  ``resets_pix``  FLAGS 000004 after strobe case 
 pixel reset                                      2, expected 000000
 receivers not masked during the  ``resets_pix``  FLAGS 00000c after hresetn inside the window
 refill after ``hresetn``
-a FLAGS write wins over an event ``resets_pix``  a W1C write acting in the cycle of an event
-in the same cycle                                cleared its flag
+a FLAGS write wins over an       ``resets_pix``  a W1C write acting in the cycle of an event
+event in the same cycle                          cleared its flag
 BIST selects port 1 while port   ``bist``        port 1 reads address 0 while port 0 writes it
 0 writes
 ===============================  ==============  ================================================

@@ -180,8 +180,10 @@ same tree:
   still fails it, which a planted case (a false path to one address pin of the
   collar and SRAM fixture) shows.
 * clock report: ``pix_clk`` in ``func`` at the top 1,381 sinks, 3.269 to
-  5.549 ns (mean 5.291 ns) at ss, the partition's 2,634 sinks 1.857 to
-  1.898 ns (skew 0.042 ns)
+  5.549 ns (mean 5.291 ns) at ss. The partition's 2,634 sinks read 1.857 to
+  1.898 ns here, where the report took the flow's own SPEF because sign-off's
+  was older by date. With sign-off's SPEF in the release 1.1 run they read
+  1.886 to 1.921 ns (skew 0.035 ns).
 * scan shift and capture of all 20 chains in both simulators, the test
   protocol check and the four-state reset check: pass. The capture check first
   failed on the spare flops, which are in no chain. It now leaves out cells
