@@ -450,3 +450,23 @@ sits beside this table.
      - 0
      - 5,039,466 (top die), 299,860 (partition die)
      - speed_grade_100mhz.rst
+   * - release 1.1: make signoff and make handoff, clean checkout of 27b244b, --release at 100 MHz
+     - all four levels
+     - SIGNOFF PASS at every level and --release PASS at both 100 MHz levels, own checks pass
+     - +0.596 (top 100 MHz), +1.994 (top 80 MHz)
+     - 0
+     - +0.143 (both tops)
+     - 0
+     - 0
+     - 5,039,466 (top die), 299,860 (partition die)
+     - release_1_1.rst
+   * - confirmation, clean checkout of 0efb3a6, --release at all four levels
+     - all four levels
+     - SIGNOFF PASS and --release PASS at every level; final DEFs equal the release run's
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - release_1_1.rst

@@ -46,7 +46,7 @@ at its own pixel period:
      - PASS, outline goals included
    * - sign-off ``--release``, both levels
      - PASS
-     - not run at release 1.1 (it passed at release 1.0)
+     - PASS in the confirmation run (below)
    * - flat timing, 4 modes, ss and ff
      - setup +0.709 ns (``capture``, ss), hold +0.098 ns (``func``, ff)
      - setup +1.709 ns (``func``, ss), hold +0.136 ns (ff)
@@ -93,10 +93,29 @@ in some modes. The release run's own sign-off logs of the 100 MHz levels are
 ``runs/excerpts/brassica_car_100mhz_signoff.txt``.
 
 Commits after 27b244b change the records, the documents, the README, the
-worst-path excerpt script, the layout picture rule and some own checks' bad
-inputs, and the constraint check after placement. None of them is read by the
-layout or by the sign-off command, so the release figures stand for the head.
-CI passed on a clean clone of 60bf687 with an empty HOME in 13 min 27 s.
+worst-path excerpt script, the layout picture rule, the constraint check after
+placement, and two own checks: the scan capture check stops before simulating
+when a flop is in no chain, and new bad inputs try the branches that the spare
+and constant-pin changes touched. None of them is read by the layout or by the
+sign-off command. CI passed on a clean clone of 60bf687 with an empty HOME in
+13 min 27 s.
 
-Not run: ``signoff run --release`` of the 80 MHz levels at this commit (the
-grade's ``make signoff`` passed), and no ECO.
+Confirmation at 0efb3a6
+-----------------------
+
+The same steps ran again in a clean checkout of 0efb3a6, the commit that
+carries these changes and the release records, with an empty build folder and
+an empty HOME, and this time ``signoff run --release`` ran at all four levels.
+
+::
+
+   make signoff exit 0 after 3819 s       (all four levels SIGNOFF PASS, every own check, 8 bad inputs fail as they must)
+   make handoff exit 0 after 283 s        (21 of 21 SDC files and all 21 rows within 5.0 ps, each grade)
+   signoff --release layer_engine_100mhz exit 0 after 350 s
+   signoff --release brassica_car_100mhz exit 0 after 689 s
+   signoff --release layer_engine exit 0 after 340 s
+   signoff --release brassica_car exit 0 after 705 s
+
+Every ``--release`` report is marked as a release run with no check left out,
+and all four final DEFs equal the release run's byte for byte, so every figure
+above holds for 0efb3a6 too. No ECO was needed at either grade.
