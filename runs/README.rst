@@ -470,3 +470,34 @@ sits beside this table.
      - 0
      - as above
      - release_1_1.rst
+   * - own checks of the 100 MHz grade, first run
+     - both levels (100 MHz)
+     - FAIL: scan capture (spare flops in no chain), SRAM pins (32 ``wmask0`` pins held in ``bist``)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - speed_grade_100mhz.rst
+   * - CI on a clean clone, empty HOME
+     - all
+     - FAIL at 47974ec (constraint check on the spare flops' clocks), then pass at 60bf687 and baa3542
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - speed_grade_100mhz.rst
+   * - release 1.0 rebuilt from 7ddcceb
+     - both (80 MHz)
+     - GDS; final DEFs equal to release 1.0's, GDS layouts identical
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 5,039,466 (top die)
+     - speed_grade_100mhz.rst
+

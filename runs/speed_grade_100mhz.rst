@@ -191,6 +191,32 @@ same tree:
   planted case (the partition netlist with one more flop outside every chain)
   fails it.
 
+CI on a clean clone
+-------------------
+
+The first run of ``.ci/run`` on a clean clone with an empty HOME (commit
+47974ec) failed after 7 min 32 s, in the constraint check after placement of
+the 100 MHz partition, which CI's early runs now build::
+
+   check_place: FAIL func: check_setup: Warning: There are 10 unclocked register/latch pins.
+   check_place: FAIL func: check_setup:   spare_east_dfrtp_1/CLK
+
+The ten pins are the spare flops' clocks, tied low. The check now counts a
+register whose clock pin the timer sees held constant apart, and a bad input
+that deletes the pixel clock shows that other unclocked registers still fail
+it. CI then passed at 60bf687 in 13 min 27 s, while the release run shared the
+machine, and at baa3542 in 12 min 42 s.
+
+Release 1.0 rebuilt from its commit
+-----------------------------------
+
+In a clean checkout of 7ddcceb, ``make finish-layer_engine views-layer_engine
+gds-layer_engine finish-brassica_car gds-brassica_car`` gave both final DEFs
+equal to release 1.0's byte for byte. The GDS files differ from release 1.0's
+in their time stamps only: KLayout's layout comparison finds them identical.
+Sign-off was not run at that commit, because its lock check now also sees the
+100 MHz limits, which that commit lacks.
+
 What was not run here
 ---------------------
 
