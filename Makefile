@@ -118,22 +118,25 @@ $(SRAM_COPY)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	@! grep -q 'max_transition *: *0\.04' $@.new || { echo "pin slew limits left in $@"; exit 1; }
 	@mv $@.new $@
 
-# The route stage reads the router's wiring faults through a hook of the tools' own.
+# Every layout stage takes the layout tool's own commands (net layer ranges, routed repair and
+# the wiring check) as procedures from a hook in tools/.
 ROUTE_TOOL_HOOK := tools/route_hook.tcl
 
 # STAGES
 # Each layout stage starts from the database of the one before and runs flow/STAGE.tcl.
-PNR_STAGES := floorplan place cts route finish
+PNR_STAGES := floorplan place cts route balance finish
 previous_floorplan := synth.v
 previous_place     := floorplan.odb
 previous_cts       := place.odb
 previous_route     := cts.odb
-previous_finish    := route.odb
+previous_balance   := route.odb
+previous_finish    := balance.odb
 # The finish stage writes the level's final database.
 output_floorplan := floorplan
 output_place     := place
 output_cts       := cts
 output_route     := route
+output_balance   := balance
 output_finish    := final
 
 # CONTENT STAMPS

@@ -14,6 +14,30 @@ unset_timing_derate
 source flow/clock_groups.tcl
 
 set rebalance_targets [dict create]
+# Offset from the target that each group measured with each set of delay cells, so that a step
+# back to a set already measured is priced by its measurement, not by the cells' delays.
+set measured_chains [dict create]
+
+proc chain_key {masters} {
+    return [join [lsort $masters] +]
+}
+
+# A step's resulting offset: the measured one where the group has had that set of cells before,
+# else the estimate from the cells' delays.
+proc priced {name masters out in estimate} {
+    if {$out ne ""} {
+        set at [lsearch -exact $masters $out]
+        set masters [lreplace $masters $at $at]
+    }
+    if {$in ne ""} {
+        lappend masters $in
+    }
+    set key [chain_key $masters]
+    if {[dict exists $::measured_chains $name $key]} {
+        return [dict get $::measured_chains $name $key]
+    }
+    return $estimate
+}
 
 proc rebalance_round {round} {
     set edits 0
@@ -42,6 +66,8 @@ proc rebalance_round {round} {
             set name [dict get $group name]
             set offset [expr {[dict get $means $name] - $target}]
             set done {}
+            set masters [lmap inst [delay_chain $group] {[$inst getMaster] getName}]
+            dict set ::measured_chains $name [chain_key $masters] $offset
 
             # Each step takes out one delay cell, adds one or swaps one for another, whichever
             # leaves the group nearest its target by the cells' nominal delays, while that gets
@@ -50,20 +76,22 @@ proc rebalance_round {round} {
                 set best ""
                 set best_offset $offset
                 foreach inst [delay_chain $group] {
-                    set trial [expr {$offset - [nominal_delay $inst]}]
+                    set trial [priced $name $masters [list [$inst getMaster] getName] {} \
+                                   [expr {$offset - [nominal_delay $inst]}]]
                     if {abs($trial) < abs($best_offset) - 0.01} {
                         set best [list out $inst]
                         set best_offset $trial
                     }
                 }
                 foreach {cell delay} $::balance_delay_cells {
-                    set trial [expr {$offset + $delay}]
+                    set trial [priced $name $masters {} $cell [expr {$offset + $delay}]]
                     if {abs($trial) < abs($best_offset) - 0.01} {
                         set best [list in $cell]
                         set best_offset $trial
                     }
                     foreach inst [delay_chain $group] {
-                        set trial [expr {$offset - [nominal_delay $inst] + $delay}]
+                        set trial [priced $name $masters [[$inst getMaster] getName] $cell \
+                                       [expr {$offset - [nominal_delay $inst] + $delay}]]
                         if {abs($trial) < abs($best_offset) - 0.01} {
                             set best [list swap $inst $cell]
                             set best_offset $trial
@@ -73,7 +101,9 @@ proc rebalance_round {round} {
                 if {$best eq ""} break
                 lassign $best action item cell
                 if {$action in {out swap}} {
-                    lappend done "-[regsub {^.*__} [[$item getMaster] getName] {}]"
+                    set master [[$item getMaster] getName]
+                    lappend done "-[regsub {^.*__} $master {}]"
+                    set masters [lreplace $masters [lsearch -exact $masters $master] [lsearch -exact $masters $master]]
                     take_out_delay $group $item
                 }
                 if {$action eq "in"} {
@@ -82,6 +112,7 @@ proc rebalance_round {round} {
                 if {$action in {in swap}} {
                     set_dont_touch [lay_delay $group $cell]
                     lappend done "+[regsub {^.*__} $cell {}]"
+                    lappend masters $cell
                 }
                 set offset $best_offset
                 incr edits
@@ -106,8 +137,59 @@ for {set round 1} {$round <= $rebalance_rounds} {incr round} {
     if {$edits == 0} break
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $build_dir/reports/route_rebalance_drc.rpt
-    write_db $build_dir/route.odb
-    read_routed_parasitics $build_dir/route
+    write_db $build_dir/$routed_stage.odb
+    read_routed_parasitics $build_dir/$routed_stage
+}
+# BEST MEASURED SETS
+# The last round's steps are priced, not measured. Every group is measured once more, and a group
+# that ends further from its target than with a set of delay cells that it had before gets that
+# set back, whose arrival was measured.
+proc restore_best_sets {} {
+    set edits 0
+    foreach group $::groups {
+        set name [dict get $group name]
+        set target [dict get $::rebalance_targets [dict get $group port]]
+        set chain [delay_chain $group]
+        set key [chain_key [lmap inst $chain {[$inst getMaster] getName}]]
+        set offset [expr {[group_mean $group] - $target}]
+        dict set ::measured_chains $name $key $offset
+        set best_key $key
+        set best_offset $offset
+        dict for {other measured} [dict get $::measured_chains $name] {
+            if {abs($measured) < abs($best_offset) - 0.01} {
+                set best_key $other
+                set best_offset $measured
+            }
+        }
+        if {$best_key eq $key} continue
+        foreach inst $chain {
+            take_out_delay $group $inst
+        }
+        foreach cell [split $best_key +] {
+            if {$cell ne ""} {
+                set_dont_touch [lay_delay $group $cell]
+            }
+        }
+        puts [format "clock_rebalance: %-50s %+.3f ns, back to {%s} measured at %+.3f ns" $name $offset \
+                  [regsub -all {sky130_fd_sc_hd__} $best_key {}] $best_offset]
+        incr edits
+    }
+    return $edits
+}
+
+set start_cells [cell_snapshot $block]
+set start_nets  [net_snapshot $block]
+global_route -start_incremental
+set edits [restore_best_sets]
+legalize_changed_cells $block $start_cells
+destroy_touched_wires $block $start_cells $start_nets
+global_route -end_incremental
+puts "clock_rebalance: $edits groups back to their best measured set"
+if {$edits > 0} {
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $build_dir/reports/route_rebalance_drc.rpt
+    write_db $build_dir/$routed_stage.odb
+    read_routed_parasitics $build_dir/$routed_stage
 }
 foreach group $groups {
     puts [format "clock_rebalance: %-50s %-8s %.3f ns" [dict get $group name] [dict get $group port] [group_mean $group]]

@@ -146,7 +146,7 @@ foreach {name parent x y kind} $clock_trunk {
 foreach net [lsort -unique $trunk_wires] {
     if {[$net getBTerms] ne ""} continue
     assign_ndr -ndr $trunk_rule_name -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    keep_nets_on_layers [get_nets [$net getName]] $trunk_layers
 }
 
 # SINKS

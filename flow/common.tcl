@@ -8,6 +8,9 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
 }
 set_thread_count $::env(THREADS)
 
+# Steps that the layout tool has as commands of its own come from its hook as procedures.
+source $::env(ROUTE_TOOL_HOOK)
+
 proc read_libraries {} {
     foreach lib [concat [list $::env(LIB_SLOW)] $::env(MACRO_LIBS)] {
         read_liberty $lib
@@ -249,5 +252,5 @@ proc route_trunk_on_its_layers {} {
     foreach {name parent x y kind} $::clock_trunk {
         lappend names [trunk_net_name $name]
     }
-    set_net_routing -layers $::trunk_layers [get_nets $names]
+    keep_nets_on_layers [get_nets $names] $::trunk_layers
 }

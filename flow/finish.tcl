@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage_corners route
+read_stage_corners balance
 set ::clock_tree_built 1
 read_mode_constraints $main_mode
 set block [ord::get_db_block]
@@ -40,9 +40,9 @@ set antennas [check_antennas -report_file $build_dir/reports/final_antenna.rpt]
 if {$antennas > 0} {
     fail "$antennas antenna violations"
 }
-set wiring [check_wiring]
+set wiring [wiring_fault_count]
 if {$wiring > 0} {
-    fail "check_wiring found $wiring faults"
+    fail "the wiring check found $wiring faults"
 }
 puts "finish: router DRC markers $markers, antenna violations $antennas, wiring faults $wiring"
 

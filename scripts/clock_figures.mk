@@ -20,9 +20,10 @@ clock-figures:
 # The same figures on a layout database of the top, with the partitions' timing views. The tree
 # stage has no extraction, so its wires are estimated from placement. The routed stages read the
 # flow's own SPEF, which is written at the slow and fast corners only.
-CLOCK_FIGURES_STAGES := cts route final
+CLOCK_FIGURES_STAGES := cts route balance final
 clock_figures_spef_cts   =
 clock_figures_spef_route = $(BUILD)/brassica_car/route.$(1).spef
+clock_figures_spef_balance = $(BUILD)/brassica_car/balance.$(1).spef
 clock_figures_spef_final = $(BUILD)/brassica_car/final.$(1).spef
 
 clock-figures-stage:

@@ -255,7 +255,7 @@ set cts_leaf_options {-sink_clustering_size 24 -sink_clustering_max_diameter 150
 # the slow corner in ns, largest first. Groups within the tolerance get none.
 set balance_clocks      {pix_clk hclk}
 set balance_tolerance   0.05
-set rebalance_rounds    3
+set rebalance_rounds    4
 set balance_macro_offset 8.0   ;# um from a partition's edge to the delay cell at its clock pin
 set balance_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.76

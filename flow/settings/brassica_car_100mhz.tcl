@@ -10,3 +10,10 @@ set signoff_config   signoff/brassica_car_100mhz.toml   ;# its [power] sources r
 set setup_margin            1.2
 set hold_keeps_setup_margin 1
 set routed_setup_margin     1.1
+
+# Delay cells that the routed stage may step down, largest delay first, where a path misses the
+# routed setup margin and hold keeps its margin.
+set hold_trim_ladders {
+    {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1}
+    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1}
+}
