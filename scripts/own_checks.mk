@@ -51,11 +51,12 @@ own_reset_netlist_brassica_car = $(call own_netlist,brassica_car) $(call own_net
 own_reset_models_layer_engine  = $(CELL_MODELS)
 own_reset_models_brassica_car  = $(CELL_MODELS) $(SRAM_MODEL)
 
-# One session of a layout script: report folder, level, mode, corner, SDC files, script and
-# settings. A failure sets the shell's failed flag, and the script's own lines are printed.
+# One session of a layout script: report folder, level, mode, corner, SDC files, script,
+# settings and, where it is not the layout tool, the command. A failure sets the shell's failed
+# flag, and the script's own lines are printed.
 own_layout_run = log=$(OWN_DIR)/$(2)/$(1)/$(3).$(4).txt; \
     MODE=$(3) CORNER=$(4) MODE_SDC="$(5)" CORNER_LIBS="$(call own_libs_$(2),$(4))" \
-    PLATFORM_DIR=$(PLATFORM_DIR) $(7) $(PNR_CMD) $(6) > $$log 2>&1 || failed=1; \
+    PLATFORM_DIR=$(PLATFORM_DIR) $(7) $(or $(8),$(PNR_CMD)) $(6) > $$log 2>&1 || failed=1; \
     grep '^[a-z_]*: ' $$log | grep -v '^[a-z_]*: FAIL' ; grep -m 10 '^[a-z_]*: FAIL' $$log;
 
 .PHONY: own-checks own-check-sram-pins own-check-sram-pins-fixture own-check-flat own-check-flat-partition \
@@ -250,10 +251,10 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	    LAYOUT=$(OWN_SPARE_CASE_BUILD)/layer_engine/place.odb \
 	    SETTINGS_OVERRIDE=tests/cases/layer_engine_spares_moved.tcl $(PNR_CMD) scripts/check_spares.tcl) \
 	$(call own_expect_miss,worst_paths_no_clock,no hold path is timed, \
-	    PATHS_DB=$(BUILD)/layer_engine/final.odb SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef \
+	    $(call own_paths_layout,layer_engine) SPEF=$(BUILD)/layer_engine/final.$(OWN_SLOW).spef \
 	    PATHS_EXCERPT=$(OWN_CASE_DIR)/worst_paths_no_clock.txt MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC=tests/cases/worst_paths_no_clock.sdc CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" \
-	    $(PNR_CMD) scripts/worst_paths.tcl) \
+	    $(OWN_PATHS_TIMER) scripts/worst_paths.tcl) \
 	exit $$wrong
 
 # CAPTURE FAIL CASES
@@ -318,11 +319,18 @@ own-checks: own-check-scan-layer_engine own-check-reset-layer_engine own-check-r
 # file for each level and one for the flat run. The levels are timed on their routed layouts
 # with sign-off's SPEF. The files are written only when every session has passed.
 OWN_PATHS_DIR    := $(OWN_DIR)/paths
+# The levels are timed in OpenROAD, as in sign-off, from the final DEF. For an output budget
+# with a reference pin the layout tool takes the pin's early clock arrival in setup and its late
+# one in hold, with reconvergence credit, where OpenSTA takes the other: the 100 MHz top's
+# scan_out[4] read 0.284 ns under sign-off. The flat run stays in the layout tool, because
+# OpenROAD leaves the top's nets into the partitions without parasitics.
+OWN_PATHS_TIMER  ?= openroad -no_splash -no_init -threads $(THREADS) -exit
+own_paths_layout  = PATHS_DEF=$(BUILD)/$(1)/final.def PATHS_LEFS="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEFS)"
 own_paths_levels := $(LEVELS) flat
 own_paths_modes_flat = $(brassica_car_MODES)
 own_paths_modes  = $(or $(own_paths_modes_$(1)),$($(1)_MODES))
 own_paths_part   = $(OWN_DIR)/$(1)/paths/$(2).$(3).excerpt
-own_paths_level  = PATHS_DB=$(BUILD)/$(1)/final.odb SPEF=$(call own_signoff_spef,$(1),$(2)) PATHS_PORTS="$(own_paths_ports_$(1))"
+own_paths_level  = $(call own_paths_layout,$(1)) SPEF=$(call own_signoff_spef,$(1),$(2)) PATHS_PORTS="$(own_paths_ports_$(1))"
 # The top's ports that carry no data in some modes, shown in every mode.
 own_paths_ports_brassica_car = ahb_hreadyout ahb_hresp scan_out[*]
 own_paths_ports_flat = $(own_paths_ports_brassica_car)
@@ -341,7 +349,7 @@ own-report-paths:
 	@mkdir -p $(OWN_PATHS_DIR) $(foreach level,$(own_paths_levels),$(OWN_DIR)/$(level)/paths)
 	@rm -f $(foreach level,$(own_paths_levels),$(OWN_PATHS_DIR)/worst_paths_$(level).txt $(OWN_DIR)/$(level)/paths/*.excerpt)
 	@failed=0; \
-	$(foreach level,$(LEVELS),$(foreach mode,$($(level)_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,$(level),$(mode),$(corner),constraints/$(level).$(mode).sdc,scripts/worst_paths.tcl,$(call own_paths_level,$(level),$(corner)) PATHS_EXCERPT=$(call own_paths_part,$(level),$(mode),$(corner)))))) \
+	$(foreach level,$(LEVELS),$(foreach mode,$($(level)_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,$(level),$(mode),$(corner),constraints/$(level).$(mode).sdc,scripts/worst_paths.tcl,$(call own_paths_level,$(level),$(corner)) PATHS_EXCERPT=$(call own_paths_part,$(level),$(mode),$(corner)),$(OWN_PATHS_TIMER))))) \
 	$(foreach mode,$(brassica_car_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_layout_run,paths,flat,$(mode),$(corner),constraints/brassica_car.$(mode).sdc,scripts/worst_paths.tcl,$(call own_flat_top,$(corner)) PATHS_PORTS="$(own_paths_ports_flat)" PATHS_EXCERPT=$(call own_paths_part,flat,$(mode),$(corner))))) \
 	if [ $$failed -ne 0 ]; then echo "own-report-paths: a session failed, so no excerpt is written"; exit 1; fi; \
 	$(foreach level,$(own_paths_levels),file=$(OWN_PATHS_DIR)/worst_paths_$(level).txt; \

@@ -314,12 +314,13 @@ proc wrapped {indent items} {
     return $lines
 }
 
-# The worst paths of one side, one for each endpoint, worst first.
+# The worst paths of one side, one for each endpoint, worst first. OpenROAD's
+# with_output_to_variable runs its command in a frame of its own and keeps an error there, so
+# the command is given as a list with the values in it.
 proc worst_paths {side} {
-    with_output_to_variable text {
+    with_output_to_variable text [list \
         report_checks -path_delay $side -group_path_count $::group_depth -endpoint_path_count 1 \
-            -sort_by_slack -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits
-    }
+            -sort_by_slack -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits]
     set paths [lsort -real -index 1 [lmap path [read_paths $text] {
         list $path [dict get $path slack]
     }]]
@@ -357,12 +358,14 @@ proc unannotated_drivers {} {
     return $names
 }
 
-# A driver without parasitics counts only when its net has a load.
+# A driver without parasitics counts only when its net has a load. OpenROAD's get_nets takes no
+# port, so a port's loads are its fanout one pin level on.
 proc loaded {name} {
-    set driver [get_ports -quiet $name]
-    if {$driver eq ""} {
-        set driver [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        return [expr {[llength [get_fanout -from $port -flat -pin_levels 1]] > 1}]
     }
+    set driver [get_pins -quiet $name]
     set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
     if {$net eq ""} {
         return 0
@@ -378,11 +381,13 @@ if {[catch {
     set excerpt [setting PATHS_EXCERPT]
     set libs    [setting CORNER_LIBS]
     set sdcs    [setting MODE_SDC]
-    set database [optional PATHS_DB]
-    if {$database ne ""} {
-        set design_files [list $database]
+    set layout  [optional PATHS_DEF]
+    set lefs    {}
+    if {$layout ne ""} {
+        set lefs [setting PATHS_LEFS]
+        set design_files [list $layout]
         set spef_files [list "" [setting SPEF]]
-        set described "[file tail $database] with [file tail [lindex $spef_files 1]]"
+        set described "[file tail $layout] with [file tail [lindex $spef_files 1]]"
     } else {
         set top [setting FLAT_TOP]
         set design_files [setting FLAT_NETLISTS]
@@ -401,7 +406,7 @@ if {[catch {
     if {[llength $spef_files] == 0} {
         give_up "no SPEF is given"
     }
-    foreach path [concat $libs $sdcs $design_files [dict values $spef_files]] {
+    foreach path [concat $libs $lefs $sdcs $design_files [dict values $spef_files]] {
         if {![file isfile $path]} {
             give_up "missing input $path"
         }
@@ -411,8 +416,11 @@ if {[catch {
     foreach lib $libs {
         read_liberty $lib
     }
-    if {$database ne ""} {
-        read_db $database
+    if {$layout ne ""} {
+        foreach lef $lefs {
+            read_lef $lef
+        }
+        read_def $layout
     } else {
         foreach netlist $design_files {
             read_verilog $netlist
@@ -487,10 +495,9 @@ if {[catch {
             fail "no port matches $pattern"
             continue
         }
-        with_output_to_variable text {
+        with_output_to_variable text [list \
             report_checks -to $ports -path_delay max -group_path_count 1 -endpoint_path_count 1 \
-                -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits
-        }
+                -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits]
         # One path comes for each clock's group, so the worst is picked among them.
         set paths [lsort -real -index 1 [lmap path [read_paths $text] {
             list $path [dict get $path slack]
