@@ -24,6 +24,13 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# RESET TREE
+# A level may lay a planned tree for a reset that reaches the whole die. It goes in before the
+# timing-driven placement, which would otherwise buffer the net first.
+if {[info exists reset_tree]} {
+    source flow/reset_tree.tcl
+}
+
 # FINAL GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 

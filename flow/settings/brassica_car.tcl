@@ -265,6 +265,29 @@ set balance_delay_cells {
     sky130_fd_sc_hd__clkbuf_1        0.11
 }
 
+# RESET TREE
+# The pixel reset's net is laid as a tree before the repairs: nodes of the largest buffer at
+# planned points on met4 and met5, and a tap beside each pixel clock tap that takes the loads
+# nearest it. The nodes follow the pixel trunk's channels (west strip, between rows 1 and 2, the
+# inner gap, the loader channel and the east strip).
+set reset_tree_load       u_engine0/pix_rst_n   ;# a load of the net that the tree replaces
+set reset_tree_node_cell  sky130_fd_sc_hd__buf_16
+set reset_tree_tap_cell   sky130_fd_sc_hd__buf_8
+set reset_tree_layers     met4-met5
+set reset_tree_prefix     pix_reset
+set reset_tree_clock_taps pix_tap_*
+set reset_tree_tap_offset 12.0   ;# um east of the clock tap
+set reset_tree {
+    pix_reset_root      source             100.0 1100.0
+    pix_reset_middle    pix_reset_root     840.0 1100.0
+    pix_reset_south     pix_reset_middle   840.0  527.0
+    pix_reset_north     pix_reset_middle   840.0 1590.0
+    pix_reset_loader    pix_reset_middle  1632.0 1100.0
+    pix_reset_loader_s  pix_reset_loader  1632.0  700.0
+    pix_reset_loader_n  pix_reset_loader  1632.0 1400.0
+    pix_reset_east      pix_reset_loader  2000.0 1100.0
+}
+
 # CORNERS
 # Corner name and the environment variable with its cell Liberty file. The macros' views for
 # each corner come from MACRO_LIB_SLOW and MACRO_LIB_FAST.
