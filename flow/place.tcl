@@ -24,11 +24,11 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# RESET TREE
-# A level may lay a planned tree for a reset that reaches the whole die. It goes in before the
-# timing-driven placement, which would otherwise buffer the net first.
-if {[info exists reset_tree]} {
-    source flow/reset_tree.tcl
+# DRIVER TREES
+# A level may lay planned trees for nets that cross the die from one driver. They go in before
+# the timing-driven placement, which would otherwise buffer the nets first.
+if {[info exists driver_trees]} {
+    source flow/driver_trees.tcl
 }
 
 # FINAL GLOBAL PLACEMENT

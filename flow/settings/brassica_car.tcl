@@ -265,27 +265,35 @@ set balance_delay_cells {
     sky130_fd_sc_hd__clkbuf_1        0.11
 }
 
-# RESET TREE
-# The pixel reset's net is laid as a tree before the repairs: nodes of the largest buffer at
-# planned points on met4 and met5, and a tap beside each pixel clock tap that takes the loads
-# nearest it. The nodes follow the pixel trunk's channels (west strip, between rows 1 and 2, the
-# inner gap, the loader channel and the east strip).
-set reset_tree_load       u_engine0/pix_rst_n   ;# a load of the net that the tree replaces
-set reset_tree_node_cell  sky130_fd_sc_hd__buf_16
-set reset_tree_tap_cell   sky130_fd_sc_hd__buf_8
-set reset_tree_layers     met4-met5
-set reset_tree_prefix     pix_reset
-set reset_tree_clock_taps pix_tap_*
-set reset_tree_tap_offset 12.0   ;# um east of the clock tap
-set reset_tree {
-    pix_reset_root      source             100.0 1100.0
-    pix_reset_middle    pix_reset_root     840.0 1100.0
-    pix_reset_south     pix_reset_middle   840.0  527.0
-    pix_reset_north     pix_reset_middle   840.0 1590.0
-    pix_reset_loader    pix_reset_middle  1632.0 1100.0
-    pix_reset_loader_s  pix_reset_loader  1632.0  700.0
-    pix_reset_loader_n  pix_reset_loader  1632.0 1400.0
-    pix_reset_east      pix_reset_loader  2000.0 1100.0
+# DRIVER TREES
+# Nets that cross the die from one driver are laid as trees before the timing-driven placement:
+# nodes of the largest buffer at planned points on met4 and met5, and taps that take the loads
+# nearest them, beside each pixel clock tap for the pixel reset's 675 loads and beside each node
+# for the sequencer's abort to the four loaders. The nodes follow the pixel trunk's channels
+# (west strip, between rows 1 and 2, the inner gap, the loader channel and the east strip).
+# Each tree is named with a pin on its net, its taps and its nodes {name parent x y}.
+set driver_tree_node_cell  sky130_fd_sc_hd__buf_16
+set driver_tree_tap_cell   sky130_fd_sc_hd__buf_8
+set driver_tree_layers     met4-met5
+set driver_tree_tap_offset 12.0   ;# um east of the clock tap or node
+set driver_trees {
+    pix_reset u_engine0/pix_rst_n pix_tap_* {
+        root      source    100.0 1100.0
+        middle    root      840.0 1100.0
+        south     middle    840.0  527.0
+        north     middle    840.0 1590.0
+        loader    middle   1632.0 1100.0
+        loader_s  loader   1632.0  700.0
+        loader_n  loader   1632.0 1400.0
+        east      loader   2000.0 1100.0
+    }
+    ld_abort {u_tile_sequencer.ld_abort$_DFF_PN0_/Q} nodes {
+        root      source    100.0  960.0
+        middle    root      840.0 1100.0
+        loader    middle   1632.0 1100.0
+        loader_s  loader   1632.0  700.0
+        loader_n  loader   1632.0 1400.0
+    }
 }
 
 # CORNERS
