@@ -68,28 +68,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# PINS FROM A TABLE
-# A level with a pin table places every signal pin at its position there, so that a new layout
-# keeps the pins of the release that the table was written from. The bands below are then not
-# used.
-if {[info exists pin_table]} {
-    set tabled {}
-    foreach {name x y layer} $pin_table {
-        if {$name ni $sided} {
-            error "the pin table names $name, which is no signal port of the level"
-        }
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-        lappend tabled $name
-    }
-    foreach name $sided {
-        if {$name ni $tabled} {
-            error "port $name is not in the pin table"
-        }
-    }
-    puts "top_pins: [llength $tabled] pins from the pin table"
-    return
-}
-
 # CLOCKS
 # Both clocks enter at mid-height, where the pixel clock trunk starts and the host clock tree
 # of the west strip sits.
