@@ -24,13 +24,6 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# DRIVER TREES
-# A level may lay planned trees for nets that cross the die from one driver. They go in before
-# the timing-driven placement, which would otherwise buffer the nets first.
-if {[info exists driver_trees]} {
-    source flow/driver_trees.tcl
-}
-
 # FINAL GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 

@@ -265,37 +265,6 @@ set balance_delay_cells {
     sky130_fd_sc_hd__clkbuf_1        0.11
 }
 
-# DRIVER TREES
-# Nets that cross the die from one driver are laid as trees before the timing-driven placement:
-# nodes of the largest buffer at planned points on met4 and met5, and taps that take the loads
-# nearest them, beside each pixel clock tap for the pixel reset's 675 loads and beside each node
-# for the sequencer's abort to the four loaders. The nodes follow the pixel trunk's channels
-# (west strip, between rows 1 and 2, the inner gap, the loader channel and the east strip).
-# Each tree is named with a pin on its net, its taps and its nodes {name parent x y}.
-set driver_tree_node_cell  sky130_fd_sc_hd__buf_16
-set driver_tree_tap_cell   sky130_fd_sc_hd__buf_8
-set driver_tree_layers     met4-met5
-set driver_tree_tap_offset 12.0   ;# um east of the clock tap or node
-set driver_trees {
-    pix_reset u_engine0/pix_rst_n pix_tap_* {
-        root      source    100.0 1100.0
-        middle    root      840.0 1100.0
-        south     middle    840.0  527.0
-        north     middle    840.0 1590.0
-        loader    middle   1632.0 1100.0
-        loader_s  loader   1632.0  700.0
-        loader_n  loader   1632.0 1400.0
-        east      loader   2000.0 1100.0
-    }
-    ld_abort {u_tile_sequencer.ld_abort$_DFF_PN0_/Q} nodes {
-        root      source    100.0  960.0
-        middle    root      840.0 1100.0
-        loader    middle   1632.0 1100.0
-        loader_s  loader   1632.0  700.0
-        loader_n  loader   1632.0 1400.0
-    }
-}
-
 # CORNERS
 # Corner name and the environment variable with its cell Liberty file. The macros' views for
 # each corner come from MACRO_LIB_SLOW and MACRO_LIB_FAST.
