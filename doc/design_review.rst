@@ -276,10 +276,9 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - ``make own-check-clock-figures`` and ``make clock-figures-stage``,
        ``runs/clock_trunk.rst``
      - baseline recorded for both release 1.1 tops (commit d1240b2). The
-       trunk tops (layouts of ec5425f) read by the same script: ``pix_clk``
-       means 3.720 and 3.594 ns at ss; skew and port register targets
-       partly missed (``runs/clock_trunk.rst``, section Targets before and
-       after).
+       release 1.2 tops read by the same script: ``pix_clk`` means 3.775 and
+       3.644 ns at ss, every skew and port register target met
+       (``runs/clock_trunk.rst``, section Targets before and after).
    * - C2
      - A +1.0 ns setup target at 100 MHz cannot come from the clock
        structure alone. ``strobe_line`` to ``owned[*]`` has 10.0 - 0.4 - 6.0
@@ -290,11 +289,12 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        broadcast are paths to fix at their cause, each with its placed
        report.
      - worst-path excerpts of the 100 MHz top and flat run in every mode
-     - closed at the trunk tops of ec5425f: sign-off +1.069 ns at the 100
-       MHz top, flat +1.009 ns (worst-path excerpt; own flat check
-       +1.099 ns). The margin came from repair settings that keep a setup
-       margin, not from the cones, and moved by up to 0.4 ns between
-       layouts.
+     - target met at the release 1.2 tops: sign-off +1.072 ns at the 100
+       MHz top, own flat check +1.062 ns. The margin comes from repair
+       settings that keep a setup margin, a balance ahead of the routed
+       repairs and a trim of oversized hold delays, not from the cones,
+       which stay open; driver trees for two broadcasts were tried and not
+       kept (``runs/clock_trunk.rst``, section Path classes).
    * - C3
      - Nothing measured the ``pix_clk`` branch of the port 0 clock muxes.
        ``func`` holds every ``u_gate_b`` output at 0, so its report counts
@@ -309,8 +309,9 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        treats each side of each mux as a group.
      - clock figures and SRAM pin check of both new tops in every mode
      - baseline: +0.216 ns (``func``) and +0.209 ns (``bist``) at the 100
-       MHz top, +0.775 ns (``func``) at the 80 MHz top. Trunk tops: within
-       +0.227 ns (100 MHz) and +0.291 ns (80 MHz) in every mode and corner.
+       MHz top, +0.775 ns (``func``) at the 80 MHz top. Release 1.2 tops:
+       within 0.102 ns (100 MHz) and 0.138 ns (80 MHz) in every mode and
+       corner.
    * - C4
      - The top balanced to a partition latency that sign-off does not see.
        The views gave the partitions' flops 1.77 ns at ss, where sign-off's
@@ -337,5 +338,5 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        clock pins, run on both release 1.1 tops as the baseline.
      - ``make own-clock-power`` on all four tops (two grades, two releases)
      - baseline: 42.922 mW (80 MHz) and 49.308 mW (100 MHz) of clock
-       network at the release 1.1 tops (``runs/clock_trunk.rst``). Trunk
-       tops: 41.664 and 48.703 mW.
+       network at the release 1.1 tops (``runs/clock_trunk.rst``). Release
+       1.2 tops: 41.753 and 48.717 mW.

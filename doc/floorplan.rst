@@ -177,6 +177,12 @@ on the partitions.
      - east
      - one pin every 5.44 um, centred on the engine column, bit 0 at the south
 
+The clock and region code pins are placed at computed points. The host band
+and the scan pins are placed by the pin placer inside their bands, so their
+positions come from the netlist of each layout and differ between the grades
+and between releases (release 1.2 moved 98 pins of each grade from release
+1.1). The integration notes give the positions of each grade's release.
+
 The coverage pins of each partition sit in bit order at mid-height on its east
 edge. Pixel ``i`` leaves on ``region_code[3i+2:3i]``, so its output pins lie
 in the same order, near the mean height of its four coverage inputs.
@@ -328,15 +334,20 @@ delay behind it) is brought to one arrival for its clock by delay cells laid
 in front of the group's root pin (clkdlybuf4s50, 25 and 15, clkbuf_2 and 1).
 The engines' pins set the ``pix_clk`` arrival, since the partitions' flops
 lie 1.78 ns behind them. The tree stage balances on a global route of the
-placed design, and the route stage measures every group again on its
-extraction and takes out or adds delay cells, in up to three rounds with
-incremental routes.
+placed design. The balance stage, between routing and finish, measures every
+group again on the routed layout's extraction and takes out, adds or swaps
+delay cells, in up to four rounds with incremental routes. A step back to a
+set of cells that a group has had before is priced by that set's
+measurement, and after the last round each group that ended further from its
+target than with an earlier set gets the best measured set back. Only then do
+the routed timing repairs run, so that setup and hold are repaired against
+the clocks as they stay.
 
 Delay budget. The specification (section Trunk delay budget) derives the
 budget from the 4.0 ns mean arrival target and the partitions' insertion
 delay. The table gives it with the arrival of the clock's rising edge at each
 node's output, from sign-off's parasitics without the OCV derate, on the
-layouts of commit ec5425f (``make clock-figures``; every node and tap, at all
+layouts of the release 1.2 run (``make clock-figures``; every node and tap, at all
 three corners, is in ``runs/excerpts/clock_figures_release_1_2.txt``).
 
 .. list-table:: Trunk delay at ss_100C_1v60 (ns, nominal)
@@ -352,32 +363,32 @@ three corners, is in ``runs/excerpts/clock_figures_release_1_2.txt``).
      - 0.383
    * - ``pix_trunk_root``, ``pix_trunk_root_west``
      - 0.80
-     - 0.612, 0.757
-     - 0.756, 0.782
+     - 0.615, 0.758
+     - 0.753, 0.779
    * - ``pix_trunk_east``, ``_gap``, ``_west`` and the four mux drivers
      - 1.30
-     - 1.121 to 1.259
-     - 1.154 to 1.265
+     - 1.123 to 1.253
+     - 1.150 to 1.240
    * - ``pix_trunk_loader``, ``_channel_s``, ``_channel_n``
      - 1.70
-     - 1.608 to 1.681
-     - 1.588 to 1.613
+     - 1.606 to 1.689
+     - 1.578 to 1.608
    * - ``pix_trunk_loader_s``, ``_n`` (the engines' pins), ``_east_strip``
      - 2.00
-     - 1.871 to 1.892
-     - 1.859 to 1.872
+     - 1.875 to 1.904
+     - 1.845 to 1.862
    * - taps, after their balance delay
      - the engines' arrival less the leaves
-     - 2.664 to 3.405
-     - 2.586 to 3.273
+     - 2.685 to 3.523
+     - 2.583 to 3.324
    * - ``hclk_trunk_port``, ``_root``, ``_west``, ``_east1``
      - none set
-     - 0.335 to 0.862
-     - 0.336 to 0.848
+     - 0.335 to 0.859
+     - 0.336 to 0.879
    * - ``hclk`` taps, after their balance delay
      - none set
-     - 2.150 to 2.288
-     - 1.972 to 2.254
+     - 2.331 to 2.431
+     - 2.100 to 2.414
 
 Channel widths
 ==============

@@ -570,6 +570,96 @@ sits beside this table.
      - not recorded
      - 5,039,466 (top die)
      - clock_trunk.rst
+   * - balance stage ahead of the routed repairs, three rounds
+     - 100 MHz top
+     - final; pix_clk skew 0.356 ns, hclk 0.139 ns (flow extraction)
+     - +1.170, layout tool
+     - 0
+     - +0.531 (ss)
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - same, in-place delay table, four rounds, measured sets (not kept)
+     - 100 MHz top
+     - final; pix_clk skew 0.165 ns (flow extraction)
+     - +0.562, layout tool
+     - 0
+     - +0.524 (ss)
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - nominal table, four rounds, measured sets
+     - 100 MHz top
+     - final; sign-off slack check
+     - +0.990
+     - 0
+     - +0.136
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - and the best measured set back after the last round
+     - both tops
+     - final; sign-off slack check; skew 0.268 ns (100 MHz)
+     - +0.999 (100 MHz), +1.670 (80 MHz)
+     - 0
+     - +0.136, +0.106
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - and the hold delays trimmed (kept, f93247a)
+     - both tops
+     - full sign-off PASS at both; every clock target met
+     - +1.072 (100 MHz), +1.670 (80 MHz)
+     - 0
+     - +0.136, +0.106
+     - not recorded
+     - 0
+     - 207,548 and 199,055 (cells)
+     - clock_trunk.rst
+   * - driver tree for the pixel reset (not kept)
+     - both tops
+     - final; sign-off slack check
+     - +1.333 (100 MHz), +2.118 (80 MHz)
+     - 0
+     - +0.060, +0.147
+     - not recorded
+     - not run
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - and a driver tree for the load abort (not kept)
+     - both tops
+     - full sign-off FAIL on slew at the trees' nodes (0.85 and 1.14 ns)
+     - +1.201 (100 MHz), +2.305 (80 MHz)
+     - 0
+     - +0.121, +0.114
+     - not recorded
+     - not run
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - and release 1.1's pins from a table (not kept)
+     - both tops
+     - sign-off slack check FAIL in capture (100 MHz)
+     - -1.451 (100 MHz, capture), +1.655 (80 MHz)
+     - not recorded
+     - +0.111, +0.100
+     - not recorded
+     - not run
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - driver trees with the nodes' layers kept at every routing step (not kept)
+     - both tops
+     - full sign-off FAIL on slew at the trees' nodes (0.52 and 0.75 ns)
+     - +0.623 (100 MHz), +1.929 (80 MHz)
+     - 0
+     - +0.115, +0.114
+     - not recorded
+     - not run
+     - 5,039,466 (top die)
+     - clock_trunk.rst
    * - release 1.2 run of 0968556: make signoff, make handoff, --release at both tops
      - all four levels
      - SIGNOFF PASS at every level, --release PASS at both tops; final DEFs equal to ec5425f's layouts

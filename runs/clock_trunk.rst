@@ -378,8 +378,18 @@ The worst-path excerpts (``make own-report-paths``) read +1.021 ns at the 100
 MHz top (``u_engine1/scan_out[0]`` to ``scan_out[4]``) and +1.009 ns flat
 (``strobe_line`` to ``u_tile_sequencer.next_bank``), where sign-off reads
 +1.069 ns at the top and the own flat check +1.099 ns on the same netlists
-and SPEF files. The cause of the 0.05 to 0.09 ns between the project's
-scripts was not found; every figure is above +1.0 ns.
+and SPEF files. The cause was found later: the excerpts ran in the layout
+tool's timer, which times an output delay with a reference pin against the
+pin's early clock arrival with reconvergence credit in setup, where sign-off's
+timer takes the late arrival without credit. On ``scan_out[4]`` that is
+0.359 ns less time and 0.076 ns of credit back, so the excerpt read 0.284 ns
+under sign-off's +1.306 ns. The excerpts of each level are now timed in
+OpenROAD from the final DEF (commit d76e3c5) and agree with sign-off within
+1.5 ps at every mode and corner tried. The flat excerpt and the own flat
+check still run in the layout tool, so their figures on output ports keep
+the difference. It does not explain the 0.09 ns between the flat excerpt and
+the own flat check on ``strobe_line``, an input path that both timers read
+alike; that gap was not looked into further.
 
 Where the remaining skew lies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,9 +453,219 @@ these tops.
 
 Both variants gave up the 100 MHz setup target (at least +1.0 ns at sign-off,
 met by ec5425f's layout by 0.069 ns) for skew, and the slack moved by up to
-0.4 ns between layouts that differ only in clock delay cells. The release
-keeps ec5425f's balance. A balance that measures after its last step and
-spends no setup margin is the open item.
+0.4 ns between layouts that differ only in clock delay cells. They were not
+kept.
+
+Balance ahead of the routed repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage balanced the trunk after its routed repairs, so each round
+moved clock groups by up to 0.4 ns with nothing left to mend the data paths
+that it shortened, and hold was never repaired against the final clocks
+either. That is why the setup slack moved with the delay cells. The balance
+now runs in a stage of its own between routing and finish
+(``flow/balance.tcl``): it balances the routed layout, and only then run the
+routed setup, hold and slew repairs (``flow/routed_repair.tcl``, which the
+partition still runs in its route stage, so its layouts stay byte for byte).
+
+Moving the balance ahead of the repairs inside the route stage gave a layout
+whose routed repair chased failures that did not exist (-2.510 ns of setup on
+``scan_out[4]``, -2.592 ns of hold) and put a 0.84 ns delay cell on
+``strobe_line``. The balance measures with the derates and the mux gates'
+case analysis lifted and reads the constraints again at its end; with the
+hold repair scenes of the other modes loaded, the port budgets read again
+lost their clock reference pins, so an output's required time counted from an
+ideal clock (6.600 ns for ``scan_out[4]`` where 10.1 is right). The same
+re-read in a session without those scenes is exact, which is why the balance
+has a session of its own. The layout tool's own routed tree repair was also
+run on ec5425f's routed top: it made one round of 61 cell changes, found the
+``pix_clk`` skew by its own measure no better (447.6 against 441.9 ps) and
+took the round back.
+
+Each layout below is a 100 MHz top from the committed flow of its step; skew
+figures are from the database form on the flow's extraction
+(``make clock-figures-stage STAGE=final``), ``func`` at ss_100C_1v60, and slack
+from sign-off's slack check on the same layout.
+
+.. list-table:: Balance ahead of the routed repairs, 100 MHz top
+   :header-rows: 1
+
+   * - Layout
+     - ``pix_clk`` skew
+     - ``hclk`` skew
+     - port 0 worst
+     - port registers worst
+     - setup, hold (sign-off)
+   * - three rounds
+     - 0.356
+     - 0.139
+     - +0.110
+     - +0.095
+     - not run (flow: +1.170 ns)
+   * - in-place delay table, four rounds, measured sets
+     - 0.165 (``bist`` 0.265)
+     - 0.287
+     - +0.205
+     - -0.080
+     - not run (flow: +0.562 ns)
+   * - nominal table, four rounds, measured sets
+     - 0.269
+     - 0.269
+     - -0.211
+     - -0.100
+     - +0.990, +0.136
+   * - and the best measured set back after the last round
+     - 0.268
+     - 0.164
+     - -0.100
+     - -0.097
+     - +0.999, +0.136
+   * - and the hold delays trimmed
+     - 0.268
+     - 0.164
+     - -0.100
+     - -0.097
+     - +1.072, +0.136
+
+The in-place delay table changed the tree stage's balance as well, and that
+layout read only +0.250 ns before the balance stage began; the stage could
+not win it back, so the nominal table stays. Measured sets stop the swapping
+back and forth of the earlier variants: a step back to a set of cells that
+the group had before is priced by that set's measurement. After the last
+round every group is measured once more and a group that ended further from
+its target than with an earlier set gets the best measured set back, so that
+no step stands unmeasured. On the 100 MHz top two groups went back, on the
+80 MHz top six.
+
+The last 0.01 ns came from the hold repair. Its delay cells were sized at the
+tree stage, against clocks that the balance later moves, and the routed
+repair sizes cells for setup but leaves a hold repair's delay cells as they
+are. On ``strobe_line`` to ``u_tile_sequencer.strobe_line_q`` a
+dlygate4sd3_1 took 1.17 ns at ss and left 0.999 ns of setup, with about
+0.3 ns of hold in hand at ff. The balance stage now steps such delay cells
+down (dlygate4sd3 to sd2 to sd1, clkdlybuf4s50 to s25 to s15) where a path
+misses the routed setup margin and hold keeps the routed hold margin
+(``flow/hold_trim.tcl``, 100 MHz grade only). It changed two cells:
+
+::
+
+    hold_trim: hold19054 dlygate4sd3_1 to dlygate4sd2_1, setup 1.020 to 1.680 ns, hold 0.117 ns
+    hold_trim: hold19091 dlygate4sd2_1 to dlygate4sd1_1, setup 1.015 to 1.059 ns, hold 0.291 ns
+
+Path classes of the 100 MHz top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan named three classes of paths under +1.0 ns: the strobe cone, the
+flat capture path from the BIST controller to the farthest collar, and the
+``ld_start`` broadcast. On the trunk layouts, sign-off's slack report of the
+100 MHz top put these classes at the bottom (``func``, ss):
+
+.. list-table:: Classes under +1.5 ns, 100 MHz top of ec5425f (sign-off)
+   :header-rows: 1
+
+   * - Class
+     - Worst
+     - What the path spends
+   * - ``strobe_line``, ``strobe_tile`` to ``u_tile_sequencer``
+       (``owned[*]``, ``next_bank``, ``ld_start``)
+     - +1.069
+     - a 0.55 ns hold delay cell in the cone, and 0.66 ns of sdfrtp_1 setup
+   * - read data of a collar (``dout1_q``) to its loader's address
+     - +1.198
+     - about 2.1 ns of repeaters (three buf_2 at 0.45 ns) from the SRAM's
+       port 1 edge to the loader channel, then 20 levels of loader logic
+   * - engine scan outputs to ``scan_out[*]``
+     - +1.306
+     - 12 to 14 repeaters from the partition's west edge to the pins
+   * - ``u_tile_sequencer.ld_abort`` to the loaders
+     - +1.481
+     - a chain of 19 repeaters (3.7 ns at ss) across the die
+   * - ``u_pix_reset_sync`` to the engines' ``pix_rst_n`` and to every
+       register's reset
+     - +1.498 (+1.576 recovery)
+     - a chain of up to 40 repeaters (4.7 ns at ss) from the west strip
+   * - ``u_bist_ctrl.active_q`` to the collars' observation registers
+       (``capture``)
+     - +1.378
+     - a chain of buf_2 repeaters that no functional repair sees
+
+The placement report (``make report-place-brassica_car``, ideal clocks) shows
+where the time goes before any tree. At placement the worst ``func`` path was
+the read data class at -0.278 ns, and the reset's recovery worst +3.834 ns.
+
+The broadcasts have one cause: a net that crosses the die from one driver is
+left to the repairs, which cut it into chains of small repeaters. We tried to
+lay such nets as planned trees in the place stage, before the timing-driven
+placement: buf_16 nodes at planned points along the channels, on met4 and
+met5, and buf_8 taps that took the loads nearest them (beside each pixel
+clock tap for the reset's 675 loads, beside each node for the abort's 14).
+Placed, the reset's worst recovery rose from +3.834 to +4.601 ns, and the
+``func`` setup WNS from -0.278 to +0.228 ns (``capture`` from -0.701 to
++0.012 ns), since the timing-driven placement no longer spent itself on the
+reset. The trees were not kept:
+
+.. list-table:: Driver trees, sign-off (setup, hold in ns)
+   :header-rows: 1
+
+   * - Layout
+     - 100 MHz top
+     - 80 MHz top
+   * - balance stage and hold trim, no trees (kept)
+     - +1.072, +0.136
+     - +1.670, +0.106
+   * - and the pixel reset's tree (slack check only)
+     - +1.333, +0.060
+     - +2.118, +0.147
+   * - and the load abort's tree
+     - +1.201, +0.121; slew 0.85 ns at a node's input
+     - +2.305, +0.114; slew 1.14 ns
+   * - and the nodes' layer range kept at every routing step
+     - +0.623 (``scan_out[5]``); slew 0.516 ns
+     - +1.929; slew 0.752 ns
+
+The nodes' nets had met4 and met5 only in the place stage's session, since a
+net's layer range is not kept in the database, and the router took them to
+met1 and met2. With the range set again at every routing step, the slews at
+the nodes fell but still broke the 0.5 ns limit, because the timing-driven
+placement had moved the nodes from their points, and that layout's 100 MHz
+top fell to +0.623 ns on the engine 1 scan output that crosses the SRAM
+block. Each of these layouts moved the worst class by 0.1 to 0.6 ns, so the
+gain of a tree could not be told from the placement's own spread in the time
+left.
+
+What stands, then:
+
+- The strobe cone keeps 9 or 10 levels of logic from the pins, and its slack
+  depends on how the repairs rebuild it; the hold trim above took the largest
+  delay cell out of it. No RTL change was made.
+- The reset and abort broadcasts keep their repeater chains (+1.498 and
+  +1.481 ns on ec5425f's layout).
+- The BIST active flag's broadcast has both polarities, which synthesis split
+  with an inverter in each collar, and only ``capture`` times its paths. On
+  one layout (below) the routed repair did not mend them.
+- The read data to the loaders keeps its repeaters, which the routed repair
+  stops sizing once the path meets its margin.
+
+Pins
+~~~~
+
+The pin placer places the host band and the scan pins anew in every layout,
+inside their bands. The trunk layouts of ec5425f had moved 98 pins of each
+grade from release 1.1, and release 1.1 already had different positions in
+the two grades. The layouts of the release keep 88 pins of each grade where
+release 1.1 had them (the clocks, the region codes and most scan pins) and
+move the other 98 along the west edge: 94 host band pins and 4 scan pins at
+100 MHz, by up to 287 um, and 95 and 3 at 80 MHz, by up to 386 um. A floorplan that placed
+every pin from a table of each grade's release 1.1 positions (written from
+release 1.1's final DEF) gave release 1.1's pins exactly. Its 100 MHz top,
+built with the driver trees then in the flow, failed sign-off's slack check in
+``capture`` at -1.451 ns (the BIST active flag to
+``u_collar_l3_b0.obs0_q[3]``, 52 endpoints, through a chain of buf_2
+repeaters) and read +0.904 ns on the strobe cone. The routed repair did not
+mend the ``capture`` paths (-1.653 ns before it, -1.656 ns after), although
+its scenes include ``capture``; why was not found. The tables were not kept,
+and the pins of release 1.2 differ from release 1.1's; the integration notes
+give release 1.2's positions.
 
 Targets before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,68 +678,67 @@ the baseline above. Slack figures are sign-off's (top) and the own flat
 timing check's (flat). Power is the own clock power split at tt
 (``runs/excerpts/clock_power_release_1_2.txt``).
 
-.. list-table:: Release 1.2 targets, both grades (layouts of ec5425f)
+.. list-table:: Release 1.2 targets, both grades (layouts of the balance stage, commit 4d30f0c)
    :header-rows: 1
 
    * - Target
      - 80 MHz, 1.1
-     - 80 MHz, trunk
+     - 80 MHz, 1.2
      - 100 MHz, 1.1
-     - 100 MHz, trunk
+     - 100 MHz, 1.2
    * - mean arrival, ``pix_clk``, ss (tt / ff), at most 4.0 ns
      - 4.859
-     - 3.720 (2.144 / 1.455), met
+     - 3.775 (2.163 / 1.462), met
      - 5.044
-     - 3.594 (2.023 / 1.359), met
+     - 3.644 (2.052 / 1.378), met
    * - mean arrival, ``hclk``, ss (tt / ff), at most 4.0 ns
      - 4.295
-     - 3.032 (1.688 / 1.128), met
+     - 3.118 (1.748 / 1.174), met
      - 5.119
-     - 3.075 (1.694 / 1.127), met
+     - 3.185 (1.749 / 1.164), met
    * - skew among the top's registers, ``pix_clk``, at most 0.3 ns
      - 0.506
-     - 0.270 (``bist`` tt), met
+     - 0.236 (``bist``, ss), met
      - 0.365
-     - 0.435 (ss, all three modes), missed
+     - 0.294 (ss, all three modes), met
    * - skew among the top's registers, ``hclk``, at most 0.3 ns
      - 0.926
-     - 0.425 (``func`` ss), missed
+     - 0.129 (``func`` ss), met
      - 0.379
-     - 0.395 (``func`` ss), missed
+     - 0.143 (``func`` ss), met
    * - ``clk0`` pins and port 0 registers, within 0.3 ns
      - +0.775
-     - +0.291, met
+     - -0.138 (``bist`` tt), met
      - +0.216
-     - +0.227, met
+     - +0.102 (``bist`` ss), met
    * - flat skew, ``pix_clk``, at most 0.4 ns
      - 0.506
-     - 0.270, met
+     - 0.236, met
      - 0.436
-     - 0.435, missed
+     - 0.294, met
    * - registers on port paths, within 0.15 ns
      - +0.264
-     - -0.133, met
+     - +0.081 (``bist`` ff), met
      - -0.194
-     - -0.167 (``u_ahb_slave.host_wdata[17]``, ``func`` ss), missed
+     - -0.138 (``bist`` ss), met
    * - 100 MHz setup slack, top and flat, at least +1.0 ns
      - not a target
-     - +1.656, +1.651
+     - +1.670, +1.663
      - +0.596, +0.709
-     - +1.069, +1.009 (own flat check +1.099), met
+     - +1.072, +1.062, met
    * - hold slack at ff_n40C_1v95, top and flat, not negative
      - +0.143, +0.136
-     - +0.053, +0.052, met
+     - +0.106, +0.106, met
      - +0.143, +0.098
-     - +0.120, +0.120, met
+     - +0.136, +0.087, met
    * - clock network power at tt, not above release 1.1's
      - 42.922 mW
-     - 41.664 mW, met
+     - 41.753 mW, met
      - 49.308 mW
-     - 48.703 mW, met
+     - 48.717 mW, met
 
-The skew targets missed are listed with their best figures: three balance
-designs (the tree stage's balance on global routes, the routed balance in
-rounds with swaps, and the two in-place variants above) reached 0.200 ns for
-``pix_clk`` and 0.273 ns for ``hclk`` at 100 MHz only on layouts that lost the
-setup target. The trunk's delay to each node and tap, per grade and corner,
-is the last block of the clock figures' excerpt.
+Every target is met at both grades. The layouts of ec5425f, the first
+release of this record, had missed the skew of both clocks at 100 MHz and of
+``hclk`` at 80 MHz, the flat skew and the port registers at 100 MHz. The
+trunk's delay to each node and tap, per grade and corner, is the last block
+of the clock figures' excerpt.
