@@ -389,7 +389,8 @@ OpenROAD from the final DEF (commit d76e3c5) and agree with sign-off within
 check still run in the layout tool, so their figures on output ports keep
 the difference. It does not explain the 0.09 ns between the flat excerpt and
 the own flat check on ``strobe_line``, an input path that both timers read
-alike; that gap was not looked into further.
+alike; that gap was not looked into further. On the layouts of the release
+the flat excerpt reads +1.057 ns and the own flat check +1.062 ns.
 
 Where the remaining skew lies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
