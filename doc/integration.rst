@@ -15,17 +15,18 @@ The block comes in two speed grades, built from the same RTL and constraint
 files. The 80 MHz grade (release 1.0) runs ``pix_clk`` at 12.5 ns and the
 100 MHz grade (release 1.1) at 10.0 ns. Ports, clock names, modes and
 hand-off files are the same in both, and where a value differs it is given
-for each grade. Release 1.1 delivers both grades. Its 80 MHz partition is
-release 1.0's layout, and its 80 MHz top carries spare cells and the
-constraints of the ports that carry no data (see Port budgets).
+for each grade. Releases 1.1 and 1.2 deliver both grades. The 80 MHz partition
+is release 1.0's layout, and the 80 MHz top carries spare cells and the
+constraints of the ports that carry no data (see Port budgets). Release 1.2
+gives both tops a planned clock trunk and keeps release 1.1's partitions byte
+for byte.
 
-Measured figures come from the release 1.1 run, ``make signoff`` for both
-grades and ``make handoff`` in a clean checkout of commit 27b244b with an empty
-build folder and an empty HOME (run record "Release 1.1"). All four levels
-gave ``SIGNOFF PASS`` there. A figure named as release 1.0's comes from the
-release run of commit 7ddcceb (run record "Release 1.0"). Pin positions and
-wire distances were read from the hand-off abstracts and from the final DEF of
-release 1.0's top.
+Measured figures come from the release 1.2 run, ``make signoff`` for both
+grades and ``make handoff`` in a clean checkout of commit 4d30f0c with an empty
+build folder and an empty HOME (run record "Release 1.2"). All four levels
+gave ``SIGNOFF PASS`` there. A figure named as an earlier release's comes from
+that release's run record. Pin positions and wire distances were read from the
+final DEF of each grade's top (``scripts/integration_figures.py``).
 
 Outline and pins
 ================
@@ -51,9 +52,11 @@ Outline and pins
 
 Both grades have these outlines. The 100 MHz partition keeps the release
 outline with its spare cells in place, so the 100 MHz top did not widen either.
-Both grades have the same pins on the same edges in the same order. The
-heights below were read from release 1.0's abstract, and the 100 MHz
-positions should be taken from that grade's own abstract.
+Both grades have the same pins on the same edges. The clock and region code
+pins sit at the same heights in both. The host band and scan pins are placed
+by the pin placer inside their bands, so their heights differ between the
+grades and from release 1.1, where 98 pins of each grade stood elsewhere in
+their bands. The chip should take them from the grade's own abstract.
 
 Each signal pin of the top is a 0.8 x 0.3 um rectangle on met3 that touches
 the die edge. There are 137 on the west edge and 49 on the east edge, and none
@@ -69,30 +72,30 @@ here. Heights are pin centres above the south die edge.
      - Height (um)
    * - ``pix_clk``
      - west
-     - 1,067.79
+     - 1,067.94
    * - ``hclk``
      - west
-     - 1,048.07
+     - 1,048.22
    * - ``ahb_*``, ``strobe_*``, ``pix_rst_n``, ``hresetn``, ``test_mode``,
        ``scan_en``
      - west
-     - 831.15 to 1,222.83, in one band with the clock pins, buses in bit
-       order
+     - 869.38 to 1,263.78 (80 MHz), 827.22 to 1,222.98 (100 MHz), in one band
+       with the clock pins, buses in bit order
    * - ``scan_in``, ``scan_out`` bits [3:0] and [16]
      - west
-     - 74.99 to 489.79
+     - 75.14 to 489.94
    * - ``scan_in``, ``scan_out`` bits [7:4] and [17]
      - west
-     - 564.59 to 979.39
+     - 564.74 to 978.18 (80 MHz), 564.74 to 979.54 (100 MHz)
    * - ``scan_in``, ``scan_out`` bits [11:8] and [18]
      - west
-     - 1,137.15 to 1,517.95
+     - 1,137.30 to 1,518.10
    * - ``scan_in``, ``scan_out`` bits [15:12] and [19]
      - west
-     - 1,626.75 to 2,041.55
+     - 1,626.90 to 2,041.70
    * - ``region_code[47:0]``, ``region_valid``
      - east
-     - 926.35 to 1,187.47, 5.44 um apart, bit 0 lowest and ``region_valid``
+     - 926.50 to 1,187.62, 5.44 um apart, bit 0 lowest and ``region_valid``
        highest
 
 The layer engine sits inside the top, and the chip does not place or connect
@@ -108,20 +111,21 @@ leaves met5 to the top.
 Keep-out
 ========
 
-We derived the keep-out from the top abstract and the final DEF of release
-1.0's top:
+We derived the keep-out from the top abstract and the final DEFs of release
+1.2's tops:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
-  (50,292 um) as well as the supply straps. The abstract obstructs the whole
-  outline from li1 to met5 and both wells. No chip wire may cross the block.
+  (52,525 um at 80 MHz, 75,745 um at 100 MHz, the clock trunk among them) as
+  well as the supply straps. The abstract obstructs the whole outline from
+  li1 to met5 and both wells. No chip wire may cross the block.
 - The signal pins lie on the west and east die edges. Inside, the wires to
-  them come within 0.7 um of those edges on met1 to met3, and on met4 at the
-  west edge.
+  them come within 0.7 um of those edges on met1 to met4.
 - The met5 straps end at the west and east die edges, where the chip grid
   joins them.
 - The south and north edges have no pins. The nearest signal wire centre line
-  lies 9.56 um inside the south edge and 6.99 um inside the north edge, and
-  the rows start at the core edge.
+  lies 9.18 um inside the south edge and 3.91 um inside the north edge at
+  80 MHz, and 5.88 um and 7.60 um at 100 MHz, and the rows start at the core
+  edge.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +147,9 @@ On the pin edges we ask for the width that the block keeps between its rows
 and the die edge. Chip wires then reach the pins and feed points through a
 strip as wide as the one inside. On the other two edges one row is enough. It
 is the halo that the top keeps south and north of its macros (Top floorplan,
-section Keep-outs and placement guides), and no block geometry lies closer to
-those edges. These are our recommendations, and no chip-level layout has tried
+section Keep-outs and placement guides), and no signal wire of the block lies
+closer to those edges than 3.91 um. Other geometry near those edges was not
+measured for release 1.2. These are our recommendations, and no chip-level layout has tried
 them.
 
 The abstract gives the antenna gate and metal areas of each signal pin. At the
@@ -206,7 +211,7 @@ the partition at its met4 straps. Drop in the chip grid up to the feed points
 is therefore not part of the 3% and is for the chip to budget. The shares are
 the same at both grades. Each SRAM is taken at 5 mW at the 80 MHz grade and at
 6.25 mW at the 100 MHz grade, which scales the same figure with the clock
-frequency. The table gives the worst drop of each level in the release 1.1
+frequency. The table gives the worst drop of each level in the release 1.2
 run. The top's figures are estimates, because they rest on the assumed SRAM
 power.
 
@@ -219,19 +224,19 @@ power.
      - 100 MHz grade
    * - ``brassica_car``
      - 2.0%
-     - 0.244% (4.40 mV), at 5 mW per SRAM
-     - 0.297% (5.34 mV), at 6.25 mW per SRAM
+     - 0.243% (4.37 mV), at 5 mW per SRAM
+     - 0.296% (5.33 mV), at 6.25 mW per SRAM
    * - ``layer_engine``
      - 1.0%
      - 0.020% (0.35 mV)
      - 0.017% (0.303 mV)
 
 The worst drops of the two levels, added, stay far inside the block's 3.0% at
-both grades. The 80 MHz partition is release 1.0's layout byte for byte, and
-its drop did not change. At release 1.0 the 80 MHz top dropped 0.241% on
-``vccd1`` and 0.245% on ``vssd1``, worst mid-die at ``u_sram_l2_b1`` and
-``u_sram_l0_b1``, and the partition's worst drop lay at its clock tree
-buffers.
+both grades. Both partitions are release 1.1's layouts byte for byte, and
+their drops did not change. At release 1.2 the 80 MHz top drops 0.240% on
+``vccd1`` and 0.243% on ``vssd1``, worst mid-die at ``u_sram_l2_b1`` and
+``u_sram_l0_b1`` as at release 1.0, and the partition's worst drop lies at its
+clock tree buffers.
 
 Power at the workload
 ---------------------
@@ -246,12 +251,12 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 1.1 run
+   * - Figure, release 1.2 run
      - 80 MHz grade
      - 100 MHz grade
    * - whole block
-     - 143.0 mW, about 80 mA on each supply net
-     - 174.4 mW
+     - 141.9 mW, about 79 mA on each supply net
+     - 173.8 mW
    * - each layer engine
      - 14.82 mW
      - 18.52 mW, workload at 10.0 ns
@@ -259,37 +264,47 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
      - 5 mW
      - 6.25 mW
 
-The next table splits release 1.0's 80 MHz total of 143.1 mW, measured over
-1.69 ms of simulated time. At release 1.1 the 80 MHz partition is the same
-layout, and the top's cells include the spare cells, which do not switch.
+The next table splits the totals of release 1.2, measured over 1.69 ms
+(80 MHz) and 1.35 ms (100 MHz) of simulated time. The top's cells include the
+spare cells, which do not switch.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, release 1.0
-     - Power (mW)
+   * - Part, release 1.2
+     - 80 MHz (mW)
+     - 100 MHz (mW)
      - Basis
    * - cells of the top
-     - 14.95
-     - the workload activity. Clock 7.69, sequential 6.61,
-       combinational 0.65
+     - 13.73
+     - 16.41
+     - the workload activity. Clock 6.48 and 7.84, sequential 6.61 and 7.80,
+       combinational 0.64 and 0.76
    * - four layer engines
-     - 59.30
-     - 14.82 each, from the partition sign-off run on the workload of the
-       partition testbench
+     - 59.28
+     - 74.08
+     - 14.82 and 18.52 each, from the partition sign-off run on the workload
+       of the partition testbench
    * - eight SRAMs, from their Liberty view
-     - 28.86
-     - 3.61 each, the typical view at the workload activity
+     - 28.88
+     - 33.27
+     - the typical view at the workload activity
    * - eight SRAMs, assumed
      - 40.00
-     - 5 mW each, added by the sign-off configuration
+     - 50.00
+     - 5 and 6.25 mW each, added by the sign-off configuration
    * - total
-     - 143.10
+     - 141.89
+     - 173.76
      -
 
-The drop analysis of the top loads the grid with the same figures. At release
-1.0 each SRAM counted with 8.61 mW there, its Liberty figure and the assumed
-5 mW. Glitch power is left out, because the activity
+The top's clock network (its clock cells and nets and the clock pins of its
+registers and SRAMs) takes 41.75 mW (80 MHz) and 48.72 mW (100 MHz) of this at
+tt, 1.2 and 0.6 mW less than at release 1.1 (project's clock power split, run
+record of the clock trunk).
+
+The drop analysis of the top loads the grid with the same figures, so each
+SRAM counts there with its Liberty figure and the assumed power. Glitch power is left out, because the activity
 comes from a simulation without cell delays. No power figure was made at the
 slow or fast corner.
 
@@ -329,8 +344,8 @@ From release 1.2 each top has a planned clock trunk (Brassica-CAR top
 floorplan, section Clock structure). The next table gives the mean clock
 arrival at the top's registers and at the partitions' flops in ``func``,
 measured from the clock pin with sign-off's parasitics and without the OCV
-derate, on the layouts of commit ec5425f. In ``bist`` and ``capture`` the
-means differ from these by less than 0.09 ns. Release 1.1's figures (about
+derate, in the release 1.2 run. In ``bist`` and ``capture`` the means differ
+from these by less than 0.02 ns. Release 1.1's figures (about
 5.0 ns at ss) are superseded.
 
 .. list-table::
@@ -343,41 +358,41 @@ means differ from these by less than 0.09 ns. Release 1.1's figures (about
      - ff_n40C_1v95 (ns)
    * - 80 MHz
      - ``pix_clk``, top registers (1,369)
-     - 3.720
-     - 2.144
-     - 1.455
+     - 3.775
+     - 2.163
+     - 1.462
    * - 80 MHz
      - ``hclk``, top registers (849)
-     - 3.032
-     - 1.688
-     - 1.128
+     - 3.118
+     - 1.734
+     - 1.159
    * - 80 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.727 to 3.769
-     - 2.172 to 2.199
-     - 1.498 to 1.516
+     - 3.739 to 3.790
+     - 2.178 to 2.208
+     - 1.498 to 1.519
    * - 100 MHz
      - ``pix_clk``, top registers (1,369)
-     - 3.594
-     - 2.023
-     - 1.359
+     - 3.643
+     - 2.052
+     - 1.378
    * - 100 MHz
      - ``hclk``, top registers (849)
-     - 3.075
-     - 1.694
-     - 1.127
+     - 3.185
+     - 1.749
+     - 1.162
    * - 100 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.664 to 3.677
-     - 2.080 to 2.090
-     - 1.413 to 1.420
+     - 3.654 to 3.666
+     - 2.074 to 2.085
+     - 1.409 to 1.416
 
-Registers on port paths lie within 0.133 ns (80 MHz) and 0.167 ns (100 MHz)
+Registers on port paths lie within 0.081 ns (80 MHz) and 0.138 ns (100 MHz)
 of the mean arrival that their budget counts from, in every mode and corner.
-The largest 100 MHz offset is ``u_ahb_slave.host_wdata[17]`` on
-``ahb_hwdata[17]`` in ``func`` at ss, 0.167 ns early. The skew among the top's
-registers is at most 0.270 ns (``pix_clk``) and 0.425 ns (``hclk``) at
-80 MHz, and 0.435 and 0.395 ns at 100 MHz. The full tables, and the trunk's
+The largest 100 MHz offset is ``u_tile_sequencer.owned[2]`` on
+``strobe_line`` in ``bist`` and ``capture`` at ss, 0.138 ns early. The skew
+among the top's registers is at most 0.236 ns (``pix_clk``) and 0.129 ns
+(``hclk``) at 80 MHz, and 0.294 and 0.143 ns at 100 MHz. The full tables, and the trunk's
 delay to each node and tap per corner, are in the run record of the clock
 trunk.
 
@@ -609,7 +624,7 @@ and ``make handoff-grade`` writes one grade's folder.
      - ``build/100mhz/handoff/``
      - ``make handoff`` or ``make GRADE=100mhz handoff-grade``
 
-The release 1.1 run wrote both folders. Each holds the GDS, LEF, Liberty at
+The release 1.2 run wrote both folders. Each holds the GDS, LEF, Liberty at
 three corners, the scan- and BIST-inserted netlists, sign-off's SPEF at three
 corners and self-contained constraints for every level, mode and corner, with
 that grade's partition budgets of 6.0 ns or 4.8 ns. ``make handoff`` checked
@@ -672,9 +687,11 @@ The SRAM views come from the PDK's ``sky130_sram_macros`` and are not copied.
 That Liberty view limits the transition at the SRAM address and mask pins to
 0.04 ns, which no kit cell meets. The block holds those pins to 0.5 ns instead
 (Brassica-CAR specification, section Floorplan), and a flat timing run with
-the kit's view will report them. In the release 1.1 run every SRAM pin keeps
-at least 0.5 ns of setup slack at both grades, with the worst at an input in
-``bist`` at the 100 MHz grade (+1.994 ns). These slacks are estimates, and the
+the kit's view will report them. In the release 1.2 run every SRAM pin keeps
+at least 0.5 ns of setup slack at both grades, with the worst at the 100 MHz
+grade, +3.156 ns at an input (``u_sram_l1_b0`` ``addr0[6]``, ``bist``) and
++2.870 ns at a read-data capture register (``u_collar_l2_b1``
+``dout0_q[19]``, ``bist``). These slacks are estimates, and the
 specification, section Speed grades, gives them per grade.
 
 Test access
@@ -698,7 +715,7 @@ gives both procedures.
   over AHB-Lite (BIST_CONTROL, BIST_RESULT, BIST_FAIL_ADDR_i). The top
   testbench measured 5,167 ``pix_clk`` cycles from the start write to done at
   12.5 ns, and 5,162 at 10.0 ns (run record Top bench at any pixel period),
-  which the release 1.1 run gave again. The protocol check on the 100 MHz
+  which the release 1.2 run gave again. The protocol check on the 100 MHz
   final netlists reads done after 5,160 cycles (51.60 us). The limit is 8,000
   cycles at both grades.
 
@@ -724,21 +741,19 @@ characterization:
 What was run and what was not
 =============================
 
-The measured figures above come from the release 1.1 run named at the start.
+The measured figures above come from the release 1.2 run named at the start.
 It ran the sign-off of all four levels, the project's own checks on the same
 layouts and netlists, and the hand-off constraint check of both folders. Every
 level gave ``SIGNOFF PASS``, and every own check passed. Its four final DEFs
-equal those of the working tree from which the earlier run records were
-written. Figures named as release 1.0's come from the release run of commit
-7ddcceb. For this note we also read release 1.0's abstracts and final DEF of
-the top, the sign-off configurations and the sign-off reports.
+equal those of the working tree from which the run records of release 1.2
+were written. Figures named as an earlier release's come from that release's
+run. For this note we also read the final DEFs of both tops, the sign-off
+configurations and the sign-off reports.
 
 Not run or not covered:
 
-- The pin heights, the keep-out and the power split of the 80 MHz top are
-  release 1.0's. Release 1.1 added spare cells to that top and repaired its
-  routed slew, and release 1.2 gave it a clock trunk; this note gives new
-  figures for its layout only for the clock arrivals.
+- The pins of release 1.2 are not release 1.1's: 98 pins of each grade stand
+  elsewhere in their bands (see Outline and pins).
 - No chip-level layout has tried the keep-out, the grid join or the clock
   balancing.
 - Layer density was not checked at either level, and no metal fill is drawn.
