@@ -690,3 +690,23 @@ sits beside this table.
      - not run
      - 5,039,466 (top die)
      - release_1_2.rst
+   * - release 1.2 run of 4d30f0c: make signoff, make handoff, --release at both tops
+     - all four levels
+     - SIGNOFF PASS at every level, --release PASS at both tops; final DEFs equal to the balance-stage layouts
+     - +1.072 (100 MHz top), +1.670 (80 MHz top)
+     - 0
+     - +0.136, +0.106
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - release_1_2.rst
+   * - CI on a clean clone of 11ef27f, empty HOME
+     - all
+     - pass, 1174 s on a shared machine
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_2.rst

@@ -1,20 +1,24 @@
 Release 1.2
 ===========
 
-The release run cloned commit 0968556 into an empty folder beside the lock,
+The release run cloned commit 4d30f0c into an empty folder beside the lock,
 linked an empty build folder and ran ``make signoff``, then ``make handoff``,
 with an empty HOME, and then ``signoff run --release`` at both tops.
 ``make signoff`` built all four levels from the RTL to GDS (the 80 MHz grade
 first, then the 100 MHz grade), ran the sign-off command on each, every own
 check with its bad inputs, the clock figures and the clock power split, and
-exited 0 after 70 min 5 s. ``make handoff`` wrote both grades' folders and
-exited 0 after 4 min 55 s.
+exited 0 after 103 min 3 s. The machine was shared with a CI run and other
+layout runs for most of that time; the earlier release run below took 70 min
+5 s alone. ``make handoff`` wrote both grades' folders and exited 0 after
+6 min 46 s.
 
-All four final DEFs are byte for byte those of the working-tree layouts of
-commit ec5425f that the record of the clock trunk reads, and both partitions'
-are release 1.1's. The clock figures' tables of both grades equal the
-working tree's, and so does the clock power split. The ``record`` check
-passed at all four levels against ``runs/signoff.csv``.
+All four final DEFs are byte for byte those of the working layouts from which
+the record of the clock trunk was written (the balance stage with the hold
+delay trim), and both partitions' are release 1.1's, compared with the
+rebuild of 0efb3a6. The clock figures' tables of both grades equal the
+working layouts', and so do the clock power split, the power and IR drop
+figures and every slack. The ``record`` check passed at all four levels
+against ``runs/signoff.csv``.
 
 ::
 
@@ -22,14 +26,14 @@ passed at all four levels against ``runs/signoff.csv``.
    SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS layer_engine_100mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults
-   12 passed, 0 failed      (top testbench on both final netlists, event-driven simulator)
-   make signoff exit 0 after 4205 s
+   12 passed, 0 failed      (top testbench on both final netlists, event-driven simulator, each grade)
+   make signoff exit 0 after 6183 s
    handoff_sdc_check: 21 of 21 SDC files passed      (each grade)
    handoff_sdc_compare: all 21 rows agree with sign-off within 5.0 ps      (each grade)
-   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 09685569e04e10bb75c3ff80fe85f36018f77fbe, worktree clean
-   make handoff exit 0 after 295 s
-   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 649 s)
-   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 693 s)
+   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 4d30f0c2d10bbf4afba813b8c836c7d1dcbd74cd, worktree clean
+   make handoff exit 0 after 406 s
+   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 633 s)
+   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 852 s)
 
 Both ``--release`` reports are marked as release runs with no check left out.
 The partitions' ``--release`` runs were not repeated: their layouts are
@@ -48,12 +52,12 @@ at its own pixel period:
      - PASS, outline goals included
      - PASS, outline goals included
    * - flat timing, 4 modes, ss and ff
-     - setup +1.651 ns (``bist``, ss), hold +0.052 ns (ff)
-     - setup +1.099 ns (``func``, ss), hold +0.120 ns (ff)
+     - setup +1.663 ns, hold +0.106 ns (ff)
+     - setup +1.062 ns, hold +0.087 ns (ff)
    * - SRAM pins and read-data capture, ``func`` and ``bist`` (estimate)
-     - +5.046 ns (``u_sram_l0_b1`` ``din0[28]``, ``bist``), +4.030 ns
+     - +5.061 ns (``u_sram_l0_b1`` ``din0[28]``, ``bist``), +4.023 ns
        (``u_collar_l0_b1`` ``dout0_q[15]``)
-     - +3.059 ns (``u_sram_l1_b0`` ``addr0[6]``, ``bist``), +2.861 ns
+     - +3.156 ns (``u_sram_l1_b0`` ``addr0[6]``, ``bist``), +2.870 ns
        (``u_collar_l2_b1`` ``dout0_q[19]``)
    * - spare cells
      - 170 cells in 17 clusters, farthest 15.5 um from its point
@@ -63,11 +67,17 @@ at its own pixel period:
      - pass
      - pass
    * - clock figures (report only, ``runs/excerpts/clock_figures_release_1_2.txt``)
-     - as in the record of the clock trunk
-     - as in the record of the clock trunk
+     - every trunk target met (record of the clock trunk)
+     - every trunk target met (record of the clock trunk)
    * - clock power split at tt (``runs/excerpts/clock_power_release_1_2.txt``)
-     - 41.664 mW of clock network
-     - 48.703 mW of clock network
+     - 41.753 mW of clock network
+     - 48.717 mW of clock network
+
+An earlier release run, of commit 0968556 with the layouts of ec5425f (the
+routed balance after the repairs), passed the same steps in 70 min 5 s
+(``make signoff``) and 4 min 55 s (``make handoff``), with ``--release`` PASS
+at both tops. Those layouts missed five of the trunk's skew and port register
+targets and are superseded by this run's.
 
 Release 1.1 stays buildable from its commit: in a clean checkout of 0efb3a6
 with an empty build folder and an empty HOME, ``make finish-layer_engine
@@ -75,13 +85,14 @@ views-layer_engine finish-brassica_car`` and the same with
 ``GRADE=100mhz`` gave all four final DEFs equal to release 1.1's byte for
 byte (1 min 54 s and 2 min 11 s). Sign-off was not run again at that commit.
 
-The project's CI (``.ci/run``) passed on a clean clone of 0968556 with an
-empty HOME in 788 s, its early runs of all four levels included, and again on
-326328d (records and documents only since) in 732 s.
+The project's CI (``.ci/run``) passed on a clean clone of 11ef27f (the flow
+of this release, with records and documents after it) with an empty HOME in
+1174 s, its early runs of all four levels included, while the release run
+shared the machine.
 
-After the release run, ``signoff/pending`` gained one row for each missed
-target of the clock trunk, with its figure, under keys of the project's own
+``signoff/pending`` holds two rows, for the two points of the clock trunk's
+plan that stay open (the path classes not fixed at their cause, and the pins
+that moved from release 1.1), under keys of the project's own
 (``clock_trunk:...``) that name no sign-off configuration. Sign-off accepts
 such rows and judges nothing by them: ``signoff lock`` passes with them, and
-``signoff run signoff/layer_engine.toml --release`` on the working tree's
-80 MHz partition passed with them in place (SIGNOFF PASS, 29 checks).
+the ``--release`` runs above passed with them in place.
