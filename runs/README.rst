@@ -700,9 +700,9 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - release_1_2.rst
-   * - CI on a clean clone of 11ef27f, empty HOME
+   * - CI on a clean clone of 11ef27f, and of 0c68795, empty HOME
      - all
-     - pass, 1174 s on a shared machine
+     - pass, 1174 s on a shared machine and 842 s
      - not timed
      - not timed
      - not timed

@@ -88,7 +88,8 @@ byte (1 min 54 s and 2 min 11 s). Sign-off was not run again at that commit.
 The project's CI (``.ci/run``) passed on a clean clone of 11ef27f (the flow
 of this release, with records and documents after it) with an empty HOME in
 1174 s, its early runs of all four levels included, while the release run
-shared the machine.
+shared the machine, and again on 0c68795 (records and documents only since)
+in 842 s.
 
 ``signoff/pending`` holds two rows, for the two points of the clock trunk's
 plan that stay open (the path classes not fixed at their cause, and the pins
