@@ -570,6 +570,26 @@ sits beside this table.
      - not recorded
      - 5,039,466 (top die)
      - clock_trunk.rst
+   * - routed tree repair of the layout tool on ec5425f's routed 100 MHz top (probe, not kept)
+     - 100 MHz top
+     - route; one round of 61 cell changes taken back, pix_clk skew 441.9 ps by its own measure
+     - +0.859, layout tool
+     - 0
+     - +0.092 (ff)
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - balance ahead of the routed repairs inside the route stage (failed)
+     - 100 MHz top
+     - final; repairs chased phantom misses after the constraints were read again (-2.510 ns setup, -2.592 ns hold)
+     - +0.098, layout tool
+     - 0
+     - +0.383 (ss)
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
    * - balance stage ahead of the routed repairs, three rounds
      - 100 MHz top
      - final; pix_clk skew 0.356 ns, hclk 0.139 ns (flow extraction)
