@@ -83,6 +83,10 @@ set ordered_buses        {ahb_haddr ahb_hwdata ahb_hrdata ahb_hsize ahb_htrans}
 set lane_scan_chains     {{0 1 2 3 16} {4 5 6 7 17} {8 9 10 11 18} {12 13 14 15 19}}
 set region_pin_pitch     5.44    ;# two rows for each pin's output register
 set pin_corner_keepout   20.0
+# Each grade keeps the pins of its release 1.1 layout. The pin placer puts the host band and scan
+# pins anew in each layout, within the bands above, and the balance stage moves them to the
+# grade's table on the routed layout.
+source flow/settings/pins/brassica_car.tcl
 
 # POWER GRID
 # met1 rails and met4 straps feed the top's rows. met5 straps cross the whole die, land on the

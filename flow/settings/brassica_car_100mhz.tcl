@@ -1,3 +1,6 @@
+# PINS
+source flow/settings/pins/brassica_car_100mhz.tcl
+
 # POWER GRID
 set signoff_config   signoff/brassica_car_100mhz.toml   ;# its [power] sources repeat the feed points
 
