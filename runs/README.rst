@@ -730,3 +730,48 @@ sits beside this table.
      - not run
      - not applicable
      - release_1_2.rst
+   * - both tops with every pin from release 1.1's table in the floorplan
+       (not kept)
+     - both tops
+     - sign-off slack and electrical checks
+     - +0.637 (100 MHz, ``capture``), +2.468 (80 MHz)
+     - 0
+     - +0.114, +0.093
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - the same 100 MHz top, routed repair at ten times the default price of
+       slack (not kept)
+     - brassica_car_100mhz
+     - sign-off slack and electrical checks
+     - +0.637 (``capture``)
+     - 0
+     - +0.114
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - the same 100 MHz top, every repair at that price (not kept)
+     - brassica_car_100mhz
+     - sign-off slack and electrical checks; electrical failed (slew
+       0.736 ns, ``pix_rst_n`` without its port buffer)
+     - +0.717
+     - 0
+     - +0.098
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - both tops, pins moved to release 1.1's in the balance stage, full
+       sign-off
+     - both tops
+     - SIGNOFF PASS at 100 MHz; at 80 MHz every check but the record, which
+       held the earlier setup figure
+     - +1.072 (100 MHz), +1.379 (80 MHz)
+     - 0
+     - +0.136, +0.106
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst

@@ -638,12 +638,19 @@ What stands, then:
 
 - The strobe cone keeps 9 or 10 levels of logic from the pins, and its slack
   depends on how the repairs rebuild it; the hold trim above took the largest
-  delay cell out of it. No RTL change was made.
+  delay cell out of it. On the layouts with release 1.1's pins the worst
+  path (``strobe_tile`` to ``u_tile_sequencer.next_bank``, +1.073 ns in
+  ``func``) spends 0.543 ns in a dlygate4sd1_1 of the hold repair (the
+  strobes' minimum input delay is 0) and 0.651 ns in the sdfrtp_1's setup.
+  No RTL change was made.
 - The reset and abort broadcasts keep their repeater chains (+1.498 and
   +1.481 ns on ec5425f's layout).
 - The BIST active flag's broadcast has both polarities, which synthesis split
-  with an inverter in each collar, and only ``capture`` times its paths. On
-  one layout (below) the routed repair did not mend them.
+  with an inverter in each collar, and only ``capture`` times its paths. Where
+  a placement left them under the routed repair's margin (section Pins), the
+  repair stopped because the layout tool priced the area of a further step
+  above the slack that it gained, and a price ten times the default did not
+  mend them either.
 - The read data to the loaders keeps its repeaters, which the routed repair
   stops sizing once the path meets its margin.
 
@@ -653,20 +660,73 @@ Pins
 The pin placer places the host band and the scan pins anew in every layout,
 inside their bands. The trunk layouts of ec5425f had moved 98 pins of each
 grade from release 1.1, and release 1.1 already had different positions in
-the two grades. The layouts of the release keep 88 pins of each grade where
-release 1.1 had them (the clocks, the region codes and most scan pins) and
-move the other 98 along the west edge: 94 host band pins and 4 scan pins at
-100 MHz, by up to 287 um, and 95 and 3 at 80 MHz, by up to 386 um. A floorplan that placed
-every pin from a table of each grade's release 1.1 positions (written from
-release 1.1's final DEF) gave release 1.1's pins exactly. Its 100 MHz top,
-built with the driver trees then in the flow, failed sign-off's slack check in
-``capture`` at -1.451 ns (the BIST active flag to
-``u_collar_l3_b0.obs0_q[3]``, 52 endpoints, through a chain of buf_2
-repeaters) and read +0.904 ns on the strobe cone. The routed repair did not
-mend the ``capture`` paths (-1.653 ns before it, -1.656 ns after), although
-its scenes include ``capture``; why was not found. The tables were not kept,
-and the pins of release 1.2 differ from release 1.1's; the integration notes
-give release 1.2's positions.
+the two grades. The layouts of the first release run of release 1.2
+(4d30f0c) kept 88 pins of each grade where release 1.1 had them (the clocks,
+the region codes and most scan pins) and moved the other 98 along the west
+edge, by up to 287 um at 100 MHz and 386 um at 80 MHz.
+
+Every attempt below takes each grade's pins from a table of its release 1.1
+positions, written by ``scripts/pin_table.py`` from release 1.1's final DEF
+(``flow/settings/pins/``). Sign-off's slack check, worst over the modes
+(setup at ss_100C_1v60, hold at ff_n40C_1v95, ns):
+
+.. list-table:: Keeping release 1.1's pins
+   :header-rows: 1
+
+   * - Attempt
+     - 100 MHz top
+     - 80 MHz top
+     - Kept
+   * - the floorplan places every pin from the table, with the driver trees
+       then in the flow (b0c8101)
+     - -1.451 in ``capture`` (BIST active flag to
+       ``u_collar_l3_b0.obs0_q[3]``); strobe cone +0.904
+     - not run
+     - no
+   * - the same on the balance-stage flow of 4d30f0c
+     - +0.754 in ``func`` (``u_collar_l1_b1.dout1_q[0]`` to its
+       ``mismatch1_q``), +0.637 in ``capture`` (BIST active flag to
+       ``u_collar_l2_b1.obs0_q[3]``); hold +0.114
+     - +2.468, hold +0.093
+     - no
+   * - and the routed repair at a higher price of slack (below)
+     - +0.719 in ``func``, +0.637 in ``capture``
+     - not run
+     - no
+   * - and every repair at that price
+     - +0.717 (engine 3's ``status_odd_line`` to the host bridge's event
+       sender); slew 0.736 ns at a repeater's input, and ``pix_rst_n``
+       left without its port buffer (electrical check failed)
+     - not run
+     - no
+   * - pins in their bands up to the routes, then the balance stage moves
+       the 98 to the table and routes their nets again (``flow/pin_moves.tcl``)
+     - +1.072, hold +0.136
+     - +1.379, hold +0.106
+     - yes
+
+A table in the floorplan moves the host band's logic, and with it the whole
+global placement. In each such layout another class of long single-cycle
+paths fell under +1.0 ns at 100 MHz. The design repair cuts each of these
+nets into a chain of small repeaters (buf_2 and clkbuf_1 at about 0.4 ns
+each at ss), and the routed repair stopped short of its 1.1 ns margin on
+them. The layout tool prices each repair step's area against the slack that
+it gains, and its log gives the reason for stopping (``further steps gained
+less than they cost``). At ten times the default price (its own
+``-area_per_period`` of 20, where the top's rows are about 15% full) the
+routed repair still left ``capture`` at +0.637 ns, and the same price in every
+repair moved the placement again and exposed another path. Neither was kept.
+
+The kept flow places, builds the tree and routes with the pins in their bands,
+exactly as the layouts of 4d30f0c were made. The balance stage then moves
+every signal pin that is not at its table position, destroys the wires of its
+net and routes that net again, ahead of the routed repair, which sees the new
+wires. All 186 signal pins of each grade then equal release 1.1's. The cell
+placement stays that of the layouts of 4d30f0c, so the 100 MHz top keeps
++1.072 ns. At 80 MHz both strobe pins move 351 um from where the placement
+had put the sequencer's input logic, and the strobe cone's setup slack falls
+from +1.670 to +1.379 ns (``strobe_tile`` to ``u_tile_sequencer.owned[0]``);
+that grade has no +1.0 ns target.
 
 Targets before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
