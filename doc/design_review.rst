@@ -276,8 +276,8 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - ``make own-check-clock-figures`` and ``make clock-figures-stage``,
        ``runs/clock_trunk.rst``
      - baseline recorded for both release 1.1 tops (commit d1240b2). The
-       release 1.2 tops read by the same script: ``pix_clk`` means 3.775 and
-       3.644 ns at ss, every skew and port register target met
+       release 1.2 tops read by the same script: ``pix_clk`` means 3.784 and
+       3.645 ns at ss, every skew and port register target met
        (``runs/clock_trunk.rst``, section Targets before and after).
    * - C2
      - A +1.0 ns setup target at 100 MHz cannot come from the clock
@@ -339,4 +339,4 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - ``make own-clock-power`` on all four tops (two grades, two releases)
      - baseline: 42.922 mW (80 MHz) and 49.308 mW (100 MHz) of clock
        network at the release 1.1 tops (``runs/clock_trunk.rst``). Release
-       1.2 tops: 41.753 and 48.717 mW.
+       1.2 tops: 41.758 and 48.719 mW.

@@ -179,9 +179,15 @@ on the partitions.
 
 The clock and region code pins are placed at computed points. The host band
 and the scan pins are placed by the pin placer inside their bands, so their
-positions come from the netlist of each layout and differ between the grades
-and between releases (release 1.2 moved 98 pins of each grade from release
-1.1). The integration notes give the positions of each grade's release.
+positions come from the netlist of each layout. To keep the pins of release
+1.1, each grade has a table of that release's pin positions
+(``flow/settings/pins/``). Placement, the clock tree and routing run with the
+pins in their bands, and the balance stage then moves every pin that is not
+at its table position there and routes only its net again, ahead of the
+routed repair. Placing the pins from the table in the floorplan changed the
+whole placement and cost the 100 MHz top 0.4 ns of setup on other paths (run
+record of the clock trunk, section Pins). The host band and scan pins differ
+between the grades. The integration notes give the positions.
 
 The coverage pins of each partition sit in bit order at mid-height on its east
 edge. Pixel ``i`` leaves on ``region_code[3i+2:3i]``, so its output pins lie
@@ -359,36 +365,36 @@ three corners, is in ``runs/excerpts/clock_figures_release_1_2.txt``).
      - 100 MHz
    * - ``pix_trunk_port``
      - 0.40
-     - 0.380
-     - 0.383
+     - 0.388
+     - 0.384
    * - ``pix_trunk_root``, ``pix_trunk_root_west``
      - 0.80
-     - 0.615, 0.758
-     - 0.753, 0.779
+     - 0.623, 0.767
+     - 0.755, 0.780
    * - ``pix_trunk_east``, ``_gap``, ``_west`` and the four mux drivers
      - 1.30
-     - 1.123 to 1.253
-     - 1.150 to 1.240
+     - 1.131 to 1.261
+     - 1.151 to 1.241
    * - ``pix_trunk_loader``, ``_channel_s``, ``_channel_n``
      - 1.70
-     - 1.606 to 1.689
-     - 1.578 to 1.608
+     - 1.614 to 1.698
+     - 1.579 to 1.609
    * - ``pix_trunk_loader_s``, ``_n`` (the engines' pins), ``_east_strip``
      - 2.00
-     - 1.875 to 1.904
-     - 1.845 to 1.862
+     - 1.884 to 1.912
+     - 1.846 to 1.863
    * - taps, after their balance delay
      - the engines' arrival less the leaves
-     - 2.685 to 3.523
-     - 2.583 to 3.324
+     - 2.693 to 3.531
+     - 2.584 to 3.326
    * - ``hclk_trunk_port``, ``_root``, ``_west``, ``_east1``
      - none set
-     - 0.335 to 0.859
+     - 0.338 to 0.862
      - 0.336 to 0.879
    * - ``hclk`` taps, after their balance delay
      - none set
-     - 2.331 to 2.431
-     - 2.100 to 2.414
+     - 2.346 to 2.434
+     - 2.101 to 2.415
 
 Channel widths
 ==============

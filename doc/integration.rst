@@ -52,11 +52,11 @@ Outline and pins
 
 Both grades have these outlines. The 100 MHz partition keeps the release
 outline with its spare cells in place, so the 100 MHz top did not widen either.
-Both grades have the same pins on the same edges. The clock and region code
-pins sit at the same heights in both. The host band and scan pins are placed
-by the pin placer inside their bands, so their heights differ between the
-grades and from release 1.1, where 98 pins of each grade stood elsewhere in
-their bands. The chip should take them from the grade's own abstract.
+Both grades have the same pins on the same edges, and every signal pin of
+each grade stands where release 1.1 put it. The clock and region code pins sit
+at the same heights in both grades. The host band and scan pins differ
+between the grades, so the chip should take them from the grade's own
+abstract.
 
 Each signal pin of the top is a 0.8 x 0.3 um rectangle on met3 that touches
 the die edge. There are 137 on the west edge and 49 on the east edge, and none
@@ -79,14 +79,14 @@ here. Heights are pin centres above the south die edge.
    * - ``ahb_*``, ``strobe_*``, ``pix_rst_n``, ``hresetn``, ``test_mode``,
        ``scan_en``
      - west
-     - 869.38 to 1,263.78 (80 MHz), 827.22 to 1,222.98 (100 MHz), in one band
+     - 831.30 to 1,222.98 (80 MHz), 819.06 to 1,236.58 (100 MHz), in one band
        with the clock pins, buses in bit order
    * - ``scan_in``, ``scan_out`` bits [3:0] and [16]
      - west
      - 75.14 to 489.94
    * - ``scan_in``, ``scan_out`` bits [7:4] and [17]
      - west
-     - 564.74 to 978.18 (80 MHz), 564.74 to 979.54 (100 MHz)
+     - 564.74 to 979.54
    * - ``scan_in``, ``scan_out`` bits [11:8] and [18]
      - west
      - 1,137.30 to 1,518.10
@@ -115,7 +115,7 @@ We derived the keep-out from the top abstract and the final DEFs of release
 1.2's tops:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
-  (52,525 um at 80 MHz, 75,745 um at 100 MHz, the clock trunk among them) as
+  (52,516 um at 80 MHz, 75,833 um at 100 MHz, the clock trunk among them) as
   well as the supply straps. The abstract obstructs the whole outline from
   li1 to met5 and both wells. No chip wire may cross the block.
 - The signal pins lie on the west and east die edges. Inside, the wires to
@@ -255,7 +255,7 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
      - 80 MHz grade
      - 100 MHz grade
    * - whole block
-     - 141.9 mW, about 79 mA on each supply net
+     - 142.0 mW, about 79 mA on each supply net
      - 173.8 mW
    * - each layer engine
      - 14.82 mW
@@ -276,10 +276,10 @@ spare cells, which do not switch.
      - 100 MHz (mW)
      - Basis
    * - cells of the top
-     - 13.73
-     - 16.41
-     - the workload activity. Clock 6.48 and 7.84, sequential 6.61 and 7.80,
-       combinational 0.64 and 0.76
+     - 13.88
+     - 16.42
+     - the workload activity. Clock 6.49 and 7.84, sequential 6.61 and 7.80,
+       combinational 0.78 and 0.77
    * - four layer engines
      - 59.28
      - 74.08
@@ -294,8 +294,8 @@ spare cells, which do not switch.
      - 50.00
      - 5 and 6.25 mW each, added by the sign-off configuration
    * - total
-     - 141.89
-     - 173.76
+     - 142.03
+     - 173.77
      -
 
 The top's clock network (its clock cells and nets and the clock pins of its
@@ -358,38 +358,38 @@ from these by less than 0.02 ns. Release 1.1's figures (about
      - ff_n40C_1v95 (ns)
    * - 80 MHz
      - ``pix_clk``, top registers (1,369)
-     - 3.775
-     - 2.163
-     - 1.462
+     - 3.784
+     - 2.168
+     - 1.465
    * - 80 MHz
      - ``hclk``, top registers (849)
-     - 3.118
-     - 1.734
-     - 1.159
+     - 3.127
+     - 1.738
+     - 1.160
    * - 80 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.739 to 3.790
-     - 2.178 to 2.208
-     - 1.498 to 1.519
+     - 3.747 to 3.798
+     - 2.182 to 2.212
+     - 1.501 to 1.522
    * - 100 MHz
      - ``pix_clk``, top registers (1,369)
-     - 3.643
-     - 2.052
-     - 1.378
+     - 3.644
+     - 2.053
+     - 1.379
    * - 100 MHz
      - ``hclk``, top registers (849)
-     - 3.185
-     - 1.749
+     - 3.186
+     - 1.750
      - 1.162
    * - 100 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.654 to 3.666
-     - 2.074 to 2.085
+     - 3.655 to 3.667
+     - 2.075 to 2.085
      - 1.409 to 1.416
 
 Registers on port paths lie within 0.081 ns (80 MHz) and 0.138 ns (100 MHz)
 of the mean arrival that their budget counts from, in every mode and corner.
-The largest 100 MHz offset is ``u_tile_sequencer.owned[2]`` on
+The largest 100 MHz offset is ``u_tile_sequencer.owned[5]`` on
 ``strobe_line`` in ``bist`` and ``capture`` at ss, 0.138 ns early. The skew
 among the top's registers is at most 0.236 ns (``pix_clk``) and 0.129 ns
 (``hclk``) at 80 MHz, and 0.294 and 0.143 ns at 100 MHz. The full tables, and the trunk's
@@ -689,7 +689,7 @@ That Liberty view limits the transition at the SRAM address and mask pins to
 (Brassica-CAR specification, section Floorplan), and a flat timing run with
 the kit's view will report them. In the release 1.2 run every SRAM pin keeps
 at least 0.5 ns of setup slack at both grades, with the worst at the 100 MHz
-grade, +3.156 ns at an input (``u_sram_l1_b0`` ``addr0[6]``, ``bist``) and
+grade, +3.160 ns at an input (``u_sram_l1_b0`` ``addr0[6]``, ``bist``) and
 +2.870 ns at a read-data capture register (``u_collar_l2_b1``
 ``dout0_q[19]``, ``bist``). These slacks are estimates, and the
 specification, section Speed grades, gives them per grade.
@@ -752,8 +752,6 @@ configurations and the sign-off reports.
 
 Not run or not covered:
 
-- The pins of release 1.2 are not release 1.1's: 98 pins of each grade stand
-  elsewhere in their bands (see Outline and pins).
 - No chip-level layout has tried the keep-out, the grid join or the clock
   balancing.
 - Layer density was not checked at either level, and no metal fill is drawn.

@@ -739,7 +739,7 @@ the baseline above. Slack figures are sign-off's (top) and the own flat
 timing check's (flat). Power is the own clock power split at tt
 (``runs/excerpts/clock_power_release_1_2.txt``).
 
-.. list-table:: Release 1.2 targets, both grades (layouts of the balance stage, commit 4d30f0c)
+.. list-table:: Release 1.2 targets, both grades (layouts with release 1.1's pins, commit 7de54d9)
    :header-rows: 1
 
    * - Target
@@ -749,14 +749,14 @@ timing check's (flat). Power is the own clock power split at tt
      - 100 MHz, 1.2
    * - mean arrival, ``pix_clk``, ss (tt / ff), at most 4.0 ns
      - 4.859
-     - 3.775 (2.163 / 1.462), met
+     - 3.784 (2.168 / 1.465), met
      - 5.044
-     - 3.644 (2.052 / 1.378), met
+     - 3.645 (2.053 / 1.379), met
    * - mean arrival, ``hclk``, ss (tt / ff), at most 4.0 ns
      - 4.295
-     - 3.118 (1.748 / 1.174), met
+     - 3.127 (1.753 / 1.177), met
      - 5.119
-     - 3.185 (1.749 / 1.164), met
+     - 3.186 (1.750 / 1.164), met
    * - skew among the top's registers, ``pix_clk``, at most 0.3 ns
      - 0.506
      - 0.236 (``bist``, ss), met
@@ -784,22 +784,24 @@ timing check's (flat). Power is the own clock power split at tt
      - -0.138 (``bist`` ss), met
    * - 100 MHz setup slack, top and flat, at least +1.0 ns
      - not a target
-     - +1.670, +1.663
+     - +1.379, +1.393
      - +0.596, +0.709
      - +1.072, +1.062, met
    * - hold slack at ff_n40C_1v95, top and flat, not negative
      - +0.143, +0.136
      - +0.106, +0.106, met
      - +0.143, +0.098
-     - +0.136, +0.087, met
+     - +0.136, +0.081, met
    * - clock network power at tt, not above release 1.1's
      - 42.922 mW
-     - 41.753 mW, met
+     - 41.758 mW, met
      - 49.308 mW
-     - 48.717 mW, met
+     - 48.719 mW, met
 
-Every target is met at both grades. The layouts of ec5425f, the first
-release of this record, had missed the skew of both clocks at 100 MHz and of
-``hclk`` at 80 MHz, the flat skew and the port registers at 100 MHz. The
-trunk's delay to each node and tap, per grade and corner, is the last block
-of the clock figures' excerpt.
+Every target is met at both grades. The layouts of 4d30f0c, before the pins
+moved, read +1.670 ns (flat +1.663 ns) at the 80 MHz top and +0.087 ns of flat
+hold at 100 MHz, and the clock rows there lie within 0.01 ns of the table. The
+layouts of ec5425f, the first release of this record, had missed the skew of
+both clocks at 100 MHz and of ``hclk`` at 80 MHz, the flat skew and the port
+registers at 100 MHz. The trunk's delay to each node and tap, per grade and
+corner, is the last block of the clock figures' excerpt.
