@@ -15,8 +15,11 @@ set hold_keeps_setup_margin 1
 set routed_setup_margin     1.1
 
 # Delay cells that the routed stage may step down, largest delay first, where a path misses the
-# routed setup margin and hold keeps its margin.
+# routed setup margin and hold keeps its margin. The last step is a plain buffer, since the
+# strobe cone's dlygate4sd2_1 could go to buf_1 with 0.24 ns of hold left at ff_n40C_1v95.
 set hold_trim_ladders {
-    {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1}
-    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1}
+    {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1
+     sky130_fd_sc_hd__buf_1}
+    {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+     sky130_fd_sc_hd__buf_1}
 }
