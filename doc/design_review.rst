@@ -289,8 +289,8 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        broadcast are paths to fix at their cause, each with its placed
        report.
      - worst-path excerpts of the 100 MHz top and flat run in every mode
-     - target met at the release 1.2 tops: sign-off +1.072 ns at the 100
-       MHz top, own flat check +1.062 ns. The margin comes from repair
+     - target met at the release 1.2 tops: sign-off +1.075 ns at the 100
+       MHz top, own flat check +1.066 ns. The margin comes from repair
        settings that keep a setup margin, a balance ahead of the routed
        repairs and a trim of oversized hold delays, not from the cones,
        which stay open; driver trees for two broadcasts were tried and not

@@ -775,3 +775,13 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - clock_trunk.rst
+   * - 100 MHz top, hold trim down to a plain buffer, full sign-off
+     - brassica_car_100mhz
+     - SIGNOFF PASS
+     - +1.075
+     - 0
+     - +0.136
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst

@@ -390,7 +390,7 @@ check still run in the layout tool, so their figures on output ports keep
 the difference. It does not explain the 0.09 ns between the flat excerpt and
 the own flat check on ``strobe_line``, an input path that both timers read
 alike; that gap was not looked into further. On the layouts of the release
-the flat excerpt reads +1.057 ns and the own flat check +1.062 ns.
+the flat excerpt reads +1.060 ns and the own flat check +1.066 ns.
 
 Where the remaining skew lies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,6 +553,24 @@ misses the routed setup margin and hold keeps the routed hold margin
     hold_trim: hold19054 dlygate4sd3_1 to dlygate4sd2_1, setup 1.020 to 1.680 ns, hold 0.117 ns
     hold_trim: hold19091 dlygate4sd2_1 to dlygate4sd1_1, setup 1.015 to 1.059 ns, hold 0.291 ns
 
+The smallest delay cell still held more than hold needed: on the layouts with
+release 1.1's pins the worst 100 MHz path (``strobe_tile`` to
+``u_tile_sequencer.next_bank``, +1.073 ns) spent 0.543 ns at ss in that
+dlygate4sd1_1 and 0.651 ns in the sdfrtp_1's setup. Each ladder now ends with
+a plain buffer (buf_1). On those layouts the trim then gave:
+
+::
+
+    hold_trim: hold19054 dlygate4sd3_1 to dlygate4sd2_1, setup 1.024 to 1.685 ns, hold 0.111 ns
+    hold_trim: hold19091 dlygate4sd2_1 to buf_1, setup 1.026 to 1.254 ns, hold 0.240 ns
+
+Sign-off's worst 100 MHz setup moved only from +1.072 to +1.075 ns, because
+the next class of the strobe cone, ``strobe_line`` into
+``u_tile_sequencer.owned[*]``, has no delay cell: the port buffer and eight
+gates (1.33 ns at ss) and the scan flop's setup (0.647 ns) after the 6.0 ns
+input delay. Hold stayed at +0.136 ns, and the own flat check went from
++1.062 to +1.066 ns.
+
 Path classes of the 100 MHz top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -637,12 +655,12 @@ left.
 What stands, then:
 
 - The strobe cone keeps 9 or 10 levels of logic from the pins, and its slack
-  depends on how the repairs rebuild it; the hold trim above took the largest
-  delay cell out of it. On the layouts with release 1.1's pins the worst
-  path (``strobe_tile`` to ``u_tile_sequencer.next_bank``, +1.073 ns in
-  ``func``) spends 0.543 ns in a dlygate4sd1_1 of the hold repair (the
-  strobes' minimum input delay is 0) and 0.651 ns in the sdfrtp_1's setup.
-  No RTL change was made.
+  depends on how the repairs rebuild it. The hold trim above took its delay
+  cells down to a buffer, and the worst path is now ``strobe_line`` into
+  ``u_tile_sequencer.owned[*]`` at +1.075 ns, logic depth and the scan
+  flop's setup alone. Synthesis times that cone with ideal clocks and no
+  wires, where nothing presses it to shorten the cone. No RTL change was
+  made.
 - The reset and abort broadcasts keep their repeater chains (+1.498 and
   +1.481 ns on ec5425f's layout).
 - The BIST active flag's broadcast has both polarities, which synthesis split
@@ -786,7 +804,7 @@ timing check's (flat). Power is the own clock power split at tt
      - not a target
      - +1.379, +1.393
      - +0.596, +0.709
-     - +1.072, +1.062, met
+     - +1.075, +1.066, met
    * - hold slack at ff_n40C_1v95, top and flat, not negative
      - +0.143, +0.136
      - +0.106, +0.106, met

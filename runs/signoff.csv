@@ -18,16 +18,16 @@ brassica_car,wire_length_um,2.4629e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
-brassica_car_100mhz,cell_area_um2,207643
+brassica_car_100mhz,cell_area_um2,207638
 brassica_car_100mhz,core_area_um2,4.94526e+06
 brassica_car_100mhz,die_area_um2,5.03947e+06
 brassica_car_100mhz,excepted_endpoints,7256
 brassica_car_100mhz,exceptions,40
-brassica_car_100mhz,hold_slack_ns,0.135754
+brassica_car_100mhz,hold_slack_ns,0.135752
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
 brassica_car_100mhz,power_mw,173.766
-brassica_car_100mhz,setup_slack_ns,1.07157
+brassica_car_100mhz,setup_slack_ns,1.07466
 brassica_car_100mhz,synth_cells,9626
 brassica_car_100mhz,timed_endpoints,23387
 brassica_car_100mhz,wire_length_um,2.48884e+06
