@@ -729,11 +729,11 @@ paths fell under +1.0 ns at 100 MHz. The design repair cuts each of these
 nets into a chain of small repeaters (buf_2 and clkbuf_1 at about 0.4 ns
 each at ss), and the routed repair stopped short of its 1.1 ns margin on
 them. The layout tool prices each repair step's area against the slack that
-it gains, and its log gives the reason for stopping (``further steps gained
-less than they cost``). At ten times the default price (its own
-``-area_per_period`` of 20, where the top's rows are about 15% full) the
-routed repair still left ``capture`` at +0.637 ns, and the same price in every
-repair moved the placement again and exposed another path. Neither was kept.
+it gains, and its log gave that as the reason for stopping (the setting and
+the log line are in ``tools/README.rst``). At about ten times the default
+price, where the top's rows are about 15% full, the routed repair still left
+``capture`` at +0.637 ns, and the same price in every repair moved the
+placement again and exposed another path. Neither was kept.
 
 The kept flow places, builds the tree and routes with the pins in their bands,
 exactly as the layouts of 4d30f0c were made. The balance stage then moves
