@@ -22,7 +22,7 @@ gives both tops a planned clock trunk and keeps release 1.1's partitions byte
 for byte.
 
 Measured figures come from the release 1.2 run, ``make signoff`` for both
-grades and ``make handoff`` in a clean checkout of commit 4d30f0c with an empty
+grades and ``make handoff`` in a clean checkout of commit 6fc7d23 with an empty
 build folder and an empty HOME (run record "Release 1.2"). All four levels
 gave ``SIGNOFF PASS`` there. A figure named as an earlier release's comes from
 that release's run record. Pin positions and wire distances were read from the

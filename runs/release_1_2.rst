@@ -1,24 +1,26 @@
 Release 1.2
 ===========
 
-The release run cloned commit 4d30f0c into an empty folder beside the lock,
+The release run cloned commit 6fc7d23 into an empty folder beside the lock,
 linked an empty build folder and ran ``make signoff``, then ``make handoff``,
 with an empty HOME, and then ``signoff run --release`` at both tops.
 ``make signoff`` built all four levels from the RTL to GDS (the 80 MHz grade
 first, then the 100 MHz grade), ran the sign-off command on each, every own
 check with its bad inputs, the clock figures and the clock power split, and
-exited 0 after 103 min 3 s. The machine was shared with a CI run and other
-layout runs for most of that time; the earlier release run below took 70 min
-5 s alone. ``make handoff`` wrote both grades' folders and exited 0 after
-6 min 46 s.
+exited 0 after 73 min 45 s, with a CI run and other layout runs sharing the
+machine for part of that time. ``make handoff`` wrote both grades' folders
+and exited 0 after 5 min 55 s.
 
-All four final DEFs are byte for byte those of the working layouts from which
-the record of the clock trunk was written (the balance stage with the hold
-delay trim), and both partitions' are release 1.1's, compared with the
-rebuild of 0efb3a6. The clock figures' tables of both grades equal the
-working layouts', and so do the clock power split, the power and IR drop
-figures and every slack. The ``record`` check passed at all four levels
-against ``runs/signoff.csv``.
+This run's layouts keep every signal pin where release 1.1 put it, moved by
+the balance stage, and the 100 MHz hold trim ends with a plain buffer
+(record of the clock trunk, sections Pins and Routed balance). All four final
+DEFs are byte for byte those of the working layouts from which the records
+were written, and both partitions' are release 1.1's, compared with the
+rebuild of 0efb3a6. The pins of both tops equal release 1.1's final DEFs. The
+clock figures' tables of both grades equal the working layouts', and so do
+the clock power split, the flat timing, the SRAM pin slacks and every slack
+of sign-off. The ``record`` check passed at all four levels against
+``runs/signoff.csv``.
 
 ::
 
@@ -27,13 +29,13 @@ against ``runs/signoff.csv``.
    SIGNOFF PASS layer_engine_100mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults
    12 passed, 0 failed      (top testbench on both final netlists, event-driven simulator, each grade)
-   make signoff exit 0 after 6183 s
+   make signoff exit 0 after 4425 s
    handoff_sdc_check: 21 of 21 SDC files passed      (each grade)
    handoff_sdc_compare: all 21 rows agree with sign-off within 5.0 ps      (each grade)
-   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 4d30f0c2d10bbf4afba813b8c836c7d1dcbd74cd, worktree clean
-   make handoff exit 0 after 406 s
-   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 633 s)
-   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 852 s)
+   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 6fc7d23090659cefc1b590324a953e333ee5ba70, worktree clean
+   make handoff exit 0 after 355 s
+   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 873 s)
+   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, RELEASE100 s)
 
 Both ``--release`` reports are marked as release runs with no check left out.
 The partitions' ``--release`` runs were not repeated: their layouts are
@@ -52,12 +54,12 @@ at its own pixel period:
      - PASS, outline goals included
      - PASS, outline goals included
    * - flat timing, 4 modes, ss and ff
-     - setup +1.663 ns, hold +0.106 ns (ff)
-     - setup +1.062 ns, hold +0.087 ns (ff)
+     - setup +1.393 ns, hold +0.106 ns (ff)
+     - setup +1.066 ns, hold +0.081 ns (ff)
    * - SRAM pins and read-data capture, ``func`` and ``bist`` (estimate)
-     - +5.061 ns (``u_sram_l0_b1`` ``din0[28]``, ``bist``), +4.023 ns
+     - +5.061 ns (``u_sram_l0_b1`` ``din0[28]``, ``bist``), +4.025 ns
        (``u_collar_l0_b1`` ``dout0_q[15]``)
-     - +3.156 ns (``u_sram_l1_b0`` ``addr0[6]``, ``bist``), +2.870 ns
+     - +3.160 ns (``u_sram_l1_b0`` ``addr0[6]``, ``bist``), +2.870 ns
        (``u_collar_l2_b1`` ``dout0_q[19]``)
    * - spare cells
      - 170 cells in 17 clusters, farthest 15.5 um from its point
@@ -70,8 +72,19 @@ at its own pixel period:
      - every trunk target met (record of the clock trunk)
      - every trunk target met (record of the clock trunk)
    * - clock power split at tt (``runs/excerpts/clock_power_release_1_2.txt``)
-     - 41.753 mW of clock network
-     - 48.717 mW of clock network
+     - 41.758 mW of clock network
+     - 48.719 mW of clock network
+
+The summary lines of ``make signoff`` are in
+``runs/excerpts/make_signoff_summary.txt``.
+
+The first release run of release 1.2, of commit 4d30f0c, passed the same
+steps (``make signoff`` 103 min 3 s on a shared machine, ``make handoff``
+6 min 46 s, ``--release`` PASS at both tops in 633 s and 852 s). Its layouts
+had the pins of the pin placer's bands, 98 of each grade away from release
+1.1's, and read +1.670 ns (80 MHz) and +1.072 ns (100 MHz) of setup at
+sign-off, with the own flat check at +1.663 and +1.062 ns. They are
+superseded by this run's.
 
 An earlier release run, of commit 0968556 with the layouts of ec5425f (the
 routed balance after the repairs), passed the same steps in 70 min 5 s
