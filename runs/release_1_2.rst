@@ -35,7 +35,7 @@ of sign-off. The ``record`` check passed at all four levels against
    handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 6fc7d23090659cefc1b590324a953e333ee5ba70, worktree clean
    make handoff exit 0 after 355 s
    SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 873 s)
-   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, RELEASE100 s)
+   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 758 s)
 
 Both ``--release`` reports are marked as release runs with no check left out.
 The partitions' ``--release`` runs were not repeated: their layouts are
