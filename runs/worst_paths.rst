@@ -8,15 +8,16 @@ and the coverage parity tree. Each section below gives the three worst setup and
 hold endpoints, says what limits each, and says what would change first if
 the pixel period fell by 10%, from 12.5 to 11.25 ns (``hclk`` from 20 to 18 ns).
 
-The excerpts of the tops and the flat runs now come from the trunk tops of
-release 1.2 (layouts of commit ec5425f, both grades, ``make own-report-paths``
-and ``make GRADE=100mhz own-report-paths``), and the partitions' are
-unchanged, since their layouts are. The text below reads release 1.0's
-layouts; the record of the clock trunk (section Sign-off of the trunk tops)
-names the tops' new worst paths: the pixel reset's broadcast to the engines
-(80 MHz, +1.659 ns), a partition's scan output at the port (100 MHz top,
-+1.021 ns) and ``strobe_line`` into ``u_tile_sequencer`` (100 MHz flat,
-+1.009 ns).
+The excerpts of the tops and the flat runs now come from the release 1.2
+tops (the layouts of the release run of commit 6fc7d23, whose final DEFs
+equal the working layouts that ``make own-report-paths`` and ``make
+GRADE=100mhz own-report-paths`` read), and the partitions' are unchanged,
+since their layouts are. The text below reads release 1.0's layouts. The
+release 1.2 tops' worst setup paths are the strobe cone into
+``u_tile_sequencer``: ``strobe_tile`` into ``owned[0]`` at 80 MHz
+(+1.379 ns), and ``strobe_line`` into ``owned[2]`` at 100 MHz (+1.076 ns at
+the top, +1.060 ns flat). The record of the clock trunk (section Path
+classes of the 100 MHz top) gives the other classes.
 
 The figures come from the release run's layouts (commit 7ddcceb,
 ``runs/release_1_0.rst``). The run was ``make own-report-paths``, which runs one session of the router's timer for
