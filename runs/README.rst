@@ -785,3 +785,14 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - clock_trunk.rst
+   * - both tops, synthesis given the strobes 1.5 ns later than their budget
+       (not kept)
+     - both tops
+     - sign-off slack and electrical checks
+     - +0.577 (100 MHz), +0.916 (80 MHz)
+     - 0
+     - +0.138, +0.150
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst

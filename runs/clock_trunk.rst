@@ -661,6 +661,16 @@ What stands, then:
   flop's setup alone. Synthesis times that cone with ideal clocks and no
   wires, where nothing presses it to shorten the cone. No RTL change was
   made.
+
+  A trial gave synthesis the strobes 1.5 ns later than their budget (the
+  derate and register offset that the layout costs, about 0.5 ns, and the
+  grade's 1.0 ns), so that it would shorten the cone. At placement of the
+  100 MHz top the cone went from +0.885 to +0.972 ns (``owned[*]`` from
+  +0.885 to +1.098 ns) and the worst ``func`` path from -0.278 to +0.276 ns.
+  The new netlist placed everything anew, though, and sign-off of its routed
+  top read +0.577 ns (``strobe_line`` to ``u_tile_sequencer.ld_abort``, now
+  the worst) and +0.936 ns on a partition's scan output; the 80 MHz top read
+  +0.916 ns on the load abort to a loader. Not kept.
 - The reset and abort broadcasts keep their repeater chains (+1.498 and
   +1.481 ns on ec5425f's layout).
 - The BIST active flag's broadcast has both polarities, which synthesis split
