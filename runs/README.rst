@@ -796,3 +796,23 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - clock_trunk.rst
+   * - release 1.2 run of 6fc7d23: make signoff, make handoff, --release at both tops
+     - all four levels
+     - SIGNOFF PASS at every level, --release PASS at both tops; final DEFs equal to the working layouts, every pin at release 1.1's position
+     - +1.075 (100 MHz top), +1.379 (80 MHz top)
+     - 0
+     - +0.136, +0.106
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - release_1_2.rst
+   * - CI on a clean clone of 888e463, empty HOME
+     - all
+     - pass, 764 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_2.rst

@@ -98,15 +98,16 @@ views-layer_engine finish-brassica_car`` and the same with
 ``GRADE=100mhz`` gave all four final DEFs equal to release 1.1's byte for
 byte (1 min 54 s and 2 min 11 s). Sign-off was not run again at that commit.
 
-The project's CI (``.ci/run``) passed on a clean clone of 11ef27f (the flow
-of this release, with records and documents after it) with an empty HOME in
-1174 s, its early runs of all four levels included, while the release run
-shared the machine, and again on 0c68795 (records and documents only since)
-in 842 s.
+The project's CI (``.ci/run``) passed on a clean clone of 888e463 (the flow
+of this release, with records after it) with an empty HOME in 764 s, its
+early runs of all four levels included, while the release run shared the
+machine. For the first release run it had passed on 11ef27f in 1174 s and on
+0c68795 in 842 s.
 
-``signoff/pending`` holds two rows, for the two points of the clock trunk's
-plan that stay open (the path classes not fixed at their cause, and the pins
-that moved from release 1.1), under keys of the project's own
-(``clock_trunk:...``) that name no sign-off configuration. Sign-off accepts
+``signoff/pending`` holds one row, for the point of the clock trunk's plan
+that stays open (the path classes not fixed at their cause), under a key of
+the project's own (``clock_trunk:path_classes:100mhz``) that names no
+sign-off configuration. The row for the pins that had moved from release 1.1
+was taken out when this run's layouts put them back. Sign-off accepts
 such rows and judges nothing by them: ``signoff lock`` passes with them, and
 the ``--release`` runs above passed with them in place.
