@@ -101,8 +101,8 @@ byte (1 min 54 s and 2 min 11 s). Sign-off was not run again at that commit.
 The project's CI (``.ci/run``) passed on a clean clone of 888e463 (the flow
 of this release, with records after it) with an empty HOME in 764 s, its
 early runs of all four levels included, while the release run shared the
-machine. For the first release run it had passed on 11ef27f in 1174 s and on
-0c68795 in 842 s.
+machine, and again on 8fa4ce7 (records only since) in 806 s. For the first
+release run it had passed on 11ef27f in 1174 s and on 0c68795 in 842 s.
 
 ``signoff/pending`` holds one row, for the point of the clock trunk's plan
 that stays open (the path classes not fixed at their cause), under a key of
