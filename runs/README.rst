@@ -806,9 +806,9 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - release_1_2.rst
-   * - CI on a clean clone of 888e463, empty HOME
+   * - CI on a clean clone of 888e463, and of 8fa4ce7, empty HOME
      - all
-     - pass, 764 s
+     - pass, 764 s and 806 s
      - not timed
      - not timed
      - not timed
