@@ -14,6 +14,8 @@ def parse_arguments():
     parser.add_argument("--rtl-list", required=True, help="file with one RTL source a line")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file of the cells")
+    parser.add_argument("--macro-lib", action="append", default=[],
+                        help="Liberty file of a macro, compared at its pins")
     parser.add_argument("--work", required=True, help="working folder, written anew")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--const", action="append", default=[], help="NAME=VALUE held during the check")
@@ -55,7 +57,7 @@ def main():
     reference = os.path.join(inputs, "reference.v")
     command = [arguments.synth, "ref", "--top", arguments.top, "-o", reference,
                "--findings", os.path.join(inputs, "reference.findings")]
-    for lib in arguments.lib:
+    for lib in arguments.lib + arguments.macro_lib:
         command += ["--lib", lib]
     for port in arguments.remove_port:
         command += ["--remove-port", port]
@@ -72,7 +74,7 @@ def main():
     # JOB
     constants = ", ".join(item.replace("=", ": ") for item in arguments.const)
     clocks = ", ".join(f"'{clock}'" for clock in arguments.clock)
-    libs = ", ".join(f"'{os.path.realpath(lib)}'" for lib in arguments.lib)
+    libs = ", ".join(f"'{os.path.realpath(lib)}'" for lib in arguments.lib + arguments.macro_lib)
     job = os.path.join(work, "job.yaml")
     with open(job, "w") as channel:
         channel.write("input_paths:\n")
@@ -87,6 +89,10 @@ def main():
         channel.write(f"clock: [{clocks}]\n")
         if constants:
             channel.write(f"constants: {{{constants}}}\n")
+        # With more than one clock the control rule is off: eqcheck then sees no glitch and no
+        # crossing, which the constraints and the crossing checks cover instead.
+        if len(arguments.clock) > 1:
+            channel.write("control_rule: off\n")
         channel.write(f"threads: {arguments.threads}\n")
         channel.write(f"budget_wall_s: {arguments.wall}\n")
         channel.write("report_json: report.json\n")
@@ -98,7 +104,8 @@ def main():
     # Only exit 0 is a proof. 2 is no answer, which a real difference can also end in.
     result = subprocess.run([arguments.checker, "--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(result.returncode, "refused or failed")
-    print(f"equiv: {arguments.netlist} against the RTL: {verdict} (exit {result.returncode})")
+    rule = ", control rule off (glitches and crossings unchecked)" if len(arguments.clock) > 1 else ""
+    print(f"equiv: {arguments.netlist} against the RTL: {verdict} (exit {result.returncode}){rule}")
     return result.returncode
 
 
