@@ -56,6 +56,8 @@ VIEW_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PIN_GDS_LAYERS   := 68 69 70 71   # met1 to met4
 IMAGE_RESOLUTION := 0.5           # um per pixel
 EQUIV_STAGE      ?= place
+# release 1.1
+EQUIV_RTL_COMMIT ?= 5e4dae9d0387e2b07e9e27264ddbd45142258b26
 
 # LEVELS
 LEVELS := layer_engine brassica_car
@@ -82,7 +84,7 @@ SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_COPY := $(BUILD)/macros/$(SRAM_NAME)
 
 brassica_car_RTL := rtl/car_pkg.sv $(filter-out rtl/car_pkg.sv,$(wildcard rtl/*.sv))
-brassica_car_KEEP_MODULES := mem_collar edge_loader ahb_slave reg_file host_bridge_pix tile_sequencer bist_ctrl
+brassica_car_KEEP_MODULES := mem_collar edge_loader ahb_slave reg_file host_bridge_pix tile_sequencer tile_pin_select bist_ctrl
 brassica_car_RESETS       := pix_rst_n hresetn
 brassica_car_BLACK_BOXES  := layer_engine
 brassica_car_MACRO_LEFS   := $(SRAM_COPY).lef $(BUILD)/layer_engine/layer_engine.lef
@@ -90,6 +92,8 @@ brassica_car_MACRO_LIBS   := $(SRAM_COPY)_TT_1p8V_25C.lib $(BUILD)/layer_engine/
 brassica_car_MACRO_GDS    := $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(BUILD)/layer_engine/final.gds
 brassica_car_MODES        := func bist shift capture
 brassica_car_CLOCKS       := pix_clk hclk
+brassica_car_EQUIV_CONSTANTS := scan_en=0 test_mode=0   # scan held off
+brassica_car_EQUIV_REMOVED   := scan_out                # driven only once the chains are stitched
 brassica_car_THREADS      := 8
 brassica_car_IMAGE_RESOLUTION := 2.5   # um per pixel, for a picture of about 1,000 pixels
 
@@ -307,13 +311,13 @@ signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth.v
 # The netlist of EQUIV_STAGE against the RTL, with the scan inputs held and the scan outputs
 # taken off both sides. The log is kept only when the proof passes.
 $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp: $(BUILD)/$(1)/$(EQUIV_STAGE).odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(EQUIV_STAGE).v $$($(1)_RTL) $(LIB_SLOW) tools/equiv.py tools/tools.mk,\
-	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(EQUIV_STAGE).v $$($(1)_RTL) $(LIB_SLOW) $$($(1)_MACRO_LIBS) tools/equiv.py tools/tools.mk,\
+	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED) $(EQUIV_RTL_COMMIT))
 
 $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp $(BUILD)/$(1)/rtl.f
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(1)"
 	@$(EQUIV_RUN) --top $(1) --rtl-list $(BUILD)/$(1)/rtl.f --netlist $(BUILD)/$(1)/$(EQUIV_STAGE).v \
-	    --lib $(LIB_SLOW) --work $(BUILD)/$(1)/equiv_$(EQUIV_STAGE) \
+	    --lib $(LIB_SLOW) $$(foreach lib,$$($(1)_MACRO_LIBS),--macro-lib $$(lib)) --work $(BUILD)/$(1)/equiv_$(EQUIV_STAGE) \
 	    $$(foreach clock,$$($(1)_CLOCKS),--clock $$(clock)) \
 	    $$(foreach constant,$$($(1)_EQUIV_CONSTANTS),--const $$(constant)) \
 	    $$(foreach port,$$($(1)_EQUIV_REMOVED),--remove-port $$(port)) > $$@ 2>&1 \
@@ -322,7 +326,49 @@ $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp
 
 .PHONY: equiv-$(1)
 equiv-$(1): $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log
+
+# The same proof with the RTL of release 1.1 (EQUIV_RTL_COMMIT) as the reference, for the changes
+# since then that keep every register and every cycle. The top's file list is every file of rtl/
+# with the package first, at that commit as now.
+$(BUILD)/$(1)/equiv_rtl_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp
+	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(1) to the RTL of $(EQUIV_RTL_COMMIT)"
+	@rm -rf $(BUILD)/$(1)/rtl_release && mkdir -p $(BUILD)/$(1)/rtl_release
+	@git archive $(EQUIV_RTL_COMMIT) rtl | tar -x -C $(BUILD)/$(1)/rtl_release
+	@cd $(BUILD)/$(1)/rtl_release && \
+	    { if [ "$(1)" = brassica_car ]; then ls $$$$PWD/rtl/car_pkg.sv; ls $$$$PWD/rtl/*.sv | grep -v '/car_pkg\.sv$$$$'; \
+	      else for file in $$($(1)_RTL); do echo $$$$PWD/$$$$file; done; fi; } > rtl.f
+	@$(EQUIV_RUN) --top $(1) --rtl-list $(BUILD)/$(1)/rtl_release/rtl.f --netlist $(BUILD)/$(1)/$(EQUIV_STAGE).v \
+	    --lib $(LIB_SLOW) $$(foreach lib,$$($(1)_MACRO_LIBS),--macro-lib $$(lib)) --work $(BUILD)/$(1)/equiv_rtl_$(EQUIV_STAGE) \
+	    $$(foreach clock,$$($(1)_CLOCKS),--clock $$(clock)) \
+	    $$(foreach constant,$$($(1)_EQUIV_CONSTANTS),--const $$(constant)) \
+	    $$(foreach port,$$($(1)_EQUIV_REMOVED),--remove-port $$(port)) > $$@ 2>&1 \
+	    || { tail -5 $$@; exit 1; }
+	@tail -1 $$@
+
+.PHONY: equiv-rtl-$(1)
+equiv-rtl-$(1): $(BUILD)/$(1)/equiv_rtl_$(EQUIV_STAGE).log
 endef
+
+# The proof against release 1.1's RTL must fail on a reference with one fault: a bank mask bit of
+# the sequencer changed. Only "NOT equivalent" (exit 1) passes this case.
+.PHONY: equiv-rtl-fail-case
+equiv-rtl-fail-case: $(BUILD)/brassica_car/equiv_rtl_$(EQUIV_STAGE).log
+	@echo "equivalence to a faulty copy of the RTL of $(EQUIV_RTL_COMMIT)"
+	@rm -rf $(BUILD)/brassica_car/rtl_fault && cp -r $(BUILD)/brassica_car/rtl_release $(BUILD)/brassica_car/rtl_fault
+	@sed -i "s/bank ? 8'b1010_1010 : 8'b0101_0101/bank ? 8'b1010_1000 : 8'b0101_0101/" \
+	    $(BUILD)/brassica_car/rtl_fault/rtl/tile_sequencer.sv
+	@grep -q "8'b1010_1000" $(BUILD)/brassica_car/rtl_fault/rtl/tile_sequencer.sv \
+	    || { echo "equiv-rtl-fail-case: the fault could not be planted"; exit 1; }
+	@sed 's#/rtl_release/#/rtl_fault/#' $(BUILD)/brassica_car/rtl_release/rtl.f > $(BUILD)/brassica_car/rtl_fault/rtl.f
+	@$(EQUIV_RUN) --top brassica_car --rtl-list $(BUILD)/brassica_car/rtl_fault/rtl.f \
+	    --netlist $(BUILD)/brassica_car/$(EQUIV_STAGE).v --lib $(LIB_SLOW) \
+	    $(foreach lib,$(brassica_car_MACRO_LIBS),--macro-lib $(lib)) --work $(BUILD)/brassica_car/equiv_rtl_fault \
+	    $(foreach clock,$(brassica_car_CLOCKS),--clock $(clock)) \
+	    $(foreach constant,$(brassica_car_EQUIV_CONSTANTS),--const $(constant)) \
+	    $(foreach port,$(brassica_car_EQUIV_REMOVED),--remove-port $(port)) > $(BUILD)/brassica_car/equiv_rtl_fault.log 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/brassica_car/equiv_rtl_fault.log; \
+	    if [ $$status -eq 1 ]; then echo "equiv-rtl-fail-case: the faulty reference was found different, as it must be"; \
+	    else echo "equiv-rtl-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
 
 # ECO
 # The ECO stage takes a level's final layout through repair, incremental routing and fill, and
@@ -464,6 +510,7 @@ signoff-grade:
 	$(MAKE) signoff-layer_engine
 	$(MAKE) finish-brassica_car gds-brassica_car
 	$(MAKE) signoff-brassica_car
+	$(MAKE) equiv-brassica_car equiv-rtl-brassica_car equiv-rtl-fail-case
 	$(MAKE) check-floorplan-layer_engine check-floorplan-brassica_car
 	$(MAKE) own-check-spares-layer_engine own-check-spares-brassica_car
 	$(MAKE) own-check-scan-layer_engine own-check-scan-brassica_car

@@ -341,6 +341,18 @@ tile strobe is accepted, and the sequencer predicts it from its spacing
 counter. A BIST start cannot intervene, because a taken bank is owned and the
 sequencer is then not idle.
 
+The strobe pins reach the sequencer's registers only through their AND, a tile
+strobe at the pins: a flush needs it and a take needs its absence. The next
+state of each register that depends on it (the owned bits, the pending and
+taken bank, ``seq_tile_start``, ``ld_start`` and ``ld_abort``) is formed for
+both of its values from registered state alone, and the AND selects one in a
+multiplexer that synthesis keeps as a level of its own (``tile_pin_select``).
+The pins' path into these registers is then the input buffer, the AND and one
+multiplexer, within what the strobes' input budget leaves of the pixel period
+(4.0 ns of 10.0 ns at the 100 MHz grade). The behaviour and every register are those of release 1.1, which the
+equivalence check of the top's netlist against release 1.1's RTL proves
+(``make equiv-rtl-brassica_car``).
+
 The empty tile keeps the latency and the 128 blocks per line of a normal tile.
 The engines run as usual, and the combiner forces every layer bit to 0 at its
 lookup stage from the tile's first block on (``render_empty``), so every pixel

@@ -43,6 +43,9 @@ module tile_sequencer
   // Edge 2 (line start pulse) to edge 8 (combiner input register).
   localparam int SETTINGS_DELAY = 6;
 
+  // Registers whose next state depends on the strobe pins (see PIN DECODE).
+  localparam int PIN_STATE = SRAMS + 6;
+
   function automatic logic [SRAMS-1:0] bank_mask(input logic bank);
     bank_mask = bank ? 8'b1010_1010 : 8'b0101_0101;
   endfunction
@@ -76,13 +79,15 @@ module tile_sequencer
   logic                      last_line_accept;
   logic                      loaders_ready;
   logic                      render_taken;
-  logic                      flush;
-  logic                      drop_next;
+  logic                      flush_armed;
+  logic                      drop_armed;
   logic                      commit_accept;
-  logic                      take;
-  logic                      abort;
-  logic [SRAMS-1:0]          release_mask;
+  logic                      take_armed;
+  logic                      release_render;
+  logic                      release_pend;
   logic [SRAMS-1:0]          claim_mask;
+  logic [1:0][PIN_STATE-1:0] pin_next;         // next state without and with a tile strobe at the pins
+  logic [PIN_STATE-1:0]      pin_state;
   logic                      table_apply;
 
   // STROBE INPUT REGISTERS
@@ -123,33 +128,75 @@ module tile_sequencer
   // prediction holds because only spacing can change the acceptance between the two cycles.
   assign tile_at_pins = strobe_tile & strobe_line;
   assign spacing_ok_next = ~line_accept & (gap_count >= LINE_SPACING - 8'd1);
-  assign flush = tile_at_pins & ~bist_hold & tile_window & spacing_ok_next & next_valid & ~loaders_ready;
-  assign drop_next = flush | (tile_accept & next_valid & ~loaders_ready);
+  assign flush_armed = ~bist_hold & tile_window & spacing_ok_next & next_valid & ~loaders_ready;
+  assign drop_armed = tile_accept & next_valid & ~loaders_ready;
 
   // BANK HANDOVER
   // No bank is taken while a tile strobe is at the pins or in the input register, so the
   // tile sees a settled taken bank and its loaders' ready flags.
   assign commit_accept = commit_valid & ~bist_hold;
-  assign take = pend_valid & ~next_valid & (tile_window | last_line_accept) & ~commit_accept & ~tile_at_pins & ~tile_request;
-  assign abort = drop_next | (last_line_accept & ~take);
+  assign take_armed = pend_valid & ~next_valid & (tile_window | last_line_accept) & ~commit_accept & ~tile_request;
+  assign release_render = last_line_accept & render_valid;
+  assign claim_mask = commit_accept ? bank_mask(commit_bank) : '0;
 
-  always_comb begin
-    release_mask = '0;
-    if (last_line_accept && render_valid)
-      release_mask = release_mask | bank_mask(render_bank);
-    if (drop_next)
-      release_mask = release_mask | bank_mask(next_bank);
-    if (commit_accept && pend_valid && !take)
-      release_mask = release_mask | bank_mask(pend_bank);
+  // PIN DECODE
+  // The strobe pins reach the registers below only through tile_at_pins: a flush needs it and a
+  // take needs its absence. Their next state is formed from registered state for both of its
+  // values, and tile_at_pins selects one, so the pins' path to these registers is the decode and
+  // a multiplexer, since the pins arrive 6.0 ns into the cycle.
+  for (genvar p = 0; p < 2; p++) begin : g_pin_next
+    logic             at_pins;
+    logic             flush;
+    logic             take;
+    logic             drop_next;
+    logic [SRAMS-1:0] release_mask;
+    logic             next_valid_d;
+
+    assign at_pins = 1'(p);
+    assign flush = at_pins & flush_armed;
+    assign take = ~at_pins & take_armed;
+    assign drop_next = flush | drop_armed;
+
+    always_comb begin
+      release_mask = '0;
+      if (release_render)
+        release_mask = release_mask | bank_mask(render_bank);
+      if (drop_next)
+        release_mask = release_mask | bank_mask(next_bank);
+      if (commit_accept && pend_valid && !take)
+        release_mask = release_mask | bank_mask(pend_bank);
+    end
+
+    always_comb begin
+      if (take)
+        next_valid_d = 1'b1;
+      else if (drop_next || tile_accept)
+        next_valid_d = 1'b0;
+      else
+        next_valid_d = next_valid;
+    end
+
+    assign pin_next[p] = {(owned & ~release_mask) | claim_mask,      // owned
+                          commit_accept | (pend_valid & ~take),      // pend_valid
+                          next_valid_d,                              // next_valid
+                          take ? pend_bank : next_bank,              // next_bank
+                          tile_accept | flush,                       // seq_tile_start
+                          take,                                      // ld_start
+                          drop_next | (last_line_accept & ~take)};   // ld_abort
   end
 
-  assign claim_mask = commit_accept ? bank_mask(commit_bank) : '0;
+  tile_pin_select #(.WIDTH(PIN_STATE)) u_pin_select (
+    .sel  (tile_at_pins),
+    .clear(pin_next[0]),
+    .set  (pin_next[1]),
+    .y    (pin_state)
+  );
 
   always_ff @(posedge pix_clk or negedge pix_rst_n)
     if (!pix_rst_n)
       owned <= '0;
     else
-      owned <= (owned & ~release_mask) | claim_mask;
+      owned <= pin_state[PIN_STATE-1 -: SRAMS];
 
   // PENDING BANK
   // The pending registers drive ld_bank and ld_count, sampled by the loaders at ld_start.
@@ -158,12 +205,12 @@ module tile_sequencer
       pend_valid <= 1'b0;
       pend_bank <= 1'b0;
       pend_count <= '0;
-    end else if (commit_accept) begin
-      pend_valid <= 1'b1;
-      pend_bank <= commit_bank;
-      pend_count <= commit_count;
-    end else if (take) begin
-      pend_valid <= 1'b0;
+    end else begin
+      pend_valid <= pin_state[5];
+      if (commit_accept) begin
+        pend_bank <= commit_bank;
+        pend_count <= commit_count;
+      end
     end
 
   assign ld_bank = pend_bank;
@@ -174,11 +221,9 @@ module tile_sequencer
     if (!pix_rst_n) begin
       next_valid <= 1'b0;
       next_bank <= 1'b0;
-    end else if (take) begin
-      next_valid <= 1'b1;
-      next_bank <= pend_bank;
-    end else if (drop_next || tile_accept) begin
-      next_valid <= 1'b0;
+    end else begin
+      next_valid <= pin_state[4];
+      next_bank <= pin_state[3];
     end
 
   always_ff @(posedge pix_clk or negedge pix_rst_n)
@@ -226,10 +271,10 @@ module tile_sequencer
       ld_start <= 1'b0;
       ld_abort <= 1'b0;
     end else begin
-      seq_tile_start <= tile_accept | flush;
+      seq_tile_start <= pin_state[2];
       seq_line_start <= line_accept;
-      ld_start <= take;
-      ld_abort <= abort;
+      ld_start <= pin_state[1];
+      ld_abort <= pin_state[0];
     end
 
   // TILE SETTINGS
@@ -275,5 +320,20 @@ module tile_sequencer
       evt_tile_ignored <= ~bist_hold & strobe_tile_q & ~tile_accept;
       evt_strobe_in_bist <= bist_hold & (strobe_tile_q | strobe_line_q);
     end
+
+endmodule
+
+// The strobe pins' select of tile_sequencer, kept as a level of its own in synthesis so that the
+// select stays the last gate before the registers.
+module tile_pin_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             sel,
+  input  logic [WIDTH-1:0] clear,
+  input  logic [WIDTH-1:0] set,
+  output logic [WIDTH-1:0] y
+);
+
+  assign y = sel ? set : clear;
 
 endmodule

@@ -179,20 +179,6 @@ to = ["u_collar_l*_b*.dout1_q"]
 modes = ["func", "bist"]
 reason = "The port 0 mask pins reach the port 1 capture register only through its scan bypass, which test_mode selects. In functional and BIST operation test_mode is 0 and the register takes the SRAM's dout1. Where synthesis shared gates between the mask and the bypass multiplexer, the path stays in the structure although the constant blocks it."
 
-[[crossing]]
-scheme = "other"
-from = ["u_bist_ctrl.port0_en_q"]
-to = ["u_sram_l*_b*.u_macro.csb0"]
-modes = ["func"]
-reason = "The collar's port 0 multiplexers take the BIST controller's enable only while bist_active is 1, when the port 0 clock mux has switched to pix_clk. In functional operation bist_active is 0 (held by case analysis) and port 0 runs on hclk from the host bus. Where synthesis folded the chip select into other gates, the path stays in the structure although the constant blocks it."
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.host_wdata"]
-to = ["u_sram_l*_b*.u_macro.din0*"]
-modes = ["bist"]
-reason = "During BIST the collars' port 0 multiplexers take the BIST controller's data, because bist_active is 1 (held by case analysis), and port 0 of every SRAM runs on pix_clk. The host write data (hclk) reaches din0 only through gates that bist_active holds off. The synthesis of this grade built some of these multiplexers from an o21ai and a nand2 whose blocking needs the select on two inputs at once, so the path stays in the structure although the constant blocks it, as sign-off's equivalence check of the same netlist against the RTL shows."
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
