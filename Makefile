@@ -520,7 +520,7 @@ signoff-grade:
 	$(MAKE) own-check-sram-pins own-check-flat
 	$(MAKE) own-check-protocol-brassica_car own-check-protocol-fail-case
 	$(MAKE) bench-brassica_car-netlist
-	$(MAKE) clock-figures own-clock-power
+	$(MAKE) clock-figures own-clock-power own-report-path-classes
 
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are these rules' output, scaled down for the README.

@@ -39,6 +39,23 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# PATH CLASSES
+# The worst setup path of each class that the 100 MHz top's slack has depended on, so that a
+# change can be judged at placement, class by class. A class with no path in the mode says so.
+if {$level eq "brassica_car"} {
+    source flow/settings/path_classes.tcl
+    foreach {name from to} $path_classes {
+        set worst [class_worst_end $from $to]
+        if {$worst eq ""} {
+            puts [format "report_place: %s class %s: no path" $mode $name]
+            continue
+        }
+        puts [format "report_place: %s class %s worst setup slack %.3f ns, %s to %s" $mode $name \
+                  [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+                  [get_full_name [get_property $worst endpoint]]]
+    }
+}
+
 # CONGESTION
 # A trial global route on the partition's layers, with the platform's flat adjustment.
 if {$mode eq $main_mode} {

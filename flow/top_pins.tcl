@@ -79,10 +79,31 @@ foreach clock $clock_ports {
     set clock_y [expr {$clock_y - $clock_pin_spacing}]
 }
 
+# PINS FROM THE TABLE
+# A level may name pins that stand at their table positions (flow/settings/pins/) from the
+# floorplan on, so that placement sees them where the balance stage would leave them. The pin
+# placer places the rest, and the balance stage moves those that it put elsewhere.
+set early_pins {}
+if {[info exists floorplan_table_pins]} {
+    foreach {name x y layer} $pin_table {
+        foreach pattern $floorplan_table_pins {
+            if {[string match $pattern $name]} {
+                place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+                lappend early_pins $name
+                break
+            }
+        }
+    }
+    if {[llength $early_pins] == 0} {
+        error "no pin of the table matches floorplan_table_pins ($floorplan_table_pins)"
+    }
+    puts "top_pins: [llength $early_pins] pins placed from the table: $early_pins"
+}
+
 # HOST BAND
 set host_names {}
 foreach name [ports_matching $host_band_ports] {
-    if {$name in $west_names} {
+    if {$name in $west_names && $name ni $early_pins} {
         lappend host_names $name
     }
 }
@@ -98,7 +119,11 @@ for {set layer 0} {$layer < [llength $lane_scan_chains]} {incr layer} {
     lassign [macro_extent $sram_master [format {u_sram_l%d_b[0-9]} $layer]] low high
     set names {}
     foreach chain [lindex $lane_scan_chains $layer] {
-        lappend names "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+        foreach name [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"] {
+            if {$name ni $early_pins} {
+                lappend names $name
+            }
+        }
     }
     set_io_pin_constraint -pin_names $names -region [format "left:%.2f-%.2f" $low $high]
 }

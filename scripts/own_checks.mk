@@ -344,6 +344,20 @@ own_paths_key = "Times in ns. Cells are sky130_fd_sc_hd__ unless named in full. 
     "a port. A bound that ignores clock latency shows none. Each stage is a cell's delay with the" \
     "wire into it, and the last one is the wire into the endpoint."
 
+# PATH CLASSES
+# The worst setup slack of each path class of the top at the slow corner in the modes that time
+# the pixel paths, on sign-off's SPEF (scripts/path_classes.tcl). OWN_CLASSES_OUT names the file.
+OWN_CLASSES_OUT ?= $(OWN_DIR)/brassica_car/path_classes.txt
+.PHONY: own-report-path-classes
+own-report-path-classes:
+	@mkdir -p $(OWN_DIR)/brassica_car/classes $(dir $(OWN_CLASSES_OUT))
+	@failed=0; \
+	$(foreach mode,func bist capture,$(call own_layout_run,classes,brassica_car,$(mode),$(OWN_SLOW),constraints/brassica_car.$(mode).sdc,scripts/path_classes.tcl,$(call own_paths_level,brassica_car,$(OWN_SLOW)),$(OWN_PATHS_TIMER))) \
+	if [ $$failed -ne 0 ]; then echo "own-report-path-classes: a session failed"; exit 1; fi; \
+	cat $(foreach mode,func bist capture,$(OWN_DIR)/brassica_car/classes/$(mode).$(OWN_SLOW).txt) \
+	    | grep '^path_classes: ' > $(OWN_CLASSES_OUT); \
+	test `wc -l < $(OWN_CLASSES_OUT)` -eq 24 || { echo "own-report-path-classes: not 24 class lines"; exit 1; }
+
 .PHONY: own-report-paths
 own-report-paths:
 	@mkdir -p $(OWN_PATHS_DIR) $(foreach level,$(own_paths_levels),$(OWN_DIR)/$(level)/paths)

@@ -87,6 +87,11 @@ set pin_corner_keepout   20.0
 # pins anew in each layout, within the bands above, and the balance stage moves them to the
 # grade's table on the routed layout.
 source flow/settings/pins/brassica_car.tcl
+# A grade may place pins from its table in the floorplan (floorplan_table_pins, in
+# flow/top_pins.tcl). The 100 MHz grade does so for the strobes. At 80 MHz, where the strobe
+# cone has 6.5 ns, the same moved the whole placement and left the scan enable tree with
+# 0.536 ns of slew at sign-off, so this grade leaves every pin to the pin placer
+# (runs/clock_trunk.rst, section Pin decode).
 
 # POWER GRID
 # met1 rails and met4 straps feed the top's rows. met5 straps cross the whole die, land on the
