@@ -5,7 +5,7 @@ brassica_car,bench_line_latency_cycles,10
 brassica_car,cell_area_um2,199539
 brassica_car,core_area_um2,4.94526e+06
 brassica_car,die_area_um2,5.03947e+06
-brassica_car,excepted_endpoints,7228
+brassica_car,excepted_endpoints,7248
 brassica_car,exceptions,40
 brassica_car,hold_slack_ns,0.105795
 brassica_car,max_delays_ns,12.5
@@ -21,7 +21,7 @@ brassica_car_100mhz,bench_line_latency_cycles,10
 brassica_car_100mhz,cell_area_um2,207638
 brassica_car_100mhz,core_area_um2,4.94526e+06
 brassica_car_100mhz,die_area_um2,5.03947e+06
-brassica_car_100mhz,excepted_endpoints,7256
+brassica_car_100mhz,excepted_endpoints,7234
 brassica_car_100mhz,exceptions,40
 brassica_car_100mhz,hold_slack_ns,0.135752
 brassica_car_100mhz,max_delays_ns,10
