@@ -276,8 +276,8 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - ``make own-check-clock-figures`` and ``make clock-figures-stage``,
        ``runs/clock_trunk.rst``
      - baseline recorded for both release 1.1 tops (commit d1240b2). The
-       release 1.2 tops read by the same script: ``pix_clk`` means 3.784 and
-       3.645 ns at ss, every skew and port register target met
+       release 1.2 tops read by the same script: ``pix_clk`` means 3.667 and
+       3.652 ns at ss, every skew and port register target met
        (``runs/clock_trunk.rst``, section Targets before and after).
    * - C2
      - A +1.0 ns setup target at 100 MHz cannot come from the clock
@@ -289,12 +289,16 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        broadcast are paths to fix at their cause, each with its placed
        report.
      - worst-path excerpts of the 100 MHz top and flat run in every mode
-     - target met at the release 1.2 tops: sign-off +1.075 ns at the 100
-       MHz top, own flat check +1.066 ns. The margin comes from repair
-       settings that keep a setup margin, a balance ahead of the routed
-       repairs and a trim of oversized hold delays, not from the cones,
-       which stay open; driver trees for two broadcasts were tried and not
-       kept (``runs/clock_trunk.rst``, section Path classes).
+     - target met at the release 1.2 tops: sign-off +1.156 ns at the 100
+       MHz top, own flat check +1.182 ns (release run of 7426ad4). The
+       strobe cone is fixed at its cause: the tile sequencer's pin decode
+       leaves the pins an input buffer, an AND and a multiplexer (proven
+       equal to release 1.1's RTL), and the 100 MHz strobes stand at their
+       release 1.1 positions from the floorplan on, +0.596 -> +1.156 ns. The
+       BIST data broadcast (+0.709 -> +2.094 ns) and the ``ld_start``
+       broadcast (+2.121 ns) owe their margin to the trunk's clocks. Placed
+       and routed class reports before and after: ``runs/clock_trunk.rst``,
+       sections Path classes and Pin decode.
    * - C3
      - Nothing measured the ``pix_clk`` branch of the port 0 clock muxes.
        ``func`` holds every ``u_gate_b`` output at 0, so its report counts
@@ -310,7 +314,7 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - clock figures and SRAM pin check of both new tops in every mode
      - baseline: +0.216 ns (``func``) and +0.209 ns (``bist``) at the 100
        MHz top, +0.775 ns (``func``) at the 80 MHz top. Release 1.2 tops:
-       within 0.102 ns (100 MHz) and 0.138 ns (80 MHz) in every mode and
+       within 0.173 ns (100 MHz) and 0.095 ns (80 MHz) in every mode and
        corner.
    * - C4
      - The top balanced to a partition latency that sign-off does not see.
@@ -339,4 +343,4 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - ``make own-clock-power`` on all four tops (two grades, two releases)
      - baseline: 42.922 mW (80 MHz) and 49.308 mW (100 MHz) of clock
        network at the release 1.1 tops (``runs/clock_trunk.rst``). Release
-       1.2 tops: 41.758 and 48.719 mW.
+       1.2 tops: 41.996 and 48.696 mW.

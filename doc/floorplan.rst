@@ -186,8 +186,11 @@ pins in their bands, and the balance stage then moves every pin that is not
 at its table position there and routes only its net again, ahead of the
 routed repair. Placing the pins from the table in the floorplan changed the
 whole placement and cost the 100 MHz top 0.4 ns of setup on other paths (run
-record of the clock trunk, section Pins). The host band and scan pins differ
-between the grades. The integration notes give the positions.
+record of the clock trunk, section Pins). The 100 MHz grade places only its
+two strobe pins from the table in the floorplan, since their cone into the
+tile sequencer has 4.0 ns and a strobe moved after placement put 434 um of
+wire into it (same record, section Pin decode). The host band and scan pins
+differ between the grades. The integration notes give the positions.
 
 The coverage pins of each partition sit in bit order at mid-height on its east
 edge. Pixel ``i`` leaves on ``region_code[3i+2:3i]``, so its output pins lie

@@ -22,7 +22,7 @@ gives both tops a planned clock trunk and keeps release 1.1's partitions byte
 for byte.
 
 Measured figures come from the release 1.2 run, ``make signoff`` for both
-grades and ``make handoff`` in a clean checkout of commit 6fc7d23 with an empty
+grades and ``make handoff`` in a clean checkout of commit 7426ad4 with an empty
 build folder and an empty HOME (run record "Release 1.2"). All four levels
 gave ``SIGNOFF PASS`` there. A figure named as an earlier release's comes from
 that release's run record. Pin positions and wire distances were read from the
@@ -115,7 +115,7 @@ We derived the keep-out from the top abstract and the final DEFs of release
 1.2's tops:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
-  (52,516 um at 80 MHz, 75,833 um at 100 MHz, the clock trunk among them) as
+  (55,982 um at 80 MHz, 64,474 um at 100 MHz, the clock trunk among them) as
   well as the supply straps. The abstract obstructs the whole outline from
   li1 to met5 and both wells. No chip wire may cross the block.
 - The signal pins lie on the west and east die edges. Inside, the wires to
@@ -123,8 +123,8 @@ We derived the keep-out from the top abstract and the final DEFs of release
 - The met5 straps end at the west and east die edges, where the chip grid
   joins them.
 - The south and north edges have no pins. The nearest signal wire centre line
-  lies 9.18 um inside the south edge and 3.91 um inside the north edge at
-  80 MHz, and 5.88 um and 7.60 um at 100 MHz, and the rows start at the core
+  lies 11.41 um inside the south edge and 8.21 um inside the north edge at
+  80 MHz, and 6.49 um and 8.83 um at 100 MHz, and the rows start at the core
   edge.
 
 .. list-table::
@@ -148,7 +148,7 @@ and the die edge. Chip wires then reach the pins and feed points through a
 strip as wide as the one inside. On the other two edges one row is enough. It
 is the halo that the top keeps south and north of its macros (Top floorplan,
 section Keep-outs and placement guides), and no signal wire of the block lies
-closer to those edges than 3.91 um. Other geometry near those edges was not
+closer to those edges than 6.49 um. Other geometry near those edges was not
 measured for release 1.2. These are our recommendations, and no chip-level layout has tried
 them.
 
@@ -255,8 +255,8 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
      - 80 MHz grade
      - 100 MHz grade
    * - whole block
-     - 142.0 mW, about 79 mA on each supply net
-     - 173.8 mW
+     - 142.2 mW, about 79 mA on each supply net
+     - 173.9 mW
    * - each layer engine
      - 14.82 mW
      - 18.52 mW, workload at 10.0 ns
@@ -276,10 +276,10 @@ spare cells, which do not switch.
      - 100 MHz (mW)
      - Basis
    * - cells of the top
-     - 13.88
-     - 16.42
-     - the workload activity. Clock 6.49 and 7.84, sequential 6.61 and 7.80,
-       combinational 0.78 and 0.77
+     - 14.05
+     - 16.51
+     - the workload activity. Clock 6.73 and 7.82, sequential 6.61 and 7.81,
+       combinational 0.72 and 0.88
    * - four layer engines
      - 59.28
      - 74.08
@@ -294,13 +294,13 @@ spare cells, which do not switch.
      - 50.00
      - 5 and 6.25 mW each, added by the sign-off configuration
    * - total
-     - 142.03
-     - 173.77
+     - 142.20
+     - 173.86
      -
 
 The top's clock network (its clock cells and nets and the clock pins of its
-registers and SRAMs) takes 41.75 mW (80 MHz) and 48.72 mW (100 MHz) of this at
-tt, 1.2 and 0.6 mW less than at release 1.1 (project's clock power split, run
+registers and SRAMs) takes 42.00 mW (80 MHz) and 48.70 mW (100 MHz) of this at
+tt, 0.9 and 0.6 mW less than at release 1.1 (project's clock power split, run
 record of the clock trunk).
 
 The drop analysis of the top loads the grid with the same figures, so each
@@ -345,7 +345,7 @@ floorplan, section Clock structure). The next table gives the mean clock
 arrival at the top's registers and at the partitions' flops in ``func``,
 measured from the clock pin with sign-off's parasitics and without the OCV
 derate, in the release 1.2 run. In ``bist`` and ``capture`` the means differ
-from these by less than 0.02 ns. Release 1.1's figures (about
+from these by at most 0.02 ns. Release 1.1's figures (about
 5.0 ns at ss) are superseded.
 
 .. list-table::
@@ -358,41 +358,43 @@ from these by less than 0.02 ns. Release 1.1's figures (about
      - ff_n40C_1v95 (ns)
    * - 80 MHz
      - ``pix_clk``, top registers (1,369)
-     - 3.784
-     - 2.168
-     - 1.465
+     - 3.666
+     - 2.070
+     - 1.392
    * - 80 MHz
      - ``hclk``, top registers (849)
-     - 3.127
-     - 1.738
-     - 1.160
+     - 3.176
+     - 1.750
+     - 1.165
    * - 80 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.747 to 3.798
-     - 2.182 to 2.212
-     - 1.501 to 1.522
+     - 3.614 to 3.640
+     - 2.053 to 2.073
+     - 1.397 to 1.410
    * - 100 MHz
      - ``pix_clk``, top registers (1,369)
-     - 3.644
-     - 2.053
-     - 1.379
+     - 3.652
+     - 2.062
+     - 1.388
    * - 100 MHz
      - ``hclk``, top registers (849)
-     - 3.186
-     - 1.750
-     - 1.162
+     - 3.166
+     - 1.757
+     - 1.172
    * - 100 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.655 to 3.667
-     - 2.075 to 2.085
-     - 1.409 to 1.416
+     - 3.632 to 3.644
+     - 2.064 to 2.073
+     - 1.405 to 1.411
 
-Registers on port paths lie within 0.081 ns (80 MHz) and 0.138 ns (100 MHz)
+Registers on port paths lie within 0.108 ns (80 MHz) and 0.097 ns (100 MHz)
 of the mean arrival that their budget counts from, in every mode and corner.
-The largest 100 MHz offset is ``u_tile_sequencer.owned[5]`` on
-``strobe_line`` in ``bist`` and ``capture`` at ss, 0.138 ns early. The skew
-among the top's registers is at most 0.236 ns (``pix_clk``) and 0.129 ns
-(``hclk``) at 80 MHz, and 0.294 and 0.143 ns at 100 MHz. The full tables, and the trunk's
+The largest 80 MHz offset is ``u_ahb_slave.phase[1]`` on ``ahb_hresp`` in
+``func`` at ss, 0.108 ns early; the largest 100 MHz offset is the host
+running flag's synchronizer on ``scan_in[18]`` in ``shift`` at ss, 0.097 ns
+early (0.091 ns in ``func``, ``bist`` and ``capture``). The skew among the
+top's registers is at most 0.235 ns (``pix_clk``) and 0.190 ns (``hclk``) at
+80 MHz, and 0.277 and 0.180 ns at 100 MHz. The full tables, and the trunk's
 delay to each node and tap per corner, are in the run record of the clock
 trunk.
 

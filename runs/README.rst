@@ -796,12 +796,60 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - clock_trunk.rst
+   * - both tops, pin decode in the tile sequencer, pins of the pin placer
+       (not kept at 100 MHz)
+     - both tops
+     - sign-off slack and electrical checks
+     - +0.938 (100 MHz), +1.301 (80 MHz)
+     - 0
+     - +0.140, +0.125
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - both tops, pin decode and the strobes from the table in the floorplan
+       (not kept at 80 MHz)
+     - both tops
+     - sign-off slack and electrical checks; 80 MHz electrical failed (scan
+       enable slew 0.536 ns)
+     - +1.156 (100 MHz), +0.999 (80 MHz)
+     - 0
+     - +0.072, +0.068
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
+   * - 100 MHz top, pin decode and the strobes from the table, full sign-off
+     - brassica_car_100mhz
+     - every check but crossings (two entries that the new netlist no longer
+       matches), record (excepted endpoints) and DRC and LVS, which found no
+       partition report in that build folder
+     - +1.156
+     - 0
+     - +0.072
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - clock_trunk.rst
    * - release 1.2 run of 6fc7d23: make signoff, make handoff, --release at both tops
      - all four levels
      - SIGNOFF PASS at every level, --release PASS at both tops; final DEFs equal to the working layouts, every pin at release 1.1's position
      - +1.075 (100 MHz top), +1.379 (80 MHz top)
      - 0
      - +0.136, +0.106
+     - not recorded
+     - 0
+     - 5,039,466 (top die)
+     - release_1_2.rst
+   * - release 1.2 run of 7426ad4 (pin decode): make signoff, make handoff,
+       --release at both tops
+     - all four levels
+     - SIGNOFF PASS at every level, --release PASS at both tops; final DEFs
+       equal to the kept pin-decode layouts, every pin at release 1.1's
+       position
+     - +1.156 (100 MHz top), +1.301 (80 MHz top)
+     - 0
+     - +0.072, +0.125
      - not recorded
      - 0
      - 5,039,466 (top die)

@@ -659,8 +659,9 @@ What stands, then:
   cells down to a buffer, and the worst path is now ``strobe_line`` into
   ``u_tile_sequencer.owned[*]`` at +1.075 ns, logic depth and the scan
   flop's setup alone. Synthesis times that cone with ideal clocks and no
-  wires, where nothing presses it to shorten the cone. No RTL change was
-  made.
+  wires, where nothing presses it to shorten the cone. Up to the release run
+  of 6fc7d23 no RTL change was made; section Pin decode below shortens the
+  cone in the RTL.
 
   A trial gave synthesis the strobes 1.5 ns later than their budget (the
   derate and register offset that the layout costs, about 0.5 ns, and the
@@ -756,6 +757,176 @@ had put the sequencer's input logic, and the strobe cone's setup slack falls
 from +1.670 to +1.379 ns (``strobe_tile`` to ``u_tile_sequencer.owned[0]``);
 that grade has no +1.0 ns target.
 
+Pin decode
+~~~~~~~~~~
+
+The strobe cone's cause lay in the RTL. The strobe pins reach the sequencer's
+registers only through their AND (a tile strobe at the pins), but that AND
+entered the next-state logic of the owned bits, the pending and taken bank,
+``seq_tile_start``, ``ld_start`` and ``ld_abort`` at its top, through the
+early flush, the take and the release mask, and synthesis left eight or nine
+gates behind it. The sequencer now forms the next state of these fourteen
+registers for both values of the AND from registered state alone, and the AND
+selects one in a multiplexer that synthesis keeps as a module of its own
+(``tile_pin_select``: thirteen ``a22o_1``, an ``and2_1`` and an inverter at 100 MHz). The pins' path is
+the input buffer, the AND and the multiplexer. Every register and every cycle
+stay: ``make equiv-rtl-brassica_car`` proves the placed netlist of each grade
+equal to release 1.1's RTL (commit 5e4dae9) as well as to the new RTL
+(``make equiv-brassica_car``), and ``make equiv-rtl-fail-case`` sees the
+same proof fail on a copy of release 1.1's RTL with one bank mask bit
+changed. The locked testbench passes in both simulators (line latency 10
+cycles), and sign-off's mutant run passes with one new survivor, an equivalent
+mutant in a loader (``runs/top_mutants.rst``).
+
+The placement report (``make report-place-brassica_car``, ideal clocks) has a
+line for each path class (``flow/settings/path_classes.tcl``). Placed, 100 MHz
+top, ``func`` (``bist_active`` and ``bist_data`` in ``capture``), ns:
+
+.. list-table:: Path classes at placement, 100 MHz top
+   :header-rows: 1
+
+   * - Class
+     - 6fc7d23
+     - pin decode
+     - and the strobes from the table
+   * - ``strobe_cone`` (strobe pins to the sequencer)
+     - +0.885
+     - +1.765
+     - +1.525
+   * - ``read_data`` (collar port 1 data to the loaders)
+     - -0.278
+     - -0.498
+     - +0.212
+   * - ``load_start`` (to the loaders)
+     - +1.931
+     - +1.384
+     - +2.206
+   * - ``load_abort`` (to the loaders)
+     - +2.194
+     - +2.313
+     - +3.208
+   * - ``pixel_reset`` (from the reset synchronizer)
+     - +1.368
+     - +1.520
+     - +1.290
+   * - ``bist_active`` (``capture``)
+     - -0.701
+     - -0.551
+     - -0.643
+   * - ``bist_data`` (``capture``)
+     - +0.107
+     - +0.021
+     - -0.242
+   * - ``scan_out`` (to the scan output pins)
+     - +2.659
+     - +2.080
+     - +2.625
+
+The negative classes at placement are the long single-cycle paths that the
+design repair and the repairs after the tree mend; they were there before.
+
+The new netlist placed everything anew. In the first layout the pin placer
+put both strobes 434 um north of their release 1.1 positions, beside where
+the placement had put the sequencer, and the balance stage moved them back
+(section Pins): the strobe net then crossed 434 um through three repeaters
+(0.81 ns at ss) before the AND. The 100 MHz grade therefore places its two
+strobe pins from its table in the floorplan (``floorplan_table_pins``), and
+the placement puts the sequencer's pin decode beside them. Sign-off's slack
+check, worst over the modes (setup at ss_100C_1v60, hold at ff_n40C_1v95):
+
+.. list-table:: Pin decode layouts, sign-off (ns)
+   :header-rows: 1
+
+   * - Layout
+     - 100 MHz top
+     - 80 MHz top
+     - Kept
+   * - pin decode, pins placed by the pin placer
+     - +0.938 (``strobe_line`` to ``seq_tile_start``, through the moved
+       pin's 434 um); hold +0.140
+     - +1.301 (``strobe_line`` to ``ld_abort``); hold +0.125
+     - 80 MHz
+   * - and the strobes from the table in both grades
+     - +1.156 (``strobe_line`` to its input register, whose hold delay cell
+       now decides); scan outputs +1.520; hold +0.072
+     - +0.999 in ``capture`` (BIST active flag to
+       ``u_collar_l0_b0.obs0_q[5]``); electrical check failed, 0.536 ns of
+       slew on the scan enable tree (a 440 um wire from a buf_4)
+     - 100 MHz
+
+At 80 MHz the strobe cone has 6.5 ns, and the strobes from the table moved
+that grade's placement with no need, so that grade leaves its pins to the pin
+placer as before. Both grades' new netlists no longer hold the two structures
+that sign-off's crossing check had listed for them (the BIST port 0 enable
+into the chip selects in ``func``, the host write data into ``din0`` in
+``bist``), so those two entries are gone from both configurations; the check
+fails on an entry that matches nothing.
+
+The release run of 7426ad4 built both grades this way; its final DEFs equal
+the kept layouts above byte for byte. Sign-off passes at both tops with
++1.156 ns of setup at 100 MHz (``strobe_line`` into its input register
+``strobe_line_q``, whose hold delay cell now decides the class) and +1.301 ns
+at 80 MHz (``strobe_line`` to ``ld_abort``); hold at ff_n40C_1v95 reads
++0.072 and +0.125 ns. The own flat check reads +1.182 and +1.327 ns of setup.
+
+``make own-report-path-classes`` times each class on the routed layout with
+sign-off's SPEF at ss_100C_1v60 (``runs/excerpts/path_classes_release_1_2.txt``
+holds every line). Worst over ``func``, ``bist`` and ``capture``, ns:
+
+.. list-table:: Path classes, routed, sign-off's SPEF
+   :header-rows: 1
+
+   * - Class
+     - 80 MHz: 1.1, 6fc7d23, 7426ad4
+     - 100 MHz: 1.1, 6fc7d23, 7426ad4
+   * - ``strobe_cone``
+     - +1.994, +1.379, +1.301
+     - +0.596, +1.075, +1.156
+   * - ``read_data``
+     - +2.447, +2.757, +3.191
+     - +1.205, +1.367, +1.450
+   * - ``load_start``
+     - +2.953, +3.290, +2.999
+     - +2.142, +2.551, +2.121
+   * - ``load_abort``
+     - +4.364, +4.168, +4.265
+     - +1.654, +1.415, +2.777
+   * - ``pixel_reset``
+     - +2.245, +1.656, +2.694
+     - +1.094, +1.268, +1.779
+   * - ``bist_active`` (``capture``)
+     - +3.006, +2.088, +2.399
+     - +1.374, +1.411, +1.243
+   * - ``bist_data``
+     - +3.644, +3.430, +3.523
+     - +0.709, +2.131, +2.094
+   * - ``scan_out``
+     - +2.196, +2.281, +2.150
+     - +1.348, +1.368, +1.516
+
+Release 1.1's column comes from its rebuild (0efb3a6) with its own sign-off
+parasitics; its 100 MHz strobe cone (+0.596 ns) and BIST data class (+0.709
+ns, ``u_bist_ctrl.data_q`` to ``u_collar_l2_b1.dout1_q[27]`` in ``capture``)
+are the figures that the plan started from. What each of the plan's three
+classes owes its margin to:
+
+- The strobe cone: the pin decode (RTL) and, at 100 MHz, the strobes from the
+  table, +0.596 -> +1.156 ns. Its worst path is now the input register's hold
+  delay cell, not the cone.
+- The BIST data broadcast to the collars: the trunk's clocks, with no change
+  of the path's own. The class reads +2.131 ns on the release run of
+  6fc7d23 and +2.094 ns now in ``capture``, and +3.005 ns at the SRAM pins in
+  ``bist``. No driver tree or register stage was needed.
+- The ``ld_start`` broadcast: +2.121 ns at 100 MHz and +2.999 ns at 80 MHz,
+  where the 10.0 ns what-if of the 80 MHz release 1.0 layout had read
+  -0.257 ns. It too owes its margin to the trunk's clocks and the repairs'
+  repeaters, with no change of its own. No class of either top is under
+  +1.0 ns.
+
+The broadcasts of the pixel reset and the load abort and the read data to
+the loaders keep the repairs' repeater chains, as before; they have +1.4 ns
+or more at 100 MHz.
+
 Targets before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -767,7 +938,7 @@ the baseline above. Slack figures are sign-off's (top) and the own flat
 timing check's (flat). Power is the own clock power split at tt
 (``runs/excerpts/clock_power_release_1_2.txt``).
 
-.. list-table:: Release 1.2 targets, both grades (layouts with release 1.1's pins, commit 7de54d9)
+.. list-table:: Release 1.2 targets, both grades (release run of 7426ad4)
    :header-rows: 1
 
    * - Target
@@ -777,58 +948,60 @@ timing check's (flat). Power is the own clock power split at tt
      - 100 MHz, 1.2
    * - mean arrival, ``pix_clk``, ss (tt / ff), at most 4.0 ns
      - 4.859
-     - 3.784 (2.168 / 1.465), met
+     - 3.667 (2.070 / 1.392), met
      - 5.044
-     - 3.645 (2.053 / 1.379), met
+     - 3.652 (2.062 / 1.388), met
    * - mean arrival, ``hclk``, ss (tt / ff), at most 4.0 ns
      - 4.295
-     - 3.127 (1.753 / 1.177), met
+     - 3.176 (1.753 / 1.173), met
      - 5.119
-     - 3.186 (1.750 / 1.164), met
+     - 3.166 (1.761 / 1.179), met
    * - skew among the top's registers, ``pix_clk``, at most 0.3 ns
      - 0.506
-     - 0.236 (``bist``, ss), met
+     - 0.235 (ss, all three modes), met
      - 0.365
-     - 0.294 (ss, all three modes), met
+     - 0.277 (``bist`` and ``capture``, ss), met
    * - skew among the top's registers, ``hclk``, at most 0.3 ns
      - 0.926
-     - 0.129 (``func`` ss), met
+     - 0.190 (``func`` ss), met
      - 0.379
-     - 0.143 (``func`` ss), met
+     - 0.180 (ss, all three modes), met
    * - ``clk0`` pins and port 0 registers, within 0.3 ns
      - +0.775
-     - -0.138 (``bist`` tt), met
+     - -0.095 (``bist`` tt), met
      - +0.216
-     - +0.102 (``bist`` ss), met
+     - +0.173 (``bist`` ss), met
    * - flat skew, ``pix_clk``, at most 0.4 ns
      - 0.506
-     - 0.236, met
+     - 0.235, met
      - 0.436
-     - 0.294, met
+     - 0.277, met
    * - registers on port paths, within 0.15 ns
      - +0.264
-     - +0.081 (``bist`` ff), met
+     - -0.108 (``func`` ss), met
      - -0.194
-     - -0.138 (``bist`` ss), met
+     - -0.097 (``shift`` ss; -0.091 in ``func``), met
    * - 100 MHz setup slack, top and flat, at least +1.0 ns
      - not a target
-     - +1.379, +1.393
+     - +1.301, +1.327
      - +0.596, +0.709
-     - +1.075, +1.066, met
+     - +1.156, +1.182, met
    * - hold slack at ff_n40C_1v95, top and flat, not negative
      - +0.143, +0.136
-     - +0.106, +0.106, met
+     - +0.125, +0.087, met
      - +0.143, +0.098
-     - +0.136, +0.081, met
+     - +0.072, +0.072, met
    * - clock network power at tt, not above release 1.1's
      - 42.922 mW
-     - 41.758 mW, met
+     - 41.996 mW, met
      - 49.308 mW
-     - 48.719 mW, met
+     - 48.696 mW, met
 
-Every target is met at both grades. The layouts of 4d30f0c, before the pins
-moved, read +1.670 ns (flat +1.663 ns) at the 80 MHz top and +0.087 ns of flat
-hold at 100 MHz, and the clock rows there lie within 0.01 ns of the table. The
+Every target is met at both grades. The release run of 6fc7d23, before the
+pin decode, had met them too, with +1.075 ns (flat +1.066 ns) at the 100 MHz
+top, +1.379 ns at 80 MHz and 41.758 and 48.719 mW of clock network. The
+layouts of 4d30f0c, before the pins moved, read +1.670 ns (flat +1.663 ns) at
+the 80 MHz top and +0.087 ns of flat hold at 100 MHz. The
 layouts of ec5425f, the first release of this record, had missed the skew of
 both clocks at 100 MHz and of ``hclk`` at 80 MHz, the flat skew and the port
 registers at 100 MHz. The trunk's delay to each node and tap, per grade and

@@ -1,41 +1,46 @@
 Release 1.2
 ===========
 
-The release run cloned commit 6fc7d23 into an empty folder beside the lock,
+The release run cloned commit 7426ad4 into an empty folder beside the lock,
 linked an empty build folder and ran ``make signoff``, then ``make handoff``,
 with an empty HOME, and then ``signoff run --release`` at both tops.
 ``make signoff`` built all four levels from the RTL to GDS (the 80 MHz grade
-first, then the 100 MHz grade), ran the sign-off command on each, every own
-check with its bad inputs, the clock figures and the clock power split, and
-exited 0 after 73 min 45 s, with a CI run and other layout runs sharing the
-machine for part of that time. ``make handoff`` wrote both grades' folders
-and exited 0 after 5 min 55 s.
+first, then the 100 MHz grade), ran the sign-off command on each, the top's
+equivalence proofs against the RTL and against release 1.1's RTL with their
+planted-fault case, every own check with its bad inputs, the clock figures,
+the clock power split and the path class report, and exited 0 after 70 min
+38 s, with a CI run sharing the machine for part of that time. ``make
+handoff`` wrote both grades' folders and exited 0 after 4 min 50 s.
 
-This run's layouts keep every signal pin where release 1.1 put it, moved by
-the balance stage, and the 100 MHz hold trim ends with a plain buffer
-(record of the clock trunk, sections Pins and Routed balance). All four final
-DEFs are byte for byte those of the working layouts from which the records
-were written, and both partitions' are release 1.1's, compared with the
-rebuild of 0efb3a6. The pins of both tops equal release 1.1's final DEFs. The
-clock figures' tables of both grades equal the working layouts', and so do
-the clock power split, the flat timing, the SRAM pin slacks and every slack
-of sign-off. The ``record`` check passed at all four levels against
-``runs/signoff.csv``.
+This run's layouts carry the tile sequencer's pin decode, and the 100 MHz
+grade places its strobes from its pin table in the floorplan (record of the
+clock trunk, section Pin decode). All four final DEFs are byte for byte those
+of the working layouts from which the records were written, and both
+partitions' are release 1.1's. Every signal pin of both tops stands at
+release 1.1's position. The ``record`` check passed at all four levels
+against ``runs/signoff.csv``, whose excepted endpoint counts had been renewed
+for the new netlists before the run; after it, ``signoff run --only
+size,placement,routing,power,slack,constrained --record`` on this run's
+layouts renewed the other figures of both tops.
 
 ::
 
    SIGNOFF PASS layer_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults
+   equiv: build/brassica_car/place.v against the RTL: equivalent (exit 0), control rule off (glitches and crossings unchecked)      (the RTL, then release 1.1's RTL)
+   equiv-rtl-fail-case: the faulty reference was found different, as it must be
    SIGNOFF PASS layer_engine_100mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   equiv: build/100mhz/brassica_car/place.v against the RTL: equivalent (exit 0), control rule off (glitches and crossings unchecked)      (both references)
+   equiv-rtl-fail-case: the faulty reference was found different, as it must be
    12 passed, 0 failed      (top testbench on both final netlists, event-driven simulator, each grade)
-   make signoff exit 0 after 4425 s
+   make signoff exit 0 after 4238 s
    handoff_sdc_check: 21 of 21 SDC files passed      (each grade)
    handoff_sdc_compare: all 21 rows agree with sign-off within 5.0 ps      (each grade)
-   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 6fc7d23090659cefc1b590324a953e333ee5ba70, worktree clean
-   make handoff exit 0 after 355 s
-   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 873 s)
-   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 758 s)
+   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 7426ad4954f2f89d54f9b3412889ae56a0da7daf, worktree clean
+   make handoff exit 0 after 290 s
+   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 681 s)
+   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults      (--release, 962 s)
 
 Both ``--release`` reports are marked as release runs with no check left out.
 The partitions' ``--release`` runs were not repeated: their layouts are
@@ -53,16 +58,19 @@ at its own pixel period:
    * - sign-off, both levels
      - PASS, outline goals included
      - PASS, outline goals included
+   * - top's netlist against the RTL and against release 1.1's RTL
+     - equivalent, with scan held off and the control rule off
+     - equivalent, the same
    * - flat timing, 4 modes, ss and ff
-     - setup +1.393 ns, hold +0.106 ns (ff)
-     - setup +1.066 ns, hold +0.081 ns (ff)
+     - setup +1.327 ns, hold +0.087 ns (ff)
+     - setup +1.182 ns, hold +0.072 ns (ff)
    * - SRAM pins and read-data capture, ``func`` and ``bist`` (estimate)
-     - +5.061 ns (``u_sram_l0_b1`` ``din0[28]``, ``bist``), +4.025 ns
-       (``u_collar_l0_b1`` ``dout0_q[15]``)
-     - +3.160 ns (``u_sram_l1_b0`` ``addr0[6]``, ``bist``), +2.870 ns
-       (``u_collar_l2_b1`` ``dout0_q[19]``)
+     - +3.754 ns (``u_sram_l0_b1`` ``addr1[6]``, ``bist``), +4.056 ns
+       (``u_collar_l3_b1`` ``dout1_q[21]``)
+     - +3.014 ns (``u_sram_l0_b0`` ``din0[30]``, ``bist``), +2.843 ns
+       (``u_collar_l3_b1`` ``dout1_q[22]``)
    * - spare cells
-     - 170 cells in 17 clusters, farthest 15.5 um from its point
+     - 170 cells in 17 clusters
      - the same plan, passed
    * - floorplan, scan, reset, clock report, test protocol, scan shift and
        capture in both simulators, netlist testbench
@@ -72,11 +80,20 @@ at its own pixel period:
      - every trunk target met (record of the clock trunk)
      - every trunk target met (record of the clock trunk)
    * - clock power split at tt (``runs/excerpts/clock_power_release_1_2.txt``)
-     - 41.758 mW of clock network
-     - 48.719 mW of clock network
+     - 41.996 mW of clock network
+     - 48.696 mW of clock network
+   * - path classes (``runs/excerpts/path_classes_release_1_2.txt``)
+     - every class +1.301 ns or more
+     - every class +1.156 ns or more
 
 The summary lines of ``make signoff`` are in
 ``runs/excerpts/make_signoff_summary.txt``.
+
+The release run of commit 6fc7d23, before the pin decode, passed the same
+steps (``make signoff`` 73 min 45 s, ``make handoff`` 5 min 55 s,
+``--release`` PASS at both tops in 873 s and 758 s) with +1.379 ns (80 MHz)
+and +1.075 ns (100 MHz) of setup at sign-off and +1.393 and +1.066 ns in the
+own flat check. Its layouts are superseded by this run's.
 
 The first release run of release 1.2, of commit 4d30f0c, passed the same
 steps (``make signoff`` 103 min 3 s on a shared machine, ``make handoff``
@@ -104,10 +121,9 @@ early runs of all four levels included, while the release run shared the
 machine, and again on 8fa4ce7 (records only since) in 806 s. For the first
 release run it had passed on 11ef27f in 1174 s and on 0c68795 in 842 s.
 
-``signoff/pending`` holds one row, for the point of the clock trunk's plan
-that stays open (the path classes not fixed at their cause), under a key of
-the project's own (``clock_trunk:path_classes:100mhz``) that names no
-sign-off configuration. The row for the pins that had moved from release 1.1
-was taken out when this run's layouts put them back. Sign-off accepts
-such rows and judges nothing by them: ``signoff lock`` passes with them, and
-the ``--release`` runs above passed with them in place.
+``signoff/pending`` is empty. Its last row, for the path classes not fixed
+at their cause, was taken out when this run's layouts met the +1.0 ns target
+with the strobe cone fixed at its cause and every class above +1.0 ns
+(record of the clock trunk, section Pin decode). The row for the pins that
+had moved from release 1.1 had been taken out earlier, when the layouts put
+them back.

@@ -2,35 +2,35 @@ name,figure,value
 brassica_car,bench_bist_cycles,5167
 brassica_car,bench_gpixels_per_s,1.28
 brassica_car,bench_line_latency_cycles,10
-brassica_car,cell_area_um2,199539
+brassica_car,cell_area_um2,200049
 brassica_car,core_area_um2,4.94526e+06
 brassica_car,die_area_um2,5.03947e+06
 brassica_car,excepted_endpoints,7248
 brassica_car,exceptions,40
-brassica_car,hold_slack_ns,0.105795
+brassica_car,hold_slack_ns,0.125002
 brassica_car,max_delays_ns,12.5
 brassica_car,period_ns,12.5
-brassica_car,power_mw,142.031
-brassica_car,setup_slack_ns,1.3786
-brassica_car,synth_cells,9480
-brassica_car,timed_endpoints,23387
-brassica_car,wire_length_um,2.4629e+06
+brassica_car,power_mw,142.202
+brassica_car,setup_slack_ns,1.30063
+brassica_car,synth_cells,9533
+brassica_car,timed_endpoints,23390
+brassica_car,wire_length_um,2.48812e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
-brassica_car_100mhz,cell_area_um2,207638
+brassica_car_100mhz,cell_area_um2,206788
 brassica_car_100mhz,core_area_um2,4.94526e+06
 brassica_car_100mhz,die_area_um2,5.03947e+06
 brassica_car_100mhz,excepted_endpoints,7234
 brassica_car_100mhz,exceptions,40
-brassica_car_100mhz,hold_slack_ns,0.135752
+brassica_car_100mhz,hold_slack_ns,0.072012
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
-brassica_car_100mhz,power_mw,173.766
-brassica_car_100mhz,setup_slack_ns,1.07466
-brassica_car_100mhz,synth_cells,9626
-brassica_car_100mhz,timed_endpoints,23387
-brassica_car_100mhz,wire_length_um,2.48884e+06
+brassica_car_100mhz,power_mw,173.862
+brassica_car_100mhz,setup_slack_ns,1.15647
+brassica_car_100mhz,synth_cells,9496
+brassica_car_100mhz,timed_endpoints,23390
+brassica_car_100mhz,wire_length_um,2.47541e+06
 layer_engine,bench_cycles,131271
 layer_engine,cell_area_um2,154543
 layer_engine,core_area_um2,293844

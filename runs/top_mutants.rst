@@ -53,3 +53,29 @@ Survivors left, and why no top-level test reaches them:
 
 Weak points: draw 2's mutant 0 is caught by one step of a sweep only, and draw
 1's mutant 19 depends on where the reset falls against an ``hclk`` edge.
+
+After the pin decode of the tile sequencer
+-------------------------------------------
+
+The tile sequencer's pin decode (specification, section on bank ownership)
+changed the RTL that sign-off draws its mutants from. Its mutant run on the
+commit of that change (``signoff run signoff/brassica_car.toml --only
+lock,design,bench,coverage,mutants``) passed both items, with three survivors:
+
+- 16 (all): ``pix_clk`` gate of SRAM 0's port 0 stuck open, as in draw 1
+  above.
+- control 98: ``out_of_order`` stuck at 0 in ``is_current``, as in draw 1
+  above.
+- control 110: ``!out_of_order`` inverted in ``consume && !out_of_order``, in
+  the logic of loader 0's ``previous_line``. Under the mutant
+  ``previous_line`` stays at 0 after ``ld_start``, so no record is out of
+  order. In the design ``previous_line`` only follows consumed records, which
+  are never ahead of the target, so it stays at or below the target line, and
+  an out-of-order record (start line below ``previous_line``) lies below the
+  target. The mutant takes such a record as late: it is consumed and not sent,
+  as the design does with an out-of-order record. ``out_of_order`` decides
+  nothing else, so the mutant behaves as the design in every reachable state
+  (an equivalent mutant, found by reading the RTL, not by a proof).
+
+No test was added for it: the testbench is locked, and no test can tell the
+mutant from the design.

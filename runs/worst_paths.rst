@@ -9,15 +9,14 @@ hold endpoints, says what limits each, and says what would change first if
 the pixel period fell by 10%, from 12.5 to 11.25 ns (``hclk`` from 20 to 18 ns).
 
 The excerpts of the tops and the flat runs now come from the release 1.2
-tops (the layouts of the release run of commit 6fc7d23, whose final DEFs
-equal the working layouts that ``make own-report-paths`` and ``make
-GRADE=100mhz own-report-paths`` read), and the partitions' are unchanged,
-since their layouts are. The text below reads release 1.0's layouts. The
-release 1.2 tops' worst setup paths are the strobe cone into
-``u_tile_sequencer``: ``strobe_tile`` into ``owned[0]`` at 80 MHz
-(+1.379 ns), and ``strobe_line`` into ``owned[2]`` at 100 MHz (+1.076 ns at
-the top, +1.060 ns flat). The record of the clock trunk (section Path
-classes of the 100 MHz top) gives the other classes.
+tops (the layouts of the release run of commit 7426ad4, read by ``make
+own-report-paths`` and ``make GRADE=100mhz own-report-paths`` in that run's
+checkout), and the partitions' are unchanged, since their layouts are. The
+text below reads release 1.0's layouts. The release 1.2 tops' worst setup
+paths start at ``strobe_line``: into ``u_tile_sequencer.ld_abort`` at 80 MHz
+(+1.302 ns), and into its input register ``strobe_line_q`` at 100 MHz
+(+1.156 ns at the top, +1.169 ns in the flat excerpt). The record of the
+clock trunk (sections Path classes and Pin decode) gives the other classes.
 
 The figures come from the release run's layouts (commit 7ddcceb,
 ``runs/release_1_0.rst``). The run was ``make own-report-paths``, which runs one session of the router's timer for
