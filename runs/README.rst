@@ -854,6 +854,16 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - release_1_2.rst
+   * - CI on a clean clone of 9057f6e, and of b1f8d39, empty HOME
+     - all
+     - pass, 773 s and 801 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_2.rst
    * - CI on a clean clone of 888e463, and of 8fa4ce7, empty HOME
      - all
      - pass, 764 s and 806 s

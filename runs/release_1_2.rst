@@ -115,11 +115,13 @@ views-layer_engine finish-brassica_car`` and the same with
 ``GRADE=100mhz`` gave all four final DEFs equal to release 1.1's byte for
 byte (1 min 54 s and 2 min 11 s). Sign-off was not run again at that commit.
 
-The project's CI (``.ci/run``) passed on a clean clone of 888e463 (the flow
-of this release, with records after it) with an empty HOME in 764 s, its
-early runs of all four levels included, while the release run shared the
-machine, and again on 8fa4ce7 (records only since) in 806 s. For the first
-release run it had passed on 11ef27f in 1174 s and on 0c68795 in 842 s.
+The project's CI (``.ci/run``) passed on a clean clone of 9057f6e (the RTL
+and flow of this release, before the records) with an empty HOME in 773 s,
+its early runs of all four levels and sign-off's mutant run of the new RTL
+included, while the release run shared the machine, and again on b1f8d39
+(this run's records) in 801 s. For the release run of 6fc7d23 it had passed
+on 888e463 in 764 s and on 8fa4ce7 in 806 s, and for the first release run on
+11ef27f in 1174 s and on 0c68795 in 842 s.
 
 ``signoff/pending`` is empty. Its last row, for the path classes not fixed
 at their cause, was taken out when this run's layouts met the +1.0 ns target
