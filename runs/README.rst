@@ -854,9 +854,9 @@ sits beside this table.
      - 0
      - 5,039,466 (top die)
      - release_1_2.rst
-   * - CI on a clean clone of 9057f6e, and of b1f8d39, empty HOME
+   * - CI on a clean clone of 9057f6e, of b1f8d39 and of fd76b60, empty HOME
      - all
-     - pass, 773 s and 801 s
+     - pass, 773 s, 801 s and 768 s
      - not timed
      - not timed
      - not timed

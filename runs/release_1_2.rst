@@ -119,7 +119,7 @@ The project's CI (``.ci/run``) passed on a clean clone of 9057f6e (the RTL
 and flow of this release, before the records) with an empty HOME in 773 s,
 its early runs of all four levels and sign-off's mutant run of the new RTL
 included, while the release run shared the machine, and again on b1f8d39
-(this run's records) in 801 s. For the release run of 6fc7d23 it had passed
+(this run's records) in 801 s and on fd76b60 (records only) in 768 s. For the release run of 6fc7d23 it had passed
 on 888e463 in 764 s and on 8fa4ce7 in 806 s, and for the first release run on
 11ef27f in 1174 s and on 0c68795 in 842 s.
 
