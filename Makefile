@@ -62,7 +62,7 @@ EQUIV_RTL_COMMIT ?= 5e4dae9d0387e2b07e9e27264ddbd45142258b26
 # LEVELS
 LEVELS := layer_engine brassica_car
 
-layer_engine_RTL := rtl/car_pkg.sv rtl/engine_entry.sv rtl/engine_group.sv \
+layer_engine_RTL := rtl/car_pkg.sv rtl/clock_gate.sv rtl/engine_entry.sv rtl/engine_group.sv \
                     rtl/engine_merge.sv rtl/layer_engine.sv
 layer_engine_KEEP_MODULES := engine_group engine_merge
 layer_engine_RESETS       := pix_rst_n

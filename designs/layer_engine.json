@@ -2,6 +2,7 @@
   "top": "layer_engine",
   "files": [
     "rtl/car_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/engine_entry.sv",
     "rtl/engine_group.sv",
     "rtl/engine_merge.sv",

@@ -3,7 +3,9 @@ module engine_entry
   import car_pkg::*;
 (
   input  logic        pix_clk,
+  input  logic        fill_clk,          // gated, rises only on the line start
   input  logic        pix_rst_n,
+  input  logic        scan_en,
   input  logic        flush,             // tile abandoned
   input  logic        step,              // line start
   input  logic        retire_all,        // line start of line 511
@@ -31,6 +33,8 @@ module engine_entry
   logic        fill_valid_q;
   logic [11:0] fill_x_q;
   logic        span_match;
+  logic        entry_load;
+  logic        entry_clk;
 
   // STEP TO THE NEXT LINE
   // The step is written as bit flips rather than an adder, so that it maps to a
@@ -65,30 +69,34 @@ module engine_entry
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (step) begin
-      x_q         <= x_stepped;
-      remaining_q <= remaining_q - 9'd1;
-    end else if (insert) begin
-      x_q         <= insert_x;
-      remaining_q <= insert_remaining;
-      slope_q     <= insert_slope;
-    end
+  // The entry's clock runs only in cycles that step or insert, so the step and
+  // insert values need no hold path. The slope loads on an insert alone.
+  assign entry_load = step || insert;
+
+  clock_gate u_entry_gate (
+    .clk         (pix_clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    x_q         <= step ? x_stepped : insert_x;
+    remaining_q <= step ? remaining_q - 9'd1 : insert_remaining;
+    slope_q     <= step ? slope_q : insert_slope;
   end
 
   // FILL BANK
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+  always_ff @(posedge fill_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       fill_valid_q <= 1'b0;
-    end else if (step) begin
+    end else begin
       fill_valid_q <= valid_q;
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (step) begin
-      fill_x_q <= x_q;
-    end
+  always_ff @(posedge fill_clk) begin
+    fill_x_q <= x_q;
   end
 
   // SPAN MATCH

@@ -4,6 +4,7 @@ module engine_group
 (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        step,
   input  logic        retire_all,
@@ -32,6 +33,7 @@ module engine_group
   logic                  full_q;
   logic [15:0]           partial_next;
   logic [15:0]           partial_q;
+  logic                  fill_clk;
 
   // INSERT SELECT
   always_comb begin
@@ -40,11 +42,21 @@ module engine_group
     end
   end
 
+  // FILL BANK CLOCK
+  clock_gate u_fill_gate (
+    .clk         (pix_clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
   // ENTRIES
   for (genvar k = 0; k < GROUP_SIZE; k++) begin : g_entry
     engine_entry u_entry (
       .pix_clk          (pix_clk),
+      .fill_clk         (fill_clk),
       .pix_rst_n        (pix_rst_n),
+      .scan_en          (scan_en),
       .flush            (flush),
       .step             (step),
       .retire_all       (retire_all),

@@ -17,7 +17,7 @@ module layer_engine
   output logic        status_busy,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,     // used after scan insertion
-  input  logic        scan_en,
+  input  logic        scan_en,       // also opens the clock gates
   input  logic [3:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out
@@ -139,6 +139,7 @@ module layer_engine
     engine_group u_slice (
       .pix_clk          (pix_clk),
       .pix_rst_n        (pix_rst_n),
+      .scan_en          (scan_en),
       .flush            (group_flush_q[g]),
       .step             (group_step_q[g]),
       .retire_all       (group_retire_all_q[g]),

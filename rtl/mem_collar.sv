@@ -5,6 +5,7 @@ module mem_collar (
   input  logic        hclk,
   input  logic        h_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // host request bus, port 0
   input  logic        host_en,
@@ -52,6 +53,12 @@ module mem_collar (
   logic        port0_clk;
   logic        port0_select;
   logic        port1_select;
+  logic        port0_access;
+  logic        port1_access;
+  logic        port0_accessed_q;
+  logic        port1_accessed_q;
+  logic        capture0_clk;
+  logic        capture1_clk;
   logic [46:0] port0_pins;
   logic [9:0]  port1_pins;
   logic [31:0] dout0_q;
@@ -80,9 +87,6 @@ module mem_collar (
     .selected_b  (clock_selected_b)
   );
 
-  assign sram_clk0 = port0_clk;
-  assign sram_clk1 = pix_clk;
-
   // PORT 0 INPUTS
   // The select is formed as an AND-OR of enables, not as a mux of chip selects,
   // because bist_active changes while port 0 runs on hclk. Both enables are low
@@ -99,6 +103,45 @@ module mem_collar (
   assign sram_csb1    = !port1_select || test_mode;
   assign sram_addr1   = bist_active ? bist_addr : rd_addr;
 
+  // MACRO CLOCK GATES
+  // The macro keeps the row of a selected edge open until its clock rises again, so
+  // each gate passes one more edge after every access, with the select off, to
+  // close it. The access flags are set in reset, which clears the macro's select
+  // register at power-up. Port 0's flag takes the host reset, because port 0 runs
+  // on hclk outside BIST.
+  assign port0_access = !sram_csb0;
+  assign port1_access = !sram_csb1;
+
+  always_ff @(posedge port0_clk or negedge h_rst_n) begin
+    if (!h_rst_n) begin
+      port0_accessed_q <= 1'b1;
+    end else begin
+      port0_accessed_q <= port0_access;
+    end
+  end
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      port1_accessed_q <= 1'b1;
+    end else begin
+      port1_accessed_q <= port1_access;
+    end
+  end
+
+  clock_gate u_port0_gate (
+    .clk         (port0_clk),
+    .enable      (port0_access || port0_accessed_q),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk0)
+  );
+
+  clock_gate u_port1_gate (
+    .clk         (pix_clk),
+    .enable      (port1_access || port1_accessed_q),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk1)
+  );
+
   // READ CAPTURE
   // Read data arrives after the falling edge, so the scan bypass is the only
   // logic allowed between each dout pin and its register. Port 1 has only ten
@@ -108,11 +151,27 @@ module mem_collar (
   assign port1_pins   = {!port1_select, sram_addr1};
   assign dout1_bypass = {sram_din0[6:0], sram_wmask0, sram_web0, !port0_select, sram_addr0, port1_pins};
 
-  always_ff @(posedge port0_clk) begin
+  // The capture registers load only in the cycle after an access, and on every
+  // edge in test mode.
+  clock_gate u_capture0_gate (
+    .clk         (port0_clk),
+    .enable      (port0_accessed_q || test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (capture0_clk)
+  );
+
+  clock_gate u_capture1_gate (
+    .clk         (pix_clk),
+    .enable      (port1_accessed_q || test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (capture1_clk)
+  );
+
+  always_ff @(posedge capture0_clk) begin
     dout0_q <= test_mode ? sram_din0 : sram_dout0;
   end
 
-  always_ff @(posedge pix_clk) begin
+  always_ff @(posedge capture1_clk) begin
     dout1_q <= test_mode ? dout1_bypass : sram_dout1;
   end
 

@@ -34,13 +34,18 @@ runs=(
 )
 failures=0
 
+# The bench's file list names the engine's own files. The clock gate wrapper and the kit's
+# cell models behind it are added here, as the top's file list has them.
+kit_models="+define+FUNCTIONAL +define+UNIT_DELAY= -v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v -v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v rtl/clock_gate.sv"
+
 # A run passes on exit status 0 with BENCH PASS (or MODEL SELFTEST PASS) as its
 # last line of its own output and no failure report anywhere.
 judge() {
   local name=$1 status=$2 log=$3 word=$4
   local last
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
-  if [ "$status" -eq 0 ] && [ "$last" = "$word" ] && ! grep -q -e 'BENCH FAIL' -e 'SELFTEST FAIL' -e '%Error' "$log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "$word" ] &&
+     ! grep -q -s -e 'BENCH FAIL' -e 'SELFTEST FAIL' -e '%Error' -e 'Assertion failed' "$log" "$log.stderr"; then
     echo "PASS  $name"
   else
     echo "FAIL  $name (exit $status, see $log)"
@@ -63,7 +68,7 @@ else
 fi
 
 verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
-  --top-module layer_engine_tb -Mdir "$out/tb_obj" -f tb/layer_engine_tb.f > "$out/logs/tb_build.log" 2>&1
+  --top-module layer_engine_tb -Mdir "$out/tb_obj" -f tb/layer_engine_tb.f $kit_models > "$out/logs/tb_build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   echo "FAIL  verilator build of the bench (see $out/logs/tb_build.log)"
@@ -91,7 +96,7 @@ for period_ns in $periods; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     log="$(log_dir "$period_ns")/event_$name.log"
     # shellcheck disable=SC2086
-    timeout 300 $SIM_CMD --timescale 1ns/1ps -f tb/layer_engine_tb.f --top layer_engine_tb --seed 1 $run +period_ns=$period_ns > "$log" 2>&1
+    timeout 300 $SIM_CMD --timescale 1ns/1ps -f tb/layer_engine_tb.f $kit_models --top layer_engine_tb --seed 1 $run +period_ns=$period_ns > "$log" 2> "$log.stderr"
     judge "event-driven $period_ns ns $name" $? "$log" "BENCH PASS"
   done
 done
