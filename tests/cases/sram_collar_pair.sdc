@@ -7,8 +7,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_clock_groups -asynchronous -group pix_clk -group hclk
 
 # MODE
-# Test mode is off in functional operation.
+# Test mode and scan are off in functional operation.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
