@@ -70,7 +70,7 @@ foreach {name parent x y patterns} $clock_taps {
 lassign $muxed_clock_pins muxed_master muxed_pin
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $muxed_master} {
-        lappend leaf_nets [[[$inst findITerm $muxed_pin] getNet] getName]
+        lappend leaf_nets [[clock_gate_source_net [[$inst findITerm $muxed_pin] getNet]] getName]
     }
 }
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -max_skew $cts_max_skew \

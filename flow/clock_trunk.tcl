@@ -10,7 +10,10 @@ proc trunk_master {name} {
     return $master
 }
 
+source flow/anchors.tcl
+
 proc trunk_point {x y} {
+    lassign [anchor_point $x $y] x y
     return [list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
 }
 

@@ -254,3 +254,21 @@ proc route_trunk_on_its_layers {} {
     }
     keep_nets_on_layers [get_nets $names] $::trunk_layers
 }
+
+# The net that feeds a clock gate chain ending at a net: a gate's output is followed back to its
+# clock input until the driver is not a clock gate.
+proc clock_gate_source_net {net} {
+    while {$net ne "NULL"} {
+        set gate NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match $::clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
+            return $net
+        }
+        set net [[$gate findITerm CLK] getNet]
+    }
+    return $net
+}

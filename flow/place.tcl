@@ -45,6 +45,16 @@ if {[info exists muxed_clock_pins]} {
             if {[$master getName] ne $master_name} continue
             set pin [$inst findITerm $pin_name]
             set net [$pin getNet]
+            set port_gate NULL
+            set source [clock_gate_source_net $net]
+            if {$source ne $net} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set port_gate [$iterm getInst]
+                    }
+                }
+                set net $source
+            }
             set mux NULL
             for {set depth 0} {$depth < 8 && $net ne "NULL" && $mux eq "NULL"} {incr depth} {
                 set driver NULL
@@ -84,7 +94,8 @@ if {[info exists muxed_clock_pins]} {
             } else {
                 set x [expr {[$macro_box xMax] + round($muxed_clock_offset * [$block getDbUnitsPerMicron])}]
             }
-            foreach cell $mux {
+            # The macro's own port gate stands with the mux, at the root of its one leaf.
+            foreach cell [concat $mux [expr {$port_gate eq "NULL" ? {} : [list $port_gate]}]] {
                 $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $pin_y
                 $cell setPlacementStatus PLACED
             }
@@ -104,7 +115,8 @@ if {[info exists muxed_clock_pins]} {
             foreach load [$net getITerms] {
                 set cell [$load getInst]
                 set master [$cell getMaster]
-                if {$cell in $mux || ![$load isInputSignal] || [$master isBlock] || ![$master isSequential]} continue
+                if {$cell in $mux || $cell eq $port_gate || ![$load isInputSignal] || [$master isBlock]
+                        || ![$master isSequential]} continue
                 $cell setLocation [expr {$middle_x - [$master getWidth] / 2}] $edge_y
                 $cell setPlacementStatus PLACED
             }

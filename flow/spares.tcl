@@ -20,8 +20,9 @@ foreach kind $spare_kinds {
 # spare flop sits in reset with its clock held.
 set spare_count 0
 set spare_area  0.0
+source flow/anchors.tcl
 dict for {cluster point} $spare_clusters {
-    lassign $point x y
+    lassign [anchor_point {*}$point] x y
     set x [expr {round($x * $dbu)}]
     set y [expr {round($y * $dbu)}]
 

@@ -80,8 +80,9 @@ proc centre {inst} {
 
 set found [dict create]
 set counts [dict create]
+source flow/anchors.tcl
 dict for {cluster point} $spare_clusters {
-    lassign $point x y
+    lassign [anchor_point {*}$point] x y
     set farthest 0.0
     set members 0
     foreach master_name [concat [list $tie_cell] $spare_kinds] {

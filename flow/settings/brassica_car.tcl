@@ -143,8 +143,8 @@ set clock_gate_pattern   {sky130_fd_sc_hd__*lclkp_*}
 # SPARE CELLS
 # Clusters along the west strip (host, register file, sequencer, BIST), one beside each lane's
 # loader, one in the port 0 channel of each collar, and one by the region combiner. Points are
-# die coordinates in um, and every spare must end within spare_radius of its point. The outline
-# follows from the macros, so both grades carry the same set.
+# written against the placed macros (flow/anchors.tcl), and every spare must end within
+# spare_radius of its point. Both grades carry the same set.
 set spare_prefix  spare_
 set spare_kinds {
     sky130_fd_sc_hd__inv_2   sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__xor2_2
@@ -153,21 +153,29 @@ set spare_kinds {
 }
 set spare_radius  30.0
 set spare_clusters {
-    host       {65.00 1040.00}     register   {65.00 1160.00}
-    sequencer  {65.00 940.00}      bist       {65.00 830.00}
-    loader0    {1640.00 459.00}    loader1    {1640.00 963.00}
-    loader2    {1640.00 1161.00}   loader3    {1640.00 1647.00}
-    collar_l0_b0 {530.00 41.00}    collar_l0_b1 {1070.00 41.00}
-    collar_l1_b0 {530.00 1010.00}  collar_l1_b1 {1070.00 1010.00}
-    collar_l2_b0 {530.00 1107.00}  collar_l2_b1 {1070.00 1107.00}
-    collar_l3_b0 {530.00 2075.00}  collar_l3_b1 {1070.00 2075.00}
-    region     {2337.00 1060.00}
+    host         {{$core_x0 + 54.9} {$middle_y - 18.7}}
+    register     {{$core_x0 + 54.9} {$middle_y + 101.3}}
+    sequencer    {{$core_x0 + 54.9} {$middle_y - 118.7}}
+    bist         {{$core_x0 + 54.9} {$middle_y - 228.7}}
+    loader0      {{$loader_x + 7.2} {$lane0_y + 161.2}}
+    loader1      {{$loader_x + 7.2} {$lane1_y + 159.2}}
+    loader2      {{$loader_x + 7.2} {$lane2_y - 148.7}}
+    loader3      {{$loader_x + 7.2} {$lane3_y - 168.6}}
+    collar_l0_b0 {{$column0_x0 + 389.2} {$row0_y0 - 33.2}}
+    collar_l0_b1 {{$column1_x0 + 165.6} {$row0_y0 - 33.2}}
+    collar_l1_b0 {{$column0_x0 + 389.2} {$middle_y - 48.7}}
+    collar_l1_b1 {{$column1_x0 + 165.6} {$middle_y - 48.7}}
+    collar_l2_b0 {{$column0_x0 + 389.2} {$middle_y + 48.3}}
+    collar_l2_b1 {{$column1_x0 + 165.6} {$middle_y + 48.3}}
+    collar_l3_b0 {{$column0_x0 + 389.2} {$row3_y1 + 31.8}}
+    collar_l3_b1 {{$column1_x0 + 165.6} {$row3_y1 + 31.8}}
+    region       {{$east_x + 0.9} {$middle_y + 1.3}}
 }
 
 # CLOCK TRUNK
 # Each clock runs from its west pin on a trunk of the largest clock buffers, laid by the
-# floorplan before placement. Nodes are die points in um with their parent, in the order they
-# are laid. The pixel trunk runs east along the channel between rows 1 and 2 to the inner gap
+# floorplan before placement. Nodes are points written against the placed macros
+# (flow/anchors.tcl) with their parent, in the order they are laid. The pixel trunk runs east along the channel between rows 1 and 2 to the inner gap
 # and the loader channel, and splits there north and south. Taps end it, one for the west strip,
 # each SRAM row, each loader lane and the east strip, and the tree builder builds only the leaves
 # below them. The engines' clock pins and the port 0 clock muxes hang on nodes directly, so that
@@ -191,30 +199,30 @@ set trunk_layers       met4-met5
 # branch must keep the clock's polarity. Every sink lies behind an even number of inverters,
 # which the floorplan checks.
 set clock_trunk {
-    pix_trunk_port        port:pix_clk          14.0 1075.0 buf
-    pix_trunk_root        pix_trunk_port        30.0 1064.0 inv
-    pix_trunk_east        pix_trunk_root       800.0 1071.0 inv
-    pix_trunk_loader      pix_trunk_east      1632.0 1071.0 inv
-    pix_trunk_loader_s    pix_trunk_loader    1632.0  810.0 inv
-    pix_trunk_loader_n    pix_trunk_loader    1632.0 1320.0 inv
-    pix_trunk_east_strip  pix_trunk_loader    1990.0 1056.0 inv
-    pix_trunk_gap         pix_trunk_root       858.0 1110.0 inv
-    pix_trunk_channel_s   pix_trunk_gap        858.0  527.0 inv
-    pix_trunk_channel_n   pix_trunk_gap        858.0 1590.0 inv
-    pix_trunk_root_west   pix_trunk_port        30.0 1085.0 inv
-    pix_trunk_west        pix_trunk_root_west  120.0 1064.0 inv8
-    pix_trunk_mux_west_s  pix_trunk_root_west  120.0 1040.0 inv8
-    pix_trunk_mux_west_n  pix_trunk_root_west  120.0 1090.0 inv8
-    pix_trunk_mux_gap_s   pix_trunk_root_west  858.0 1040.0 inv8
-    pix_trunk_mux_gap_n   pix_trunk_root_west  858.0 1090.0 inv8
-    hclk_trunk_port       port:hclk             14.0 1044.0 buf
-    hclk_trunk_root       hclk_trunk_port       30.0 1030.0 inv
-    hclk_trunk_west       hclk_trunk_root      120.0 1044.0 inv8
-    hclk_trunk_mux_west_s hclk_trunk_root      120.0 1020.0 inv8
-    hclk_trunk_mux_west_n hclk_trunk_root      120.0 1110.0 inv8
-    hclk_trunk_east1      hclk_trunk_root      440.0 1044.0 inv
-    hclk_trunk_mux_gap_s  hclk_trunk_east1     858.0 1020.0 buf
-    hclk_trunk_mux_gap_n  hclk_trunk_east1     858.0 1130.0 buf
+    pix_trunk_port        port:pix_clk         {$core_x0 + 3.9}      {$middle_y + 16.3}  buf
+    pix_trunk_root        pix_trunk_port       {$core_x0 + 19.9}     {$middle_y + 5.3}   inv
+    pix_trunk_east        pix_trunk_root       {$column0_x1 - 23.9}  {$middle_y + 12.3}  inv
+    pix_trunk_loader      pix_trunk_east       {$loader_x - 0.8}     {$middle_y + 12.3}  inv
+    pix_trunk_loader_s    pix_trunk_loader     {$loader_x - 0.8}     {$lane1_y + 6.2}    inv
+    pix_trunk_loader_n    pix_trunk_loader     {$loader_x - 0.8}     {$lane2_y + 10.3}   inv
+    pix_trunk_east_strip  pix_trunk_loader     {$engine_x + 0.5}     {$middle_y - 2.7}   inv
+    pix_trunk_gap         pix_trunk_root       {$gap_x - 6.1}        {$middle_y + 51.3}  inv
+    pix_trunk_channel_s   pix_trunk_gap        {$gap_x - 6.1}        {$south_y - 0.4}    inv
+    pix_trunk_channel_n   pix_trunk_gap        {$gap_x - 6.1}        {$north_y}          inv
+    pix_trunk_root_west   pix_trunk_port       {$core_x0 + 19.9}     {$middle_y + 26.3}  inv
+    pix_trunk_west        pix_trunk_root_west  {$core_x0 + 109.9}    {$middle_y + 5.3}   inv8
+    pix_trunk_mux_west_s  pix_trunk_root_west  {$core_x0 + 109.9}    {$middle_y - 18.7}  inv8
+    pix_trunk_mux_west_n  pix_trunk_root_west  {$core_x0 + 109.9}    {$middle_y + 31.3}  inv8
+    pix_trunk_mux_gap_s   pix_trunk_root_west  {$gap_x - 6.1}        {$middle_y - 18.7}  inv8
+    pix_trunk_mux_gap_n   pix_trunk_root_west  {$gap_x - 6.1}        {$middle_y + 31.3}  inv8
+    hclk_trunk_port       port:hclk            {$core_x0 + 3.9}      {$middle_y - 14.7}  buf
+    hclk_trunk_root       hclk_trunk_port      {$core_x0 + 19.9}     {$middle_y - 28.7}  inv
+    hclk_trunk_west       hclk_trunk_root      {$core_x0 + 109.9}    {$middle_y - 14.7}  inv8
+    hclk_trunk_mux_west_s hclk_trunk_root      {$core_x0 + 109.9}    {$middle_y - 38.7}  inv8
+    hclk_trunk_mux_west_n hclk_trunk_root      {$core_x0 + 109.9}    {$middle_y + 51.3}  inv8
+    hclk_trunk_east1      hclk_trunk_root      {$column0_x0 + 299.2} {$middle_y - 14.7}  inv
+    hclk_trunk_mux_gap_s  hclk_trunk_east1     {$gap_x - 6.1}        {$middle_y - 38.7}  buf
+    hclk_trunk_mux_gap_n  hclk_trunk_east1     {$gap_x - 6.1}        {$middle_y + 71.3}  buf
 }
 # Taps are buffers, or inverters where their parent leaves the clock inverted. A sink may go to
 # any tap of its clock whose patterns name it, and at the clock tree stage it moves to the nearest
@@ -222,27 +230,27 @@ set clock_trunk {
 # capture registers of two rows each, and the channel between rows 1 and 2 the collars' status
 # registers beside the west strip's units.
 set clock_taps {
-    pix_tap_west_s   pix_trunk_west         80.0  820.0 {u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.* u_pix_reset_sync.*}
-    pix_tap_west_n   pix_trunk_west         80.0 1250.0 {u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.* u_pix_reset_sync.*}
-    pix_tap_middle1  pix_trunk_root        330.0 1060.0 {u_collar_* u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.*}
-    pix_tap_middle2  pix_trunk_root        620.0 1060.0 {u_collar_* u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.*}
-    pix_tap_middle3  pix_trunk_east       1050.0 1060.0 {u_collar_*}
-    pix_tap_south1   pix_trunk_channel_s   330.0  527.0 {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
-    pix_tap_south2   pix_trunk_channel_s   620.0  527.0 {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
-    pix_tap_south3   pix_trunk_channel_s  1050.0  527.0 {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
-    pix_tap_south4   pix_trunk_channel_s  1350.0  527.0 {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
-    pix_tap_north1   pix_trunk_channel_n   330.0 1590.0 {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
-    pix_tap_north2   pix_trunk_channel_n   620.0 1590.0 {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
-    pix_tap_north3   pix_trunk_channel_n  1050.0 1590.0 {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
-    pix_tap_north4   pix_trunk_channel_n  1350.0 1590.0 {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
-    pix_tap_loader0  pix_trunk_loader_s   1632.0  475.0 {u_loader0.*}
-    pix_tap_loader1  pix_trunk_loader_s   1632.0  960.0 {u_loader1.*}
-    pix_tap_loader2  pix_trunk_loader_n   1632.0 1165.0 {u_loader2.*}
-    pix_tap_loader3  pix_trunk_loader_n   1632.0 1650.0 {u_loader3.*}
-    pix_tap_east     pix_trunk_east_strip 2336.0 1050.0 {u_region_combiner.*}
-    hclk_tap_west_s  hclk_trunk_west        60.0  950.0 {u_ahb_slave.* u_reg_file.* u_host_reset_sync.*}
-    hclk_tap_west_n  hclk_trunk_west        60.0 1200.0 {u_ahb_slave.* u_reg_file.* u_host_reset_sync.*}
-    hclk_tap_collars hclk_trunk_east1      600.0 1090.0 {u_collar_*}
+    pix_tap_west_s   pix_trunk_west       {$core_x0 + 69.9}     {$middle_y - 238.7} {u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.* u_pix_reset_sync.*}
+    pix_tap_west_n   pix_trunk_west       {$core_x0 + 69.9}     {$middle_y + 191.3} {u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.* u_pix_reset_sync.*}
+    pix_tap_middle1  pix_trunk_root       {$column0_x0 + 189.2} {$middle_y + 1.3}   {u_collar_* u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.*}
+    pix_tap_middle2  pix_trunk_root       {$column0_x0 + 479.2} {$middle_y + 1.3}   {u_collar_* u_tile_sequencer.* u_bist_ctrl.* u_host_bridge_pix.*}
+    pix_tap_middle3  pix_trunk_east       {$column1_x0 + 145.6} {$middle_y + 1.3}   {u_collar_*}
+    pix_tap_south1   pix_trunk_channel_s  {$column0_x0 + 189.2} {$south_y - 0.4}    {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
+    pix_tap_south2   pix_trunk_channel_s  {$column0_x0 + 479.2} {$south_y - 0.4}    {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
+    pix_tap_south3   pix_trunk_channel_s  {$column1_x0 + 145.6} {$south_y - 0.4}    {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
+    pix_tap_south4   pix_trunk_channel_s  {$column1_x0 + 445.6} {$south_y - 0.4}    {u_collar_l0_* u_collar_l1_* u_sram_l0_* u_sram_l1_*}
+    pix_tap_north1   pix_trunk_channel_n  {$column0_x0 + 189.2} {$north_y}          {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
+    pix_tap_north2   pix_trunk_channel_n  {$column0_x0 + 479.2} {$north_y}          {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
+    pix_tap_north3   pix_trunk_channel_n  {$column1_x0 + 145.6} {$north_y}          {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
+    pix_tap_north4   pix_trunk_channel_n  {$column1_x0 + 445.6} {$north_y}          {u_collar_l2_* u_collar_l3_* u_sram_l2_* u_sram_l3_*}
+    pix_tap_loader0  pix_trunk_loader_s   {$loader_x - 0.8}     {$lane0_y + 177.2}  {u_loader0.*}
+    pix_tap_loader1  pix_trunk_loader_s   {$loader_x - 0.8}     {$lane1_y + 156.2}  {u_loader1.*}
+    pix_tap_loader2  pix_trunk_loader_n   {$loader_x - 0.8}     {$lane2_y - 144.7}  {u_loader2.*}
+    pix_tap_loader3  pix_trunk_loader_n   {$loader_x - 0.8}     {$lane3_y - 165.6}  {u_loader3.*}
+    pix_tap_east     pix_trunk_east_strip {$east_x - 0.1}       {$middle_y - 8.7}   {u_region_combiner.*}
+    hclk_tap_west_s  hclk_trunk_west      {$core_x0 + 49.9}     {$middle_y - 108.7} {u_ahb_slave.* u_reg_file.* u_host_reset_sync.*}
+    hclk_tap_west_n  hclk_trunk_west      {$core_x0 + 49.9}     {$middle_y + 141.3} {u_ahb_slave.* u_reg_file.* u_host_reset_sync.*}
+    hclk_tap_collars hclk_trunk_east1     {$column0_x0 + 459.2} {$middle_y + 31.3}  {u_collar_*}
 }
 # Pins that hang on a node directly, by pin name. The port 0 clock muxes take each clock from a
 # driver of their own on the root's wire, since the mux and its leaves add about 1.9 ns.

@@ -18,7 +18,7 @@ set dont_use_cells {
 # size that the sign-off pass reached: the scan netlist grown by the allowance below (tree,
 # repair, scan_en buffers) lands on the target in it. The floorplan prints the size that the
 # cell area would give, for comparison.
-set core_width       617.32                   ;# um, 1,342 sites
+set core_width       552.00                   ;# um, 1,200 sites
 set core_height      476.00                   ;# um, 175 rows
 set core_utilization 54.0
 set growth_allowance 0.04                    ;# measured on the first routed pass: 51.2% final with 0.10

@@ -1,7 +1,7 @@
 # FLOORPLAN
 # The 100 MHz grade starts from the release outline. Spare cells and the larger repeaters of the
 # shorter period may grow it, in height first (specification, section Speed grades).
-set core_width       617.32                   ;# um, 1,342 sites
+set core_width       552.00                   ;# um, 1,200 sites
 set core_height      476.00                   ;# um, 175 rows
 
 # SPARE CELLS
@@ -15,7 +15,7 @@ set spare_kinds {
 }
 set spare_radius  30.0
 set spare_clusters {
-    group0 {87.52 121.04}    group1 {236.79 121.04}   group2 {386.06 121.04}   group3 {535.33 121.04}
-    group4 {87.52 359.04}    group5 {236.79 359.04}   group6 {386.06 359.04}   group7 {535.33 359.04}
-    west   {16.00 240.72}    east   {607.00 240.72}
+    group0 {79.35 121.04}    group1 {212.29 121.04}   group2 {345.23 121.04}   group3 {478.17 121.04}
+    group4 {79.35 359.04}    group5 {212.29 359.04}   group6 {345.23 359.04}   group7 {478.17 359.04}
+    west   {16.00 240.72}    east   {541.68 240.72}
 }
