@@ -536,7 +536,7 @@ doc-images: image-layer_engine image-brassica_car clock-image-brassica_car
 
 include scripts/own_checks.mk
 include scripts/clock_figures.mk
-include scripts/clock_power.mk
+include scripts/power_split.mk
 include scripts/extraction.mk
 include scripts/protocol_checks.mk
 include scripts/handoff.mk

@@ -1,10 +1,9 @@
 # SETTINGS
-set clock_names {pix_clk hclk}
-set mode        [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "?"}]
+set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "?"}]
 
 proc give_up {text} {
-    puts "clock_power: ERROR $text"
+    puts "power_split: ERROR $text"
     exit 2
 }
 
@@ -17,6 +16,10 @@ proc setting {name} {
 
 proc milliwatts {watts {digits 3}} {
     return [format %.${digits}f [expr {$watts * 1e3}]]
+}
+
+proc plain_name {object} {
+    return [string map {\\ {}} [get_full_name $object]]
 }
 
 # LIBERTY TABLES
@@ -142,8 +145,8 @@ proc table_value {index values slew} {
 }
 
 # Power in W that a clock pin draws by its Liberty table: the mean of the rise and fall energies
-# at the pin's own slews, times its toggle rate.
-proc liberty_pin_power {pin} {
+# at the pin's own slews, times the workload's toggle rate of that pin.
+proc liberty_pin_power {pin rate} {
     set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
     set path [get_property $lib_cell filename]
     set units [liberty_units $path]
@@ -152,8 +155,7 @@ proc liberty_pin_power {pin} {
     set time_scale [expr {[sta::time_ui_sta 1.0] / [dict get $units time]}]
     set rise_energy [table_value $rise_index $rise_values [expr {[get_property $pin slew_max_rise] * $time_scale}]]
     set fall_energy [table_value $fall_index $fall_values [expr {[get_property $pin slew_max_fall] * $time_scale}]]
-    set density [lindex [get_property $pin activity] 0]
-    return [expr {($rise_energy + $fall_energy) / 2.0 * [dict get $units energy] * $density}]
+    return [expr {($rise_energy + $fall_energy) / 2.0 * [dict get $units energy] * $rate}]
 }
 
 # Internal, switching and leakage power in W of each instance, by name.
@@ -165,6 +167,17 @@ proc instance_powers {instances} {
     return $powers
 }
 
+proc power_sum {powers names} {
+    lassign {0 0 0} internal switching leakage
+    foreach name $names {
+        lassign [dict get $powers $name] cell_internal cell_switching cell_leakage
+        set internal  [expr {$internal + $cell_internal}]
+        set switching [expr {$switching + $cell_switching}]
+        set leakage   [expr {$leakage + $cell_leakage}]
+    }
+    return [list $internal $switching $leakage]
+}
+
 # A pin or port as the activity file names it: no escapes, and a dot before the pin.
 proc workload_key {name} {
     return [regsub {/([^/]*)$} [string map {\\ {}} $name] {.\1}]
@@ -173,20 +186,45 @@ proc workload_key {name} {
 # A Tcl error anywhere below, such as an unreadable file or constraint, ends the run as one that
 # could not run.
 if {[catch {
+    set level         [setting LEVEL]
     set database      [setting POWER_DB]
     set spef          [setting SPEF]
     set libs          [setting CORNER_LIBS]
     set sdcs          [setting MODE_SDC]
     set activity_file [setting POWER_ACTIVITY]
+    set groups_file   [setting POWER_GROUPS]
     set table_file    [setting POWER_TSV]
-    setting PIX_PERIOD_NS
-    foreach path [concat [list $database $spef $activity_file] $libs $sdcs] {
+    set clock_names   [setting CLOCKS]
+    foreach path [concat [list $database $spef $activity_file $groups_file] $libs $sdcs] {
         if {![file isfile $path]} {
             give_up "missing input $path"
         }
     }
     if {[info exists ::env(THREADS)]} {
         set_thread_count $::env(THREADS)
+    }
+
+    # REGISTER GROUPS
+    # Rows of level, group and instance name pattern. The patterns match names without escapes.
+    set group_patterns [dict create]
+    set line_number 0
+    set channel [open $groups_file r]
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 3} {
+            give_up "unparsed line $line_number of $groups_file: $line"
+        }
+        lassign $fields row_level group pattern
+        if {$row_level eq $level} {
+            dict lappend group_patterns $group $pattern
+        }
+    }
+    close $channel
+    if {[dict size $group_patterns] == 0} {
+        give_up "$groups_file names no register group of $level"
     }
 
     # DESIGN
@@ -205,13 +243,16 @@ if {[catch {
     set top [current_design]
 
     # CLOCK NETWORKS
+    # Found with the mode's clocks, then kept by name after the clocks are deleted.
     set clock_nets    [dict create]
     set clock_sources [dict create]
+    set clock_periods [dict create]
     foreach name $clock_names {
         set clock [get_clocks -quiet $name]
         if {$clock eq ""} {
             give_up "the constraints define no clock $name"
         }
+        dict set clock_periods $name [expr {[get_property $clock period] * [sta::time_ui_sta 1.0]}]
         foreach source [get_property $clock sources] {
             dict set clock_sources [get_full_name $source] $name
         }
@@ -219,9 +260,18 @@ if {[catch {
             dict set clock_nets [get_full_name $net] $net
         }
     }
+    set extra {}
+    foreach clock [all_clocks] {
+        if {[get_name $clock] ni $clock_names} {
+            lappend extra [get_name $clock]
+        }
+    }
+    if {[llength $extra] > 0} {
+        give_up "the constraints define clocks that CLOCKS does not name: $extra"
+    }
 
     # Drivers that the SPEF leaves without parasitics, by name.
-    set channel [file tempfile annotation_report clock_power.txt]
+    set channel [file tempfile annotation_report power_split.txt]
     close $channel
     report_parasitic_annotation -report_unannotated > $annotation_report
     set channel [open $annotation_report r]
@@ -240,11 +290,13 @@ if {[catch {
         }
     }
 
-    # Each clock net has one driver, a cell's output pin or a clock port.
+    # Each clock net has one driver, a cell's output pin or a clock port. The fastest clock on a
+    # net gives the rate that a free-running net would have.
     set driver_pins  [dict create]
     set driver_ports [dict create]
     set timer_nets   [dict create]
     set clock_pins   [dict create]
+    set clock_pin_rates [dict create]
     dict for {name net} $clock_nets {
         set pins  [get_pins -quiet -of_objects $net -filter "direction == output"]
         set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
@@ -262,7 +314,12 @@ if {[catch {
         }
         dict set timer_nets $name [get_nets -of_objects $driver]
         foreach pin [get_pins -quiet -of_objects $net] {
+            set rate 0
+            foreach clock [get_property $pin clocks] {
+                set rate [expr {max($rate, 2.0 / [dict get $clock_periods [get_name $clock]])}]
+            }
             dict set clock_pins [get_full_name $pin] $pin
+            dict set clock_pin_rates [get_full_name $pin] $rate
         }
     }
 
@@ -301,42 +358,50 @@ if {[catch {
         give_up "$activity_file holds no activity"
     }
 
-    # The timer takes a density in transitions per library time unit.
-    set seconds_per_unit [sta::time_ui_sta 1.0]
-
-    # The timer gives a clock port the rate of its clock and refuses another, so the workload's
-    # rate is only compared. A mismatch means an activity file of the other grade.
+    # A clock port that toggles at another rate than its period wants means an activity file of
+    # the other grade.
     dict for {source name} $clock_sources {
         if {![dict exists $workload $source]} {
             give_up "the activity has no entry for the clock port $source"
         }
-        set period [expr {[get_property [get_clocks $name] period] * $seconds_per_unit * 1e9}]
+        set period [expr {[dict get $clock_periods $name] * 1e9}]
         set rate [expr {[lindex [dict get $workload $source] 0] * 1e-9}]
         set text [format "%s toggles %.5f times per ns in the workload, and its %g ns period wants %.5f" \
             $source $rate $period [expr {2.0 / $period}]]
         if {abs($rate * $period / 2.0 - 1.0) > 0.01} {
             give_up $text
         }
-        puts "clock_power: $text"
+        puts "power_split: $text"
     }
 
+    # The timer gives a pin on a clock network the rate of its clock, not the workload's, where
+    # the clock reaches it through buffers alone (see the power timer check in the power recovery
+    # record). A gated net would then be charged at the full rate, so the clocks are deleted
+    # before any activity is set, and the design is evaluated as sign-off's power run does.
+    delete_clock [all_clocks]
+    if {[llength [all_clocks]] > 0} {
+        give_up "the clocks could not be deleted"
+    }
+
+    # The timer takes a density in transitions per library time unit.
+    set seconds_per_unit [sta::time_ui_sta 1.0]
     set used [dict create]
     set leaf_pins [get_pins -hierarchical *]
-    set pins_annotated 0
+    set annotated_pins {}
     foreach pin $leaf_pins {
         set key [workload_key [get_full_name $pin]]
         if {![dict exists $workload $key]} continue
         lassign [dict get $workload $key] density duty
         set_power_activity -pins $pin -density [expr {$density * $seconds_per_unit}] -duty $duty
         dict set used $key 1
-        incr pins_annotated
+        lappend annotated_pins $pin
     }
     set input_ports {}
     foreach port [get_ports *] {
         set key [workload_key [get_full_name $port]]
         if {![dict exists $workload $key]} continue
         dict set used $key 1
-        if {[get_property $port direction] ne "input" || [dict exists $clock_sources [get_full_name $port]]} continue
+        if {[get_property $port direction] ne "input"} continue
         lassign [dict get $workload $key] density duty
         set_power_activity -input_ports $port -density [expr {$density * $seconds_per_unit}] -duty $duty
         lappend input_ports $port
@@ -356,42 +421,34 @@ if {[catch {
             incr reached
         }
     }
-    puts "clock_power: activity from $activity_file"
-    puts [format "clock_power: %d of %d pins and %d input ports given an activity, %d clock ports checked, %d of %d clock nets reached" \
-        $pins_annotated [llength $leaf_pins] [llength $input_ports] [dict size $clock_sources] $reached [dict size $clock_nets]]
+    puts "power_split: activity from $activity_file"
+    puts [format "power_split: %d of %d pins and %d input ports given an activity, %d of %d clock nets reached" \
+        [llength $annotated_pins] [llength $leaf_pins] [llength $input_ports] $reached [dict size $clock_nets]]
 
-    # The timer takes the activity of a clock pin from its clock unless the workload's reaches it
-    # through the network, so the two must agree on every clock net.
-    set read_back 0
-    set clock_rated 0
-    foreach pin $leaf_pins {
-        set key [workload_key [get_full_name $pin]]
-        if {![dict exists $workload $key]} continue
+    # Every pin must be evaluated at the workload's own rate, clock network pins included.
+    set network_pins 0
+    set gated_pins 0
+    foreach pin $annotated_pins {
+        set name [get_full_name $pin]
         lassign [get_property $pin activity] density duty origin
-        set on_clock_net [dict exists $clock_pins [get_full_name $pin]]
-        if {$origin ne "user" && !$on_clock_net} continue
-        if {$origin eq "clock"} {
-            incr clock_rated
+        set expected [lindex [dict get $workload [workload_key $name]] 0]
+        if {$origin ne "user" || abs($density - $expected) > 0.01 * $expected + 1.0} {
+            give_up [format "the timer takes %s at %.4g transitions per second (%s), the workload at %.4g" \
+                $name $density $origin $expected]
         }
-        set expected [lindex [dict get $workload $key] 0]
-        if {abs($density - $expected) > 0.01 * $expected + 1.0} {
-            give_up [format "the timer takes %s at %.4g transitions per second, the workload at %.4g" \
-                [get_full_name $pin] $density $expected]
+        if {[dict exists $clock_pins $name]} {
+            incr network_pins
+            if {$expected < 0.5 * [dict get $clock_pin_rates $name]} {
+                incr gated_pins
+            }
         }
-        incr read_back
     }
-    puts "clock_power: $read_back pin activities read back within 1%, $clock_rated of them clock network pins at their clock's rate"
+    puts "power_split: [llength $annotated_pins] pin activities read back as the workload's within 1%, $network_pins of them on clock networks, $gated_pins of those below half their clock's rate"
 
     # FULL EVALUATION
     set leaf_instances [get_cells *]
     set full [instance_powers $leaf_instances]
-    lassign {0 0 0} block_internal block_switching block_leakage
-    dict for {name power} $full {
-        lassign $power internal switching leakage
-        set block_internal  [expr {$block_internal + $internal}]
-        set block_switching [expr {$block_switching + $switching}]
-        set block_leakage   [expr {$block_leakage + $leakage}]
-    }
+    lassign [power_sum $full [dict keys $full]] block_internal block_switching block_leakage
 
     # CLOCK NET SWITCHING
     # A root net driven by a port is switched by no instance, so the timer gives its power to no
@@ -440,21 +497,10 @@ if {[catch {
     }
     set kind_power [dict create]
     foreach kind {buffers_inverters clock_gates mux_gates} {
-        dict set kind_power $kind {0 0 0 0}
+        set names [dict keys [dict filter $clock_cells value $kind]]
+        dict set kind_power $kind [concat [llength $names] [power_sum $full $names]]
     }
-    dict for {name kind} $clock_cells {
-        lassign [dict get $kind_power $kind] count internal switching leakage
-        lassign [dict get $full $name] cell_internal cell_switching cell_leakage
-        dict set kind_power $kind [list [incr count] [expr {$internal + $cell_internal}] \
-            [expr {$switching + $cell_switching}] [expr {$leakage + $cell_leakage}]]
-    }
-    lassign {0 0 0} cell_internal cell_switching cell_leakage
-    dict for {kind power} $kind_power {
-        lassign $power count internal switching leakage
-        set cell_internal  [expr {$cell_internal + $internal}]
-        set cell_switching [expr {$cell_switching + $switching}]
-        set cell_leakage   [expr {$cell_leakage + $leakage}]
-    }
+    lassign [power_sum $full [dict keys $clock_cells]] cell_internal cell_switching cell_leakage
     if {$cell_switching <= 0 || abs($cell_net_switching / $cell_switching - 1.0) > 0.01} {
         give_up [format "the clock nets that cells drive switch %s mW by capacitance, but %s mW by the timer" \
             [milliwatts $cell_net_switching] [milliwatts $cell_switching]]
@@ -462,25 +508,72 @@ if {[catch {
     set net_switching [expr {$cell_switching + $port_switching}]
 
     # CLOCKED INSTANCES
-    set clocked [dict create registers {} srams {} partitions {}]
-    set clocked_pins [dict create]
-    dict for {name net} $clock_nets {
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            if {![get_property $pin is_register_clock]} continue
-            set instance [get_cells -of_objects $pin]
-            set lib_cell [get_lib_cells -of_objects $instance]
-            if {[get_property $lib_cell is_memory]} {
-                set group srams
-            } elseif {[get_property $lib_cell is_macro]} {
-                set group partitions
-            } elseif {[get_property $lib_cell is_sequential] && ![get_property $lib_cell is_clock_gate]} {
-                set group registers
-            } else {
-                give_up "[get_full_name $pin] is a register clock pin of [get_name $lib_cell], which no class takes"
+    # Every register of the level, on a clock net or not, falls in exactly one group.
+    set registers  [dict create]
+    set srams      [dict create]
+    set partitions [dict create]
+    set unmatched  {}
+    set doubled    {}
+    set physical   0
+    foreach instance $leaf_instances {
+        set lib_cell [get_lib_cells -quiet -of_objects $instance]
+        if {$lib_cell eq ""} {
+            # Tap, fill and other physical cells have no signal pins and no Liberty cell.
+            if {[llength [get_pins -quiet -of_objects $instance]] > 0} {
+                give_up "[get_full_name $instance] has signal pins but no Liberty cell"
             }
-            dict set clocked $group [get_full_name $instance] $instance
-            dict lappend clocked_pins [get_full_name $instance] $pin
+            incr physical
+            continue
         }
+        if {[get_property $lib_cell is_memory]} {
+            dict set srams [get_full_name $instance] $instance
+        } elseif {[get_property $lib_cell is_macro]} {
+            dict set partitions [get_full_name $instance] $instance
+        } elseif {[get_property $lib_cell is_sequential] && ![get_property $lib_cell is_clock_gate]} {
+            set name [plain_name $instance]
+            set found {}
+            dict for {group patterns} $group_patterns {
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} {
+                        lappend found $group
+                        break
+                    }
+                }
+            }
+            if {[llength $found] == 0} {
+                lappend unmatched $name
+            } elseif {[llength $found] > 1} {
+                lappend doubled "$name ([join $found {, }])"
+            } else {
+                dict set registers [get_full_name $instance] [list $instance [lindex $found 0]]
+            }
+        }
+    }
+    if {[llength $unmatched] > 0} {
+        give_up "[llength $unmatched] registers fall in no group of $groups_file, [lrange $unmatched 0 2] among them"
+    }
+    if {[llength $doubled] > 0} {
+        give_up "[llength $doubled] registers fall in more than one group, [lrange $doubled 0 1] among them"
+    }
+    if {[dict size $registers] == 0} {
+        give_up "$top has no registers"
+    }
+
+    # The register clock pins of each clocked instance, and the rate the workload gives them.
+    set clocked [dict merge [dict map {name entry} $registers {lindex $entry 0}] $srams]
+    set clocked_pins [dict create]
+    set unclocked 0
+    dict for {name instance} $clocked {
+        set pins [get_pins -of_objects $instance -filter "is_register_clock == 1"]
+        if {[llength $pins] == 0} {
+            give_up "$name has no register clock pin"
+        }
+        foreach pin $pins {
+            if {![dict exists $clock_pins [get_full_name $pin]]} {
+                incr unclocked
+            }
+        }
+        dict set clocked_pins $name $pins
     }
 
     # HELD EVALUATION
@@ -498,65 +591,75 @@ if {[catch {
         set_power_activity -pins $pin -density 0 -duty $duty
     }
     foreach port $input_ports {
+        if {[dict exists $clock_sources [get_full_name $port]]} continue
         set_power_activity -input_ports $port -density 0 \
             -duty [lindex [dict get $workload [workload_key [get_full_name $port]]] 1]
     }
-    set held [instance_powers [concat {*}[lmap group [dict values $clocked] {dict values $group}]]]
+    set held [instance_powers [dict values $clocked]]
 
     # No clocked instance may draw more when held, and the Liberty clock pin tables at the pins'
-    # slews and rates must give the same clock pin power.
+    # slews and workload rates must give the same clock pin power.
     set higher {}
-    set class_sums [dict create]
-    dict for {group members} $clocked {
-        lassign {0 0 0} held_sum full_sum liberty_sum
-        dict for {name instance} $members {
-            set held_internal [lindex [dict get $held $name] 0]
-            set full_internal [lindex [dict get $full $name] 0]
-            if {$held_internal > $full_internal * 1.000001 + 1e-15} {
-                lappend higher $name
-            }
-            set held_sum [expr {$held_sum + $held_internal}]
-            set full_sum [expr {$full_sum + $full_internal}]
-            if {$group ne "partitions"} {
-                foreach pin [dict get $clocked_pins $name] {
-                    set liberty_sum [expr {$liberty_sum + [liberty_pin_power $pin]}]
-                }
-            }
+    set group_sums [dict create]
+    foreach group [dict keys $group_patterns] {
+        dict set group_sums $group {0 0 0 0}
+    }
+    dict set group_sums srams {0 0 0 0}
+    dict for {name instance} $clocked {
+        set group [expr {[dict exists $srams $name] ? "srams" : [lindex [dict get $registers $name] 1]}]
+        set held_internal [lindex [dict get $held $name] 0]
+        set full_internal [lindex [dict get $full $name] 0]
+        if {$held_internal > $full_internal * 1.000001 + 1e-15} {
+            lappend higher $name
         }
-        dict set class_sums $group [list [dict size $members] $held_sum $full_sum $liberty_sum]
+        set liberty 0
+        foreach pin [dict get $clocked_pins $name] {
+            set key [workload_key [get_full_name $pin]]
+            set rate [expr {[dict exists $workload $key] ? [lindex [dict get $workload $key] 0] : 0}]
+            set liberty [expr {$liberty + [liberty_pin_power $pin $rate]}]
+        }
+        lassign [dict get $group_sums $group] count held_sum full_sum liberty_sum
+        dict set group_sums $group [list [incr count] [expr {$held_sum + $held_internal}] \
+            [expr {$full_sum + $full_internal}] [expr {$liberty_sum + $liberty}]]
     }
     if {[llength $higher] > 0} {
         give_up "[llength $higher] instances draw more with their data held, [lrange $higher 0 2] among them"
     }
-    foreach group {registers srams} {
-        lassign [dict get $class_sums $group] count held_sum full_sum liberty_sum
-        if {$count == 0 || $held_sum <= 0} {
-            give_up "the class of $group is empty"
-        }
-        set deviation [expr {100.0 * ($held_sum / $liberty_sum - 1.0)}]
-        puts [format "clock_power: %d %s: clock pins %s mW held, %s mW by the Liberty tables (%+.3f%%), of %s mW internal in the full run" \
+    lassign {0 0 0 0} register_count register_held register_full register_liberty
+    dict for {group sums} $group_sums {
+        lassign $sums count held_sum full_sum liberty_sum
+        if {$count == 0} continue
+        set deviation [expr {$liberty_sum > 0 ? 100.0 * ($held_sum / $liberty_sum - 1.0) : ($held_sum > 0 ? 100.0 : 0.0)}]
+        puts [format "power_split: %d %s: clock pins %s mW held, %s mW by the Liberty tables at the workload's rates (%+.3f%%), of %s mW internal in the full run" \
             $count $group [milliwatts $held_sum] [milliwatts $liberty_sum] $deviation [milliwatts $full_sum]]
-        if {abs($deviation) > 1.0} {
+        if {abs($held_sum - $liberty_sum) > 0.01 * $liberty_sum + 1e-9} {
             give_up "the held $group and their Liberty clock pin tables differ by more than 1%"
+        }
+        if {$group ne "srams"} {
+            incr register_count $count
+            set register_held [expr {$register_held + $held_sum}]
         }
     }
 
     # The partitions' timing views may carry no power, which is said rather than counted as empty.
     set partition_notes {}
-    dict for {name instance} [dict get $clocked partitions] {
+    dict for {name instance} $partitions {
         set path [get_property [get_lib_cells -of_objects $instance] filename]
-        set note "the partition view [file tail $path] carries no power, so its clock pins count 0"
+        set note "the partition view [file tail $path] carries no power, so its instances count 0 here"
         if {![regexp {internal_power|cell_leakage_power} [liberty_text $path]] && $note ni $partition_notes} {
             lappend partition_notes $note
         }
     }
 
     # RESULT
-    lassign [dict get $class_sums registers]  register_count register_power
-    lassign [dict get $class_sums srams]      sram_count sram_power
-    lassign [dict get $class_sums partitions] partition_count partition_power
+    lassign [dict get $group_sums srams] sram_count sram_clock
     set total [expr {$block_internal + $block_switching + $block_leakage + $port_switching}]
     set rows {}
+    foreach group [dict keys $group_patterns] {
+        lassign [dict get $group_sums $group] count held_sum
+        lappend rows register_clock_pins $group $count $held_sum 0 0
+    }
+    lappend rows register_clock_pins all $register_count $register_held 0 0
     dict for {kind power} $kind_power {
         lassign $power count internal switching leakage
         lappend rows clock_cells $kind $count $internal 0 $leakage
@@ -565,32 +668,69 @@ if {[catch {
     lappend rows clock_nets cell_driven [dict size $driver_pins] 0 $cell_switching 0
     lappend rows clock_nets port_driven [dict size $driver_ports] 0 $port_switching 0
     lappend rows clock_nets all [dict size $clock_nets] 0 $net_switching 0
-    lappend rows register_clock_pins all $register_count $register_power 0 0
-    lappend rows macro_clock_pins sram $sram_count $sram_power 0 0
-    lappend rows macro_clock_pins partition $partition_count $partition_power 0 0
-    lappend rows macro_clock_pins all [expr {$sram_count + $partition_count}] [expr {$sram_power + $partition_power}] 0 0
-    foreach {class kind count internal switching leakage} $rows {
-        if {$kind eq "all" && ($count == 0 || $internal + $switching + $leakage <= 0)} {
-            give_up "the class $class is empty"
+    if {$sram_count > 0} {
+        lappend rows sram_clock_pins all $sram_count $sram_clock 0 0
+    }
+    lappend rows rest all "" \
+        [expr {$block_internal - $cell_internal - $register_held - $sram_clock}] \
+        [expr {$block_switching + $port_switching - $net_switching}] [expr {$block_leakage - $cell_leakage}]
+    lappend rows total with_root_nets [llength $leaf_instances] $block_internal \
+        [expr {$block_switching + $port_switching}] $block_leakage
+    foreach {section kind count internal switching leakage} $rows {
+        if {$kind eq "all" && $section ne "rest" && ($count == 0 || $internal + $switching + $leakage <= 0)} {
+            give_up "the part $section is empty"
         }
     }
-    lappend rows other all "" \
-        [expr {$block_internal - $cell_internal - $register_power - $sram_power - $partition_power}] \
-        [expr {$block_switching + $port_switching - $net_switching}] [expr {$block_leakage - $cell_leakage}]
-    lappend rows block timer [llength $leaf_instances] $block_internal $block_switching $block_leakage
-    lappend rows block with_root_nets "" $block_internal [expr {$block_switching + $port_switching}] $block_leakage
 
-    puts "clock_power: $top, mode $mode, corner $corner, [dict size $clock_nets] clock nets of [join $clock_names { and }]"
-    puts [format "clock_power: %-19s %-17s %6s %9s %9s %9s %9s %7s" class kind count "int mW" "sw mW" "leak mW" "total mW" share]
+    # Figures of the targets. The timer's total leaves out the root nets, as sign-off's does.
+    set figures {}
+    lappend figures timer_total "" $block_internal $block_switching $block_leakage
+    lappend figures clock_network "" [expr {$cell_internal + $register_held + $sram_clock}] $net_switching $cell_leakage
+    if {$sram_count > 0 || [dict size $partitions] > 0} {
+        set own [dict keys [dict remove $full {*}[dict keys $srams] {*}[dict keys $partitions]]]
+        lappend figures own_cells [llength $own] {*}[power_sum $full $own]
+        lappend figures srams_liberty $sram_count {*}[power_sum $full [dict keys $srams]]
+    }
+    if {[dict size $partitions] > 0} {
+        set partition_table [setting PARTITION_TSV]
+        set assumed_mw      [setting ASSUMED_SRAM_MW]
+        if {![file isfile $partition_table]} {
+            give_up "missing input $partition_table"
+        }
+        set channel [open $partition_table r]
+        set partition_mw ""
+        foreach line [split [read $channel] \n] {
+            set fields [split $line \t]
+            if {[lrange $fields 0 1] eq {figure timer_total}} {
+                set partition_mw [lindex $fields 6]
+            }
+        }
+        close $channel
+        if {![string is double -strict $partition_mw] || ![string is double -strict $assumed_mw]} {
+            give_up "no partition total in $partition_table or no assumed SRAM figure"
+        }
+        lassign [power_sum $full $own] own_internal own_switching own_leakage
+        set engines_and_own [expr {[dict size $partitions] * $partition_mw * 1e-3 + $own_internal + $own_switching + $own_leakage}]
+        lappend figures partitions_and_own_cells [dict size $partitions] $engines_and_own 0 0
+        lappend figures block_with_assumed_srams "" \
+            [expr {$block_internal + $block_switching + $block_leakage + [dict size $partitions] * $partition_mw * 1e-3 + $sram_count * $assumed_mw * 1e-3}] 0 0
+        puts [format "power_split: each partition counts %.3f mW from %s, each SRAM %.3f mW assumed beside its Liberty view" \
+            $partition_mw $partition_table $assumed_mw]
+    }
+
+    puts "power_split: $top, mode $mode, corner $corner, [dict size $clock_nets] clock nets of [join $clock_names { and }]"
+    puts [format "power_split: %-19s %-24s %6s %9s %9s %9s %9s %7s" part kind count "int mW" "sw mW" "leak mW" "total mW" share]
     set channel [open $table_file w]
-    puts $channel [join {class kind count internal_mw switching_mw leakage_mw total_mw share_pct} \t]
-    foreach {class kind count internal switching leakage} $rows {
+    puts $channel [join {section kind count internal_mw switching_mw leakage_mw total_mw share_pct} \t]
+    foreach {section kind count internal switching leakage} [concat $rows [concat {*}[lmap {kind count internal switching leakage} $figures {list figure $kind $count $internal $switching $leakage}]]] {
         set sum [expr {$internal + $switching + $leakage}]
-        set share [expr {100.0 * $sum / $total}]
+        # A figure is no part of the total, so it has no share.
+        set share [expr {$section eq "figure" ? "" : [format %.3f [expr {100.0 * $sum / $total}]]}]
         set values [lmap watts [list $internal $switching $leakage $sum] {milliwatts $watts 6}]
-        puts $channel [join [concat [list $class $kind $count] $values [list [format %.3f $share]]] \t]
+        puts $channel [join [concat [list $section $kind $count] $values [list $share]] \t]
         set values [lmap watts [list $internal $switching $leakage $sum] {milliwatts $watts}]
-        puts [format "clock_power: %-19s %-17s %6s %9s %9s %9s %9s %6.2f%%" $class $kind $count {*}$values $share]
+        puts [format "power_split: %-19s %-24s %6s %9s %9s %9s %9s %7s" $section $kind $count {*}$values \
+            [expr {$share eq "" ? "" : [format %.2f%% $share]}]]
     }
     close $channel
 
@@ -599,14 +739,17 @@ if {[catch {
         foreach type [lsort -unique $types] {
             lappend listed "$type [llength [lsearch -all -exact $types $type]]"
         }
-        puts "clock_power: $kind: [join $listed {, }]"
+        puts "power_split: $kind: [join $listed {, }]"
     }
-    puts [format "clock_power: the root nets %s switch %.2f uW at %.2f V, outside the timer's block total" \
+    puts [format "power_split: the root nets %s switch %.2f uW at %.2f V, outside the timer's total" \
         [join [dict keys $driver_ports] { and }] [expr {$port_switching * 1e6}] $supply]
-    foreach note $partition_notes {
-        puts "clock_power: $note"
+    if {$unclocked > 0} {
+        puts "power_split: $unclocked register clock pins lie on no clock net and count at their workload rate"
     }
-    puts "clock_power: wrote $table_file"
+    foreach note $partition_notes {
+        puts "power_split: $note"
+    }
+    puts "power_split: wrote $table_file"
 } message]} {
     give_up $message
 }
