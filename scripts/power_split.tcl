@@ -726,7 +726,7 @@ if {[catch {
         set sum [expr {$internal + $switching + $leakage}]
         # A figure is no part of the total, so it has no share.
         set share [expr {$section eq "figure" ? "" : [format %.3f [expr {100.0 * $sum / $total}]]}]
-        set values [lmap watts [list $internal $switching $leakage $sum] {milliwatts $watts 6}]
+        set values [lmap watts [list $internal $switching $leakage $sum] {milliwatts $watts 9}]
         puts $channel [join [concat [list $section $kind $count] $values [list $share]] \t]
         set values [lmap watts [list $internal $switching $leakage $sum] {milliwatts $watts}]
         puts [format "power_split: %-19s %-24s %6s %9s %9s %9s %9s %7s" $section $kind $count {*}$values \
