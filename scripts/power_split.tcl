@@ -642,13 +642,20 @@ if {[catch {
     }
 
     # The partitions' timing views may carry no power, which is said rather than counted as empty.
+    # What the timer gives the partition instances is the switching of the top's nets that they
+    # drive. Sign-off's power run leaves it out, so the figures below do too.
     set partition_notes {}
     dict for {name instance} $partitions {
         set path [get_property [get_lib_cells -of_objects $instance] filename]
-        set note "the partition view [file tail $path] carries no power, so its instances count 0 here"
+        set note "the partition view [file tail $path] carries no power"
         if {![regexp {internal_power|cell_leakage_power} [liberty_text $path]] && $note ni $partition_notes} {
             lappend partition_notes $note
         }
+    }
+    if {[dict size $partitions] > 0} {
+        lassign [power_sum $full [dict keys $partitions]] partition_internal partition_switching partition_leakage
+        lappend partition_notes [format "the top's nets that the %d partitions drive switch %.2f uW, in the timer's total but in none of the figures" \
+            [dict size $partitions] [expr {($partition_internal + $partition_switching + $partition_leakage) * 1e6}]]
     }
 
     # RESULT
@@ -712,8 +719,9 @@ if {[catch {
         lassign [power_sum $full $own] own_internal own_switching own_leakage
         set engines_and_own [expr {[dict size $partitions] * $partition_mw * 1e-3 + $own_internal + $own_switching + $own_leakage}]
         lappend figures partitions_and_own_cells [dict size $partitions] $engines_and_own 0 0
-        lappend figures block_with_assumed_srams "" \
-            [expr {$block_internal + $block_switching + $block_leakage + [dict size $partitions] * $partition_mw * 1e-3 + $sram_count * $assumed_mw * 1e-3}] 0 0
+        lassign [power_sum $full [dict keys $srams]] sram_internal sram_switching sram_leakage
+        lappend figures block_with_assumed_srams "" [expr {$engines_and_own + $sram_internal + $sram_switching \
+            + $sram_leakage + $sram_count * $assumed_mw * 1e-3}] 0 0
         puts [format "power_split: each partition counts %.3f mW from %s, each SRAM %.3f mW assumed beside its Liberty view" \
             $partition_mw $partition_table $assumed_mw]
     }
