@@ -874,3 +874,16 @@ sits beside this table.
      - not run
      - not applicable
      - release_1_2.rst
+   * - power split of the release 1.2 layouts (release run of 7426ad4), both
+       grades, and the power timer check on one clock gate
+     - all
+     - power at tt_025C_1v80 with the workload: engine 14.824 / 18.518 mW,
+       engines and the top's own cells 73.343 / 90.585 mW, SRAMs 28.859 /
+       33.277 mW, block 142.202 / 173.862 mW, as sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - power_recovery.rst

@@ -1,0 +1,268 @@
+Power recovery by clock gating
+==============================
+
+Release 1.3 gates the clocks that load rarely, in both grades from one commit
+(the architecture, section Release 1.3: power recovery by clock gating). Each
+collar gates ``clk1`` from ``pix_clk`` and ``clk0`` behind the port 0 clock
+mux, enabled by the port's chip select or the same select one cycle earlier,
+so every burst ends with a closing edge. Each active-edge entry of the layer
+engine, or a small group of entries with a common load condition, gets a
+clock gate enabled by its step, insert or flush. The fill pipeline, which
+loads nearly every cycle, stays on the free-running clock, and every new gate
+takes ``scan_en`` as its test enable. Cycle counts, ports and pins stay as in
+release 1.2.
+
+This record holds the baseline that the targets are measured against and the
+check of how the power timer treats a gated clock net. No layout has been
+made yet.
+
+Baseline
+--------
+
+We split the power of the release 1.2 layouts of the release run of commit
+7426ad4 (build ``/var/cache/brassica/release13_build``, read only, with
+sign-off's SPEF and workload activity of each level and grade) with the split
+of commit a0ba3b3:
+
+.. code-block:: text
+
+   make BUILD=/var/cache/brassica/release13_build \
+        OWN_DIR=/var/cache/brassica/wt-power_build/own_checks own-power-split-brassica_car
+   make BUILD=/var/cache/brassica/release13_build/100mhz GRADE=100mhz \
+        OWN_DIR=/var/cache/brassica/wt-power_build/100mhz/own_checks own-power-split-brassica_car
+
+Each command splits the partition and then the top, in 6 to 7 s (the
+partition alone 3.6 s). A second run printed the same report byte for byte.
+Every figure is at tt_025C_1v80 in ``func`` with the grade's workload, in mW.
+The report lines are in ``runs/excerpts/power_split_release_1_2.txt``.
+
+The split (``scripts/power_split.tcl``) finds the clock network with the
+mode's clocks, deletes the clocks, sets the workload's activity on every pin
+and reads every activity back, so each pin is evaluated at the workload's
+rate, as in sign-off's power run. Register clock pins are the internal power
+of the registers with every pin off the clock network held still, and they
+must match the Liberty clock pin tables at the pins' slews and workload rates
+within 1% (they match to 0.001%). Registers fall into the groups of
+``scripts/power_groups.tsv``. A register in no group or in two stops the run.
+
+Layer engine, partition workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 80 MHz
+     - 100 MHz
+   * - register clock pins, engine entries (2,368)
+     - 7.604
+     - 9.505
+   * - register clock pins, fill pipeline (266)
+     - 0.896
+     - 1.120
+   * - register clock pins, spare flops (0 and 10, unclocked)
+     - 0
+     - 0.000
+   * - clock tree cells (202 and 201 buffers)
+     - 1.592
+     - 1.980
+   * - clock nets
+     - 2.741
+     - 3.402
+   * - the rest
+     - 1.994
+     - 2.514
+   * - total, the timer's (sign-off's ``power_mw``)
+     - 14.824 (14.824)
+     - 18.518 (18.518)
+
+The entries' clock pins alone are 51% of the engine, and the engine's clock
+network (tree cells, nets and register clock pins) is 87% of it.
+
+Top (``brassica_car``) workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 80 MHz
+     - 100 MHz
+   * - register clock pins, collars' capture registers (512)
+     - 1.322
+     - 1.526
+   * - register clock pins, loaders (408)
+     - 1.464
+     - 1.829
+   * - register clock pins, host side (683)
+     - 1.706
+     - 1.845
+   * - register clock pins, others (632, 17 spares among them)
+     - 2.039
+     - 2.512
+   * - clock tree cells (buffers, 16 clock gates, 8 mux gates)
+     - 2.556
+     - 2.966
+   * - clock nets, root nets included
+     - 4.191
+     - 4.883
+   * - SRAM clock pins (8 macros)
+     - 28.717
+     - 33.135
+   * - the rest
+     - 0.921
+     - 1.111
+   * - total, with the root nets
+     - 42.916
+     - 49.807
+
+The totals that the targets use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 80 MHz
+     - 100 MHz
+     - release 1.3 target
+   * - four layer engines and the top's own cells
+     - 73.343
+     - 90.585
+     - at most 72% (52.8 / 65.2)
+   * - each layer engine
+     - 14.824
+     - 18.518
+     - at most 65% (9.63 / 12.04)
+   * - top's own cells
+     - 14.048
+     - 16.514
+     - not above
+   * - eight SRAMs, Liberty view
+     - 28.859
+     - 33.277
+     - at most 15% (4.33 / 4.99)
+   * - clock network of the top
+     - 41.996
+     - 48.696
+     - reported
+   * - block total with the assumed SRAM figure (5.0 and 6.25 mW a macro)
+     - 142.202
+     - 173.862
+     - reported
+
+The clock network of the top is its tree cells, clock nets, register clock
+pins and SRAM clock pins, as in the release 1.2 record.
+
+Agreement with sign-off:
+
+- Partition: the split's total equals sign-off's ``power_mw`` (14.8239 and
+  18.5178 mW) and the sum of its ``instances.tsv``.
+- Top: the own cells (14.048 and 16.514 mW) and the SRAMs (28.859 and
+  33.277 mW) equal the sums of ``instances.tsv`` by cell (14.0476 and 16.5137,
+  28.8591 and 33.2774 mW). The block total equals sign-off's ``power_mw``
+  (142.2022 and 173.8622 mW).
+- The layout tool's timer charges the switching of the top's nets that the
+  partitions drive to the partition instances (5.45 and 10.87 uW), which
+  sign-off's run does not. The split leaves it out of every figure, so the
+  timer's total (42.912 and 49.802 mW) is that much above sign-off's
+  instance sum (42.907 and 49.791 mW).
+- The architecture's SRAM figure of 28.88 mW was taken as the block total less
+  the rounded other parts. The instance sums give 28.859 and 33.277 mW, and
+  these are the baseline.
+
+Power timer check
+-----------------
+
+The release 1.2 split, which read the mode's clocks, read 2,550 clock network
+pins back at their clock's rate although the workload annotated them. A gate's
+output stays in the clock network, so we checked one gated net before any
+layout (``tests/power_timer_case``, ``make test-power-timer``, 1.9 s).
+
+The case is one ``sdlclkp_1`` behind a ``clkbuf_4`` root buffer on a 12.5 ns
+clock. The gate drives two ``dfxtp_1`` directly and two more through a
+``clkbuf_2``, as the tree builder will place buffers below a gate. One more
+flop sits on the free-running root. The workload has the gate pass 3% of the
+edges (4.8e6 transitions per second on the gated pins against 1.6e8 on the
+root, duty 0.015). It is evaluated three ways:
+
+- as sign-off's power run does it: OpenROAD with one thread, a port SDC with
+  loads and drivers only, no clock, and the activity file's own loop
+- with the mode's clock propagated and the activity set pin by pin, as the
+  release 1.2 split did, in the layout tool's timer
+- by the new split
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - workload
+     - sign-off's way
+     - with the clock
+   * - root buffer output, gate ``CLK``, free flop ``CLK``
+     - 1.6e8
+     - 1.6e8, user
+     - 1.6e8, clock
+   * - gate ``GCLK``, leaf buffer output
+     - 4.8e6
+     - 4.8e6, user
+     - 4.8e6, user
+   * - gated flops' ``CLK`` (direct and behind the buffer)
+     - 4.8e6
+     - 4.8e6, user
+     - 4.8e6, user
+
+Both ways give the same power, in uW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - internal
+     - switching
+   * - each gated flop
+     - 0.149
+     - 0.039
+   * - clock gate
+     - 2.257
+     - 0.087
+   * - free-running flop
+     - 3.413
+     - 0.162
+
+So the timer takes the clock's rate only on the clock network ahead of a
+clock gate, where it equals the workload's, and the workload's rate from a
+gate's output on, buffers below the gate included. Sign-off's figure takes
+the workload's rate everywhere, because no clock is defined in its run. The
+release 1.2 top shows the same rule: with its clocks defined, the 488 clock
+network pins that the timer read at the workload's rate are exactly those
+behind the 16 clock gates of the port 0 clock muxes (gates, the 8 ``or2``
+mux gates and the 56 buffers below them). The 2,550 at the clock's rate are
+all ahead of the gates.
+
+We did not rely on the rule. The split evaluates with the clocks deleted, as
+sign-off does, after finding the clock network with the mode's clocks, and
+it stops if any pin reads back with another origin or rate than the
+workload's. The split on the case reads 7 of its 11 clock network pins below
+half their clock's rate, gives the four gated flops 0.382 uW of clock pin
+power (3.0% of the 3.191 uW of the free flop's clock pin, as the Liberty
+tables at 4.8e6 give it) and a total within 0.005% of the sign-off way's sum.
+The gated clock pins and nets of the release 1.3 layouts are therefore
+measured by both sign-off's power figure and the split at the workload's
+rate, and the two figures are the same figure.
+
+``make test-power-timer`` fails if any origin, rate or power of the case
+leaves its record (``tests/power_timer_case/expected.tsv``, 0.5% on
+numbers). It also runs a record with the gated pins at the clock's rate,
+which must fail (2 of 106 results differ), and four bad inputs of the split,
+each of which must stop it with its message: a missing database, an unparsed
+activity line, a register in no group and a register in two groups. The
+check on groups also fired on a real layout: the first 100 MHz partition run
+stopped on its 10 spare flops, which then got their group.
+
+Not checked
+-----------
+
+- The sign-off way with OpenROAD and the clocked way in the layout tool's
+  timer are in the test. The clocked way in OpenROAD was run once by hand and
+  gave the same origins and powers, but it is not in the test.
+- The split of release 1.1's layouts was not repeated with the new script.
+- Nothing was written into the release build (checked with ``find -newer``
+  after the runs).
