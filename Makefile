@@ -476,7 +476,7 @@ CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
-    bench-brassica_car-workload-10ns own-check-fail-cases own-check-capture-partition
+    bench-brassica_car-workload-10ns own-check-fail-cases own-check-capture-partition test-power-timer
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:
