@@ -25,9 +25,6 @@ if {[info exists clock_trunk]} {
     report_timing_summary balance_start
     source flow/clock_rebalance.tcl
 
-    if {[info exists pin_table]} {
-        source flow/pin_moves.tcl
-    }
     add_hold_repair_scenes
     read_routed_parasitics $build_dir/$routed_stage
     report_timing_summary balance_rebalanced

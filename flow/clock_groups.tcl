@@ -116,8 +116,22 @@ proc group_mean {group} {
 # GROUPS
 # name, clock port, root pin (odb iterm), sinks
 set groups {}
+# A group that reaches only SRAM clock pins, such as a tap that took nothing but the SRAMs' own
+# port gates, has no arrival that sign-off counts, so it is left as built.
 proc add_group {name port root {insertion ""}} {
-    set group [dict create name $name port $port root $root sinks [clock_sinks $root 12]]
+    set sinks [clock_sinks $root 12]
+    set timed 0
+    foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isBlock] || $insertion ne ""} {
+            set timed 1
+            break
+        }
+    }
+    if {!$timed} {
+        puts "clock_groups: $name reaches [llength $sinks] macro clock pins and no register, left as built"
+        return
+    }
+    set group [dict create name $name port $port root $root sinks $sinks]
     if {$insertion ne ""} {
         dict set group insertion $insertion
     }

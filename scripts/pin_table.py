@@ -46,8 +46,8 @@ def main():
     arguments = parser.parse_args()
     pins = read_pins(arguments.def_path)
     print(f"# Signal pin centres of {arguments.source}, in um, written by")
-    print("# scripts/pin_table.py from its final DEF. The balance stage moves every signal pin that the")
-    print("# pin placer put elsewhere to its position here, so the pins stay where that release put them.")
+    print("# scripts/pin_table.py from its final DEF. The floorplan places every signal pin here, an")
+    print("# east edge pin at its height on the die's east edge.")
     print("set pin_table {")
     for name, x, y, layer in pins:
         print(f"    {{{name}}} {x:.3f} {y:.3f} {layer}")

@@ -66,32 +66,18 @@ set west_strip_cells {
 
 # PINS
 # Horizontal pins on met3, as on the partitions, since all top ports sit on the west and east
-# edges. The host, strobe, reset and test ports share a band at mid-height, where the port 0
-# channel between rows 1 and 2 enters the SRAM block. Each lane's scan ports sit at that lane,
-# four partition chains and one top chain.
+# edges. Each grade keeps the pins of its release 1.1 layout, whose table places every signal pin
+# at the floorplan (flow/top_pins.tcl). The floorplan note's section Pins gives the plan that
+# release followed: clocks at mid-height, the host, strobe, reset and test ports in a band in
+# front of the port 0 channel between rows 1 and 2, each lane's scan ports at that lane, and the
+# region codes centred on the engine column.
 set pin_layer_horizontal met3
-set pin_layer_vertical   met4
 set clock_ports          {pix_clk hclk}
-set clock_pin_spacing    20.0
 set west_ports {
     pix_clk pix_rst_n hclk hresetn ahb_* strobe_* test_mode scan_en scan_in* scan_out*
 }
 set east_ports           {region_code* region_valid}
-set host_band_ports      {ahb_* strobe_* pix_rst_n hresetn test_mode scan_en}
-set host_band_height     480.0
-set ordered_buses        {ahb_haddr ahb_hwdata ahb_hrdata ahb_hsize ahb_htrans}
-set lane_scan_chains     {{0 1 2 3 16} {4 5 6 7 17} {8 9 10 11 18} {12 13 14 15 19}}
-set region_pin_pitch     5.44    ;# two rows for each pin's output register
-set pin_corner_keepout   20.0
-# Each grade keeps the pins of its release 1.1 layout. The pin placer puts the host band and scan
-# pins anew in each layout, within the bands above, and the balance stage moves them to the
-# grade's table on the routed layout.
 source flow/settings/pins/brassica_car.tcl
-# A grade may place pins from its table in the floorplan (floorplan_table_pins, in
-# flow/top_pins.tcl). The 100 MHz grade does so for the strobes. At 80 MHz, where the strobe
-# cone has 6.5 ns, the same moved the whole placement and left the scan enable tree with
-# 0.536 ns of slew at sign-off, so this grade leaves every pin to the pin placer
-# (runs/clock_trunk.rst, section Pin decode).
 
 # POWER GRID
 # met1 rails and met4 straps feed the top's rows. met5 straps cross the whole die, land on the

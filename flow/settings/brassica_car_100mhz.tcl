@@ -1,10 +1,5 @@
 # PINS
 source flow/settings/pins/brassica_car_100mhz.tcl
-# The strobes stand at their table positions from the floorplan on. Their cone into the tile
-# sequencer has 4.0 ns of the 10.0 ns period, and where the pin placer had put them elsewhere,
-# the sequencer was placed beside that spot and the balance stage's move put 434 um of wire and
-# three repeaters into the cone (runs/clock_trunk.rst, section Pin decode).
-set floorplan_table_pins {strobe_tile strobe_line}
 
 # POWER GRID
 set signoff_config   signoff/brassica_car_100mhz.toml   ;# its [power] sources repeat the feed points

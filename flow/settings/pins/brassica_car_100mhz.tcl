@@ -1,6 +1,6 @@
 # Signal pin centres of release 1.1's 100 MHz top (commit 0efb3a6), in um, written by
-# scripts/pin_table.py from its final DEF. The balance stage moves every signal pin that the
-# pin placer put elsewhere to its position here, so the pins stay where that release put them.
+# scripts/pin_table.py from its final DEF. The floorplan places every signal pin here, an
+# east edge pin at its height on the die's east edge.
 set pin_table {
     {ahb_haddr[0]} 0.400 912.900 met3
     {ahb_haddr[10]} 0.400 926.500 met3
