@@ -20,6 +20,8 @@ def parse_arguments():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--const", action="append", default=[], help="NAME=VALUE held during the check")
     parser.add_argument("--remove-port", action="append", default=[], help="output that only the netlist drives")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="let each library clock gate stand for the enable of the registers behind it")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--wall", type=int, default=1800, help="wall-clock budget in seconds")
     return parser.parse_args()
@@ -86,6 +88,10 @@ def main():
         channel.write("registers: paired\n")
         channel.write("coarse_cells: true\n")
         channel.write("golden_x: free\n")
+        # Against RTL without clock gates, each library gate of the netlist is read as the
+        # enable of the flip-flops behind it. The pass line names the key.
+        if arguments.gates_as_enables:
+            channel.write("clock_gates: as_enables\n")
         channel.write(f"clock: [{clocks}]\n")
         if constants:
             channel.write(f"constants: {{{constants}}}\n")
@@ -105,7 +111,8 @@ def main():
     result = subprocess.run([arguments.checker, "--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(result.returncode, "refused or failed")
     rule = ", control rule off (glitches and crossings unchecked)" if len(arguments.clock) > 1 else ""
-    print(f"equiv: {arguments.netlist} against the RTL: {verdict} (exit {result.returncode}){rule}")
+    gates = ", clock gates read as enables" if arguments.gates_as_enables else ""
+    print(f"equiv: {arguments.netlist} against the RTL: {verdict} (exit {result.returncode}){rule}{gates}")
     return result.returncode
 
 
