@@ -58,6 +58,8 @@ IMAGE_RESOLUTION := 0.5           # um per pixel
 EQUIV_STAGE      ?= place
 # release 1.1
 EQUIV_RTL_COMMIT ?= 5e4dae9d0387e2b07e9e27264ddbd45142258b26
+# release 1.2, the last with free-running engine clocks
+EQUIV_R12_COMMIT ?= 46b3cb0228d65113dbcc7bb8dcb4e0ee9cfd87d6
 
 # LEVELS
 LEVELS := layer_engine brassica_car
@@ -312,7 +314,7 @@ signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth.v
 # taken off both sides. The log is kept only when the proof passes.
 $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp: $(BUILD)/$(1)/$(EQUIV_STAGE).odb FORCE
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(EQUIV_STAGE).v $$($(1)_RTL) $(LIB_SLOW) $$($(1)_MACRO_LIBS) tools/equiv.py tools/tools.mk,\
-	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED) $(EQUIV_RTL_COMMIT))
+	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED) $(EQUIV_RTL_COMMIT) $(EQUIV_R12_COMMIT))
 
 $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp $(BUILD)/$(1)/rtl.f
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(1)"
@@ -369,6 +371,75 @@ equiv-rtl-fail-case: $(BUILD)/brassica_car/equiv_rtl_$(EQUIV_STAGE).log
 	    status=$$?; tail -1 $(BUILD)/brassica_car/equiv_rtl_fault.log; \
 	    if [ $$status -eq 1 ]; then echo "equiv-rtl-fail-case: the faulty reference was found different, as it must be"; \
 	    else echo "equiv-rtl-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
+
+# GATED PARTITION AGAINST RELEASE 1.2
+# The partition's netlist of EQUIV_STAGE against the RTL of release 1.2 (EQUIV_R12_COMMIT), where
+# the entries and fill banks load by enables on the free-running clock. Each clock gate of the
+# netlist is read as the enable of the flip-flops behind it and registers stay paired one to one,
+# so a pass holds every register to its release 1.2 value in every cycle, with scan off. The
+# partition's files are the same in release 1.1.
+layer_engine_R12_DIR  := $(BUILD)/layer_engine/rtl_r12
+layer_engine_R12_ARGS := --top layer_engine --lib $(LIB_SLOW) --gates-as-enables \
+    $(foreach clock,$(layer_engine_CLOCKS),--clock $(clock)) \
+    $(foreach constant,$(layer_engine_EQUIV_CONSTANTS),--const $(constant)) \
+    $(foreach port,$(layer_engine_EQUIV_REMOVED),--remove-port $(port))
+
+$(layer_engine_R12_DIR)/rtl.f: $(BUILD)/layer_engine/equiv_$(EQUIV_STAGE).stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@git archive $(EQUIV_R12_COMMIT) rtl | tar -x -C $(@D)
+	@cd $(@D) && for file in $(layer_engine_RTL); do echo $$PWD/$$file; done > rtl.f
+
+$(BUILD)/layer_engine/equiv_r12_$(EQUIV_STAGE).log: $(layer_engine_R12_DIR)/rtl.f
+	@echo "equivalence of the $(EQUIV_STAGE) netlist of layer_engine to the RTL of $(EQUIV_R12_COMMIT)"
+	@$(EQUIV_RUN) $(layer_engine_R12_ARGS) --rtl-list $< --netlist $(BUILD)/layer_engine/$(EQUIV_STAGE).v \
+	    --work $(BUILD)/layer_engine/equiv_r12_$(EQUIV_STAGE) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@tail -1 $@
+
+.PHONY: equiv-r12-layer_engine
+equiv-r12-layer_engine: $(BUILD)/layer_engine/equiv_r12_$(EQUIV_STAGE).log
+
+# The same proof must fail on a release 1.2 reference whose entries count remaining_q down by two
+# on a step. Only "NOT equivalent" (exit 1) passes this case.
+R12_FAULT_DIR := $(BUILD)/layer_engine/rtl_r12_fault
+
+.PHONY: equiv-r12-fail-case
+equiv-r12-fail-case: $(BUILD)/layer_engine/equiv_r12_$(EQUIV_STAGE).log
+	@echo "equivalence to a faulty copy of the RTL of $(EQUIV_R12_COMMIT)"
+	@rm -rf $(R12_FAULT_DIR) && cp -r $(layer_engine_R12_DIR) $(R12_FAULT_DIR)
+	@sed -i "s/remaining_q <= remaining_q - 9'd1;/remaining_q <= remaining_q - 9'd2;/" $(R12_FAULT_DIR)/rtl/engine_entry.sv
+	@grep -q "remaining_q - 9'd2" $(R12_FAULT_DIR)/rtl/engine_entry.sv \
+	    || { echo "equiv-r12-fail-case: the fault could not be planted"; exit 1; }
+	@sed 's#/rtl_r12/#/rtl_r12_fault/#' $(layer_engine_R12_DIR)/rtl.f > $(R12_FAULT_DIR)/rtl.f
+	@$(EQUIV_RUN) $(layer_engine_R12_ARGS) --rtl-list $(R12_FAULT_DIR)/rtl.f \
+	    --netlist $(BUILD)/layer_engine/$(EQUIV_STAGE).v --work $(BUILD)/layer_engine/equiv_r12_fault \
+	    > $(BUILD)/layer_engine/equiv_r12_fault.log 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/layer_engine/equiv_r12_fault.log; \
+	    if [ $$status -eq 1 ]; then echo "equiv-r12-fail-case: the faulty reference was found different, as it must be"; \
+	    else echo "equiv-r12-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
+
+# It must also fail on a netlist whose entry gates open on a step alone, so that an insert is lost.
+# The netlist is synthesized from a patched copy of the RTL with the partition's own settings.
+GATE_FAULT_DIR := $(BUILD)/layer_engine/gate_fault
+
+.PHONY: equiv-r12-gate-fail-case
+equiv-r12-gate-fail-case: $(BUILD)/layer_engine/equiv_r12_$(EQUIV_STAGE).log
+	@echo "equivalence of a netlist with the insert term off the entry gates to the RTL of $(EQUIV_R12_COMMIT)"
+	@rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)/logs && cp -r rtl $(GATE_FAULT_DIR)/rtl
+	@sed -i 's/assign entry_load = step || insert;/assign entry_load = step;/' $(GATE_FAULT_DIR)/rtl/engine_entry.sv
+	@grep -q 'assign entry_load = step;' $(GATE_FAULT_DIR)/rtl/engine_entry.sv \
+	    || { echo "equiv-r12-gate-fail-case: the fault could not be planted"; exit 1; }
+	@for file in $(layer_engine_RTL); do echo $(GATE_FAULT_DIR)/$$file; done > $(GATE_FAULT_DIR)/rtl.f
+	@$(layer_engine_ENV) DESIGN_TOP=layer_engine RTL_FILE_LIST=$(GATE_FAULT_DIR)/rtl.f \
+	    SYNTH_SDC=$(layer_engine_SYNTH_SDC) SYNTH_NETLIST=$(GATE_FAULT_DIR)/synth.v SYNTH_REPORTS=$(GATE_FAULT_DIR)/reports \
+	    SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) RESET_PORTS="$(layer_engine_RESETS)" \
+	    KEEP_MODULES="$(layer_engine_KEEP_MODULES)" BLACK_BOXES="$(layer_engine_BLACK_BOXES)" \
+	    $(SYNTH_CMD) > $(GATE_FAULT_DIR)/logs/synth.log 2>&1 || { tail -20 $(GATE_FAULT_DIR)/logs/synth.log; exit 1; }
+	@$(EQUIV_RUN) $(layer_engine_R12_ARGS) --rtl-list $(layer_engine_R12_DIR)/rtl.f \
+	    --netlist $(GATE_FAULT_DIR)/synth.v --work $(BUILD)/layer_engine/equiv_r12_gate_fault \
+	    > $(BUILD)/layer_engine/equiv_r12_gate_fault.log 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/layer_engine/equiv_r12_gate_fault.log; \
+	    if [ $$status -eq 1 ]; then echo "equiv-r12-gate-fail-case: the faulty netlist was found different, as it must be"; \
+	    else echo "equiv-r12-gate-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
 
 # ECO
 # The ECO stage takes a level's final layout through repair, incremental routing and fill, and
