@@ -454,6 +454,13 @@ bench-brassica_car-netlist:
 bench-brassica_car-cases:
 	@bash tests/run_top_bench_cases.sh
 
+# The collar's SRAM clock gates: the proof of the closing edges and the directed collar test in
+# both simulators at both pixel periods, on the collar and on a copy whose gates follow the chip
+# select alone, which must fail them.
+.PHONY: test-collar
+test-collar:
+	@SIM_CMD="$(SIM_CMD)" bash tests/run_collar_test.sh
+
 # Both benches at the pixel periods from 10.0 to 12.5 ns, with hclk at 20 ns. The workload run at
 # 10.0 ns in Verilator runs in CI, so that a stimulus timed for one pixel period is seen there.
 BENCH_PERIODS := 10.0 11.25 12.5
@@ -470,13 +477,14 @@ bench-brassica_car-workload-10ns:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the partition's flow through global placement with its checks and
 # equivalence, the early constraint runs of both levels, both simulators on both benches, the
-# faults that the top bench must catch, the top's workload at 10.0 ns, the own checks' bad inputs,
-# and the scan capture check of the partition with its bad netlist. A failing step stops the run.
+# faults that the top bench must catch, the top's workload at 10.0 ns, the collar test, the own
+# checks' bad inputs, and the scan capture check of the partition with its bad netlist. A failing
+# step stops the run.
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow equiv-layer_engine ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
-    bench-brassica_car-workload-10ns own-check-fail-cases own-check-capture-partition
+    bench-brassica_car-workload-10ns test-collar own-check-fail-cases own-check-capture-partition
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:
@@ -499,9 +507,11 @@ ci-early-grade: check-place-layer_engine views-layer_engine synth-brassica_car
 
 # SIGN-OFF
 # Every level of both grades from the committed files to GDS, the sign-off command on each, and
-# the project's own checks. A miss of any of them stops the run. signoff-grade runs one grade.
+# the project's own checks. A miss of any of them stops the run. signoff-grade runs one grade. The
+# collar test runs once, at both pixel periods, before the grades.
 .PHONY: signoff signoff-grade
 signoff:
+	$(MAKE) test-collar
 	$(MAKE) GRADE=80mhz signoff-grade
 	$(MAKE) GRADE=100mhz signoff-grade
 
