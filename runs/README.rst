@@ -874,3 +874,14 @@ sits beside this table.
      - not run
      - not applicable
      - release_1_2.rst
+   * - collar clock gates: closing-edge proof and collar test on 0849b69 and
+       on a select-only copy
+     - brassica_car
+     - proof and RTL simulation, pass on the collar and fail on the copy
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - collar_gating_test.rst
