@@ -5,13 +5,40 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # SRAM MACROS
-# The macros come with a typical view only, so their delays are derated by 10% each way and
-# their setup and hold times are widened by 10%.
+# The macros have a typical view only. Each sign-off corner scales it by its own factors, late
+# and early delay, setup and hold, from the record "SRAM timing derate" (section Factors). They
+# keep sign-off's 10% around the scaled delay, so no factor is nearer 1.0 than 10%. The hold
+# factor stays at 1.10, because the view's hold times are negative and the sibling's views hold
+# them constant.
+set sram_derates {
+    ss_100C_1v60 {1.48 0.90 1.48 1.10}
+    tt_025C_1v80 {1.10 0.90 1.10 1.10}
+    ff_n40C_1v95 {1.10 0.73 1.10 1.10}
+}
+
+# Sign-off times one corner per session and names it. Synthesis and the layout's repairs load
+# several corners in one session, and take the widest factor of each kind over all corners.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    if {![dict exists $sram_derates $::env(SIGNOFF_CORNER)]} {
+        error "no SRAM derate for corner $::env(SIGNOFF_CORNER)"
+    }
+    lassign [dict get $sram_derates $::env(SIGNOFF_CORNER)] sram_late sram_early sram_setup sram_hold
+} else {
+    # Loop names are kept apart from the sourcing scripts' own, such as corner.
+    lassign {0 2 0 0} sram_late sram_early sram_setup sram_hold
+    foreach sram_factors [dict values $sram_derates] {
+        set sram_late  [expr {max($sram_late, [lindex $sram_factors 0])}]
+        set sram_early [expr {min($sram_early, [lindex $sram_factors 1])}]
+        set sram_setup [expr {max($sram_setup, [lindex $sram_factors 2])}]
+        set sram_hold  [expr {max($sram_hold, [lindex $sram_factors 3])}]
+    }
+}
+
 set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early -cell_delay 0.90 $sram_cell
-set_timing_derate -late -cell_delay 1.10 $sram_cell
-set_timing_derate -early -cell_check 1.10 $sram_cell
-set_timing_derate -late -cell_check 1.10 $sram_cell
+set_timing_derate -early -cell_delay $sram_early $sram_cell
+set_timing_derate -late -cell_delay $sram_late $sram_cell
+set_timing_derate -early -cell_check $sram_hold $sram_cell
+set_timing_derate -late -cell_check $sram_setup $sram_cell
 
 # SLEW
 # The SRAM address and mask pins carry a 0.04 ns limit that no kit cell meets, and are held to
