@@ -8,8 +8,8 @@ set_timing_derate -late -net_delay 1.05
 # The macros have a typical view only. Each sign-off corner scales it by its own factors, late
 # and early delay, setup and hold, from the record "SRAM timing derate" (section Factors). They
 # keep sign-off's 10% around the scaled delay, so no factor is nearer 1.0 than 10%. The hold
-# factor stays at 1.10, because the view's hold times are negative and the sibling's views hold
-# them constant.
+# factor stays at 1.10 at every corner, because the sibling's views give the same hold times at
+# all of them. The view's hold times are negative, and the timer takes the 10% off their size.
 set sram_derates {
     ss_100C_1v60 {1.48 0.90 1.48 1.10}
     tt_025C_1v80 {1.10 0.90 1.10 1.10}
