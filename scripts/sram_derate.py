@@ -231,7 +231,17 @@ def sibling_ratio(libraries, view, reference, cell):
         ratios += [a / b for a, b in zip(one.flat(), other.flat())]
     period = [libraries[name].table(cell, "clk0", "clk0", "minimum_period", "rise_constraint").flat()[0]
               for name in (view, reference)]
-    return sum(ratios) / len(ratios), min(ratios), max(ratios), period[0] / period[1]
+    power = [clock_power(libraries[name], cell) for name in (view, reference)]
+    return sum(ratios) / len(ratios), min(ratios), max(ratios), period[0] / period[1], power[0] / power[1]
+
+
+def clock_power(library, cell):
+    where = f"{library.name} {cell}/clk0 internal power"
+    pins = library.cell(cell).find("pin", "clk0")
+    groups = pins[0].find("internal_power") if len(pins) == 1 else []
+    if not groups or len(groups[0].find("rise_power")) != 1:
+        raise LibertyError(f"{where}: not found")
+    return Table(groups[0].find("rise_power")[0], library.templates, where).flat()[0]
 
 
 def sibling_checks(library, cell):
@@ -301,9 +311,10 @@ def derive(pdk_root):
     sibling = {view: Library(os.path.join(sram_dir, f"{SIBLING}_{view}.lib")) for view in views}
     ratio = {}
     for view in views[1:]:
-        mean, low, high, period = sibling_ratio(sibling, view, "TT_1p8V_25C", SIBLING)
+        mean, low, high, period, power = sibling_ratio(sibling, view, "TT_1p8V_25C", SIBLING)
         ratio[view] = mean
-        say(f"sibling {view} / TT_1p8V_25C: read data x{mean:.4f} (x{low:.4f} to x{high:.4f}), minimum period x{period:.4f}")
+        say(f"sibling {view} / TT_1p8V_25C: read data x{mean:.4f} (x{low:.4f} to x{high:.4f}), minimum period x{period:.4f},"
+            f" clock pin energy x{power:.4f}")
     checks = {view: sibling_checks(sibling[view], SIBLING) for view in views}
     if all(checks[view] == checks["TT_1p8V_25C"] for view in views):
         shown = ", ".join(f"{kind} {values[0]:g} ns" for kind, values in checks["TT_1p8V_25C"])
