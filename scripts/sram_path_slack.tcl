@@ -1,4 +1,3 @@
-# Worst setup and hold slack at the SRAM inputs and on the SRAM read data, in one mode and corner.
 
 # SETTINGS
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
