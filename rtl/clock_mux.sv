@@ -7,7 +7,9 @@ module clock_mux (
   input  logic select,      // asynchronous level
   input  logic test_mode,   // forces clk_b
   output logic clk_out,
-  output logic selected_b   // clk_b domain
+  output logic selected_b,  // clk_b domain
+  output logic clk_a_open,  // clk_a domain, its gate's functional enable
+  output logic clk_b_open   // clk_b domain
 );
 
   logic select_seen_a;
@@ -99,6 +101,8 @@ module clock_mux (
   end
 
   assign selected_b = selected_b_q;
+  assign clk_a_open = gate_a_enable;
+  assign clk_b_open = enable_b;
 
   // OUTPUT
   assign clk_out = gated_a | gated_b;

@@ -55,8 +55,12 @@ module mem_collar (
   logic        port1_select;
   logic        port0_access;
   logic        port1_access;
-  logic        port0_accessed_q;
+  logic        port0_accessed_a_q;
+  logic        port0_accessed_b_q;
+  logic        port0_accessed;
   logic        port1_accessed_q;
+  logic        port0_clock_a_open;
+  logic        port0_clock_b_open;
   logic        capture0_clk;
   logic        capture1_clk;
   logic [46:0] port0_pins;
@@ -84,7 +88,9 @@ module mem_collar (
     .select      (bist_clock_select),
     .test_mode   (test_mode),
     .clk_out     (port0_clk),
-    .selected_b  (clock_selected_b)
+    .selected_b  (clock_selected_b),
+    .clk_a_open  (port0_clock_a_open),
+    .clk_b_open  (port0_clock_b_open)
   );
 
   // PORT 0 INPUTS
@@ -107,18 +113,33 @@ module mem_collar (
   // The macro keeps the row of a selected edge open until its clock rises again, so
   // each gate passes one more edge after every access, with the select off, to
   // close it. The access flags are set in reset, which clears the macro's select
-  // register at power-up. Port 0's flag takes the host reset, because port 0 runs
-  // on hclk outside BIST.
+  // register at power-up. Port 0 keeps one flag in each source clock and takes the
+  // flag of the open side of its clock mux. A flag stays set while its side is
+  // closed, so the first edge after every switch of the mux also passes with the
+  // select off, and a reset of the other domain, which may come while port 0 runs
+  // (a host reset during BIST), never reaches the gate. In test mode the port 0
+  // gate stays open, as the select is held off there and the mux runs on pix_clk.
   assign port0_access = !sram_csb0;
   assign port1_access = !sram_csb1;
 
-  always_ff @(posedge port0_clk or negedge h_rst_n) begin
+  always_ff @(posedge hclk or negedge h_rst_n) begin
     if (!h_rst_n) begin
-      port0_accessed_q <= 1'b1;
+      port0_accessed_a_q <= 1'b1;
     end else begin
-      port0_accessed_q <= port0_access;
+      port0_accessed_a_q <= port0_access || !port0_clock_a_open;
     end
   end
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      port0_accessed_b_q <= 1'b1;
+    end else begin
+      port0_accessed_b_q <= port0_access || !port0_clock_b_open;
+    end
+  end
+
+  assign port0_accessed = (port0_accessed_a_q && port0_clock_a_open) ||
+                          (port0_accessed_b_q && port0_clock_b_open);
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -130,7 +151,7 @@ module mem_collar (
 
   clock_gate u_port0_gate (
     .clk         (port0_clk),
-    .enable      (port0_access || port0_accessed_q),
+    .enable      (port0_access || port0_accessed || test_mode),
     .test_enable (scan_en),
     .gated_clk   (sram_clk0)
   );
@@ -155,7 +176,7 @@ module mem_collar (
   // edge in test mode.
   clock_gate u_capture0_gate (
     .clk         (port0_clk),
-    .enable      (port0_accessed_q || test_mode),
+    .enable      (port0_accessed || test_mode),
     .test_enable (scan_en),
     .gated_clk   (capture0_clk)
   );
