@@ -82,25 +82,20 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # pins. The host request bus reaches those only through the collars' port 0 multiplexers, which
     # bist_active holds on the BIST controller. Where synthesis built a multiplexer bit from gates
     # that need the select on two inputs at once, the path stays in the structure. The same holds
-    # for the port 0 clock gate's enable and the pixel side's port 0 access flag, which take the
-    # host select through those multiplexers. The host side's access flag reaches the enables of
-    # the port 0 clock and capture gates only through an AND with the mux's hclk side enable,
-    # which is low during the march.
+    # for the port 0 clock gate's enable and the port 0 access flag, which take the host select
+    # through those multiplexers. The host side's first-edge flag reaches the port 0 clock gate's
+    # enable only through an AND with the mux's hclk side enable, which is low during the march.
     set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data \
         [get_pins {u_sram_*.u_macro/din0* u_sram_*.u_macro/addr0* u_sram_*.u_macro/wmask0* u_sram_*.u_macro/web0 u_sram_*.u_macro/csb0}] \
-        [get_pins {u_collar_*.u_port0_gate.u_cell/GATE u_collar_*.u_capture0_gate.u_cell/GATE}] \
-        [get_pins {u_collar_*.port0_accessed_b_q*/D}]]
+        [get_pins {u_collar_*.u_port0_gate.u_cell/GATE u_collar_*.port0_accessed_q*/D}]]
     set_max_delay $pix_period -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
     # A path from pix_clk to hclk is bounded in the same way where it ends at the first stage of a
     # synchronizer or at the AHB read data register. That register takes the BIST results only
     # while they are held (synchronized busy low, done set), and never takes a port 0 capture
-    # register while BIST runs, because window reads get ERROR then. The host side's port 0 access
-    # flag takes the port's access only through an OR with the inverse of the mux's hclk side
-    # enable, which is low during the march.
-    set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data \
-        [get_pins {u_collar_*.port0_accessed_a_q*/D}]]
+    # register while BIST runs, because window reads get ERROR then.
+    set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data]
     set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends
 }

@@ -77,7 +77,7 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # The collars' port 0 registers run on hclk in this mode. The synthesized netlist has no scan
     # cells yet, and the scan data lists are empty there.
     set host_collar_registers [get_cells {
-        u_collar_*.dout0_q* u_collar_*.mismatch0_q* u_collar_*.obs0_q* u_collar_*.port0_accessed_a_q*
+        u_collar_*.dout0_q* u_collar_*.mismatch0_q* u_collar_*.obs0_q* u_collar_*.port0_accessed_q* u_collar_*.port0_first_a_q*
         u_collar_*.u_port0_clock_mux.enable_a* u_collar_*.u_port0_clock_mux.u_*_sync_a.*
     }]
     set host_collar_scan_data [get_pins -of_objects $host_collar_registers -filter "name == SCD"]
@@ -107,11 +107,8 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     #   that test_mode holds off
     # - the scan data pins of registers on pix_clk, where a chain passes from the port 0 side (on
     #   hclk here) to the pixel side, and scan_en holds them off
-    # - the pixel side's port 0 access flag, which takes the port's access only through an OR with
-    #   the inverse of the mux's pixel side enable, and that enable is low in this mode
     set host_to_pixel_ends [concat $pixel_synchronizer_inputs $held_crossing_data \
         [get_pins {u_collar_*.fail_q*/D u_collar_*.fail_addr_q*/D u_collar_*.dout1_q*/D}] \
-        [get_pins {u_collar_*.port0_accessed_b_q*/D}] \
         $pixel_scan_data]
     set_max_delay $pix_period -ignore_clock_latency -from [get_clocks hclk] -to $host_to_pixel_ends
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
@@ -121,16 +118,15 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     # - the AHB read data register, which takes the BIST results only while the synchronized BIST
     #   busy is low and done is set, so only while they are held
     # - the collar's port 0 compare register (data and reset), which holds 0 outside BIST
-    # - the SRAM port 0 chip selects, the port 0 clock gate's enable and the host side's port 0
-    #   access flag, which the BIST enable reaches only through gates that bist_active holds off
-    # - the enables of the port 0 clock gate and capture gate, which the pixel side's access flag
-    #   reaches only through an AND with the mux's pixel side enable, low in this mode
+    # - the SRAM port 0 chip selects, the port 0 clock gate's enable and the port 0 access flag,
+    #   which the BIST enable reaches only through gates that bist_active holds off
+    # - the port 0 clock gate's enable, which the pixel side's first-edge flag reaches only through
+    #   an AND with the mux's pixel side enable, low in this mode
     # - the scan data pins of the collars' port 0 registers, where a chain passes from the pixel
     #   side to the port 0 side, and scan_en holds them off
     set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data \
         [get_pins {u_collar_*.mismatch0_q*/D u_collar_*.mismatch0_q*/RESET_B u_sram_*.u_macro/csb0}] \
-        [get_pins {u_collar_*.u_port0_gate.u_cell/GATE u_collar_*.u_capture0_gate.u_cell/GATE}] \
-        [get_pins {u_collar_*.port0_accessed_a_q*/D}] \
+        [get_pins {u_collar_*.u_port0_gate.u_cell/GATE u_collar_*.port0_accessed_q*/D}] \
         $host_collar_scan_data]
     set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends
     set_false_path -hold -from [get_clocks pix_clk] -to $pixel_to_host_ends

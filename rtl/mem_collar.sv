@@ -55,9 +55,10 @@ module mem_collar (
   logic        port1_select;
   logic        port0_access;
   logic        port1_access;
-  logic        port0_accessed_a_q;
-  logic        port0_accessed_b_q;
-  logic        port0_accessed;
+  logic        port0_accessed_q;
+  logic        port0_first_a_q;
+  logic        port0_first_b_q;
+  logic        port0_first_edge;
   logic        port1_accessed_q;
   logic        port0_clock_a_open;
   logic        port0_clock_b_open;
@@ -112,34 +113,40 @@ module mem_collar (
   // MACRO CLOCK GATES
   // The macro keeps the row of a selected edge open until its clock rises again, so
   // each gate passes one more edge after every access, with the select off, to
-  // close it. The access flags are set in reset, which clears the macro's select
-  // register at power-up. Port 0 keeps one flag in each source clock and takes the
-  // flag of the open side of its clock mux. A flag stays set while its side is
-  // closed, so the first edge after every switch of the mux also passes with the
-  // select off, and a reset of the other domain, which may come while port 0 runs
-  // (a host reset during BIST), never reaches the gate. In test mode the port 0
-  // gate stays open, as the select is held off there and the mux runs on pix_clk.
+  // close it. Port 1's access flag is set in reset, which clears the macro's select
+  // register at power-up. A reset stops port 0's clock at its mux instead, so port 0
+  // passes the first edge of each mux side after that side opens, after power-up,
+  // a reset or a switch. Each side's first-edge flag runs on its own source clock
+  // and counts only while that side is open, so a reset of the other domain, which
+  // may come while port 0 runs (a host reset during BIST), never reaches the gate.
+  // Port 0's access flag has no reset, because the first edge after power-up is
+  // passed by the first-edge flag whatever it holds. In test mode the port 0 gate
+  // stays open, as the select is held off there and the mux runs on pix_clk.
   assign port0_access = !sram_csb0;
   assign port1_access = !sram_csb1;
 
+  always_ff @(posedge port0_clk) begin
+    port0_accessed_q <= port0_access;
+  end
+
   always_ff @(posedge hclk or negedge h_rst_n) begin
     if (!h_rst_n) begin
-      port0_accessed_a_q <= 1'b1;
+      port0_first_a_q <= 1'b1;
     end else begin
-      port0_accessed_a_q <= port0_access || !port0_clock_a_open;
+      port0_first_a_q <= !port0_clock_a_open;
     end
   end
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      port0_accessed_b_q <= 1'b1;
+      port0_first_b_q <= 1'b1;
     end else begin
-      port0_accessed_b_q <= port0_access || !port0_clock_b_open;
+      port0_first_b_q <= !port0_clock_b_open;
     end
   end
 
-  assign port0_accessed = (port0_accessed_a_q && port0_clock_a_open) ||
-                          (port0_accessed_b_q && port0_clock_b_open);
+  assign port0_first_edge = (port0_first_a_q && port0_clock_a_open) ||
+                            (port0_first_b_q && port0_clock_b_open);
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -151,7 +158,7 @@ module mem_collar (
 
   clock_gate u_port0_gate (
     .clk         (port0_clk),
-    .enable      (port0_access || port0_accessed || test_mode),
+    .enable      (port0_access || port0_accessed_q || port0_first_edge || test_mode),
     .test_enable (scan_en),
     .gated_clk   (sram_clk0)
   );
@@ -176,7 +183,7 @@ module mem_collar (
   // edge in test mode.
   clock_gate u_capture0_gate (
     .clk         (port0_clk),
-    .enable      (port0_accessed || test_mode),
+    .enable      (port0_accessed_q || test_mode),
     .test_enable (scan_en),
     .gated_clk   (capture0_clk)
   );
