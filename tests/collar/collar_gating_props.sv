@@ -43,9 +43,11 @@ module collar_gating_props (
   logic        sram_csb1;
   logic [8:0]  sram_addr1;
 
-  // The output of the port 0 clock mux has no pin. The proof script drives this
-  // wire from the collar's port0_clk net after flattening.
+  // The output of the port 0 clock mux and its side enables have no pins. The
+  // proof script drives these wires from the collar's nets after flattening.
   logic        port0_clk;
+  logic        side_a_open;
+  logic        side_b_open;
 
   mem_collar u_collar (.*);
 
@@ -60,32 +62,40 @@ module collar_gating_props (
   logic sram_clk1_q;
   logic sram_csb0_q;
   logic sram_csb1_q;
-  logic h_rst_n_q;
+  logic hclk_q;
   logic pix_rst_n_q;
   logic scan_en_q;
+  logic test_mode_q;
+  logic side_a_open_q;
+  logic side_b_open_q;
 
   always @($global_clock) begin
-    started     <= 1'b1;
-    port0_clk_q <= port0_clk;
-    pix_clk_q   <= pix_clk;
-    sram_clk0_q <= sram_clk0;
-    sram_clk1_q <= sram_clk1;
-    sram_csb0_q <= sram_csb0;
-    sram_csb1_q <= sram_csb1;
-    h_rst_n_q   <= h_rst_n;
-    pix_rst_n_q <= pix_rst_n;
-    scan_en_q   <= scan_en;
+    started       <= 1'b1;
+    port0_clk_q   <= port0_clk;
+    pix_clk_q     <= pix_clk;
+    hclk_q        <= hclk;
+    sram_clk0_q   <= sram_clk0;
+    sram_clk1_q   <= sram_clk1;
+    sram_csb0_q   <= sram_csb0;
+    sram_csb1_q   <= sram_csb1;
+    pix_rst_n_q   <= pix_rst_n;
+    scan_en_q     <= scan_en;
+    test_mode_q   <= test_mode;
+    side_a_open_q <= side_a_open;
+    side_b_open_q <= side_b_open;
   end
 
   logic port0_rise;
   logic port1_rise;
   logic macro0_rise;
   logic macro1_rise;
+  logic hclk_rise;
 
   assign port0_rise  = started && port0_clk && !port0_clk_q;
   assign port1_rise  = started && pix_clk && !pix_clk_q;
   assign macro0_rise = started && sram_clk0 && !sram_clk0_q;
   assign macro1_rise = started && sram_clk1 && !sram_clk1_q;
+  assign hclk_rise   = started && hclk && !hclk_q;
 
   // OPEN ROWS
   // Set by a selected edge at the macro pin, cleared by the next edge of the
@@ -106,6 +116,27 @@ module collar_gating_props (
     end
   end
 
+  // SIDES OF THE PORT 0 CLOCK MUX
+  // A side is open when the mux passes its clock (clk_a_open for hclk, clk_b_open
+  // for pix_clk). It counts as newly opened from an edge of its own clock at which
+  // it was closed, or from its own reset, up to its next edge while open. The
+  // start state is free, so no side counts as new until one of these is seen.
+  logic side_a_new = 1'b0;
+  logic side_b_new = 1'b0;
+
+  always @($global_clock) begin
+    if (!h_rst_n || (hclk_rise && !side_a_open_q)) begin
+      side_a_new <= 1'b1;
+    end else if (hclk_rise) begin
+      side_a_new <= 1'b0;
+    end
+    if (!pix_rst_n || (port1_rise && !side_b_open_q)) begin
+      side_b_new <= 1'b1;
+    end else if (port1_rise) begin
+      side_b_new <= 1'b0;
+    end
+  end
+
   // PROPERTIES
   always @($global_clock) begin
     if (row0_open && port0_rise) begin
@@ -114,8 +145,14 @@ module collar_gating_props (
     if (row1_open && port1_rise) begin
       port1_closing_edge: assert (macro1_rise);
     end
-    if (port0_rise && (!h_rst_n_q || scan_en_q)) begin
-      port0_open_in_reset_and_shift: assert (macro0_rise);
+    if (port0_rise && (scan_en_q || test_mode_q)) begin
+      port0_open_in_shift_and_test: assert (macro0_rise);
+    end
+    if (port0_rise && hclk_rise && side_a_open_q && side_a_new) begin
+      port0_first_edge_from_hclk: assert (macro0_rise);
+    end
+    if (port0_rise && port1_rise && side_b_open_q && side_b_new) begin
+      port0_first_edge_from_pix_clk: assert (macro0_rise);
     end
     if (port1_rise && (!pix_rst_n_q || scan_en_q)) begin
       port1_open_in_reset_and_shift: assert (macro1_rise);
@@ -136,6 +173,8 @@ module collar_gating_props (
   always @($global_clock) begin
     cover (row1_open && port1_rise && sram_csb1_q);
     cover (row0_open && port0_rise && sram_csb0_q && clock_selected_b);
+    cover (port0_rise && hclk_rise && side_a_open_q && side_a_new && sram_csb0_q);
+    cover (port0_rise && port1_rise && side_b_open_q && side_b_new && sram_csb0_q);
   end
 
 endmodule
