@@ -182,20 +182,13 @@ module collar_tb;
 
   // EDGES AT THE MACRO
   // Each rising edge of a port's own clock is classed by what the collar shows
-  // just before it, and judged at the falling edge that follows. An edge must
-  // reach the macro when the port is selected, in reset, in shift or at the
-  // first edge after reset, and may reach it only then or as the closing edge
-  // of a burst.
-  logic after_reset0 = 1'b1;
+  // just before it, and judged at the falling edge that follows. A port 1 edge
+  // must reach the macro when the port is selected, in reset, in shift or at
+  // the first edge after reset. A port 0 edge must reach it when the port is
+  // selected, in shift, or when it is the first edge through a side of the clock
+  // mux that has just opened. Either may reach it only then or as the closing
+  // edge of a burst.
   logic after_reset1 = 1'b1;
-
-  always @(posedge port0_clk or negedge h_rst_n) begin
-    if (!h_rst_n) begin
-      after_reset0 <= 1'b1;
-    end else begin
-      after_reset0 <= 1'b0;
-    end
-  end
 
   always @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -205,11 +198,47 @@ module collar_tb;
     end
   end
 
+  // A side of the port 0 mux has just opened when it passes the coming edge of
+  // its clock but did not pass the last one, or was reset since. The mux's open
+  // levels change only at rising edges of their own clocks, so they are sampled
+  // on the falling edges.
+  logic side_a_open;
+  logic side_b_open;
+  logic side_a_passed = 1'b0;
+  logic side_b_passed = 1'b0;
+  logic side_a_first  = 1'b0;
+  logic side_b_first  = 1'b0;
+
+  assign side_a_open = u_dut.port0_clock_a_open;
+  assign side_b_open = u_dut.port0_clock_b_open;
+
+  always @(negedge hclk or negedge h_rst_n) begin
+    if (!h_rst_n) begin
+      side_a_passed <= 1'b0;
+      side_a_first  <= 1'b0;
+    end else begin
+      side_a_passed <= side_a_open;
+      side_a_first  <= side_a_open && !side_a_passed;
+    end
+  end
+
+  always @(negedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      side_b_passed <= 1'b0;
+      side_b_first  <= 1'b0;
+    end else begin
+      side_b_passed <= side_b_open;
+      side_b_first  <= side_b_open && !side_b_passed;
+    end
+  end
+
   logic edge_selected0 = 1'b0;
   logic edge_closing0  = 1'b0;
   logic edge_forced0   = 1'b0;
+  logic edge_first0    = 1'b0;
   int   edges_seen0    = 0;
   int   forced_edges0  = 0;
+  int   first_edges0   = 0;
   logic edge_selected1 = 1'b0;
   logic edge_closing1  = 1'b0;
   logic edge_forced1   = 1'b0;
@@ -219,7 +248,8 @@ module collar_tb;
   always @(posedge port0_clk) begin
     edge_selected0 <= !sram_csb0;
     edge_closing0  <= edge_selected0;
-    edge_forced0   <= after_reset0 || scan_en;
+    edge_forced0   <= side_a_first || side_b_first || scan_en;
+    edge_first0    <= side_a_first || side_b_first;
   end
 
   always @(posedge pix_clk) begin
@@ -230,7 +260,7 @@ module collar_tb;
 
   always @(negedge port0_clk) begin
     if (macro_edges0 == edges_seen0 && (edge_selected0 || edge_forced0)) begin
-      report($sformatf("port 0 clock edge did not reach the macro (selected %0b, reset or shift %0b)",
+      report($sformatf("port 0 clock edge did not reach the macro (selected %0b, shift or first of its side %0b)",
                        edge_selected0, edge_forced0));
     end
     if (macro_edges0 != edges_seen0 && !(edge_selected0 || edge_closing0 || edge_forced0)) begin
@@ -238,6 +268,9 @@ module collar_tb;
     end
     if (edge_forced0) begin
       forced_edges0 <= forced_edges0 + 1;
+    end
+    if (edge_first0) begin
+      first_edges0 <= first_edges0 + 1;
     end
     edges_seen0 <= macro_edges0;
   end
@@ -536,8 +569,12 @@ module collar_tb;
     if (forced_edges0 == 0 || forced_edges1 == 0) begin
       report("no edge in reset or shift was checked on one of the ports");
     end
-    $display("port 0: %0d requests, %0d selected edges of %0d at the macro, %0d reads checked, %0d edges in reset or shift",
-             requests0, selected0, macro_edges0, reads_checked0, forced_edges0);
+    // One side opens after reset, and one at each of the two switches.
+    if (first_edges0 != 3) begin
+      report($sformatf("port 0 has %0d first edges of a newly opened side, 3 expected", first_edges0));
+    end
+    $display("port 0: %0d requests, %0d selected edges of %0d at the macro, %0d reads checked, %0d edges in shift or first of a side (%0d first)",
+             requests0, selected0, macro_edges0, reads_checked0, forced_edges0, first_edges0);
     $display("port 1: %0d requests, %0d selected edges of %0d at the macro, %0d reads checked, %0d edges in reset or shift",
              requests1, selected1, macro_edges1, reads_checked1, forced_edges1);
     if (errors != 0) begin
