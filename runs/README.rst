@@ -887,10 +887,11 @@ sits beside this table.
      - not run
      - not applicable
      - power_recovery.rst
-   * - collar clock gates: closing-edge proof and collar test on 0849b69 and
+   * - collar clock gates: closing-edge proof and collar test on a8f513d and
        on a select-only copy
      - brassica_car
-     - proof and RTL simulation, pass on the collar and fail on the copy
+     - proof and RTL simulation, test passes on the collar, proof fails
+       port0_closing_edge on it, both fail on the copy
      - not timed
      - not timed
      - not timed
