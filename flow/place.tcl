@@ -152,6 +152,42 @@ proc is_register {inst} {
     return [regexp {^sky130_fd_sc_hd__s?df} [[$inst getMaster] getName]]
 }
 
+# MACRO PORT GATES
+# A macro clock pin with a clock gate of its own gets the gate beside the pin, outside the halo,
+# so that the gated net is a stub. Left to the placer, a port 1 gate stood near its tap, and the
+# repeater that its long net needed broke the slew limit.
+if {[info exists gated_macro_clock_pins]} {
+    set offset [expr {round($muxed_clock_offset * [$block getDbUnitsPerMicron])}]
+    set placed_gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne [lindex $gated_macro_clock_pins 0]} continue
+        foreach pin_name [lindex $gated_macro_clock_pins 1] {
+            set pin [$inst findITerm $pin_name]
+            set gate NULL
+            foreach iterm [[$pin getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$gate eq "NULL"} {
+                error "no clock gate drives [$inst getName]/$pin_name"
+            }
+            set box [$pin getBBox]
+            set macro_box [$inst getBBox]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+                set x [expr {[$macro_box xMin] - $offset}]
+            } else {
+                set x [expr {[$macro_box xMax] + $offset}]
+            }
+            $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $pin_y
+            $gate setPlacementStatus PLACED
+            incr placed_gates
+        }
+    }
+    puts "place: $placed_gates macro port gates beside their clock pins"
+}
+
 # Registers that a net reaches through at most depth cells, with those cells. Buffers and
 # inverters that timing-driven placement added on the way do not count.
 proc capture_cells {net source depth} {

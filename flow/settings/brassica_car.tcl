@@ -291,6 +291,7 @@ set cts_max_slew     0.25   ;# ns, tree nets too; sign-off read routed branches 
 set cts_free_pins    {u_collar_*.u_port0_clock_mux.u_gate_*.u_cell/GCLK}
 set muxed_clock_pins {sky130_sram_2kbyte_1rw1r_32x512_8 clk0}   ;# port 0 clock muxes
 set muxed_clock_offset 6.0   ;# um from the macro edge, outside the halo
+set gated_macro_clock_pins {sky130_sram_2kbyte_1rw1r_32x512_8 clk1}   ;# port 1 gates; port 0's stand with their mux
 set capture_pins     {sky130_sram_2kbyte_1rw1r_32x512_8 {dout0* dout1*}}
 set capture_offset   8.0     ;# um from the macro edge to the capture register's centre
 set capture_depth    2       ;# cells between pin and register
