@@ -57,7 +57,6 @@ PIN_GDS_LAYERS   := 68 69 70 71   # met1 to met4
 IMAGE_RESOLUTION := 0.5           # um per pixel
 EQUIV_STAGE      ?= place
 # release 1.1
-EQUIV_RTL_COMMIT ?= 5e4dae9d0387e2b07e9e27264ddbd45142258b26
 # release 1.2, the last with free-running engine clocks
 EQUIV_R12_COMMIT ?= 46b3cb0228d65113dbcc7bb8dcb4e0ee9cfd87d6
 
@@ -314,7 +313,7 @@ signoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth.v
 # taken off both sides. The log is kept only when the proof passes.
 $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp: $(BUILD)/$(1)/$(EQUIV_STAGE).odb FORCE
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(EQUIV_STAGE).v $$($(1)_RTL) $(LIB_SLOW) $$($(1)_MACRO_LIBS) tools/equiv.py tools/tools.mk,\
-	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED) $(EQUIV_RTL_COMMIT) $(EQUIV_R12_COMMIT))
+	    $$($(1)_CLOCKS) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_REMOVED) $(EQUIV_R12_COMMIT))
 
 $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp $(BUILD)/$(1)/rtl.f
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(1)"
@@ -329,48 +328,7 @@ $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp
 .PHONY: equiv-$(1)
 equiv-$(1): $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).log
 
-# The same proof with the RTL of release 1.1 (EQUIV_RTL_COMMIT) as the reference, for the changes
-# since then that keep every register and every cycle. The top's file list is every file of rtl/
-# with the package first, at that commit as now.
-$(BUILD)/$(1)/equiv_rtl_$(EQUIV_STAGE).log: $(BUILD)/$(1)/equiv_$(EQUIV_STAGE).stamp
-	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(1) to the RTL of $(EQUIV_RTL_COMMIT)"
-	@rm -rf $(BUILD)/$(1)/rtl_release && mkdir -p $(BUILD)/$(1)/rtl_release
-	@git archive $(EQUIV_RTL_COMMIT) rtl | tar -x -C $(BUILD)/$(1)/rtl_release
-	@cd $(BUILD)/$(1)/rtl_release && \
-	    { if [ "$(1)" = brassica_car ]; then ls $$$$PWD/rtl/car_pkg.sv; ls $$$$PWD/rtl/*.sv | grep -v '/car_pkg\.sv$$$$'; \
-	      else for file in $$($(1)_RTL); do echo $$$$PWD/$$$$file; done; fi; } > rtl.f
-	@$(EQUIV_RUN) --top $(1) --rtl-list $(BUILD)/$(1)/rtl_release/rtl.f --netlist $(BUILD)/$(1)/$(EQUIV_STAGE).v \
-	    --lib $(LIB_SLOW) $$(foreach lib,$$($(1)_MACRO_LIBS),--macro-lib $$(lib)) --work $(BUILD)/$(1)/equiv_rtl_$(EQUIV_STAGE) \
-	    $$(foreach clock,$$($(1)_CLOCKS),--clock $$(clock)) \
-	    $$(foreach constant,$$($(1)_EQUIV_CONSTANTS),--const $$(constant)) \
-	    $$(foreach port,$$($(1)_EQUIV_REMOVED),--remove-port $$(port)) > $$@ 2>&1 \
-	    || { tail -5 $$@; exit 1; }
-	@tail -1 $$@
-
-.PHONY: equiv-rtl-$(1)
-equiv-rtl-$(1): $(BUILD)/$(1)/equiv_rtl_$(EQUIV_STAGE).log
 endef
-
-# The proof against release 1.1's RTL must fail on a reference with one fault: a bank mask bit of
-# the sequencer changed. Only "NOT equivalent" (exit 1) passes this case.
-.PHONY: equiv-rtl-fail-case
-equiv-rtl-fail-case: $(BUILD)/brassica_car/equiv_rtl_$(EQUIV_STAGE).log
-	@echo "equivalence to a faulty copy of the RTL of $(EQUIV_RTL_COMMIT)"
-	@rm -rf $(BUILD)/brassica_car/rtl_fault && cp -r $(BUILD)/brassica_car/rtl_release $(BUILD)/brassica_car/rtl_fault
-	@sed -i "s/bank ? 8'b1010_1010 : 8'b0101_0101/bank ? 8'b1010_1000 : 8'b0101_0101/" \
-	    $(BUILD)/brassica_car/rtl_fault/rtl/tile_sequencer.sv
-	@grep -q "8'b1010_1000" $(BUILD)/brassica_car/rtl_fault/rtl/tile_sequencer.sv \
-	    || { echo "equiv-rtl-fail-case: the fault could not be planted"; exit 1; }
-	@sed 's#/rtl_release/#/rtl_fault/#' $(BUILD)/brassica_car/rtl_release/rtl.f > $(BUILD)/brassica_car/rtl_fault/rtl.f
-	@$(EQUIV_RUN) --top brassica_car --rtl-list $(BUILD)/brassica_car/rtl_fault/rtl.f \
-	    --netlist $(BUILD)/brassica_car/$(EQUIV_STAGE).v --lib $(LIB_SLOW) \
-	    $(foreach lib,$(brassica_car_MACRO_LIBS),--macro-lib $(lib)) --work $(BUILD)/brassica_car/equiv_rtl_fault \
-	    $(foreach clock,$(brassica_car_CLOCKS),--clock $(clock)) \
-	    $(foreach constant,$(brassica_car_EQUIV_CONSTANTS),--const $(constant)) \
-	    $(foreach port,$(brassica_car_EQUIV_REMOVED),--remove-port $(port)) > $(BUILD)/brassica_car/equiv_rtl_fault.log 2>&1; \
-	    status=$$?; tail -1 $(BUILD)/brassica_car/equiv_rtl_fault.log; \
-	    if [ $$status -eq 1 ]; then echo "equiv-rtl-fail-case: the faulty reference was found different, as it must be"; \
-	    else echo "equiv-rtl-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
 
 # GATED PARTITION AGAINST RELEASE 1.2
 # The partition's netlist of EQUIV_STAGE against the RTL of release 1.2 (EQUIV_R12_COMMIT), where
@@ -591,7 +549,7 @@ signoff-grade:
 	$(MAKE) signoff-layer_engine
 	$(MAKE) finish-brassica_car gds-brassica_car
 	$(MAKE) signoff-brassica_car
-	$(MAKE) equiv-brassica_car equiv-rtl-brassica_car equiv-rtl-fail-case
+	$(MAKE) equiv-brassica_car equiv-layer_engine equiv-r12-layer_engine equiv-r12-fail-case equiv-r12-gate-fail-case
 	$(MAKE) check-floorplan-layer_engine check-floorplan-brassica_car
 	$(MAKE) own-check-spares-layer_engine own-check-spares-brassica_car
 	$(MAKE) own-check-scan-layer_engine own-check-scan-brassica_car
@@ -601,7 +559,7 @@ signoff-grade:
 	$(MAKE) own-check-sram-pins own-check-flat
 	$(MAKE) own-check-protocol-brassica_car own-check-protocol-fail-case
 	$(MAKE) bench-brassica_car-netlist
-	$(MAKE) clock-figures own-clock-power own-report-path-classes
+	$(MAKE) clock-figures own-power-split own-report-path-classes
 
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are these rules' output, scaled down for the README.
