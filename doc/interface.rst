@@ -702,6 +702,25 @@ Register accesses
        pixel side is in reset)
 
 
+Clock gating
+============
+
+From release 1.3 the SRAM ports, the collars' read capture registers and the
+engines' active-edge entries run on gated clocks (specification, section
+Clock gating). No port, register, cycle count or result seen at the ports
+changes with it:
+
+* Line latency stays 10 cycles and BIST takes 5,167 cycles at 12.5 ns and
+  5,162 at 10.0 ns.
+* A window read returns the data of its own access. Read data are not held
+  between reads inside the block, and nothing outside it sees them.
+* Each SRAM port gets one deselected clock edge after every burst, so no row
+  stays open after an access. A host write may follow the loader's last read
+  of the same row in any cycle.
+* ``scan_en`` high opens every clock gate. In a capture the gates follow their
+  enables, so the entries' registers and the read capture registers hold
+  unless the loaded state enables them (test protocol, section Scan).
+
 Resets
 ======
 

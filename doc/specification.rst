@@ -728,6 +728,109 @@ groups are balanced to the latest of them and its mean is lower. The record of
 the trunk's runs gives the measured delay to each node and tap at every
 corner.
 
+Clock gating
+------------
+
+From release 1.3 the registers that load rarely and the SRAM ports run on
+gated clocks. Every gate is a ``clock_gate`` (the kit's ``sdlclkp_4``), whose
+latch holds the enable through the high phase, so a gated clock rises exactly
+at the clock edges where the enable was high before the edge. Every new gate's
+test enable is ``scan_en``. The port 0 clock mux keeps its two gates as
+before.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Behind it
+     - Enable
+   * - ``u_group[g].u_slice.u_fill_gate``
+     - 8 an engine
+     - ``fill_valid_q`` and ``fill_x_q`` of the group's eight entries (104
+       flops)
+     - the group's line start (``step``)
+   * - ``u_group[g].u_slice.g_entry[k].u_entry.u_entry_gate``
+     - 64 an engine
+     - ``x_q``, ``remaining_q`` and ``slope_q`` of the entry (23 flops)
+     - ``step`` or an insert into the entry
+   * - ``u_collar_l<r>_b<b>.u_port1_gate``
+     - 8
+     - the SRAM's ``clk1``
+     - port 1 access (``!csb1``) or ``port1_accessed_q``
+   * - ``u_collar_l<r>_b<b>.u_port0_gate``
+     - 8
+     - the SRAM's ``clk0``, behind the port 0 clock mux
+     - port 0 access (``!csb0``), ``port0_accessed_q``, the first-edge flag
+       of the open side of the mux, or ``test_mode``
+   * - ``u_collar_l<r>_b<b>.u_capture1_gate``
+     - 8
+     - ``dout1_q`` (32 flops)
+     - ``port1_accessed_q`` or ``test_mode``
+   * - ``u_collar_l<r>_b<b>.u_capture0_gate``
+     - 8
+     - ``dout0_q`` (32 flops)
+     - ``port0_accessed_q`` or ``test_mode``
+
+Each entry's valid bit stays on the free clock, because a flush clears it
+without a step or an insert. In a gated entry the step and insert values need
+no hold path, and the slope loads on an insert alone. The fill pipeline, the
+parity registers, the merge, the line control and the output registers load
+nearly every cycle and stay ungated. The access term of each port is its chip
+select taken after ``test_mode``, and each access flag is that term registered
+one cycle earlier on the port's own clock (``port0_accessed_q`` on the port 0
+clock, ``port1_accessed_q`` on ``pix_clk``).
+
+**Closing edge.** The macro registers its chip select on the rising edge and
+keeps the word line of a selected edge on through the following low phase, so
+a port whose clock stops low after a selected edge keeps its row open until
+its next rising edge. Each port's gate therefore also passes the edge after
+every selected edge, with the select off, and every burst ends with a closing
+edge that deselects the macro. Without it the loader's last read would keep a
+row of port 1 open until the bank is read again, and a later host write to
+that row would collide. In March C- the read of an address on both ports and
+the write of port 0 in the next cycle meet the same way.
+
+**Reset.** ``port1_accessed_q`` is set while the pixel reset is asserted, so
+port 1's gate is open in reset and the macro's select register is cleared
+after power-up. A reset stops port 0's clock at its mux instead. Port 0 keeps
+a first-edge flag for each side of the mux (``port0_first_a_q`` on ``hclk``,
+set by the host reset, ``port0_first_b_q`` on ``pix_clk``, set by the pixel
+reset), which stays set while its side is closed, so the gate passes the first
+edge of a side after it opens: after power-up, after a reset and after every
+switch between the host and BIST. The gate takes only the flag of the open
+side, so a reset of the other domain, such as a host reset during BIST, never
+reaches its enable. ``port0_accessed_q`` has no reset, because the first-edge
+flag passes the first edge after power-up whatever it holds. The engines'
+gates are closed in reset, since their enables come from registers cleared by
+the pixel reset.
+
+**Test.** In shift ``scan_en`` opens every new gate, so the chains reach every
+flop. In capture the functional enables decide. Test mode holds both chip
+selects off, opens the port 0 gate and both capture gates, and leaves the port
+1 gate and the engines' gates to their enables. The test protocol, section
+Scan, gives which flops hold in a capture.
+
+**Read data.** The macro drives ``dout`` unknown after every rising edge,
+selected or not, and after the last edge of a burst the output is not
+defined. No logic and no check relies on read data holding between reads. The
+capture registers load only in the cycle after an access.
+
+**Enable timing.** Each gate stands at the root of its leaves, so its clock
+arrives earlier than its registers' by the tree below it. The enable is timed
+to the gate's own clock pin, where the latch closes. At 10.0 ns the enable
+path has the period less the gate's advance, the 0.4 ns setup uncertainty and
+the latch's setup, which is below zero at ss_100C_1v60 in the kit's view. In
+the partition the tree builder reported the gates up to 1.18 ns ahead of the
+registers, which leaves about 8.4 ns from the launching register's clock pin.
+The entry gates' enables (a registered line start, or a registered record
+valid through the group pick and the entry's index compare) and the fill
+gates' (a registered line start) need a fraction of that. In the top the port
+gates stand beside their macro pins at the end of the SRAM leaves, so the
+select path to them is timed like the path to ``csb``. Each enable pin is a
+crossing endpoint wherever the chip select that it follows is one, with the
+same reason.
+
 The top grid uses met4 vertical straps and met5 horizontal straps. The macro
 grids join the SRAM rings, and the partitions' met4 straps join the top's met5.
 The top is fed at both ends of every met5 strap, where the chip grid joins it.
