@@ -512,6 +512,34 @@ if {[catch {
         lappend summary [format "%s %.3f ns" $pattern [dict get $worst slack]]
     }
 
+    # CLOCK GATE ENABLES
+    # The worst setup and hold checks at the clock gates' enable pins, which are timed to the
+    # gate's own clock pin and rarely rank among the worst.
+    set enables {}
+    foreach pin [get_pins -quiet -hierarchical */GATE] {
+        if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} {
+            lappend enables $pin
+        }
+    }
+    foreach {side title} {max setup min hold} {
+        if {[llength $enables] == 0} break
+        with_output_to_variable text [list \
+            report_checks -to $enables -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+                -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits]
+        set paths [lsort -real -index 1 [lmap path [read_paths $text] {
+            list $path [dict get $path slack]
+        }]]
+        if {[llength $paths] == 0} {
+            lappend section "" "$title to the [llength $enables] clock gate enables: no path is timed in this mode"
+            continue
+        }
+        set worst [lindex $paths 0 0]
+        set lines [condense $worst]
+        lappend section "" "$title to the [llength $enables] clock gate enables, worst path" \
+            "1. [lindex $lines 0]" {*}[lrange $lines 1 end]
+        lappend summary [format "gate enable %s %.3f ns" $title [dict get $worst slack]]
+    }
+
     set channel [open $excerpt w]
     puts $channel [join $section \n]
     close $channel
