@@ -609,8 +609,10 @@ if {[catch {
         set group [expr {[dict exists $srams $name] ? "srams" : [lindex [dict get $registers $name] 1]}]
         set held_internal [lindex [dict get $held $name] 0]
         set full_internal [lindex [dict get $full $name] 0]
-        if {$held_internal > $full_internal * 1.000001 + 1e-15} {
-            lappend higher $name
+        # Clock pin tables that differ by the state of the data pins can give a held register a
+        # little more than the full run, so 1% of it, or 1 nW, is let through.
+        if {$held_internal > $full_internal * 1.01 + 1e-9} {
+            lappend higher [format "%s (%.3g W held, %.3g W in the full run)" $name $held_internal $full_internal]
         }
         set liberty 0
         foreach pin [dict get $clocked_pins $name] {
