@@ -13,20 +13,22 @@ Both gates are open while ``scan_en`` is high.
 The two ports differ in their other extra edges:
 
 - Port 1 is open while ``pix_rst_n`` is asserted.
-- Port 0 keeps one access flag on ``hclk`` (set by ``h_rst_n``) and one on
-  ``pix_clk`` (set by ``pix_rst_n``). Each loads the access or the closed state
-  of its own side of the mux, and the gate takes the flag of the open side. The
-  gate is open while ``test_mode`` is high, and it passes the first edge
-  through a side after that side opens: after reset and after every switch of
-  the mux in either direction. A reset of the domain whose side is closed does
-  not reach the gate, so port 0 is no longer open in every edge of a host
-  reset.
+- Port 0 keeps its access flag (``port0_accessed_q``) on ``port0_clk``
+  itself, without reset, and one first-edge flag on each source clock
+  (``port0_first_a_q`` on ``hclk``, set by ``h_rst_n``, ``port0_first_b_q`` on
+  ``pix_clk``, set by ``pix_rst_n``), which stays set while its side of the
+  mux is closed. The gate takes the first-edge flag of the open side only. It
+  is open while ``test_mode`` is high, and it passes the first edge through a
+  side after that side opens: after reset and after every switch of the mux in
+  either direction. A reset of the domain whose side is closed does not reach
+  the gate, so port 0 is not open in every edge of a host reset.
 
 No other edge may reach a macro pin.
 
 Two checks were written from that rule, without reference to the gates'
 structure: a proof on the collar and a directed test of one collar with its
-SRAM. ``make test-collar`` runs both on the collar at commit a8f513d and on a
+SRAM. ``make test-collar`` runs both on the collar (figures below from commit
+c40d698) and on a
 copy whose gates are enabled by the access term alone
 (``tests/cases/collar_gate_select_only.patch``), which must fail them. It runs
 in ``make ci`` and once at the start of ``make signoff``.
@@ -69,71 +71,37 @@ harness after flattening.
      - a closing edge with ``csb`` high on each port (port 0 with the mux on
        ``pix_clk``), and the first edge through each side with ``csb`` high
 
-PDR proves 7 of the 8 properties on the collar and the covers are reached.
-``port0_closing_edge`` fails, so ``make test-collar`` fails on the collar. On
-the select-only copy the proof fails both closing-edge properties, as
-required:
+PDR proves all 8 properties on the collar and reaches the covers. On the
+select-only copy it fails both closing-edge properties, as required:
 
 .. code-block:: text
 
    Assert failed in collar_gating_props: port0_closing_edge
    Assert failed in collar_gating_props: port1_closing_edge
 
-The port 0 closing-edge failure
--------------------------------
+Port 0's access flag on the muxed clock
+---------------------------------------
 
-The counterexample starts with both sides of the mux open (``enable_a`` and
-``enable_b`` both 1), ``pix_clk`` high and ``host_en`` high:
+The collar at commit a8f513d kept port 0's access flag on the source clocks
+(one on ``hclk`` and one on ``pix_clk``, each loading while its side of the
+mux was open) so that no reset could reach the gate while port 0 runs on the
+other clock. The proof failed ``port0_closing_edge`` on it. In every
+counterexample both sides of the mux passed edges within one stretch of time:
+either the selected edge came through one side and the next edge through the
+other, whose flag never saw the access, or two gated pulses overlapped or
+abutted at ``port0_clk``, so that one side's flag loaded at a source edge that
+never reached the port. Three sets of environment assumptions added on
+scratch copies (a reset start, a select that changes only as the BIST
+controller changes it, resets of four edges of each clock) still left such
+traces. The last of them also had both mux enables high at one step: when
+``bist_clock_select`` rises at the first ``pix_clk`` edge after both resets
+release, each side of the mux opens on a stale view of the other.
 
-.. code-block:: text
-
-   step  hclk  pix_clk  h_rst_n  pix_rst_n  enable_a  enable_b  port0_clk  sram_clk0  sram_csb0  flag_a  flag_b
-   0     0     1        1        1          1         1         0          0          0          0       0
-   1     1     1        1        1          1         1         1          1          1          1       0
-   2     0     0        0        1          0         1         0          0          1          1       0
-   3     0     1        0        0          0         0         1          0          1          1       1
-
-The selected edge at step 1 comes through the ``hclk`` side, so only the
-``hclk`` flag sees it. The host reset at step 2 closes that side, and the gate
-then follows the ``pix_clk`` flag, which is clear. The ``pix_clk`` edge at
-step 3 is the next ``port0_clk`` edge, and it is held off with the row open.
-
-That start state comes from the free start, but it is also reachable. Each
-of the following runs on a scratch copy of the harness still failed
-``port0_closing_edge``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Added to the proof
-     - How the counterexample runs
-   * - both resets asserted in the first step
-     - ``bist_clock_select`` is high for one step after the release. Only the
-       ``pix_clk`` side samples it, and both enables rise at the same step.
-   * - the reset start, ``bist_clock_select`` changed only at ``pix_clk``
-       edges, rising only with ``clock_selected_b`` low and falling only with
-       it high or in pixel reset, ``csb0`` high while the two differ,
-       ``test_mode`` held, and the two mux enables never high together
-     - ``pix_rst_n`` pulses low for one step while ``pix_clk`` is high, and
-       ``pix_clk`` stays high over three ``hclk`` edges. The ``hclk`` side
-       opens, and its first pulse starts as the last ``pix_clk`` pulse ends.
-   * - the same without the enable assumption, but each reset held for four
-       rising edges of each clock and ``pix_clk`` one to two times as fast as
-       ``hclk``
-     - ``bist_clock_select`` rises at the first ``pix_clk`` edge after both
-       resets release. Each side of the mux opens on a stale view of the
-       other, and both enables are high at one step.
-
-In every trace both sides of the mux pass edges within one stretch of time.
-Either the selected edge comes through one side and the next edge through the
-other, whose flag never saw the access, or two gated pulses overlap or abut at
-``port0_clk``, so that one side's flag loads at a source edge that never
-reaches the port and clears while the row is open. The earlier collar kept a
-single flag on ``port0_clk`` and could miss neither. The chip itself may never
-produce these sequences, because the BIST controller holds
-``bist_clock_select`` until the muxes report and a BIST start comes long after
-a reset. The collar alone cannot show that, and no environment assumption was
-added to the proof.
+The access flag was therefore moved back onto ``port0_clk``, where it follows
+the edges that the macro's port sees, whichever side they come through. It has
+no reset, so neither reset reaches the gate while port 0 runs, and the
+first-edge flags of the two sides serve power-up and resets. The proof then
+holds with every input and the start state free.
 
 The collar test
 ---------------
@@ -176,10 +144,8 @@ since. It reports:
 - ``rd_data`` and ``host_rdata`` after the edge that follows each read, against
   the words written
 
-Before the change the collar failed this test twice per run, at the first
-edge after each switch of the mux ("port 0 clock edge reached the macro with
-no access"). It now passes in Verilator and in the event-driven simulator at
-12.5 ns and 10.0 ns:
+The collar passes it in Verilator and in the event-driven simulator at 12.5 ns
+and 10.0 ns:
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +157,7 @@ no access"). It now passes in Verilator and in the event-driven simulator at
      - 38
      - 21
    * - edges at the pin
-     - 66 (64 before the change)
+     - 66
      - 52
    * - reads checked
      - 19
@@ -222,8 +188,8 @@ outside it.
 Faults in the port 0 flags
 --------------------------
 
-Three faults were tried once on scratch copies of the collar, to see the new
-checks fail:
+Faults were tried once on scratch copies of the collar, to see the checks
+fail:
 
 .. list-table::
    :header-rows: 1
@@ -231,20 +197,27 @@ checks fail:
    * - Fault
      - Proof
      - Collar test
-   * - ``hclk`` flag loads the access alone
-       (``port0_accessed_a_q <= port0_access``)
+   * - ``port0_first_a_q`` cleared at every ``hclk`` edge instead of held set
+       while side a is closed (c40d698)
      - ``port0_first_edge_from_hclk`` fails
-     - both simulators at both periods report the first edge after reset
-       (180.00 ns) and after the switch back to ``hclk`` (2520.00 ns at
-       12.5 ns) as not reaching the macro
-   * - ``pix_clk`` flag loads the access alone
-     - ``port0_first_edge_from_pix_clk`` fails
-     - not run
-   * - ``test_mode`` taken off the port 0 gate's enable
+     - both simulators at both periods report errors (1 in the event-driven
+       simulator, 2 in Verilator)
+   * - ``port0_first_a_q`` reset to 0 instead of 1 (c40d698)
+     - proven
+     - passes
+   * - the source clock flags of a8f513d loading the access alone
+     - ``port0_first_edge_from_hclk`` or ``..._pix_clk`` fails
+     - the first edge after reset and after the switch back to ``hclk``
+       reported as not reaching the macro
+   * - ``test_mode`` taken off the port 0 gate's enable (a8f513d)
      - ``port0_open_in_shift_and_test`` fails
      - not run (the test holds ``test_mode`` at 0)
 
-``port0_closing_edge`` fails on each of them too, as it does on the collar.
+The reset value of ``port0_first_a_q`` is not observable. The mux opens a
+side only after its synchronizers have seen the other side closed, at least
+two edges of that side's clock after the reset ends, and the flag loads 1 at
+each of them while the side is still closed. The reset value only keeps the
+flag defined in simulation until then.
 
 Run times
 ---------
@@ -262,9 +235,6 @@ one simulation run, either simulator              0.2
 What was not checked
 --------------------
 
-- ``port0_closing_edge`` is not proven on the collar at a8f513d. The traces
-  above need the mux's two gated clocks to pulse at overlapping times, and
-  whether the chip can produce that has not been decided.
 - The proof and the test use zero-delay cell models. The timing of each
   gate's enable against its clock is left to the clock-gating checks of the
   timing runs.
@@ -273,4 +243,10 @@ What was not checked
 - The kit's own SRAM model was not tried. The test uses the locked bench's
   model, which the project's benches already run in both simulators.
 - The capture registers' gates are covered only through the read data checks.
-- The top testbench was not run for this record.
+- The top testbench is not part of this test. It passes on c40d698 in both
+  simulators at 10.0, 11.25 and 12.5 ns (``make bench-periods``).
+- The port 0 clock mux opens both sides at once in one of the traces above,
+  when its select rises at the first ``pix_clk`` edge after both resets end.
+  In the block the select comes from the BIST controller, which starts only
+  after a host request has crossed both handshakes, so this needs a sequence
+  that the block does not produce. It is not proven.
