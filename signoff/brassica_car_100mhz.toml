@@ -204,181 +204,181 @@ reason = "A transfer acts only when HTRANS is NONSEQ (10) or SEQ (11), so only b
 [power]
 sources.vccd1 = [
     ["met5", 1.600, 2092.700],
-    ["met5", 2379.820, 2092.700],
+    ["met5", 2314.500, 2092.700],
     ["met5", 1.600, 2045.100],
-    ["met5", 2379.820, 2045.100],
+    ["met5", 2314.500, 2045.100],
     ["met5", 1.600, 1997.500],
-    ["met5", 2379.820, 1997.500],
+    ["met5", 2314.500, 1997.500],
     ["met5", 1.600, 1949.900],
-    ["met5", 2379.820, 1949.900],
+    ["met5", 2314.500, 1949.900],
     ["met5", 1.600, 1902.300],
-    ["met5", 2379.820, 1902.300],
+    ["met5", 2314.500, 1902.300],
     ["met5", 1.600, 1854.700],
-    ["met5", 2379.820, 1854.700],
+    ["met5", 2314.500, 1854.700],
     ["met5", 1.600, 1807.100],
-    ["met5", 2379.820, 1807.100],
+    ["met5", 2314.500, 1807.100],
     ["met5", 1.600, 1759.500],
-    ["met5", 2379.820, 1759.500],
+    ["met5", 2314.500, 1759.500],
     ["met5", 1.600, 1711.900],
-    ["met5", 2379.820, 1711.900],
+    ["met5", 2314.500, 1711.900],
     ["met5", 1.600, 1664.300],
-    ["met5", 2379.820, 1664.300],
+    ["met5", 2314.500, 1664.300],
     ["met5", 1.600, 1616.700],
-    ["met5", 2379.820, 1616.700],
+    ["met5", 2314.500, 1616.700],
     ["met5", 1.600, 1569.100],
-    ["met5", 2379.820, 1569.100],
+    ["met5", 2314.500, 1569.100],
     ["met5", 1.600, 1521.500],
-    ["met5", 2379.820, 1521.500],
+    ["met5", 2314.500, 1521.500],
     ["met5", 1.600, 1473.900],
-    ["met5", 2379.820, 1473.900],
+    ["met5", 2314.500, 1473.900],
     ["met5", 1.600, 1426.300],
-    ["met5", 2379.820, 1426.300],
+    ["met5", 2314.500, 1426.300],
     ["met5", 1.600, 1378.700],
-    ["met5", 2379.820, 1378.700],
+    ["met5", 2314.500, 1378.700],
     ["met5", 1.600, 1331.100],
-    ["met5", 2379.820, 1331.100],
+    ["met5", 2314.500, 1331.100],
     ["met5", 1.600, 1283.500],
-    ["met5", 2379.820, 1283.500],
+    ["met5", 2314.500, 1283.500],
     ["met5", 1.600, 1235.900],
-    ["met5", 2379.820, 1235.900],
+    ["met5", 2314.500, 1235.900],
     ["met5", 1.600, 1188.300],
-    ["met5", 2379.820, 1188.300],
+    ["met5", 2314.500, 1188.300],
     ["met5", 1.600, 1140.700],
-    ["met5", 2379.820, 1140.700],
+    ["met5", 2314.500, 1140.700],
     ["met5", 1.600, 1093.100],
-    ["met5", 2379.820, 1093.100],
+    ["met5", 2314.500, 1093.100],
     ["met5", 1.600, 1045.500],
-    ["met5", 2379.820, 1045.500],
+    ["met5", 2314.500, 1045.500],
     ["met5", 1.600, 997.900],
-    ["met5", 2379.820, 997.900],
+    ["met5", 2314.500, 997.900],
     ["met5", 1.600, 950.300],
-    ["met5", 2379.820, 950.300],
+    ["met5", 2314.500, 950.300],
     ["met5", 1.600, 902.700],
-    ["met5", 2379.820, 902.700],
+    ["met5", 2314.500, 902.700],
     ["met5", 1.600, 855.100],
-    ["met5", 2379.820, 855.100],
+    ["met5", 2314.500, 855.100],
     ["met5", 1.600, 807.500],
-    ["met5", 2379.820, 807.500],
+    ["met5", 2314.500, 807.500],
     ["met5", 1.600, 759.900],
-    ["met5", 2379.820, 759.900],
+    ["met5", 2314.500, 759.900],
     ["met5", 1.600, 712.300],
-    ["met5", 2379.820, 712.300],
+    ["met5", 2314.500, 712.300],
     ["met5", 1.600, 664.700],
-    ["met5", 2379.820, 664.700],
+    ["met5", 2314.500, 664.700],
     ["met5", 1.600, 617.100],
-    ["met5", 2379.820, 617.100],
+    ["met5", 2314.500, 617.100],
     ["met5", 1.600, 569.500],
-    ["met5", 2379.820, 569.500],
+    ["met5", 2314.500, 569.500],
     ["met5", 1.600, 521.900],
-    ["met5", 2379.820, 521.900],
+    ["met5", 2314.500, 521.900],
     ["met5", 1.600, 474.300],
-    ["met5", 2379.820, 474.300],
+    ["met5", 2314.500, 474.300],
     ["met5", 1.600, 426.700],
-    ["met5", 2379.820, 426.700],
+    ["met5", 2314.500, 426.700],
     ["met5", 1.600, 379.100],
-    ["met5", 2379.820, 379.100],
+    ["met5", 2314.500, 379.100],
     ["met5", 1.600, 331.500],
-    ["met5", 2379.820, 331.500],
+    ["met5", 2314.500, 331.500],
     ["met5", 1.600, 283.900],
-    ["met5", 2379.820, 283.900],
+    ["met5", 2314.500, 283.900],
     ["met5", 1.600, 236.300],
-    ["met5", 2379.820, 236.300],
+    ["met5", 2314.500, 236.300],
     ["met5", 1.600, 188.700],
-    ["met5", 2379.820, 188.700],
+    ["met5", 2314.500, 188.700],
     ["met5", 1.600, 141.100],
-    ["met5", 2379.820, 141.100],
+    ["met5", 2314.500, 141.100],
     ["met5", 1.600, 93.500],
-    ["met5", 2379.820, 93.500],
+    ["met5", 2314.500, 93.500],
     ["met5", 1.600, 45.900],
-    ["met5", 2379.820, 45.900],
+    ["met5", 2314.500, 45.900],
 ]
 sources.vssd1 = [
     ["met5", 1.600, 2068.900],
-    ["met5", 2379.820, 2068.900],
+    ["met5", 2314.500, 2068.900],
     ["met5", 1.600, 2021.300],
-    ["met5", 2379.820, 2021.300],
+    ["met5", 2314.500, 2021.300],
     ["met5", 1.600, 1973.700],
-    ["met5", 2379.820, 1973.700],
+    ["met5", 2314.500, 1973.700],
     ["met5", 1.600, 1926.100],
-    ["met5", 2379.820, 1926.100],
+    ["met5", 2314.500, 1926.100],
     ["met5", 1.600, 1878.500],
-    ["met5", 2379.820, 1878.500],
+    ["met5", 2314.500, 1878.500],
     ["met5", 1.600, 1830.900],
-    ["met5", 2379.820, 1830.900],
+    ["met5", 2314.500, 1830.900],
     ["met5", 1.600, 1783.300],
-    ["met5", 2379.820, 1783.300],
+    ["met5", 2314.500, 1783.300],
     ["met5", 1.600, 1735.700],
-    ["met5", 2379.820, 1735.700],
+    ["met5", 2314.500, 1735.700],
     ["met5", 1.600, 1688.100],
-    ["met5", 2379.820, 1688.100],
+    ["met5", 2314.500, 1688.100],
     ["met5", 1.600, 1640.500],
-    ["met5", 2379.820, 1640.500],
+    ["met5", 2314.500, 1640.500],
     ["met5", 1.600, 1592.900],
-    ["met5", 2379.820, 1592.900],
+    ["met5", 2314.500, 1592.900],
     ["met5", 1.600, 1545.300],
-    ["met5", 2379.820, 1545.300],
+    ["met5", 2314.500, 1545.300],
     ["met5", 1.600, 1497.700],
-    ["met5", 2379.820, 1497.700],
+    ["met5", 2314.500, 1497.700],
     ["met5", 1.600, 1450.100],
-    ["met5", 2379.820, 1450.100],
+    ["met5", 2314.500, 1450.100],
     ["met5", 1.600, 1402.500],
-    ["met5", 2379.820, 1402.500],
+    ["met5", 2314.500, 1402.500],
     ["met5", 1.600, 1354.900],
-    ["met5", 2379.820, 1354.900],
+    ["met5", 2314.500, 1354.900],
     ["met5", 1.600, 1307.300],
-    ["met5", 2379.820, 1307.300],
+    ["met5", 2314.500, 1307.300],
     ["met5", 1.600, 1259.700],
-    ["met5", 2379.820, 1259.700],
+    ["met5", 2314.500, 1259.700],
     ["met5", 1.600, 1212.100],
-    ["met5", 2379.820, 1212.100],
+    ["met5", 2314.500, 1212.100],
     ["met5", 1.600, 1164.500],
-    ["met5", 2379.820, 1164.500],
+    ["met5", 2314.500, 1164.500],
     ["met5", 1.600, 1116.900],
-    ["met5", 2379.820, 1116.900],
+    ["met5", 2314.500, 1116.900],
     ["met5", 1.600, 1069.300],
-    ["met5", 2379.820, 1069.300],
+    ["met5", 2314.500, 1069.300],
     ["met5", 1.600, 1021.700],
-    ["met5", 2379.820, 1021.700],
+    ["met5", 2314.500, 1021.700],
     ["met5", 1.600, 974.100],
-    ["met5", 2379.820, 974.100],
+    ["met5", 2314.500, 974.100],
     ["met5", 1.600, 926.500],
-    ["met5", 2379.820, 926.500],
+    ["met5", 2314.500, 926.500],
     ["met5", 1.600, 878.900],
-    ["met5", 2379.820, 878.900],
+    ["met5", 2314.500, 878.900],
     ["met5", 1.600, 831.300],
-    ["met5", 2379.820, 831.300],
+    ["met5", 2314.500, 831.300],
     ["met5", 1.600, 783.700],
-    ["met5", 2379.820, 783.700],
+    ["met5", 2314.500, 783.700],
     ["met5", 1.600, 736.100],
-    ["met5", 2379.820, 736.100],
+    ["met5", 2314.500, 736.100],
     ["met5", 1.600, 688.500],
-    ["met5", 2379.820, 688.500],
+    ["met5", 2314.500, 688.500],
     ["met5", 1.600, 640.900],
-    ["met5", 2379.820, 640.900],
+    ["met5", 2314.500, 640.900],
     ["met5", 1.600, 593.300],
-    ["met5", 2379.820, 593.300],
+    ["met5", 2314.500, 593.300],
     ["met5", 1.600, 545.700],
-    ["met5", 2379.820, 545.700],
+    ["met5", 2314.500, 545.700],
     ["met5", 1.600, 498.100],
-    ["met5", 2379.820, 498.100],
+    ["met5", 2314.500, 498.100],
     ["met5", 1.600, 450.500],
-    ["met5", 2379.820, 450.500],
+    ["met5", 2314.500, 450.500],
     ["met5", 1.600, 402.900],
-    ["met5", 2379.820, 402.900],
+    ["met5", 2314.500, 402.900],
     ["met5", 1.600, 355.300],
-    ["met5", 2379.820, 355.300],
+    ["met5", 2314.500, 355.300],
     ["met5", 1.600, 307.700],
-    ["met5", 2379.820, 307.700],
+    ["met5", 2314.500, 307.700],
     ["met5", 1.600, 260.100],
-    ["met5", 2379.820, 260.100],
+    ["met5", 2314.500, 260.100],
     ["met5", 1.600, 212.500],
-    ["met5", 2379.820, 212.500],
+    ["met5", 2314.500, 212.500],
     ["met5", 1.600, 164.900],
-    ["met5", 2379.820, 164.900],
+    ["met5", 2314.500, 164.900],
     ["met5", 1.600, 117.300],
-    ["met5", 2379.820, 117.300],
+    ["met5", 2314.500, 117.300],
     ["met5", 1.600, 69.700],
-    ["met5", 2379.820, 69.700],
+    ["met5", 2314.500, 69.700],
     ["met5", 1.600, 22.100],
-    ["met5", 2379.820, 22.100],
+    ["met5", 2314.500, 22.100],
 ]
