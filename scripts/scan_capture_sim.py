@@ -45,6 +45,134 @@ def flop_instances(netlists, module):
             if FLOP_CELL.fullmatch(cell) and not name.lstrip("\\").startswith(SPARE_PREFIX)}
 
 
+# CLOCK GATES
+# A flop's clock is followed back from its CLK pin through buffers and inverters, across
+# partition ports into the parent, to a level port or to the first other cell (the OR of a port 0
+# clock mux). Every kit clock gate on the way is taken, and the path goes on from its CLK pin.
+GATE_CELL = re.compile(r"sky130_fd_sc_hd__(s?)dlclkp_\d+")
+BUFFER_CELL = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv|bufinv|clkdlybuf4s\d+|"
+                         r"dlygate4sd\d|dlymetal6s\dp)_\d+")
+CONSTANT = re.compile(r"\d*'[bh][01]")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+INSTANCE_BODY = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+
+# Flops that the RTL puts behind a gate of their own scope (test protocol, section Scan,
+# subsection Clock gates in capture). The gate's name follows from the flop's.
+GATE_GROUPS = [
+    ("engine entry", re.compile(r"(.*\.u_entry\.)(x_q|remaining_q|slope_q)\[\d+\]\S*"),
+     r"\1u_entry_gate.u_cell"),
+    ("engine fill bank", re.compile(r"(.*\.)g_entry\[\d+\]\.u_entry\.fill_(valid_q|x_q\[\d+\])\S*"),
+     r"\1u_fill_gate.u_cell"),
+    ("collar capture register", re.compile(r"(.*\.)dout([01])_q\[\d+\]\S*"), r"\1u_capture\2_gate.u_cell"),
+]
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def cell_outputs(cell_models):
+    outputs = {}
+    module = re.compile(r"^\s*module\s+(sky130_fd_sc_hd__\w+)\s*\((.*?)^\s*endmodule", re.S | re.M)
+    for model in cell_models:
+        for name, body in module.findall(Path(model).read_text(errors="replace")):
+            outputs.setdefault(name, set()).update(re.findall(r"^\s*output\s+(?:wire\s+|reg\s+)?(\w+)", body, re.M))
+    return outputs
+
+
+class Module:
+    def __init__(self, text, outputs):
+        ports = top_ports(text)
+        self.inputs = {name for name, (direction, _) in ports.items() if direction == "input"}
+        self.cells = {}
+        self.pins = {}
+        self.drivers = {}
+        for cell, name, body in INSTANCE_BODY.findall(text):
+            if cell == "module":
+                continue
+            name = name.lstrip("\\")
+            self.cells[name] = cell
+            self.pins[name] = {pin: net_name(net) for pin, net in CONNECTION.findall(body)}
+            for pin in outputs.get(cell, ()):
+                net = self.pins[name].get(pin)
+                if net:
+                    self.drivers[net] = (name, pin)
+
+
+class ClockPaths:
+    def __init__(self, netlists, level, partitions, cell_models):
+        outputs = cell_outputs(cell_models)
+        self.modules = {}
+        for module in {level} | set(partitions.values()):
+            text = module_text(netlists, module)
+            if text is None:
+                raise CannotRun(f"module {module} not found in {' '.join(netlists)}")
+            self.modules[module] = Module(text, outputs)
+        self.level = level
+        self.partitions = partitions
+
+    def module(self, path):
+        return self.modules[self.partitions[path[-1]] if path else self.level]
+
+    # Gates from the flop outwards, each as (path, instance, cell), and where the path ends.
+    def trace(self, path, flop):
+        path = tuple(path)
+        module = self.module(path)
+        net = module.pins.get(flop, {}).get("CLK")
+        gates = []
+        seen = set()
+        while True:
+            if net is None:
+                return gates, "an unconnected pin"
+            if (path, net) in seen:
+                return gates, f"loop at net {net}"
+            seen.add((path, net))
+            if net in module.inputs:
+                if not path:
+                    return gates, f"port {net}"
+                net = self.module(path[:-1]).pins[path[-1]].get(net)
+                path = path[:-1]
+                module = self.module(path)
+                continue
+            if CONSTANT.fullmatch(net):
+                return gates, f"constant {net}"
+            driver = module.drivers.get(net)
+            if driver is None:
+                return gates, f"undriven net {net}"
+            instance, _ = driver
+            cell = module.cells[instance]
+            if GATE_CELL.fullmatch(cell):
+                gates.append((path, instance, cell))
+                net = module.pins[instance].get("CLK")
+            elif BUFFER_CELL.fullmatch(cell):
+                net = module.pins[instance].get("A")
+            else:
+                return gates, f"{cell.replace('sky130_fd_sc_hd__', '')} {'.'.join(path + (instance,))}"
+
+    # A GATE pin tied off leaves the flops behind it capturing or holding whatever the
+    # simulation shows, so it is caught here.
+    def tied_enable(self, path, gate):
+        module = self.module(path)
+        net = module.pins[gate].get("GATE")
+        while net is not None and not CONSTANT.fullmatch(net):
+            driver = module.drivers.get(net)
+            if driver is None:
+                return None
+            instance, pin = driver
+            cell = module.cells[instance]
+            if re.fullmatch(r"sky130_fd_sc_hd__conb_\d+", cell):
+                return "1" if pin == "HI" else "0"
+            if not re.fullmatch(r"sky130_fd_sc_hd__(buf|clkbuf)_\d+", cell):
+                return None
+            net = module.pins[instance].get("A")
+        return None if net is None else net[-1]
+
+
+def gate_group(name):
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"(u_engine|_l|_b)\d+", r"\1*", name))
+
+
 def reference(path, name):
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
         leaf = name
@@ -55,13 +183,15 @@ def reference(path, name):
 
 # TESTBENCH
 # Every pattern is loaded while the previous one is unloaded, with both clocks at the shift
-# period. Q and D of every scan flop are sampled 1 ns before the capture edge, the one clock
-# pulses once at its capture period, and the other stays low.
+# period. Q and D of every scan flop, and GATE and SCE of every clock gate in front of one, are
+# sampled 1 ns before the capture edge, the one clock pulses once at its capture period, and the
+# other stays low. A gate's latch is open while its clock is low, so it passes the edge with the
+# values sampled.
 # The samples are taken in one always block on a strobe, into one-bit elements at fixed
 # indices. Do not move them into a task that takes the pattern number: Verilator then turns
 # every read into an update of a packed word at a run-time index, once for each call, and the
 # C++ compiler needs hours for the 25,510 reads of the top.
-def write_testbench(path, level, ports, chain_count, longest, patterns, flops, capture_periods):
+def write_testbench(path, level, ports, chain_count, longest, patterns, flops, gates, capture_periods):
     half = SHIFT_PERIOD_NS / 2
     clocks = LEVELS[level]["clocks"]
     count = len(patterns)
@@ -76,6 +206,9 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops, c
     lines.append(f"  logic [{longest - 1}:0] unloaded [{count}][{chain_count}];")
     lines.append(f"  logic q_now [{chain_count}][{longest}];")
     lines.append(f"  logic d_now [{chain_count}][{longest}];")
+    gate_count = max(len(gates), 1)
+    lines.append(f"  logic gate_now [{gate_count}];")
+    lines.append(f"  logic test_enable_now [{gate_count}];")
     lines.append("  logic sample_strobe;")
     lines.append("")
     connections = ",\n".join(f"    .{name}({name})" for name in sorted(ports))
@@ -87,6 +220,10 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops, c
         for position, cell in enumerate(cells):
             lines.append(f"    q_now[{chain}][{position}] = {cell}.Q;")
             lines.append(f"    d_now[{chain}][{position}] = {cell}.D;")
+    for index, (gate, scan_enabled) in enumerate(gates):
+        test_enable = f"{gate}.SCE" if scan_enabled else "1'b0"
+        lines.append(f"    gate_now[{index}] = {gate}.GATE;")
+        lines.append(f"    test_enable_now[{index}] = {test_enable};")
     lines.append("  end")
     lines.append("")
 
@@ -100,6 +237,9 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops, c
     lines.append('      $display("CAPTURE_Q %0d %0d %b", pattern, chain, q_bits);')
     lines.append('      $display("CAPTURE_D %0d %0d %b", pattern, chain, d_bits);')
     lines.append("    end")
+    if gates:
+        lines.append(f"    for (int gate = 0; gate < {len(gates)}; gate++)")
+        lines.append('      $display("CAPTURE_GATE %0d %0d %b%b", pattern, gate, gate_now[gate], test_enable_now[gate]);')
     lines.append("  endtask")
     lines.append("")
 
@@ -162,7 +302,7 @@ def write_testbench(path, level, ports, chain_count, longest, patterns, flops, c
     path.write_text("\n".join(lines) + "\n")
 
 
-def read_samples(log, count, chain_count, longest):
+def read_samples(log, count, chain_count, longest, gate_count):
     text = Path(log).read_text()
     if "CAPTURE_DONE" not in text:
         raise CannotRun(f"simulation did not finish (see {log})")
@@ -175,13 +315,34 @@ def read_samples(log, count, chain_count, longest):
                 bits = samples.get((kind, pattern, chain))
                 if bits is None or len(bits) != longest:
                     raise CannotRun(f"no complete {kind} sample of chain {chain}, pattern {pattern} in {log}")
+    for pattern, gate, bits in re.findall(r"CAPTURE_GATE\s+(\d+)\s+(\d+)\s+([01xzXZ]{2})\b", text):
+        samples[("GATE", int(pattern), int(gate))] = bits.lower()
+    for pattern in range(count):
+        for gate in range(gate_count):
+            if ("GATE", pattern, gate) not in samples:
+                raise CannotRun(f"no sample of clock gate {gate}, pattern {pattern} in {log}")
     return samples
+
+
+# Four-state OR of GATE and SCE, then AND along the path: one closed gate holds the flop.
+def gate_passes(samples, pattern, gate_indices):
+    result = "1"
+    for index in gate_indices:
+        gate, test_enable = samples[("GATE", pattern, index)]
+        if "1" in (gate, test_enable):
+            continue
+        if gate == "0" and test_enable == "0":
+            return "0"
+        result = "x"
+    return result
 
 
 # JUDGEMENT
 # After a load of M cycles the cell at position p holds the bit shifted in at cycle M - 1 - p,
-# and the unload shows the cell at position L - 1 - k at its cycle k.
-def judge(samples, patterns, lengths, chain_clocks, longest):
+# and the unload shows the cell at position L - 1 - k at its cycle k. On the pulsed clock a flop
+# captures D when every gate in front of it passes the edge, and holds its load when one is
+# closed. An unknown gate enable is an error, as is an unknown D that would be captured.
+def judge(samples, patterns, lengths, chain_clocks, longest, flop_gates, gate_closures):
     results = {}
     for index, (clock, streams) in enumerate(patterns):
         for chain, length in lengths.items():
@@ -190,18 +351,28 @@ def judge(samples, patterns, lengths, chain_clocks, longest):
             q_bits = samples[("Q", index, chain)]
             d_bits = samples[("D", index, chain)]
             out_bits = samples[("OUT", index, chain)]
-            counts = results.setdefault((clock, chain), {"pulsed": pulsed, "compared": 0, "load": 0,
-                                                          "changed": 0, "unknown": 0, "x_out": 0, "wrong": 0,
-                                                          "first": None})
+            counts = results.setdefault((index, chain), {"clock": clock, "pulsed": pulsed, "compared": 0, "load": 0,
+                                                         "captured": 0, "gated": 0, "gate_x": 0,
+                                                         "changed": 0, "unknown": 0, "x_out": 0, "wrong": 0,
+                                                         "first": None})
             for position in range(length):
                 unloaded = out_bits[length - 1 - position]
                 if q_bits[position] != loaded[position]:
                     counts["load"] += 1
                 if pulsed:
-                    expected = d_bits[position]
-                    if expected not in "01":
-                        counts["unknown"] += 1
+                    passes = gate_passes(samples, index, flop_gates[chain][position])
+                    if passes == "x":
+                        counts["gate_x"] += 1
                         continue
+                    if passes == "0":
+                        counts["gated"] += 1
+                        expected = loaded[position]
+                    else:
+                        expected = d_bits[position]
+                        if expected not in "01":
+                            counts["unknown"] += 1
+                            continue
+                        counts["captured"] += 1
                 else:
                     expected = loaded[position]
                 counts["compared"] += 1
@@ -212,7 +383,15 @@ def judge(samples, patterns, lengths, chain_clocks, longest):
                 elif unloaded != expected:
                     counts["wrong"] += 1
                     if counts["first"] is None:
-                        counts["first"] = (index, position, expected, unloaded)
+                        source = "held" if pulsed and passes == "0" else "captured" if pulsed else "loaded"
+                        counts["first"] = (index, position, expected, unloaded, source)
+    for index, (clock, _) in enumerate(patterns):
+        for gate, closures in gate_closures.items():
+            if closures["clock"] == clock:
+                state = gate_passes(samples, index, [gate])
+                closures["edges"] += 1
+                closures["closed"] += state == "0"
+                closures["unknown"] += state == "x"
     return results
 
 
@@ -302,6 +481,67 @@ def main():
             print(f"scan_capture_sim: FAIL {failure}")
         return MISS
 
+    # CLOCK GATES
+    # A flop of a gate group must sit behind its own gate, and every gated flop must belong to a
+    # group. The simulation cannot show a gate that is missing or tied open, since the expected
+    # values follow the netlist.
+    paths = ClockPaths(arguments.netlist, arguments.level,
+                       {instance: "layer_engine" for instance in PARTITIONS[arguments.level].values()},
+                       arguments.cell_models)
+    gate_index = {}
+    gate_cells = []
+    gate_clocks = {}
+    flop_gates = {}
+    roots = {}
+    bypassed = {}
+    stray = []
+    for chain, cells in chains.items():
+        path = tuple(owners[chain])
+        flop_gates[chain] = []
+        for cell in cells:
+            gates, root = paths.trace(path, cell)
+            roots[root] = roots.get(root, 0) + 1
+            indices = []
+            for gate_path, instance, kind in gates:
+                key = (gate_path, instance)
+                if key not in gate_index:
+                    gate_index[key] = len(gate_cells)
+                    scan_enabled = GATE_CELL.fullmatch(kind).group(1) == "s"
+                    gate_cells.append((reference(list(gate_path), instance), scan_enabled))
+                indices.append(gate_index[key])
+                gate_clocks.setdefault(gate_index[key], set()).add(chain_clocks[chain])
+            flop_gates[chain].append(indices)
+            name = ".".join(path + (cell,))
+            for group, pattern, gate_name in GATE_GROUPS:
+                match = pattern.fullmatch(cell)
+                if match:
+                    own_gate = (path, match.expand(gate_name))
+                    if gate_index.get(own_gate) not in indices:
+                        bypassed.setdefault(group, []).append(
+                            f"{name} is not behind {'.'.join(own_gate[0] + (own_gate[1],))}")
+                    break
+            else:
+                if gates:
+                    stray.append(f"{name} is behind {'.'.join(gates[0][0] + (gates[0][1],))}")
+    for group, messages in sorted(bypassed.items()):
+        failures.append(f"{len(messages)} flops of the {group} group take their clock past their gate, "
+                        f"such as: {messages[0]}")
+    if stray:
+        failures.append(f"{len(stray)} flops of no gate group sit behind a clock gate, such as: {stray[0]}")
+    for (gate_path, instance), index in sorted(gate_index.items(), key=lambda item: item[1]):
+        tied = paths.tied_enable(gate_path, instance)
+        if tied is not None:
+            failures.append(f"clock gate {'.'.join(gate_path + (instance,))} has GATE tied to {tied}")
+        if len(gate_clocks[index]) > 1:
+            failures.append(f"clock gate {'.'.join(gate_path + (instance,))} feeds chains of "
+                            f"{' and '.join(sorted(gate_clocks[index]))}")
+    gate_names = {index: ".".join(key[0] + (key[1],)) for key, index in gate_index.items()}
+    gate_flops = {}
+    for chain, indices in flop_gates.items():
+        for gates in indices:
+            for index in gates:
+                gate_flops[index] = gate_flops.get(index, 0) + 1
+
     # PATTERNS
     # Random loads from a fixed seed, alternating the capture clock.
     generator = random.Random(SEED)
@@ -314,7 +554,7 @@ def main():
     # SIMULATION
     testbench = work / f"{BENCH}.sv"
     file_list = work / "scan_capture.f"
-    write_testbench(testbench, arguments.level, ports, chain_count, longest, patterns, references,
+    write_testbench(testbench, arguments.level, ports, chain_count, longest, patterns, references, gate_cells,
                     {**CAPTURE_PERIOD_NS, "pix_clk": arguments.pix_period_ns})
     write_file_list(file_list, testbench, arguments.netlist, arguments.cell_models)
     runs = [("event-driven", simulate_event_driven(arguments.sim, file_list, work / "sim.log", arguments.timeout,
@@ -328,29 +568,78 @@ def main():
                                                      work / "verilator.log", arguments.timeout, top=BENCH)))
 
     # REPORT
+    # One row for each pattern and chain. Captured flops take D, gated ones hold their load
+    # because a gate in front of them is closed.
     print(f"scan_capture_sim: {arguments.level}, {len(lengths)} chains, {len(patterns)} patterns "
           f"({PATTERNS_PER_CLOCK} per capture clock), seed {SEED}, pix_clk capture period {arguments.pix_period_ns:g} ns")
-    print(f"{'simulator':<13} {'capture':<8} {'chain':>5} {'clock':<7} {'flops':>5} {'compared':>8} "
-          f"{'changed':>7} {'load':>4} {'unknown D':>9} {'X out':>5} {'wrong':>5}  result")
+    ends = sorted(roots.items(), key=lambda item: (-item[1], item[0]))
+    print(f"scan_capture_sim: {len(gate_cells)} clock gates in front of "
+          f"{sum(1 for indices in flop_gates.values() for gates in indices if gates)} scan flops; clock paths end at "
+          + ", ".join(f"{root} ({count})" for root, count in ends[:6])
+          + (f" and {len(ends) - 6} more" if len(ends) > 6 else ""))
+    print(f"{'simulator':<13} {'pattern':>7} {'capture':<8} {'chain':>5} {'clock':<7} {'flops':>5} {'compared':>8} "
+          f"{'changed':>7} {'captured':>8} {'gated':>5} {'load':>4} {'unknown D':>9} {'gate X':>6} {'X out':>5} "
+          f"{'wrong':>5}  result")
+    closures = {}
     for simulator, log in runs:
-        samples = read_samples(log, len(patterns), chain_count, longest)
-        results = judge(samples, patterns, lengths, chain_clocks, longest)
-        for (clock, chain), counts in sorted(results.items(), key=lambda item: (item[0][0] != DEFAULT_CLOCK,
-                                                                                 item[0][0], item[0][1])):
-            passed = not (counts["load"] or counts["unknown"] or counts["x_out"] or counts["wrong"])
+        samples = read_samples(log, len(patterns), chain_count, longest, len(gate_cells))
+        closures[simulator] = {index: {"clock": next(iter(clocks)), "edges": 0, "closed": 0, "unknown": 0}
+                               for index, clocks in gate_clocks.items()}
+        results = judge(samples, patterns, lengths, chain_clocks, longest, flop_gates, closures[simulator])
+        totals = {}
+        for (pattern, chain), counts in sorted(results.items()):
+            passed = not (counts["load"] or counts["unknown"] or counts["gate_x"] or counts["x_out"]
+                          or counts["wrong"])
             state = "pulsed" if counts["pulsed"] else "held"
-            print(f"{simulator:<13} {clock:<8} {chain:>5} {state:<7} {lengths[chain]:>5} {counts['compared']:>8} "
-                  f"{counts['changed']:>7} {counts['load']:>4} {counts['unknown']:>9} {counts['x_out']:>5} "
+            print(f"{simulator:<13} {pattern:>7} {counts['clock']:<8} {chain:>5} {state:<7} {lengths[chain]:>5} "
+                  f"{counts['compared']:>8} {counts['changed']:>7} {counts['captured']:>8} {counts['gated']:>5} "
+                  f"{counts['load']:>4} {counts['unknown']:>9} {counts['gate_x']:>6} {counts['x_out']:>5} "
                   f"{counts['wrong']:>5}  {'pass' if passed else 'FAIL'}")
             if not passed:
-                message = (f"{simulator}: {clock} capture, chain {chain} ({state}): {counts['wrong']} wrong, "
-                           f"{counts['x_out']} X on scan_out, {counts['unknown']} D unknown, "
-                           f"{counts['load']} not loaded")
-                if counts["first"]:
-                    pattern, position, expected, unloaded = counts["first"]
-                    cell = ".".join(owners[chain] + [chains[chain][position]])
-                    message += f"; first: pattern {pattern}, {cell} expected {expected}, unloaded {unloaded}"
-                failures.append(message)
+                total = totals.setdefault((counts["clock"], chain), {"state": state, "wrong": 0, "x_out": 0,
+                                                                    "unknown": 0, "gate_x": 0, "load": 0,
+                                                                    "first": None})
+                for key in ("wrong", "x_out", "unknown", "gate_x", "load"):
+                    total[key] += counts[key]
+                total["first"] = total["first"] or counts["first"]
+        for (clock, chain), total in sorted(totals.items(), key=lambda item: (item[0][0] != DEFAULT_CLOCK, item[0])):
+            message = (f"{simulator}: {clock} capture, chain {chain} ({total['state']}): {total['wrong']} wrong, "
+                       f"{total['x_out']} X on scan_out, {total['unknown']} D unknown, "
+                       f"{total['gate_x']} gate enable unknown, {total['load']} not loaded")
+            if total["first"]:
+                pattern, position, expected, unloaded, source = total["first"]
+                cell = ".".join(owners[chain] + [chains[chain][position]])
+                message += (f"; first: pattern {pattern}, {cell} expected {expected} ({source}), "
+                            f"unloaded {unloaded}")
+            failures.append(message)
+
+    # GATE SUMMARY
+    # Gates are grouped by name with their indices starred. An edge is one capture on the gate's
+    # clock, and a closed edge holds every flop behind the gate.
+    groups = {}
+    for index, name in gate_names.items():
+        group = groups.setdefault(gate_group(name), {"gates": 0, "flops": 0, "members": []})
+        group["gates"] += 1
+        group["flops"] += gate_flops.get(index, 0)
+        group["members"].append(index)
+    ungated = sum(1 for indices in flop_gates.values() for gates in indices if not gates)
+    print(f"{'simulator':<13} {'clock gates':<70} {'gates':>5} {'flops':>5} {'edges':>5} {'closed':>6} {'X':>3}")
+    for simulator in closures:
+        for name, group in sorted(groups.items()):
+            edges = sum(closures[simulator][index]["edges"] for index in group["members"])
+            closed = sum(closures[simulator][index]["closed"] for index in group["members"])
+            unknown = sum(closures[simulator][index]["unknown"] for index in group["members"])
+            print(f"{simulator:<13} {name:<70} {group['gates']:>5} {group['flops']:>5} {edges:>5} {closed:>6} "
+                  f"{unknown:>3}")
+        print(f"{simulator:<13} {'(no gate)':<70} {0:>5} {ungated:>5}")
+    with open(work / "clock_gates.txt", "w") as listing:
+        listing.write("gate flops clock " + " ".join(f"closed_{simulator.replace('-', '_')}"
+                                                     for simulator in closures) + "\n")
+        for index, name in sorted(gate_names.items(), key=lambda item: item[1]):
+            listing.write(f"{name} {gate_flops.get(index, 0)} {closures[runs[0][0]][index]['clock']} "
+                          + " ".join(f"{closures[simulator][index]['closed']}/{closures[simulator][index]['edges']}"
+                                     for simulator in closures) + "\n")
+    print(f"scan_capture_sim: gates one by one in {work / 'clock_gates.txt'}")
 
     if failures:
         for failure in failures:
