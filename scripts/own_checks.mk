@@ -259,10 +259,14 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 
 # CAPTURE FAIL CASES
 # Two bad netlists that shift correctly and must fail the capture check in both simulators. On
-# the top, one pix_clk flop of chain 16 takes its clock from the hclk tree. On the partition,
+# the top, every 16th flop of chain 16 takes its clock from the hclk tree. On the partition,
 # every 16th flop of chain 2 takes its clock through an AND with scan_en, and so misses the
-# capture pulse.
+# capture pulse. Two more partition netlists defeat one entry's clock gate, by tying its GATE
+# pin high or by moving x_q[10] in front of it. The simulation agrees with either netlist, so
+# the check must find them in the clock paths, and the event-driven run is enough.
 own_capture_case = $(OWN_CASE_DIR)/$(1)
+own_capture_gate_miss_tied = clock gate u_group.0..u_slice.g_entry.0..u_entry.u_entry_gate.u_cell has GATE tied to 1
+own_capture_gate_miss_bypassed = 1 flops of the engine entry group take their clock past their gate$(comma) such as: u_group.0..u_slice.g_entry.0..u_entry.x_q.10.
 
 # After own_expect_miss, the same log must show the miss in the Verilator run as well.
 own_capture_verilator_miss = $(if $(OWN_VERILATOR),grep -q '^scan_capture_sim: FAIL Verilator: .*$(2)' $$log || { \
@@ -273,7 +277,7 @@ own-check-capture-fail-case-brassica_car:
 	@wrong=0; \
 	$(call own_expect_miss,scan_capture_wrong_clock,event-driven: [a-z_]* capture$(comma) chain 16 ., \
 	    $(OWN_PYTHON) tests/cases/scan_capture_wrong_clock.py --netlist $(call own_netlist,brassica_car) \
-	        --chains $(BUILD)/brassica_car/scan_chains.txt \
+	        --chains $(BUILD)/brassica_car/scan_chains.txt --stride 16 \
 	        --output $(call own_capture_case,scan_capture_wrong_clock)/brassica_car.v && \
 	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level brassica_car \
 	        $(patsubst $(call own_netlist,brassica_car),$(call own_capture_case,scan_capture_wrong_clock)/brassica_car.v,$(own_scan_brassica_car)) \
@@ -300,6 +304,12 @@ own-check-capture-fail-case-layer_engine:
 	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level layer_engine \
 	        $(patsubst $(call own_netlist,layer_engine),$(call own_capture_case,scan_capture_gated_clock)/unchained.v,$(own_scan_layer_engine)) \
 	        --sim "$(SIM_CMD)" --work $(call own_capture_case,scan_capture_gated_clock)/unchained) \
+	$(foreach fault,tied bypassed,$(call own_expect_miss,scan_capture_gate_$(fault),$(own_capture_gate_miss_$(fault)), \
+	    $(OWN_PYTHON) tests/cases/scan_capture_gate_bypassed.py --netlist $(call own_netlist,layer_engine) \
+	        --fault $(fault) --output $(call own_capture_case,scan_capture_gated_clock)/gate_$(fault).v && \
+	    $(OWN_PYTHON) scripts/scan_capture_sim.py --level layer_engine \
+	        $(patsubst $(call own_netlist,layer_engine),$(call own_capture_case,scan_capture_gated_clock)/gate_$(fault).v,$(own_scan_layer_engine)) \
+	        --sim "$(SIM_CMD)" --work $(call own_capture_case,scan_capture_gated_clock)/gate_$(fault))) \
 	exit $$wrong
 
 # Sign-off runs the whole set, CI the partition alone.
