@@ -189,10 +189,11 @@ Set-up
 Shift
 -----
 
-``scan_en`` is 1 and both clocks run together at 25 MHz (40 ns). The only
-clock gates are the two of every port 0 clock mux, and they follow
-``test_mode`` rather than ``scan_en``. The ``pix_clk`` gate is held open and
-the ``hclk`` gate closed through shift and capture. ``scan_in`` is driven at
+``scan_en`` is 1 and both clocks run together at 25 MHz (40 ns). Every clock
+gate in front of a scan flop takes ``scan_en`` as its test enable, so every
+flop shifts. The two gates of every port 0 clock mux follow ``test_mode``
+instead. Its ``pix_clk`` gate is held open and its ``hclk`` gate closed through
+shift and capture. ``scan_in`` is driven at
 most 12 ns after a rising edge, and ``scan_out`` is valid 12 ns before the next
 one. A load takes as many cycles as the longest chain. The shift clock is the
 same at both speed grades.
@@ -217,6 +218,47 @@ The scan outputs carry no data in the capture cycle, because the tester
 unloads them in the next shift. The constraints keep them timed outside
 ``shift`` with 30% of their clock's period (Brassica-CAR specification,
 section Speed grades).
+
+Clock gates in capture
+----------------------
+
+``scan_en`` is 0 in the capture cycle, so a flop behind a clock gate captures
+only if the gate's functional enable (``GATE``) is high at the capture edge.
+Otherwise the flop keeps the value that was shifted in. The gate's latch is
+transparent while its clock is low and holds through the high phase, so the
+enable that counts is the one settled before the rising edge. It follows from
+the loaded state like any D value. A pattern generator must therefore model the gates, and an expected
+value that ignores them is wrong for every gated flop whose D differs from its
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Flops behind each gate
+     - In capture
+   * - ``u_entry_gate`` of every engine entry, 64 in each engine
+     - ``step`` or ``insert`` of the entry
+     - ``x_q``, ``remaining_q`` and ``slope_q`` (23)
+     - captures only if the entry steps or inserts
+   * - ``u_fill_gate`` of every engine group, 8 in each engine
+     - ``step`` of the group
+     - the fill bank, ``fill_valid_q`` and ``fill_x_q`` of the group's eight
+       entries (104)
+     - captures only if the group steps
+   * - ``u_capture0_gate`` and ``u_capture1_gate`` of every collar
+     - the port's access flag or ``test_mode``
+     - ``dout0_q`` or ``dout1_q`` (32)
+     - always captures, because ``test_mode`` is 1
+   * - ``u_port0_gate`` and ``u_port1_gate`` of every collar
+     - the port's chip select and access flag, and for port 0 also its
+       first-edge flag and ``test_mode``
+     - none, they clock the SRAM macros
+     - no scan flop
+
+The gates of the port 0 clock mux are described under Shift. Every other scan
+flop has no gate on its clock path.
 
 Observation around the SRAMs
 ----------------------------
