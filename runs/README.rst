@@ -238,6 +238,16 @@ sits beside this table.
      - not run
      - not applicable
      - scan_capture.rst
+   * - scan capture with the release 1.3 clock gates, both grades
+     - both
+     - final netlists, both simulators
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - scan_capture.rst
    * - test protocol check
      - brassica_car
      - final netlists, both simulators
