@@ -10,7 +10,9 @@ S5 from the review of the revised plan. Row W1 checks a weak point that
 release 1.0 listed from reading the documents. Rows V1 to V3 come from the
 review of the 100 MHz speed grade, which runs ``pix_clk`` at 10.0 ns from the
 RTL of release 1.0. Rows C1 to C5 come from the review of the release 1.2
-clock plan, a trunk at both tops. Every fix below is part of the Brassica-CAR specification
+clock plan, a trunk at both tops. Rows P1 to P4 and M1 to M5 come from the review of the
+release 1.3 power plan, clock gating at the SRAM ports and the engine entries. Every fix below
+is part of the Brassica-CAR specification
 and the Brassica-CAR interface description.
 
 Top testbench runs are named ``top +test=NAME`` and partition bench runs
@@ -344,3 +346,99 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - baseline: 42.922 mW (80 MHz) and 49.308 mW (100 MHz) of clock
        network at the release 1.1 tops (``runs/clock_trunk.rst``). Release
        1.2 tops: 41.996 and 48.696 mW.
+   * - P1
+     - A gated SRAM port leaves its row open. The macro registers its chip
+       select on the rising edge and keeps the word line on through the low
+       phase, so a gate enabled by the select alone keeps port 1's row open
+       after its last read. In March C- element 1 port 0 then writes the row
+       that port 1 still holds, and in operation a later host write collides
+       with the loader's last read.
+     - serious
+     - Each port's gate is enabled by its access or the access of the cycle
+       before, registered on the port's own clock, so every burst ends with a
+       closing edge. Port 1's flag is set in reset. Port 0's flag runs on the
+       muxed clock, and a first-edge flag for each side of the mux passes
+       the first edge after power-up, a reset or a switch.
+     - ``make test-collar``: the closing-edge proof with every input free,
+       the directed collar test (port 0 writes the row that port 1 read
+       last) in both simulators at 12.5 and 10.0 ns, both failing on the
+       select-only copy; top ``+test=bist`` at both periods
+     - proof and test pass on the collar and fail on the copy (commit
+       c40d698, ``runs/collar_gating_test.rst``); BIST 5,167 cycles at
+       12.5 ns and 5,162 at 10.0 ns in both simulators
+   * - P2
+     - In ``capture`` the host request bus reached the port 0 gate's enable
+       untimed: ``test_mode`` holds ``csb0`` but not the select, and
+       ``host_en`` (``hclk``) would reach a gate on ``pix_clk``.
+     - serious
+     - The enable is taken after ``test_mode`` (the inverse of ``csb0``), and
+       ``test_mode`` also opens the port 0 gate, so the enable is constant
+       in test mode. The gate's enable pin joins the crossing endpoint lists
+       wherever ``csb0`` is one.
+     - sign-off's crossing check and the ``capture`` timing of both tops;
+       the gate enables in the worst-path excerpts
+     - crossings and slack pass at both tops in every mode (this release's
+       sign-off runs)
+   * - P3
+     - The power timer may charge gated clock pins at the clock's rate, so
+       neither sign-off's figure nor the project's split would show the
+       saving.
+     - serious
+     - One gated net is checked first. Sign-off's power run defines no clock
+       and takes the workload's rate on every pin. The timer with clocks
+       defined keeps the clock's rate only before the first gate. The split
+       deletes the clocks after finding the clock network and reads every
+       pin back at the workload's rate.
+     - ``make test-power-timer`` (a gate with four flops), the power split of
+       all four tops
+     - both figures take the workload's rate on gated pins (commit
+       f947443 and later, ``runs/power_recovery.rst``)
+   * - P4
+     - The block target rested on a saving in the Liberty view only: the
+       SRAM view charges the same energy on every clock edge, deselected or
+       not, so the first target could pass with the engines and the top cut
+       by only 28%.
+     - serious
+     - The block target is set on the engines and the top's own cells (at
+       most 72%), and the SRAM figure is a Liberty-view estimate with a
+       target of its own.
+     - the power split of both grades in the release record
+     - see the release 1.3 record (``runs/power_recovery.rst``)
+   * - M1
+     - The loader reads about 2,048 times a tile (reads in flight are
+       repeated), not 512.
+     - minor
+     - Plan corrected. The SRAM target still holds.
+     - the power split's SRAM figure
+     - see the release 1.3 record
+   * - M2
+     - BIST cycle counts were not named for both periods.
+     - minor
+     - 5,167 cycles at 12.5 ns and 5,162 at 10.0 ns.
+     - top ``+test=bist`` at both periods
+     - pass, both simulators (``make bench-periods`` on commit c40d698)
+   * - M3
+     - "Every gate's test enable is ``scan_en``" would take in the port 0
+       clock mux's gates, whose test enables are set otherwise.
+     - minor
+     - Only the new gates take ``scan_en``. The mux gates keep theirs.
+     - the scan shift and capture checks of both levels
+     - pass at both grades in both simulators (``runs/scan_capture.rst``)
+   * - M4
+     - 64 ``sdlclkp_4`` cells would add about two rows to the partition at
+       54% and the outline may not grow.
+     - minor
+     - The gated registers lost their hold paths, so the partition's cells
+       fell by 16,366 um2 as scan cells and the outline shrank to 1,200
+       sites at 54%.
+     - the partition's floorplan report and sign-off's size figures
+     - core 552.00 x 476.00 um, 54.2% (80 MHz) and 54.7% (100 MHz) at the
+       first routed pass
+   * - M5
+     - The kit's model drives ``dout`` unknown after every rising edge, so
+       read data do not hold between reads.
+     - minor
+     - No logic and no check relies on read data between reads. The capture
+       registers load only in the cycle after an access.
+     - top bench and collar test read checks
+     - pass
