@@ -438,7 +438,6 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
      - The kit's model drives ``dout`` unknown after every rising edge, so
        read data do not hold between reads.
      - minor
-     - No logic and no check relies on read data between reads. The capture
-       registers load only in the cycle after an access.
+     - No logic and no check relies on read data between reads.
      - top bench and collar test read checks
      - pass

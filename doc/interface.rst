@@ -705,8 +705,8 @@ Register accesses
 Clock gating
 ============
 
-From release 1.3 the SRAM ports, the collars' read capture registers and the
-engines' active-edge entries run on gated clocks (specification, section
+From release 1.3 the SRAM ports and the engines' active-edge entries run on
+gated clocks (specification, section
 Clock gating). No port, register, cycle count or result seen at the ports
 changes with it:
 
@@ -718,8 +718,8 @@ changes with it:
   stays open after an access. A host write may follow the loader's last read
   of the same row in any cycle.
 * ``scan_en`` high opens every clock gate. In a capture the gates follow their
-  enables, so the entries' registers and the read capture registers hold
-  unless the loaded state enables them (test protocol, section Scan).
+  enables, so the entries' registers hold unless the loaded state enables them
+  (test protocol, section Scan).
 
 Resets
 ======

@@ -763,20 +763,15 @@ before.
      - the SRAM's ``clk0``, behind the port 0 clock mux
      - port 0 access (``!csb0``), ``port0_accessed_q``, the first-edge flag
        of the open side of the mux, or ``test_mode``
-   * - ``u_collar_l<r>_b<b>.u_capture1_gate``
-     - 8
-     - ``dout1_q`` (32 flops)
-     - ``port1_accessed_q`` or ``test_mode``
-   * - ``u_collar_l<r>_b<b>.u_capture0_gate``
-     - 8
-     - ``dout0_q`` (32 flops)
-     - ``port0_accessed_q`` or ``test_mode``
 
 Each entry's valid bit stays on the free clock, because a flush clears it
 without a step or an insert. In a gated entry the step and insert values need
 no hold path, and the slope loads on an insert alone. The fill pipeline, the
 parity registers, the merge, the line control and the output registers load
-nearly every cycle and stay ungated. The access term of each port is its chip
+nearly every cycle and stay ungated. The collars' read capture and compare
+registers stay on the ungated port clocks. Gating the capture registers was
+tried: each group of 32 spans the 680 um of its macro's edge, so its tree below
+the gate made its tap 0.5 ns later than the rest of the top. The access term of each port is its chip
 select taken after ``test_mode``, and each access flag is that term registered
 one cycle earlier on the port's own clock (``port0_accessed_q`` on the port 0
 clock, ``port1_accessed_q`` on ``pix_clk``).
@@ -807,14 +802,13 @@ the pixel reset.
 
 **Test.** In shift ``scan_en`` opens every new gate, so the chains reach every
 flop. In capture the functional enables decide. Test mode holds both chip
-selects off, opens the port 0 gate and both capture gates, and leaves the port
-1 gate and the engines' gates to their enables. The test protocol, section
+selects off, opens the port 0 gate, and leaves the port 1 gate and the
+engines' gates to their enables. The test protocol, section
 Scan, gives which flops hold in a capture.
 
 **Read data.** The macro drives ``dout`` unknown after every rising edge,
 selected or not, and after the last edge of a burst the output is not
-defined. No logic and no check relies on read data holding between reads. The
-capture registers load only in the cycle after an access.
+defined. No logic and no check relies on read data holding between reads.
 
 **Enable timing.** Each gate stands at the root of its leaves, so its clock
 arrives earlier than its registers' by the tree below it. The enable is timed

@@ -247,10 +247,6 @@ load.
      - the fill bank, ``fill_valid_q`` and ``fill_x_q`` of the group's eight
        entries (104)
      - captures only if the group steps
-   * - ``u_capture0_gate`` and ``u_capture1_gate`` of every collar
-     - the port's access flag or ``test_mode``
-     - ``dout0_q`` or ``dout1_q`` (32)
-     - always captures, because ``test_mode`` is 1
    * - ``u_port0_gate`` and ``u_port1_gate`` of every collar
      - the port's chip select and access flag, and for port 0 also its
        first-edge flag and ``test_mode``

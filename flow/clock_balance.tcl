@@ -31,7 +31,7 @@ proc balance_clock {port} {
         dict set means [dict get $group name] [group_mean $group]
         puts [format "clock_balance: %s %s %.3f ns before" $port [dict get $group name] [dict get $means [dict get $group name]]]
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - [balance_target_offset $port]}]
     puts [format "clock_balance: %s target %.3f ns" $port $target]
     foreach group $::groups {
         if {[dict get $group port] ne $port} continue

@@ -74,25 +74,29 @@ foreach inst [$block getInsts] {
     }
 }
 # Each register group behind a clock gate gets a tree of its own below the gate, which stands
-# among its tap's leaves. The port 0 clock muxes' own gates feed their output gate and are no
-# roots.
+# among its tap's leaves. These trees are built first, so that the trees of the taps and muxes
+# count the time behind each gate and start the gate that much earlier than the registers
+# beside it. Built in one pass with the taps, the registers behind the capture gates came up to
+# 1.8 ns later than those beside them. The port 0 clock muxes' own gates feed their output gate
+# and are no roots.
 set mux_gates {}
 foreach pattern $cts_free_pins {
     foreach pin [get_pins -quiet $pattern] {
         lappend mux_gates [get_full_name [get_cells -of_objects $pin]]
     }
 }
-set gated_nets 0
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
     if {[string map {\\ {}} [$inst getName]] in $mux_gates} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
-        lappend leaf_nets [$net getName]
-        incr gated_nets
+        lappend gated_nets [$net getName]
     }
 }
-puts "clock_leaves: $gated_nets gated nets get a tree below their gate"
+puts "clock_leaves: [llength $gated_nets] gated nets get a tree below their gate"
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $cts_buffers -max_skew $cts_max_skew \
+    -max_sink_slew $cts_max_sink_slew {*}$cts_options {*}$cts_leaf_options
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -max_skew $cts_max_skew \
     -max_sink_slew $cts_max_sink_slew {*}$cts_options {*}$cts_leaf_options
 source flow/clock_balance.tcl

@@ -56,7 +56,7 @@ proc rebalance_round {round} {
         }
         # The first round fixes the target, so that later rounds do not chase a moving one.
         if {![dict exists $::rebalance_targets $port]} {
-            dict set ::rebalance_targets $port [tcl::mathfunc::max {*}$floors]
+            dict set ::rebalance_targets $port [expr {[tcl::mathfunc::max {*}$floors] - [balance_target_offset $port]}]
         }
         set target [dict get $::rebalance_targets $port]
         puts [format "clock_rebalance: round %d, %s target %.3f ns, groups %.3f to %.3f ns" $round $port $target \

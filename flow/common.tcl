@@ -272,3 +272,42 @@ proc clock_gate_source_net {net} {
     }
     return $net
 }
+
+# Each clock gate moves to the centre of the registers that it drives, so that it stands at the
+# root of its leaves and its own wire is short. The next legalization settles it.
+proc place_gates_at_leaves {nets} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        set gate NULL
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set gate $inst
+                continue
+            }
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$gate eq "NULL" || [llength $xs] == 0 || [$gate getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+        set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        incr moved
+    }
+    puts "place_gates_at_leaves: $moved clock gates moved to the centre of their registers"
+}
+
+# The balance brings a clock's groups to its latest group, less this offset where the level sets
+# one (balance_target_offsets, by clock port).
+proc balance_target_offset {port} {
+    if {[info exists ::balance_target_offsets] && [dict exists $::balance_target_offsets $port]} {
+        return [dict get $::balance_target_offsets $port]
+    }
+    return 0.0
+}

@@ -33,6 +33,25 @@ if {[info exists cts_max_slew]} {
 }
 if {[info exists clock_trunk]} {
     source flow/clock_leaves.tcl
+} elseif {[info exists gated_tree_options]} {
+    # The trees below the clock gates are built first, each as one shallow cluster, and the
+    # clock's tree then counts the time behind each gate and reaches the gates that much
+    # earlier than the registers beside them.
+    set gated_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+            lappend gated_nets [$net getName]
+        }
+    }
+    puts "cts: [llength $gated_nets] gated nets get a tree below their gate"
+    place_gates_at_leaves $gated_nets
+    detailed_placement
+    clock_tree_synthesis -clk_nets $gated_nets -buf_list $cts_buffers -max_skew $cts_max_skew \
+        -max_sink_slew $cts_max_sink_slew {*}$cts_options {*}$gated_tree_options
+    clock_tree_synthesis -clk_nets [get_full_name [get_nets -of_objects [get_ports $clock_port]]] \
+        -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew {*}$cts_options
 } else {
     clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew {*}$cts_options
 }

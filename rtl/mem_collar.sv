@@ -62,8 +62,6 @@ module mem_collar (
   logic        port1_accessed_q;
   logic        port0_clock_a_open;
   logic        port0_clock_b_open;
-  logic        capture0_clk;
-  logic        capture1_clk;
   logic [46:0] port0_pins;
   logic [9:0]  port1_pins;
   logic [31:0] dout0_q;
@@ -179,27 +177,11 @@ module mem_collar (
   assign port1_pins   = {!port1_select, sram_addr1};
   assign dout1_bypass = {sram_din0[6:0], sram_wmask0, sram_web0, !port0_select, sram_addr0, port1_pins};
 
-  // The capture registers load only in the cycle after an access, and on every
-  // edge in test mode.
-  clock_gate u_capture0_gate (
-    .clk         (port0_clk),
-    .enable      (port0_accessed_q || test_mode),
-    .test_enable (scan_en),
-    .gated_clk   (capture0_clk)
-  );
-
-  clock_gate u_capture1_gate (
-    .clk         (pix_clk),
-    .enable      (port1_accessed_q || test_mode),
-    .test_enable (scan_en),
-    .gated_clk   (capture1_clk)
-  );
-
-  always_ff @(posedge capture0_clk) begin
+  always_ff @(posedge port0_clk) begin
     dout0_q <= test_mode ? sram_din0 : sram_dout0;
   end
 
-  always_ff @(posedge capture1_clk) begin
+  always_ff @(posedge pix_clk) begin
     dout1_q <= test_mode ? dout1_bypass : sram_dout1;
   end
 

@@ -363,8 +363,11 @@ if {[catch {
         }
         dict set clock_rise $name [sta::time_sta_ui [lindex [$clock waveform] 0]]
 
-        # Every driver on the clock's nets must carry parasitics.
+        # Every driver on the clock's nets must carry parasitics. A trunk tap that kept no sink
+        # drives a net with no load and no wire, which is left out.
         foreach net [sta::find_clk_nets $clock] {
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                    && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
             set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
                 [get_ports -quiet -of_objects $net -filter "direction == input"]]
             foreach driver $drivers {

@@ -63,7 +63,6 @@ GATE_GROUPS = [
      r"\1u_entry_gate.u_cell"),
     ("engine fill bank", re.compile(r"(.*\.)g_entry\[\d+\]\.u_entry\.fill_(valid_q|x_q\[\d+\])\S*"),
      r"\1u_fill_gate.u_cell"),
-    ("collar capture register", re.compile(r"(.*\.)dout([01])_q\[\d+\]\S*"), r"\1u_capture\2_gate.u_cell"),
 ]
 
 

@@ -10,10 +10,12 @@ set site_name       unithd
 set tap_cell        sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance    14.0
 # Repair may not add the smallest repeaters. One of them (inv_1) drove 130 um of the scan enable
-# tree, where sign-off read 0.69 ns of slew against 0.5 and this flow's timer less.
+# tree, where sign-off read 0.69 ns of slew against 0.5 and this flow's timer less. The clock
+# gates keep the RTL's strength.
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__buf_1
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__dlclkp_*
 }
 
 # STAGE SCRIPTS
@@ -258,6 +260,10 @@ set cts_leaf_options {-sink_clustering_size 24 -sink_clustering_max_diameter 150
 # the slow corner in ns, largest first. Groups within the tolerance get none.
 set balance_clocks      {pix_clk hclk}
 set balance_tolerance   0.05
+# The gated partitions' flops lie 2.08 ns behind their clock pin at ss (1.80 ns in release 1.2),
+# so the engines' group is 0.15 ns later than a mean of 4.0 ns allows. The top's groups are
+# brought 0.18 ns below it, inside the 0.4 ns of flat skew with the partitions' own spread.
+set balance_target_offsets {pix_clk 0.18}
 set rebalance_rounds    4
 set balance_macro_offset 8.0   ;# um from a partition's edge to the delay cell at its clock pin
 set balance_delay_cells {

@@ -9,8 +9,11 @@ set ground_net      vssd1
 set site_name       unithd
 set tap_cell        sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance    14.0
+# The clock gates stay at the RTL's strength: repair had cut 63 of the 72 to sdlclkp_1 and _2,
+# whose slower edges added to the partition's insertion delay.
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__dlclkp_*
 }
 
 # FLOORPLAN
@@ -100,6 +103,8 @@ set repair_corners {
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew     0.15
 set cts_max_sink_slew 0.30   ;# ns at the slow corner, where sign-off allows 0.15 ns at typical
+set clock_gate_pattern {sky130_fd_sc_hd__*lclkp_*}
+set gated_tree_options {-sink_clustering_size 64 -sink_clustering_max_diameter 250}
 set tie_cell         sky130_fd_sc_hd__conb_1
 set port_buffer      sky130_fd_sc_hd__buf_2   ;# the driver that the port budgets assume
 
