@@ -815,8 +815,9 @@ arrives earlier than its registers' by the tree below it. The enable is timed
 to the gate's own clock pin, where the latch closes. At 10.0 ns the enable
 path has the period less the gate's advance, the 0.4 ns setup uncertainty and
 the latch's setup, which is below zero at ss_100C_1v60 in the kit's view. In
-the partition the tree builder reported the gates up to 1.18 ns ahead of the
-registers, which leaves about 8.4 ns from the launching register's clock pin.
+the partition the gates stand at the centre of their registers, and the tree
+builder reported them up to 1.07 ns ahead of the registers, which leaves about
+8.5 ns from the launching register's clock pin.
 The entry gates' enables (a registered line start, or a registered record
 valid through the group pick and the entry's index compare) and the fill
 gates' (a registered line start) need a fraction of that. In the top the port

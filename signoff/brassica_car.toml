@@ -131,8 +131,8 @@ reason = "Outside BIST the controller's port 0 enable is low and holds still, an
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.host_en", "u_ahb_slave.host_wdata"]
-to = ["u_sram_l*_b*.u_macro.csb0", "u_sram_l*_b*.u_macro.din0", "u_collar_l*_b*.u_port0_gate.u_cell.GATE", "u_collar_l*_b*.port0_accessed_q"]
+from = ["u_ahb_slave.host_en", "u_ahb_slave.host_addr", "u_ahb_slave.host_wdata"]
+to = ["u_sram_l*_b*.u_macro.csb0", "u_sram_l*_b*.u_macro.addr0", "u_sram_l*_b*.u_macro.din0", "u_collar_l*_b*.u_port0_gate.u_cell.GATE", "u_collar_l*_b*.port0_accessed_q"]
 modes = ["bist"]
 reason = "During BIST bist_active holds every collar's port 0 multiplexers on the BIST controller, so the host request bus reaches the select, the port 0 input pins, the port 0 clock gate's enable and the access flag only through the unselected inputs. Window accesses get ERROR while BIST runs. Where synthesis shared gates between a multiplexer's inputs, the path stays in the structure although the select blocks it."
 
