@@ -13,6 +13,6 @@ if [ ${#missing[@]} -gt 0 ]; then
 fi
 
 # Machine tools: not installable from a registry, so a missing one stops the run.
-for tool in signoff verilator openroad klayout; do
+for tool in signoff verilator openroad klayout yosys yosys-abc sby; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool" >&2; exit 1; }
 done
