@@ -23,8 +23,3 @@ set hold_trim_ladders {
     {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
      sky130_fd_sc_hd__buf_1}
 }
-
-# CLOCK BALANCE
-# The 100 MHz partition's flops lie 2.31 ns behind its clock pin at ss, later than the 80 MHz
-# partition's 2.08 ns, so this grade's top is balanced 0.26 ns below the engines.
-set balance_target_offsets {pix_clk 0.26}
