@@ -166,7 +166,7 @@ $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(or $$($(1)_THREADS),$(
             MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$($(1)_CORNER_MACRO_LIBS)
 # The checks and reports after placement read the layout but shape none of it, and the ECO stage
 # starts from the final layout.
-$(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl flow/eco.tcl,$$(wildcard flow/*.tcl)) \
+$(1)_FLOW_INPUTS = $$(filter-out flow/check_place.tcl flow/report_place.tcl flow/eco.tcl,$$(wildcard flow/*.tcl)) flow/metal_holes.py \
                    flow/settings/$(1).tcl $$($(1)_GRADE_SETTINGS) $$(wildcard flow/settings/pins/$(1)*.tcl) \
                    $(SIGNOFF_SDC_DIR)/sdc.tcl \
                    constraints/speed_grade.sdc $$(wildcard constraints/$(1).*.sdc) tools/tools.mk $(ROUTE_TOOL_HOOK) \

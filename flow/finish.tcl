@@ -11,6 +11,8 @@ proc fail {text} {
     incr ::failures
 }
 
+source flow/metal_holes.tcl
+
 # FILL
 filler_placement $fill_cells
 global_connect

@@ -193,6 +193,13 @@ from = ["u_ahb_slave.host_en", "u_ahb_slave.host_write", "u_ahb_slave.host_wmask
 modes = ["shift", "capture"]
 reason = "In test mode the port 0 side of every collar runs on pix_clk, so the host request bus (hclk) feeds the collars' bypass and observation registers and the SRAM pins, and the port 0 capture registers feed the AHB read data register (hclk). Only one clock pulses in a capture (test protocol, section Scan), so each such path is launched by the last shift edge and taken at the capture pulse or not at all. The SRAM chip selects are held off."
 
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.host_wmask"]
+to = ["u_collar_l*_b*.dout1_q"]
+modes = ["func", "bist"]
+reason = "The port 0 mask pins reach the port 1 capture register only through its scan bypass, which test_mode selects. In functional and BIST operation test_mode is 0 and the register takes the SRAM's dout1. Where synthesis shared gates between the mask and the bypass multiplexer, the path stays in the structure although the constant blocks it."
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

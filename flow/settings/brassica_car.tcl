@@ -325,6 +325,7 @@ set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}
 set clock_routing_layers    met3-met4
 set antenna_diode           sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin    30
+set metal_hole_min_area    0.2   ;# um2, the kit's m4.7
 set diode_macro_masters     {layer_engine}   ;# one diode beside each partition input
 set diode_offset            4.0              ;# um from the partition edge, outside the halo
 

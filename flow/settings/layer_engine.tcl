@@ -122,6 +122,7 @@ set repair_free_ports      {scan_en test_mode}
 set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set antenna_diode           sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin    30
+set metal_hole_min_area    0.2   ;# um2, the kit's m4.7
 
 # EXTRACTION
 # Routed timing uses the kit's rule files as sign-off does: max RC at the slow corner, min RC at
