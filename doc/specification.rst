@@ -720,7 +720,14 @@ so the budget is set as:
      - the engines' arrival, 3.78
 
 This leaves 0.22 ns of the 4.0 ns target for the difference between the
-flow's extraction and sign-off's and for the repairs after the tree. The skew
+flow's extraction and sign-off's and for the repairs after the tree.
+
+From release 1.3 the partitions' flops lie behind their clock gates, 2.08 ns
+(80 MHz) and 2.31 ns (100 MHz) behind the clock pin at ss in the views, so the
+engines' group comes 0.3 to 0.5 ns later than this budget. The top's
+``pix_clk`` groups are therefore balanced 0.18 ns below the engines'
+arrival. The top's registers then keep a mean under 4.0 ns, and the flat skew
+over the top and the partitions stays within its 0.4 ns. The skew
 target of 0.3 ns is shared by the balance of the groups (each within about
 0.1 ns of the target, the step of the smallest delay cell) and the spread of
 the leaves inside a group. ``hclk`` has no partition behind it, so its
