@@ -4,17 +4,18 @@ Power recovery by clock gating
 Release 1.3 gates the clocks that load rarely, in both grades from one commit
 (the architecture, section Release 1.3: power recovery by clock gating). Each
 collar gates ``clk1`` from ``pix_clk`` and ``clk0`` behind the port 0 clock
-mux, enabled by the port's chip select or the same select one cycle earlier,
-so every burst ends with a closing edge. Each active-edge entry of the layer
-engine, or a small group of entries with a common load condition, gets a
-clock gate enabled by its step, insert or flush. The fill pipeline, which
-loads nearly every cycle, stays on the free-running clock, and every new gate
-takes ``scan_en`` as its test enable. Cycle counts, ports and pins stay as in
-release 1.2.
+mux, enabled by the port's access or the access of the cycle before, so every
+burst ends with a closing edge. Each active-edge entry of the layer engine
+runs its x, remaining length and slope on a gate enabled by the line step or
+an insert into it, and each group's fill bank on a gate enabled by the line
+step. The valid bits, the fill pipeline and everything else that loads nearly
+every cycle stay on the free-running clock, and every new gate takes
+``scan_en`` as its test enable. Cycle counts, ports and pins stay as in
+release 1.2 (specification, section Clock gating).
 
-This record holds the baseline that the targets are measured against and the
-check of how the power timer treats a gated clock net. No layout has been
-made yet.
+This record holds the baseline that the targets are measured against, the
+check of how the power timer treats a gated clock net, the decisions of the
+layout and the results.
 
 Baseline
 --------
@@ -256,6 +257,75 @@ each of which must stop it with its message: a missing database, an unparsed
 activity line, a register in no group and a register in two groups. The
 check on groups also fired on a real layout: the first 100 MHz partition run
 stopped on its 10 spare flops, which then got their group.
+
+RTL and proofs
+--------------
+
+The gates stand in ``engine_entry`` (64 an engine, 23 flops each), in
+``engine_group`` (8 an engine, the fill bank's 104 flops) and in
+``mem_collar`` (one on each SRAM port). With the entries' x, remaining and
+slope loaded only on the gated edges, their hold paths are gone, and the
+partition's cells as scan cells fell from 147,639 to 131,273 um2.
+
+- The partition's placed netlist of each grade is proven cycle-equal to
+  release 1.2's RTL with each clock gate read as its registers' enable and the
+  registers paired one to one (``make equiv-r12-layer_engine``), and fails on
+  a planted reference fault and on a gate without its insert term
+  (``runs/gating_proofs.rst``). Each level's netlist is proven equal to the new
+  RTL as before.
+- The collar's closing edge is proven with every input free and checked by a
+  directed collar test in both simulators, both failing on a copy whose gates
+  follow the select alone (``runs/collar_gating_test.rst``). The proof found
+  that access flags kept on the source clocks miss a closing edge when the
+  mux passes edges of both sides within one stretch, so port 0's access flag
+  runs on the muxed clock without reset, and a first-edge flag on each side
+  serves power-up and resets.
+- The collars' capture registers were gated too, at first, by the access flag
+  of the cycle before. Each group of 32 spans its macro's 680 um edge, so its
+  tree below the gate made its tap up to 0.5 ns later than the rest and the
+  top's mean arrival 4.2 ns. They went back onto the free-running port clocks,
+  where release 1.2 had them.
+- The locked testbenches pass in both simulators at 10.0, 11.25 and 12.5 ns
+  (line latency 10, BIST 5,167 cycles at 12.5 ns and 5,162 at 10.0 ns).
+  The scan capture check now expects a flop behind a closed gate to hold
+  (``runs/scan_capture.rst``).
+
+Layout
+------
+
+- Outline. The partition's core is 1,200 sites by 175 rows (552.00 x
+  476.00 um) in place of 1,342 sites, so it lands on 54.2% (80 MHz) and 54.7%
+  (100 MHz) as before. The top follows: its die is 2,316.1 x 2,116.2 um, 65 um
+  narrower. The trunk's nodes and taps and the spare clusters are written
+  against anchors found from the placed macros (``flow/anchors.tcl``), so the
+  east strip's node, tap and spares moved with the engine column.
+- Pins. Every signal pin of each top stands at its table position from the
+  floorplan on, an east edge pin at its table height on the new east edge.
+  The pin move after routing is retired.
+- Clock trees. The trees below the gates are built first and the taps',
+  muxes' and partition roots' trees after them, which count the time behind
+  each gate. In one pass the registers behind the capture gates came up to
+  1.8 ns late. In the partition each gate moves to the centre of its
+  registers and its tree is one cluster, and repair may not shrink the gates.
+  The partition's insertion delay at ss fell from 2.28 to 2.08 ns at 80 MHz
+  (release 1.2: 1.80 ns), and is 2.31 ns at 100 MHz, where the tree builder
+  put one more level above the gates. Tried and dropped: a gate driving its 23
+  registers alone (2.00 ns, but 0.33 ns of slew at tt against 0.15), one
+  buffer below each entry gate (2.14 ns) and larger sink clusters in the root
+  tree (2.12 ns). The top's ``pix_clk`` groups are balanced 0.18 ns below the
+  engines, so the mean at its registers stays under 4.0 ns. At 100 MHz 0.22
+  and 0.26 ns gave 4.294 and 4.019 ns, both worse than 0.18 ns in the
+  database form.
+- Port gates. Each SRAM port gate stands 6 um outside its clock pin (port 0's
+  with its mux), after a port 1 gate placed by its tap needed a repeater that
+  broke the slew limit.
+- SRAM derate. The SRAM's derate is derived from process, voltage and
+  temperature at each corner (``runs/sram_derate.rst``): late 1.48 at ss,
+  early 0.73 at ff, 10% elsewhere.
+- Metal holes. Sign-off's DRC found one m4.7 marker on the first 100 MHz top,
+  a loop of a clock leaf net's own met4 wire around 0.18 um2, which the
+  router's check does not know. The finish stage now lists met4 holes under
+  0.2 um2 from the routed DEF and routes the nets at them again.
 
 Not checked
 -----------
