@@ -177,20 +177,15 @@ on the partitions.
      - east
      - one pin every 5.44 um, centred on the engine column, bit 0 at the south
 
-The clock and region code pins are placed at computed points. The host band
-and the scan pins are placed by the pin placer inside their bands, so their
-positions come from the netlist of each layout. To keep the pins of release
-1.1, each grade has a table of that release's pin positions
-(``flow/settings/pins/``). Placement, the clock tree and routing run with the
-pins in their bands, and the balance stage then moves every pin that is not
-at its table position there and routes only its net again, ahead of the
-routed repair. Placing the pins from the table in the floorplan changed the
-whole placement and cost the 100 MHz top 0.4 ns of setup on other paths (run
-record of the clock trunk, section Pins). The 100 MHz grade places only its
-two strobe pins from the table in the floorplan, since their cone into the
-tile sequencer has 4.0 ns and a strobe moved after placement put 434 um of
-wire into it (same record, section Pin decode). The host band and scan pins
-differ between the grades. The integration notes give the positions.
+Each grade has a table of release 1.1's pin positions
+(``flow/settings/pins/``), and from release 1.3 every signal pin stands at its
+table position from the floorplan on, so placement, the trunk and routing see
+the pins where the layout keeps them. A pin of the east edge keeps its table
+height on the die's east edge, which follows the partitions. Until release 1.2
+the pin placer put the host band and scan pins inside their bands and the
+balance stage moved them to the table after routing (run record of the clock
+trunk, sections Pins and Pin decode). The host band and scan pins differ
+between the grades. The integration notes give the positions.
 
 The coverage pins of each partition sit in bit order at mid-height on its east
 edge. Pixel ``i`` leaves on ``region_code[3i+2:3i]``, so its output pins lie
@@ -527,3 +522,51 @@ The top then widens only by the partitions' added width, in the engine
 column, and by at most 15 um for its strips. The Brassica-CAR specification,
 section Outline of the 100 MHz grade, gives the limits of this growth against
 the outline goals.
+
+Release 1.3
+===========
+
+The gated partition is smaller, so its core is 1,200 sites by 175 rows
+(552.00 x 476.00 um, die 557.52 x 481.44 um) at the same 54%, at both grades.
+The top's widths and heights follow from the macros as above, with the engine
+column 65.3 um narrower: the die is 2,316.10 x 2,116.16 um (4,901,224 um2)
+and the core 2,295.86 x 2,094.40 um. The heights, the SRAM rows, the channels
+and the partition channels do not change.
+
+The trunk's nodes and taps and the spare clusters of the top are written
+against anchors that the floorplan finds from the placed macros and the core
+(``flow/anchors.tcl``), not as die coordinates, so they move with the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Anchor
+     - Found from
+   * - ``core_x0``, ``core_x1``, ``core_y0``, ``core_y1``
+     - the core box
+   * - ``column0_x0`` to ``column1_x1``
+     - the boxes of SRAM banks 0 and 1 of every layer
+   * - ``row0_y0`` to ``row3_y1``
+     - the boxes of each layer's two SRAMs
+   * - ``lane0_y`` to ``lane3_y``
+     - the centre of each partition
+   * - ``engine_x0``, ``engine_x1``, ``engine_x``
+     - the engine column's box and centre
+   * - ``gap_x``, ``loader_x``, ``east_x``
+     - the middle of the inner gap, the loader channel and the east strip
+   * - ``south_y``, ``middle_y``, ``north_y``
+     - the middle of the port 1 channel of rows 0 and 1, the port 0 channel of
+       rows 1 and 2, and the port 1 channel of rows 2 and 3
+
+Each point of the settings is an expression of these anchors, such as
+``{$loader_x - 0.8} {$middle_y + 12.3}``, which gives release 1.2's point
+within 1 um on release 1.2's outline. The table of trunk points above gives
+those points.
+
+Each SRAM port gate stands 6 um outside its clock pin, port 0's with its mux,
+at the end of the SRAM's leaf. The tree builder builds the trees below the
+gates first and then the taps' and the muxes' trees, which count the time
+behind each gate. The top's ``pix_clk`` groups are balanced 0.18 ns below the
+engines' group, because the gated partitions' flops lie 2.08 ns (80 MHz) and
+2.31 ns (100 MHz) behind their clock pin (specification, section Trunk delay
+budget).
