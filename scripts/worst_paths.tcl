@@ -513,11 +513,11 @@ if {[catch {
     }
 
     # CLOCK GATE ENABLES
-    # The worst setup and hold checks at the clock gates' enable pins, which are timed to the
-    # gate's own clock pin and rarely rank among the worst.
+    # The worst setup and hold checks at the enable pins of the kit's clock gates (the lclkp
+    # cells), which are timed to the gate's own clock pin and rarely rank among the worst.
     set enables {}
     foreach pin [get_pins -quiet -hierarchical */GATE] {
-        if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} {
+        if {[string match *lclkp_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
             lappend enables $pin
         }
     }
