@@ -565,9 +565,10 @@ signoff-grade:
 # The layout pictures in doc/images are these rules' output, scaled down for the README.
 .PHONY: doc-images
 # The 80 MHz grade gives the partition and top pictures, and the 100 MHz grade a top picture of its own.
-doc-images: image-layer_engine image-brassica_car clock-image-brassica_car
+doc-images: image-layer_engine clock-image-layer_engine image-brassica_car clock-image-brassica_car
 	$(MAKE) --no-print-directory GRADE=100mhz image-brassica_car clock-image-brassica_car
 	convert $(BUILD)/layer_engine/reports/layer_engine.png -resize 600x doc/images/layer_engine.png
+	convert $(BUILD)/layer_engine/reports/layer_engine_clock.png -resize 600x doc/images/layer_engine_clock.png
 	convert $(BUILD)/brassica_car/reports/brassica_car.png -resize 450x doc/images/brassica_car.png
 	convert build/100mhz/brassica_car/reports/brassica_car.png -resize 450x doc/images/brassica_car_100mhz.png
 	convert $(BUILD)/brassica_car/reports/brassica_car_clock.png -resize 700x doc/images/brassica_car_clock.png
