@@ -566,7 +566,7 @@ those points.
 Each SRAM port gate stands 6 um outside its clock pin, port 0's with its mux,
 at the end of the SRAM's leaf. The tree builder builds the trees below the
 gates first and then the taps' and the muxes' trees, which count the time
-behind each gate. The top's ``pix_clk`` groups are balanced 0.18 ns below the
-engines' group, because the gated partitions' flops lie 2.08 ns (80 MHz) and
-2.31 ns (100 MHz) behind their clock pin (specification, section Trunk delay
-budget).
+behind each gate. The top's ``pix_clk`` groups are balanced 0.18 ns (80 MHz)
+and 0.15 ns (100 MHz) below the engines' group, because the gated partitions'
+flops lie 2.08 ns (80 MHz) and 2.31 ns (100 MHz) behind their clock pin
+(specification, section Trunk delay budget).

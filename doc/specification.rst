@@ -725,9 +725,14 @@ flow's extraction and sign-off's and for the repairs after the tree.
 From release 1.3 the partitions' flops lie behind their clock gates, 2.08 ns
 (80 MHz) and 2.31 ns (100 MHz) behind the clock pin at ss in the views, so the
 engines' group comes 0.3 to 0.5 ns later than this budget. The top's
-``pix_clk`` groups are therefore balanced 0.18 ns below the engines'
-arrival. The top's registers then keep a mean under 4.0 ns, and the flat skew
-over the top and the partitions stays within its 0.4 ns. The skew
+``pix_clk`` groups are therefore balanced below the engines' arrival, 0.18 ns
+at 80 MHz and 0.15 ns at 100 MHz. The top's registers then keep a mean under
+4.0 ns, and the flat skew over the top and the partitions stays within its
+0.4 ns. The offset is bounded from above as well: the partitions' scan chains
+end on their input registers, which drive the top's ``scan_out`` ports, and
+those registers may lie at most 0.15 ns after the top's mean. At 100 MHz an
+offset of 0.18 ns put the latest of them 0.159 ns after it, and 0.12 ns put
+the mean at 4.162 ns. The skew
 target of 0.3 ns is shared by the balance of the groups (each within about
 0.1 ns of the target, the step of the smallest delay cell) and the spread of
 the leaves inside a group. ``hclk`` has no partition behind it, so its

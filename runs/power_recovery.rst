@@ -312,10 +312,15 @@ Layout
   put one more level above the gates. Tried and dropped: a gate driving its 23
   registers alone (2.00 ns, but 0.33 ns of slew at tt against 0.15), one
   buffer below each entry gate (2.14 ns) and larger sink clusters in the root
-  tree (2.12 ns). The top's ``pix_clk`` groups are balanced 0.18 ns below the
-  engines, so the mean at its registers stays under 4.0 ns. At 100 MHz 0.22
-  and 0.26 ns gave 4.294 and 4.019 ns, both worse than 0.18 ns in the
-  database form.
+  tree (2.12 ns). The top's ``pix_clk`` groups are balanced below the
+  engines, so the mean at its registers stays under 4.0 ns: 0.18 ns at
+  80 MHz and 0.15 ns at 100 MHz. At 100 MHz 0.22 and 0.26 ns gave 4.294 and
+  4.019 ns, both worse than 0.18 ns in the database form. In the flat form
+  with sign-off's parasitics 0.18 ns left the engines' scan chain end on
+  ``scan_out[14]`` (``u_engine3/record_length_q[5]``) +0.159 ns from the
+  top's mean, over the 0.15 ns of the port register target; 0.12 ns raised
+  the mean to 4.162 ns; 0.15 ns gave a mean of at most 3.963 ns and the chain
+  end +0.147 ns, and was kept (run table).
 - Port gates. Each SRAM port gate stands 6 um outside its clock pin (port 0's
   with its mux), after a port 1 gate placed by its tap needed a repeater that
   broke the slew limit.

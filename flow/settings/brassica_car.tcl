@@ -262,7 +262,8 @@ set balance_clocks      {pix_clk hclk}
 set balance_tolerance   0.05
 # The gated partitions' flops lie 2.08 ns behind their clock pin at ss (1.80 ns in release 1.2),
 # so the engines' group is 0.15 ns later than a mean of 4.0 ns allows. The top's groups are
-# brought 0.18 ns below it, inside the 0.4 ns of flat skew with the partitions' own spread.
+# brought 0.18 ns below it, inside the 0.4 ns of flat skew with the partitions' own spread. The
+# 100 MHz grade sets its own offset.
 set balance_target_offsets {pix_clk 0.18}
 set rebalance_rounds    4
 set balance_macro_offset 8.0   ;# um from a partition's edge to the delay cell at its clock pin

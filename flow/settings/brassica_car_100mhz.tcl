@@ -23,3 +23,12 @@ set hold_trim_ladders {
     {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
      sky130_fd_sc_hd__buf_1}
 }
+
+# CLOCK BALANCE
+# The 100 MHz partition's flops lie 2.31 ns behind its clock pin at ss (2.08 ns at 80 MHz), and
+# its scan chains end on input registers whose paths reach the top's scan_out ports. With the
+# 80 MHz grade's 0.18 ns the latest of them (u_engine3, scan_out[14]) came 0.159 ns after the
+# mean of the top's registers, over the 0.15 ns that port registers may lie from it; with
+# 0.12 ns the mean rose to 4.162 ns, over its 4.0 ns. 0.15 ns keeps both (flat clock figures
+# with sign-off's parasitics, worst over modes and corners: mean 3.963 ns, chain end +0.147 ns).
+set balance_target_offsets {pix_clk 0.15}
