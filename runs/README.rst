@@ -909,3 +909,73 @@ sits beside this table.
      - not run
      - not applicable
      - collar_gating_test.rst
+   * - clock gates in the trees, first pass: capture registers of the
+       collars gated as well (not kept)
+     - brassica_car (80 MHz)
+     - clock tree; registers behind the capture gates up to 1.8 ns late in
+       one pass, their taps up to 0.5 ns late and the mean arrival at the
+       top's registers 4.2 ns in the next (target at most 4.0 ns)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - power_recovery.rst
+   * - partition trees below the gates, 80 MHz: each gate at the centre of
+       its registers, one cluster below it (kept), against a gate driving its
+       registers alone, one buffer below each entry gate and larger clusters
+       in the root tree (not kept)
+     - layer_engine (80 MHz)
+     - clock tree; insertion at ss 2.08 ns kept (2.28 ns before, release 1.2
+       1.80 ns); 2.00 ns with 0.33 ns of slew at tt (limit 0.15 ns), 2.14 ns
+       and 2.12 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 552.00 x 476.00 (core)
+     - power_recovery.rst
+   * - top balanced below the engines: 0.18 ns (kept at both grades), 0.22
+       and 0.26 ns at 100 MHz (not kept)
+     - brassica_car (both grades)
+     - balance; mean arrival of ``pix_clk`` at the top's registers in the
+       layout database 4.082, 4.294 and 4.019 ns at 100 MHz (0.26 ns left
+       0.323 ns of skew)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16 (top die)
+     - power_recovery.rst
+   * - sign-off of the gated layouts, all four levels (a28a496 and before);
+       one m4.7 marker at the 100 MHz top, then the finish stage's metal hole
+       step
+     - all four levels
+     - SIGNOFF PASS at every level after the metal hole step (drc failed
+       once at the 100 MHz top, a clock leaf net's met4 loop around 0.18 um2)
+     - +1.913 (80 MHz top), +1.104 (100 MHz top)
+     - 0
+     - +0.096 (80 MHz top), +0.131 (100 MHz top)
+     - not recorded
+     - 1 m4.7 marker, then 0
+     - 2,316.10 x 2,116.16 (top die), 557.52 x 481.44 (partition die)
+     - power_recovery.rst
+   * - 100 MHz top balanced 0.15 ns and 0.12 ns below its engines, against
+       0.18 ns (b685002): flat clock figures with sign-off's parasitics
+     - brassica_car (100 MHz)
+     - finish and sign-off (``--only slack``; 0.15 ns also in full, all
+       checks of the level passing); with 0.18 ns the engines' scan chain
+       end on ``scan_out[14]`` lay +0.159 ns from the top's mean (limit
+       0.15 ns); 0.12 ns: mean 4.162 ns (limit 4.0 ns), not kept; 0.15 ns:
+       mean at most 3.963 ns, chain end +0.147 ns, skew 0.239 ns, port 0
+       within 0.139 ns, flat skew 0.298 ns (kept)
+     - +1.103 (0.18 ns), +1.185 (0.12 ns), +1.114 (0.15 ns)
+     - 0
+     - +0.131, +0.097, +0.080
+     - not recorded
+     - 0 (0.15 ns)
+     - 2,316.10 x 2,116.16 (top die)
+     - power_recovery.rst
