@@ -22,8 +22,6 @@ def parse_arguments():
     parser.add_argument("--remove-port", action="append", default=[], help="output that only the netlist drives")
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="let each library clock gate stand for the enable of the registers behind it")
-    parser.add_argument("--control-rule-off", action="store_true",
-                        help="let the checker drop its control rule with one clock too")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--wall", type=int, default=1800, help="wall-clock budget in seconds")
     return parser.parse_args()
@@ -99,9 +97,7 @@ def main():
             channel.write(f"constants: {{{constants}}}\n")
         # With more than one clock the control rule is off: eqcheck then sees no glitch and no
         # crossing, which the constraints and the crossing checks cover instead.
-        # With one clock it is dropped only on request, where a gate's enable takes a reset.
-        control_off = len(arguments.clock) > 1 or arguments.control_rule_off
-        if control_off:
+        if len(arguments.clock) > 1:
             channel.write("control_rule: off\n")
         channel.write(f"threads: {arguments.threads}\n")
         channel.write(f"budget_wall_s: {arguments.wall}\n")
@@ -114,8 +110,7 @@ def main():
     # Only exit 0 is a proof. 2 is no answer, which a real difference can also end in.
     result = subprocess.run([arguments.checker, "--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(result.returncode, "refused or failed")
-    control_off = len(arguments.clock) > 1 or arguments.control_rule_off
-    rule = ", control rule off (glitches and crossings unchecked)" if control_off else ""
+    rule = ", control rule off (glitches and crossings unchecked)" if len(arguments.clock) > 1 else ""
     gates = ", clock gates read as enables" if arguments.gates_as_enables else ""
     print(f"equiv: {arguments.netlist} against the RTL: {verdict} (exit {result.returncode}){rule}{gates}")
     return result.returncode
