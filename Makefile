@@ -399,98 +399,6 @@ equiv-r12-gate-fail-case: $(BUILD)/layer_engine/equiv_r12_$(EQUIV_STAGE).log
 	    if [ $$status -eq 1 ]; then echo "equiv-r12-gate-fail-case: the faulty netlist was found different, as it must be"; \
 	    else echo "equiv-r12-gate-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
 
-# GATED HOST-SIDE UNITS AGAINST RELEASE 1.2
-# The register file, the pixel-side bridge and the tile sequencer gate the clocks of registers
-# that load only on a host write or a transfer. Each unit is synthesized alone from the RTL and
-# proven cycle-equal to its own RTL of release 1.2 (EQUIV_R12_COMMIT), with each clock gate read
-# as the enable of the flip-flops behind it, registers paired one to one and scan_en held at 0.
-# The release 1.2 copy of each unit gains the scan_en input after its clock, and leaves it
-# unread. The units' own SDC only names the clock, since the proof needs no timing. Where a gate
-# is also open in reset (R12_RESET_IN_GATE), its enable takes the reset, which the checker's
-# control rule refuses as a control hazard, so those proofs run with the rule off: the checker
-# then looks for no glitch on the gated clock. The gate's latch holds its enable through the
-# clock's high phase, so an asynchronous reset changes the gated clock only from the next low
-# phase, and the release is synchronous.
-R12_UNITS     := reg_file host_bridge_pix tile_sequencer
-R12_UNITS_DIR := $(BUILD)/r12_units
-reg_file_R12_CLOCK        := hclk
-reg_file_R12_RESET        := h_rst_sync_n
-reg_file_R12_RESET_IN_GATE := yes
-reg_file_R12_FILES        := rtl/sync_cell.sv rtl/handshake_source.sv rtl/event_receiver.sv rtl/clock_gate.sv rtl/reg_file.sv
-host_bridge_pix_R12_CLOCK := pix_clk
-host_bridge_pix_R12_RESET := pix_rst_sync_n
-host_bridge_pix_R12_FILES := rtl/sync_cell.sv rtl/handshake_sink.sv rtl/event_sender.sv rtl/clock_gate.sv rtl/host_bridge_pix.sv
-tile_sequencer_R12_CLOCK  := pix_clk
-tile_sequencer_R12_RESET  := pix_rst_n
-tile_sequencer_R12_RESET_IN_GATE := yes
-tile_sequencer_R12_FILES  := rtl/car_pkg.sv rtl/clock_gate.sv rtl/tile_sequencer.sv
-r12_unit_env = LEVEL=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-    CELL_LEF=$(CELL_LEF) LIB_SLOW=$(LIB_SLOW) MACRO_LIBS= DESIGN_TOP=$(1) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-    RESET_PORTS=$($(1)_R12_RESET) KEEP_MODULES= BLACK_BOXES=
-r12_unit_args = --top $(1) --lib $(LIB_SLOW) --gates-as-enables --clock $($(1)_R12_CLOCK) --const scan_en=0 \
-    $(if $($(1)_R12_RESET_IN_GATE),--control-rule-off)
-
-# Synthesis of a unit from the files listed in DIR/rtl.f, into DIR/synth.v
-define r12_unit_synth
-	@mkdir -p $(2)/logs
-	@echo 'create_clock -name $($(1)_R12_CLOCK) -period 10.0 [get_ports $($(1)_R12_CLOCK)]' > $(2)/unit.sdc
-	@$(call r12_unit_env,$(1),$(2)) RTL_FILE_LIST=$(2)/rtl.f SYNTH_SDC=$(2)/unit.sdc SYNTH_NETLIST=$(2)/synth.v \
-	    SYNTH_REPORTS=$(2)/reports $(SYNTH_CMD) > $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
-endef
-
-# The release 1.2 copy is written again on every run, since it takes seconds.
-define r12_add_scan_en
-	@sed -i -E "0,/^(\s*input\s+logic\s+)$($(1)_R12_CLOCK),/s//&\n\1scan_en,/" $(R12_UNITS_DIR)/rtl_r12/rtl/$(1).sv
-	@grep -q 'scan_en,' $(R12_UNITS_DIR)/rtl_r12/rtl/$(1).sv \
-	    || { echo "r12 units: no scan_en input could be added to $(1)"; exit 1; }
-
-endef
-
-$(R12_UNITS_DIR)/rtl_r12.stamp: FORCE
-	@rm -rf $(R12_UNITS_DIR)/rtl_r12 && mkdir -p $(R12_UNITS_DIR)/rtl_r12
-	@git archive $(EQUIV_R12_COMMIT) rtl | tar -x -C $(R12_UNITS_DIR)/rtl_r12
-	$(foreach unit,$(R12_UNITS),$(call r12_add_scan_en,$(unit)))
-	@touch $@
-
-define r12_unit_rules
-.PHONY: equiv-r12-$(1)
-equiv-r12-$(1): $(R12_UNITS_DIR)/rtl_r12.stamp
-	@echo "equivalence of $(1), synthesized alone, to its RTL of $(EQUIV_R12_COMMIT)"
-	@rm -rf $(R12_UNITS_DIR)/$(1) && mkdir -p $(R12_UNITS_DIR)/$(1)
-	@for file in $($(1)_R12_FILES); do echo $$$$PWD/$$$$file; done > $(R12_UNITS_DIR)/$(1)/rtl.f
-	$(call r12_unit_synth,$(1),$(R12_UNITS_DIR)/$(1))
-	@for file in $(filter-out rtl/clock_gate.sv,$($(1)_R12_FILES)); do \
-	    echo $(abspath $(R12_UNITS_DIR))/rtl_r12/$$$$file; done > $(R12_UNITS_DIR)/$(1)/rtl_r12.f
-	@$(EQUIV_RUN) $(call r12_unit_args,$(1)) --rtl-list $(R12_UNITS_DIR)/$(1)/rtl_r12.f \
-	    --netlist $(R12_UNITS_DIR)/$(1)/synth.v --work $(R12_UNITS_DIR)/$(1)/equiv \
-	    > $(R12_UNITS_DIR)/$(1)/equiv.log 2>&1 || { tail -5 $(R12_UNITS_DIR)/$(1)/equiv.log; exit 1; }
-	@tail -1 $(R12_UNITS_DIR)/$(1)/equiv.log
-endef
-$(foreach unit,$(R12_UNITS),$(eval $(call r12_unit_rules,$(unit))))
-
-.PHONY: equiv-r12-units
-equiv-r12-units: $(addprefix equiv-r12-,$(R12_UNITS))
-
-# The proof must fail on a register file whose edge count gate opens only on a write to the
-# first count, so that writes to the other seven are lost. Only "NOT equivalent" (exit 1) passes.
-R12_UNIT_FAULT_DIR := $(R12_UNITS_DIR)/reg_file_fault
-
-.PHONY: equiv-r12-unit-fail-case
-equiv-r12-unit-fail-case: equiv-r12-reg_file
-	@echo "equivalence of a register file whose edge count gate misses seven counts to its RTL of $(EQUIV_R12_COMMIT)"
-	@rm -rf $(R12_UNIT_FAULT_DIR) && mkdir -p $(R12_UNIT_FAULT_DIR) && cp -r rtl $(R12_UNIT_FAULT_DIR)/rtl
-	@sed -i 's/assign count_write = reg_write_en & (reg_index\[5:3\] == INDEX_EDGE_COUNT\[5:3\]);/assign count_write = reg_write_en \& (reg_index == INDEX_EDGE_COUNT);/' \
-	    $(R12_UNIT_FAULT_DIR)/rtl/reg_file.sv
-	@grep -q 'assign count_write = reg_write_en & (reg_index == INDEX_EDGE_COUNT);' $(R12_UNIT_FAULT_DIR)/rtl/reg_file.sv \
-	    || { echo "equiv-r12-unit-fail-case: the fault could not be planted"; exit 1; }
-	@for file in $(reg_file_R12_FILES); do echo $(abspath $(R12_UNIT_FAULT_DIR))/$$file; done > $(R12_UNIT_FAULT_DIR)/rtl.f
-	$(call r12_unit_synth,reg_file,$(R12_UNIT_FAULT_DIR))
-	@$(EQUIV_RUN) $(call r12_unit_args,reg_file) --rtl-list $(R12_UNITS_DIR)/reg_file/rtl_r12.f \
-	    --netlist $(R12_UNIT_FAULT_DIR)/synth.v --work $(R12_UNIT_FAULT_DIR)/equiv > $(R12_UNIT_FAULT_DIR)/equiv.log 2>&1; \
-	    status=$$?; tail -1 $(R12_UNIT_FAULT_DIR)/equiv.log; \
-	    if [ $$status -eq 1 ]; then echo "equiv-r12-unit-fail-case: the faulty netlist was found different, as it must be"; \
-	    else echo "equiv-r12-unit-fail-case: FAILED, exit $$status where 1 (NOT equivalent) was due"; exit 1; fi
-
 # ECO
 # The ECO stage takes a level's final layout through repair, incremental routing and fill, and
 # writes eco.odb, eco.def and eco.v beside it. Where the level's sign-off run read that same
@@ -604,8 +512,7 @@ bench-brassica_car-workload-10ns:
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow equiv-layer_engine equiv-r12-layer_engine equiv-r12-fail-case equiv-r12-gate-fail-case \
-    equiv-r12-units equiv-r12-unit-fail-case ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
+ci: ci-function ci-flow equiv-layer_engine equiv-r12-layer_engine equiv-r12-fail-case equiv-r12-gate-fail-case ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
     bench-brassica_car-workload-10ns test-collar own-check-fail-cases own-check-capture-partition test-power-timer
 	@echo "ci: every step finished without an error: $^"
 
@@ -630,11 +537,10 @@ ci-early-grade: check-place-layer_engine views-layer_engine synth-brassica_car
 # SIGN-OFF
 # Every level of both grades from the committed files to GDS, the sign-off command on each, and
 # the project's own checks. A miss of any of them stops the run. signoff-grade runs one grade. The
-# collar test and the host-side units' proofs against release 1.2 run once, before the grades.
+# collar test runs once, at both pixel periods, before the grades.
 .PHONY: signoff signoff-grade
 signoff:
 	$(MAKE) test-collar
-	$(MAKE) equiv-r12-units equiv-r12-unit-fail-case
 	$(MAKE) GRADE=80mhz signoff-grade
 	$(MAKE) GRADE=100mhz signoff-grade
 

@@ -705,10 +705,9 @@ Register accesses
 Clock gating
 ============
 
-From release 1.3 the SRAM ports, the engines' active-edge entries and the
-host-side registers that load only on a host write or a transfer (commit,
-edge counts, region table and its copies) run on gated clocks
-(specification, section Clock gating). No port, register, cycle count or result seen at the ports
+From release 1.3 the SRAM ports and the engines' active-edge entries run on
+gated clocks (specification, section
+Clock gating). No port, register, cycle count or result seen at the ports
 changes with it:
 
 * Line latency stays 10 cycles and BIST takes 5,167 cycles at 12.5 ns and
@@ -719,7 +718,7 @@ changes with it:
   stays open after an access. A host write may follow the loader's last read
   of the same row in any cycle.
 * ``scan_en`` high opens every clock gate. In a capture the gates follow their
-  enables, so the gated registers hold unless the loaded state enables them
+  enables, so the entries' registers hold unless the loaded state enables them
   (test protocol, section Scan).
 
 Resets

@@ -775,38 +775,6 @@ before.
      - the SRAM's ``clk0``, behind the port 0 clock mux
      - port 0 access (``!csb0``), ``port0_accessed_q``, the first-edge flag
        of the open side of the mux, or ``test_mode``
-   * - ``u_reg_file.u_commit_gate``
-     - 1
-     - ``commit_hold_bank``, ``commit_hold_count`` and ``last_bank`` (42
-       flops, ``hclk``)
-     - a COMMIT write (``commit_load``), or the host side in reset
-   * - ``u_reg_file.u_count_gate``
-     - 1
-     - the eight ``edge_count`` registers (80 flops, ``hclk``)
-     - a write to any of the eight EDGE_COUNT registers, or the host side
-       in reset
-   * - ``u_reg_file.u_table_gate``
-     - 1
-     - ``table_lo`` and ``table_hi`` (48 flops, ``hclk``)
-     - a write to TABLE_LO or TABLE_HI (``table_write``), or the host side
-       in reset
-   * - ``u_reg_file.u_config_gate``
-     - 1
-     - ``config_hold_table`` (48 flops, ``hclk``)
-     - the start of a table transfer (``config_load``)
-   * - ``u_host_bridge_pix.u_commit_gate``
-     - 1
-     - ``commit_bank`` and ``commit_count`` (41 flops, ``pix_clk``)
-     - the commit handshake's take (``commit_take``)
-   * - ``u_host_bridge_pix.u_config_gate``
-     - 1
-     - ``table_pending`` (48 flops, ``pix_clk``)
-     - the table handshake's take (``config_take``)
-   * - ``u_tile_sequencer.u_table_gate``
-     - 1
-     - ``table_applied`` (48 flops, ``pix_clk``)
-     - a table applied at a tile's settings edge or in a gap
-       (``table_apply``), or the pixel side in reset
 
 Each entry's valid bit stays on the free clock, because a flush clears it
 without a step or an insert. In a gated entry the step and insert values need
@@ -815,12 +783,7 @@ parity registers, the merge, the line control and the output registers load
 nearly every cycle and stay ungated. The collars' read capture and compare
 registers stay on the ungated port clocks. Gating the capture registers was
 tried: each group of 32 spans the 680 um of its macro's edge, so its tree below
-the gate made its tap 0.5 ns later than the rest of the top. The seven host-side gates serve the
-registers that load only on a host write or a transfer, a few times a tile;
-each register keeps its own enable, and the gate's enable covers it (the
-edge count gate opens on a write to any of the eight counts). The tile
-sequencer's pending bank and count stay ungated, because their load follows
-the strobe pins, whose path is the 100 MHz grade's tightest. The access term of each port is its chip
+the gate made its tap 0.5 ns later than the rest of the top. The access term of each port is its chip
 select taken after ``test_mode``, and each access flag is that term registered
 one cycle earlier on the port's own clock (``port0_accessed_q`` on the port 0
 clock, ``port1_accessed_q`` on ``pix_clk``).
@@ -847,18 +810,12 @@ side, so a reset of the other domain, such as a host reset during BIST, never
 reaches its enable. ``port0_accessed_q`` has no reset, because the first-edge
 flag passes the first edge after power-up whatever it holds. The engines'
 gates are closed in reset, since their enables come from registers cleared by
-the pixel reset. The host-side gates whose registers have a reset
-(``last_bank``, the edge counts, the table and the applied table) are also
-open while their side is in reset, so those registers see clock edges in
-reset as every free-running register does; a simulator that starts with the
-reset already low then still gives them their reset values. The other
-host-side registers have no reset and load only on their enable, as in
-release 1.2.
+the pixel reset.
 
 **Test.** In shift ``scan_en`` opens every new gate, so the chains reach every
 flop. In capture the functional enables decide. Test mode holds both chip
-selects off, opens the port 0 gate, and leaves the port 1 gate, the
-engines' gates and the host-side gates to their enables. The test protocol, section
+selects off, opens the port 0 gate, and leaves the port 1 gate and the
+engines' gates to their enables. The test protocol, section
 Scan, gives which flops hold in a capture.
 
 **Read data.** The macro drives ``dout`` unknown after every rising edge,
@@ -877,10 +834,7 @@ The entry gates' enables (a registered line start, or a registered record
 valid through the group pick and the entry's index compare) and the fill
 gates' (a registered line start) need a fraction of that. In the top the port
 gates stand beside their macro pins at the end of the SRAM leaves, so the
-select path to them is timed like the path to ``csb``. The host-side gates'
-enables come from registers of their own clock through a compare of the
-register index or a handshake's synchronized request, on ``hclk`` at 20 ns or
-the pixel clock, with the gate at the root of its registers' tree. Each enable pin is a
+select path to them is timed like the path to ``csb``. Each enable pin is a
 crossing endpoint wherever the chip select that it follows is one, with the
 same reason.
 

@@ -252,34 +252,6 @@ load.
        first-edge flag and ``test_mode``
      - none, they clock the SRAM macros
      - no scan flop
-   * - ``u_reg_file.u_commit_gate`` (``hclk``)
-     - a COMMIT write, or the host reset
-     - ``commit_hold_bank``, ``commit_hold_count``, ``last_bank`` (42)
-     - captures only on a loaded COMMIT write
-   * - ``u_reg_file.u_count_gate`` (``hclk``)
-     - a write to any EDGE_COUNT register, or the host reset
-     - the eight ``edge_count`` registers (80)
-     - captures only on a loaded EDGE_COUNT write
-   * - ``u_reg_file.u_table_gate`` (``hclk``)
-     - a write to TABLE_LO or TABLE_HI, or the host reset
-     - ``table_lo``, ``table_hi`` (48)
-     - captures only on a loaded table write
-   * - ``u_reg_file.u_config_gate`` (``hclk``)
-     - the start of a table transfer
-     - ``config_hold_table`` (48)
-     - captures only if the loaded state starts a transfer
-   * - ``u_host_bridge_pix.u_commit_gate`` (``pix_clk``)
-     - the commit handshake's take
-     - ``commit_bank``, ``commit_count`` (41)
-     - captures only if the loaded state takes a commit
-   * - ``u_host_bridge_pix.u_config_gate`` (``pix_clk``)
-     - the table handshake's take
-     - ``table_pending`` (48)
-     - captures only if the loaded state takes a table
-   * - ``u_tile_sequencer.u_table_gate`` (``pix_clk``)
-     - a table applied, or the pixel reset
-     - ``table_applied`` (48)
-     - captures only if the loaded state applies a table
 
 The gates of the port 0 clock mux are described under Shift. Every other scan
 flop has no gate on its clock path.

@@ -152,44 +152,6 @@ foreach net [lsort -unique $trunk_wires] {
     keep_nets_on_layers [get_nets [$net getName]] $trunk_layers
 }
 
-# ANTENNA DIODES
-# Each trunk cell whose input hangs on a trunk wire gets a diode beside it, on that wire, so the
-# router's antenna repair leaves the trunk's nets alone. Its layer changes had moved the pixel
-# trunk's root net from met5 to met3 on a 100 MHz top, 0.2 ns more to the engines.
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set trunk_wire_names [lsort -unique [lmap net $trunk_wires {$net getName}]]
-set diode_count 0
-foreach inst $trunk_cells {
-    set input NULL
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set input $iterm
-        }
-    }
-    set net [$input getNet]
-    if {$net eq "NULL" || [$net getName] ni $trunk_wire_names} continue
-    set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode"]
-    [$diode findITerm DIODE] connect $net
-    lassign [$inst getLocation] x y
-    set row [row_at $x $y]
-    set row_box [$row getBBox]
-    set x [[$inst getBBox] xMax]
-    $diode setOrient [$row getOrient]
-    while {[overlaps_placed $diode $x $y]} {
-        incr x [[$row getSite] getWidth]
-        if {$x + [$diode_master getWidth] > [$row_box xMax]} {
-            error "clock_trunk: no free sites for the diode of [$inst getName] in row [$row getName]"
-        }
-    }
-    $diode setLocation $x $y
-    $diode setPlacementStatus FIRM
-    $diode setDoNotTouch 1
-    set box [$diode getBBox]
-    lappend placed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    incr diode_count
-}
-puts "clock_trunk: $diode_count antenna diodes at trunk cell inputs"
-
 # SINKS
 # Every load of a clock port moves to the node or tap that the settings name for it, so that
 # the port drives the trunk root alone. A load that no rule names stops the stage.

@@ -245,22 +245,14 @@ proc trunk_tap_kind {name} {
 # The trunk's wires keep to their own layers at every routing step. The clock layer range of
 # set_routing_layers would otherwise take them, since they reach no register.
 proc route_trunk_on_its_layers {} {
-    set names [trunk_net_names]
-    if {[llength $names] > 0} {
-        keep_nets_on_layers [get_nets $names] $::trunk_layers
-    }
-}
-
-# The nets of the trunk's nodes, none at a level without a trunk
-proc trunk_net_names {} {
     if {![info exists ::clock_trunk]} {
-        return {}
+        return
     }
     set names {}
     foreach {name parent x y kind} $::clock_trunk {
         lappend names [trunk_net_name $name]
     }
-    return $names
+    keep_nets_on_layers [get_nets $names] $::trunk_layers
 }
 
 # The net that feeds a clock gate chain ending at a net: a gate's output is followed back to its

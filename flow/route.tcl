@@ -85,7 +85,6 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
     -output_drc $build_dir/reports/route_drc.rpt
 set antenna_count [check_antennas -report_file $build_dir/reports/antenna.rpt]
 puts "route: $antenna_count antenna violations after detailed route"
-report_net_routing -violators > $build_dir/reports/net_routing.rpt
 
 # SAVE
 # Extraction drops the router's patches, so the database is written first.

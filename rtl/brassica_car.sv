@@ -126,7 +126,6 @@ module brassica_car
 
   reg_file u_reg_file (
     .hclk               (hclk),
-    .scan_en            (scan_en),
     .h_rst_sync_n       (h_rst_sync_n),
     .reg_index          (reg_index),
     .reg_write          (reg_write),
@@ -173,7 +172,6 @@ module brassica_car
 
   host_bridge_pix u_host_bridge_pix (
     .pix_clk            (pix_clk),
-    .scan_en            (scan_en),
     .pix_rst_sync_n     (pix_rst_sync_n),
     .host_running       (host_running),
     .pix_running        (pix_running),
@@ -226,7 +224,6 @@ module brassica_car
 
   tile_sequencer u_tile_sequencer (
     .pix_clk            (pix_clk),
-    .scan_en            (scan_en),
     .pix_rst_n          (pix_rst_sync_n),
     .strobe_tile        (strobe_tile),
     .strobe_line        (strobe_line),

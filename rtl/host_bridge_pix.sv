@@ -2,7 +2,6 @@
 module host_bridge_pix (
   input  logic             pix_clk,
   input  logic             pix_rst_sync_n,
-  input  logic             scan_en,              // opens the clock gates
 
   // HOST ENDS
   input  logic             host_running,
@@ -43,8 +42,6 @@ module host_bridge_pix (
   logic       commit_take;
   logic       config_take;
   logic       bist_take;
-  logic       commit_clk;                         // gated by commit_take
-  logic       config_clk;                         // gated by config_take
   logic [1:0] slot_count;
   logic       slot;
 
@@ -79,16 +76,7 @@ module host_bridge_pix (
     .ack   (commit_ack)
   );
 
-  // The held commit and table load only when a transfer is taken, so their clocks are gated
-  // by the take.
-  clock_gate u_commit_gate (
-    .clk         (pix_clk),
-    .enable      (commit_take),
-    .test_enable (scan_en),
-    .gated_clk   (commit_clk)
-  );
-
-  always_ff @(posedge commit_clk) begin
+  always_ff @(posedge pix_clk) begin
     if (commit_take) begin
       commit_bank  <= commit_hold_bank;
       commit_count <= commit_hold_count;
@@ -105,14 +93,7 @@ module host_bridge_pix (
     .ack   (config_ack)
   );
 
-  clock_gate u_config_gate (
-    .clk         (pix_clk),
-    .enable      (config_take),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge pix_clk) begin
     if (config_take) begin
       table_pending <= config_hold_table;
     end

@@ -2,7 +2,6 @@
 module reg_file (
   input  logic                 hclk,
   input  logic                 h_rst_sync_n,
-  input  logic                 scan_en,          // opens the clock gates
 
   // REGISTER ACCESS
   input  logic [5:0]           reg_index,        // byte offset / 4
@@ -86,12 +85,6 @@ module reg_file (
   logic             reg_mapped;
   logic             fail_addr_index;
   logic             edge_count_index;
-  logic             count_write;
-  // Gated clocks of registers that load only on a host write or a transfer
-  logic             commit_clk;
-  logic             count_clk;
-  logic             table_clk;
-  logic             config_clk;
 
   // RESET STATE
   // Each side tells the other that it has left reset through a register that
@@ -189,24 +182,14 @@ module reg_file (
     end
   end
 
-  // The commit registers load only on a COMMIT write, so their clock is gated by it. Each gate
-  // whose registers have a reset is also open while the host side is in reset, so that they see
-  // clock edges in reset as the free-running registers do.
-  clock_gate u_commit_gate (
-    .clk         (hclk),
-    .enable      (commit_load | ~h_rst_sync_n),
-    .test_enable (scan_en),
-    .gated_clk   (commit_clk)
-  );
-
-  always_ff @(posedge commit_clk) begin
+  always_ff @(posedge hclk) begin
     if (commit_load) begin
       commit_hold_bank  <= reg_wdata[0];
       commit_hold_count <= commit_count_next;
     end
   end
 
-  always_ff @(posedge commit_clk or negedge h_rst_sync_n) begin
+  always_ff @(posedge hclk or negedge h_rst_sync_n) begin
     if (!h_rst_sync_n) begin
       last_bank <= 1'b0;
     end else if (commit_load) begin
@@ -221,17 +204,7 @@ module reg_file (
   assign bank_members = reg_wdata[0] ? 8'b1010_1010 : 8'b0101_0101;
 
   // EDGE COUNTS
-  // One gate serves the eight counts, open on a write to any of them.
-  assign count_write = reg_write_en & (reg_index[5:3] == INDEX_EDGE_COUNT[5:3]);
-
-  clock_gate u_count_gate (
-    .clk         (hclk),
-    .enable      (count_write | ~h_rst_sync_n),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge h_rst_sync_n) begin
+  always_ff @(posedge hclk or negedge h_rst_sync_n) begin
     if (!h_rst_sync_n) begin
       edge_count <= '0;
     end else if (reg_write_en && reg_index[5:3] == INDEX_EDGE_COUNT[5:3]) begin
@@ -242,14 +215,7 @@ module reg_file (
   // REGION TABLE
   assign table_write = reg_write_en & ((reg_index == INDEX_TABLE_LO) | (reg_index == INDEX_TABLE_HI));
 
-  clock_gate u_table_gate (
-    .clk         (hclk),
-    .enable      (table_write | ~h_rst_sync_n),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
-
-  always_ff @(posedge table_clk or negedge h_rst_sync_n) begin
+  always_ff @(posedge hclk or negedge h_rst_sync_n) begin
     if (!h_rst_sync_n) begin
       table_lo <= TABLE_LO_RESET;
       table_hi <= TABLE_HI_RESET;
@@ -283,14 +249,7 @@ module reg_file (
     .busy  (config_busy)
   );
 
-  clock_gate u_config_gate (
-    .clk         (hclk),
-    .enable      (config_load),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge hclk) begin
     if (config_load) begin
       config_hold_table <= {table_hi, table_lo};
     end

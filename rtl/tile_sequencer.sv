@@ -4,7 +4,6 @@ module tile_sequencer
 (
   input  logic                   pix_clk,
   input  logic                   pix_rst_n,
-  input  logic                   scan_en,       // opens the clock gate
   input  logic                   strobe_tile,
   input  logic                   strobe_line,
   input  logic                   bist_busy,
@@ -90,7 +89,6 @@ module tile_sequencer
   logic [1:0][PIN_STATE-1:0] pin_next;         // next state without and with a tile strobe at the pins
   logic [PIN_STATE-1:0]      pin_state;
   logic                      table_apply;
-  logic                      table_clk;      // gated by table_apply
 
   // STROBE INPUT REGISTERS
   always_ff @(posedge pix_clk or negedge pix_rst_n)
@@ -297,27 +295,15 @@ module tile_sequencer
   always_ff @(posedge pix_clk or negedge pix_rst_n)
     if (!pix_rst_n) begin
       render_empty <= 1'b0;
+      table_applied <= RESET_TABLE;
       table_waiting <= 1'b0;
     end else begin
       if (settings_delay[SETTINGS_DELAY-1])
         render_empty <= tile_empty;
+      if (table_apply)
+        table_applied <= table_pending;
       table_waiting <= table_update | (table_waiting & ~table_apply);
     end
-
-  // The applied table loads only when a new table is applied, so its clock is gated by that,
-  // and is open in reset, as the free-running registers see clock edges there.
-  clock_gate u_table_gate (
-    .clk         (pix_clk),
-    .enable      (table_apply | ~pix_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
-
-  always_ff @(posedge table_clk or negedge pix_rst_n)
-    if (!pix_rst_n)
-      table_applied <= RESET_TABLE;
-    else if (table_apply)
-      table_applied <= table_pending;
 
   // EVENTS
   always_ff @(posedge pix_clk or negedge pix_rst_n)

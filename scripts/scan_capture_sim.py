@@ -63,15 +63,6 @@ GATE_GROUPS = [
      r"\1u_entry_gate.u_cell"),
     ("engine fill bank", re.compile(r"(.*\.)g_entry\[\d+\]\.u_entry\.fill_(valid_q|x_q\[\d+\])\S*"),
      r"\1u_fill_gate.u_cell"),
-    ("host commit", re.compile(r"(u_reg_file\.)(commit_hold_bank|commit_hold_count\[\d+\]|last_bank)\S*"),
-     r"\1u_commit_gate.u_cell"),
-    ("host edge counts", re.compile(r"(u_reg_file\.)edge_count\[\d+\]\S*"), r"\1u_count_gate.u_cell"),
-    ("host table", re.compile(r"(u_reg_file\.)table_(lo|hi)\[\d+\]\S*"), r"\1u_table_gate.u_cell"),
-    ("host table transfer", re.compile(r"(u_reg_file\.)config_hold_table\[\d+\]\S*"), r"\1u_config_gate.u_cell"),
-    ("pixel commit", re.compile(r"(u_host_bridge_pix\.)(commit_bank|commit_count\[\d+\])\S*"),
-     r"\1u_commit_gate.u_cell"),
-    ("pixel table", re.compile(r"(u_host_bridge_pix\.)table_pending\[\d+\]\S*"), r"\1u_config_gate.u_cell"),
-    ("applied table", re.compile(r"(u_tile_sequencer\.)table_applied\[\d+\]\S*"), r"\1u_table_gate.u_cell"),
 ]
 
 
