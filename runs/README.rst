@@ -979,3 +979,20 @@ sits beside this table.
      - 0 (0.15 ns)
      - 2,316.10 x 2,116.16 (top die)
      - power_recovery.rst
+   * - host-side clock gates (trial 287b974, reverted): seven gates on the
+       registers that load on a host write or a transfer, then a diode
+       beside every trunk cell input (not kept)
+     - brassica_car (both grades)
+     - finish; sign-off's bench, coverage, mutants, structure and
+       equivalence pass (80 MHz), crossings fail (a host bus path through
+       the scan bypass changed); own cells 12.594 mW (80 MHz) and 15.365 mW
+       (100 MHz); at 100 MHz the antenna repair moved the pixel trunk's root
+       net to met3 (798 um off met4 and met5 with the diodes), flat mean
+       arrival 4.191 ns
+     - +0.983 (100 MHz top, sign-off slack only)
+     - 0
+     - +0.113 (100 MHz top)
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16 (top die)
+     - power_recovery.rst

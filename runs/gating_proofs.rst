@@ -147,6 +147,11 @@ register bits of the reference, starting with the observation register
 ``obs0_q`` of collar ``l0_b0``. Its first trace reaches ``clk1`` of
 ``u_sram_l0_b0`` in seven cycles.
 
+This section records the state at commit 253f4ae. The place stage's search
+was mended before the layouts of this release, and ``make signoff`` runs
+``equiv-brassica_car`` on the placed top against its own RTL (record of
+release 1.3).
+
 Not run
 -------
 

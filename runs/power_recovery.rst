@@ -332,6 +332,110 @@ Layout
   router's check does not know. The finish stage now lists met4 holes under
   0.2 um2 from the routed DEF and routes the nets at them again.
 
+Top's own cells
+---------------
+
+The top's own cells are the one target that release 1.3 misses: 14.214 mW at
+80 MHz and 17.047 mW at 100 MHz with the 0.18 ns balance offset of b685002
+(release run of de183aa: see Results), against release 1.2's 14.048 and
+16.514 mW. The SRAM port gates move power from the SRAMs' Liberty figure into
+the top's cells. The 80 MHz split of the release layouts against the baseline,
+in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2
+     - release 1.3
+     - change
+   * - register clock pins, collars' capture registers (512)
+     - 1.322
+     - 1.323
+     - +0.001
+   * - register clock pins, loaders (408)
+     - 1.464
+     - 1.463
+     - -0.001
+   * - register clock pins, host side (683)
+     - 1.706
+     - 1.706
+     - 0
+   * - register clock pins, others (632, then 664)
+     - 2.039
+     - 2.126
+     - +0.087, the 32 access and first-edge flags of the collars
+   * - clock tree cells (16, then 32 clock gates, and 8 mux gates)
+     - 2.556
+     - 2.654
+     - +0.098
+   * - clock nets
+     - 4.191
+     - 4.243
+     - +0.052
+   * - the rest
+     - 0.921
+     - 0.851
+     - -0.070
+   * - own cells
+     - 14.048
+     - 14.214
+     - +0.166 (+1.2%)
+
+The flags and the 16 port gates run at the clock's rate, and what they save
+lands in the SRAMs' clock pins (28.717 to 0.302 mW), not in the top's cells.
+
+Two attempts were made to bring the top's own cells back below release 1.2:
+
+1. The collars' capture registers behind gates enabled by the access flag
+   of the cycle before (Layout, above). Each group of 32 spans its macro's
+   680 um edge; the registers behind the gates came 0.5 ns later than the
+   rest and the mean arrival at the top's registers rose to 4.2 ns (limit
+   4.0 ns). Not kept; no power figure was made.
+2. The host-side registers that load only on a host write or a transfer,
+   behind seven gates (commit 287b974, reverted by 3e6ae98 and 6aaa38e): in
+   the register file the commit registers, the eight edge counts, the region
+   table and the table transfer register (on ``hclk``); in the pixel-side
+   bridge the taken commit and table; in the tile sequencer the applied table
+   (218 + 89 + 48 registers). Each register kept its own enable, and the
+   three units were proven cycle-equal to their release 1.2 RTL with the
+   gates read as enables (with a planted gate fault found NOT equivalent).
+   The gates whose registers have a reset were also open in reset, because
+   sign-off's two-state bench, whose reset starts low, read the table as 0
+   after reset when they were not. Sign-off's bench, coverage, mutants,
+   structure and equivalence passed on it, and the scan capture check passed
+   with the seven gates as groups and still failed on its bad netlist. The
+   own cells fell to 12.594 mW at 80 MHz (host-side clock pins 1.706 to
+   0.947 mW, clock buffers 2.555 to 2.103 mW, clock nets 4.243 to 4.001 mW)
+   and 15.365 mW at 100 MHz, both below release 1.2. Not kept, for two
+   reasons found at layout:
+
+   - At 100 MHz the router's antenna repair moved the pixel trunk's root net
+     from met5 (823 um) to met3 (710 um) and met1 and met2, because the
+     balance delay cells in front of the two middle taps hang on it with
+     small inputs. The east branch came 0.2 ns later, and with it the
+     engines: flat mean arrival at the top's registers 4.191 ns (limit
+     4.0 ns) and setup at sign-off +0.983 ns (target +1.0 ns). A diode beside
+     every trunk cell input, tried next, left the root net on met3 (798 um
+     off its layers).
+   - The new netlist changed which host bus bits synthesis shares with the
+     collars' scan bypass multiplexers, so the crossing check's list of
+     structural paths blocked by ``test_mode`` changed (an unlisted
+     ``host_wdata[27]`` to ``dout0_q[27]`` path in ``bist`` at 80 MHz, and
+     the mask entry unmatched).
+
+   Trunk nets off their layers are present in the kept layouts too. The
+   route stage warns of five at each grade, and the layout tool's net routing
+   report on the final layouts (run by hand, with every ``*trunk*_clock`` net
+   held to met4 and met5) lists five at 80 MHz, the largest
+   ``hclk_trunk_east1`` with 399 of 661 um off, and six at 100 MHz, the
+   largest ``pix_trunk_channel_n`` with 1,007 of 1,191 um off. Among them
+   are the loader channel halves that feed the engines' pins (78 um off at
+   80 MHz, 61 um at 100 MHz). The clock targets are met with them. No third attempt was made in this release. The next one is the
+   same RTL with the balance delay cells kept off the trunk's wires (behind
+   each tap) or protected from the antenna repair, and crossing entries that
+   name the scan bypass paths of the whole host bus.
+
 Not checked
 -----------
 
