@@ -403,14 +403,21 @@ Top testbench runs are named ``top +test=NAME`` and partition bench runs
        most 72%), and the SRAM figure is a Liberty-view estimate with a
        target of its own.
      - the power split of both grades in the release record
-     - see the release 1.3 record (``runs/power_recovery.rst``)
+     - release run of de183aa: engines and own cells 33.460 and 42.198 mW
+       (45.6% and 46.6%, target at most 72%), SRAMs' Liberty figure 0.444
+       and 0.519 mW (target at most 15%); the top's own cells 14.214 and
+       17.059 mW miss their target of not above release 1.2 (14.048 and
+       16.514 mW), open (``runs/power_recovery.rst``, sections Results and
+       Top's own cells)
    * - M1
      - The loader reads about 2,048 times a tile (reads in flight are
        repeated), not 512.
      - minor
      - Plan corrected. The SRAM target still holds.
      - the power split's SRAM figure
-     - see the release 1.3 record
+     - 0.444 mW (80 MHz) and 0.519 mW (100 MHz), 1.5% and 1.6% of release
+       1.2's, in the release run of de183aa (``runs/power_recovery.rst``,
+       section Results)
    * - M2
      - BIST cycle counts were not named for both periods.
      - minor

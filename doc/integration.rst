@@ -15,15 +15,14 @@ The block comes in two speed grades, built from the same RTL and constraint
 files. The 80 MHz grade (release 1.0) runs ``pix_clk`` at 12.5 ns and the
 100 MHz grade (release 1.1) at 10.0 ns. Ports, clock names, modes and
 hand-off files are the same in both, and where a value differs it is given
-for each grade. Releases 1.1 and 1.2 deliver both grades. The 80 MHz partition
-is release 1.0's layout, and the 80 MHz top carries spare cells and the
-constraints of the ports that carry no data (see Port budgets). Release 1.2
-gives both tops a planned clock trunk and keeps release 1.1's partitions byte
-for byte.
+for each grade. Releases 1.1, 1.2 and 1.3 deliver both grades. Release 1.2
+gives both tops a planned clock trunk. Release 1.3 gates the clocks of the
+SRAM ports and of the engines' active-edge entries (see Clock gating); the
+partition is narrower (1,200 sites in place of 1,342), and the top with it.
 
-Measured figures come from the release 1.2 run, ``make signoff`` for both
-grades and ``make handoff`` in a clean checkout of commit 7426ad4 with an empty
-build folder and an empty HOME (run record "Release 1.2"). All four levels
+Measured figures come from the release 1.3 run, ``make signoff`` for both
+grades and ``make handoff`` in a clean checkout of commit de183aa with an empty
+build folder and an empty HOME (run record "Release 1.3"). All four levels
 gave ``SIGNOFF PASS`` there. A figure named as an earlier release's comes from
 that release's run record. Pin positions and wire distances were read from the
 final DEF of each grade's top (``scripts/integration_figures.py``).
@@ -40,23 +39,23 @@ Outline and pins
      - Core offset from the die edge (um)
      - Routing layers
    * - ``brassica_car``
-     - 2,381.42 x 2,116.16
-     - 2,361.18 x 2,094.40
+     - 2,316.10 x 2,116.16
+     - 2,295.86 x 2,094.40
      - 10.12 west and east, 10.88 south and north
      - met1 to met5
    * - ``layer_engine``
-     - 622.84 x 481.44
-     - 617.32 x 476.00
+     - 557.52 x 481.44
+     - 552.00 x 476.00
      - 2.76 west and east, 2.72 south and north
      - met1 to met4
 
-Both grades have these outlines. The 100 MHz partition keeps the release
-outline with its spare cells in place, so the 100 MHz top did not widen either.
-Both grades have the same pins on the same edges, and every signal pin of
-each grade stands where release 1.1 put it. The clock and region code pins sit
-at the same heights in both grades. The host band and scan pins differ
-between the grades, so the chip should take them from the grade's own
-abstract.
+Both grades have these outlines. Release 1.2's were 2,381.42 x 2,116.16 um
+and 622.84 x 481.44 um: the top is 65.32 um narrower, and its east edge, its
+east pins and the east feed points moved west by that much. Both grades have
+the same pins on the same edges, placed from each grade's pin table at the
+floorplan, at release 1.2's heights. The clock and region code pins sit at the
+same heights in both grades. The host band and scan pins differ between the
+grades, so the chip should take them from the grade's own abstract.
 
 Each signal pin of the top is a 0.8 x 0.3 um rectangle on met3 that touches
 the die edge. There are 137 on the west edge and 49 on the east edge, and none
@@ -112,10 +111,10 @@ Keep-out
 ========
 
 We derived the keep-out from the top abstract and the final DEFs of release
-1.2's tops:
+1.3's tops:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
-  (55,982 um at 80 MHz, 64,474 um at 100 MHz, the clock trunk among them) as
+  (74,149 um at 80 MHz, 70,442 um at 100 MHz, the clock trunk among them) as
   well as the supply straps. The abstract obstructs the whole outline from
   li1 to met5 and both wells. No chip wire may cross the block.
 - The signal pins lie on the west and east die edges. Inside, the wires to
@@ -123,9 +122,9 @@ We derived the keep-out from the top abstract and the final DEFs of release
 - The met5 straps end at the west and east die edges, where the chip grid
   joins them.
 - The south and north edges have no pins. The nearest signal wire centre line
-  lies 11.41 um inside the south edge and 8.21 um inside the north edge at
-  80 MHz, and 6.49 um and 8.83 um at 100 MHz, and the rows start at the core
-  edge.
+  lies 3.74 um inside the south edge and 4.52 um inside the north edge at
+  80 MHz, and 5.88 um and 7.60 um at 100 MHz (met3 and met4), and the rows
+  start at the core edge.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +147,8 @@ and the die edge. Chip wires then reach the pins and feed points through a
 strip as wide as the one inside. On the other two edges one row is enough. It
 is the halo that the top keeps south and north of its macros (Top floorplan,
 section Keep-outs and placement guides), and no signal wire of the block lies
-closer to those edges than 6.49 um. Other geometry near those edges was not
-measured for release 1.2. These are our recommendations, and no chip-level layout has tried
+closer to those edges than 3.74 um. Other geometry near those edges was not
+measured for release 1.3. These are our recommendations, and no chip-level layout has tried
 them.
 
 The abstract gives the antenna gate and metal areas of each signal pin. At the
@@ -185,12 +184,12 @@ figures below.
      - Pitch (um)
    * - ``vccd1``
      - 44
-     - 1.60 and 2,379.82
+     - 1.60 and 2,314.50
      - 45.90 to 2,092.70
      - 47.6
    * - ``vssd1``
      - 44
-     - 1.60 and 2,379.82
+     - 1.60 and 2,314.50
      - 22.10 to 2,068.90
      - 47.6
 
@@ -402,6 +401,40 @@ The timing views carry the insertion delay of each clock as minimum and
 maximum clock tree paths, so that a chip tree builder can balance chip flops
 to the registers of the block. A chip with the 100 MHz grade takes the
 arrivals from that grade's own timing views.
+
+Clock gating
+------------
+
+From release 1.3 the block gates its own clocks in three places
+(specification, section Clock gating): each SRAM port (16 gates at the top),
+the x, remaining length and slope registers of each active-edge entry (64 an
+engine) and each parity group's fill bank (8 an engine). The gates are
+``sdlclkp_4`` cells inside the block, and the chip supplies the same free
+running ``pix_clk`` and ``hclk`` as before. What integration needs to know:
+
+- Every gated SRAM port gets one deselected clock edge after each burst of
+  accesses, the closing edge, so no row stays open after an access. The
+  macro holds the word line of a selected edge until its next rising edge,
+  and without that edge a host write to the row that the loader read last
+  would collide. No port, cycle count or result seen at the block's pins
+  changes: line latency stays 10 cycles and BIST takes 5,167 cycles at
+  12.5 ns and 5,162 at 10.0 ns.
+- ``scan_en`` high opens every new gate, so every scan flop shifts. In a
+  capture ``scan_en`` is low and the gates follow their functional enables:
+  a flop behind a closed gate keeps its shifted value. A pattern generator
+  must model the gates (test protocol, section Scan, Clock gates in
+  capture). The port 0 clock muxes' own gates follow ``test_mode`` as before.
+- The gates need both clocks running in reset as before: port 1's gate is
+  open while ``pix_rst_n`` is asserted, and the first edge of each side of a
+  port 0 clock mux after a reset passes.
+- The gates stand at the roots of their registers' trees. The timing views
+  and the mean arrivals above include them. Each gate's enable is timed
+  inside the block, and the enable of a port 0 gate is a crossing endpoint
+  wherever its chip select is one.
+- Power: the engines take 4.81 mW (80 MHz) and 6.28 mW (100 MHz) each at the
+  workload, against 14.82 and 18.52 mW at release 1.2, and the SRAMs' Liberty
+  figure falls from 28.86 and 33.28 mW to 0.44 and 0.52 mW (see Power at the
+  workload). The SRAMs' assumed figure is unchanged.
 
 Resets
 ------
@@ -727,8 +760,12 @@ Estimates
 These figures rest on models or assumptions rather than on a full
 characterization:
 
-- The SRAM has a typical-only timing view, whose delays and checks the
-  constraints derate by 10%. Every slack through an SRAM, the SRAM pin slacks
+- The SRAM has a typical-only timing view. From release 1.3 the constraints
+  derate its delays and checks by factors derived from process, voltage and
+  temperature for each corner: late 1.48 and early 0.90 at ss_100C_1v60,
+  late 1.10 and early 0.90 at tt_025C_1v80, late 1.10 and early 0.73 at
+  ff_n40C_1v95 (run record of the SRAM derate), never less than sign-off's
+  10%. Every slack through an SRAM, the SRAM pin slacks
   among them, and any arc of the top's timing views that passes one, is an
   estimate.
 - The SRAM power is the figure of the typical view plus an assumed figure for

@@ -336,9 +336,8 @@ Top's own cells
 ---------------
 
 The top's own cells are the one target that release 1.3 misses: 14.214 mW at
-80 MHz and 17.047 mW at 100 MHz with the 0.18 ns balance offset of b685002
-(release run of de183aa: see Results), against release 1.2's 14.048 and
-16.514 mW. The SRAM port gates move power from the SRAMs' Liberty figure into
+80 MHz and 17.059 mW at 100 MHz in the release run of de183aa (see Results),
+against release 1.2's 14.048 and 16.514 mW. The SRAM port gates move power from the SRAMs' Liberty figure into
 the top's cells. The 80 MHz split of the release layouts against the baseline,
 in mW:
 
@@ -435,6 +434,79 @@ Two attempts were made to bring the top's own cells back below release 1.2:
    same RTL with the balance delay cells kept off the trunk's wires (behind
    each tap) or protected from the antenna repair, and crossing entries that
    name the scan bypass paths of the whole host bus.
+
+Results
+-------
+
+The release run of commit de183aa (record of release 1.3) split the power of
+its final layouts with sign-off's SPEF and workload activity of each level
+and grade, as the baseline above, at tt_025C_1v80 in ``func``, in mW.
+Release 1.2's figures are the baseline's. The share is release 1.3's figure
+over release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.2 (80 / 100 MHz)
+     - release 1.3, 80 MHz
+     - release 1.3, 100 MHz
+     - result
+   * - four layer engines and the top's own cells, at most 72%
+     - 73.343 / 90.585
+     - 33.460 (45.6%)
+     - 42.198 (46.6%)
+     - met
+   * - each layer engine at the partition workload, at most 65%
+     - 14.824 / 18.518
+     - 4.812 (32.5%)
+     - 6.285 (33.9%)
+     - met
+   * - top's own cells, not above release 1.2
+     - 14.048 / 16.514
+     - 14.214 (101.2%)
+     - 17.059 (103.3%)
+     - missed (section Top's own cells)
+   * - eight SRAMs, Liberty view (estimate), at most 15%
+     - 28.859 / 33.277
+     - 0.444 (1.5%)
+     - 0.519 (1.6%)
+     - met
+   * - clock network of each top, by the split
+     - 41.996 / 48.696
+     - 13.817
+     - 16.601
+     - reported
+   * - block total with the assumed SRAM figure
+     - 142.202 / 173.862
+     - 73.904
+     - 92.718
+     - reported
+
+Which figure is which:
+
+- The engine figure is sign-off's ``power_mw`` of the partition run, on the
+  partition testbench's workload, and the split's total equals it.
+- The top's own cells, the SRAMs' Liberty figure, the clock network and the
+  sum of engines and own cells are the split's, from the instance powers of
+  sign-off's power run, which defines no clock and takes the workload's rate
+  on every pin, gated pins included (section Power timer check). Sign-off's
+  figure therefore shows the saving: its block total is the last row.
+- The block total is sign-off's ``power_mw`` of the top, which counts each
+  engine at its partition figure and each SRAM at its Liberty figure plus the
+  assumed 5.0 or 6.25 mW.
+- The SRAMs' Liberty figure is an estimate: the view charges its clock pin
+  energy on every edge at the pin, so gating the pin is what removes it. The
+  macros' real power behind a closed clock is not modelled.
+
+The engines fell to a third, most of it the entries' clock pins (7.604 to
+0.299 mW at 80 MHz) and the tree below the gates. The SRAMs' Liberty figure
+fell to 1.5%, the clock pin energy of the selected and closing edges. The
+top's own cells rose by 1.2% and 3.3% (section Top's own cells). Every other
+release 1.2 target holds at both grades (record of release 1.3).
+
+The split's report lines of both grades are in
+``runs/excerpts/power_split_release_1_3.txt``.
 
 Not checked
 -----------
