@@ -58,9 +58,10 @@ handoff_views_brassica_car    = layer_engine_$(1).lib
 # CONSTRAINTS
 # One session for each level, mode and corner: the final layout with the folder's parasitics,
 # the mode's constraints with sign-off's port budget procedures, and the same constraints written
-# again with the reference registers' clock arrival as plain numbers.
+# again with the reference registers' clock arrival as plain numbers. Each session names its
+# corner as sign-off does, so that the file takes that corner's SRAM factors.
 handoff_sdc_run = log=$(HANDOFF_LOGS)/$(1).$(2).$(3).sdc.log; \
-    LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF_DB=$(BUILD)/$(1)/final.odb \
+    LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_CORNER=$(3) HANDOFF_DB=$(BUILD)/$(1)/final.odb \
     CORNER_LIBS="$(call handoff_kit_libs_$(1),$(3)) $(addprefix $(HANDOFF_DIR)/,$(call handoff_views_$(1),$(3)))" \
     SPEF=$(HANDOFF_DIR)/$(1).$(3).spef MODE_SDC=constraints/$(1).$(2).sdc \
     HANDOFF_SDC=$(HANDOFF_DIR)/$(1).$(2).$(3).sdc PORT_BUDGET_PROCEDURES=$(SIGNOFF_SDC_DIR)/sdc.tcl \

@@ -145,6 +145,14 @@ proc handoff::rewrite {path} {
             foreach body_line [split [string trim [lindex $text 4] \n] \n] {
                 lappend output [regsub {^    } $body_line {}]
             }
+        } elseif {[regexp {^\s*if\s+\{\[info exists ::env\(SIGNOFF_CORNER\)\]\}} $text]} {
+            # Each hand-off file serves one corner, so it takes that corner's SRAM factors, as
+            # sign-off does, in place of the choice by the session's environment.
+            if {[llength $text] != 5 || [lindex $text 3] ne "else"} {
+                give_up "$path:$first chooses the SRAM factors in a way that is not resolved here"
+            }
+            lappend output "# The SRAM factors of $::corner, as sign-off takes them at this corner" \
+                "lassign \[dict get \$sram_derates $::corner\] sram_late sram_early sram_setup sram_hold"
         } elseif {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
             give_up "$path:$first uses the budget procedures in a way that is not resolved here: $text"
         } else {
