@@ -210,7 +210,7 @@ the partition at its met4 straps. Drop in the chip grid up to the feed points
 is therefore not part of the 3% and is for the chip to budget. The shares are
 the same at both grades. Each SRAM is taken at 5 mW at the 80 MHz grade and at
 6.25 mW at the 100 MHz grade, which scales the same figure with the clock
-frequency. The table gives the worst drop of each level in the release 1.2
+frequency. The table gives the worst drop of each level in the release 1.3
 run. The top's figures are estimates, because they rest on the assumed SRAM
 power.
 
@@ -223,19 +223,20 @@ power.
      - 100 MHz grade
    * - ``brassica_car``
      - 2.0%
-     - 0.243% (4.37 mV), at 5 mW per SRAM
-     - 0.296% (5.33 mV), at 6.25 mW per SRAM
+     - 0.132% (2.37 mV), at 5 mW per SRAM
+     - 0.165% (2.97 mV), at 6.25 mW per SRAM
    * - ``layer_engine``
      - 1.0%
-     - 0.020% (0.35 mV)
-     - 0.017% (0.303 mV)
+     - 0.014% (0.253 mV)
+     - 0.015% (0.267 mV)
 
 The worst drops of the two levels, added, stay far inside the block's 3.0% at
-both grades. Both partitions are release 1.1's layouts byte for byte, and
-their drops did not change. At release 1.2 the 80 MHz top drops 0.240% on
-``vccd1`` and 0.243% on ``vssd1``, worst mid-die at ``u_sram_l2_b1`` and
-``u_sram_l0_b1`` as at release 1.0, and the partition's worst drop lies at its
-clock tree buffers.
+both grades. At release 1.3 the 80 MHz top drops 0.131% on ``vccd1`` and
+0.132% on ``vssd1``, worst mid-die at ``u_sram_l2_b1`` and ``u_sram_l1_b1``,
+and the partition's worst drop lies at its clock tree buffers. The drops
+fell from release 1.2's 0.243% and 0.296% at the tops because the SRAMs'
+Liberty figure, which the analysis adds to the assumed power, fell with the
+gated clock pins.
 
 Power at the workload
 ---------------------
@@ -250,57 +251,60 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 1.2 run
+   * - Figure, release 1.3 run
      - 80 MHz grade
      - 100 MHz grade
    * - whole block
-     - 142.2 mW, about 79 mA on each supply net
-     - 173.9 mW
+     - 73.9 mW, about 41 mA on each supply net (release 1.2: 142.2 mW)
+     - 92.7 mW (release 1.2: 173.9 mW)
    * - each layer engine
-     - 14.82 mW
-     - 18.52 mW, workload at 10.0 ns
+     - 4.81 mW (14.82 mW)
+     - 6.28 mW, workload at 10.0 ns (18.52 mW)
    * - each SRAM, assumed and added to its Liberty figure
      - 5 mW
      - 6.25 mW
 
-The next table splits the totals of release 1.2, measured over 1.69 ms
+The next table splits the totals of release 1.3, measured over 1.69 ms
 (80 MHz) and 1.35 ms (100 MHz) of simulated time. The top's cells include the
-spare cells, which do not switch.
+spare cells, which do not switch, and the 16 SRAM port gates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, release 1.2
+   * - Part, release 1.3
      - 80 MHz (mW)
      - 100 MHz (mW)
      - Basis
    * - cells of the top
-     - 14.05
-     - 16.51
-     - the workload activity. Clock 6.73 and 7.82, sequential 6.61 and 7.81,
-       combinational 0.72 and 0.88
+     - 14.21 (14.05)
+     - 17.06 (16.51)
+     - the workload activity. Clock 6.88 and 8.39, sequential 6.69 and 7.91,
+       combinational 0.65 and 0.76
    * - four layer engines
-     - 59.28
-     - 74.08
-     - 14.82 and 18.52 each, from the partition sign-off run on the workload
+     - 19.25 (59.28)
+     - 25.14 (74.08)
+     - 4.81 and 6.28 each, from the partition sign-off run on the workload
        of the partition testbench
    * - eight SRAMs, from their Liberty view
-     - 28.88
-     - 33.27
-     - the typical view at the workload activity
+     - 0.44 (28.86)
+     - 0.52 (33.28)
+     - the typical view at the workload activity, which charges clock pin
+       energy only on the edges that the port gates pass
    * - eight SRAMs, assumed
      - 40.00
      - 50.00
      - 5 and 6.25 mW each, added by the sign-off configuration
    * - total
-     - 142.20
-     - 173.86
+     - 73.90 (142.20)
+     - 92.72 (173.86)
      -
 
-The top's clock network (its clock cells and nets and the clock pins of its
-registers and SRAMs) takes 42.00 mW (80 MHz) and 48.70 mW (100 MHz) of this at
-tt, 0.9 and 0.6 mW less than at release 1.1 (project's clock power split, run
-record of the clock trunk).
+Release 1.2's figures are in parentheses. The top's clock network (its clock
+cells and nets and the clock pins of its registers and SRAMs) takes 13.82 mW
+(80 MHz) and 16.60 mW (100 MHz) of this at tt, against 42.00 and 48.70 mW at
+release 1.2 (project's power split, run record of power recovery, section
+Results). The assumed SRAM figure was set for free-running clocks and was not
+changed, so the block totals and the drop keep that margin.
 
 The drop analysis of the top loads the grid with the same figures, so each
 SRAM counts there with its Liberty figure and the assumed power. Glitch power is left out, because the activity
@@ -343,9 +347,10 @@ From release 1.2 each top has a planned clock trunk (Brassica-CAR top
 floorplan, section Clock structure). The next table gives the mean clock
 arrival at the top's registers and at the partitions' flops in ``func``,
 measured from the clock pin with sign-off's parasitics and without the OCV
-derate, in the release 1.2 run. In ``bist`` and ``capture`` the means differ
-from these by at most 0.02 ns. Release 1.1's figures (about
-5.0 ns at ss) are superseded.
+derate, in the release 1.3 run. In ``bist`` and ``capture`` the means differ
+from these by at most 0.02 ns. From release 1.3 the partitions' flops lie
+behind their clock gates and arrive later than the top's registers, which the
+top balances 0.18 ns (80 MHz) and 0.15 ns (100 MHz) below them.
 
 .. list-table::
    :header-rows: 1
@@ -356,46 +361,45 @@ from these by at most 0.02 ns. Release 1.1's figures (about
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - 80 MHz
-     - ``pix_clk``, top registers (1,369)
-     - 3.666
-     - 2.070
-     - 1.392
+     - ``pix_clk``, top registers (1,385)
+     - 3.741
+     - 2.114
+     - 1.422
    * - 80 MHz
-     - ``hclk``, top registers (849)
-     - 3.176
-     - 1.750
-     - 1.165
+     - ``hclk``, top registers (865)
+     - 3.231
+     - 1.796
+     - 1.197
    * - 80 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.614 to 3.640
-     - 2.053 to 2.073
-     - 1.397 to 1.410
+     - 3.761 to 3.803
+     - 2.105 to 2.129
+     - 1.425 to 1.442
    * - 100 MHz
-     - ``pix_clk``, top registers (1,369)
-     - 3.652
-     - 2.062
-     - 1.388
+     - ``pix_clk``, top registers (1,385)
+     - 3.950
+     - 2.226
+     - 1.494
    * - 100 MHz
-     - ``hclk``, top registers (849)
-     - 3.166
-     - 1.757
-     - 1.172
+     - ``hclk``, top registers (865)
+     - 3.244
+     - 1.782
+     - 1.184
    * - 100 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.632 to 3.644
-     - 2.064 to 2.073
-     - 1.405 to 1.411
+     - 4.032 to 4.062
+     - 2.247 to 2.266
+     - 1.517 to 1.528
 
-Registers on port paths lie within 0.108 ns (80 MHz) and 0.097 ns (100 MHz)
+Registers on port paths lie within 0.121 ns (80 MHz) and 0.147 ns (100 MHz)
 of the mean arrival that their budget counts from, in every mode and corner.
-The largest 80 MHz offset is ``u_ahb_slave.phase[1]`` on ``ahb_hresp`` in
-``func`` at ss, 0.108 ns early; the largest 100 MHz offset is the host
-running flag's synchronizer on ``scan_in[18]`` in ``shift`` at ss, 0.097 ns
-early (0.091 ns in ``func``, ``bist`` and ``capture``). The skew among the
-top's registers is at most 0.235 ns (``pix_clk``) and 0.190 ns (``hclk``) at
-80 MHz, and 0.277 and 0.180 ns at 100 MHz. The full tables, and the trunk's
-delay to each node and tap per corner, are in the run record of the clock
-trunk.
+The largest offsets are the partitions' scan chain ends at ss, late: at
+80 MHz ``u_engine0/group_step_q[0]`` on ``scan_in[2]`` in ``shift``
+(0.120 ns in ``func``), at 100 MHz ``u_engine3/record_length_q[5]`` on
+``scan_out[14]`` in ``func``. The skew among the top's registers is at most
+0.269 ns (``pix_clk``) and 0.202 ns (``hclk``) at 80 MHz, and 0.239 and
+0.164 ns at 100 MHz. The full tables, and the trunk's delay to each node and
+tap per corner, are in the run record of release 1.3 (its clock figures).
 
 The timing views carry the insertion delay of each clock as minimum and
 maximum clock tree paths, so that a chip tree builder can balance chip flops
@@ -722,11 +726,11 @@ The SRAM views come from the PDK's ``sky130_sram_macros`` and are not copied.
 That Liberty view limits the transition at the SRAM address and mask pins to
 0.04 ns, which no kit cell meets. The block holds those pins to 0.5 ns instead
 (Brassica-CAR specification, section Floorplan), and a flat timing run with
-the kit's view will report them. In the release 1.2 run every SRAM pin keeps
-at least 0.5 ns of setup slack at both grades, with the worst at the 100 MHz
-grade, +3.160 ns at an input (``u_sram_l1_b0`` ``addr0[6]``, ``bist``) and
-+2.870 ns at a read-data capture register (``u_collar_l2_b1``
-``dout0_q[19]``, ``bist``). These slacks are estimates, and the
+the kit's view will report them. In the release 1.3 run, with the SRAM derate
+of each corner, every SRAM pin keeps at least 0.5 ns of setup slack at both
+grades, with the worst at the 100 MHz grade, +3.195 ns at an input
+(``u_sram_l0_b1`` ``din0[20]``, ``bist``) and +2.675 ns at a read-data
+capture register (``u_collar_l1_b0`` ``dout1_q[9]``). These slacks are estimates, and the
 specification, section Speed grades, gives them per grade.
 
 Test access
@@ -750,7 +754,7 @@ gives both procedures.
   over AHB-Lite (BIST_CONTROL, BIST_RESULT, BIST_FAIL_ADDR_i). The top
   testbench measured 5,167 ``pix_clk`` cycles from the start write to done at
   12.5 ns, and 5,162 at 10.0 ns (run record Top bench at any pixel period),
-  which the release 1.2 run gave again. The protocol check on the 100 MHz
+  which the release 1.3 run gave again, with the port clocks gated. The protocol check on the 100 MHz
   final netlists reads done after 5,160 cycles (51.60 us). The limit is 8,000
   cycles at both grades.
 
@@ -780,12 +784,13 @@ characterization:
 What was run and what was not
 =============================
 
-The measured figures above come from the release 1.2 run named at the start.
-It ran the sign-off of all four levels, the project's own checks on the same
-layouts and netlists, and the hand-off constraint check of both folders. Every
-level gave ``SIGNOFF PASS``, and every own check passed. Its four final DEFs
-equal those of the working tree from which the run records of release 1.2
-were written. Figures named as an earlier release's come from that release's
+The measured figures above come from the release 1.3 run named at the start.
+It ran the sign-off of all four levels and the project's own checks on the same
+layouts and netlists. Every level gave ``SIGNOFF PASS``, and every own check
+passed. Its four final DEFs equal those of the working tree from which the run
+records of release 1.3 were written. Its hand-off check failed on the SRAM
+derate and on one row of two timers, and was made again at the commit that
+mends the first (see Hand-off views). Figures named as an earlier release's come from that release's
 run. For this note we also read the final DEFs of both tops, the sign-off
 configurations and the sign-off reports.
 

@@ -996,3 +996,39 @@ sits beside this table.
      - not run
      - 2,316.10 x 2,116.16 (top die)
      - power_recovery.rst
+   * - release 1.3 run of de183aa: make signoff, make handoff, --release at
+       all four levels
+     - all four levels
+     - SIGNOFF PASS at every level (make signoff 96 min 8 s); make handoff
+       failed on three rows (SRAM derate of the widest corner in every file;
+       one row 8.7 ps apart between two timers), made again at 23db2b2
+     - +1.114 (100 MHz top), +1.913 (80 MHz top), +1.041 and +1.924 flat
+     - 0
+     - +0.080, +0.096 (tops)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16 (top die), 557.52 x 481.44 (partition die)
+     - release_1_3.rst
+   * - release 1.2 rebuilt from 7426ad4 (clean checkout, empty build folder
+       and HOME)
+     - all four levels
+     - finish of every level, exit 0 (4 min 36 s and 6 min 6 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_3.rst
+   * - CI on a clean clone of 64c261e, empty HOME, while the release run
+       shared the machine
+     - all
+     - failed: the top bench's Verilator runs took 49 s against their 40 s
+       budget; every test passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_3.rst

@@ -8,8 +8,22 @@ and the coverage parity tree. Each section below gives the three worst setup and
 hold endpoints, says what limits each, and says what would change first if
 the pixel period fell by 10%, from 12.5 to 11.25 ns (``hclk`` from 20 to 18 ns).
 
-The excerpts of the tops and the flat runs now come from the release 1.2
-tops (the layouts of the release run of commit 7426ad4, read by ``make
+The excerpts now come from the release 1.3 layouts (the release run of
+commit de183aa, read by ``make own-report-paths`` and ``make GRADE=100mhz
+own-report-paths`` with that run's build folder named and an output folder of
+their own). The 80 MHz excerpts and the 100 MHz partition's are line for line
+those written from the same layouts before the run; the 100 MHz top's and flat
+ones were renewed, since its top is balanced 0.15 ns below the engines. Each
+top's excerpt also gives the worst setup and hold check at the 32 clock gate
+enables of the top (320 in the flat run, the engines' 288 among them); at
+100 MHz and ss they keep +2.517 ns of setup (``u_bist_ctrl.port1_en_q`` to
+``u_collar_l2_b1.u_port1_gate``) and +1.057 ns of hold. The 100 MHz top's
+worst setup path still starts at ``strobe_line``: +1.128 ns into
+``strobe_line_q`` (+1.039 ns in the flat excerpt). The 80 MHz top's is the
+pixel reset's broadcast from its synchronizer into ``u_engine3``, +1.913 ns.
+
+Before release 1.3, the excerpts of the tops and the flat runs came from the
+release 1.2 tops (the layouts of the release run of commit 7426ad4, read by ``make
 own-report-paths`` and ``make GRADE=100mhz own-report-paths`` in that run's
 checkout), and the partitions' are unchanged, since their layouts are. The
 text below reads release 1.0's layouts. The release 1.2 tops' worst setup
