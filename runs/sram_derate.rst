@@ -184,8 +184,12 @@ common constraints) as a table by corner.
 * The project's own checks run one corner per session but do not set
   ``SIGNOFF_CORNER``, so they take the widest set too. For setup at ss, as
   in the SRAM pin check, that equals the ss set.
-* The hand-off constraints copy the text, so an integrator's timer gets the
-  widest set unless it sets ``SIGNOFF_CORNER``.
+* The hand-off constraints are written one file a corner, and from commit
+  23db2b2 each file carries its corner's factors in place of the choice by
+  environment. Before, each copied the text and took the widest set, and the
+  release 1.3 run's hand-off check found the 80 MHz top's files at
+  ff_n40C_1v95 65 and 72 ps short of sign-off's setup (record of release
+  1.3, section Hand-off).
 
 Sign-off's sessions read the new factors by corner, as their constraints as
 read show (``timing/func/ss_100C_1v60/effective.sdc`` of the run):
