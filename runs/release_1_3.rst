@@ -63,14 +63,56 @@ both against the sign-off reports), and the release runs below read them.
 The hand-off was then made again in a copy of the release run's build folder
 from a clean checkout of 23db2b2, whose build inputs are de183aa's:
 
-HANDOFF_RESULT
+::
+
+   handoff_sdc_check: 21 of 21 SDC files passed                                  (80 MHz)
+   handoff_sdc_compare: brassica_car  func  tt_025C_1v80  4.3855  4.3942  -8.7 ...  differs
+   handoff_sdc_compare: 1 of 21 rows do not agree with sign-off within 5.0 ps
+   make handoff at 23db2b2 (copy of the release build) exit 2 after 554 s
+   handoff_sdc_check: 21 of 21 SDC files passed                                  (100 MHz)
+   handoff_sdc_compare: all 21 rows agree with sign-off within 5.0 ps
+   handoff: 41 files listed in build/100mhz/handoff/MANIFEST.csv, commit 23db2b2..., worktree clean
+   make GRADE=100mhz handoff-grade at 23db2b2 (copy of the release build) exit 0 after 196 s
+
+The copy's 80 MHz levels were laid out once more first, for the stamps'
+paths, and came out with the final DEFs that sign-off had read (the hand-off
+checks each against its sign-off report before it copies anything). The
+80 MHz folder holds every file and its constraints pass their own check in a
+fresh timer session, but ``make handoff`` stops at the comparison, so the
+80 MHz folder has no ``MANIFEST.csv`` and the grade's hand-off is not
+complete. The 100 MHz grade's is.
 
 Release runs
 ------------
 
 ``signoff run --release`` on the release run's layouts:
 
-RELEASE_RESULTS
+::
+
+   SIGNOFF PASS layer_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults           (--release, 397 s)
+   SIGNOFF PASS layer_engine_100mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults    (--release, 409 s)
+   SIGNOFF PASS brassica_car_100mhz: 31 passed; not applicable: frozen, rebuilt, faults                    (--release, 942 s)
+   SIGNOFF FAIL brassica_car (not signed off): 28 passed; failed: lvs, levels, record; ...                 (--release, 1052 s)
+   SIGNOFF PASS layer_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults           (again, 316 s)
+   SIGNOFF PASS brassica_car: 31 passed; not applicable: frozen, rebuilt, faults                          (--release again, 840 s)
+
+The run script was stopped once after ``make handoff`` and the release runs
+were started by hand on the same checkout and build folder, two at a time.
+The 80 MHz top's first release run failed its ``levels`` check ("no run of
+its own has judged this GDS"), and with it ``lvs`` and the power ``record``,
+which take the partition from its own run. The hand-off test above had
+streamed the 80 MHz partition's GDS again: its layout is the same, but the
+stream's bytes differ (sha256 8d14110e... at ``make signoff``, 43a849bd...
+after), so the partition's sign-off run no longer named that file. The
+partition's sign-off was run again into its usual folder on the new stream
+(PASS, and its own release run had passed on the same stream), and the top's
+release run was repeated on it. Both ``--release`` reports of the tops and
+both of the partitions are marked as release runs with no check left out.
+
+After the release runs, ``signoff run --only
+size,placement,routing,power,slack,constrained --record`` on the 100 MHz
+top renewed its figures in ``runs/signoff.csv`` for the 0.15 ns balance; the
+other three levels' figures were already those of these layouts.
 
 Release 1.2 stays buildable
 ---------------------------
