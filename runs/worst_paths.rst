@@ -16,8 +16,10 @@ those written from the same layouts before the run; the 100 MHz top's and flat
 ones were renewed, since its top is balanced 0.15 ns below the engines. Each
 top's excerpt also gives the worst setup and hold check at the 32 clock gate
 enables of the top (320 in the flat run, the engines' 288 among them); at
-100 MHz and ss they keep +2.517 ns of setup (``u_bist_ctrl.port1_en_q`` to
-``u_collar_l2_b1.u_port1_gate``) and +1.057 ns of hold. The 100 MHz top's
+100 MHz they keep +2.517 ns of setup on clocked paths at ss
+(``u_bist_ctrl.port1_en_q`` to ``u_collar_l2_b1.u_port1_gate``), +2.028 ns on
+the bounded crossing from ``u_ahb_slave.host_en`` in ``bist``, and +0.299 ns of
+hold at ff_n40C_1v95 (``port1_accessed_q`` into its own gate). The 100 MHz top's
 worst setup path still starts at ``strobe_line``: +1.128 ns into
 ``strobe_line_q`` (+1.039 ns in the flat excerpt). The 80 MHz top's is the
 pixel reset's broadcast from its synchronizer into ``u_engine3``, +1.913 ns.
