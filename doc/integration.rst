@@ -663,12 +663,20 @@ and ``make handoff-grade`` writes one grade's folder.
      - ``build/100mhz/handoff/``
      - ``make handoff`` or ``make GRADE=100mhz handoff-grade``
 
-The release 1.2 run wrote both folders. Each holds the GDS, LEF, Liberty at
-three corners, the scan- and BIST-inserted netlists, sign-off's SPEF at three
-corners and self-contained constraints for every level, mode and corner, with
-that grade's partition budgets of 6.0 ns or 4.8 ns. ``make handoff`` checked
-the constraint files of both folders in a fresh timer session, as at release
-1.0.
+The release 1.3 layouts give both folders (``make handoff`` at commit
+23db2b2, in a copy of the release run's build folder). Each holds the GDS,
+LEF, Liberty at three corners, the scan- and BIST-inserted netlists,
+sign-off's SPEF at three corners and self-contained constraints for every
+level, mode and corner, with that grade's partition budgets of 6.0 ns or
+4.8 ns. Each constraint file carries its corner's SRAM derate. ``make
+handoff`` checked the constraint files of both folders in a fresh timer
+session, as at release 1.0, and compared their worst slacks with sign-off's:
+all 21 agree within 5 ps at 100 MHz, and that folder is complete with its
+``MANIFEST.csv``. At 80 MHz the top's ``func`` file at tt_025C_1v80 reads
+setup 8.7 ps below sign-off's (hold agrees), because the writer's timer reads
+the reference register of the input budgets later than sign-off's; the check
+stops there, so the 80 MHz folder has no ``MANIFEST.csv``. That file is
+pessimistic, not optimistic, against sign-off.
 
 The timing views and constraint files of a folder belong to its grade's pixel
 period, so the two folders must not be mixed. The chip needs the top's files.
