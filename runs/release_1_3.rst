@@ -223,4 +223,8 @@ Not run
 -------
 
 - The own checks were not repeated on the hand-off folders.
-- ``signoff/pending`` is empty, as at release 1.2.
+- ``signoff/pending`` was empty at the release run. It now lists
+  ``bench_cpu_time``: the CI run of cf7dbb4, alone on the machine, failed
+  only the top bench's 40 s budget (40.4 s of wall time), and the runs read
+  36.8 to 41.5 s of processor time in three later measurements (README,
+  section Release 1.3).

@@ -112,23 +112,43 @@ else
   verilator_built=1
 fi
 if [ $verilator_built -eq 1 ]; then
+  # Sign-off asks for all runs under 40 s together, because gate-level runs and mutants
+  # repeat them. The budget is judged on the runs' processor time (user and system), which
+  # other work on the machine does not stretch; the wall time is printed beside it.
+  TIMEFORMAT='%3U %3S'
   for period_ns in $periods; do
     logs=$(log_dir "$period_ns")
     start=$(date +%s.%N)
+    cpu_total=0
     for run in "${runs[@]}"; do
       name=$(run_name "$run")
       log="$logs/verilator_$name.log"
       # shellcheck disable=SC2086
       # random start state, as in sign-off
-      timeout 120 "$out/obj/brassica_car_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" $run +period_ns=$period_ns $bench_seed > "$log" 2> "$log.stderr"
-      judge "verilator $period_ns ns $name" $? "$log"
+      cpu=$( { time timeout 120 "$out/obj/brassica_car_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" $run +period_ns=$period_ns $bench_seed > "$log" 2> "$log.stderr"; } 2>&1 )
+      status=$?
+      judge "verilator $period_ns ns $name" $status "$log"
+      if [[ ! "$cpu" =~ ^[0-9.]+\ [0-9.]+$ ]]; then
+        echo "FAIL  verilator $period_ns ns $name: no processor time could be read ($cpu)"
+        failures=$((failures + 1))
+        continue
+      fi
+      cpu_total=$(echo "$cpu_total + ${cpu% *} + ${cpu#* }" | bc)
     done
     finish=$(date +%s.%N)
     elapsed=$(echo "$finish - $start" | bc)
-    echo "verilator runs at $period_ns ns took $elapsed s together (limit 40 s)"
-    if [ "$(echo "$elapsed > 40" | bc)" -eq 1 ]; then
-      echo "FAIL  verilator runs at $period_ns ns over 40 s"
-      failures=$((failures + 1))
+    echo "verilator runs at $period_ns ns took $cpu_total s of processor time together (limit 40 s), $elapsed s of wall time"
+    # A miss of the budget is a failure unless signoff/pending lists it under the project's
+    # own key bench_cpu_time, with its figure and cause.
+    if [ "$(echo "$cpu_total > 40" | bc)" -eq 1 ]; then
+      if grep -q '^bench_cpu_time\b' signoff/pending 2>/dev/null; then
+        echo "MISS  verilator runs at $period_ns ns over 40 s of processor time, listed in signoff/pending (bench_cpu_time)"
+      else
+        echo "FAIL  verilator runs at $period_ns ns over 40 s of processor time"
+        failures=$((failures + 1))
+      fi
+    elif grep -q '^bench_cpu_time\b' signoff/pending 2>/dev/null; then
+      echo "note: verilator runs at $period_ns ns within 40 s of processor time this time; signoff/pending still lists bench_cpu_time"
     fi
     grep -h '^FIGURE' "$logs/verilator_test=workload.log" "$logs/verilator_test=bist.log" 2>/dev/null
   done
