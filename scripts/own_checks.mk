@@ -209,7 +209,7 @@ own-check-fail-cases: $(OWN_FIXTURE_DIR)/synth.v
 	        -i $(CURDIR)/tests/cases/reset_x_span_active.patch && \
 	    $(OWN_PYTHON) scripts/reset_x_check.py --level layer_engine \
 	        --rtl $(addprefix $(OWN_CASE_DIR)/rtl/,$(notdir $(layer_engine_RTL))) \
-	        --sim "$(SIM_CMD)" --work $(OWN_CASE_DIR)/reset_x) \
+	        --models $(own_reset_models_layer_engine) --sim "$(SIM_CMD)" --work $(OWN_CASE_DIR)/reset_x) \
 	$(call own_expect_miss,clock_no_tree,no clock tree is built, \
 	    CLOCK_DB=$(BUILD)/layer_engine/place.odb MODE=func CORNER=$(OWN_SLOW) \
 	    MODE_SDC=constraints/layer_engine.func.sdc CORNER_LIBS="$(call own_cell_lib,$(OWN_SLOW))" \
