@@ -1032,3 +1032,17 @@ sits beside this table.
      - not run
      - not applicable
      - release_1_3.rst
+   * - CI on clean clones of cf7dbb4, 4a5c063 and 8fa7834, empty HOME, the
+       machine otherwise idle
+     - all
+     - cf7dbb4 failed the top bench's 40 s budget (40.4 s of wall time);
+       4a5c063 failed the reset check's fail case (its simulation lacked the
+       cell models that the clock gate wrapper needs); 8fa7834 passed in
+       957 s, the bench budget a listed miss at 40.3 s of processor time
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_3.rst

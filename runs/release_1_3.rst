@@ -219,6 +219,24 @@ Records written from this run
   ones were renewed (``make own-report-paths`` with the run's build folder
   named and an output folder of its own).
 
+CI
+--
+
+The project's CI (``.ci/run``) on clean clones with an empty HOME:
+
+- 64c261e, while the release run shared the machine: failed in 962 s, only
+  on the top bench's 40 s budget (49 s of wall time); every test passed.
+- cf7dbb4, alone on the machine: failed in 830 s on the same budget
+  (40.4 s of wall time). The budget now reads processor time, and its miss is
+  listed in ``signoff/pending`` (``bench_cpu_time``).
+- 4a5c063: failed in 748 s on the reset check's fail case, whose simulation of
+  the partition's RTL had no cell models since the clock gate wrapper was
+  added (the case stopped with exit 2 instead of reporting its planted miss).
+  The earlier session's commits had not been through CI since that change.
+- 8fa7834: passed in 957 s, with the bench budget a listed miss at 40.3 s of
+  processor time. It keeps the early runs of all four levels, the
+  partition's proofs against release 1.2 and the collar test.
+
 Not run
 -------
 
