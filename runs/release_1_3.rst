@@ -232,7 +232,8 @@ The project's CI (``.ci/run``) on clean clones with an empty HOME:
 - 4a5c063: failed in 748 s on the reset check's fail case, whose simulation of
   the partition's RTL had no cell models since the clock gate wrapper was
   added (the case stopped with exit 2 instead of reporting its planted miss).
-  The earlier session's commits had not been through CI since that change.
+  It failed this way from the commit that put the wrapper into the partition's
+  RTL list on.
 - 8fa7834: passed in 957 s, with the bench budget a listed miss at 40.3 s of
   processor time. It keeps the early runs of all four levels, the
   partition's proofs against release 1.2 and the collar test.
