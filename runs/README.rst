@@ -1046,3 +1046,39 @@ sits beside this table.
      - not run
      - not applicable
      - release_1_3.rst
+   * - hand-off writer on OpenSTA in place of the layout tool (80 MHz, not
+       kept)
+     - brassica_car (80 MHz)
+     - hand-off check and comparison: the func tt_025C_1v80 setup row agreed
+       to 0.0 ps, but its hold read 17.2 ps above sign-off's (5 ps allowed),
+       where the kept writer agrees on hold and is 8.7 ps off on setup
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_3.rst
+   * - 80 MHz partition signed off again on its re-streamed GDS, then the
+       80 MHz top's --release repeated (release build of de183aa)
+     - layer_engine, brassica_car (80 MHz)
+     - SIGNOFF PASS (316 s), then --release SIGNOFF PASS (840 s); the first
+       --release of the top had failed levels, lvs and record, since the
+       partition's run named the earlier stream
+     - +3.851 (partition), +1.913 (top)
+     - 0
+     - +0.141, +0.096
+     - not recorded
+     - 0
+     - 557.52 x 481.44, 2,316.10 x 2,116.16
+     - release_1_3.rst
+   * - CI on a clean clone of 06ba290, empty HOME
+     - all
+     - pass, 920 s (bench budget within 40 s or a listed miss)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - release_1_3.rst

@@ -242,7 +242,13 @@ Not run
 -------
 
 - The own checks were not repeated on the hand-off folders.
-- ``signoff/pending`` was empty at the release run. It now lists
+- The four ``--release`` outputs are ``runs/excerpts/layer_engine_signoff.txt``,
+  ``brassica_car_signoff.txt`` (the repeated run), ``layer_engine_100mhz_signoff.txt``
+  and ``brassica_car_100mhz_signoff.txt``; each report is marked as a release
+  run with nothing left out.
+- ``signoff/pending`` was empty at the release run. It now lists the two
+  missed items of this release as the project's own rows,
+  ``power_top_own_cells`` and ``handoff_sdc_compare``, and
   ``bench_cpu_time``: the CI run of cf7dbb4, alone on the machine, failed
   only the top bench's 40 s budget (40.4 s of wall time), and the runs read
   36.8 to 41.5 s of processor time in three later measurements (README,
