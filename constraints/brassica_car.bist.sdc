@@ -92,8 +92,9 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
     set_false_path -hold -from [get_clocks hclk] -to $host_to_pixel_ends
 
     # A path from pix_clk to hclk is bounded in the same way where it ends at the first stage of a
-    # synchronizer or at the AHB read data register. That register takes the BIST results only
-    # while they are held (synchronized busy low, done set), and never takes a port 0 capture
+    # synchronizer or at the AHB read data register. That register takes the BIST results while
+    # they are held (synchronized busy low, done set, pixel side seen running) or once a pixel
+    # reset has cleared all of them to zero, and never takes a port 0 capture
     # register while BIST runs, because window reads get ERROR then.
     set pixel_to_host_ends [concat $host_synchronizer_inputs $host_read_data]
     set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $pixel_to_host_ends

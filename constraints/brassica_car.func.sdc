@@ -115,8 +115,9 @@ if {[info exists ::crossing_bounds] && $::crossing_bounds eq "clocks"} {
 
     # A path from pix_clk to hclk is bounded in the same way where it ends at one of these:
     # - the first stage of a two-flop synchronizer
-    # - the AHB read data register, which takes the BIST results only while the synchronized BIST
-    #   busy is low and done is set, so only while they are held
+    # - the AHB read data register, which takes the BIST results while the synchronized BIST busy
+    #   is low, done is set and the pixel side is seen running, so while they are held, or in the
+    #   first hclk cycles of a pixel reset, which has cleared all of them to zero by then
     # - the collar's port 0 compare register (data and reset), which holds 0 outside BIST
     # - the SRAM port 0 chip selects, the port 0 clock gate's enable and the port 0 access flag,
     #   which the BIST enable reaches only through gates that bist_active holds off

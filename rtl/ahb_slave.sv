@@ -217,15 +217,14 @@ module ahb_slave (
 
   // SRAM REQUEST REGISTERS
   // Requests leave in order through one set of registers, so a read that
-  // follows a write to the same word sees the new data.
-  always_ff @(posedge hclk or negedge h_rst_sync_n) begin
-    if (!h_rst_sync_n) begin
-      host_en    <= '0;
-      host_write <= 1'b0;
-    end else begin
-      host_en    <= (issue_write | issue_read) ? (8'd1 << sram) : 8'd0;
-      host_write <= issue_write;
-    end
+  // follows a write to the same word sees the new data. A window write is
+  // answered OKAY at the edge that loads it here and reaches its SRAM at the
+  // next edge, so these registers have no reset: a host reset between the two
+  // edges must not drop the write. No request issues while the host logic is
+  // in reset, so they clear at its first hclk edge.
+  always_ff @(posedge hclk) begin
+    host_en    <= (issue_write | issue_read) ? (8'd1 << sram) : 8'd0;
+    host_write <= issue_write;
   end
 
   always_ff @(posedge hclk) begin

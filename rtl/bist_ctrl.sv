@@ -7,8 +7,10 @@ module bist_ctrl
   input  logic              bist_start,         // pulse
   input  logic              pixel_idle,         // no tile active and no bank owned
   input  logic [SRAMS-1:0]  clock_selected_b,   // from each collar
+  input  logic [SRAMS-1:0]  bist_fail,          // from each collar
   output logic              bist_busy,
   output logic              bist_done,          // at least one run finished
+  output logic [SRAMS-1:0]  bist_pass,          // done and not failed
   output logic              bist_refused,       // pulse
   output logic              bist_active,
   output logic              bist_clock_select,
@@ -65,6 +67,7 @@ module bist_ctrl
   logic        expect_q;
   logic [8:0]  addr_stage2_q;
   logic [8:0]  result_addr_q;
+  logic [SRAMS-1:0] pass_q;
 
   // MARCH C- ELEMENTS
   // 0 up (w0), 1 up (r0,w1), 2 up (r1,w0), 3 down (r0,w1), 4 down (r1,w0), 5 up (r0).
@@ -206,9 +209,22 @@ module bist_ctrl
     result_addr_q   <= addr_stage2_q;
   end
 
+  // PASS BITS
+  // The host reads the pass bits beside the collars' fail bits. Both are registers that the
+  // pixel reset clears at once, so no read taken while the host side still sees the pixel
+  // side running shows a pass that the reset has not cleared as well.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      pass_q <= '0;
+    end else begin
+      pass_q <= {SRAMS{done_q}} & ~bist_fail;
+    end
+  end
+
   // OUTPUTS
   assign bist_busy         = busy_q;
   assign bist_done         = done_q;
+  assign bist_pass         = pass_q;
   assign bist_refused      = refused_q;
   assign bist_active       = active_q;
   assign bist_clock_select = clock_select_q;

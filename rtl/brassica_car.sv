@@ -114,12 +114,14 @@ module brassica_car
   logic              bist_req;
   logic              bist_ack;
   logic [7:0]        status_owned;
+  logic              status_pending;
   logic              status_tile_active;
   logic              status_engine_busy;
   logic              status_bist_busy;
   logic              status_bist_done;
   logic [21:0]       event_toggle;
   logic [7:0]        bist_fail;
+  logic [7:0]        bist_pass;
   logic [7:0][8:0]   bist_fail_addr;
   logic              host_running;
   logic              pix_running;
@@ -149,12 +151,14 @@ module brassica_car
     .bist_req           (bist_req),
     .bist_ack           (bist_ack),
     .status_owned       (status_owned),
+    .status_pending     (status_pending),
     .status_tile_active (status_tile_active),
     .status_engine_busy (status_engine_busy),
     .status_bist_busy   (status_bist_busy),
     .status_bist_done   (status_bist_done),
     .event_toggle       (event_toggle),
     .bist_fail          (bist_fail),
+    .bist_pass          (bist_pass),
     .bist_fail_addr     (bist_fail_addr)
   );
 
@@ -165,6 +169,7 @@ module brassica_car
   logic              table_update;
   logic              bist_start;
   logic [7:0]        owned;
+  logic              bank_pending;
   logic              tile_active;
   logic              bist_busy;
   logic              bist_done;
@@ -185,6 +190,7 @@ module brassica_car
     .bist_req           (bist_req),
     .bist_ack           (bist_ack),
     .status_owned       (status_owned),
+    .status_pending     (status_pending),
     .status_tile_active (status_tile_active),
     .status_engine_busy (status_engine_busy),
     .status_bist_busy   (status_bist_busy),
@@ -197,6 +203,7 @@ module brassica_car
     .table_update       (table_update),
     .bist_start         (bist_start),
     .owned              (owned),
+    .bank_pending       (bank_pending),
     .tile_active        (tile_active),
     .engine_busy        (|status_busy),
     .bist_busy          (bist_busy),
@@ -242,6 +249,7 @@ module brassica_car
     .ld_count           (ld_count),
     .ld_abort           (ld_abort),
     .owned              (owned),
+    .bank_pending       (bank_pending),
     .tile_active        (tile_active),
     .idle               (sequencer_idle),
     .render_empty       (render_empty),
@@ -451,8 +459,10 @@ module brassica_car
     .bist_start        (bist_start),
     .pixel_idle        (pixel_idle),
     .clock_selected_b  (clock_selected_b),
+    .bist_fail         (bist_fail),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
+    .bist_pass         (bist_pass),
     .bist_refused      (bist_refused),
     .bist_active       (bist_active),
     .bist_clock_select (bist_clock_select),

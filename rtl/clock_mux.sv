@@ -5,6 +5,7 @@ module clock_mux (
   input  logic clk_b,       // selected when select is 1
   input  logic clk_b_rst_n,
   input  logic select,      // asynchronous level
+  input  logic hold_a,      // clk_a domain, request for one more clk_a edge after a clk_a reset
   input  logic test_mode,   // forces clk_b
   output logic clk_out,
   output logic selected_b,  // clk_b domain
@@ -15,6 +16,7 @@ module clock_mux (
   logic select_seen_a;
   logic enable_b_seen_a;
   logic enable_a;
+  logic enable_a_last;
   logic gate_a_enable;
   logic gated_a;
   logic select_seen_b;
@@ -48,7 +50,15 @@ module clock_mux (
     end
   end
 
-  assign gate_a_enable = enable_a && !test_mode;
+  // A request registered on clk_a just before a clk_a reset still needs the next edge, which
+  // the reset would take away by clearing enable_a. enable_a_last has no reset, so it shows that
+  // the gate was open at the last edge, and hold_a then keeps it open for one more edge. It is
+  // never used while a switch to clk_b is seen, so clk_b's gate is closed then.
+  always_ff @(posedge clk_a) begin
+    enable_a_last <= enable_a;
+  end
+
+  assign gate_a_enable = (enable_a || (hold_a && enable_a_last && !select_seen_a)) && !test_mode;
 
   clock_gate u_gate_a (
     .clk         (clk_a),

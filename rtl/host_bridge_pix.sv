@@ -16,6 +16,7 @@ module host_bridge_pix (
   input  logic             bist_req,
   output logic             bist_ack,
   output logic [7:0]       status_owned,
+  output logic             status_pending,
   output logic             status_tile_active,
   output logic             status_engine_busy,
   output logic             status_bist_busy,
@@ -30,6 +31,7 @@ module host_bridge_pix (
   output logic             table_update,
   output logic             bist_start,
   input  logic [7:0]       owned,
+  input  logic             bank_pending,
   input  logic             tile_active,
   input  logic             engine_busy,
   input  logic             bist_busy,
@@ -125,12 +127,14 @@ module host_bridge_pix (
   always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
     if (!pix_rst_sync_n) begin
       status_owned       <= '0;
+      status_pending     <= 1'b0;
       status_tile_active <= 1'b0;
       status_engine_busy <= 1'b0;
       status_bist_busy   <= 1'b0;
       status_bist_done   <= 1'b0;
     end else begin
       status_owned       <= owned;
+      status_pending     <= bank_pending;
       status_tile_active <= tile_active;
       status_engine_busy <= engine_busy;
       status_bist_busy   <= bist_busy;

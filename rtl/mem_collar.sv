@@ -85,6 +85,7 @@ module mem_collar (
     .clk_b       (pix_clk),
     .clk_b_rst_n (pix_rst_n),
     .select      (bist_clock_select),
+    .hold_a      (host_en && host_write),
     .test_mode   (test_mode),
     .clk_out     (port0_clk),
     .selected_b  (clock_selected_b),

@@ -28,12 +28,14 @@ module reg_file (
   output logic                 bist_req,
   input  logic                 bist_ack,
   input  logic [7:0]           status_owned,
+  input  logic                 status_pending,
   input  logic                 status_tile_active,
   input  logic                 status_engine_busy,
   input  logic                 status_bist_busy,
   input  logic                 status_bist_done,
   input  logic [21:0]          event_toggle,
   input  logic [7:0]           bist_fail,        // held while BIST is idle
+  input  logic [7:0]           bist_pass,        // held while BIST is idle
   input  logic [7:0][8:0]      bist_fail_addr    // held while BIST is idle
 );
 
@@ -53,6 +55,7 @@ module reg_file (
   logic             pix_alive;
   logic             pix_clear;
   logic [7:0]       owned_seen;
+  logic             pending_seen;
   logic             tile_active_seen;
   logic             engine_busy_seen;
   logic             bist_busy_seen;
@@ -116,6 +119,15 @@ module reg_file (
       .q     (owned_seen[index])
     );
   end
+
+  // The pixel side sets its pending level before it acknowledges the commit, so the host side
+  // sees the bank pending before the handshake ends.
+  sync_cell #(.RESET_VALUE(1'b0)) u_pending_sync (
+    .clk   (hclk),
+    .rst_n (h_rst_sync_n),
+    .d     (status_pending),
+    .q     (pending_seen)
+  );
 
   sync_cell #(.RESET_VALUE(1'b0)) u_tile_active_sync (
     .clk   (hclk),
@@ -270,12 +282,14 @@ module reg_file (
 
   assign bist_pending = bist_handshake_busy | bist_busy_seen;
 
-  // The results are read straight from the pixel side. They are stable while
-  // BIST is neither requested nor running and the pixel side is out of reset,
-  // and read as zero otherwise.
+  // The results are read straight from pixel-side registers. They are stable
+  // while BIST is neither requested nor running and the pixel side is out of
+  // reset, and read as zero otherwise. The pixel reset clears them before its
+  // synchronizer clears results_valid, so the pass bits come from the pixel
+  // side as well.
   assign results_valid = bist_done_seen & ~bist_pending & pix_alive;
   assign result_fail   = bist_fail & {8{results_valid}};
-  assign result_pass   = ~bist_fail & {8{results_valid}};
+  assign result_pass   = bist_pass & {8{results_valid}};
 
   // EVENT FLAGS
   // Toggles are not compared while the pixel side is in reset, because its
@@ -338,6 +352,7 @@ module reg_file (
           reg_rdata[11]  = tile_active_seen;
           reg_rdata[12]  = refill_wait;
           reg_rdata[13]  = engine_busy_seen;
+          reg_rdata[14]  = pending_seen;
         end
         INDEX_FLAGS: begin
           reg_rdata[5:0]  = event_flags[5:0];
@@ -369,7 +384,7 @@ module reg_file (
   always_comb begin
     reg_error = ~reg_mapped;
     if (reg_write && reg_index == INDEX_COMMIT) begin
-      reg_error = commit_busy | (|(owned_seen & bank_members)) | bist_pending | pix_clear;
+      reg_error = commit_busy | pending_seen | (|(owned_seen & bank_members)) | bist_pending | pix_clear;
     end else if (reg_write && reg_index == INDEX_BIST_CONTROL && reg_wdata[0]) begin
       reg_error = (|owned_seen) | commit_busy | tile_active_seen | bist_pending | pix_clear;
     end

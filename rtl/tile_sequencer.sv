@@ -21,6 +21,7 @@ module tile_sequencer
   output logic [LAYERS-1:0][9:0] ld_count,
   output logic                   ld_abort,
   output logic [SRAMS-1:0]       owned,
+  output logic                   bank_pending,
   output logic                   tile_active,
   output logic                   idle,
   output logic                   render_empty,
@@ -163,8 +164,6 @@ module tile_sequencer
         release_mask = release_mask | bank_mask(render_bank);
       if (drop_next)
         release_mask = release_mask | bank_mask(next_bank);
-      if (commit_accept && pend_valid && !take)
-        release_mask = release_mask | bank_mask(pend_bank);
     end
 
     always_comb begin
@@ -199,7 +198,8 @@ module tile_sequencer
       owned <= pin_state[PIN_STATE-1 -: SRAMS];
 
   // PENDING BANK
-  // The pending registers drive ld_bank and ld_count, sampled by the loaders at ld_start.
+  // The pending registers drive ld_bank and ld_count, sampled by the loaders at ld_start. The host
+  // side refuses a COMMIT while it sees a bank pending, so a commit never finds one here.
   always_ff @(posedge pix_clk or negedge pix_rst_n)
     if (!pix_rst_n) begin
       pend_valid <= 1'b0;
@@ -215,6 +215,7 @@ module tile_sequencer
 
   assign ld_bank = pend_bank;
   assign ld_count = pend_count;
+  assign bank_pending = pend_valid;
 
   // TAKEN AND RENDERED BANKS
   always_ff @(posedge pix_clk or negedge pix_rst_n)

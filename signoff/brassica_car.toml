@@ -107,8 +107,8 @@ reason = "Request and acknowledge of the four-phase commit, configuration and BI
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_bridge_pix.status_owned", "u_host_bridge_pix.status_tile_active", "u_host_bridge_pix.status_engine_busy", "u_host_bridge_pix.status_bist_busy", "u_host_bridge_pix.status_bist_done"]
-reason = "Owned bits, tile active, engines busy, BIST busy and BIST done are independent levels, each registered on pix_clk and taken by its own two-flop synchronizer on hclk."
+from = ["u_host_bridge_pix.status_owned", "u_host_bridge_pix.status_pending", "u_host_bridge_pix.status_tile_active", "u_host_bridge_pix.status_engine_busy", "u_host_bridge_pix.status_bist_busy", "u_host_bridge_pix.status_bist_done"]
+reason = "Owned bits, bank pending, tile active, engines busy, BIST busy and BIST done are independent levels, each registered on pix_clk and taken by its own two-flop synchronizer on hclk."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -155,9 +155,9 @@ reason = "The region table is held on hclk from before the request rises until t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_collar_l*_b*.fail_q", "u_collar_l*_b*.fail_addr_q"]
+from = ["u_collar_l*_b*.fail_q", "u_collar_l*_b*.fail_addr_q", "u_bist_ctrl.pass_q"]
 to = ["u_ahb_slave.ahb_hrdata"]
-reason = "BIST results change only while BIST runs. The register file reads them as zero unless the synchronized BIST busy is low and BIST done is set, so the read data register takes them only while they are held."
+reason = "BIST results are registers that change only while BIST runs and clear at the pixel reset. The register file reads them as zero unless the synchronized BIST busy is low, BIST done is set and the pixel side is seen running, so the read data register takes them while they are held, or in the first hclk cycles of a pixel reset, when every one of them has already cleared to zero together."
 
 [[crossing]]
 scheme = "static"
