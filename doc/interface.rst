@@ -253,8 +253,9 @@ The design inserts these wait states:
      - Wait states
      - Note
    * - window write
-     - 0
-     - reaches the SRAM one cycle later
+     - 1
+     - the request registers hold the write in the wait state, and the SRAM
+       takes it at the edge that ends the data phase
    * - register read or write
      - 1
      - a read returns the register as it stands after the edge that ends the
@@ -735,7 +736,11 @@ No port accepts a transfer while the logic behind it is in reset.
   (both resets released together, for example).
 * A transfer whose data phase is open when ``hresetn`` asserts completes with
   OKAY and has no effect, and a read then returns undefined data. A master
-  that keeps running through ``hresetn`` must repeat such a transfer.
+  that keeps running through ``hresetn`` must repeat such a transfer. A
+  transfer that has completed keeps its effect, a window write included,
+  because the SRAM takes the write at the edge that ends its data phase. A
+  commit or BIST start still in its crossing is taken whole or not at all
+  (table below).
 * While the host side sees the pixel side in reset (``STATUS[9]``), window
   accesses, COMMIT writes and BIST starts get ERROR, and register reads and
   writes answer.

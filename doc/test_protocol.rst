@@ -314,7 +314,9 @@ period.
    * - entry to scan
      - clocks stopped low, ``test_mode`` and ``scan_en`` to 1, first shift
        edge 20 ns later
-     - ``test_mode`` and ``scan_en`` settled before the first shift edge
+     - the clocks stopped after the last AHB transfer has completed (a window
+       write reaches its SRAM at the edge that ends its data phase), and
+       ``test_mode`` and ``scan_en`` settled before the first shift edge
    * - shift
      - both clocks together at 40 ns at both grades, high for 20 ns,
        ``scan_in`` changed 5 ns after the rising edge, ``scan_out`` sampled
