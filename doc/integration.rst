@@ -454,7 +454,9 @@ least four cycles of each clock with both clocks running, which is 80 ns (four
 - ``hresetn`` alone clears the host side registers while the pixel side keeps
   rendering. A bus master that keeps running through ``hresetn`` must repeat a
   transfer whose data phase was open when the reset asserted. That transfer
-  completes with OKAY and no effect. A window write that has completed is
+  completes with OKAY and no effect, unless it was captured during an earlier
+  ``hresetn`` and is still held. Such a transfer stays held and completes
+  once after the last reset. A window write that has completed is
   kept.
 
 After ``pix_rst_n`` ends, window accesses, commits and BIST starts get ERROR

@@ -614,8 +614,10 @@ No port accepts a transfer while the logic behind it is in reset.
   until the host side has left reset. A window access, commit or BIST start
   waits three ``hclk`` cycles more, until the synchronizers have refilled. A
   transfer whose data phase was already open when the reset asserted completes
-  with OKAY and no effect. A window write that has completed is kept, because
-  the SRAM takes it at the edge that ends its data phase. After the reset the
+  with OKAY and no effect, except one captured during an earlier reset and
+  still held, which stays held and completes once after the last release. A
+  window write that has completed is kept, because the SRAM takes it at the
+  edge that ends its data phase. After the reset the
   host side relearns ownership from the synchronized owned bits and sends its
   (reset) region table, which the pixel side applies from the next tile on.
 * Both resets together bring the whole block to its reset state.
