@@ -627,7 +627,7 @@ Commits and tiles
    * - line strobe with no tile active, or after line 511 and before the next
        tile strobe
      - ignored, FLAGS ``[2]``. One that is also early sets FLAGS ``[1]`` as
-       well.
+       well. A line strobe that comes with a tile strobe never sets ``[2]``.
    * - any strobe while BIST runs or a BIST start is being accepted
      - ignored, FLAGS ``[4]`` only
    * - any strobe while the pixel side is in reset
