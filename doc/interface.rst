@@ -674,7 +674,8 @@ Records
    * - more than 24 new edges on a line
      - the loader sends at most 123 records in a line of 128 cycles. Records
        that miss their line are dropped as late, FLAGS ``[20 + layer]``.
-   * - record with a start line below the previous record's
+   * - record with a start line below that of the last record not dropped as
+       an order error
      - dropped, FLAGS ``[16 + layer]``
    * - edge whose start line plus length exceeds 512
      - drawn to line 511, then dropped, no flag

@@ -386,10 +386,10 @@ at every line start, so during line ``y`` it streams the records of line
   The loader therefore needs no record queue.
 * A record that arrives in the cycle of a line start is read again as well,
   because the target changes at that edge.
-* A record whose start line is smaller than the previous record's is an order
-  error and is dropped.
-* A record not smaller than the previous one but smaller than the target is
-  late and is dropped. So is a record that is still in the loader's output
+* A record whose start line is smaller than that of the last record not
+  dropped as an order error is an order error and is dropped.
+* A record that is not an order error but starts before the target is late
+  and is dropped. So is a record that is still in the loader's output
   register when the line starts.
 
 Counts above 512 are taken as 512. A loader is ready when it has parked on a
