@@ -315,9 +315,10 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    it as the pending bank.
 #. While no other bank is taken, the pending bank is taken at once when no
    tile is active or the active tile has passed its line 511 strobe, otherwise
-   at the line 511 strobe of the active tile. At that strobe the current bank is released (owned bits
-   cleared) and the loaders start on the taken bank with line 0 as their
-   target. The working table is empty after line 511's step, so line 0 loads
+   at the line 511 strobe of the active tile. The loaders then start on the
+   taken bank with line 0 as their target. At a tile's line 511 strobe its
+   rendered bank is released (owned bits cleared), whether or not a bank is
+   pending. The working table is empty after line 511's step, so line 0 loads
    during line 511 and tiles follow each other with no gap. No bank is taken
    while a tile strobe is at the strobe pins or in their input register, so a
    tile strobe always meets a settled taken bank and settled ready flags.
