@@ -323,8 +323,12 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    while a tile strobe is at the strobe pins or in their input register, so a
    tile strobe always meets a settled taken bank and settled ready flags.
 #. A taken bank is bound to the first accepted tile strobe after it was taken.
-   If all four loaders have line 0 ready at that strobe, the tile renders the
-   bank.
+   The tile renders the bank if all four loaders' registered ready flags are
+   set in the cycle in which its strobe is at the pins. With the take at edge
+   ``t`` (the edge that loads ``ld_start``), a tile strobe sampled by the
+   strobe input register at edge ``t + 128`` therefore renders line 0 only if
+   it holds at most 122 records ahead of a later one, one fewer than a line of
+   128 cycles sends otherwise.
 #. Otherwise the tile renders empty. ``region_valid`` comes for every line as
    usual with all coverage 0 (every pixel gets table entry 0), the underrun
    flag is set, and a taken but
