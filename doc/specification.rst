@@ -403,9 +403,10 @@ record that starts after the target line, or when it has decided all
 cycles after the registered read address.
 
 After a line start the loader's reads resume one cycle later, and the first
-record reaches its output register after the read pipeline. With line strobes
-128 cycles apart it sends at most 123 records in a line, and a record decided
-in the last cycle before the next line start is dropped as late.
+record reaches its output register after the read pipeline. With line starts
+``N`` cycles apart the loader decides ``N - 4`` records in a line, the last of
+them late if it is sent, so it sends at most ``N - 5`` (123 at 128 cycles).
+After a take it starts with the same delay.
 
 Region combiner
 ---------------
