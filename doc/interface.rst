@@ -471,8 +471,8 @@ sees the pixel side running before any toggle, or in the same cycle, and every
 event that the pixel side raises after its reset is kept, also while
 ``STATUS[9]`` still reads 1. This holds for any ``hclk`` period under 37.5 ns.
 With ``hresetn``, events that the pixel side raises before ``hresetn`` ends,
-or up to about 40 ns after, can be lost in this way, whichever reset ends
-first.
+or less than three ``hclk`` cycles (60 ns) after, can be lost in this way,
+whichever reset ends first. Every event raised later is kept.
 
 The toggle of a pixel-side flag changes at most once in four ``pix_clk``
 cycles, so that every level lasts longer than an ``hclk`` period and the
