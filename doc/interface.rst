@@ -474,11 +474,12 @@ With ``hresetn``, events that the pixel side raises before ``hresetn`` ends,
 or less than three ``hclk`` cycles (60 ns) after, can be lost in this way,
 whichever reset ends first. Every event raised later is kept.
 
-The toggle of a pixel-side flag changes at most once in four ``pix_clk``
-cycles, so that every level lasts longer than an ``hclk`` period and the
-synchronizer's setup window. Events of one flag that come closer together
-merge into one change, which sets the sticky flag once. A flag is set within
-about four ``pix_clk`` cycles plus four ``hclk`` cycles of its event.
+The toggle of a pixel-side flag changes only at a slot, one in four
+``pix_clk`` cycles, so that every level lasts longer than an ``hclk`` period
+and the synchronizer's setup window. A change carries every event of its flag
+since the last slot, so a burst of events sets the flag again after a W1C. A
+flag is set within about four ``pix_clk`` cycles plus four ``hclk`` cycles of
+its event.
 
 
 Crossings
