@@ -427,8 +427,11 @@ register. While no tile is active a pending table is applied 134 cycles after
 the last accepted line strobe, so the last lookup of that line (edge 136) still
 uses the old table.
 
-The combiner drives ``region_code`` to 0 outside valid blocks, so the port
-shows no unknown value after reset.
+The combiner drives ``region_code`` to 0 outside valid blocks from the first
+``pix_clk`` edge after ``pix_rst_n`` asserts, so the port shows no unknown
+value after reset. ``region_valid`` clears at once with the reset, and
+``region_code`` keeps its last code until that edge, because its register has
+no reset.
 
 
 Latency
