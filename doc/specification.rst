@@ -485,7 +485,10 @@ Every accepted line strobe gives exactly 128 consecutive blocks with
 (819.2 us at 12.5 ns, 655.4 us at 10.0 ns), and the rate holds across tile
 boundaries because the next bank loads during line 511.
 Only the first tile after idle must wait for its line 0, which is ready within
-128 cycles after the pixel side takes the bank.
+128 cycles after the pixel side takes the bank. While no tile is active and no
+bank is owned, the pixel side takes a committed bank before ``STATUS[8]``
+falls, so a first tile strobe 128 or more ``pix_clk`` cycles after
+``STATUS[8]`` reads 0 renders it (line 0 within the throughput condition).
 
 The rate and the output are exact while no layer has more than
 ``ACTIVE_EDGES`` active edges or more than 24 new edges on a line. The loader
