@@ -450,7 +450,9 @@ least four cycles of each clock with both clocks running, which is 80 ns (four
 ``hclk`` cycles). Either reset can also be asserted alone:
 
 - ``pix_rst_n`` alone clears the pixel side. The host side keeps its
-  registers, and the host must commit its banks again.
+  registers, and the host must commit its banks again. The block shows the
+  reset only in STATUS ``[9]`` while it lasts, so the chip must tell the host
+  of it.
 - ``hresetn`` alone clears the host side registers while the pixel side keeps
   rendering. A bus master that keeps running through ``hresetn`` must repeat a
   transfer whose data phase was open when the reset asserted. That transfer

@@ -766,7 +766,9 @@ No port accepts a transfer while the logic behind it is in reset.
        keep their values.
      - no bank is owned, BIST done and results are 0, the applied table is
        the reset table until the host side's resend arrives (a few cycles).
-       The host must commit again.
+       The host must commit again. The block keeps no record of the reset
+       for the host beyond ``STATUS[9]`` while it lasts, so the system must
+       tell the host.
    * - ``hresetn`` alone
      - the pixel side keeps rendering, keeps its banks and its applied table,
        and a running BIST goes on. A commit or BIST start in flight is taken
