@@ -380,10 +380,11 @@ when an accepted BIST start begins its march, so a fail address reads 0 for an
 SRAM that has not failed. ``hresetn`` alone leaves them and the done bit as
 they are.
 
-A COMMIT write gets ERROR when a commit handshake is busy, when any SRAM of
-that bank is owned or locked, when BIST is requested or busy, or when the pixel
-side is in reset. The counts are taken at the COMMIT write, so a later
-EDGE_COUNT write does not change a commit in flight.
+A COMMIT write gets ERROR when a commit handshake is busy, when a bank is
+pending (``STATUS[14]``), when any SRAM of that bank is owned or locked, when
+BIST is requested or busy, or when the pixel side is in reset. The counts are
+taken at the COMMIT write, so a later EDGE_COUNT write does not change a commit
+in flight.
 
 A BIST_CONTROL write with ``[0]`` = 1 gets ERROR when any SRAM is owned, a
 commit is busy, a tile is active, BIST is already requested or busy, or the
@@ -419,6 +420,10 @@ pixel side is in reset. A write with ``[0]`` = 0 does nothing.
    * - ``[13]``
      - engines busy: an engine holds active edges (a taken bank's line 0
        included) or is filling a line
+     - 0
+   * - ``[14]``
+     - a committed bank waits to be taken (synchronized). It reads 1 before
+       ``[8]`` falls, unless the bank has been taken by then.
      - 0
 
 While ``STATUS[12]`` is 1 the other bits still show their synchronizers'
@@ -505,10 +510,10 @@ Crossings
      - host to pixel
      - four-phase request and acknowledge
      - none
-   * - owned, tile active, engines busy, BIST busy, BIST done
+   * - owned, bank pending, tile active, engines busy, BIST busy, BIST done
      - pixel to host
      - levels through two-flop synchronizers
-     - 12 bits
+     - 13 bits
    * - events
      - pixel to host
      - one toggle register per flag, changed at most every fourth
@@ -574,9 +579,11 @@ Bank ownership and host access
        ``hclk`` cycles later. Before that the access gets ERROR, after it
        OKAY.
    * - COMMIT of one bank while the other bank renders
-     - accepted. The bank becomes pending and is taken at the line 511 strobe.
-   * - COMMIT while a commit is busy, or of an owned or locked bank
-     - ERROR. At most one bank is pending.
+     - accepted. The bank becomes pending (``STATUS[14]``) and is taken at the
+       line 511 strobe.
+   * - COMMIT while a commit is busy, of an owned or locked bank, or while a
+       bank is pending (``STATUS[14]``)
+     - ERROR. At most one bank is pending, and no commit releases it.
    * - EDGE_COUNT write while a commit is in flight
      - the commit keeps the counts of its COMMIT write
    * - port 0 and port 1 on one SRAM
@@ -760,7 +767,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - During the reset
      - After the reset
    * - ``pix_rst_n`` alone
-     - ``STATUS[9]`` is 1, owned bits 0, commit busy and bank locks cleared.
+     - ``STATUS[9]`` is 1, owned and pending bits 0, commit busy and bank
+       locks cleared.
        A commit or BIST start in flight is dropped, also one answered OKAY
        just before the host side saw the reset. BIST stops. Host registers
        keep their values.

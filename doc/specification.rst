@@ -312,7 +312,11 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
 #. The host writes a bank of four SRAMs and commits it with the edge counts.
    From the commit write on, the host side locks that bank.
 #. The pixel side takes the commit whole, marks its four SRAMs owned and holds
-   it as the pending bank.
+   it as the pending bank. The pending level crosses to the host side through
+   a two-flop synchronizer (``STATUS[14]``). It is set before the commit
+   handshake ends, so it reads 1 before ``STATUS[8]`` falls unless the bank
+   has been taken by then. The host side refuses a COMMIT while it sees a bank
+   pending, so at most one bank is pending and no commit replaces it.
 #. While no other bank is taken, the pending bank is taken at once when no
    tile is active or the active tile has passed its line 511 strobe, otherwise
    at the line 511 strobe of the active tile. The loaders then start on the
@@ -336,6 +340,10 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    next tile therefore never shows the polygons of a tile that missed its
    strobe. A tile strobe with no bank taken renders an empty tile in the same
    way.
+
+A committed bank is released only by the tile that renders it (at its line
+511 strobe), by a tile strobe that finds it unprepared, or by ``pix_rst_n``.
+BIST releases every bank as well, but it starts only with no bank owned.
 
 The flush of an unprepared bank is decided one cycle ahead, from the strobe
 pins rather than the strobe input register. The sequencer then sends

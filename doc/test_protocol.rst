@@ -26,9 +26,9 @@ Before the start
 The pixel side must be idle and own no bank. We stop the strobes and wait until
 STATUS bits ``[7:0]`` (owned), ``[8]`` (commit busy), ``[9]`` (pixel side in
 reset), ``[10]`` (BIST requested or busy) and ``[11]`` (tile active) all
-read 0. A committed bank stays owned until a tile renders it or is released
-unused at a tile strobe, so either let the pending tiles run out or pulse
-``pix_rst_n``.
+read 0. A committed bank stays owned until the tile that renders it ends or a
+tile strobe finds it unprepared (Brassica-CAR specification, section Banks),
+so either let the pending tiles run out or pulse ``pix_rst_n``.
 
 Procedure
 ---------
