@@ -373,12 +373,15 @@ OKAY.
      - ``0x924924``
      - entries 8 to 15, entry ``n`` at ``[3(n-8)+2:3(n-8)]``
 
-BIST_RESULT and BIST_FAIL_ADDR_i read 0 until a BIST has finished, while
-BIST is requested or busy, because the pixel side may change them, and while
-the host side sees the pixel side in reset. They clear at ``pix_rst_n`` and
-when an accepted BIST start begins its march, so a fail address reads 0 for an
-SRAM that has not failed. ``hresetn`` alone leaves them and the done bit as
-they are.
+BIST_RESULT and BIST_FAIL_ADDR_i are read from pixel-side registers. They
+read 0 until a BIST has finished, while BIST is requested or busy, because the
+pixel side may change them, and while the host side sees the pixel side in
+reset. ``pix_rst_n`` clears the fail bits, pass bits and fail addresses at
+once, so a read taken in the ``hclk`` cycles before ``STATUS[9]`` shows the
+reset returns the held results or 0, never a pass for an SRAM that failed. The
+fail bits and fail addresses also clear when an accepted BIST start begins its
+march, so a fail address reads 0 for an SRAM that has not failed. ``hresetn``
+alone leaves the results and the done bit as they are.
 
 A COMMIT write gets ERROR when a commit handshake is busy, when a bank is
 pending (``STATUS[14]``), when any SRAM of that bank is owned or locked, when
@@ -521,9 +524,10 @@ Crossings
      - FLAGS ``[5:0]`` and ``[23:8]``
    * - BIST results
      - pixel to host
-     - held data, read only while BIST is done, neither requested nor busy,
-       and the pixel side is seen running
-     - fail bits, fail addresses
+     - held data in pixel-side registers that ``pix_rst_n`` clears at once,
+       read only while BIST is done, neither requested nor busy, and the pixel
+       side is seen running
+     - fail bits, pass bits, fail addresses
    * - resets
      - both ways
      - the other domain's running flag through a ``sync_cell``

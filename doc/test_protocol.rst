@@ -65,7 +65,9 @@ Procedure
      - first failing address of SRAM ``i``, 0 when it passed
 
 The results read 0 until a BIST has finished, while BIST is requested or
-busy, and while STATUS ``[9]`` shows the pixel side in reset.
+busy, and while STATUS ``[9]`` shows the pixel side in reset. A read just
+before ``[9]`` shows a pixel reset returns the held results or 0 (interface
+description, section Registers).
 
 Duration
 --------
