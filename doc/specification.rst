@@ -362,9 +362,9 @@ both of its values from registered state alone, and the AND selects one in a
 multiplexer that synthesis keeps as a level of its own (``tile_pin_select``).
 The pins' path into these registers is then the input buffer, the AND and one
 multiplexer, within what the strobes' input budget leaves of the pixel period
-(4.0 ns of 10.0 ns at the 100 MHz grade). The behaviour and every register are those of release 1.1, which the
-equivalence check of the top's netlist against release 1.1's RTL proves
-(``make equiv-rtl-brassica_car``).
+(4.0 ns of 10.0 ns at the 100 MHz grade). The select changed no behaviour and
+no register of release 1.1, as the equivalence check of release 1.2's top
+netlist against release 1.1's RTL showed.
 
 The empty tile keeps the latency and the 128 blocks per line of a normal tile.
 The engines run as usual, and the combiner forces every layer bit to 0 at its
@@ -871,11 +871,16 @@ the speed grade (see Speed grades).
 Speed grades
 ============
 
-We build one design in two speed grades from one commit. Both grades use the
-RTL of release 1.0 (frozen at commit 3fd2ad6), the same testbenches and the
-same constraint files, with the same clock, mode and port names. Only the
-pixel period and the figures that follow from it differ. Release 1.0 is the
-80 MHz grade, and release 1.1 adds the 100 MHz grade.
+We build one design in two speed grades. Both grades are built from the RTL
+of the same commit, the one checked out, with the same testbenches, the same
+constraint files and the same clock, mode and port names. Only the pixel period and the figures that follow from it differ.
+Release 1.0 is the 80 MHz grade, and release 1.1 adds the 100 MHz grade.
+
+The RTL changed in release 1.2 (the tile sequencer's pin select), in release
+1.3 (the clock gates) and again after release 1.3: the host side refuses a
+COMMIT while a bank is pending, a window write takes one wait state, and the
+BIST pass bits come from the pixel side. A figure named for a release comes
+from that release's RTL and run.
 
 .. list-table::
    :header-rows: 1
@@ -1061,8 +1066,7 @@ gone. The first 100 MHz top already showed +1.299 ns on its worst placed
 ``ld_start`` path. On the signed-off 100 MHz top of the release 1.1 run, with
 sign-off's extraction, the worst ``ld_start`` path has +2.002 ns (to
 ``u_engine3/edge_valid``) and +2.141 ns to loader 0, and the worst ``ld_abort``
-path +1.653 ns. No RTL change was made, and the RTL of release 1.0 serves both
-grades.
+path +1.653 ns. No RTL change was made for it.
 
 .. list-table::
    :header-rows: 1
@@ -1506,9 +1510,6 @@ are estimates, because they rest on the assumed SRAM power.
 Status
 ======
 
-The RTL is frozen at commit 3fd2ad6, the last commit that changed ``rtl/``.
-Both speed grades build from it, and release 1.1 makes no change to the RTL.
-Later changes to the design go through the ECO procedure, with the RTL and
-scripts of that commit left as they are. Figures in the derived sections above
-are the planning figures; measured figures, with what was run and what was
-not, are kept in the run records.
+Figures in the derived sections above are the planning figures, and measured
+figures, with what was run and what was not, are kept in the run records. The
+section Speed grades gives the RTL that both grades are built from.
