@@ -748,10 +748,10 @@ No port accepts a transfer while the logic behind it is in reset.
   COMMIT write or a BIST start and the pixel side is not yet seen running
   (both resets released together, for example).
 * A transfer whose data phase is open when ``hresetn`` asserts completes with
-  OKAY and has no effect, and a read then returns undefined data. The
+  OKAY and has no effect, and a read then returns undefined data. A master
+  that keeps running through ``hresetn`` must repeat such a transfer. The
   exception is a transfer captured during an earlier ``hresetn`` and still
-  held, which stays held and completes once after the last reset. A master
-  that keeps running through ``hresetn`` must repeat such a transfer. A
+  held, which stays held and completes once after the last reset. A
   transfer that has completed keeps its effect, a window write included,
   because the SRAM takes the write at the edge that ends its data phase. A
   commit or BIST start still in its crossing is taken whole or not at all
