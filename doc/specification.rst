@@ -637,9 +637,9 @@ No port accepts a transfer while the logic behind it is in reset.
   with OKAY and no effect, except one captured during an earlier reset and
   still held, which stays held and completes once after the last release. A
   window write that has completed is kept, because the SRAM takes it at the
-  edge that ends its data phase. After the reset the
-  host side relearns ownership from the synchronized owned bits and sends its
-  (reset) region table, which the pixel side applies from the next tile on.
+  edge that ends its data phase. After the reset the host side relearns
+  ownership from the synchronized owned bits and sends its (reset) region
+  table, which the pixel side applies from the next tile on.
 * Both resets together bring the whole block to its reset state.
 
 Each reset must last at least four cycles of each clock with both clocks
