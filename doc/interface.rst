@@ -253,8 +253,9 @@ The design inserts these wait states:
      - Wait states
      - Note
    * - window write
-     - 0
-     - reaches the SRAM one cycle later
+     - 1
+     - the request registers hold the write in the wait state, and the SRAM
+       takes it at the edge that ends the data phase
    * - register read or write
      - 1
      - a read returns the register as it stands after the edge that ends the
@@ -372,17 +373,21 @@ OKAY.
      - ``0x924924``
      - entries 8 to 15, entry ``n`` at ``[3(n-8)+2:3(n-8)]``
 
-BIST_RESULT and BIST_FAIL_ADDR_i read 0 until a BIST has finished, while
-BIST is requested or busy, because the pixel side may change them, and while
-the host side sees the pixel side in reset. They clear at ``pix_rst_n`` and
-when an accepted BIST start begins its march, so a fail address reads 0 for an
-SRAM that has not failed. ``hresetn`` alone leaves them and the done bit as
-they are.
+BIST_RESULT and BIST_FAIL_ADDR_i are read from pixel-side registers. They
+read 0 until a BIST has finished, while BIST is requested or busy, because the
+pixel side may change them, and while the host side sees the pixel side in
+reset. ``pix_rst_n`` clears the fail bits, pass bits and fail addresses at
+once, so a read taken in the ``hclk`` cycles before ``STATUS[9]`` shows the
+reset returns the held results or 0, never a pass for an SRAM that failed. The
+fail bits and fail addresses also clear when an accepted BIST start begins its
+march, so a fail address reads 0 for an SRAM that has not failed. ``hresetn``
+alone leaves the results and the done bit as they are.
 
-A COMMIT write gets ERROR when a commit handshake is busy, when any SRAM of
-that bank is owned or locked, when BIST is requested or busy, or when the pixel
-side is in reset. The counts are taken at the COMMIT write, so a later
-EDGE_COUNT write does not change a commit in flight.
+A COMMIT write gets ERROR when a commit handshake is busy, when a bank is
+pending (``STATUS[14]``), when any SRAM of that bank is owned or locked, when
+BIST is requested or busy, or when the pixel side is in reset. The counts are
+taken at the COMMIT write, so a later EDGE_COUNT write does not change a commit
+in flight.
 
 A BIST_CONTROL write with ``[0]`` = 1 gets ERROR when any SRAM is owned, a
 commit is busy, a tile is active, BIST is already requested or busy, or the
@@ -418,6 +423,10 @@ pixel side is in reset. A write with ``[0]`` = 0 does nothing.
    * - ``[13]``
      - engines busy: an engine holds active edges (a taken bank's line 0
        included) or is filling a line
+     - 0
+   * - ``[14]``
+     - a committed bank waits to be taken (synchronized). It reads 1 before
+       ``[8]`` falls, unless the bank has been taken by then.
      - 0
 
 While ``STATUS[12]`` is 1 the other bits still show their synchronizers'
@@ -470,14 +479,15 @@ sees the pixel side running before any toggle, or in the same cycle, and every
 event that the pixel side raises after its reset is kept, also while
 ``STATUS[9]`` still reads 1. This holds for any ``hclk`` period under 37.5 ns.
 With ``hresetn``, events that the pixel side raises before ``hresetn`` ends,
-or up to about 40 ns after, can be lost in this way, whichever reset ends
-first.
+or less than three ``hclk`` cycles (60 ns) after, can be lost in this way,
+whichever reset ends first. Every event raised later is kept.
 
-The toggle of a pixel-side flag changes at most once in four ``pix_clk``
-cycles, so that every level lasts longer than an ``hclk`` period and the
-synchronizer's setup window. Events of one flag that come closer together
-merge into one change, which sets the sticky flag once. A flag is set within
-about four ``pix_clk`` cycles plus four ``hclk`` cycles of its event.
+The toggle of a pixel-side flag changes only at a slot, one in four
+``pix_clk`` cycles, so that every level lasts longer than an ``hclk`` period
+and the synchronizer's setup window. A change carries every event of its flag
+since the last slot, so a burst of events sets the flag again after a W1C. A
+flag is set within about four ``pix_clk`` cycles plus four ``hclk`` cycles of
+its event.
 
 
 Crossings
@@ -503,10 +513,10 @@ Crossings
      - host to pixel
      - four-phase request and acknowledge
      - none
-   * - owned, tile active, engines busy, BIST busy, BIST done
+   * - owned, bank pending, tile active, engines busy, BIST busy, BIST done
      - pixel to host
      - levels through two-flop synchronizers
-     - 12 bits
+     - 13 bits
    * - events
      - pixel to host
      - one toggle register per flag, changed at most every fourth
@@ -514,9 +524,10 @@ Crossings
      - FLAGS ``[5:0]`` and ``[23:8]``
    * - BIST results
      - pixel to host
-     - held data, read only while BIST is done, neither requested nor busy,
-       and the pixel side is seen running
-     - fail bits, fail addresses
+     - held data in pixel-side registers that ``pix_rst_n`` clears at once,
+       read only while BIST is done, neither requested nor busy, and the pixel
+       side is seen running
+     - fail bits, pass bits, fail addresses
    * - resets
      - both ways
      - the other domain's running flag through a ``sync_cell``
@@ -572,9 +583,11 @@ Bank ownership and host access
        ``hclk`` cycles later. Before that the access gets ERROR, after it
        OKAY.
    * - COMMIT of one bank while the other bank renders
-     - accepted. The bank becomes pending and is taken at the line 511 strobe.
-   * - COMMIT while a commit is busy, or of an owned or locked bank
-     - ERROR. At most one bank is pending.
+     - accepted. The bank becomes pending (``STATUS[14]``) and is taken at the
+       line 511 strobe.
+   * - COMMIT while a commit is busy, of an owned or locked bank, or while a
+       bank is pending (``STATUS[14]``)
+     - ERROR. At most one bank is pending, and no commit releases it.
    * - EDGE_COUNT write while a commit is in flight
      - the commit keeps the counts of its COMMIT write
    * - port 0 and port 1 on one SRAM
@@ -626,7 +639,7 @@ Commits and tiles
    * - line strobe with no tile active, or after line 511 and before the next
        tile strobe
      - ignored, FLAGS ``[2]``. One that is also early sets FLAGS ``[1]`` as
-       well.
+       well. A line strobe that comes with a tile strobe never sets ``[2]``.
    * - any strobe while BIST runs or a BIST start is being accepted
      - ignored, FLAGS ``[4]`` only
    * - any strobe while the pixel side is in reset
@@ -673,7 +686,8 @@ Records
    * - more than 24 new edges on a line
      - the loader sends at most 123 records in a line of 128 cycles. Records
        that miss their line are dropped as late, FLAGS ``[20 + layer]``.
-   * - record with a start line below the previous record's
+   * - record with a start line below that of the last record not dropped as
+       an order error
      - dropped, FLAGS ``[16 + layer]``
    * - edge whose start line plus length exceeds 512
      - drawn to line 511, then dropped, no flag
@@ -735,7 +749,13 @@ No port accepts a transfer while the logic behind it is in reset.
   (both resets released together, for example).
 * A transfer whose data phase is open when ``hresetn`` asserts completes with
   OKAY and has no effect, and a read then returns undefined data. A master
-  that keeps running through ``hresetn`` must repeat such a transfer.
+  that keeps running through ``hresetn`` must repeat such a transfer. The
+  exception is a transfer captured during an earlier ``hresetn`` and still
+  held, which stays held and completes once after the last reset. A
+  transfer that has completed keeps its effect, a window write included,
+  because the SRAM takes the write at the edge that ends its data phase. A
+  commit or BIST start still in its crossing is taken whole or not at all
+  (table below).
 * While the host side sees the pixel side in reset (``STATUS[9]``), window
   accesses, COMMIT writes and BIST starts get ERROR, and register reads and
   writes answer.
@@ -751,13 +771,16 @@ No port accepts a transfer while the logic behind it is in reset.
      - During the reset
      - After the reset
    * - ``pix_rst_n`` alone
-     - ``STATUS[9]`` is 1, owned bits 0, commit busy and bank locks cleared.
+     - ``STATUS[9]`` is 1, owned and pending bits 0, commit busy and bank
+       locks cleared.
        A commit or BIST start in flight is dropped, also one answered OKAY
        just before the host side saw the reset. BIST stops. Host registers
        keep their values.
      - no bank is owned, BIST done and results are 0, the applied table is
        the reset table until the host side's resend arrives (a few cycles).
-       The host must commit again.
+       The host must commit again. The block keeps no record of the reset
+       for the host beyond ``STATUS[9]`` while it lasts, so the system must
+       tell the host.
    * - ``hresetn`` alone
      - the pixel side keeps rendering, keeps its banks and its applied table,
        and a running BIST goes on. A commit or BIST start in flight is taken

@@ -312,18 +312,27 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
 #. The host writes a bank of four SRAMs and commits it with the edge counts.
    From the commit write on, the host side locks that bank.
 #. The pixel side takes the commit whole, marks its four SRAMs owned and holds
-   it as the pending bank.
+   it as the pending bank. The pending level crosses to the host side through
+   a two-flop synchronizer (``STATUS[14]``). It is set before the commit
+   handshake ends, so it reads 1 before ``STATUS[8]`` falls unless the bank
+   has been taken by then. The host side refuses a COMMIT while it sees a bank
+   pending, so at most one bank is pending and no commit replaces it.
 #. While no other bank is taken, the pending bank is taken at once when no
    tile is active or the active tile has passed its line 511 strobe, otherwise
-   at the line 511 strobe of the active tile. At that strobe the current bank is released (owned bits
-   cleared) and the loaders start on the taken bank with line 0 as their
-   target. The working table is empty after line 511's step, so line 0 loads
+   at the line 511 strobe of the active tile. The loaders then start on the
+   taken bank with line 0 as their target. At a tile's line 511 strobe its
+   rendered bank is released (owned bits cleared), whether or not a bank is
+   pending. The working table is empty after line 511's step, so line 0 loads
    during line 511 and tiles follow each other with no gap. No bank is taken
    while a tile strobe is at the strobe pins or in their input register, so a
    tile strobe always meets a settled taken bank and settled ready flags.
 #. A taken bank is bound to the first accepted tile strobe after it was taken.
-   If all four loaders have line 0 ready at that strobe, the tile renders the
-   bank.
+   The tile renders the bank if all four loaders' registered ready flags are
+   set in the cycle in which its strobe is at the pins. With the take at edge
+   ``t`` (the edge that loads ``ld_start``), a tile strobe sampled by the
+   strobe input register at edge ``t + 128`` therefore renders line 0 only if
+   it holds at most 122 records ahead of a later one, one fewer than a line of
+   128 cycles sends otherwise.
 #. Otherwise the tile renders empty. ``region_valid`` comes for every line as
    usual with all coverage 0 (every pixel gets table entry 0), the underrun
    flag is set, and a taken but
@@ -331,6 +340,10 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    next tile therefore never shows the polygons of a tile that missed its
    strobe. A tile strobe with no bank taken renders an empty tile in the same
    way.
+
+A committed bank is released only by the tile that renders it (at its line
+511 strobe), by a tile strobe that finds it unprepared, or by ``pix_rst_n``.
+BIST releases every bank as well, but it starts only with no bank owned.
 
 The flush of an unprepared bank is decided one cycle ahead, from the strobe
 pins rather than the strobe input register. The sequencer then sends
@@ -349,9 +362,9 @@ both of its values from registered state alone, and the AND selects one in a
 multiplexer that synthesis keeps as a level of its own (``tile_pin_select``).
 The pins' path into these registers is then the input buffer, the AND and one
 multiplexer, within what the strobes' input budget leaves of the pixel period
-(4.0 ns of 10.0 ns at the 100 MHz grade). The behaviour and every register are those of release 1.1, which the
-equivalence check of the top's netlist against release 1.1's RTL proves
-(``make equiv-rtl-brassica_car``).
+(4.0 ns of 10.0 ns at the 100 MHz grade). The select changed no behaviour and
+no register of release 1.1, as the equivalence check of release 1.2's top
+netlist against release 1.1's RTL showed.
 
 The empty tile keeps the latency and the 128 blocks per line of a normal tile.
 The engines run as usual, and the combiner forces every layer bit to 0 at its
@@ -386,10 +399,10 @@ at every line start, so during line ``y`` it streams the records of line
   The loader therefore needs no record queue.
 * A record that arrives in the cycle of a line start is read again as well,
   because the target changes at that edge.
-* A record whose start line is smaller than the previous record's is an order
-  error and is dropped.
-* A record not smaller than the previous one but smaller than the target is
-  late and is dropped. So is a record that is still in the loader's output
+* A record whose start line is smaller than that of the last record not
+  dropped as an order error is an order error and is dropped.
+* A record that is not an order error but starts before the target is late
+  and is dropped. So is a record that is still in the loader's output
   register when the line starts.
 
 Counts above 512 are taken as 512. A loader is ready when it has parked on a
@@ -398,9 +411,10 @@ record that starts after the target line, or when it has decided all
 cycles after the registered read address.
 
 After a line start the loader's reads resume one cycle later, and the first
-record reaches its output register after the read pipeline. With line strobes
-128 cycles apart it sends at most 123 records in a line, and a record decided
-in the last cycle before the next line start is dropped as late.
+record reaches its output register after the read pipeline. With line starts
+``N`` cycles apart the loader decides ``N - 4`` records in a line, the last of
+them late if it is sent, so it sends at most ``N - 5`` (123 at 128 cycles).
+After a take it starts with the same delay.
 
 Region combiner
 ---------------
@@ -421,8 +435,11 @@ register. While no tile is active a pending table is applied 134 cycles after
 the last accepted line strobe, so the last lookup of that line (edge 136) still
 uses the old table.
 
-The combiner drives ``region_code`` to 0 outside valid blocks, so the port
-shows no unknown value after reset.
+The combiner drives ``region_code`` to 0 outside valid blocks from the first
+``pix_clk`` edge after ``pix_rst_n`` asserts, so the port shows no unknown
+value after reset. ``region_valid`` clears at once with the reset, and
+``region_code`` keeps its last code until that edge, because its register has
+no reset.
 
 
 Latency
@@ -476,7 +493,10 @@ Every accepted line strobe gives exactly 128 consecutive blocks with
 (819.2 us at 12.5 ns, 655.4 us at 10.0 ns), and the rate holds across tile
 boundaries because the next bank loads during line 511.
 Only the first tile after idle must wait for its line 0, which is ready within
-128 cycles after the pixel side takes the bank.
+128 cycles after the pixel side takes the bank. While no tile is active and no
+bank is owned, the pixel side takes a committed bank before ``STATUS[8]``
+falls, so a first tile strobe 128 or more ``pix_clk`` cycles after
+``STATUS[8]`` reads 0 renders it (line 0 within the throughput condition).
 
 The rate and the output are exact while no layer has more than
 ``ACTIVE_EDGES`` active edges or more than 24 new edges on a line. The loader
@@ -614,9 +634,12 @@ No port accepts a transfer while the logic behind it is in reset.
   until the host side has left reset. A window access, commit or BIST start
   waits three ``hclk`` cycles more, until the synchronizers have refilled. A
   transfer whose data phase was already open when the reset asserted completes
-  with OKAY and no effect. After the reset the host side relearns ownership
-  from the synchronized owned bits and sends its (reset) region table, which
-  the pixel side applies from the next tile on.
+  with OKAY and no effect, except one captured during an earlier reset and
+  still held, which stays held and completes once after the last release. A
+  window write that has completed is kept, because the SRAM takes it at the
+  edge that ends its data phase. After the reset the host side relearns
+  ownership from the synchronized owned bits and sends its (reset) region
+  table, which the pixel side applies from the next tile on.
 * Both resets together bring the whole block to its reset state.
 
 Each reset must last at least four cycles of each clock with both clocks
@@ -848,11 +871,16 @@ the speed grade (see Speed grades).
 Speed grades
 ============
 
-We build one design in two speed grades from one commit. Both grades use the
-RTL of release 1.0 (frozen at commit 3fd2ad6), the same testbenches and the
-same constraint files, with the same clock, mode and port names. Only the
-pixel period and the figures that follow from it differ. Release 1.0 is the
-80 MHz grade, and release 1.1 adds the 100 MHz grade.
+We build one design in two speed grades. Both grades are built from the RTL
+of the same commit, the one checked out, with the same testbenches, the same
+constraint files and the same clock, mode and port names. Only the pixel period and the figures that follow from it differ.
+Release 1.0 is the 80 MHz grade, and release 1.1 adds the 100 MHz grade.
+
+The RTL changed in release 1.2 (the tile sequencer's pin select), in release
+1.3 (the clock gates) and again after release 1.3: the host side refuses a
+COMMIT while a bank is pending, a window write takes one wait state, and the
+BIST pass bits come from the pixel side. A figure named for a release comes
+from that release's RTL and run.
 
 .. list-table::
    :header-rows: 1
@@ -1038,8 +1066,7 @@ gone. The first 100 MHz top already showed +1.299 ns on its worst placed
 ``ld_start`` path. On the signed-off 100 MHz top of the release 1.1 run, with
 sign-off's extraction, the worst ``ld_start`` path has +2.002 ns (to
 ``u_engine3/edge_valid``) and +2.141 ns to loader 0, and the worst ``ld_abort``
-path +1.653 ns. No RTL change was made, and the RTL of release 1.0 serves both
-grades.
+path +1.653 ns. No RTL change was made for it.
 
 .. list-table::
    :header-rows: 1
@@ -1483,9 +1510,6 @@ are estimates, because they rest on the assumed SRAM power.
 Status
 ======
 
-The RTL is frozen at commit 3fd2ad6, the last commit that changed ``rtl/``.
-Both speed grades build from it, and release 1.1 makes no change to the RTL.
-Later changes to the design go through the ECO procedure, with the RTL and
-scripts of that commit left as they are. Figures in the derived sections above
-are the planning figures; measured figures, with what was run and what was
-not, are kept in the run records.
+Figures in the derived sections above are the planning figures, and measured
+figures, with what was run and what was not, are kept in the run records. The
+section Speed grades gives the RTL that both grades are built from.

@@ -26,9 +26,9 @@ Before the start
 The pixel side must be idle and own no bank. We stop the strobes and wait until
 STATUS bits ``[7:0]`` (owned), ``[8]`` (commit busy), ``[9]`` (pixel side in
 reset), ``[10]`` (BIST requested or busy) and ``[11]`` (tile active) all
-read 0. A committed bank stays owned until a tile renders it or is released
-unused at a tile strobe, so either let the pending tiles run out or pulse
-``pix_rst_n``.
+read 0. A committed bank stays owned until the tile that renders it ends or a
+tile strobe finds it unprepared (Brassica-CAR specification, section Banks),
+so either let the pending tiles run out or pulse ``pix_rst_n``.
 
 Procedure
 ---------
@@ -65,7 +65,9 @@ Procedure
      - first failing address of SRAM ``i``, 0 when it passed
 
 The results read 0 until a BIST has finished, while BIST is requested or
-busy, and while STATUS ``[9]`` shows the pixel side in reset.
+busy, and while STATUS ``[9]`` shows the pixel side in reset. A read just
+before ``[9]`` shows a pixel reset returns the held results or 0 (interface
+description, section Registers).
 
 Duration
 --------
@@ -314,7 +316,9 @@ period.
    * - entry to scan
      - clocks stopped low, ``test_mode`` and ``scan_en`` to 1, first shift
        edge 20 ns later
-     - ``test_mode`` and ``scan_en`` settled before the first shift edge
+     - the clocks stopped after the last AHB transfer has completed (a window
+       write reaches its SRAM at the edge that ends its data phase), and
+       ``test_mode`` and ``scan_en`` settled before the first shift edge
    * - shift
      - both clocks together at 40 ns at both grades, high for 20 ns,
        ``scan_in`` changed 5 ns after the rising edge, ``scan_out`` sampled
