@@ -253,9 +253,10 @@ The design inserts these wait states:
      - Wait states
      - Note
    * - window write
-     - 1
-     - the request registers hold the write in the wait state, and the SRAM
-       takes it at the edge that ends the data phase
+     - 0
+     - the edge that ends the data phase loads the request registers, and the
+       SRAM takes the write at the next ``hclk`` edge, also when ``hresetn``
+       asserts between the two
    * - register read or write
      - 1
      - a read returns the register as it stands after the edge that ends the
@@ -752,10 +753,10 @@ No port accepts a transfer while the logic behind it is in reset.
   that keeps running through ``hresetn`` must repeat such a transfer. The
   exception is a transfer captured during an earlier ``hresetn`` and still
   held, which stays held and completes once after the last reset. A
-  transfer that has completed keeps its effect, a window write included,
-  because the SRAM takes the write at the edge that ends its data phase. A
-  commit or BIST start still in its crossing is taken whole or not at all
-  (table below).
+  transfer that has completed keeps its effect. A window write included: the
+  SRAM request registers have no reset, and the port 0 clock gate passes the
+  next ``hclk`` edge to the SRAM. A commit or BIST start still in its crossing
+  is taken whole or not at all (table below).
 * While the host side sees the pixel side in reset (``STATUS[9]``), window
   accesses, COMMIT writes and BIST starts get ERROR, and register reads and
   writes answer.

@@ -636,8 +636,9 @@ No port accepts a transfer while the logic behind it is in reset.
   transfer whose data phase was already open when the reset asserted completes
   with OKAY and no effect, except one captured during an earlier reset and
   still held, which stays held and completes once after the last release. A
-  window write that has completed is kept, because the SRAM takes it at the
-  edge that ends its data phase. After the reset the host side relearns
+  window write that has completed is kept: the SRAM request registers have no
+  reset, and the port 0 clock mux passes the next ``hclk`` edge, which takes
+  the write into the SRAM, before it closes for the reset. After the reset the host side relearns
   ownership from the synchronized owned bits and sends its (reset) region
   table, which the pixel side applies from the next tile on.
 * Both resets together bring the whole block to its reset state.
@@ -878,8 +879,9 @@ Release 1.0 is the 80 MHz grade, and release 1.1 adds the 100 MHz grade.
 
 The RTL changed in release 1.2 (the tile sequencer's pin select), in release
 1.3 (the clock gates) and again after release 1.3: the host side refuses a
-COMMIT while a bank is pending, a window write takes one wait state, and the
-BIST pass bits come from the pixel side. A figure named for a release comes
+COMMIT while a bank is pending, a window write answered OKAY reaches its SRAM
+when ``hresetn`` asserts before the next ``hclk`` edge, and the BIST pass bits
+come from the pixel side. A figure named for a release comes
 from that release's RTL and run.
 
 .. list-table::

@@ -316,8 +316,9 @@ period.
    * - entry to scan
      - clocks stopped low, ``test_mode`` and ``scan_en`` to 1, first shift
        edge 20 ns later
-     - the clocks stopped after the last AHB transfer has completed (a window
-       write reaches its SRAM at the edge that ends its data phase), and
+     - the clocks stopped no earlier than one ``hclk`` edge after the last AHB
+       transfer has completed, since a window write reaches its SRAM at the
+       edge after its data phase and test mode holds the chip selects off, and
        ``test_mode`` and ``scan_en`` settled before the first shift edge
    * - shift
      - both clocks together at 40 ns at both grades, high for 20 ns,
