@@ -490,6 +490,13 @@ bench-brassica_car-cases:
 test-collar:
 	@SIM_CMD="$(SIM_CMD)" bash tests/run_collar_test.sh
 
+# Directed tests of the host side at the top's ports (a second COMMIT while a bank is pending, a
+# window write just before hresetn, BIST results through pix_rst_n) in both simulators at both
+# pixel periods, on the RTL and on three copies that each put back one cause, which must fail.
+.PHONY: test-host-cases
+test-host-cases:
+	@SIM_CMD="$(SIM_CMD)" bash tests/run_host_cases.sh
+
 # Both benches at the pixel periods from 10.0 to 12.5 ns, with hclk at 20 ns. The workload run at
 # 10.0 ns in Verilator runs in CI, so that a stimulus timed for one pixel period is seen there.
 BENCH_PERIODS := 10.0 11.25 12.5
@@ -506,14 +513,14 @@ bench-brassica_car-workload-10ns:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the partition's flow through global placement with its checks and
 # equivalence, the early constraint runs of both levels, both simulators on both benches, the
-# faults that the top bench must catch, the top's workload at 10.0 ns, the collar test, the own
-# checks' bad inputs, and the scan capture check of the partition with its bad netlist. A failing
-# step stops the run.
+# faults that the top bench must catch, the top's workload at 10.0 ns, the collar test, the host
+# case tests, the own checks' bad inputs, and the scan capture check of the partition with its bad
+# netlist. A failing step stops the run.
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow equiv-layer_engine equiv-r12-layer_engine equiv-r12-fail-case equiv-r12-gate-fail-case ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
-    bench-brassica_car-workload-10ns test-collar own-check-fail-cases own-check-capture-partition test-power-timer
+    bench-brassica_car-workload-10ns test-collar test-host-cases own-check-fail-cases own-check-capture-partition test-power-timer
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:
@@ -537,10 +544,11 @@ ci-early-grade: check-place-layer_engine views-layer_engine synth-brassica_car
 # SIGN-OFF
 # Every level of both grades from the committed files to GDS, the sign-off command on each, and
 # the project's own checks. A miss of any of them stops the run. signoff-grade runs one grade. The
-# collar test runs once, at both pixel periods, before the grades.
+# collar test and the host case tests run once, at both pixel periods, before the grades.
 .PHONY: signoff signoff-grade
 signoff:
 	$(MAKE) test-collar
+	$(MAKE) test-host-cases
 	$(MAKE) GRADE=80mhz signoff-grade
 	$(MAKE) GRADE=100mhz signoff-grade
 
