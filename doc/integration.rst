@@ -417,7 +417,8 @@ engine) and each parity group's fill bank (8 an engine). The gates are
 running ``pix_clk`` and ``hclk`` as before. What integration needs to know:
 
 - Every gated SRAM port gets one deselected clock edge after each burst of
-  accesses, the closing edge, so no row stays open after an access. The
+  accesses, the closing edge, so no row stays open after an access (across
+  ``hresetn``, once the reset ends). The
   macro holds the word line of a selected edge until its next rising edge,
   and without that edge a host write to the row that the loader read last
   would collide. No port, cycle count or result seen at the block's pins

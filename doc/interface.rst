@@ -731,7 +731,9 @@ changes with it:
   between reads inside the block, and nothing outside it sees them.
 * Each SRAM port gets one deselected clock edge after every burst, so no row
   stays open after an access. A host write may follow the loader's last read
-  of the same row in any cycle.
+  of the same row in any cycle. Across ``hresetn`` the closing edge of the
+  last host access comes when the reset ends (specification, section Clock
+  gating).
 * ``scan_en`` high opens every clock gate. In a capture the gates follow their
   enables, so the entries' registers hold unless the loaded state enables them
   (test protocol, section Scan).

@@ -832,7 +832,21 @@ edge of a side after it opens: after power-up, after a reset and after every
 switch between the host and BIST. The gate takes only the flag of the open
 side, so a reset of the other domain, such as a host reset during BIST, never
 reaches its enable. ``port0_accessed_q`` has no reset, because the first-edge
-flag passes the first edge after power-up whatever it holds. The engines'
+flag passes the first edge after power-up whatever it holds.
+
+A window write is answered OKAY at the ``hclk`` edge that loads the SRAM
+request registers and reaches the macro at the next one. Those registers have
+no reset, so a host reset between the two edges keeps the write, and the mux
+keeps its ``hclk`` gate open for that edge (``hold_a``, from the collar's
+``host_en`` and ``host_write``) where the gate was open at the last edge
+(``enable_a_last``, no reset) and no switch to ``pix_clk`` is seen. The edge
+after it, which would close the row, comes only when the host reset ends and
+the first-edge flag opens the side again, so the row of the last write stays
+open through the reset. Nothing reads that SRAM meanwhile: it was neither
+owned nor locked, and no commit or BIST start can reach it without the host.
+At power-up these registers start unknown, so the first ``hclk`` edge in the
+power-up reset may pass one access of undefined address and data to one SRAM,
+whose contents are undefined then anyway. The engines'
 gates are closed in reset, since their enables come from registers cleared by
 the pixel reset.
 
