@@ -41,6 +41,35 @@ if {[info exists diode_macro_masters]} {
     puts "route: $diode_count diodes at the inputs of [join $diode_macro_masters {, }]"
 }
 
+# TRUNK INPUT DIODES
+# The trunk's nets run up to 1,000 um on met4 and met5 into clock inverters, taps and gates. Where
+# such a net broke the antenna ratio after detailed routing (470 against 400 on the 80 MHz top's
+# pix_trunk_east), the router's cure routed it again on met1 to met3, which made the pixel trunk
+# 0.12 ns slower and the top's mean arrival miss 4.0 ns. A diode beside every input on a trunk net
+# raises the allowed ratio before any route is made.
+if {[info exists clock_trunk]} {
+    set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set trunk_diodes 0
+    foreach {name parent x y kind} $clock_trunk {
+        set net [$block findNet [trunk_net_name $name]]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [$iterm getBBox]
+            set diode [odb::dbInst_create $block $diode_master "trunk_input_diode_$trunk_diodes"]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation [$pin xMin] [$pin yMin]
+            $diode setPlacementStatus PLACED
+            incr trunk_diodes
+        }
+        $net setDoNotTouch $held
+    }
+    global_connect
+    detailed_placement
+    puts "route: $trunk_diodes diodes at the inputs on the clock trunk"
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 route_trunk_on_its_layers
