@@ -334,11 +334,8 @@ the macro's port 0 edge.
 
 Balance. Every group of sinks (a tap with its leaves, one side of a mux with
 its leaves, or an engine's clock pin, whose flops lie the view's insertion
-delay behind it) is brought to one arrival for its clock by delay cells
-(clkdlybuf4s50, 25 and 15, clkbuf_2 and 1). They are laid behind a tap or a
-mux gate, between it and its leaves, and in front of an engine's clock pin,
-so that a change of delay never changes the pins of a trunk net, whose wires
-would then be routed again.
+delay behind it) is brought to one arrival for its clock by delay cells laid
+in front of the group's root pin (clkdlybuf4s50, 25 and 15, clkbuf_2 and 1).
 The engines' pins set the ``pix_clk`` arrival, since the partitions' flops
 lie 1.78 ns behind them. The tree stage balances on a global route of the
 placed design. The balance stage, between routing and finish, measures every

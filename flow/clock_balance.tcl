@@ -2,8 +2,7 @@
 # Each branch of the trunk ends at a group of sinks: a tap with its leaf tree, a port 0 clock
 # mux with its own leaves (one group for each source clock), or a partition's clock pin, whose
 # flops lie the view's insertion delay behind it. Every group of a clock is brought to the mean
-# arrival of its latest group by delay cells laid at the group's root pin (behind a tap or a mux
-# gate, in front of a partition's clock pin, flow/clock_groups.tcl). Arrivals are
+# arrival of its latest group by delay cells laid in front of the group's root pin. Arrivals are
 # nominal, at the slow corner, with the case analysis on the mux gates lifted.
 # The wires are priced by a global route. Estimated from placement, the groups came out 0.3 to
 # 0.8 ns early against the routed layout, the more so in the crowded port 1 channels, and the

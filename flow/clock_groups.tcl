@@ -1,5 +1,5 @@
 # The groups of sinks at the ends of the clock trunk, their nominal arrivals and the delay cells
-# at their roots, for the balance at the tree stage and on the routed layout.
+# in front of them, for the balance at the tree stage and on the routed layout.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -114,24 +114,11 @@ proc group_mean {group} {
 }
 
 # GROUPS
-# name, clock port, root pin (odb iterm), side, sinks. A tap or a port 0 mux gate takes its delay
-# cells behind its output pin (side output), so that no trunk net changes its pins when a group's
-# delay changes. A net whose pins change loses its wires and is routed again, and a trunk net
-# must keep its met4 and met5 wires. A partition's clock pin takes them in front of it (side
-# input).
+# name, clock port, root pin (odb iterm), sinks
 set groups {}
 # A group that reaches only SRAM clock pins, such as a tap that took nothing but the SRAMs' own
 # port gates, has no arrival that sign-off counts, so it is left as built.
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "clock_balance: [$inst getName] has no output pin"
-}
-
-proc add_group {name port root side {insertion ""}} {
+proc add_group {name port root {insertion ""}} {
     set sinks [clock_sinks $root 12]
     set timed 0
     foreach iterm $sinks {
@@ -144,7 +131,7 @@ proc add_group {name port root side {insertion ""}} {
         puts "clock_groups: $name reaches [llength $sinks] macro clock pins and no register, left as built"
         return
     }
-    set group [dict create name $name port $port root $root side $side sinks $sinks]
+    set group [dict create name $name port $port root $root sinks $sinks]
     if {$insertion ne ""} {
         dict set group insertion $insertion
     }
@@ -154,7 +141,7 @@ proc add_group {name port root side {insertion ""}} {
 foreach {name parent x y patterns} $clock_taps {
     if {[llength [[$block findNet [trunk_net_name $name]] getITerms]] < 2} continue
     set tap [$block findInst $name]
-    add_group $name [trunk_port $name] [output_iterm $tap] output
+    add_group $name [trunk_port $name] [$tap findITerm A]
 }
 foreach {node patterns} $clock_trunk_pins {
     set port [trunk_port $node]
@@ -175,75 +162,74 @@ foreach {node patterns} $clock_trunk_pins {
                 error "clock_balance: no slow view of $master_name"
             }
             set table [view_insertion_table $view $master_name $pin_name]
-            add_group $inst_name $port $iterm input $table
+            add_group $inst_name $port $iterm $table
         } else {
-            add_group $inst_name $port [output_iterm $inst] output
+            add_group $inst_name $port $iterm
         }
     }
 }
 
 # DELAY CELLS
-# The net at the end of a group's delay chain: behind the last delay cell, or the root's own net
-# where the chain is empty. On the output side its loads are the group's first cells, on the
-# input side its only load is the root pin.
-proc chain_end_net {group} {
-    set chain [delay_chain $group]
-    if {[dict get $group side] eq "input"} {
-        return [[dict get $group root] getNet]
+# On the routed layout a pin that a balance step joins to a trunk net gets a diode beside it, as
+# the route stage gives every input on the trunk (flow/route.tcl), so that the net routed again
+# keeps to met4 and met5. The tree stage's cells get theirs in the route stage.
+proc trunk_net_names {} {
+    set names {}
+    foreach {name parent x y kind} $::clock_trunk {
+        lappend names [trunk_net_name $name]
     }
-    if {[llength $chain] == 0} {
-        return [[dict get $group root] getNet]
-    }
-    return [[output_iterm [lindex $chain end]] getNet]
+    return $names
 }
 
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+proc guard_trunk_input {net iterm} {
+    if {![info exists ::routed_stage] || [$net getName] ni [trunk_net_names]} {
+        return
     }
-    return $loads
-}
-
-# A new delay cell goes between the chain's end net and its loads, beside the root pin: outside
-# the macro's edge for a partition's clock pin.
-proc lay_delay {group cell} {
-    set root [dict get $group root]
-    set net [chain_end_net $group]
-    if {[dict get $group side] eq "input"} {
-        set loads [list $root]
-    } else {
-        set loads [input_loads $net]
-    }
+    while {[$::block findInst "trunk_balance_diode_[incr ::trunk_balance_diodes]"] ne "NULL"} {}
+    set diode [odb::dbInst_create $::block [[ord::get_db] findMaster $::antenna_diode] \
+                   "trunk_balance_diode_$::trunk_balance_diodes"]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    set held_insts {}
-    foreach load $loads {
-        set inst [$load getInst]
-        lappend held_insts $inst [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-    }
+    [$diode findITerm DIODE] connect $net
+    $net setDoNotTouch $held
+}
+set trunk_balance_diodes 0
+
+proc lay_delay {group cell} {
+    set root [dict get $group root]
+    set net [$root getNet]
     set inst [$root getInst]
+    set held [$net isDoNotTouch]
+    set held_inst [$inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    # Beside the root pin: outside the macro's edge for a partition's clock pin.
     set box [$root getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[[$inst getMaster] isBlock]} {
         set x [expr {[[$inst getBBox] xMin] - round($::balance_macro_offset * $::dbu)}]
     }
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {sta_pin $load}] \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $root]] \
                     -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
                     -buffer_name clock_delay -net_name clock_delay]
     $net setDoNotTouch $held
-    foreach {load_inst held_inst} $held_insts {
-        $load_inst setDoNotTouch $held_inst
+    $inst setDoNotTouch $held_inst
+    set new_inst [$::block findInst [get_full_name $buffer]]
+    foreach iterm [$new_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            guard_trunk_input $net $iterm
+        }
     }
     return $buffer
 }
 
-# A delay cell is taken out by joining the loads of its output net to its input net again.
+# A delay cell is taken out by joining the root pin to the cell's input net again.
 proc take_out_delay {group inst} {
+    set root [dict get $group root]
     set input_net NULL
     set output_net NULL
     foreach iterm [$inst getITerms] {
@@ -253,40 +239,32 @@ proc take_out_delay {group inst} {
             set output_net [$iterm getNet]
         }
     }
-    set held [$input_net isDoNotTouch]
-    $input_net setDoNotTouch 0
-    foreach pin [input_loads $output_net] {
-        set load_inst [$pin getInst]
-        set held_inst [$load_inst isDoNotTouch]
-        $load_inst setDoNotTouch 0
-        $pin disconnect
-        $pin connect $input_net
-        $load_inst setDoNotTouch $held_inst
+    foreach pin [$output_net getITerms] {
+        if {[$pin isInputSignal]} {
+            set root $pin
+        }
     }
+    set root_inst [$root getInst]
+    set held [$input_net isDoNotTouch]
+    set held_inst [$root_inst isDoNotTouch]
+    $input_net setDoNotTouch 0
+    $root_inst setDoNotTouch 0
+    $root disconnect
+    $root connect $input_net
+    guard_trunk_input $input_net $root
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
         odb::dbNet_destroy $output_net
     }
     $input_net setDoNotTouch $held
+    $root_inst setDoNotTouch $held_inst
 }
 
-# The delay cells of a group, nearest the root first: in front of the root pin on the input side,
-# behind it on the output side, where each delay cell is the only load of the net before it.
+# The delay cells in front of a group's root pin, nearest the root first.
 proc delay_chain {group} {
     set chain {}
     set iterm [dict get $group root]
-    if {[dict get $group side] eq "output"} {
-        while {1} {
-            set loads [input_loads [$iterm getNet]]
-            if {[llength $loads] != 1} break
-            set next [[lindex $loads 0] getInst]
-            if {![string match clock_delay* [$next getName]]} break
-            lappend chain $next
-            set iterm [output_iterm $next]
-        }
-        return $chain
-    }
     while {1} {
         set driver NULL
         foreach pin [[$iterm getNet] getITerms] {
