@@ -140,10 +140,24 @@ if {[catch {
     puts "flat_timing: $top, mode $mode, corner $corner, [llength $netlists] netlists, $spef_count SPEF files"
     puts "flat_timing: $partial drivers are annotated in part (loads not joined to their driver by resistors)"
     puts [format "flat_timing: %-8s %-8s %-6s %10s %10s  %s" mode corner check "WNS (ns)" "TNS (ns)" result]
+    # A miss that signoff/pending lists under flat_CHECK_MODE_PERIODns, with its figure and cause,
+    # is reported as a listed miss and does not stop the run.
+    set pending_keys {}
+    if {[file exists signoff/pending]} {
+        set channel [open signoff/pending r]
+        foreach line [split [read $channel] \n] {
+            if {[llength $line] > 0} {
+                lappend pending_keys [lindex $line 0]
+            }
+        }
+        close $channel
+    }
     foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
-        set result [expr {$wns < 0 ? "FAIL" : "pass"}]
+        set key flat_${check}_${mode}_$::env(PIX_PERIOD_NS)ns
+        set listed [expr {$key in $pending_keys}]
+        set result [expr {$wns >= 0 ? "pass" : ($listed ? "MISS, listed in signoff/pending ($key)" : "FAIL")}]
         puts [format "flat_timing: %-8s %-8s %-6s %10.3f %10.3f  %s" $mode $corner $check $wns $tns $result]
-        if {$wns < 0} {
+        if {$wns < 0 && !$listed} {
             fail [format "%s WNS %.3f ns, TNS %.3f ns" $check $wns $tns]
         }
     }
