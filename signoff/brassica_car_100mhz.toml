@@ -117,24 +117,17 @@ reason = "One toggle register per event flag. A toggle changes at most once in f
 
 [[crossing]]
 scheme = "static"
-from = ["u_collar_l*_b*.u_port0_clock_mux.enable_a", "u_collar_l*_b*.u_port0_clock_mux.enable_b", "u_collar_l*_b*.port0_first_a_q", "u_collar_l*_b*.port0_first_b_q"]
+from = ["u_collar_l*_b*.u_port0_clock_mux.enable_a", "u_collar_l*_b*.u_port0_clock_mux.enable_b", "u_collar_l*_b*.port0_first_a_q", "u_collar_l*_b*.port0_first_b_q", "u_collar_l*_b*.u_port0_clock_mux.enable_a_last", "u_collar_l*_b*.u_port0_clock_mux.u_select_sync_a.q", "u_ahb_slave.host_en", "u_ahb_slave.host_write"]
 to = ["u_collar_l*_b*.u_port0_gate.u_cell.GATE"]
 modes = ["func", "bist"]
-reason = "The port 0 clock gate passes the first edge of each side of the clock mux through that side's enable and first-edge flag, both registered on that side's clock. While port 0 runs on one side, the other side's enable is low and its flag set, and neither changes, so only the running side's registers move the gate's enable (specification, section Clock gating)."
-
-[[crossing]]
-scheme = "static"
-from = ["u_bist_ctrl.port0_en_q"]
-to = ["u_sram_l*_b*.u_macro.csb0", "u_collar_l*_b*.u_port0_gate.u_cell.GATE", "u_collar_l*_b*.port0_accessed_q"]
-modes = ["func"]
-reason = "Outside BIST the controller's port 0 enable is low and holds still, and bist_active, low as well, keeps it off the collars' port 0 select, which feeds the chip select, the port 0 clock gate's enable and the access flag."
+reason = "The port 0 clock gate passes the first edge of each side of the clock mux through that side's enable and first-edge flag, both registered on that side's clock, and the hclk side also holds its gate open for the edge that a window write registered before a host reset still needs (host_en and host_write, with enable_a_last and the synchronized select, all on hclk). While port 0 runs on one side, the other side's enable is low and its flag set, and neither changes; while it runs on pix_clk in BIST, enable_a and enable_a_last are low, the select is seen high and no window write issues, so the hold term stays 0. Only the running side's registers move the gate's enable (specification, section Clock gating)."
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.host_en", "u_ahb_slave.host_addr", "u_ahb_slave.host_wdata"]
-to = ["u_sram_l*_b*.u_macro.csb0", "u_sram_l*_b*.u_macro.addr0", "u_sram_l*_b*.u_macro.din0", "u_collar_l*_b*.u_port0_gate.u_cell.GATE", "u_collar_l*_b*.port0_accessed_q"]
+from = ["u_ahb_slave.host_wdata"]
+to = ["u_sram_l*_b*.u_macro.din0"]
 modes = ["bist"]
-reason = "During BIST bist_active holds every collar's port 0 multiplexers on the BIST controller, so the host request bus reaches the select, the port 0 input pins, the port 0 clock gate's enable and the access flag only through the unselected inputs. Window accesses get ERROR while BIST runs. Where synthesis shared gates between a multiplexer's inputs, the path stays in the structure although the select blocks it."
+reason = "During BIST bist_active holds every collar's port 0 multiplexers on the BIST controller, so the host write data reach the port 0 data pins only through the unselected inputs. Window accesses get ERROR while BIST runs. Where synthesis shared gates between a multiplexer's inputs, the path stays in the structure although the select blocks it."
 
 [[crossing]]
 scheme = "synchroniser"
