@@ -2,19 +2,19 @@ name,figure,value
 brassica_car,bench_bist_cycles,5167
 brassica_car,bench_gpixels_per_s,1.28
 brassica_car,bench_line_latency_cycles,10
-brassica_car,cell_area_um2,201836
+brassica_car,cell_area_um2,201202
 brassica_car,core_area_um2,4.80845e+06
 brassica_car,die_area_um2,4.90124e+06
-brassica_car,excepted_endpoints,7400
+brassica_car,excepted_endpoints,7322
 brassica_car,exceptions,40
-brassica_car,hold_slack_ns,0.096364
+brassica_car,hold_slack_ns,0.158551
 brassica_car,max_delays_ns,12.5
 brassica_car,period_ns,12.5
-brassica_car,power_mw,73.9044
-brassica_car,setup_slack_ns,1.91327
-brassica_car,synth_cells,9616
-brassica_car,timed_endpoints,23718
-brassica_car,wire_length_um,2.44798e+06
+brassica_car,power_mw,73.7275
+brassica_car,setup_slack_ns,0.39187
+brassica_car,synth_cells,9574
+brassica_car,timed_endpoints,23873
+brassica_car,wire_length_um,2.4474e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
