@@ -18,19 +18,19 @@ brassica_car,wire_length_um,2.4474e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
-brassica_car_100mhz,cell_area_um2,206476
+brassica_car_100mhz,cell_area_um2,213542
 brassica_car_100mhz,core_area_um2,4.80845e+06
 brassica_car_100mhz,die_area_um2,4.90124e+06
-brassica_car_100mhz,excepted_endpoints,7468
+brassica_car_100mhz,excepted_endpoints,7338
 brassica_car_100mhz,exceptions,40
-brassica_car_100mhz,hold_slack_ns,0.080101
+brassica_car_100mhz,hold_slack_ns,0.094733
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
-brassica_car_100mhz,power_mw,92.7178
-brassica_car_100mhz,setup_slack_ns,1.11361
-brassica_car_100mhz,synth_cells,9802
-brassica_car_100mhz,timed_endpoints,23715
-brassica_car_100mhz,wire_length_um,2.47053e+06
+brassica_car_100mhz,power_mw,92.4659
+brassica_car_100mhz,setup_slack_ns,-0.502751
+brassica_car_100mhz,synth_cells,9648
+brassica_car_100mhz,timed_endpoints,23873
+brassica_car_100mhz,wire_length_um,2.51292e+06
 layer_engine,bench_cycles,131271
 layer_engine,cell_area_um2,138622
 layer_engine,core_area_um2,262752
