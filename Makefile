@@ -47,7 +47,8 @@ override export PIX_PERIOD_NS := $(GRADE_PERIOD_NS)
 # The thread count is fixed so that runs repeat exactly.
 THREADS := 4
 BUILD   := build$(if $(GRADE_SUFFIX),/$(GRADE))
-PYTHON_EXE ?= python3
+# The layout's metal hole check runs this Python from the finish stage, so it is exported.
+export PYTHON_EXE ?= python3
 SIGNOFF_JOBS := 6
 
 # VIEWS
