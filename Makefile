@@ -6,8 +6,9 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 # KIT
-PDK_ROOT      ?= /opt/pdk
-FLOW_HOME     ?= /opt/orfs/flow
+# The kit's root goes to every recipe, since the test scripts read it from the environment.
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
 KIT_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

@@ -3,6 +3,8 @@ set -u
 
 # The event-driven simulator's command comes from the tool mapping (make bench-layer_engine).
 : "${SIM_CMD:?SIM_CMD is not set; run through make}"
+: "${PDK_ROOT:=/opt/pdk}"
+export PDK_ROOT
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/engine_tb"
