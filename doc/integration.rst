@@ -27,6 +27,13 @@ gave ``SIGNOFF PASS`` there. A figure named as an earlier release's comes from
 that release's run record. Pin positions and wire distances were read from the
 final DEF of each grade's top (``scripts/integration_figures.py``).
 
+The tops were laid out again for the host crossing mends (run record "Host
+crossing mends"), with the same outline, pins, feed points and partitions.
+Their sign-off, clock and power figures are in the README's section Host
+crossing mends; the figures below are release 1.3's and were not measured
+again on the new tops. The 100 MHz top is not signed off there (one listed
+setup miss in ``capture``).
+
 Outline and pins
 ================
 

@@ -1082,3 +1082,93 @@ sits beside this table.
      - not run
      - not applicable
      - release_1_3.rst
+   * - 72a6c84 rebuilt on this machine, 80 MHz
+     - brassica_car
+     - finish
+     - +1.755 (flow)
+     - 0
+     - +0.466 (flow)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - mended RTL (87eb41e), flow of 72a6c84
+     - brassica_car, both grades
+     - finish
+     - +0.406 and +0.935 (flow)
+     - 0
+     - +0.647 and +0.387 (flow)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - trunk input diodes, delay cells behind the taps (fb19529)
+     - brassica_car, both grades
+     - finish; 100 MHz sign-off slack, electrical
+     - +0.500 (flow, 80 MHz); -1.427 in capture (sign-off, 100 MHz)
+     - -8.935 (100 MHz)
+     - +0.100 (flow); +0.225 (flow)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - delay cells in front of the taps again, balance diodes (3c23d19)
+     - brassica_car, both grades
+     - finish; sign-off slack, electrical
+     - +0.392 (80 MHz); -0.503 in capture (100 MHz)
+     - -0.503 (100 MHz)
+     - +0.159, +0.095
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - 100 MHz, BIST active flag's register among its loads
+     - brassica_car_100mhz
+     - finish; sign-off slack
+     - -2.087 in capture
+     - -13.91
+     - not recorded
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - 100 MHz, routed repair at area price 20
+     - brassica_car_100mhz
+     - finish
+     - -0.651 in capture (flow)
+     - -0.656
+     - +0.525 (flow)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - 100 MHz, a buffer for each collar's loads of the flag
+     - brassica_car_100mhz
+     - finish
+     - -0.872 in capture (flow)
+     - -1.249
+     - +0.454 (flow)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - host_crossing_mends.rst
+   * - release run of 14996ea (continued at 8637fcd, f833fbb)
+     - all
+     - SIGNOFF PASS at three levels, OPEN at the 100 MHz top; make handoff complete
+     - +0.392 (80 MHz top); -0.503 in capture (100 MHz top)
+     - -0.503 (100 MHz)
+     - +0.159, +0.095
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16, 557.52 x 481.44
+     - host_crossing_mends.rst
+   * - CI on clean clones of 4825d48 and 8637fcd, empty HOME
+     - all
+     - pass, 1487 s and 1941 s with the release run sharing the machine
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - host_crossing_mends.rst
