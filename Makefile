@@ -499,6 +499,12 @@ test-collar:
 test-host-cases:
 	@SIM_CMD="$(SIM_CMD)" bash tests/run_host_cases.sh
 
+# The proof that the BIST controller's copies of its active flag stay equal, on the RTL and on a
+# copy whose last collar's flag is not cleared, which must fail it.
+.PHONY: test-bist-copies
+test-bist-copies:
+	@bash tests/run_bist_copies.sh
+
 # Both benches at the pixel periods from 10.0 to 12.5 ns, with hclk at 20 ns. The workload run at
 # 10.0 ns in Verilator runs in CI, so that a stimulus timed for one pixel period is seen there.
 BENCH_PERIODS := 10.0 11.25 12.5
@@ -516,13 +522,13 @@ bench-brassica_car-workload-10ns:
 # Sign-off's function checks, the partition's flow through global placement with its checks and
 # equivalence, the early constraint runs of both levels, both simulators on both benches, the
 # faults that the top bench must catch, the top's workload at 10.0 ns, the collar test, the host
-# case tests, the own checks' bad inputs, and the scan capture check of the partition with its bad
+# case tests, the proof of the BIST flag's copies, the own checks' bad inputs, and the scan capture check of the partition with its bad
 # netlist. A failing step stops the run.
 CI_JOBS := 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow equiv-layer_engine equiv-r12-layer_engine equiv-r12-fail-case equiv-r12-gate-fail-case ci-early bench-layer_engine bench-brassica_car bench-brassica_car-cases \
-    bench-brassica_car-workload-10ns test-collar test-host-cases own-check-fail-cases own-check-capture-partition test-power-timer
+    bench-brassica_car-workload-10ns test-collar test-host-cases test-bist-copies own-check-fail-cases own-check-capture-partition test-power-timer
 	@echo "ci: every step finished without an error: $^"
 
 ci-function:
@@ -546,11 +552,13 @@ ci-early-grade: check-place-layer_engine views-layer_engine synth-brassica_car
 # SIGN-OFF
 # Every level of both grades from the committed files to GDS, the sign-off command on each, and
 # the project's own checks. A miss of any of them stops the run. signoff-grade runs one grade. The
-# collar test and the host case tests run once, at both pixel periods, before the grades.
+# collar test and the host case tests run once, at both pixel periods, before the grades, and so
+# does the proof of the BIST flag's copies.
 .PHONY: signoff signoff-grade
 signoff:
 	$(MAKE) test-collar
 	$(MAKE) test-host-cases
+	$(MAKE) test-bist-copies
 	$(MAKE) GRADE=80mhz signoff-grade
 	$(MAKE) GRADE=100mhz signoff-grade
 

@@ -12,7 +12,7 @@ module bist_ctrl
   output logic              bist_done,          // at least one run finished
   output logic [SRAMS-1:0]  bist_pass,          // done and not failed
   output logic              bist_refused,       // pulse
-  output logic              bist_active,
+  output logic [SRAMS-1:0]  bist_active,        // one copy for each collar
   output logic              bist_clock_select,
   output logic              bist_port0_en,
   output logic              bist_write,
@@ -44,7 +44,9 @@ module bist_ctrl
   logic        busy_q;
   logic        done_q;
   logic        refused_q;
-  logic        active_q;
+  // The active flag is held in one equal register for each collar, so every copy can sit
+  // beside the input multiplexers that it selects instead of one register driving all eight.
+  logic [SRAMS-1:0] active_q;
   logic        clock_select_q;
   logic        clear_q;
 
@@ -100,7 +102,7 @@ module bist_ctrl
       busy_q         <= 1'b0;
       done_q         <= 1'b0;
       refused_q      <= 1'b0;
-      active_q       <= 1'b0;
+      active_q       <= '0;
       clock_select_q <= 1'b0;
       clear_q        <= 1'b0;
     end else begin
@@ -111,7 +113,7 @@ module bist_ctrl
           if (bist_start && pixel_idle) begin
             state          <= SWITCH_IN;
             busy_q         <= 1'b1;
-            active_q       <= 1'b1;
+            active_q       <= '1;
             clock_select_q <= 1'b1;
           end else if (bist_start) begin
             refused_q <= 1'b1;
@@ -157,7 +159,7 @@ module bist_ctrl
             state    <= IDLE;
             busy_q   <= 1'b0;
             done_q   <= 1'b1;
-            active_q <= 1'b0;
+            active_q <= '0;
           end
         end
 

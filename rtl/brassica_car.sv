@@ -437,7 +437,7 @@ module brassica_car
 
   // BIST CONTROLLER
   logic              pixel_idle;
-  logic              bist_active;
+  logic [SRAMS-1:0]  bist_active;
   logic              bist_clock_select;
   logic              bist_port0_en;
   logic              bist_write;
@@ -519,7 +519,7 @@ module brassica_car
     .rd_en             (rd_en[0][0]),
     .rd_addr           (rd_addr[0]),
     .rd_data           (rd_data[0]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[0]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -588,7 +588,7 @@ module brassica_car
     .rd_en             (rd_en[0][1]),
     .rd_addr           (rd_addr[0]),
     .rd_data           (rd_data[1]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[1]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -657,7 +657,7 @@ module brassica_car
     .rd_en             (rd_en[1][0]),
     .rd_addr           (rd_addr[1]),
     .rd_data           (rd_data[2]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[2]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -726,7 +726,7 @@ module brassica_car
     .rd_en             (rd_en[1][1]),
     .rd_addr           (rd_addr[1]),
     .rd_data           (rd_data[3]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[3]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -795,7 +795,7 @@ module brassica_car
     .rd_en             (rd_en[2][0]),
     .rd_addr           (rd_addr[2]),
     .rd_data           (rd_data[4]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[4]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -864,7 +864,7 @@ module brassica_car
     .rd_en             (rd_en[2][1]),
     .rd_addr           (rd_addr[2]),
     .rd_data           (rd_data[5]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[5]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -933,7 +933,7 @@ module brassica_car
     .rd_en             (rd_en[3][0]),
     .rd_addr           (rd_addr[3]),
     .rd_data           (rd_data[6]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[6]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
@@ -1002,7 +1002,7 @@ module brassica_car
     .rd_en             (rd_en[3][1]),
     .rd_addr           (rd_addr[3]),
     .rd_data           (rd_data[7]),
-    .bist_active       (bist_active),
+    .bist_active       (bist_active[7]),
     .bist_clock_select (bist_clock_select),
     .bist_port0_en     (bist_port0_en),
     .bist_write        (bist_write),
