@@ -1,7 +1,6 @@
 source flow/common.tcl
 read_stage_corners balance
 set ::clock_tree_built 1
-read_mode_constraints $main_mode
 set block [ord::get_db_block]
 set failures 0
 file mkdir $build_dir/reports
@@ -9,6 +8,111 @@ file mkdir $build_dir/reports
 proc fail {text} {
     puts "finish: FAIL $text"
     incr ::failures
+}
+
+# SLEW WITH THE SCAN CONTROLS FREE
+# With the other modes' hold scenes loaded, the routed repair reads every net behind scan_en at
+# the value that those modes hold, without a slew, so a long scan enable branch passes it. On the
+# 80 MHz top sign-off then read 0.644 ns against 0.5 at antbuf20942, where this check reads 0.72.
+# A level with routed_slew_limit has its slews read again here with only the main mode loaded
+# and the scan controls free. The routed repair undoes its rounds there, because the trunk's
+# drivers stay over its margin, so each net that misses gets a buffer halfway along instead and
+# is routed again.
+source flow/layout_edits.tcl
+
+proc slew_miss_pins {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[llength $line] == 5 && [lindex $line 4] eq "(VIOLATED)"} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+proc split_slow_nets {block pins buffer_cell} {
+    set loads_by_net [dict create]
+    foreach name $pins {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        if {[get_property $pin direction] eq "input"} {
+            dict lappend loads_by_net [get_full_name $net] $name
+        } elseif {![dict exists $loads_by_net [get_full_name $net]]} {
+            dict set loads_by_net [get_full_name $net] {}
+        }
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {net_name loads} $loads_by_net {
+        set net [$block findNet $net_name]
+        set driver_xy {}
+        set load_iterms {}
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver_xy [$iterm getAvgXY]
+            } elseif {[llength $loads] == 0 || $name in $loads} {
+                lappend load_iterms $iterm
+            }
+        }
+        if {$driver_xy eq "" || [lindex $driver_xy 0] == 0 || [llength $load_iterms] == 0} {
+            error "finish: net $net_name has no placed driver or no load to split it at"
+        }
+        set x 0.0
+        set y 0.0
+        set load_names {}
+        foreach iterm $load_iterms {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            lappend load_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set x [expr {($x / [llength $load_iterms] + [lindex $driver_xy 1]) / 2.0 / $micron}]
+        set y [expr {($y / [llength $load_iterms] + [lindex $driver_xy 2]) / 2.0 / $micron}]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $load_names] -location [list $x $y] \
+            -buffer_name slew_split -net_name slew_split
+        puts [format "finish: net %s split at (%.1f, %.1f) before %s" $net_name $x $y [join $load_names {, }]]
+        incr count
+    }
+    return $count
+}
+
+if {[info exists routed_slew_limit]} {
+    read_repair_constraints
+    set_max_transition $routed_slew_limit [current_design]
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+    route_trunk_on_its_layers
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set rounds 0
+    while 1 {
+        read_routed_parasitics $build_dir/finish
+        set miss_pins [slew_miss_pins]
+        puts "finish: [llength $miss_pins] slew misses with the scan controls free after $rounds rounds"
+        if {[llength $miss_pins] == 0 || $rounds == 3} {
+            break
+        }
+        incr rounds
+        set start_cells [cell_snapshot $block]
+        set start_nets [net_snapshot $block]
+        global_route -start_incremental
+        split_slow_nets $block $miss_pins $slew_split_buffer
+        legalize_changed_cells $block $start_cells
+        destroy_touched_wires $block $start_cells $start_nets
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+            -output_drc $build_dir/reports/finish_split_drc.rpt
+    }
+    if {[llength $miss_pins] > 0} {
+        fail "[llength $miss_pins] slew misses with the scan controls free after three rounds: [join $miss_pins {, }]"
+    }
+} else {
+    read_mode_constraints $main_mode
 }
 
 source flow/metal_holes.tcl

@@ -316,6 +316,7 @@ set repair_slew_margin     30   ;# percent; sign-off reads routed slews up to a 
 set routed_slew_repair     1    ;# every routed layout goes through the routed repair
 set repair_max_wire_length 500  ;# um; a 1,640 um scan input broke the slew limit, and 600 um came within 13 ps of it
 set routed_slew_limit      0.44  ;# ns, the SDC's 0.5 over 1.134, the worst ratio of sign-off's slew to this flow's with the scaled extraction
+set slew_split_buffer      sky130_fd_sc_hd__buf_8   ;# halfway along a routed net that still misses routed_slew_limit
 set repair_free_ports      {scan_en test_mode scan_in*}
 
 # ROUTE
