@@ -570,7 +570,10 @@ The BIST controller drives two levels. ``bist_clock_select`` switches the muxes
 to ``pix_clk`` at the start and back to ``hclk`` after the march has drained.
 ``bist_active`` switches the collars' input multiplexers to the controller. It
 rises with the clock select and falls only when all eight muxes report ``hclk``
-again, so port 0 never sees the host bus on ``pix_clk``. The controller waits
+again, so port 0 never sees the host bus on ``pix_clk``. The controller holds
+it in eight equal registers, one for each collar, so each copy drives only its
+own collar's multiplexers. A proof (``make test-bist-copies``) holds the copies
+equal from reset on. The controller waits
 until all eight muxes report the pixel clock selected before its first access.
 
 March C-

@@ -11,22 +11,37 @@ proc fail {text} {
 }
 
 # SLEW WITH THE SCAN CONTROLS FREE
-# With the other modes' hold scenes loaded, the routed repair reads every net behind scan_en at
-# the value that those modes hold, without a slew, so a long scan enable branch passes it. On the
-# 80 MHz top sign-off then read 0.644 ns against 0.5 at antbuf20942, where this check reads 0.72.
-# A level with routed_slew_limit has its slews read again here with only the main mode loaded
-# and the scan controls free. The routed repair undoes its rounds there, because the trunk's
-# drivers stay over its margin, so each net that misses gets a buffer halfway along instead and
-# is routed again.
+# With the other modes' hold scenes loaded, the routed repair reads every net that the main mode
+# holds constant (behind scan_en, for one) at that value, without a slew, so a long scan enable
+# branch passes it. On the 80 MHz top sign-off then read 0.644 ns against 0.5 at antbuf20942,
+# where this check reads 0.72. A level with routed_slew_limit has the slews of those nets read
+# again here, with the main mode alone and the scan controls free. The routed repair undoes its
+# rounds there, because other drivers stay over its margin, so each such net that misses gets a
+# buffer halfway along instead and is routed again. Other nets were judged by the routed repair.
 source flow/layout_edits.tcl
 
-proc slew_miss_pins {} {
+proc held_nets {} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        # A tie cell's unused output has no net, and the queries fail on it.
+        if {[catch {
+            if {[sta::pin_direction $pin] eq "output" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }]} continue
+    }
+    return $nets
+}
+
+proc slew_miss_pins {nets} {
     utl::redirectStringBegin
     report_check_types -max_slew -violators
     set text [utl::redirectStringEnd]
     set pins {}
     foreach line [split $text \n] {
-        if {[llength $line] == 5 && [lindex $line 4] eq "(VIOLATED)"} {
+        if {[llength $line] != 5 || [lindex $line 4] ne "(VIOLATED)"} continue
+        set net_name [get_full_name [get_nets -of_objects [get_pins [lindex $line 0]]]]
+        if {[dict exists $nets $net_name]} {
             lappend pins [lindex $line 0]
         }
     }
@@ -48,6 +63,10 @@ proc split_slow_nets {block pins buffer_cell} {
     set count 0
     dict for {net_name loads} $loads_by_net {
         set net [$block findNet $net_name]
+        if {[$net isDoNotTouch]} {
+            puts "finish: net $net_name is not to be touched, so its slew is left to sign-off"
+            continue
+        }
         set driver_xy {}
         set load_iterms {}
         foreach iterm [$net getITerms] {
@@ -81,7 +100,12 @@ proc split_slow_nets {block pins buffer_cell} {
 }
 
 if {[info exists routed_slew_limit]} {
-    read_repair_constraints
+    read_mode_constraints $main_mode
+    set held [held_nets]
+    puts "finish: [dict size $held] nets held constant in $main_mode"
+    foreach port $repair_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
     set_max_transition $routed_slew_limit [current_design]
     set_placement_padding -masters $tie_cell -left 1 -right 1
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -92,8 +116,8 @@ if {[info exists routed_slew_limit]} {
     set rounds 0
     while 1 {
         read_routed_parasitics $build_dir/finish
-        set miss_pins [slew_miss_pins]
-        puts "finish: [llength $miss_pins] slew misses with the scan controls free after $rounds rounds"
+        set miss_pins [slew_miss_pins $held]
+        puts "finish: [llength $miss_pins] slew misses on held nets with the scan controls free after $rounds rounds"
         if {[llength $miss_pins] == 0 || $rounds == 3} {
             break
         }
@@ -109,7 +133,7 @@ if {[info exists routed_slew_limit]} {
             -output_drc $build_dir/reports/finish_split_drc.rpt
     }
     if {[llength $miss_pins] > 0} {
-        fail "[llength $miss_pins] slew misses with the scan controls free after three rounds: [join $miss_pins {, }]"
+        fail "[llength $miss_pins] slew misses on held nets with the scan controls free after three rounds: [join $miss_pins {, }]"
     }
 } else {
     read_mode_constraints $main_mode
