@@ -2,35 +2,35 @@ name,figure,value
 brassica_car,bench_bist_cycles,5167
 brassica_car,bench_gpixels_per_s,1.28
 brassica_car,bench_line_latency_cycles,10
-brassica_car,cell_area_um2,201202
+brassica_car,cell_area_um2,201759
 brassica_car,core_area_um2,4.80845e+06
 brassica_car,die_area_um2,4.90124e+06
-brassica_car,excepted_endpoints,7322
+brassica_car,excepted_endpoints,7396
 brassica_car,exceptions,40
-brassica_car,hold_slack_ns,0.158551
+brassica_car,hold_slack_ns,0.098977
 brassica_car,max_delays_ns,12.5
 brassica_car,period_ns,12.5
-brassica_car,power_mw,73.7275
-brassica_car,setup_slack_ns,0.39187
-brassica_car,synth_cells,9574
-brassica_car,timed_endpoints,23873
-brassica_car,wire_length_um,2.4474e+06
+brassica_car,power_mw,73.9385
+brassica_car,setup_slack_ns,1.47272
+brassica_car,synth_cells,9716
+brassica_car,timed_endpoints,23936
+brassica_car,wire_length_um,2.43355e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
-brassica_car_100mhz,cell_area_um2,213542
+brassica_car_100mhz,cell_area_um2,211489
 brassica_car_100mhz,core_area_um2,4.80845e+06
 brassica_car_100mhz,die_area_um2,4.90124e+06
-brassica_car_100mhz,excepted_endpoints,7338
+brassica_car_100mhz,excepted_endpoints,7396
 brassica_car_100mhz,exceptions,40
-brassica_car_100mhz,hold_slack_ns,0.094733
+brassica_car_100mhz,hold_slack_ns,0.058779
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
-brassica_car_100mhz,power_mw,92.4659
-brassica_car_100mhz,setup_slack_ns,-0.502751
-brassica_car_100mhz,synth_cells,9648
-brassica_car_100mhz,timed_endpoints,23873
-brassica_car_100mhz,wire_length_um,2.51292e+06
+brassica_car_100mhz,power_mw,92.3623
+brassica_car_100mhz,setup_slack_ns,1.11085
+brassica_car_100mhz,synth_cells,9649
+brassica_car_100mhz,timed_endpoints,23936
+brassica_car_100mhz,wire_length_um,2.50328e+06
 layer_engine,bench_cycles,131271
 layer_engine,cell_area_um2,138622
 layer_engine,core_area_um2,262752

@@ -123,11 +123,18 @@ modes = ["func", "bist"]
 reason = "The port 0 clock gate passes the first edge of each side of the clock mux through that side's enable and first-edge flag, both registered on that side's clock, and the hclk side also holds its gate open for the edge that a window write registered before a host reset still needs (host_en and host_write, with enable_a_last and the synchronized select, all on hclk). While port 0 runs on one side, the other side's enable is low and its flag set, and neither changes; while it runs on pix_clk in BIST, enable_a and enable_a_last are low, the select is seen high and no window write issues, so the hold term stays 0. Only the running side's registers move the gate's enable (specification, section Clock gating)."
 
 [[crossing]]
+scheme = "static"
+from = ["u_bist_ctrl.port0_en_q"]
+to = ["u_sram_l*_b*.u_macro.csb0", "u_collar_l*_b*.port0_accessed_q", "u_collar_l*_b*.u_port0_gate.u_cell.GATE"]
+modes = ["func"]
+reason = "Outside BIST the controller's port 0 enable is low and holds still, and bist_active, low as well, keeps it off the collars' port 0 select, which feeds the chip select, the port's accessed flag and its clock gate's enable. Where synthesis shared gates of the select, the path stays in the structure although the constant blocks it."
+
+[[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.host_wdata"]
-to = ["u_sram_l*_b*.u_macro.din0"]
+from = ["u_ahb_slave.host_en"]
+to = ["u_sram_l*_b*.u_macro.csb0", "u_collar_l*_b*.port0_accessed_q"]
 modes = ["bist"]
-reason = "During BIST bist_active holds every collar's port 0 multiplexers on the BIST controller, so the host write data reach the port 0 data pins only through the unselected inputs. Window accesses get ERROR while BIST runs. Where synthesis shared gates between a multiplexer's inputs, the path stays in the structure although the select blocks it."
+reason = "During BIST bist_active holds every collar's port 0 multiplexers on the BIST controller, so the host request bus reaches the chip select and the port's accessed flag only through the unselected inputs. Window accesses get ERROR while BIST runs. Where synthesis shared gates between a multiplexer's inputs, the path stays in the structure although the select blocks it."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -185,13 +192,6 @@ scheme = "other"
 from = ["u_ahb_slave.host_en", "u_ahb_slave.host_write", "u_ahb_slave.host_wmask", "u_ahb_slave.host_addr", "u_ahb_slave.host_wdata", "u_collar_l*_b*.dout0_q"]
 modes = ["shift", "capture"]
 reason = "In test mode the port 0 side of every collar runs on pix_clk, so the host request bus (hclk) feeds the collars' bypass and observation registers and the SRAM pins, and the port 0 capture registers feed the AHB read data register (hclk). Only one clock pulses in a capture (test protocol, section Scan), so each such path is launched by the last shift edge and taken at the capture pulse or not at all. The SRAM chip selects are held off."
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.host_wmask"]
-to = ["u_collar_l*_b*.dout1_q"]
-modes = ["func", "bist"]
-reason = "The port 0 mask pins reach the port 1 capture register only through its scan bypass, which test_mode selects. In functional and BIST operation test_mode is 0 and the register takes the SRAM's dout1. Where synthesis shared gates between the mask and the bypass multiplexer, the path stays in the structure although the constant blocks it."
 
 [[allow]]
 what = "unread_input"
