@@ -4,7 +4,7 @@
 # setup at the slow corner: on the 100 MHz top a dlygate4sd3_1 behind strobe_line took 1.17 ns at
 # ss and left 0.999 ns of setup where the grade keeps 1.0, with about 0.3 ns of hold to spare at
 # ff. The routed repair sizes and adds cells for setup but leaves a hold repair's delay cells as
-# they are. So each delay cell on a path under the routed setup margin steps down its ladder
+# they are. So each delay cell on a path under the trim's setup margin steps down its ladder
 # while hold at every scene keeps the routed hold margin.
 proc output_pin {inst} {
     foreach iterm [$inst getITerms] {
@@ -18,6 +18,12 @@ proc output_pin {inst} {
 # Worst slack over the scenes, in ns.
 proc pin_slack {iterm side} {
     return [get_property [sta_pin $iterm] slack_$side]
+}
+
+# A level may trim to a setup margin of its own, above the routed repair's.
+set trim_setup_margin $routed_setup_margin
+if {[info exists hold_trim_setup_margin]} {
+    set trim_setup_margin $hold_trim_setup_margin
 }
 
 set start_cells [cell_snapshot $block]
@@ -36,7 +42,7 @@ foreach inst [$block getInsts] {
     if {[llength $ladder] == 0 || [$inst isDoNotTouch] || $output eq "NULL"} continue
     if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
     set setup [pin_slack $output max]
-    if {$setup >= $routed_setup_margin} continue
+    if {$setup >= $trim_setup_margin} continue
 
     set kept $master_name
     foreach smaller $ladder {
@@ -46,7 +52,7 @@ foreach inst [$block getInsts] {
             break
         }
         set kept $smaller
-        if {[pin_slack $output max] >= $routed_setup_margin} break
+        if {[pin_slack $output max] >= $trim_setup_margin} break
     }
     if {$kept ne $master_name} {
         puts [format "hold_trim: %s %s to %s, setup %.3f to %.3f ns, hold %.3f ns" [$inst getName] \

@@ -17,6 +17,11 @@ set routed_setup_margin     1.1
 # Delay cells that the routed stage may step down, largest delay first, where a path misses the
 # routed setup margin and hold keeps its margin. The last step is a plain buffer, since the
 # strobe cone's dlygate4sd2_1 could go to buf_1 with 0.24 ns of hold left at ff_n40C_1v95.
+# The flat run counts the strobe budgets from the mean arrival over the partitions' flops as
+# well, about 0.2 ns later than the top's, so a strobe path that the top reads at +1.111 ns read
+# +0.972 ns flat, behind a dlygate4sd3_1 of 1.16 ns with 0.28 ns of hold to spare at ff. The trim
+# therefore aims above the routed margin.
+set hold_trim_setup_margin 1.25
 set hold_trim_ladders {
     {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1
      sky130_fd_sc_hd__buf_1}
