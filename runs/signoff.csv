@@ -18,16 +18,16 @@ brassica_car,wire_length_um,2.43355e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
-brassica_car_100mhz,cell_area_um2,211489
+brassica_car_100mhz,cell_area_um2,211488
 brassica_car_100mhz,core_area_um2,4.80845e+06
 brassica_car_100mhz,die_area_um2,4.90124e+06
 brassica_car_100mhz,excepted_endpoints,7396
 brassica_car_100mhz,exceptions,40
-brassica_car_100mhz,hold_slack_ns,0.058779
+brassica_car_100mhz,hold_slack_ns,0.056749
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
 brassica_car_100mhz,power_mw,92.3623
-brassica_car_100mhz,setup_slack_ns,1.11085
+brassica_car_100mhz,setup_slack_ns,1.17831
 brassica_car_100mhz,synth_cells,9649
 brassica_car_100mhz,timed_endpoints,23936
 brassica_car_100mhz,wire_length_um,2.50328e+06
