@@ -1172,3 +1172,53 @@ sits beside this table.
      - not run
      - not applicable
      - host_crossing_mends.rst
+   * - BIST flag copies (2c99ca9), ``--only slack,electrical``
+     - brassica_car, brassica_car_100mhz
+     - sign-off slack and electrical; 80 MHz electrical fails (scan enable slew 0.644 ns)
+     - +1.473 (80 MHz); +1.111 (100 MHz)
+     - 0
+     - +0.099, +0.059
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - bist_flag_copies.rst
+   * - slew recheck of held nets (e79287d), whole sign-off of both tops
+     - brassica_car, brassica_car_100mhz
+     - crossings and record fail at both, slack on a stale pending row at 100 MHz; flat 100 MHz +0.972 (``bist``)
+     - +1.473 (80 MHz); +1.111 (100 MHz)
+     - 0
+     - +0.099, +0.059
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - bist_flag_copies.rst
+   * - hold trim to 1.25 ns (8673592), whole sign-off
+     - brassica_car_100mhz
+     - SIGNOFF PASS; flat +1.033
+     - +1.178
+     - 0
+     - +0.057
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - bist_flag_copies.rst
+   * - release run of 044a128
+     - all
+     - stopped by hand at the 80 MHz top's route (collar, host case and copy tests and the 80 MHz partition passed)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not applicable
+     - bist_flag_copies.rst
+   * - CI on a clean clone of 044a128, empty HOME
+     - all
+     - pass, 2162 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - bist_flag_copies.rst
