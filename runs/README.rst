@@ -1222,3 +1222,13 @@ sits beside this table.
      - not run
      - not applicable
      - bist_flag_copies.rst
+   * - 80 MHz top, whole sign-off at 044a128's configuration
+     - brassica_car
+     - SIGNOFF PASS
+     - +1.473
+     - 0
+     - +0.099
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16
+     - bist_flag_copies.rst
