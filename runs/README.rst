@@ -1232,3 +1232,13 @@ sits beside this table.
      - 0
      - 2,316.10 x 2,116.16
      - bist_flag_copies.rst
+   * - CI on a clean clone of 120f841, empty HOME
+     - all
+     - pass, 2126 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - bist_flag_copies.rst

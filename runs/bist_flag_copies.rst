@@ -193,5 +193,6 @@ What was not run on these layouts: a clean ``make signoff``, the scan shift
 and capture checks, the SRAM pin check, the protocol check, the spare cell,
 reset and floorplan checks, ``make handoff``, ``signoff run --release``, the
 worst-path excerpts and the integration notes' figures. CI passed on a clean
-clone of 044a128 with an empty HOME in 2162 s, over the 20 minutes that it
+clone of 044a128 with an empty HOME in 2162 s, and on one of 120f841 in 2126 s,
+over the 20 minutes that it
 aims at.
