@@ -466,7 +466,9 @@ least four cycles of each clock with both clocks running, which is 80 ns (four
   transfer whose data phase was open when the reset asserted. That transfer
   completes with OKAY and no effect, unless it was captured during an earlier
   ``hresetn`` and is still held. Such a transfer stays held and completes
-  once after the last reset. A window write that has completed is kept.
+  once after the last reset. Captured during ``hresetn`` includes a transfer
+  whose address phase ends at one of the first three ``hclk`` edges after
+  ``hresetn`` rises. A window write that has completed is kept.
 
 After ``pix_rst_n`` ends, window accesses, commits and BIST starts get ERROR
 while STATUS ``[9]`` still shows the pixel side in reset. After ``hresetn``

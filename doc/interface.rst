@@ -686,7 +686,10 @@ Records
        loader sends them, FLAGS ``[8 + layer]``
    * - more than 24 new edges on a line
      - the loader sends at most 123 records in a line of 128 cycles. Records
-       that miss their line are dropped as late, FLAGS ``[20 + layer]``.
+       that miss their line are dropped as late, FLAGS ``[20 + layer]``. On
+       line 0 of a tile, more records than the specification's section Banks
+       allows leave the bank unprepared, and the tile renders empty (FLAGS
+       ``[0]``).
    * - record with a start line below that of the last record not dropped as
        an order error
      - dropped, FLAGS ``[16 + layer]``
@@ -754,7 +757,9 @@ No port accepts a transfer while the logic behind it is in reset.
   OKAY and has no effect, and a read then returns undefined data. A master
   that keeps running through ``hresetn`` must repeat such a transfer. The
   exception is a transfer captured during an earlier ``hresetn`` and still
-  held, which stays held and completes once after the last reset. A
+  held, which stays held and completes once after the last reset. Captured
+  during ``hresetn`` includes a transfer whose address phase ends at one of
+  the first three ``hclk`` edges after ``hresetn`` rises. A
   transfer that has completed keeps its effect. A window write included: the
   SRAM request registers have no reset, and the port 0 clock gate passes the
   next ``hclk`` edge to the SRAM. A commit or BIST start still in its crossing

@@ -332,7 +332,10 @@ Ownership is kept on the pixel side, one owned bit per SRAM.
    ``t`` (the edge that loads ``ld_start``), a tile strobe sampled by the
    strobe input register at edge ``t + 128`` therefore renders line 0 only if
    it holds at most 122 records ahead of a later one, one fewer than a line of
-   128 cycles sends otherwise.
+   128 cycles sends otherwise. A take at a line 511 strobe loads ``ld_start``
+   with the line start, one edge after the strobe input register samples the
+   strobe, so the tile strobe 128 cycles later renders line 0 only with at
+   most 121 records ahead of a later one.
 #. Otherwise the tile renders empty. ``region_valid`` comes for every line as
    usual with all coverage 0 (every pixel gets table entry 0), the underrun
    flag is set, and a taken but
@@ -638,7 +641,9 @@ No port accepts a transfer while the logic behind it is in reset.
   waits three ``hclk`` cycles more, until the synchronizers have refilled. A
   transfer whose data phase was already open when the reset asserted completes
   with OKAY and no effect, except one captured during an earlier reset and
-  still held, which stays held and completes once after the last release. A
+  still held, which stays held and completes once after the last release.
+  Captured during ``hresetn`` includes a transfer whose address phase ends at
+  one of the first three ``hclk`` edges after ``hresetn`` rises. A
   window write that has completed is kept: the SRAM request registers have no
   reset, and the port 0 clock mux passes the next ``hclk`` edge, which takes
   the write into the SRAM, before it closes for the reset. After the reset the host side relearns
