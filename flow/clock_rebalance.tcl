@@ -14,25 +14,31 @@ unset_timing_derate
 source flow/clock_groups.tcl
 
 set rebalance_targets [dict create]
-# Offset from the target that each group measured with each set of delay cells, so that a step
-# back to a set already measured is priced by its measurement, not by the cells' delays.
+# Offset from the target that each group measured with each chain of delay cells, so that a
+# step back to a chain already measured is priced by its measurement, not by the cells' delays.
+# A chain is keyed in its order, nearest the root pin first. Only its far end takes the trunk's
+# slow edge, so one group's cells laid again in the other order came 0.09 ns earlier.
 set measured_chains [dict create]
 
 proc chain_key {masters} {
-    return [join [lsort $masters] +]
+    return [join $masters +]
 }
 
-# A step's resulting offset: the measured one where the group has had that set of cells before,
-# else the estimate from the cells' delays.
-proc priced {name masters out in estimate} {
+# The chain after a step: the cell at index out taken out, and a cell in laid at the root pin.
+proc stepped_chain {masters out in} {
     if {$out ne ""} {
-        set at [lsearch -exact $masters $out]
-        set masters [lreplace $masters $at $at]
+        set masters [lreplace $masters $out $out]
     }
     if {$in ne ""} {
-        lappend masters $in
+        set masters [linsert $masters 0 $in]
     }
-    set key [chain_key $masters]
+    return $masters
+}
+
+# A step's resulting offset: the measured one where the group has had that chain before, else
+# the estimate from the cells' delays.
+proc priced {name masters out in estimate} {
+    set key [chain_key [stepped_chain $masters $out $in]]
     if {[dict exists $::measured_chains $name $key]} {
         return [dict get $::measured_chains $name $key]
     }
@@ -75,45 +81,42 @@ proc rebalance_round {round} {
             while {abs($offset) > $::balance_tolerance} {
                 set best ""
                 set best_offset $offset
-                foreach inst [delay_chain $group] {
-                    set trial [priced $name $masters [list [$inst getMaster] getName] {} \
-                                   [expr {$offset - [nominal_delay $inst]}]]
+                set chain [delay_chain $group]
+                for {set at 0} {$at < [llength $chain]} {incr at} {
+                    set inst [lindex $chain $at]
+                    set trial [priced $name $masters $at {} [expr {$offset - [nominal_delay $inst]}]]
                     if {abs($trial) < abs($best_offset) - 0.01} {
-                        set best [list out $inst]
+                        set best [list out $at]
                         set best_offset $trial
                     }
                 }
                 foreach {cell delay} $::balance_delay_cells {
                     set trial [priced $name $masters {} $cell [expr {$offset + $delay}]]
                     if {abs($trial) < abs($best_offset) - 0.01} {
-                        set best [list in $cell]
+                        set best [list in {} $cell]
                         set best_offset $trial
                     }
-                    foreach inst [delay_chain $group] {
-                        set trial [priced $name $masters [[$inst getMaster] getName] $cell \
-                                       [expr {$offset - [nominal_delay $inst] + $delay}]]
+                    for {set at 0} {$at < [llength $chain]} {incr at} {
+                        set inst [lindex $chain $at]
+                        set trial [priced $name $masters $at $cell [expr {$offset - [nominal_delay $inst] + $delay}]]
                         if {abs($trial) < abs($best_offset) - 0.01} {
-                            set best [list swap $inst $cell]
+                            set best [list swap $at $cell]
                             set best_offset $trial
                         }
                     }
                 }
                 if {$best eq ""} break
-                lassign $best action item cell
+                lassign $best action at cell
                 if {$action in {out swap}} {
-                    set master [[$item getMaster] getName]
-                    lappend done "-[regsub {^.*__} $master {}]"
-                    set masters [lreplace $masters [lsearch -exact $masters $master] [lsearch -exact $masters $master]]
-                    take_out_delay $group $item
-                }
-                if {$action eq "in"} {
-                    set cell $item
+                    set inst [lindex $chain $at]
+                    lappend done "-[regsub {^.*__} [[$inst getMaster] getName] {}]"
+                    take_out_delay $group $inst
                 }
                 if {$action in {in swap}} {
                     set_dont_touch [lay_delay $group $cell]
                     lappend done "+[regsub {^.*__} $cell {}]"
-                    lappend masters $cell
                 }
+                set masters [stepped_chain $masters $at $cell]
                 set offset $best_offset
                 incr edits
             }
@@ -142,8 +145,8 @@ for {set round 1} {$round <= $rebalance_rounds} {incr round} {
 }
 # BEST MEASURED SETS
 # The last round's steps are priced, not measured. Every group is measured once more, and a group
-# that ends further from its target than with a set of delay cells that it had before gets that
-# set back, whose arrival was measured.
+# that ends further from its target than with a chain of delay cells that it had before gets
+# that chain back, in its order, whose arrival was measured.
 proc restore_best_sets {} {
     set edits 0
     foreach group $::groups {
@@ -165,7 +168,8 @@ proc restore_best_sets {} {
         foreach inst $chain {
             take_out_delay $group $inst
         }
-        foreach cell [split $best_key +] {
+        # Each cell is laid at the root pin, so the chain is laid from its far end.
+        foreach cell [lreverse [split $best_key +]] {
             if {$cell ne ""} {
                 set_dont_touch [lay_delay $group $cell]
             }
