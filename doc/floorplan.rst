@@ -318,7 +318,9 @@ clkbuf_16 over the same wire (0.21 against 0.39 ns at the slow corner for
 650 um of met5), and every sink lies behind an even number of them, which the
 floorplan stage checks. A tap inverts where its parent leaves the clock
 inverted. The trunk's nets run on met4 and met5 with a rule of double width
-(met1 to met4) and double spacing, at every routing step. Routed, they carry
+(met1 to met4) and double spacing, at every routing step. The 100 MHz grade
+keeps six times the spacing on met4, where the loader channel's signal wires
+otherwise doubled the coupling of the engines' branch. Routed, they carry
 about 0.25 fF/um, half again the placement estimate, so each node drives at
 most about 1,000 um of wire. The trunk's cells and nets are dont_touch.
 
@@ -341,9 +343,11 @@ lie 1.78 ns behind them. The tree stage balances on a global route of the
 placed design. The balance stage, between routing and finish, measures every
 group again on the routed layout's extraction and takes out, adds or swaps
 delay cells, in up to four rounds with incremental routes. A step back to a
-set of cells that a group has had before is priced by that set's
-measurement, and after the last round each group that ended further from its
-target than with an earlier set gets the best measured set back. Only then do
+chain of cells that a group has had before, in the same order, is priced by
+that chain's measurement, and after the last round each group that ended
+further from its target than with an earlier chain gets the best measured
+chain back in its order. The order counts because only the chain's first cell
+takes the trunk's slow edge. Only then do
 the routed timing repairs run, so that setup and hold are repaired against
 the clocks as they stay.
 
@@ -567,6 +571,6 @@ Each SRAM port gate stands 6 um outside its clock pin, port 0's with its mux,
 at the end of the SRAM's leaf. The tree builder builds the trees below the
 gates first and then the taps' and the muxes' trees, which count the time
 behind each gate. The top's ``pix_clk`` groups are balanced 0.18 ns (80 MHz)
-and 0.15 ns (100 MHz) below the engines' group, because the gated partitions'
+and 0.175 ns (100 MHz) below the engines' group, because the gated partitions'
 flops lie 2.08 ns (80 MHz) and 2.31 ns (100 MHz) behind their clock pin
 (specification, section Trunk delay budget).

@@ -357,7 +357,7 @@ measured from the clock pin with sign-off's parasitics and without the OCV
 derate, in the release 1.3 run. In ``bist`` and ``capture`` the means differ
 from these by at most 0.02 ns. From release 1.3 the partitions' flops lie
 behind their clock gates and arrive later than the top's registers, which the
-top balances 0.18 ns (80 MHz) and 0.15 ns (100 MHz) below them.
+top balances 0.18 ns (80 MHz) and 0.175 ns (100 MHz) below them.
 
 .. list-table::
    :header-rows: 1

@@ -7,11 +7,11 @@ brassica_car,core_area_um2,4.80845e+06
 brassica_car,die_area_um2,4.90124e+06
 brassica_car,excepted_endpoints,7396
 brassica_car,exceptions,40
-brassica_car,hold_slack_ns,0.098977
+brassica_car,hold_slack_ns,0.119064
 brassica_car,max_delays_ns,12.5
 brassica_car,period_ns,12.5
 brassica_car,power_mw,73.9385
-brassica_car,setup_slack_ns,1.47272
+brassica_car,setup_slack_ns,1.46706
 brassica_car,synth_cells,9716
 brassica_car,timed_endpoints,23936
 brassica_car,wire_length_um,2.43355e+06
@@ -23,11 +23,11 @@ brassica_car_100mhz,core_area_um2,4.80845e+06
 brassica_car_100mhz,die_area_um2,4.90124e+06
 brassica_car_100mhz,excepted_endpoints,7396
 brassica_car_100mhz,exceptions,40
-brassica_car_100mhz,hold_slack_ns,0.056749
+brassica_car_100mhz,hold_slack_ns,0.13799
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
 brassica_car_100mhz,power_mw,92.3623
-brassica_car_100mhz,setup_slack_ns,1.17831
+brassica_car_100mhz,setup_slack_ns,1.08073
 brassica_car_100mhz,synth_cells,9649
 brassica_car_100mhz,timed_endpoints,23936
 brassica_car_100mhz,wire_length_um,2.50328e+06
