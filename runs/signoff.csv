@@ -2,7 +2,7 @@ name,figure,value
 brassica_car,bench_bist_cycles,5167
 brassica_car,bench_gpixels_per_s,1.28
 brassica_car,bench_line_latency_cycles,10
-brassica_car,cell_area_um2,201759
+brassica_car,cell_area_um2,201707
 brassica_car,core_area_um2,4.80845e+06
 brassica_car,die_area_um2,4.90124e+06
 brassica_car,excepted_endpoints,7396
@@ -14,14 +14,14 @@ brassica_car,power_mw,73.9385
 brassica_car,setup_slack_ns,1.46706
 brassica_car,synth_cells,9716
 brassica_car,timed_endpoints,23936
-brassica_car,wire_length_um,2.43355e+06
+brassica_car,wire_length_um,2.43333e+06
 brassica_car_100mhz,bench_bist_cycles,5162
 brassica_car_100mhz,bench_gpixels_per_s,1.6
 brassica_car_100mhz,bench_line_latency_cycles,10
-brassica_car_100mhz,cell_area_um2,211488
+brassica_car_100mhz,cell_area_um2,211280
 brassica_car_100mhz,core_area_um2,4.80845e+06
 brassica_car_100mhz,die_area_um2,4.90124e+06
-brassica_car_100mhz,excepted_endpoints,7396
+brassica_car_100mhz,excepted_endpoints,7398
 brassica_car_100mhz,exceptions,40
 brassica_car_100mhz,hold_slack_ns,0.13799
 brassica_car_100mhz,max_delays_ns,10
@@ -29,8 +29,8 @@ brassica_car_100mhz,period_ns,10
 brassica_car_100mhz,power_mw,92.3623
 brassica_car_100mhz,setup_slack_ns,1.08073
 brassica_car_100mhz,synth_cells,9649
-brassica_car_100mhz,timed_endpoints,23936
-brassica_car_100mhz,wire_length_um,2.50328e+06
+brassica_car_100mhz,timed_endpoints,23937
+brassica_car_100mhz,wire_length_um,2.50204e+06
 layer_engine,bench_cycles,131271
 layer_engine,cell_area_um2,138622
 layer_engine,core_area_um2,262752
