@@ -20,19 +20,15 @@ gives both tops a planned clock trunk. Release 1.3 gates the clocks of the
 SRAM ports and of the engines' active-edge entries (see Clock gating); the
 partition is narrower (1,200 sites in place of 1,342), and the top with it.
 
-Measured figures come from the release 1.3 run, ``make signoff`` for both
-grades and ``make handoff`` in a clean checkout of commit de183aa with an empty
-build folder and an empty HOME (run record "Release 1.3"). All four levels
-gave ``SIGNOFF PASS`` there. A figure named as an earlier release's comes from
-that release's run record. Pin positions and wire distances were read from the
-final DEF of each grade's top (``scripts/integration_figures.py``).
-
-The tops were laid out again for the host crossing mends (run record "Host
-crossing mends"), with the same outline, pins, feed points and partitions.
-Their sign-off, clock and power figures are in the README's section Host
-crossing mends; the figures below are release 1.3's and were not measured
-again on the new tops. The 100 MHz top is not signed off there (one listed
-setup miss in ``capture``).
+Measured figures come from the release run of commit 32e4869, ``make
+signoff`` for both grades and ``make handoff`` in a clean checkout with an
+empty build folder and an empty HOME (run record "Sign-off of the relaid
+tops"). All four levels gave ``SIGNOFF PASS`` there, and ``signoff run
+--release`` passed at all four. Four targets of the project's own are missed
+by that run (the README's section Status), so the block is not signed off. A
+figure named as an earlier release's comes from that release's run record. Pin
+positions and wire distances were read from the final DEF of each grade's top
+(``scripts/integration_figures.py``).
 
 Outline and pins
 ================
@@ -117,11 +113,11 @@ leaves met5 to the top.
 Keep-out
 ========
 
-We derived the keep-out from the top abstract and the final DEFs of release
-1.3's tops:
+We derived the keep-out from the top abstract and the final DEFs of the
+release run's tops:
 
 - The top routes on every layer up to met5, and met5 carries signal wires
-  (74,149 um at 80 MHz, 70,442 um at 100 MHz, the clock trunk among them) as
+  (65,317 um at 80 MHz, 87,496 um at 100 MHz, the clock trunk among them) as
   well as the supply straps. The abstract obstructs the whole outline from
   li1 to met5 and both wells. No chip wire may cross the block.
 - The signal pins lie on the west and east die edges. Inside, the wires to
@@ -129,8 +125,8 @@ We derived the keep-out from the top abstract and the final DEFs of release
 - The met5 straps end at the west and east die edges, where the chip grid
   joins them.
 - The south and north edges have no pins. The nearest signal wire centre line
-  lies 3.74 um inside the south edge and 4.52 um inside the north edge at
-  80 MHz, and 5.88 um and 7.60 um at 100 MHz (met3 and met4), and the rows
+  lies 3.06 um inside the south edge and 5.75 um inside the north edge at
+  80 MHz, and 4.65 um and 7.60 um at 100 MHz (met2 to met4), and the rows
   start at the core edge.
 
 .. list-table::
@@ -154,8 +150,8 @@ and the die edge. Chip wires then reach the pins and feed points through a
 strip as wide as the one inside. On the other two edges one row is enough. It
 is the halo that the top keeps south and north of its macros (Top floorplan,
 section Keep-outs and placement guides), and no signal wire of the block lies
-closer to those edges than 3.74 um. Other geometry near those edges was not
-measured for release 1.3. These are our recommendations, and no chip-level layout has tried
+closer to those edges than 3.06 um. Other geometry near those edges was not
+measured. These are our recommendations, and no chip-level layout has tried
 them.
 
 The abstract gives the antenna gate and metal areas of each signal pin. At the
@@ -217,7 +213,7 @@ the partition at its met4 straps. Drop in the chip grid up to the feed points
 is therefore not part of the 3% and is for the chip to budget. The shares are
 the same at both grades. Each SRAM is taken at 5 mW at the 80 MHz grade and at
 6.25 mW at the 100 MHz grade, which scales the same figure with the clock
-frequency. The table gives the worst drop of each level in the release 1.3
+frequency. The table gives the worst drop of each level in the release
 run. The top's figures are estimates, because they rest on the assumed SRAM
 power.
 
@@ -230,8 +226,8 @@ power.
      - 100 MHz grade
    * - ``brassica_car``
      - 2.0%
-     - 0.132% (2.37 mV), at 5 mW per SRAM
-     - 0.165% (2.97 mV), at 6.25 mW per SRAM
+     - 0.131% (2.35 mV), at 5 mW per SRAM
+     - 0.164% (2.95 mV), at 6.25 mW per SRAM
    * - ``layer_engine``
      - 1.0%
      - 0.014% (0.253 mV)
@@ -258,12 +254,12 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 1.3 run
+   * - Figure, release run
      - 80 MHz grade
      - 100 MHz grade
    * - whole block
      - 73.9 mW, about 41 mA on each supply net (release 1.2: 142.2 mW)
-     - 92.7 mW (release 1.2: 173.9 mW)
+     - 92.4 mW (release 1.2: 173.9 mW)
    * - each layer engine
      - 4.81 mW (14.82 mW)
      - 6.28 mW, workload at 10.0 ns (18.52 mW)
@@ -271,22 +267,22 @@ estimates, because each SRAM counts with an assumed 5 mW or 6.25 mW.
      - 5 mW
      - 6.25 mW
 
-The next table splits the totals of release 1.3, measured over 1.69 ms
+The next table splits the totals of the release run, measured over 1.69 ms
 (80 MHz) and 1.35 ms (100 MHz) of simulated time. The top's cells include the
 spare cells, which do not switch, and the 16 SRAM port gates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, release 1.3
+   * - Part, release run
      - 80 MHz (mW)
      - 100 MHz (mW)
      - Basis
    * - cells of the top
-     - 14.21 (14.05)
-     - 17.06 (16.51)
-     - the workload activity. Clock 6.88 and 8.39, sequential 6.69 and 7.91,
-       combinational 0.65 and 0.76
+     - 14.23 (14.05)
+     - 16.74 (16.51)
+     - the workload activity. Clock 6.81 and 7.96, sequential 6.77 and 8.00,
+       combinational 0.64 and 0.78
    * - four layer engines
      - 19.25 (59.28)
      - 25.14 (74.08)
@@ -302,13 +298,13 @@ spare cells, which do not switch, and the 16 SRAM port gates.
      - 50.00
      - 5 and 6.25 mW each, added by the sign-off configuration
    * - total
-     - 73.90 (142.20)
-     - 92.72 (173.86)
+     - 73.92 (142.20)
+     - 92.40 (173.86)
      -
 
 Release 1.2's figures are in parentheses. The top's clock network (its clock
-cells and nets and the clock pins of its registers and SRAMs) takes 13.82 mW
-(80 MHz) and 16.60 mW (100 MHz) of this at tt, against 42.00 and 48.70 mW at
+cells and nets and the clock pins of its registers and SRAMs) takes 13.83 mW
+(80 MHz) and 16.27 mW (100 MHz) of this at tt, against 42.00 and 48.70 mW at
 release 1.2 (project's power split, run record of power recovery, section
 Results). The assumed SRAM figure was set for free-running clocks and was not
 changed, so the block totals and the drop keep that margin.
@@ -354,7 +350,7 @@ From release 1.2 each top has a planned clock trunk (Brassica-CAR top
 floorplan, section Clock structure). The next table gives the mean clock
 arrival at the top's registers and at the partitions' flops in ``func``,
 measured from the clock pin with sign-off's parasitics and without the OCV
-derate, in the release 1.3 run. In ``bist`` and ``capture`` the means differ
+derate, in the release run. In ``bist`` and ``capture`` the means differ
 from these by at most 0.02 ns. From release 1.3 the partitions' flops lie
 behind their clock gates and arrive later than the top's registers, which the
 top balances 0.18 ns (80 MHz) and 0.175 ns (100 MHz) below them.
@@ -368,45 +364,47 @@ top balances 0.18 ns (80 MHz) and 0.175 ns (100 MHz) below them.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - 80 MHz
-     - ``pix_clk``, top registers (1,385)
-     - 3.741
-     - 2.114
-     - 1.422
+     - ``pix_clk``, top registers (1,401)
+     - 3.763
+     - 2.125
+     - 1.430
    * - 80 MHz
-     - ``hclk``, top registers (865)
-     - 3.231
-     - 1.796
-     - 1.197
+     - ``hclk``, top registers (875)
+     - 3.205
+     - 1.762
+     - 1.171
    * - 80 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 3.761 to 3.803
-     - 2.105 to 2.129
-     - 1.425 to 1.442
+     - 3.829 to 3.849
+     - 2.143 to 2.155
+     - 1.452 to 1.461
    * - 100 MHz
-     - ``pix_clk``, top registers (1,385)
-     - 3.950
-     - 2.226
-     - 1.494
+     - ``pix_clk``, top registers (1,401)
+     - 3.977
+     - 2.239
+     - 1.505
    * - 100 MHz
-     - ``hclk``, top registers (865)
-     - 3.244
-     - 1.782
-     - 1.184
+     - ``hclk``, top registers (875)
+     - 3.283
+     - 1.823
+     - 1.217
    * - 100 MHz
      - ``pix_clk``, partition flops (means of the four engines)
-     - 4.032 to 4.062
-     - 2.247 to 2.266
-     - 1.517 to 1.528
+     - 4.068 to 4.092
+     - 2.263 to 2.276
+     - 1.526 to 1.535
 
-Registers on port paths lie within 0.121 ns (80 MHz) and 0.147 ns (100 MHz)
+Registers on port paths lie within 0.145 ns (80 MHz) and 0.151 ns (100 MHz)
 of the mean arrival that their budget counts from, in every mode and corner.
-The largest offsets are the partitions' scan chain ends at ss, late: at
-80 MHz ``u_engine0/group_step_q[0]`` on ``scan_in[2]`` in ``shift``
-(0.120 ns in ``func``), at 100 MHz ``u_engine3/record_length_q[5]`` on
-``scan_out[14]`` in ``func``. The skew among the top's registers is at most
-0.269 ns (``pix_clk``) and 0.202 ns (``hclk``) at 80 MHz, and 0.239 and
-0.164 ns at 100 MHz. The full tables, and the trunk's delay to each node and
-tap per corner, are in the run record of release 1.3 (its clock figures).
+The 100 MHz figure misses the block's own target of 0.15 ns by 1 ps. The
+largest offsets are the partitions' scan chain ends at ss, late: at 80 MHz
+``u_engine3/group_step_q[0]`` on ``scan_in[14]`` in ``shift`` (in ``func``
+0.144 ns, ``u_engine3/span_active_q`` on ``scan_out[12]``), at 100 MHz ``u_engine0/record_length_q[5]`` on ``scan_out[2]`` in
+every mode. The skew among the top's registers is at most 0.251 ns
+(``pix_clk``) and 0.118 ns (``hclk``) at 80 MHz, and 0.247 and 0.183 ns at
+100 MHz. The full tables, and the trunk's delay to each node and tap per
+corner, are in the clock figures of the run record "Sign-off of the relaid
+tops".
 
 The timing views carry the insertion delay of each clock as minimum and
 maximum clock tree paths, so that a chip tree builder can balance chip flops
@@ -613,9 +611,9 @@ rounded down to 0.1 ns, which gives 6.0 ns at 12.5 ns and 4.8 ns at 10.0 ns.
 Release 1.0 was signed off with a bound of one pixel period in place of the
 budgets of the ports that carry no data, and the worst setup paths of its top
 ended at those bounds, at +1.52 ns in ``shift`` (run record Pixel period of
-10.0 ns on the release layouts). Both grades of release 1.1 are signed off
-with the budgets above. The table gives the worst slacks of the release 1.1
-run, setup at ss_100C_1v60 and hold at ff_n40C_1v95, over every mode. Flat
+10.0 ns on the release layouts). From release 1.1 both grades are timed
+with the budgets above. The table gives the worst slacks of the release run,
+setup at ss_100C_1v60 and hold at ff_n40C_1v95, over every mode. Flat
 timing takes the top with its four partitions and sign-off's parasitics of
 both levels.
 
@@ -628,29 +626,32 @@ both levels.
      - Hold (ns)
    * - ``brassica_car``
      - 80 MHz
-     - +1.994 (release 1.0 +1.516)
-     - +0.143
+     - +1.467 (``capture``), +1.574 (``func``)
+     - +0.119
    * - ``layer_engine``
      - 80 MHz
-     - +3.570
-     - +0.145
+     - +3.851
+     - +0.141
    * - flat
      - 80 MHz
-     - +1.709
-     - +0.136
+     - +1.264 (``func``)
+     - +0.102 (``func``)
    * - ``brassica_car``
      - 100 MHz
-     - +0.596 (``func``), +0.597 (``bist``, ``capture``), +1.748
+     - +1.084 (``func``), +1.081 (``bist``, ``capture``), +2.163
        (``shift``)
-     - +0.143
+     - +0.138
    * - ``layer_engine``
      - 100 MHz
-     - +2.127
-     - +0.157
+     - +2.160
+     - +0.138
    * - flat
      - 100 MHz
-     - +0.709 (``capture``)
-     - +0.098 (``func``)
+     - +0.997 (``func``), +1.062 (``bist``, ``capture``)
+     - +0.097 (``bist``, ``capture``, ``shift``)
+
+The 100 MHz grade's own target of +1.0 ns is missed flat by 3 ps, on
+``strobe_tile`` into its input register.
 
 On the 100 MHz top ``ahb_hreadyout`` has +24.806 ns and ``ahb_hresp``
 +24.590 ns in ``shift``. The scan outputs have +0.966 ns in ``func``, ``bist``
@@ -677,20 +678,16 @@ and ``make handoff-grade`` writes one grade's folder.
      - ``build/100mhz/handoff/``
      - ``make handoff`` or ``make GRADE=100mhz handoff-grade``
 
-The release 1.3 layouts give both folders (``make handoff`` at commit
-23db2b2, in a copy of the release run's build folder). Each holds the GDS,
+The release run's layouts give both folders (``make handoff`` at commit
+32e4869). Each holds the GDS,
 LEF, Liberty at three corners, the scan- and BIST-inserted netlists,
 sign-off's SPEF at three corners and self-contained constraints for every
 level, mode and corner, with that grade's partition budgets of 6.0 ns or
 4.8 ns. Each constraint file carries its corner's SRAM derate. ``make
 handoff`` checked the constraint files of both folders in a fresh timer
 session, as at release 1.0, and compared their worst slacks with sign-off's:
-all 21 agree within 5 ps at 100 MHz, and that folder is complete with its
-``MANIFEST.csv``. At 80 MHz the top's ``func`` file at tt_025C_1v80 reads
-setup 8.7 ps below sign-off's (hold agrees), because the writer's timer reads
-the reference register of the input budgets later than sign-off's; the check
-stops there, so the 80 MHz folder has no ``MANIFEST.csv``. That file is
-pessimistic, not optimistic, against sign-off.
+all 21 agree within 5 ps at both grades, and each folder is complete with its
+``MANIFEST.csv`` (41 files).
 
 The timing views and constraint files of a folder belong to its grade's pixel
 period, so the two folders must not be mixed. The chip needs the top's files.
@@ -748,11 +745,11 @@ The SRAM views come from the PDK's ``sky130_sram_macros`` and are not copied.
 That Liberty view limits the transition at the SRAM address and mask pins to
 0.04 ns, which no kit cell meets. The block holds those pins to 0.5 ns instead
 (Brassica-CAR specification, section Floorplan), and a flat timing run with
-the kit's view will report them. In the release 1.3 run, with the SRAM derate
+the kit's view will report them. In the release run, with the SRAM derate
 of each corner, every SRAM pin keeps at least 0.5 ns of setup slack at both
-grades, with the worst at the 100 MHz grade, +3.195 ns at an input
-(``u_sram_l0_b1`` ``din0[20]``, ``bist``) and +2.675 ns at a read-data
-capture register (``u_collar_l1_b0`` ``dout1_q[9]``). These slacks are estimates, and the
+grades, with the worst at the 100 MHz grade, +2.624 ns at an input
+(``u_sram_l0_b0`` ``addr0[7]``, ``bist``) and +2.833 ns at a read-data
+capture register (``u_collar_l3_b0`` ``dout0_q[28]``, ``bist``). These slacks are estimates, and the
 specification, section Speed grades, gives them per grade.
 
 Test access
@@ -776,7 +773,7 @@ gives both procedures.
   over AHB-Lite (BIST_CONTROL, BIST_RESULT, BIST_FAIL_ADDR_i). The top
   testbench measured 5,167 ``pix_clk`` cycles from the start write to done at
   12.5 ns, and 5,162 at 10.0 ns (run record Top bench at any pixel period),
-  which the release 1.3 run gave again, with the port clocks gated. The protocol check on the 100 MHz
+  which the release run gave again. The protocol check on the 100 MHz
   final netlists reads done after 5,160 cycles (51.60 us). The limit is 8,000
   cycles at both grades.
 
@@ -806,15 +803,17 @@ characterization:
 What was run and what was not
 =============================
 
-The measured figures above come from the release 1.3 run named at the start.
+The measured figures above come from the release run named at the start.
 It ran the sign-off of all four levels and the project's own checks on the same
-layouts and netlists. Every level gave ``SIGNOFF PASS``, and every own check
-passed. Its four final DEFs equal those of the working tree from which the run
-records of release 1.3 were written. Its hand-off check failed on the SRAM
-derate and on one row of two timers, and was made again at the commit that
-mends the first (see Hand-off views). Figures named as an earlier release's come from that release's
-run. For this note we also read the final DEFs of both tops, the sign-off
-configurations and the sign-off reports.
+layouts and netlists. Every level gave ``SIGNOFF PASS``, every own check
+passed, and ``make handoff`` wrote and checked both folders. The block's own
+targets that the run misses are named where their figures stand (port
+registers, flat setup at 100 MHz) and in the README's section Status.
+Figures named as an earlier release's come from that release's run. For this
+note we also read the final DEFs of both tops, the sign-off configurations and
+the sign-off reports. The pin positions and wire distances of the section
+Outline and pins and of the section Keep-out were read from the release run's
+final DEFs with ``scripts/integration_figures.py``.
 
 Not run or not covered:
 

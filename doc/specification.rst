@@ -758,13 +758,18 @@ From release 1.3 the partitions' flops lie behind their clock gates, 2.08 ns
 (80 MHz) and 2.31 ns (100 MHz) behind the clock pin at ss in the views, so the
 engines' group comes 0.3 to 0.5 ns later than this budget. The top's
 ``pix_clk`` groups are therefore balanced below the engines' arrival, 0.18 ns
-at 80 MHz and 0.15 ns at 100 MHz. The top's registers then keep a mean under
+at 80 MHz and 0.175 ns at 100 MHz. The top's registers then keep a mean under
 4.0 ns, and the flat skew over the top and the partitions stays within its
 0.4 ns. The offset is bounded from above as well: the partitions' scan chains
 end on their input registers, which drive the top's ``scan_out`` ports, and
-those registers may lie at most 0.15 ns after the top's mean. At 100 MHz an
-offset of 0.18 ns put the latest of them 0.159 ns after it, and 0.12 ns put
-the mean at 4.162 ns. The skew
+those registers may lie at most 0.15 ns after the top's mean. At 100 MHz the
+two bounds leave a window of about 0.02 ns for the mean, narrower than the
+engines' arrival varies from one layout to the next (up to 0.06 ns), and the
+released 100 MHz top lies 0.001 ns outside it: mean 3.977 ns, the latest
+chain end 0.151 ns after it. The 100 MHz grade also keeps six times the
+spacing between the trunk's met4 wires and other nets, since the loader
+channel's signal wires had doubled the coupling of the engines' branch. The
+skew
 target of 0.3 ns is shared by the balance of the groups (each within about
 0.1 ns of the target, the step of the smallest delay cell) and the spread of
 the leaves inside a group. ``hclk`` has no partition behind it, so its

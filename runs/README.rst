@@ -1242,3 +1242,103 @@ sits beside this table.
      - not run
      - not applicable
      - bist_flag_copies.rst
+   * - 100 MHz trial a1: met4 trunk spacing six times
+     - brassica_car_100mhz
+     - routed, slack run; mean 4.026, flat skew 0.429
+     - +1.060
+     - 0
+     - +0.151
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - 100 MHz trial a2: a1 and delay chains kept in their order
+     - brassica_car_100mhz
+     - routed, slack run; mean 4.019, flat skew 0.321; flat +0.951 (``bist``)
+     - +1.082
+     - 0
+     - +0.164
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - 100 MHz trial a3: a2 and a balance offset of 0.175 ns
+     - brassica_car_100mhz
+     - routed, slack run; mean 4.028, port register +0.147
+     - +1.148
+     - 0
+     - +0.113
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - 100 MHz trial a4: a3 and a routed setup margin of 1.25 ns (kept)
+     - brassica_car_100mhz
+     - whole sign-off in a trial folder (power, IR, DRC and LVS not run there without the partition's report); mean 3.977, flat skew 0.334, port register +0.151; flat +0.997 (``func``)
+     - +1.081
+     - 0
+     - +0.138
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - 100 MHz trial a5: a4 at an offset of 0.15 ns and a tolerance of 0.025 ns
+     - brassica_car_100mhz
+     - routed, slack run; mean 4.023; flat +0.564 (``func``, a reset repeater chain)
+     - +1.213
+     - 0
+     - +0.136
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - 100 MHz trial a6: a4 at an offset of 0.165 ns
+     - brassica_car_100mhz
+     - routed, slack run; mean 4.025, port register +0.174; flat +0.975 (``func``)
+     - +1.065
+     - 0
+     - +0.137
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - 80 MHz trial with the delay chains kept in their order
+     - brassica_car
+     - whole sign-off in a trial folder (power, IR, DRC and LVS not run there); mean 3.770, flat skew 0.377, port register +0.145; flat +1.264
+     - +1.467
+     - 0
+     - +0.119
+     - not recorded
+     - not run
+     - 2,316.10 x 2,116.16
+     - clock_figures_100mhz.rst
+   * - release run of 832b8e5
+     - all
+     - stopped by hand in the 80 MHz top's sign-off (both 80 MHz levels' layouts built, the partition SIGNOFF PASS): ``runs/signoff.csv`` lacked the 100 MHz top's new endpoint counts
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not applicable
+     - relaid_tops_signoff.rst
+   * - release run of 32e4869: make signoff, make handoff
+     - all four levels
+     - SIGNOFF PASS at all four, every own check, both hand-offs (21 rows within 5 ps each); make signoff 7502 s
+     - +1.467 (80 MHz top), +1.081 (100 MHz top), +3.851 and +2.160 (partitions); flat +1.264 and +0.997
+     - 0
+     - +0.119, +0.138 (tops), +0.141, +0.138 (partitions)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16 (tops), 557.52 x 481.44 (partitions)
+     - relaid_tops_signoff.rst
+   * - ``signoff run --release`` on the layouts of the release run of 32e4869
+     - all four levels
+     - SIGNOFF PASS at all four, each report marked as a release run
+     - as the release run
+     - 0
+     - as the release run
+     - not run
+     - 0
+     - as the release run
+     - relaid_tops_signoff.rst

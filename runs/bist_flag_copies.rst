@@ -136,7 +136,7 @@ and of the README come from the working build:
   24), and the record figures were written into ``runs/signoff.csv``. A
   second whole run at the configuration of 044a128 gave SIGNOFF PASS (31
   passed), setup +1.473 ns and hold +0.099 ns
-  (``runs/excerpts/brassica_car_signoff.txt``). Flat run +1.290 ns and
+  (``runs/excerpts/brassica_car_signoff.txt`` as written at commit 120f841). Flat run +1.290 ns and
   +0.099 ns.
 - Clock figures (``make clock-figures``) and the power split of both tops,
   on sign-off's parasitics of e79287d's layouts. At 100 MHz three clock

@@ -233,7 +233,7 @@ of both grades passed then, the 100 MHz flat run's ``capture`` setup as a
 listed miss. ``make handoff`` completed both grades: all 21 rows of each
 agree with sign-off within 5 ps, which the 80 MHz grade had missed at release
 1.3 by 8.7 ps. Summary lines are in ``runs/excerpts/make_signoff_summary_host_mends.txt``,
-the four sign-off reports in ``runs/excerpts/LEVEL_signoff.txt``, the clock
+the four sign-off reports in ``runs/excerpts/LEVEL_signoff.txt`` (as written at commit 225b27d), the clock
 figures in ``runs/excerpts/clock_figures_host_mends.txt`` and the power split
 in ``runs/excerpts/power_split_host_mends.txt``.
 
