@@ -1342,3 +1342,13 @@ sits beside this table.
      - 0
      - as the release run
      - relaid_tops_signoff.rst
+   * - CI on a clean clone of 32e4869, empty HOME
+     - all
+     - pass, 1974 s (the bench over 40 s of processor time, listed)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - relaid_tops_signoff.rst
