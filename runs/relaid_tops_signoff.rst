@@ -132,5 +132,6 @@ What missed, and what did not run
   held 23,936 and 7,396, so its ``record`` check would have failed.
   Commit 32e4869 records them, and the run was started again.
 - CI (``.ci/run``) on a clean clone of 32e4869 with an empty HOME passed in
-  1974 s, while the top levels' ``--release`` runs shared the machine; its
-  bench took 53.6 s of processor time at 12.5 ns, listed as ``bench_cpu_time``.
+  1974 s. It started while the top levels' ``--release`` runs and the
+  worst-path runs were finishing, and its bench took 53.6 s of processor time
+  at 12.5 ns, listed as ``bench_cpu_time``.
