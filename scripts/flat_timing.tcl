@@ -58,15 +58,9 @@ if {[catch {
     }
     link_design $top
 
-    # CONSTRAINTS
-    # The layouts have built trees, so the port budgets count from the propagated clock.
-    set ::clock_tree_built 1
-    foreach sdc $sdcs {
-        read_sdc $sdc
-    }
-    set_propagated_clock [all_clocks]
-
     # PARASITICS
+    # Read ahead of the constraints, because the port budgets take their reference clock pin
+    # from the clock arrivals when the constraints are read.
     if {$top_spef ne ""} {
         read_spef $top_spef
     }
@@ -76,6 +70,14 @@ if {[catch {
         }
         read_spef -path $instance $path
     }
+    # CONSTRAINTS
+    # The layouts have built trees, so the port budgets count from the propagated clock.
+    set ::clock_tree_built 1
+    foreach sdc $sdcs {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+
     # A driver without parasitics counts only when its net has a load: unread inputs such as
     # a partition's unused record bits carry no wire.
     set channel [file tempfile annotation_report flat_timing.txt]
