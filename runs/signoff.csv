@@ -27,7 +27,7 @@ brassica_car_100mhz,hold_slack_ns,0.13799
 brassica_car_100mhz,max_delays_ns,10
 brassica_car_100mhz,period_ns,10
 brassica_car_100mhz,power_mw,92.3623
-brassica_car_100mhz,setup_slack_ns,1.08073
+brassica_car_100mhz,setup_slack_ns,1.1944
 brassica_car_100mhz,synth_cells,9649
 brassica_car_100mhz,timed_endpoints,23937
 brassica_car_100mhz,wire_length_um,2.50204e+06

@@ -24,16 +24,18 @@ set hold_keeps_setup_margin 1
 set routed_setup_margin     1.25
 
 # Delay cells that the routed stage may step down, largest delay first, where a path misses the
-# routed setup margin and hold keeps its margin. The last step is a plain buffer, since the
-# strobe cone's dlygate4sd2_1 could go to buf_1 with 0.24 ns of hold left at ff_n40C_1v95.
-# The flat run counts the strobe budgets from the mean arrival over the partitions' flops as
-# well, about 0.2 ns later than the top's, so a strobe path that the top reads at +1.111 ns read
-# +0.972 ns flat, behind a dlygate4sd3_1 of 1.16 ns with 0.28 ns of hold to spare at ff. The trim
-# therefore aims above the routed margin.
+# trim's setup margin and hold keeps the routed hold margin. The flat run counts the strobe
+# budgets from the mean arrival over the partitions' flops as well, and reads the strobe paths
+# about 0.1 ns below the top, so the trim aims above the routed margin. clkdlybuf4s50_1 (about
+# 0.7 ns at ss) stands between dlygate4sd3_1 (1.15 ns) and dlygate4sd2_1 (0.46 ns): at the
+# strobe_tile input register a dlygate4sd3_1 leaves about 0.29 ns of hold at ff_n40C_1v95, a
+# clkdlybuf4s50_1 about 0.23 ns and a dlygate4sd2_1 about 0.06 ns, which the routed stage's own
+# timing reads under the hold margin. The last step is a plain buffer. A cell in two ladders
+# steps down the last one that names it.
 set hold_trim_setup_margin 1.25
 set hold_trim_ladders {
-    {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1
-     sky130_fd_sc_hd__buf_1}
+    {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd2_1
+     sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_1}
     {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
      sky130_fd_sc_hd__buf_1}
 }
