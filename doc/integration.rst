@@ -20,11 +20,11 @@ gives both tops a planned clock trunk. Release 1.3 gates the clocks of the
 SRAM ports and of the engines' active-edge entries (see Clock gating); the
 partition is narrower (1,200 sites in place of 1,342), and the top with it.
 
-Measured figures come from the release run of commit 32e4869, ``make
+Measured figures come from the release run of commit 162db08, ``make
 signoff`` for both grades and ``make handoff`` in a clean checkout with an
-empty build folder and an empty HOME (run record "Sign-off of the relaid
-tops"). All four levels gave ``SIGNOFF PASS`` there, and ``signoff run
---release`` passed at all four. Four targets of the project's own are missed
+empty build folder and an empty HOME (run record "The 100 MHz flat setup
+margin"). All four levels gave ``SIGNOFF PASS`` there, and ``signoff run
+--release`` passed at all four. Three targets of the project's own are missed
 by that run (the README's section Status), so the block is not signed off. A
 figure named as an earlier release's comes from that release's run record. Pin
 positions and wire distances were read from the final DEF of each grade's top
@@ -613,9 +613,12 @@ budgets of the ports that carry no data, and the worst setup paths of its top
 ended at those bounds, at +1.52 ns in ``shift`` (run record Pixel period of
 10.0 ns on the release layouts). From release 1.1 both grades are timed
 with the budgets above. The table gives the worst slacks of the release run,
-setup at ss_100C_1v60 and hold at ff_n40C_1v95, over every mode. Flat
-timing takes the top with its four partitions and sign-off's parasitics of
-both levels.
+setup at ss_100C_1v60 and hold at ff_n40C_1v95, over every mode. The
+levels' figures are sign-off's. The flat figures are the own flat check's
+(``make own-check-flat``), which takes the top with its four partitions and
+sign-off's parasitics of both levels, and by which the flat targets are
+judged; the worst-path report of the release run (``make own-report-paths``)
+reads every figure of the table alike.
 
 .. list-table::
    :header-rows: 1
@@ -634,12 +637,13 @@ both levels.
      - +0.141
    * - flat
      - 80 MHz
-     - +1.264 (``func``)
-     - +0.102 (``func``)
+     - +1.438 (``func``), +1.437 (``bist``, ``capture``), +3.485
+       (``shift``)
+     - +0.119
    * - ``brassica_car``
      - 100 MHz
-     - +1.084 (``func``), +1.081 (``bist``, ``capture``), +2.163
-       (``shift``)
+     - +1.303 (``func``), +1.300 (``bist``), +1.194 (``capture``),
+       +2.163 (``shift``)
      - +0.138
    * - ``layer_engine``
      - 100 MHz
@@ -647,16 +651,34 @@ both levels.
      - +0.138
    * - flat
      - 100 MHz
-     - +0.997 (``func``), +1.062 (``bist``, ``capture``)
-     - +0.097 (``bist``, ``capture``, ``shift``)
+     - +1.206 (``func``), +1.208 (``bist``), +1.194 (``capture``),
+       +2.162 (``shift``)
+     - +0.117 (``func``)
 
-The 100 MHz grade's own target of +1.0 ns is missed flat by 3 ps, on
-``strobe_tile`` into its input register.
+The 100 MHz grade keeps its own target of +1.0 ns at the top and flat in
+every mode.
 
-On the 100 MHz top ``ahb_hreadyout`` has +24.806 ns and ``ahb_hresp``
-+24.590 ns in ``shift``. The scan outputs have +0.966 ns in ``func``, ``bist``
-and ``capture``, and the flat run gives +0.928 ns in ``func`` and +0.992 ns in
-``bist`` and ``capture``.
+The same report gives the ports that carry no data, at ss_100C_1v60 on the
+100 MHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Top (ns)
+     - Flat (ns)
+   * - ``ahb_hreadyout`` in ``shift``
+     - +25.375
+     - +25.336
+   * - ``ahb_hresp`` in ``shift``
+     - +25.653
+     - +25.613
+   * - scan outputs in ``func``
+     - +1.445
+     - +1.292
+   * - scan outputs in ``bist`` and ``capture``
+     - +1.448
+     - +1.317
 
 Hand-off views
 ==============
@@ -679,7 +701,7 @@ and ``make handoff-grade`` writes one grade's folder.
      - ``make handoff`` or ``make GRADE=100mhz handoff-grade``
 
 The release run's layouts give both folders (``make handoff`` at commit
-32e4869). Each holds the GDS,
+162db08). Each holds the GDS,
 LEF, Liberty at three corners, the scan- and BIST-inserted netlists,
 sign-off's SPEF at three corners and self-contained constraints for every
 level, mode and corner, with that grade's partition budgets of 6.0 ns or

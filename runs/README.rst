@@ -1352,3 +1352,43 @@ sits beside this table.
      - not run
      - not applicable
      - relaid_tops_signoff.rst
+   * - flat check read again with the parasitics ahead of the constraints (ff5b043), layouts of the release run of 32e4869
+     - flat, both grades
+     - timing only; 80 MHz +1.438 (``func``), 100 MHz +0.987 (``func``), +0.989 (``bist``, ``capture``), equal to the worst-path report
+     - +1.438 and +0.987
+     - 0
+     - +0.119 and +0.117
+     - not applicable
+     - not applicable
+     - as the release run
+     - flat_setup_100mhz.rst
+   * - 100 MHz trial: clkdlybuf4s50_1 in the hold trim's first ladder (kept, 162db08)
+     - brassica_car_100mhz
+     - routed, slack run, flat check, clock figures; flat +1.206, +1.208, +1.194 (``func``, ``bist``, ``capture``); mean 3.977, port register +0.151
+     - +1.194
+     - 0
+     - +0.138
+     - not recorded
+     - 0 (router)
+     - 2,316.10 x 2,116.16
+     - flat_setup_100mhz.rst
+   * - release run of 162db08: make signoff, make handoff
+     - all four levels
+     - SIGNOFF PASS at all four, every own check, both hand-offs (21 rows within 5 ps each); make signoff 8093 s
+     - worst over the modes: +1.467 (80 MHz top), +1.194 (100 MHz top), +3.851 and +2.160 (partitions); flat +1.437 and +1.194
+     - 0
+     - +0.119, +0.138 (tops), +0.141, +0.138 (partitions)
+     - not recorded
+     - 0
+     - 2,316.10 x 2,116.16 (tops), 557.52 x 481.44 (partitions)
+     - flat_setup_100mhz.rst
+   * - ``signoff run --release`` on the layouts of the release run of 162db08
+     - all four levels
+     - SIGNOFF PASS at all four, each report marked as a release run
+     - as the release run
+     - 0
+     - as the release run
+     - not run
+     - 0
+     - as the release run
+     - flat_setup_100mhz.rst

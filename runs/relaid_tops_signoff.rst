@@ -116,6 +116,13 @@ top of e79287d.
      - 92.362
      - 92.401
 
+The flat figures of this record are the flat check's as it stood at
+32e4869, reading the constraints ahead of the parasitics. Read in the
+worst-path report's order (ff5b043), the same layouts give +1.438 ns at
+80 MHz and +0.987 ns at 100 MHz in ``func``, flat hold +0.119 and +0.117 ns,
+and the 100 MHz flat run misses +1.0 ns in ``bist`` and ``capture`` as well
+(+0.989 ns): ``runs/flat_setup_100mhz.rst``.
+
 What missed, and what did not run
 ---------------------------------
 
