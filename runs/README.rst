@@ -1392,3 +1392,13 @@ sits beside this table.
      - 0
      - as the release run
      - flat_setup_100mhz.rst
+   * - CI on a clean clone of f5a1f41, empty HOME
+     - all
+     - pass, 1842 s (the bench 52 s of processor time, over 40 s, listed)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not applicable
+     - flat_setup_100mhz.rst

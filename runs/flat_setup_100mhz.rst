@@ -242,5 +242,8 @@ What missed, and what did not run
 - The bench's processor time is measured by ``make ci``, not by this run.
   The sign-off bench items of this run report 55 s (80 MHz) and 48 s
   (100 MHz).
+- CI (``.ci/run``) on a clean clone of f5a1f41, which holds this record's
+  figures, passed with an empty HOME in 1842 s; its top bench took 52 s of
+  processor time.
 - The probe sessions of the sections above ran outside the build in a
   scratch folder on the release run's files; they are not part of ``make``.
